@@ -1,0 +1,271 @@
+Parula-TSF interface
+====================
+
+This page gives what is seen at the block's ports and registers. The behaviour behind it is in the specification (doc/specification.rst). Every time below is in cycles of ``clk``, and an input is said to be presented in a cycle when it is sampled at the rising edge that ends that cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - description
+   * - ``hit_valid``
+     - in
+     - 4
+     - west
+     - ``clk``
+     - one valid bit per hit stream
+   * - ``hit_data``
+     - in
+     - 128
+     - west
+     - ``clk``
+     - stream k in bits 32k+31 to 32k
+   * - ``xing_strobe``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - marks the first cycle of a crossing
+   * - ``xing_number``
+     - in
+     - 12
+     - west
+     - ``clk``
+     - crossing number, 0 to 3563, read with the strobe
+   * - ``seg_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - one cycle per pass
+   * - ``seg_xing``
+     - out
+     - 12
+     - east
+     - ``clk``
+     - first crossing of the pass that is reported
+   * - ``seg_data``
+     - out
+     - 160
+     - east
+     - ``clk``
+     - eight segments of 20 bits, slot i in bits 20i+19 to 20i
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+     - core clock, 0.959 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - core reset, active low, synchronous
+   * - ``axi_clk``
+     - in
+     - 1
+     - south
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising with every other ``clk`` rising edge
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - south
+     - ``axi_clk``
+     - AXI reset, active low, synchronous
+   * - ``s_axi_*``
+     - both
+     -
+     - south
+     - ``axi_clk``
+     - AXI4-Lite slave: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``CHAINS``
+     - north
+     -
+     - scan chains; the outputs read 0 until scan is inserted
+
+Hit word
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - layer
+     - 0 to 3
+   * - 29:24
+     - cell
+     - superlayer cell 0 to 63; bits 29:28 must equal the stream index
+   * - 23:12
+     - crossing
+     - crossing number of the hit's time stamp, 0 to 3563
+   * - 11:0
+     - drift
+     - drift time in 1/32 of a crossing
+
+The corrected time is T = 32 x crossing + drift - offset(layer, cell), taken modulo 32 x 3564, and the hit's crossing is X = floor(T / 32). A crossing number field of 3564 or more is taken as its value modulo 3564 after the same arithmetic, so no such value is rejected.
+
+Segment word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 19
+     - valid
+     - the slot holds a segment
+   * - 18
+     - quality
+     - 1 when all four layers matched, 0 for three
+   * - 17:12
+     - anchor
+     - superlayer anchor cell, 16 x slice + local anchor
+   * - 11:8
+     - phase
+     - candidate phase, 0 to PHASES-1; the segment's time zero is crossing ``seg_xing`` + phase, modulo 3564
+   * - 7:0
+     - mask
+     - index of the matching mask
+
+Slots are filled best first and an empty slot is all zeros. The order and the ghost rule are given in the specification.
+
+Register map
+------------
+
+Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are ignored. Every register is held on the core side and reset by the core reset; the AXI reset alone changes none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 THRESHOLD4: 0 takes three of four layers, 1 takes four of four
+   * - 0x004
+     - MASK_COUNT
+     - RW
+     - 0
+     - bits 7:0, number of mask rows that take part; 193 to 255 act as 192
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ALIGNED, bit 1 MASK_BUSY
+   * - 0x010 to 0x01C
+     - MASK_DATA0 to MASK_DATA3
+     - RW
+     - 0
+     - MASK_DATAi holds mask bits 32i+31 to 32i
+   * - 0x020
+     - MASK_WRITE
+     - WO
+     -
+     - bits 7:0 row (0 to 191), bits 19:16 slice enable, bit 16+k for slice k
+   * - 0x030
+     - CAL_INDEX
+     - RW
+     - 0
+     - bits 7:0 wire: layer in bits 7:6, cell in bits 5:0
+   * - 0x034
+     - CAL_OFFSET
+     - RW
+     - none
+     - bits 9:0, the offset of the wire in CAL_INDEX, in 1/32 of a crossing
+   * - 0x040 + 4i
+     - COUNT0 to COUNT7
+     - RO
+     - 0
+     - bits 15:0, saturating counters, listed below
+
+Unlisted addresses, a write to a read-only register and a MASK_WRITE row of 192 or more give SLVERR and have no effect. A read of MASK_WRITE or of an unlisted address returns 0 with SLVERR. A write whose ``wstrb`` is not 4'b1111 gives SLVERR and has no effect. Unused bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - counter
+     - counts
+   * - 0
+     - DROP_LATE
+     - hits whose row was already read
+   * - 1
+     - DROP_BEYOND
+     - hits that lie beyond the 64-row map
+   * - 2
+     - DROP_SLICE
+     - hits whose cell is not on their stream's slice
+   * - 3
+     - DROP_FULL
+     - hits that found their write queue full
+   * - 4
+     - DROP_UNALIGNED
+     - hits presented while the aligner is not aligned
+   * - 5
+     - STROBE_MISSING
+     - crossings whose first cycle had no strobe
+   * - 6
+     - STROBE_MISMATCH
+     - strobes in another cycle than a crossing's first, or with another number
+   * - 7
+     - REALIGN
+     - alignments, the first after reset included
+
+AXI4-Lite behaviour
+-------------------
+
+The port serves one transfer at a time. It raises ``awready`` and ``wready`` together, in a cycle in which both ``awvalid`` and ``wvalid`` are high, and ``arready`` only when no write is waiting, so a write and a read that are presented in the same cycle are served write first. Responses are OKAY (2'b00) or SLVERR (2'b10).
+
+A register access is carried out in the core domain. A write's response is given after the write has taken effect there, and a read returns the core's value at the time of the read.
+
+A MASK_WRITE copies MASK_DATA0 to MASK_DATA3, the row and the slice enable into the mask write unit. If that unit still holds an earlier write, the new one waits, and its response is delayed until the unit takes it. MASK_DATA can be written again as soon as the MASK_WRITE response has arrived. MASK_BUSY is set while the unit holds a write.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - mask write against a running pass
+     - A slice writes the row in the write window (cycles 192 to 207) of the pass that is running when the row reaches it, or of the next pass if that window has begun. A pass never reads a row that changes during it. The new mask takes part from the pass after the write.
+   * - calibration write against hits in flight
+     - A hit presented in the cycle after the write response or later uses the new offset. A hit presented earlier, after the write's last data beat, may use either offset; the order is free there.
+   * - threshold or mask count against a running pass
+     - Each slice takes CONTROL and MASK_COUNT at the start of a pass. A pass that started before the write's response uses the old values; a pass that starts 4 or more cycles after the response uses the new ones.
+   * - write and read presented together
+     - The write is served first.
+   * - core reset alone
+     - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. The first transfer presented in the cycle after the core reset ends is served normally.
+   * - AXI reset alone
+     - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core keeps all registers and goes on. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended. The first transfer presented in the cycle after the AXI reset ends is served normally.
+   * - hits during core reset
+     - Ignored and not counted.
