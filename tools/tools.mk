@@ -1,0 +1,22 @@
+# Tool command lines and options for the whole project
+
+THREADS ?= 4
+
+# synthesis: gatesyn runs a Tcl script, its words are LEVEL and the build folder
+SYNTH ?= gatesyn --run-record
+SYNTH_SCRIPT := tools/synth.tcl
+
+# place and route: laypnr takes OpenROAD's Tcl and command line
+PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# pictures only: laypnr draws none, so openroad reads a DEF offscreen
+VIEW ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# simulation
+SIM ?= poppy sim
+
+# equivalence: a job file per level, under tools/equiv/
+EQUIV ?= eqcheck --threads $(THREADS) --config
+
+# sign-off
+SIGNOFF ?= signoff
