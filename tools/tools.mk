@@ -2,8 +2,8 @@
 
 THREADS ?= 4
 
-# synthesis: gatesyn runs a Tcl script, its words are LEVEL and the build folder
-SYNTH ?= gatesyn --run-record
+# synthesis: gatesyn runs a Tcl script, which takes its thread count from THREADS
+SYNTH ?= THREADS=$(THREADS) gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
 # place and route: laypnr takes OpenROAD's Tcl and command line
