@@ -1,0 +1,52 @@
+// Best phase of each anchor and the result register.
+// A phase with four layers beats one with three, and ties go to the lower phase. An
+// anchor with no candidate in any phase gets an all-zero field.
+module tsf_slice_best_phase
+  import tsf_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+  input  logic capture,
+  input  logic [PHASES-1:0][ANCHORS-1:0][LAYERS-1:0] best_layers,
+  input  logic [PHASES-1:0][ANCHORS-1:0][MASK_INDEX_BITS-1:0] best_row,
+  output logic [ANCHORS-1:0][RESULT_FIELD-1:0] result
+);
+
+  logic [ANCHORS-1:0][RESULT_FIELD-1:0] field;
+  logic [ANCHORS-1:0][PHASES-1:0] full;
+  logic [ANCHORS-1:0][PHASES-1:0] valid;
+  logic [ANCHORS-1:0][PHASES-1:0] wanted;
+  logic result_clk;
+
+  // Phase choice per anchor
+  for (genvar a = 0; a < ANCHORS; a++) begin : g_anchor
+    for (genvar p = 0; p < PHASES; p++) begin : g_phase
+      assign full[a][p] = &best_layers[p][a];
+      assign valid[a][p] = |best_layers[p][a];
+    end
+
+    assign wanted[a] = (|full[a]) ? full[a] : valid[a];
+
+    always_comb begin
+      field[a] = '0;
+      for (int p = PHASES - 1; p >= 0; p--) begin
+        if (wanted[a][p]) begin
+          field[a] = {best_layers[p][a], PHASE_BITS'(p), best_row[p][a]};
+        end
+      end
+    end
+  end
+
+  // Result register
+  tsf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= field;
+  end
+
+endmodule

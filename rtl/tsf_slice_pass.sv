@@ -1,0 +1,146 @@
+// Pass control of the slice.
+// A pass starts in the cycle after the map with map_last has entered the staging register,
+// loads the history and runs 208 cycles. Cycles 0 to 191 read mask rows 0 to 191, and a
+// pending mask write is sampled in cycle 192 and written in cycle 193. Row number and
+// first-row flag travel beside the mask word, and the result is captured in cycle 197 of
+// every pass but the first two after reset, with res_valid high in cycle 198.
+module tsf_slice_pass
+  import tsf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic map_valid,
+  input  logic map_last,
+  input  logic cfg_threshold4,
+  input  logic [MASK_INDEX_BITS-1:0] cfg_mask_count,
+  input  logic mask_wr_valid,
+  input  logic [MASK_INDEX_BITS-1:0] mask_wr_index,
+
+  output logic history_load,
+  output logic mem_ce,
+  output logic mem_we,
+  output logic [MASK_INDEX_BITS-1:0] mem_addr,
+  output logic write_load,
+  output logic read_valid,
+  output logic threshold4,
+  output logic first_row,
+  output logic [MASK_INDEX_BITS-1:0] row,
+  output logic capture,
+  output logic res_valid,
+  output logic mask_wr_done
+);
+
+  localparam int CYCLE_BITS = $clog2(PASS_CYCLES);
+  localparam int LAST_CYCLE = PASS_CYCLES - 1;
+  localparam int LAST_READ = MASK_READS - 1;
+  localparam int WRITE_SAMPLE = MASK_READS;
+  localparam int MASK_LATENCY = 5;
+  localparam int CAPTURE_CYCLE = LAST_READ + MASK_LATENCY + 1;
+  localparam int ROW_STAGES = 4;
+
+  logic start;
+  logic running;
+  logic [CYCLE_BITS-1:0] pass_cycle;
+  logic [CYCLE_BITS-1:0] next_cycle;
+  logic [1:0] passes;
+  logic [MASK_INDEX_BITS-1:0] mask_count;
+  logic read_next;
+  logic write_next;
+  logic [ROW_STAGES-1:0] first_stage;
+  logic [ROW_STAGES-1:0][MASK_INDEX_BITS-1:0] row_stage;
+
+  // Pass counter
+  assign start = map_valid & map_last;
+  assign next_cycle = start ? '0 : pass_cycle + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      pass_cycle <= '0;
+      history_load <= 1'b0;
+      passes <= '0;
+    end else begin
+      history_load <= start;
+      if (start) begin
+        running <= 1'b1;
+        pass_cycle <= '0;
+      end else if (running) begin
+        running <= (pass_cycle != CYCLE_BITS'(LAST_CYCLE));
+        pass_cycle <= next_cycle;
+      end
+      if (start && passes != 2'd3) begin
+        passes <= passes + 2'd1;
+      end
+    end
+  end
+
+  // Threshold and mask count of the pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold4 <= 1'b0;
+      mask_count <= '0;
+    end else if (start) begin
+      threshold4 <= cfg_threshold4;
+      mask_count <= cfg_mask_count;
+    end
+  end
+
+  // Mask memory port
+  assign read_next = start | (running & (pass_cycle < CYCLE_BITS'(LAST_READ)));
+  assign write_next = running & (pass_cycle == CYCLE_BITS'(WRITE_SAMPLE)) & mask_wr_valid & ~start;
+  assign write_load = write_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_ce <= 1'b0;
+      mem_we <= 1'b0;
+      mask_wr_done <= 1'b0;
+    end else begin
+      mem_ce <= read_next | write_next;
+      mem_we <= write_next;
+      mask_wr_done <= mem_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_addr <= write_next ? mask_wr_index : next_cycle[MASK_INDEX_BITS-1:0];
+  end
+
+  // Rows at or above the mask count are dropped beside the memory
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= mem_ce & ~mem_we & (mem_addr < mask_count);
+    end
+  end
+
+  // First-row flag and row number beside the mask word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= '0;
+    end else begin
+      first_stage <= {first_stage[ROW_STAGES-2:0], history_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_stage <= {row_stage[ROW_STAGES-2:0], mem_addr};
+  end
+
+  assign first_row = first_stage[ROW_STAGES-1];
+  assign row = row_stage[ROW_STAGES-1];
+
+  // Result capture, none for the first two passes after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      capture <= running & (pass_cycle == CYCLE_BITS'(CAPTURE_CYCLE - 1)) & (passes == 2'd3);
+      res_valid <= capture;
+    end
+  end
+
+endmodule
