@@ -8,9 +8,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # place and route: laypnr takes OpenROAD's Tcl and command line
 PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
+# the same, stopping at anything dropped or guessed, such as a constraint that matches nothing
+PNR_STRICT ?= laypnr --no-guess -exit -no_init -no_splash -threads $(THREADS)
 
-# pictures only: laypnr draws none, so openroad reads a DEF offscreen
+# pictures: laypnr draws none, so openroad reads a DEF offscreen
 VIEW ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+# project checks on a DEF, in openroad without its GUI
+VIEW_BATCH ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # simulation
 SIM ?= poppy sim
