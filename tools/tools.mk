@@ -8,8 +8,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # place and route: laypnr takes OpenROAD's Tcl and command line
 PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
-# the same, stopping at anything dropped or guessed, such as a constraint that matches nothing
-PNR_STRICT ?= laypnr --no-guess -exit -no_init -no_splash -threads $(THREADS)
+# a gate script, stopping at anything dropped or guessed, such as a constraint that matches
+# nothing, and ending on its own checks alone: $(call PNR_STRICT,script.tcl)
+PNR_STRICT = STRICT_SCRIPT=$(1) laypnr --no-guess -exit -no_init -no_splash -threads $(THREADS) tools/strict.tcl
 
 # pictures: laypnr draws none, so openroad reads a DEF offscreen
 VIEW ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
