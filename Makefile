@@ -1,0 +1,169 @@
+# Parula-TSF build: the hardened partitions from RTL to placed layout and their views
+
+include tools/tools.mk
+-include flow/top/top.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+LIB_DIR := $(BUILD)/lib
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEVELS := tsf_slice tsf_aligner
+
+# RTL of each level: the design description's files less the macro models
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("macros/")))' designs/$(1).json 2>/dev/null)
+tsf_slice_RTL = $(or $(call design_files,tsf_slice),rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv rtl/tsf_ram_mask.sv $(wildcard rtl/tsf_slice*.sv))
+tsf_aligner_RTL = $(or $(call design_files,tsf_aligner),rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv rtl/tsf_ram_map.sv $(wildcard rtl/tsf_aligner*.sv))
+
+# Starting density of global placement, over the utilization of the floorplan
+tsf_slice_DENSITY = 0.62
+tsf_aligner_DENSITY = 0.66
+
+# Content signatures
+# A stage runs again when the bytes of its inputs or its settings change, not their
+# dates: each stage's .sig file is rewritten only when its hash moves.
+define signature
+	@mkdir -p $(dir $(1))
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+.PHONY: FORCE all libs clean-level ci bench checks $(LEVELS)
+
+all: $(LEVELS)
+
+# Run-time copies of the kit's libraries, unzipped
+LIB_SOURCES := $(filter-out %250407.lib.gz,$(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib*)))))
+libs: $(LIB_DIR)/.done
+$(LIB_DIR)/.done:
+	@mkdir -p $(LIB_DIR)
+	@for file in $(LIB_SOURCES); do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gunzip -c $$file > $(LIB_DIR)/$$name ;; *) cp $$file $(LIB_DIR)/$$name ;; esac; \
+	done
+	@touch $@
+
+# Stages of one partition
+# $(1) level
+define level_rules
+
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) PLACE_DENSITY=$$($(1)_DENSITY)
+$(1)_FLOW_COMMON := flow/common.tcl constraints/$(1).func.sdc
+
+# synthesis
+$(BUILD)/$(1)/synth.sig: FORCE
+	$$(call signature,$$@,$$($(1)_RTL) $(SYNTH_SCRIPT) constraints/$(1).func.sdc tools/tools.mk,$(1) $$($(1)_RTL))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sig | libs
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@printf '%s\n' $$($(1)_RTL) > $$(@D)/rtl_files.txt
+	@echo "synthesis of $(1)"
+	@$(SYNTH) $(SYNTH_SCRIPT) $(1) $$(@D)/synth $(LIB_DIR) constraints/$(1).func.sdc $$(@D)/rtl_files.txt \
+	  > $$(@D)/logs/1_synth.log 2>&1 || { tail -20 $$(@D)/logs/1_synth.log; exit 1; }
+	@cp $$(@D)/synth/synth.v $$@
+	@python3 scripts/vt_share.py $$@ > $$(@D)/reports/1_vt_share.rpt
+	@cat $$(@D)/reports/1_vt_share.rpt
+
+# floorplan
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/floorplan.tcl flow/$(1)/floorplan.tcl,)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sig $(BUILD)/$(1)/1_synth.v
+	$$(call run_stage,$(1),floorplan,2_floorplan)
+
+# power grid
+$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/pdn.tcl,)
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sig $(BUILD)/$(1)/2_floorplan.odb
+	$$(call run_stage,$(1),pdn,3_pdn)
+
+# scan flops
+$(BUILD)/$(1)/scan_swap.sig: $(BUILD)/$(1)/pdn.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/scan_swap.tcl,)
+$(BUILD)/$(1)/4_scan_swap.odb: $(BUILD)/$(1)/scan_swap.sig $(BUILD)/$(1)/3_pdn.odb
+	$$(call run_stage,$(1),scan_swap,4_scan_swap)
+
+# global placement, behind the strict gate on constraints, macros and supplies
+$(BUILD)/$(1)/global_place.sig: $(BUILD)/$(1)/scan_swap.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/check_placeable.tcl flow/global_place.tcl,$$($(1)_DENSITY))
+$(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/global_place.sig $(BUILD)/$(1)/4_scan_swap.odb
+	@echo "placement gate of $(1)"
+	@$$($(1)_ENV) $(call PNR_STRICT,flow/check_placeable.tcl) > $$(@D)/logs/5_check_placeable.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/5_check_placeable.log; exit 1; }
+	$$(call run_stage,$(1),global_place,5_global_place)
+
+# scan chains
+$(BUILD)/$(1)/stitch.sig: $(BUILD)/$(1)/global_place.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/scan_stitch.tcl,)
+$(BUILD)/$(1)/6_stitch.odb: $(BUILD)/$(1)/stitch.sig $(BUILD)/$(1)/5_global_place.odb
+	$$(call run_stage,$(1),scan_stitch,6_stitch)
+	@cat $$(@D)/reports/scan_chains.rpt
+
+# detailed placement, timing and picture
+$(BUILD)/$(1)/detail_place.sig: $(BUILD)/$(1)/stitch.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/detail_place.tcl flow/picture.tcl,)
+$(BUILD)/$(1)/7_detail_place.odb: $(BUILD)/$(1)/detail_place.sig $(BUILD)/$(1)/6_stitch.odb
+	$$(call run_stage,$(1),detail_place,7_detail_place)
+	@python3 scripts/vt_share.py $$(@D)/7_detail_place.v > $$(@D)/reports/7_vt_share.rpt
+	@cat $$(@D)/reports/7_summary.rpt $$(@D)/reports/7_vt_share.rpt
+	@DEF=$$(@D)/7_detail_place.def IMAGE=$$(@D)/7_detail_place.png $(VIEW) flow/picture.tcl \
+	  > $$(@D)/logs/7_picture.log 2>&1 || { tail -20 $$(@D)/logs/7_picture.log; exit 1; }
+
+# views for the top: LEF, and Liberty at each corner in a session of its own
+$(BUILD)/$(1)/abstract.sig: $(BUILD)/$(1)/detail_place.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/abstract.tcl,)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/abstract.sig $(BUILD)/$(1)/7_detail_place.odb
+	@mkdir -p $$(@D)
+	@grep -v 'set_driving_cell' constraints/$(1).func.sdc > $$(@D)/$(1).views.sdc
+	@for corner in SS TT FF; do \
+	  echo "views of $(1) at $$$$corner"; \
+	  $$($(1)_ENV) CORNER=$$$$corner VIEW_SDC=$$(@D)/$(1).views.sdc $(PNR) flow/abstract.tcl \
+	    > $$(@D)/../logs/8_abstract_$$$$corner.log 2>&1 || { tail -20 $$(@D)/../logs/8_abstract_$$$$corner.log; exit 1; }; \
+	done
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-scan-swap: $(BUILD)/$(1)/4_scan_swap.odb
+$(1)-global-place: $(BUILD)/$(1)/5_global_place.odb
+$(1)-stitch: $(BUILD)/$(1)/6_stitch.odb
+$(1)-detail-place: $(BUILD)/$(1)/7_detail_place.odb
+$(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
+$(1): $(1)-detail-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan-swap $(1)-global-place $(1)-stitch $(1)-detail-place $(1)-abstract
+
+endef
+
+# $(1) level, $(2) script, $(3) database
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(2) of $(1)"
+	@$($(1)_ENV) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+abstract: $(foreach level,$(LEVELS),$(level)-abstract)
+.PHONY: abstract
+
+# Floorplan and scan targets of every placed partition
+checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
+	@for level in $(LEVELS); do \
+	  $(VIEW_BATCH) flow/checks/targets.tcl $$level $(BUILD)/$$level/2_floorplan.def $(BUILD)/$$level/7_detail_place.def $(BUILD)/$$level/scan_chains.txt; \
+	done
+
+# Early sign-off of each partition on its placed DEF
+signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
+	$(SIGNOFF) run signoff/tsf_slice.toml --early $(BUILD)/tsf_slice/7_detail_place.def --out $(BUILD)/signoff-early-slice
+	$(SIGNOFF) run signoff/tsf_aligner.toml --early $(BUILD)/tsf_aligner/7_detail_place.def --out $(BUILD)/signoff-early-aligner
+.PHONY: signoff-early
+
+ci:
+	bash .ci/run
+
+clean-level:
+	rm -rf $(BUILD)/$(LEVEL)

@@ -1,0 +1,165 @@
+# Libraries, wire values and helpers shared by every stage of a partition
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set lib_dir $::env(LIB_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_names {fakeram_256x128 fakeregfile_64x64}
+
+set_thread_count $::env(THREADS)
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_names {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Timing views of one corner
+foreach vt {RVT LVT SLVT} {
+  foreach group {SIMPLE INVBUF AO OA SEQ} {
+    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_*.lib]
+  }
+}
+foreach macro $macro_names {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Cells the flow must not add
+set_dont_use {
+  *DFFHQx4_ASAP7* *DFFLQx4_ASAP7* *DFFASRHQN* *DHLx* *DLLx*
+  SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Reads a saved stage, or the netlist for the first one
+proc load_stage {stage} {
+  global build_dir level
+  read_db $build_dir/$stage.odb
+}
+
+proc read_constraints {} {
+  global level
+  read_sdc constraints/$level.func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
+
+# Pins of a list of ports spread evenly along one edge, from first to last
+# Layers alternate, so neighbours sit on different metals.
+proc place_port_row {ports edge from to layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count [llength $ports]
+  if {$count == 0} return
+  set step [expr {($to - $from) / double($count)}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Bits of a bus in ascending order, from the netlist's ports
+proc bus_ports {name {low ""} {high ""}} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend ports [list 0 $port]
+    } elseif {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]$" $port -> bit]} {
+      if {$low ne "" && ($bit < $low || $bit > $high)} continue
+      lappend ports [list $bit $port]
+    }
+  }
+  if {![llength $ports]} { error "no port named $name" }
+  lmap entry [lsort -integer -index 0 $ports] { lindex $entry 1 }
+}
+
+# Instances of one macro, by name
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Sum of standard cell area in square microns
+proc cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Macros must be placed, fixed, inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {[[ord::get_db_tech] getManufacturingGrid] > 0 ? [[ord::get_db_tech] getManufacturingGrid] : 1}]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {[llength $faults]} { error "illegal macros: [join $faults {; }]" }
+}
+
+# Every supply pin on its net
+proc check_supplies {} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins are not connected: [lrange $unconnected 0 9]"
+  }
+}
+
+# No timing endpoint may be left without a constraint
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set text [string trim [read [set channel [open $report]]]]
+  close $channel
+  if {$text ne ""} { error "constraints leave endpoints open, see $report" }
+}

@@ -1,0 +1,17 @@
+# Picture of a placed partition, read from its DEF
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/names" visible false
+save_image -resolution 0.08 $::env(IMAGE)
