@@ -3,7 +3,7 @@ Parula-TSF specification
 
 Parula-TSF finds straight track segments in one drift-tube superlayer of a barrel muon chamber. A superlayer has four staggered layers of 64 cells. The block takes the hits of the superlayer as four streams, one for each slice of 16 cells, corrects their drift times and writes them into a crossing map. Each of four slices compares a moving window of the map against up to 192 programmable masks, and the top level cancels ghosts and sends out the best eight segments of every pass. The mask rule (a track is found when N of the M layers of a mask are hit) and the overlap of neighbouring cells between slices follow the XFT Hardware Overview, section Finder FPGAs, subsection MASK SET.
 
-The block is built in ASAP7 for a 1.042 GHz core clock ``clk`` (0.959 ns, 26 times the 40.08 MHz crossing rate), with an AXI4-Lite port on ``axi_clk`` at half that rate. Ports, field layouts and registers are in doc/interface.rst.
+The block is built in ASAP7 for a 1.042 GHz core clock ``clk`` (0.959 ns, 26 times the 40.08 MHz crossing rate), with an AXI4-Lite port on ``axi_clk`` at half that rate. Ports, field layouts and registers are given in the Parula-TSF interface.
 
 Names and sizes
 ---------------
@@ -44,7 +44,7 @@ Strobe checks
     Once aligned, a strobe is expected in phase 0 of each crossing and must carry K. A phase 0 with no strobe counts STROBE_MISSING. A strobe in any other phase, or in phase 0 with another number, counts STROBE_MISMATCH and changes nothing. After four mismatched strobes with no matching one between them, the aligner is no longer aligned: it clears the map again and aligns on the first strobe presented 80 or more cycles after the fourth mismatch, as after a reset. The pass sequence restarts with that alignment.
 
 Hit path
-    A hit on stream k is dropped as DROP_SLICE when bits 29:28 of its word differ from k. Otherwise its offset is read from the calibration table (256 wires of 10 bits, indexed by layer and cell) and its crossing X is computed as in doc/interface.rst. Each stream has a four-entry queue into the masked write port of its slice's map memory, which sets one bit (row of X, bit 16 x layer + cell modulo 16).
+    A hit on stream k is dropped as DROP_SLICE when bits 29:28 of its word differ from k. Otherwise its offset is read from the calibration table (256 wires of 10 bits, indexed by layer and cell) and its crossing X is computed as the interface gives it (section Hit word). Each stream has a four-entry queue into the masked write port of its slice's map memory, which sets one bit (row of X, bit 16 x layer + cell modulo 16).
 
 Queue and read order
     The behaviour is given for the cycle in which a hit is presented; the pipeline inside adds the same delay to every step, so the order below is exact. In each cycle, first a presented hit enters its queue, or is dropped as DROP_FULL if the queue already holds four. Then, unless the cycle is phase 1 of a crossing, the head of the queue leaves it and is tested against the counter of that cycle. With d = (X - (K - L)) modulo 3,564, where L is the map latency of 16 crossings, the hit is written when 1 <= d <= 63, dropped as DROP_LATE when d = 0 or d >= 1782, and dropped as DROP_BEYOND when 64 <= d <= 1781. The row of crossing K - L is read in phase 0 of crossing K and counts as read in that cycle, and phase 1 is taken by the clear of that row, which writes zeros to the whole row. A hit therefore either reaches the map that is read for its crossing or is dropped and counted.
@@ -97,7 +97,7 @@ Selection and output
 Partition ports
 ---------------
 
-Every partition port is registered on the partition's side unless the table says otherwise, and the budgets for each are in the integration notes (doc/integration.rst).
+Every partition port is registered on the partition's side unless the table says otherwise, and the budget of each is given in the integration notes, section Partition budgets.
 
 .. list-table:: ``tsf_aligner``
    :header-rows: 1
@@ -186,3 +186,226 @@ Every partition port is registered on the partition's side unless the table says
      - in, in, out
      - 1, ``SLICE_CHAINS``, ``SLICE_CHAINS``
      - scan
+
+Pipeline and latency
+--------------------
+
+Two paths have fixed latencies, and neither can take a stage beyond them. Each stage below is one register. The edge column counts ``clk`` edges from the edge that reads the memory.
+
+.. list-table:: Map path, 4 cycles for every slice
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+     - placed
+   * - 0
+     - read of the row of crossing K - L in phase 0 of crossing K
+     - aligner
+     - ``u_mapS`` in the aligner's quadrant nearest slice s
+   * - 1
+     - register on the memory output
+     - aligner
+     - at the memory's pin edge
+   * - 2
+     - map register, 80 bits a slice with the neighbour cells
+     - aligner
+     - at the aligner edge that faces slice s
+   * - 3
+     - repeater register
+     - top
+     - in the strip along slice s's port edge
+   * - 4
+     - staging register
+     - slice
+     - along the port edge
+
+The neighbour cells are gathered between edges 1 and 2, where each map register reads the output registers of up to three memories. Two paths cross a boundary: the aligner's map register to the repeater (up to about 130 um inside the top) and the repeater to the staging register (one channel). All four slices have the same stages, which makes their latencies equal by construction rather than by balanced wires. The staging register is the first register of the history, and the history takes a whole group from it at the pass boundary.
+
+.. list-table:: Mask path, 5 cycles
+   :header-rows: 1
+
+   * - edge
+     - register
+     - placed
+   * - 0
+     - read of mask row r in pass cycle r
+     - ``u_masks``, along the slice edge opposite the port edge
+   * - 1
+     - register beside the memory, 128 bits
+     - at the memory's pin edge
+   * - 2
+     - one copy of the word for each phase row, PHASES x 128 bits
+     - along the memory's pin edge, one copy at the end of each row
+   * - 3
+     - layer-match register, 4 bits a unit
+     - in the unit
+   * - 4
+     - count and compare register
+     - in the unit
+   * - 5
+     - best register
+     - in the unit
+
+The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies spread along the memory's 84 um pin edge, and each copy drives the 16 units of its own phase row, which runs from the memory toward the port edge. The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
+
+The results leave the slice with ``res_valid`` and pass through the top's capture, ghost test, selection and output registers. That path has no fixed latency, and each step may take several cycles, since a pass allows 208.
+
+Number of phases
+----------------
+
+``PHASES`` is planned at 8 and may be set from 6 to 9. It is fixed after the first synthesis of the slice, from its cell count and its timing at SS against the outline below. The slice keeps 8 unless it cannot hold the outline or the mask path at 8, and then 7 is tried before 6. Each phase is one row of 16 compare units with its own copy of the mask word, and a phase taken away saves an eighth of the compare array. With fewer than eight phases the last one or two crossings of each group go untested (section Slice, Throughput). Nine phases test no crossing that eight miss, while they cost a ninth row and a wider result. We keep 9 as a tested size, not as a choice. All widths follow from ``tsf_pkg``, and the sizes 6 and 9 are elaborated and run in a short testbench outside sign-off.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long side east-west, built around a full-height spine of top-level logic. The aligner sits in the middle of the spine. The four slices stand in two rows of two on either side of it, each mirrored so that its port edge faces the spine across a 12 um channel. Slices 0 and 2 are on the west side (orientation MY), slices 1 and 3 on the east side (R0), with slices 0 and 1 in the south row. In a slice's own frame (R0) the port edge is the west edge.
+
+The spine holds the top logic. Along each slice's port edge runs a strip with that slice's repeater and capture registers. The AXI port and its logic are at the south end of the spine, the clock, reset and scan ports at the north end, and the segment output registers at the east side of the spine beside the channel between slices 1 and 3. Every bus between the aligner, the slices and the top logic crosses only one 12 um channel. The two long east-west routes are the hit inputs, from the west edge to the aligner along the channel between slices 0 and 2, and the segment output, from the spine to the east edge along the channel between slices 1 and 3. Each carries under 180 bits, and a 12 um channel has 250 M4 tracks and 187 M6 tracks. The channels carry routes only, and the buffers of these two routes sit in the spine at the channel's inner end.
+
+Sizes
+~~~~~
+
+The sizes below are first estimates, derived from the cell counts of the plan. They will be replaced by the figures of the first synthesis and the first floorplan, and each level's first floorplan reports its starting utilization against 48% and 54%. Utilization here is cell area over the core area less the macros and their keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slice
+     - aligner
+   * - cells
+     - 25,000, of which 6,200 scan flops
+     - 18,000, of which 3,500 scan flops
+   * - cell area
+     - 6,200 x 0.36 um2 (SDFHx1) + 18,800 x 0.11 um2 = 4,300 um2
+     - 3,500 x 0.36 um2 + 14,500 x 0.115 um2 = 2,950 um2
+   * - starting utilization
+     - 48% (the slice is wire-bound)
+     - 54%
+   * - row area
+     - 4,300 / 0.48 = 8,960 um2
+     - 2,950 / 0.54 = 5,460 um2
+   * - macros with a 2 um keep-out
+     - one fakeram_256x128 (16.72 x 84 um): 20.72 x 88 = 1,820 um2
+     - four fakeregfile_64x64 (8.36 x 28 um): 4 x 12.36 x 32 = 1,580 um2
+   * - core area
+     - 10,780 um2
+     - 7,040 um2
+   * - height
+     - 84 um of memory, 2 x 2 um keep-out and 2 x 2 um of rows: 92 um
+     - two pairs of memories, 2 x 32 um, with rows between and around: 80 um
+   * - width
+     - 10,780 / 92 = 117 um, taken as 118 um
+     - 7,040 / 80 = 88 um, taken as about 90 um
+
+The block follows from the slices. Its height is two slice rows, the channel between them and a 2 um margin at each edge, 2 x 92 + 12 + 2 x 2 = 200 um. The 2:1 outline makes it 400 um wide. The spine is what remains after two slices, two channels and the margins, 400 - 2 x 118 - 2 x 12 - 2 x 2 = 136 um. The aligner's 80 um height keeps its west edge (60 to 140 um) across the mouth of the hit channel (94 to 106 um).
+
+The top's own 11,000 cells, about 2,000 um2 with 3,000 scan flops, take about a tenth of the spine's 20,000 um2 that the aligner leaves. Two rows of 92 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
+
+.. list-table:: First placement (lower-left corner of the placed outline)
+   :header-rows: 1
+
+   * - instance
+     - x, y (um)
+     - size (um)
+     - orientation
+   * - ``u_slice0``
+     - 2, 2
+     - 118 x 92
+     - MY
+   * - ``u_slice1``
+     - 280, 2
+     - 118 x 92
+     - R0
+   * - ``u_slice2``
+     - 2, 106
+     - 118 x 92
+     - MY
+   * - ``u_slice3``
+     - 280, 106
+     - 118 x 92
+     - R0
+   * - ``u_aligner``
+     - 155, 60
+     - 90 x 80
+     - R0
+
+For example, a hit of stream 2 enters at the west edge near y = 100 um, crosses 118 um of channel between slices 0 and 2 and 23 um of spine, and reaches the aligner's west edge at x = 155 um.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+Every macro has its pins on one edge in M4, which faces the logic that talks to it, and a 2 um keep-out. In the slice, ``u_masks`` stands along the edge opposite the port edge with its pin edge facing the compare array. In the aligner, ``u_map0`` and ``u_map1`` form the south pair and ``u_map2`` and ``u_map3`` the north pair, and the two memories of a pair face each other across the logic between them, one of them mirrored. Each memory is then in the aligner's quadrant nearest its slice.
+
+A slice has all its signal pins on its port edge, in M4 and M6. The aligner has its hit inputs at the middle of its west edge, the map bits of slices 0 and 2 on its west edge and of slices 1 and 3 on its east edge, ``map_valid``, ``map_last`` and ``map_xing`` with the configuration and counter ports on its south edge, and ``rst_n`` and the scan ports on its north edge. The block's own pins are described in the integration notes.
+
+Layers
+~~~~~~
+
+The partitions route on M1 to M6, with signal pins on M4 and M6 and supply pins on M6. The top routes signals on M1 to M7. Chip-level buses that cross the block reserve one third of the M7 tracks, and a routing blockage covers every third M7 track over the whole outline. M8 and M9 carry the top's supply mesh. M7 runs north-south, which leaves the top no layer to cross a partition east-west. That is why every bus crosses a single channel.
+
+Clocks
+------
+
+``clk`` enters at the north end of the spine and ``axi_clk`` at the south end. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints give it its own port clock, with its rising edges on every other rising edge of ``clk`` and no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
+
+Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east side of the spine instead. With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route of about 130 um to the east pins.
+
+Every level builds its own tree. Each partition builds its tree from its clock pin, and the four slices, which share one layout, have one insertion delay between them. The top builds the ``clk`` tree so that each partition's clock pin is reached earlier than the top's registers by that partition's insertion delay, taken from its timing view, so that the mean arrival at the registers is the same at both levels. For example, if the top's registers see a mean arrival of 300 ps and the slice's timing view gives 220 ps from its clock pin to its registers, the top drives each slice's clock pin at 80 ps. Each memory is clocked from the register tree of its partition, balanced with the registers beside it.
+
+The ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains (the request and acknowledge toggles and the holding registers on both sides). Flat timing of both levels with extracted parasitics at SS and FF checks all of the above.
+
+Resets
+------
+
+Every reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top holds one reset register for each domain. ``rst_n`` is registered on ``clk`` and ``axi_rst_n`` on ``axi_clk``, and only the registered core reset goes on to the partitions, where it is registered again at the port edge like every other port. Each partition's reset then reaches its flops through a buffer tree that is timed as an ordinary one-cycle path.
+
+Control state is reset (counters, pointers, valid bits, toggles and the configuration registers). Data registers whose contents are not used before they are written need no reset, such as the history, the mask copies and the calibration table, and the sections above say which outputs are held back after a reset. The four-state reset simulation checks that no control output is unknown after either reset.
+
+Each domain can be reset alone. A core reset leaves the AXI domain running, and an AXI reset leaves the core and every setting as they are. The outcome at the ports is given in the interface (section Requests that meet), and the handshake rules in the section Top.
+
+Scan and clock gating
+---------------------
+
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's pins through the top as plain wires.
+
+.. list-table:: Chains, first estimates set in ``tsf_pkg``
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains
+     - flops a chain
+     - block pins
+   * - top
+     - 3,000
+     - ``TOP_CHAINS`` = 9
+     - about 330
+     - ``scan_in[8:0]``
+   * - aligner
+     - 3,500
+     - ``ALIGNER_CHAINS`` = 10
+     - about 350
+     - ``scan_in[18:9]``
+   * - each slice
+     - 6,200
+     - ``SLICE_CHAINS`` = 16
+     - about 390
+     - ``scan_in[34:19]`` for slice 0, then 16 more for each slice in order
+
+``scan_out`` follows the same order, and the 83 chains make ``CHAINS``. The counts are set again from the synthesized flops of each level. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
+
+Clock gates are instances of ``tsf_clock_gate``, a wrapper around ICGx1 whose test enable is ``scan_en``, so every gated register shifts. Gates cover the slice's history and staging registers, which load once a pass and once a crossing, its best and result registers, the aligner's calibration table, which changes only on a write, and the top's configuration registers.
+
+Power grid and IR drop
+----------------------
+
+The supplies are VDD and VSS. Each partition has rails on M1 and M2, straps on M5 and M6, and its supply pins on the M6 straps. The top has its own rails and straps under M7 in the spine and a mesh on M8 and M9 over the whole outline, with via stacks through M7 down to the partitions' M6 pins and to its own straps. The via stacks use only the M7 tracks that are not reserved.
+
+Static IR drop is at most 2% for each rail. The drops of the two levels add, so the limit is shared as 1.4% for the top and 0.6% for each partition. Each partition is analysed alone with its supply at its M6 pins, and the top with the partitions as loads. The analysis assumes 4 mW for each 256x128 macro and 1.5 mW for each 64x64 macro, and takes the logic's activity from the sustained workload of the testbench. The top is fed from bumps at a pitch of 50 um for each rail, as the integration notes give in full (section Power feed).
+
+Threshold voltages
+------------------
+
+Cells come from the RVT, LVT and SLVT libraries. SLVT cells are at most 25% of the cells of every level, each partition and the top's own cells counted apart, with tap, fill and decap cells left out of the count. The partition budgets were derived with RVT flops, the slowest that may be used.
