@@ -1,0 +1,226 @@
+# Parula-TSF top level: outline, partitions, channels, keep-outs and pins
+source [file dirname [info script]]/read.tcl
+read_verilog $::env(TOP_NETLIST)
+link_design parula_tsf
+read_sdc $::env(TOP_SDC)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# partitions by master
+set slices {}
+set aligner {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    tsf_slice { lappend slices $inst }
+    tsf_aligner { set aligner $inst }
+  }
+}
+if {[llength $slices] != 4 || $aligner eq ""} {
+  error "expected four tsf_slice and one tsf_aligner, found [llength $slices] and [llength $aligner]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set aligner_width [um [[$aligner getMaster] getWidth]]
+set aligner_height [um [[$aligner getMaster] getHeight]]
+
+# outline
+# The die is two slice rows and one channel high, plus an edge margin, and twice as wide as high.
+# Slices stand on a grid common to the M4 and M6 tracks, so that their pins meet the top's tracks,
+# and the channel between the rows is the widest that the grid allows.
+set site [lindex [lmap lib [[ord::get_db] getLibs] { $lib findSite asap7sc7p5t }] 0]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set pin_grid 0.192
+set channel_limit 12.0
+set margin [expr {4 * $row_height}]
+set south_y [expr {ceil($margin / $pin_grid) * $pin_grid}]
+set north_y [expr {floor(($south_y + $slice_height + $channel_limit) / $pin_grid) * $pin_grid}]
+set core_height [expr {ceil(($north_y + $slice_height - $margin) / $row_height - 1e-6) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# slices
+# West slices are mirrored (MY) and east ones are not, so every port edge faces the spine.
+# Slices 0 and 1 form the north row, 2 and 3 the south row.
+set east_x [expr {floor(($core_x1 - $slice_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set slice_places [list \
+  [list $core_x0 $north_y MY] \
+  [list $east_x $north_y R0] \
+  [list $core_x0 $south_y MY] \
+  [list $east_x $south_y R0]]
+foreach inst $slices place $slice_places {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# spine
+set spine_x0 [expr {$core_x0 + $slice_width + $channel_limit}]
+set spine_x1 [expr {$east_x - $channel_limit}]
+set spine_width [expr {$spine_x1 - $spine_x0}]
+if {$spine_width < $aligner_width + 2 * $channel_limit} {
+  error [format "spine of %.2f um cannot hold the %.2f um aligner" $spine_width $aligner_width]
+}
+
+# aligner in the middle of the spine
+set aligner_x [expr {round(($die_width - $aligner_width) / 2 / $site_width) * $site_width}]
+set aligner_y [expr {round(($die_height - $aligner_height) / 2 / $pin_grid) * $pin_grid}]
+place_macro -macro_name [$aligner getName] -location [list $aligner_x $aligner_y] -orientation R0
+
+foreach inst [concat $slices [list $aligner]] {
+  $inst setPlacementStatus FIRM
+}
+
+# channels
+# A channel is the gap between two partitions that face each other with no top-level rows between
+# them, here between the two slices of a column and between a slice's port edge and the spine.
+proc edges {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set channels {}
+foreach {north south} [list [lindex $slices 0] [lindex $slices 2] [lindex $slices 1] [lindex $slices 3]] {
+  lassign [edges $north] nx0 ny0 nx1 ny1
+  lassign [edges $south] sx0 sy0 sx1 sy1
+  lappend channels [list "[$north getName]/[$south getName]" [expr {$ny0 - $sy1}] $nx0 $sy1 $nx1 $ny0]
+}
+foreach inst $slices {
+  lassign [edges $inst] x0 y0 x1 y1
+  if {$x1 <= $spine_x0} {
+    lappend channels [list "[$inst getName]/spine" [expr {$spine_x0 - $x1}] $x1 $y0 $spine_x0 $y1]
+  } else {
+    lappend channels [list "[$inst getName]/spine" [expr {$x0 - $spine_x1}] $spine_x1 $y0 $x0 $y1]
+  }
+}
+foreach channel $channels {
+  lassign $channel name width
+  puts [format "channel %-20s %6.2f um" $name $width]
+  if {$width > $channel_limit + 1e-6 || $width < 0} {
+    error [format "channel %s is %.2f um, outside 0 to %.1f um" $name $width $channel_limit]
+  }
+}
+
+# taps and keep-outs
+set halo 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# plain channels
+# The channels carry only the buses that cross them, so no cell is placed there, and the taps
+# that tapcell put into them are taken out again.
+set plain [list \
+  [list [expr {$core_x0 + $slice_width}] $core_y0 $spine_x0 $core_y1] \
+  [list $spine_x1 $core_y0 $east_x $core_y1]]
+foreach channel [lrange $channels 0 1] {
+  lappend plain [lrange $channel 2 5]
+}
+set taps_removed 0
+foreach region $plain {
+  create_blockage -region $region
+  lassign [lmap value $region { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+      incr taps_removed
+    }
+  }
+}
+puts "taps removed from plain channels: $taps_removed"
+
+# pins
+# Pins of an edge alternate over its layers in the order given, each at least two of its own tracks
+# from the last pin on that layer, spread evenly from start to end.
+proc place_edge {edge layers names start end} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set count [llength $names]
+  set used {}
+  foreach layer $layers { dict set used $layer -1000000000 }
+  set step [expr {($end - $start) / double($count)}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set wanted [expr {max(round(($start + ($index + 0.5) * $step) * [$block getDbUnitsPerMicron]), [dict get $used $layer] + 2 * $pitch)}]
+    set track [lsearch -inline -integer -sorted -bisect $tracks $wanted]
+    if {$track < $wanted} { set track [lindex $tracks [expr {[lsearch -exact -integer $tracks $track] + 1}]] }
+    if {$track eq "" || $track > $end * [$block getDbUnitsPerMicron]} {
+      error "$edge edge: $count pins do not fit between $start and $end um"
+    }
+    dict set used $layer $track
+    set width [um [[$tech findLayer $layer] getWidth]]
+    set length 0.5
+    set at [um $track]
+    switch $edge {
+      west { place_pin -pin_name $name -layer $layer -location [list [expr {$length / 2}] $at] -pin_size [list $length $width] }
+      east { place_pin -pin_name $name -layer $layer -location [list [expr {[um [$die xMax]] - $length / 2}] $at] -pin_size [list $length $width] }
+      south { place_pin -pin_name $name -layer $layer -location [list $at [expr {$length / 2}]] -pin_size [list $width $length] }
+      north { place_pin -pin_name $name -layer $layer -location [list $at [expr {[um [$die yMax]] - $length / 2}]] -pin_size [list $width $length] }
+    }
+    incr index
+  }
+  puts [format "%-5s edge: %d pins on %s from %.3f to %.3f um" $edge $count [join $layers /] [expr {$start + 0.5 * $step}] [um [dict get $used [lindex $layers end]]]]
+}
+
+# port names of each bus, bit 0 first
+proc bus {args} {
+  set names {}
+  foreach pattern $args {
+    set bits [lmap term [[ord::get_db_block] getBTerms] { set name [$term getName]; if {![string match $pattern $name]} continue; set name }]
+    if {![llength $bits]} { error "no port matches $pattern" }
+    lappend names {*}[lsort -dictionary $bits]
+  }
+  return $names
+}
+
+# west: hits and crossing strobe, across the channel between slices 0 and 2
+set band_y0 [expr {$core_y0 + $slice_height + 0.5}]
+set band_y1 [expr {$north_y - 0.5}]
+place_edge west {M4 M6} [bus hit_valid* hit_data* xing_strobe xing_number*] $band_y0 $band_y1
+
+# east: segment output, across the channel between slices 1 and 3
+place_edge east {M4 M6} [bus seg_valid seg_xing* seg_data*] $band_y0 $band_y1
+
+# north: clock, reset and scan, at the north end of the spine
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+set north [bus scan_in* clk rst_n scan_en scan_out*]
+set half [expr {[llength $north] * 0.096 / 2 + 1}]
+place_edge north {M5} $north [expr {$spine_middle - $half}] [expr {$spine_middle + $half}]
+
+# south: AXI4-Lite, at the south end of the spine
+set south [bus s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_rst_n s_axi_ar* s_axi_r*]
+set half [expr {[llength $south] * 0.096 / 2 + 1}]
+place_edge south {M5} $south [expr {$spine_middle - $half}] [expr {$spine_middle + $half}]
+
+# figures
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "core %.3f x %.3f um, %.1f um2" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
+puts [format "spine %.3f um from x %.3f to %.3f" $spine_width $spine_x0 $spine_x1]
+foreach inst [concat $slices [list $aligner]] {
+  lassign [edges $inst] x0 y0 x1 y1
+  puts [format "%-10s %-11s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] $x0 $y0 $x1 $y1]
+}
+
+write_db $::env(RESULTS)/2_floorplan.odb

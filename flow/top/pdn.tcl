@@ -1,0 +1,102 @@
+# Parula-TSF top level: supply grid
+source [file dirname [info script]]/read.tcl
+read_db $::env(RESULTS)/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# top rails and their straps
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+
+# mesh
+# The M9 straps are pitched on multiples of three M7 tracks and centred on a free one, so that the
+# single column of each via stack through M7 stays off the tracks that the chip's buses keep.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set m7_first [expr {[lindex $m7_tracks 0] / double($dbu)}]
+set m7_pitch [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu)}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap 1.6
+set m9_pitch [expr {56 * 3 * $m7_pitch}]
+set m9_spacing [expr {17 * 3 * $m7_pitch - $strap}]
+set m9_offset [expr {$m7_first + (30 * 3 + 0.5) * $m7_pitch - $core_x0}]
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $strap -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+# Each partition brings its supply pins on M6, and the top's M9 straps reach them by via stacks.
+set partitions [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  $master getName
+}]]
+define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+
+pdngen -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt
+
+# chip bus reservation on M7
+# One M7 track in three is kept free over the whole outline for the chip's buses that cross the block.
+# The grid is built first, because the grid builder drops any via stack whose crossing touches an
+# obstruction. Stacks that land on a kept track (where a strap is cut by a partition's edge) are removed.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set m7_reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+proc kept_track {shape} {
+  upvar m7_tracks tracks m7_pitch pitch m7_reach reach
+  set first [expr {int(ceil(([$shape xMin] - $reach - [lindex $tracks 0]) / double($pitch)))}]
+  set last [expr {int(floor(([$shape xMax] + $reach - [lindex $tracks 0]) / double($pitch)))}]
+  for {set index $first} {$index <= $last} {incr index} {
+    if {$index % 3 == 2} { return 1 }
+  }
+  return 0
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    set stacks {}
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      foreach shape [$box getViaBoxes] {
+        if {[$shape getTechLayer] eq $m7 && [kept_track $shape]} { dict set stacks [$box getViaXY] 1 }
+      }
+    }
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [dict exists $stacks [$box getViaXY]]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "vias removed from kept M7 tracks: $removed"
+
+set m7_half [expr {[$m7 getWidth] / 2}]
+set die [$block getDieArea]
+set track_index 0
+set reserved 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  if {$track_index % 3 == 2} {
+    odb::dbObstruction_create $block $m7 [expr {$x - $m7_half}] [$die yMin] [expr {$x + $m7_half}] [$die yMax]
+    incr reserved
+  }
+  incr track_index
+}
+puts "M7 reservation: $reserved of $track_index tracks"
+
+write_db $::env(RESULTS)/3_pdn.odb
