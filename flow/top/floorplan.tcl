@@ -1,8 +1,8 @@
 # Parula-TSF top level: outline, partitions, channels, keep-outs and pins
-source [file dirname [info script]]/read.tcl
-read_verilog $::env(TOP_NETLIST)
-link_design parula_tsf
-read_sdc $::env(TOP_SDC)
+source flow/top/read.tcl
+read_verilog $build_dir/1_synth.v
+link_design $level
+read_constraints
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -46,6 +46,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -223,4 +224,5 @@ foreach inst [concat $slices [list $aligner]] {
   puts [format "%-10s %-11s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] $x0 $y0 $x1 $y1]
 }
 
-write_db $::env(RESULTS)/2_floorplan.odb
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

@@ -1,6 +1,6 @@
 # Parula-TSF top level: supply grid
-source [file dirname [info script]]/read.tcl
-read_db $::env(RESULTS)/2_floorplan.odb
+source flow/top/read.tcl
+load_stage 2_floorplan
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -47,7 +47,7 @@ set partitions [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078}
 
-pdngen -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt
+pdngen
 
 # chip bus reservation on M7
 # One M7 track in three is kept free over the whole outline for the chip's buses that cross the block.
@@ -99,4 +99,9 @@ foreach x [[$block findTrackGrid $m7] getGridX] {
 }
 puts "M7 reservation: $reserved of $track_index tracks"
 
-write_db $::env(RESULTS)/3_pdn.odb
+# Every supply pin on its net, and each net whole
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,51 @@
+# Parula-TSF top level: repair, detailed placement and the placed timing at the slow corner
+source flow/top/read.tcl
+load_stage 6_stitch
+read_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Repair once the chains load the flop outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing with ideal clocks, with the partitions by their slow views
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_checks -path_delay max -group_path_count 20 -format full_clock -fields {fanout capacitance slew} > $reports/7_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock > $reports/7_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt
+report_design_area > $reports/7_area.rpt
+
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set cell_area [cell_area]
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / [[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]
+  }
+}
+set summary [open $reports/7_summary.rpt w]
+puts $summary [format "setup_wns_ps %.1f" $setup_wns]
+puts $summary [format "setup_tns_ps %.1f" $setup_tns]
+puts $summary [format "hold_wns_ps %.1f" $hold_wns]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "partition_area_um2 %.1f" $macro_area]
+puts $summary [format "core_area_um2 %.1f" $core_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+close $summary
+
+write_db $build_dir/7_detail_place.odb
+write_def $build_dir/7_detail_place.def
+write_verilog $build_dir/7_detail_place.v

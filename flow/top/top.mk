@@ -1,0 +1,89 @@
+# Parula-TSF top level: synthesis with the partitions as black boxes, floorplan to detailed placement
+
+TOP := parula_tsf
+TOP_DIR := build/$(TOP)
+TOP_PARTITIONS := tsf_slice tsf_aligner
+TOP_RTL = rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv $(wildcard rtl/tsf_top_*.sv) rtl/$(TOP).sv
+TOP_VIEWS := $(foreach level,$(TOP_PARTITIONS),build/$(level)/views/$(level).lef)
+TOP_DENSITY = 0.55
+TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) LIB_DIR=build/lib THREADS=$(THREADS) \
+  PARTITION_VIEWS="$(foreach level,$(TOP_PARTITIONS),build/$(level)/views)" PLACE_DENSITY=$(TOP_DENSITY)
+TOP_COMMON := flow/common.tcl flow/top/read.tcl constraints/$(TOP).func.sdc
+
+# $(1) script, $(2) database
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "$(notdir $(basename $(1))) of $(TOP)"
+	@$(TOP_ENV) $(PNR) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# synthesis
+# The partitions enter as black boxes: a copy of each partition's own module, marked so.
+$(TOP_DIR)/synth.sig: FORCE
+	$(call signature,$@,$(TOP_RTL) $(foreach level,$(TOP_PARTITIONS),rtl/$(level).sv) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc tools/tools.mk,$(TOP_RTL))
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig | libs
+	@mkdir -p $(@D)/logs $(@D)/reports $(@D)/blackboxes
+	@for level in $(TOP_PARTITIONS); do \
+	  sed "s/^module $$level\b/(* blackbox *) module $$level/" rtl/$$level.sv > $(@D)/blackboxes/$$level.sv; \
+	done
+	@printf '%s\n' $(TOP_RTL) $(foreach level,$(TOP_PARTITIONS),$(TOP_DIR)/blackboxes/$(level).sv) > $(@D)/rtl_files.txt
+	@echo "synthesis of $(TOP)"
+	@$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(@D)/synth build/lib constraints/$(TOP).func.sdc $(@D)/rtl_files.txt \
+	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+	@cp $(@D)/synth/synth.v $@
+	@python3 scripts/vt_share.py $@ > $(@D)/reports/1_vt_share.rpt
+	@cat $(@D)/reports/1_vt_share.rpt
+
+# floorplan: outline from the partitions' abstracts, channels, keep-outs, pins
+$(TOP_DIR)/floorplan.sig: $(TOP_DIR)/synth.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/floorplan.tcl $(TOP_VIEWS),)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig $(TOP_DIR)/1_synth.v $(TOP_VIEWS)
+	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
+
+# supply grid and the M7 reservation
+$(TOP_DIR)/pdn.sig: $(TOP_DIR)/floorplan.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/pdn.tcl,)
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.sig $(TOP_DIR)/2_floorplan.odb
+	$(call top_stage,flow/top/pdn.tcl,3_pdn)
+
+# scan flops, by the partition flow's script
+$(TOP_DIR)/scan_swap.sig: $(TOP_DIR)/pdn.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/scan_swap.tcl,)
+$(TOP_DIR)/4_scan_swap.odb: $(TOP_DIR)/scan_swap.sig $(TOP_DIR)/3_pdn.odb
+	$(call top_stage,flow/scan_swap.tcl,4_scan_swap)
+
+# global placement
+$(TOP_DIR)/global_place.sig: $(TOP_DIR)/scan_swap.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/global_place.tcl,$(TOP_DENSITY))
+$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/global_place.sig $(TOP_DIR)/4_scan_swap.odb
+	$(call top_stage,flow/top/global_place.tcl,5_global_place)
+
+# the top's own scan chains
+$(TOP_DIR)/stitch.sig: $(TOP_DIR)/global_place.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/scan_stitch.tcl,)
+$(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/stitch.sig $(TOP_DIR)/5_global_place.odb
+	$(call top_stage,flow/top/scan_stitch.tcl,6_stitch)
+	@cat $(TOP_DIR)/reports/scan_chains.rpt
+
+# detailed placement, placed timing at SS and the picture
+$(TOP_DIR)/detail_place.sig: $(TOP_DIR)/stitch.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_place.tcl flow/top/image.tcl,)
+$(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/detail_place.sig $(TOP_DIR)/6_stitch.odb
+	$(call top_stage,flow/top/detail_place.tcl,7_detail_place)
+	@python3 scripts/vt_share.py $(TOP_DIR)/7_detail_place.v > $(TOP_DIR)/reports/7_vt_share.rpt
+	@cat $(TOP_DIR)/reports/7_summary.rpt $(TOP_DIR)/reports/7_vt_share.rpt
+	@PARTITION_LEFS="$(TOP_VIEWS)" IMAGE_DEF=$(TOP_DIR)/7_detail_place.def IMAGE=$(TOP_DIR)/7_detail_place.png \
+	  $(VIEW) flow/top/image.tcl > $(TOP_DIR)/logs/7_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/7_picture.log; exit 1; }
+
+# early sign-off of the top on its placed DEF
+signoff-early-top: $(TOP_DIR)/7_detail_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/7_detail_place.def --out build/signoff-early-top
+
+$(TOP)-synth: $(TOP_DIR)/1_synth.v
+$(TOP)-floorplan: $(TOP_DIR)/2_floorplan.odb
+$(TOP)-pdn: $(TOP_DIR)/3_pdn.odb
+$(TOP)-global-place: $(TOP_DIR)/5_global_place.odb
+$(TOP)-stitch: $(TOP_DIR)/6_stitch.odb
+$(TOP)-detail-place: $(TOP_DIR)/7_detail_place.odb
+$(TOP): $(TOP)-detail-place
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP) signoff-early-top
