@@ -48,12 +48,14 @@ The west pins are spread evenly over the mouth of the channel between slices 0 a
      - ``hit_valid[0]``, ``hit_data[0]`` to ``hit_data[31]``
    * - 34 to 66
      - ``hit_valid[1]``, ``hit_data[32]`` to ``hit_data[63]``
-   * - 67 to 99
-     - ``hit_valid[2]``, ``hit_data[64]`` to ``hit_data[95]``
-   * - 100 to 132
-     - ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
-   * - 133 to 145
+   * - 67 to 79
      - ``xing_strobe``, ``xing_number[0]`` to ``xing_number[11]``
+   * - 80 to 112
+     - ``hit_valid[2]``, ``hit_data[64]`` to ``hit_data[95]``
+   * - 113 to 145
+     - ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
+
+The west order is that of the aligner's hit pins on its own west edge, so the 145 wires run straight through the channel and the spine without crossing.
 
 .. list-table:: East edge, 173 pins
    :header-rows: 1
@@ -70,7 +72,7 @@ The west pins are spread evenly over the mouth of the channel between slices 0 a
 M7 reservation
 --------------
 
-The chip's buses may cross the block north-south on M7. One track in three is kept free for them over the whole outline, namely the first M7 track from the west edge and every third after it, on the kit's M7 grid of 64 nm pitch. In the first floorplan these are the tracks at x = 0.016 + 0.192 k um, 2,084 of the 6,250 tracks across 400 um. The block puts no shape on them, neither signal nor supply, and its abstract leaves them free of M7 obstruction. The other M7 tracks, and all of M1 to M6 and M8 and M9, belong to the block.
+The chip's buses may cross the block north-south on M7. One track in three is kept free for them over the whole outline, namely the third M7 track from the west edge and every third after it, on the kit's M7 grid of 64 nm pitch. These are the tracks at x = 0.144 + 0.192 k um, about 2,080 of the 6,250 tracks across 400 um. The block puts no shape on them, neither signal nor supply, and its abstract leaves them free of M7 obstruction. The other M7 tracks, and all of M1 to M6 and M8 and M9, belong to the block.
 
 Power feed
 ----------

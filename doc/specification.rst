@@ -303,32 +303,32 @@ The block follows from the slices. Its height is two slice rows, the channel bet
 
 The top's own 11,000 cells, about 2,000 um2 with 3,000 scan flops, take about a tenth of the spine's 20,000 um2 that the aligner leaves. Two rows of 92 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
 
-.. list-table:: First placement (lower-left corner of the placed outline)
+.. list-table:: Placement of the partitions
    :header-rows: 1
 
    * - instance
-     - x, y (um)
-     - size (um)
+     - side
+     - row
      - orientation
    * - ``u_slice0``
-     - 2, 2
-     - 118 x 92
+     - west
+     - south
      - MY
    * - ``u_slice1``
-     - 280, 2
-     - 118 x 92
+     - east
+     - south
      - R0
    * - ``u_slice2``
-     - 2, 106
-     - 118 x 92
+     - west
+     - north
      - MY
    * - ``u_slice3``
-     - 280, 106
-     - 118 x 92
+     - east
+     - north
      - R0
    * - ``u_aligner``
-     - 155, 60
-     - 90 x 80
+     - middle of the spine
+     - middle
      - R0
 
 For example, a hit of stream 2 enters at the west edge near y = 100 um, crosses 118 um of channel between slices 0 and 2 and 23 um of spine, and reaches the aligner's west edge at x = 155 um.
@@ -348,7 +348,7 @@ The partitions route on M1 to M6, with signal pins on M4 and M6 and supply pins 
 Clocks
 ------
 
-``clk`` enters at the north end of the spine and ``axi_clk`` at the south end. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints give it its own port clock, with its rising edges on every other rising edge of ``clk`` and no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
+``clk`` enters at the north end of the spine and ``axi_clk`` at the south end. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints declare it on its own port as ``clk`` divided by two, rising with every other rising edge of ``clk``, and put the two clocks in no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
 
 Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east side of the spine instead. With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route of about 130 um to the east pins.
 
