@@ -9,9 +9,4 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 0.08 $::env(IMAGE)
+save_image -resolution 0.15 $::env(IMAGE)
