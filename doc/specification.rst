@@ -254,7 +254,7 @@ The results leave the slice with ``res_valid`` and pass through the top's captur
 Number of phases
 ----------------
 
-``PHASES`` is planned at 8 and may be set from 6 to 9. It is fixed after the first synthesis of the slice, from its cell count and its timing at SS against the outline below. The slice keeps 8 unless it cannot hold the outline or the mask path at 8, and then 7 is tried before 6. Each phase is one row of 16 compare units with its own copy of the mask word, and a phase taken away saves an eighth of the compare array. With fewer than eight phases the last one or two crossings of each group go untested (section Slice, Throughput). Nine phases test no crossing that eight miss, while they cost a ninth row and a wider result. We keep 9 as a tested size, not as a choice. All widths follow from ``tsf_pkg``, and the sizes 6 and 9 are elaborated and run in a short testbench outside sign-off.
+``PHASES`` is planned at 8 and may be set from 6 to 9. It is fixed after the first synthesis of the slice, from its cell count and its timing at SS against the outline below. The slice keeps 8 unless its outline or the timing of its mask path fails at 8, and then 7 is tried before 6. Each phase is one row of 16 compare units with its own copy of the mask word, and a phase taken away saves an eighth of the compare array. With fewer than eight phases the last one or two crossings of each group go untested (section Slice, Throughput). Nine phases test no crossing that eight miss, while they cost a ninth row and a wider result. We keep 9 as a tested size, not as a choice. All widths follow from ``tsf_pkg``, and the sizes 6 and 9 are elaborated and run in a short testbench outside sign-off.
 
 Floorplan
 ---------
@@ -266,7 +266,7 @@ The spine holds the top logic. Along each slice's port edge runs a strip with th
 Sizes
 ~~~~~
 
-The sizes below are first estimates, derived from the cell counts of the plan. They will be replaced by the figures of the first synthesis and the first floorplan, and each level's first floorplan reports its starting utilization against 48% and 54%. Utilization here is cell area over the core area less the macros and their keep-out.
+The sizes below are first estimates, derived from estimated cell counts. They will be replaced by the figures of the first synthesis and the first floorplan, and each level's first floorplan reports its starting utilization against 48% and 54%. Utilization here is cell area over the core area less the macros and their keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +352,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east side of the spine instead. With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route of about 130 um to the east pins.
 
-Every level builds its own tree. Each partition builds its tree from its clock pin, and the four slices, which share one layout, have one insertion delay between them. The top builds the ``clk`` tree so that each partition's clock pin is reached earlier than the top's registers by that partition's insertion delay, taken from its timing view, so that the mean arrival at the registers is the same at both levels. For example, if the top's registers see a mean arrival of 300 ps and the slice's timing view gives 220 ps from its clock pin to its registers, the top drives each slice's clock pin at 80 ps. Each memory is clocked from the register tree of its partition, balanced with the registers beside it.
+Every level builds its own tree. Each partition builds its tree from its clock pin, and the four slices, which share one layout, have one insertion delay between them. The top builds the ``clk`` tree to reach each partition's clock pin earlier than the top's registers by that partition's insertion delay, taken from its timing view. The mean arrival at the registers is then the same at both levels. For example, if the top's registers see a mean arrival of 300 ps and the slice's timing view gives 220 ps from its clock pin to its registers, the top drives each slice's clock pin at 80 ps. Each memory is clocked from the register tree of its partition, balanced with the registers beside it.
 
 The ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains (the request and acknowledge toggles and the holding registers on both sides). Flat timing of both levels with extracted parasitics at SS and FF checks all of the above.
 
