@@ -1,7 +1,7 @@
 Parula-TSF interface
 ====================
 
-This page gives what is seen at the block's ports and registers. The behaviour behind it is in the specification (doc/specification.rst). Every time below is in cycles of ``clk``, and an input is said to be presented in a cycle when it is sampled at the rising edge that ends that cycle.
+This page gives what is seen at the block's ports and registers. The behaviour behind it is in the Parula-TSF specification. Every time below is in cycles of ``clk``, and an input is said to be presented in a cycle when it is sampled at the rising edge that ends that cycle.
 
 Ports
 -----
@@ -154,7 +154,7 @@ Slots are filled best first and an empty slot is all zeros. The order and the gh
 Register map
 ------------
 
-Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are ignored. Every register is held on the core side and reset by the core reset; the AXI reset alone changes none of them.
+Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are ignored. Every register is held on the core side. The core reset sets each to the value in the reset column, and the calibration table behind CAL_OFFSET keeps its contents. The AXI reset alone changes none of them.
 
 .. list-table::
    :header-rows: 1
