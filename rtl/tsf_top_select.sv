@@ -22,6 +22,7 @@ module tsf_top_select
   localparam int TOTAL = SLICES * ANCHORS;
   localparam int ANCHOR_BITS = $clog2(TOTAL);
   localparam int SLOT_BITS = $clog2(SEGMENTS);
+  localparam int GROUPS = TOTAL / 8;
 
   logic loading;
   logic picking;
@@ -50,7 +51,19 @@ module tsf_top_select
   end
 
   assign last_bucket = ~bucket_quality & (bucket_phase == PHASE_BITS'(PHASES - 1));
-  assign lowest = remaining & (~remaining + 1'b1);
+  // Lowest anchor left, found by groups of eight to keep the loop short
+  always_comb begin
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] group_first;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |remaining[g*8 +: 8];
+    end
+    group_first = first_of(group_any);
+    for (int g = 0; g < GROUPS; g++) begin
+      lowest[g*8 +: 8] = first_of(remaining[g*8 +: 8]) & {8{group_first[g]}};
+    end
+  end
+
   assign slots_full = picks[SLOT_BITS];
 
   // Bucket walk
@@ -143,5 +156,16 @@ module tsf_top_select
   for (genvar i = 0; i < SEGMENTS; i++) begin : g_slot
     assign slots[i] = filled[i] ? words[i] : '0;
   end
+
+  function automatic logic [7:0] first_of(input logic [7:0] bits);
+    logic seen;
+    logic [7:0] first;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      first[i] = bits[i] & ~seen;
+      seen = seen | bits[i];
+    end
+    return first;
+  endfunction
 
 endmodule
