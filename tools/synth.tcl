@@ -53,7 +53,10 @@ set_reset_inputs rst_n
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # Functional constraints
+# Synthesis aims with a late derate 5% over that of layout, to leave room for the
+# wires and scan flops that placement adds.
 read_sdc -read_dir /opt/signoff $sdc
+set_timing_derate -late 1.10
 
 # Build
 synthesize -effort medium -stages $out_dir/stages
