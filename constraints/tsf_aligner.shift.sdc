@@ -1,8 +1,7 @@
 # Aligner partition, scan shift mode (ps, fF)
 
 # Shift clock
-set period 10000
-create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,13 +20,36 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
 
-# Port budgets, as in the functional mode in shares of the period
+# Port budgets, from the mean clock arrival at the aligner's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.60 * $period}]
 
-set data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
-set_input_delay {*}$outside -max $budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Hits and strobe from the block's west pins, unregistered in the top
+set hit_inputs [get_ports {hit_valid[*] hit_data[*] xing_strobe xing_number[*]}]
+set_input_delay {*}$outside -max 780 $hit_inputs
+set_input_delay {*}$outside -min 0 $hit_inputs
+
+# Reset, calibration and counter selects from the spine
+set spine_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*] cal_rd_index[*] count_select[*]}]
+set_input_delay {*}$outside -max 660 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+# Read-back and status to the top's read select
+set status_outputs [get_ports {cal_rd_data[*] count_value[*] aligned}]
+set_output_delay {*}$outside -max 630 $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+# Map control to the repeaters of all four slices and the top's pass logic
+set map_control [get_ports {map_valid map_last map_xing[*]}]
+set_output_delay {*}$outside -max 530 $map_control
+set_output_delay {*}$outside -min 0 $map_control
+
+# Map bits to each slice's repeater registers
+set_output_delay {*}$outside -max 470 [get_ports {map_bits[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {map_bits[*]}]
+
+# Scan ports, half the shift period on each side
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

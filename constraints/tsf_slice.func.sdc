@@ -1,8 +1,7 @@
 # Slice partition, functional mode (ps, fF)
 
 # Core clock
-set period 959
-create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk -period 959 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,31 +20,31 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
 
-# Port budgets against the mean clock arrival at the slice's registers
-# Every port is registered on both sides, with the top's repeater one clock away,
-# so the top keeps 60% of the period and the slice 40%.
+# Port budgets, from the mean clock arrival at the slice's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.60 * $period}]
 
-# Map from the top's repeater registers
+# Map from the top's repeater registers across the channel
 set map_inputs [get_ports {map_valid map_last map_bits[*]}]
-set_input_delay {*}$outside -max $budget $map_inputs
+set_input_delay {*}$outside -max 510 $map_inputs
 set_input_delay {*}$outside -min 0 $map_inputs
 
-# Configuration and mask writes from the top's core registers
-set config_inputs [get_ports {rst_n cfg_threshold4 cfg_mask_count[*] mask_wr_valid mask_wr_index[*] mask_wr_data[*]}]
-set_input_delay {*}$outside -max $budget $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+# Reset, configuration and mask writes from the spine
+set spine_inputs [get_ports {rst_n cfg_threshold4 cfg_mask_count[*] mask_wr_valid mask_wr_index[*] mask_wr_data[*]}]
+set_input_delay {*}$outside -max 660 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
 
-# Results and the write answer to the top's capture registers
-set result_outputs [get_ports {res_valid res_data[*] mask_wr_done}]
-set_output_delay {*}$outside -max $budget $result_outputs
+# Results to the top's capture registers at the port edge
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
-# Scan ports, idle here
-set scan_ports_in [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max $budget $scan_ports_in
-set_input_delay {*}$outside -min 0 $scan_ports_in
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+# Write answer to the mask write unit in the spine
+set_output_delay {*}$outside -max 630 [get_ports mask_wr_done]
+set_output_delay {*}$outside -min 0 [get_ports mask_wr_done]
+
+# Scan ports, idle while the enable is low
+set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 630 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 set reports $build_dir/reports
 report_checks -path_delay max -group_path_count 20 -format full_clock -fields {fanout capacitance slew} > $reports/7_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock > $reports/7_hold.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 10 -format full_clock > $reports/7_setup_internal.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt
 
 set setup_wns [worst_slack -max]
