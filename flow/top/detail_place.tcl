@@ -21,6 +21,12 @@ report_checks -path_delay max -group_path_count 20 -format full_clock -fields {f
 report_checks -path_delay min -group_path_count 10 -format full_clock > $reports/7_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt
 report_design_area > $reports/7_area.rpt
+check_setup -verbose > $reports/7_check_setup.rpt
+
+# Port paths of each edge
+report_checks -path_delay max -from [get_ports {hit_* xing_*}] -format full_clock > $reports/7_west.rpt
+report_checks -path_delay max -to [get_ports seg_*] -format full_clock > $reports/7_east.rpt
+report_checks -path_delay max -through [get_ports s_axi_*] -format full_clock > $reports/7_south.rpt
 
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]

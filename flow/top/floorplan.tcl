@@ -147,41 +147,45 @@ foreach region $plain {
 puts "taps removed from plain channels: $taps_removed"
 
 # pins
-# Pins of an edge alternate over its layers in the order given, each at least two of its own tracks
-# from the last pin on that layer, spread evenly from start to end.
+# The slots of an edge are every second track of each of its layers between start and end, in
+# order along the edge, and the pins take slots spread evenly over them in the order given.
 proc place_edge {edge layers names start end} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set count [llength $names]
-  set used {}
-  foreach layer $layers { dict set used $layer -1000000000 }
-  set step [expr {($end - $start) / double($count)}]
-  set index 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+  set slots {}
+  foreach layer $layers {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
-    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-    set wanted [expr {max(round(($start + ($index + 0.5) * $step) * [$block getDbUnitsPerMicron]), [dict get $used $layer] + 2 * $pitch)}]
-    set track [lsearch -inline -integer -sorted -bisect $tracks $wanted]
-    if {$track < $wanted} { set track [lindex $tracks [expr {[lsearch -exact -integer $tracks $track] + 1}]] }
-    if {$track eq "" || $track > $end * [$block getDbUnitsPerMicron]} {
-      error "$edge edge: $count pins do not fit between $start and $end um"
+    set index 0
+    foreach track $tracks {
+      if {$track >= $start * $dbu && $track <= $end * $dbu && $index % 2 == 0} {
+        lappend slots [list $track $layer]
+      }
+      if {$track >= $start * $dbu} { incr index }
     }
-    dict set used $layer $track
-    set width [um [[$tech findLayer $layer] getWidth]]
-    set length 0.5
-    set at [um $track]
+  }
+  set slots [lsort -integer -index 0 $slots]
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    error "$edge edge: $count pins, [llength $slots] slots between $start and $end um"
+  }
+  set length 0.5
+  set index 0
+  foreach name $names {
+    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] track layer
+    set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+    set at [expr {$track / double($dbu)}]
     switch $edge {
       west { place_pin -pin_name $name -layer $layer -location [list [expr {$length / 2}] $at] -pin_size [list $length $width] }
-      east { place_pin -pin_name $name -layer $layer -location [list [expr {[um [$die xMax]] - $length / 2}] $at] -pin_size [list $length $width] }
+      east { place_pin -pin_name $name -layer $layer -location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $at] -pin_size [list $length $width] }
       south { place_pin -pin_name $name -layer $layer -location [list $at [expr {$length / 2}]] -pin_size [list $width $length] }
-      north { place_pin -pin_name $name -layer $layer -location [list $at [expr {[um [$die yMax]] - $length / 2}]] -pin_size [list $width $length] }
+      north { place_pin -pin_name $name -layer $layer -location [list $at [expr {[$die yMax] / double($dbu) - $length / 2}]] -pin_size [list $width $length] }
     }
     incr index
   }
-  puts [format "%-5s edge: %d pins on %s from %.3f to %.3f um" $edge $count [join $layers /] [expr {$start + 0.5 * $step}] [um [dict get $used [lindex $layers end]]]]
+  puts [format "%-5s edge: %d pins on %s in %d slots from %.3f to %.3f um" $edge $count [join $layers /] [llength $slots] $start $end]
 }
 
 # port names of each bus, bit 0 first

@@ -34,7 +34,7 @@ add_pdn_stripe -grid top -layer M9 -width $strap -spacing $m9_spacing -pitch $m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078} -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
@@ -45,7 +45,7 @@ set partitions [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   $master getName
 }]]
 define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078} -dont_use_vias M7_M6widePWR1p152
 
 pdngen
 

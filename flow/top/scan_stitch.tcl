@@ -1,28 +1,40 @@
 # Parula-TSF top level: the top's own scan chains, stitched by location
 # The scan bus also carries the partitions' chains, which the RTL wires through, so only
-# the ports that reach no partition are stitched here.
+# the ports that the RTL leaves to the top are stitched here.
 source flow/top/read.tcl
 load_stage 5_global_place
 
 set block [ord::get_db_block]
 set max_chain_length 400
 
-# Top chain ports: inputs that nothing reads yet, outputs tied low in the RTL
-proc partition_pins {net} {
-  if {$net eq "NULL"} { return 0 }
-  llength [lmap iterm [$net getITerms] { if {![[[$iterm getInst] getMaster] isBlock]} continue; set iterm }]
+# Top chain ports: inputs that nothing reads yet, and outputs that the RTL ties low
+# A port is tied low when a tie cell drives it, directly or through buffers.
+proc tied_low {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match TIELO* $master]} { return 1 }
+    if {![string match BUF* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 set chain_inputs {}
 foreach port [bus_ports scan_in] {
-  if {![partition_pins [[$block findBTerm $port] getNet]]} { lappend chain_inputs $port }
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} { lappend chain_inputs $port }
 }
 set chain_outputs {}
 foreach port [bus_ports scan_out] {
-  if {![partition_pins [[$block findBTerm $port] getNet]]} { lappend chain_outputs $port }
+  if {[tied_low [[$block findBTerm $port] getNet]]} { lappend chain_outputs $port }
 }
 set chains [llength $chain_inputs]
 if {$chains == 0 || $chains != [llength $chain_outputs]} {
-  error "top scan ports: $chains inputs and [llength $chain_outputs] outputs reach no partition"
+  error "top scan ports: $chains unread inputs and [llength $chain_outputs] outputs tied low"
 }
 
 # Flops of the top
