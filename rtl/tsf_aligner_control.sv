@@ -2,7 +2,7 @@
 // The counter state for the cycle in which a strobe is presented is formed two cycles later and is then handed
 // down a short pipeline, so that the hit path and the queues see the counter of their own cycle of presentation.
 // After a reset or an alignment loss the four map memories are cleared row by row, and the counter aligns on the
-// first strobe that comes ALIGN_WAIT cycles or more later.
+// first strobe that comes once that clear is done.
 module tsf_aligner_control
   import tsf_pkg::*;
 (
@@ -29,6 +29,8 @@ module tsf_aligner_control
   output logic [5:0]           wipe_row
 );
 
+  // A strobe aligns after 72 unaligned cycles, 71 after a reset ends since the reset register takes one. The
+  // 64-row clear is then done, and both counts stay inside the window in which alignment is left free.
   localparam int ALIGN_WAIT = 72;
   localparam int IDLE_BITS = 7;
   localparam int CYCLE_BITS = 5;
@@ -52,18 +54,18 @@ module tsf_aligner_control
     number_in_q <= xing_number;
   end
 
-  // strobe number modulo the orbit, and the number before it
+  // strobe number modulo the orbit, and the one before it
   logic                 number_over;
-  logic                 number_first;
+  logic                 number_zero;
   logic [XING_BITS-1:0] number_orbit;
   logic [XING_BITS-1:0] number_before;
 
   assign number_over = number_in_q >= XING_BITS'(ORBIT);
-  assign number_first = (number_in_q == '0) || (number_in_q == XING_BITS'(ORBIT));
+  assign number_zero = (number_in_q == '0) || (number_in_q == XING_BITS'(ORBIT));
   assign number_orbit = number_over ? number_in_q - XING_BITS'(ORBIT) : number_in_q;
 
   always_comb begin
-    if (number_first) begin
+    if (number_zero) begin
       number_before = LAST_XING;
     end else if (number_over) begin
       number_before = number_in_q - XING_BITS'(ORBIT + 1);
@@ -90,13 +92,13 @@ module tsf_aligner_control
   end
 
   // counter state
-  logic                       aligned_q;
+  logic                  aligned_q;
   logic [CYCLE_BITS-1:0] phase_q;
-  logic [XING_BITS-1:0]       xing_q;
-  logic [5:0]                 row_q;
-  logic [1:0]                 mismatches_q;
-  logic [IDLE_BITS-1:0]       idle_q;
-  logic [GROUP_BITS-1:0]      group_q;
+  logic [XING_BITS-1:0]  xing_q;
+  logic [5:0]            row_q;
+  logic [1:0]            mismatches_q;
+  logic [IDLE_BITS-1:0]  idle_q;
+  logic [GROUP_BITS-1:0] group_q;
 
   // this cycle of the counter
   logic                 align;
@@ -226,14 +228,14 @@ module tsf_aligner_control
   assign aligned = first_aligned_q;
 
   // second frame: the crossing that is read and the row offsets that the hit path needs
-  logic                 late_half;
+  logic                 past_latency;
   logic [XING_BITS-1:0] read_xing_now;
   logic [XING_BITS-1:0] read_complement_now;
   logic [5:0]           row_offset_now;
 
-  assign late_half = first_xing_q >= XING_BITS'(MAP_LATENCY);
-  assign read_xing_now = late_half ? first_xing_q - XING_BITS'(MAP_LATENCY) : first_xing_q + XING_BITS'(ORBIT - MAP_LATENCY);
-  assign read_complement_now = late_half ? XING_BITS'(ORBIT + MAP_LATENCY) - first_xing_q : XING_BITS'(MAP_LATENCY) - first_xing_q;
+  assign past_latency = first_xing_q >= XING_BITS'(MAP_LATENCY);
+  assign read_xing_now = past_latency ? first_xing_q - XING_BITS'(MAP_LATENCY) : first_xing_q + XING_BITS'(ORBIT - MAP_LATENCY);
+  assign read_complement_now = past_latency ? XING_BITS'(ORBIT + MAP_LATENCY) - first_xing_q : XING_BITS'(MAP_LATENCY) - first_xing_q;
   assign row_offset_now = first_row_q - read_xing_now[5:0];
 
   logic       second_aligned_q;

@@ -48,11 +48,11 @@ module tsf_aligner_hit
   end
 
   // slice check and calibration lookup
-  logic [1:0]           layer_a;
-  logic [5:0]           cell_a;
-  logic [XING_BITS-1:0] crossing_a;
+  logic [1:0]            layer_a;
+  logic [5:0]            cell_a;
+  logic [XING_BITS-1:0]  crossing_a;
   logic [DRIFT_BITS-1:0] drift_a;
-  logic                 slice_ok_a;
+  logic                  slice_ok_a;
 
   assign layer_a = data_a[31:30];
   assign cell_a = data_a[29:24];
@@ -111,9 +111,9 @@ module tsf_aligner_hit
   end
 
   // crossing modulo the orbit
-  logic                         coarse_under;
-  logic                         coarse_over;
-  logic [XING_BITS-1:0]          coarse_orbit;
+  logic                 coarse_under;
+  logic                 coarse_over;
+  logic [XING_BITS-1:0] coarse_orbit;
 
   assign coarse_under = coarse_c < 0;
   assign coarse_over = coarse_c >= $signed(COARSE_BITS'(ORBIT));

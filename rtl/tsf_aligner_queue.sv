@@ -123,7 +123,7 @@ module tsf_aligner_queue
     end
   end
 
-  // memory ports, the clear before the queue
+  // memory ports, the clear first
   logic [63:0] wire_mask;
 
   always_comb begin
