@@ -153,8 +153,10 @@ abstract: $(foreach level,$(LEVELS),$(level)-abstract)
 # Floorplan and scan targets of every placed partition
 checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 	@for level in $(LEVELS); do \
-	  $(VIEW_BATCH) flow/checks/targets.tcl $$level $(BUILD)/$$level/2_floorplan.def $(BUILD)/$$level/7_detail_place.def $(BUILD)/$$level/scan_chains.txt; \
-	done
+	  LEVEL=$$level FLOORPLAN_DEF=$(BUILD)/$$level/2_floorplan.def PLACED_DEF=$(BUILD)/$$level/7_detail_place.def \
+	    $(VIEW_BATCH) flow/checks/targets.tcl > $(BUILD)/$$level/reports/targets.rpt 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)' $(BUILD)/$$level/reports/targets.rpt; \
+	done; exit $${failed:-0}
 
 # Early sign-off of each partition on its placed DEF
 signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
