@@ -38,10 +38,10 @@ Aligner
 -------
 
 Crossing counter and alignment
-    The aligner keeps its own crossing counter K and a cycle count within the crossing, phase 0 to 25. After the core reset the aligner clears all 64 rows of its four map memories. It drops every hit, counted as DROP_UNALIGNED, until it is aligned. A strobe presented in the first 64 cycles after the reset ends is ignored and not counted, and the first strobe presented from cycle 80 on aligns the counter (a strobe in cycles 64 to 79 may or may not align it). On alignment the cycle of that strobe becomes phase 0 of crossing N, where N is its ``xing_number``, and REALIGN counts one. From then on the counter advances every 26 cycles, so rows are read and cleared in strict order whatever the strobe does.
+    The aligner keeps its own crossing counter K and a cycle count within the crossing, phase 0 to 25. After the core reset the aligner clears all 64 rows of its four map memories. It drops every hit, counted as DROP_UNALIGNED whatever its slice bits, until it is aligned. A hit presented in the cycle of the aligning strobe is taken as aligned. A strobe presented in the first 64 cycles after the reset ends is ignored and not counted, and the first strobe presented from cycle 80 on aligns the counter (a strobe in cycles 64 to 79 may or may not align it). On alignment the cycle of that strobe becomes phase 0 of crossing N, where N is its ``xing_number``, and REALIGN counts one. From then on the counter advances every 26 cycles, so rows are read and cleared in strict order whatever the strobe does.
 
 Strobe checks
-    Once aligned, a strobe is expected in phase 0 of each crossing and must carry K. A phase 0 with no strobe counts STROBE_MISSING. A strobe in any other phase, or in phase 0 with another number, counts STROBE_MISMATCH and changes nothing. After four mismatched strobes with no matching one between them, the aligner is no longer aligned: it clears the map again and aligns on the first strobe presented 80 or more cycles after the fourth mismatch, as after a reset. The pass sequence restarts with that alignment.
+    Once aligned, a strobe is expected in phase 0 of each crossing and must carry K (a ``xing_number`` of 3,564 or more is taken modulo 3,564, for alignment too). A phase 0 with no strobe counts STROBE_MISSING. A strobe in any other phase, or in phase 0 with another number, counts STROBE_MISMATCH and changes nothing. After four mismatched strobes with no matching one between them, the aligner is no longer aligned from the cycle after the fourth: hits still waiting in the queues are discarded without being counted, and it clears the map again and aligns on the first strobe presented 80 or more cycles after the fourth mismatch, as after a reset. The pass sequence restarts with that alignment.
 
 Hit path
     A hit on stream k is dropped as DROP_SLICE when bits 29:28 of its word differ from k. Otherwise its offset is read from the calibration table (256 wires of 10 bits, indexed by layer and cell) and its crossing X is computed as the interface gives it (section Hit word). Each stream has a four-entry queue into the masked write port of its slice's map memory, which sets one bit (row of X, bit 16 x layer + cell modulo 16).
