@@ -16,10 +16,13 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $vt_libraries
 
-# Macros last, typical view only
+# Macros last, typical view only, then any views that the caller names
 set macro_names {fakeram_256x128 fakeregfile_64x64}
 foreach macro $macro_names {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {[info exists ::env(EXTRA_LIBERTY)]} {
+  foreach view $::env(EXTRA_LIBERTY) { read_liberty $view }
 }
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
@@ -49,7 +52,7 @@ set_design_rules -same_polarity
 # Design
 set sources [split [string trim [read [open $file_list]]] "\n"]
 read_rtl -top $level {*}$sources
-set_reset_inputs rst_n
+set_reset_inputs [expr {[info exists ::env(RESET_INPUTS)] ? $::env(RESET_INPUTS) : "rst_n"}]
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # Functional constraints

@@ -20,8 +20,9 @@ VIEW_BATCH ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 # simulation
 SIM ?= poppy sim
 
-# equivalence: a job file per level, under tools/equiv/
-EQUIV ?= eqcheck --threads $(THREADS) --config
+# equivalence of a placed netlist with the RTL, from a job file per level under tools/equiv/:
+# $(EQUIV) LEVEL NETLIST WORK_DIR RTL_FILES..
+EQUIV ?= THREADS=$(THREADS) LIB_DIR=build/lib tools/equiv.sh
 
 # sign-off
 SIGNOFF ?= signoff
