@@ -124,6 +124,11 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/abstract.sig $(BUILD)/$(1)/7_detail_
 	    > $$(@D)/../logs/8_abstract_$$$$corner.log 2>&1 || { tail -20 $$(@D)/../logs/8_abstract_$$$$corner.log; exit 1; }; \
 	done
 
+# equivalence of the stitched netlist with the RTL
+$(1)-equiv: $(BUILD)/$(1)/6_stitch.odb
+	@echo "equivalence of $(1)"
+	@$(EQUIV) $(1) $(BUILD)/$(1)/6_stitch.v $(BUILD)/ci/equiv-$(1) $$($(1)_RTL)
+
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
@@ -133,7 +138,7 @@ $(1)-stitch: $(BUILD)/$(1)/6_stitch.odb
 $(1)-detail-place: $(BUILD)/$(1)/7_detail_place.odb
 $(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
 $(1): $(1)-detail-place
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan-swap $(1)-global-place $(1)-stitch $(1)-detail-place $(1)-abstract
+.PHONY: $(1)-equiv $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan-swap $(1)-global-place $(1)-stitch $(1)-detail-place $(1)-abstract
 
 endef
 

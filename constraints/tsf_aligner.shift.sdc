@@ -49,7 +49,7 @@ set_output_delay {*}$outside -max 470 [get_ports {map_bits[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {map_bits[*]}]
 
 # Scan ports, half the shift period on each side
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -44,7 +44,7 @@ set_output_delay {*}$outside -max 630 [get_ports mask_wr_done]
 set_output_delay {*}$outside -min 0 [get_ports mask_wr_done]
 
 # Scan ports, half the shift period on each side
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -92,3 +92,4 @@ foreach net [lsort -unique $old_output_nets] {
 puts "scan stitch: removed $removed tie cells"
 
 write_db $build_dir/6_stitch.odb
+write_verilog $build_dir/6_stitch.v
