@@ -12,6 +12,15 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 # Shift mode holds the scan enable high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# aligner's edge zeros
+# The aligner ties low the map bits of the cells beyond the superlayer's edges (two cells of each
+# layer, below slice 0 and above slice 3), and its timing view has no arc for them.
+set edge_bits {}
+foreach layer {0 1 2 3} {
+  lappend edge_bits [expr {20 * $layer}] [expr {20 * $layer + 1}] [expr {258 + 20 * $layer}] [expr {259 + 20 * $layer}]
+}
+set_case_analysis 0 [get_pins [lmap bit $edge_bits { string cat u_aligner/map_bits\[ $bit \] }]]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -28,6 +28,11 @@ report_checks -path_delay max -from [get_ports {hit_* xing_*}] -format full_cloc
 report_checks -path_delay max -to [get_ports seg_*] -format full_clock > $reports/7_east.rpt
 report_checks -path_delay max -through [get_ports s_axi_*] -format full_clock > $reports/7_south.rpt
 
+# Partition paths: maps out of the aligner, maps into the slices, results out of the slices
+report_checks -path_delay max -from [get_pins u_aligner/map_*] -format full_clock > $reports/7_aligner_maps.rpt
+report_checks -path_delay max -to [get_pins u_slice*/map_*] -format full_clock > $reports/7_slice_maps.rpt
+report_checks -path_delay max -from [get_pins u_slice*/res_*] -format full_clock > $reports/7_slice_results.rpt
+
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]

@@ -114,6 +114,39 @@ foreach channel $channels {
   }
 }
 
+# plain channels
+# The channels carry only the buses that cross them, so they hold no cell and no row.
+set plain [list \
+  [list [expr {$core_x0 + $slice_width}] $core_y0 $spine_x0 $core_y1] \
+  [list $spine_x1 $core_y0 $east_x $core_y1]]
+foreach channel [lrange $channels 0 1] {
+  lappend plain [lrange $channel 2 5]
+}
+foreach region $plain {
+  create_blockage -region $region
+  lassign [lmap value $region { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_step [$row getSpacing]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set last_x [expr {$origin_x + [$row getSiteCount] * $site_step}]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $origin_x) / $site_step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_step
+    }
+    set east_origin [expr {$origin_x + int(ceil(($x1 - $origin_x) / double($site_step))) * $site_step}]
+    set east_sites [expr {($last_x - $east_origin) / $site_step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_origin $origin_y $orient HORIZONTAL $east_sites $site_step
+    }
+  }
+}
+
 # taps and keep-outs
 set halo 2.0
 tapcell -distance 25 \
@@ -121,30 +154,6 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo \
   -halo_width_y $halo
-
-# plain channels
-# The channels carry only the buses that cross them, so no cell is placed there, and the taps
-# that tapcell put into them are taken out again.
-set plain [list \
-  [list [expr {$core_x0 + $slice_width}] $core_y0 $spine_x0 $core_y1] \
-  [list $spine_x1 $core_y0 $east_x $core_y1]]
-foreach channel [lrange $channels 0 1] {
-  lappend plain [lrange $channel 2 5]
-}
-set taps_removed 0
-foreach region $plain {
-  create_blockage -region $region
-  lassign [lmap value $region { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      odb::dbInst_destroy $inst
-      incr taps_removed
-    }
-  }
-}
-puts "taps removed from plain channels: $taps_removed"
 
 # pins
 # The slots of an edge are every second track of each of its layers between start and end, in

@@ -11,6 +11,7 @@ read_def $::env(IMAGE_DEF)
 
 # placement view: cells, partitions and pins without the supply grid
 save_image -width 1600 \
+  -display_option {Rows/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \

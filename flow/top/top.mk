@@ -1,13 +1,15 @@
-# Parula-TSF top level: synthesis with the partitions as black boxes, floorplan to detailed placement
+# Parula-TSF top level: synthesis against the partitions' views, floorplan to detailed placement
 
 TOP := parula_tsf
 TOP_DIR := build/$(TOP)
 TOP_PARTITIONS := tsf_slice tsf_aligner
 TOP_RTL = rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv $(wildcard rtl/tsf_top_*.sv) rtl/$(TOP).sv
-TOP_VIEWS := $(foreach level,$(TOP_PARTITIONS),build/$(level)/views/$(level).lef)
+# The partitions' abstracts; another folder of views can be named on the command line.
+TOP_VIEW_DIRS ?= $(foreach level,$(TOP_PARTITIONS),build/$(level)/views)
+TOP_VIEWS = $(join $(addsuffix /,$(TOP_VIEW_DIRS)),$(addsuffix .lef,$(TOP_PARTITIONS)))
 TOP_DENSITY = 0.55
 TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) LIB_DIR=build/lib THREADS=$(THREADS) \
-  PARTITION_VIEWS="$(foreach level,$(TOP_PARTITIONS),build/$(level)/views)" PLACE_DENSITY=$(TOP_DENSITY)
+  PARTITION_VIEWS="$(TOP_VIEW_DIRS)" PLACE_DENSITY=$(TOP_DENSITY)
 TOP_COMMON := flow/common.tcl flow/top/read.tcl constraints/$(TOP).func.sdc
 
 # $(1) script, $(2) database
@@ -18,17 +20,16 @@ define top_stage
 endef
 
 # synthesis
-# The partitions enter as black boxes: a copy of each partition's own module, marked so.
+# The partitions enter as cells of their slow timing views, so their RTL stays out.
+TOP_SLOW_VIEWS = $(join $(addsuffix /,$(TOP_VIEW_DIRS)),$(addsuffix _SS.lib,$(TOP_PARTITIONS)))
 $(TOP_DIR)/synth.sig: FORCE
-	$(call signature,$@,$(TOP_RTL) $(foreach level,$(TOP_PARTITIONS),rtl/$(level).sv) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc tools/tools.mk,$(TOP_RTL))
-$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig | libs
-	@mkdir -p $(@D)/logs $(@D)/reports $(@D)/blackboxes
-	@for level in $(TOP_PARTITIONS); do \
-	  sed "s/^module $$level\b/(* blackbox *) module $$level/" rtl/$$level.sv > $(@D)/blackboxes/$$level.sv; \
-	done
-	@printf '%s\n' $(TOP_RTL) $(foreach level,$(TOP_PARTITIONS),$(TOP_DIR)/blackboxes/$(level).sv) > $(@D)/rtl_files.txt
+	$(call signature,$@,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc tools/tools.mk,$(TOP_RTL) $(TOP_VIEW_DIRS))
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig $(TOP_VIEWS) | libs
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@printf '%s\n' $(TOP_RTL) > $(@D)/rtl_files.txt
 	@echo "synthesis of $(TOP)"
-	@$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(@D)/synth build/lib constraints/$(TOP).func.sdc $(@D)/rtl_files.txt \
+	@EXTRA_LIBERTY="$(TOP_SLOW_VIEWS)" RESET_INPUTS="rst_n axi_rst_n" \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(@D)/synth build/lib constraints/$(TOP).func.sdc $(@D)/rtl_files.txt \
 	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
 	@cp $(@D)/synth/synth.v $@
 	@python3 scripts/vt_share.py $@ > $(@D)/reports/1_vt_share.rpt

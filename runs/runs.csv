@@ -1,0 +1,2 @@
+run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
+top-spine-floorplan,parula_tsf,detailed placement,0.097,0.000,0.010,0.099 placement,not routed,2137,ideal clocks at SS; partition views written from placed partition databases ahead of their views target
