@@ -46,11 +46,13 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "tsf_slice"
 lef = "build/tsf_slice/views/tsf_slice.lef"
+gds = "build/tsf_slice/9_final.gds"
 lib = { slow = "build/tsf_slice/views/tsf_slice_SS.lib", typical = "build/tsf_slice/views/tsf_slice_TT.lib", fast = "build/tsf_slice/views/tsf_slice_FF.lib" }
 
 [[macro]]
 name = "tsf_aligner"
 lef = "build/tsf_aligner/views/tsf_aligner.lef"
+gds = "build/tsf_aligner/9_final.gds"
 lib = { slow = "build/tsf_aligner/views/tsf_aligner_SS.lib", typical = "build/tsf_aligner/views/tsf_aligner_TT.lib", fast = "build/tsf_aligner/views/tsf_aligner_FF.lib" }
 
 # memories inside the partitions, with the project's models

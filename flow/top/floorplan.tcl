@@ -56,13 +56,13 @@ set core_y1 [um [$core yMax]]
 
 # slices
 # West slices are mirrored (MY) and east ones are not, so every port edge faces the spine.
-# Slices 0 and 1 form the north row, 2 and 3 the south row.
+# Slices 0 and 1 form the south row, 2 and 3 the north row.
 set east_x [expr {floor(($core_x1 - $slice_width - $core_x0) / $site_width) * $site_width + $core_x0}]
 set slice_places [list \
-  [list $core_x0 $north_y MY] \
-  [list $east_x $north_y R0] \
   [list $core_x0 $south_y MY] \
-  [list $east_x $south_y R0]]
+  [list $east_x $south_y R0] \
+  [list $core_x0 $north_y MY] \
+  [list $east_x $north_y R0]]
 foreach inst $slices place $slice_places {
   lassign $place x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -93,7 +93,7 @@ proc edges {inst} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 set channels {}
-foreach {north south} [list [lindex $slices 0] [lindex $slices 2] [lindex $slices 1] [lindex $slices 3]] {
+foreach {north south} [list [lindex $slices 2] [lindex $slices 0] [lindex $slices 3] [lindex $slices 1]] {
   lassign [edges $north] nx0 ny0 nx1 ny1
   lassign [edges $south] sx0 sy0 sx1 sy1
   lappend channels [list "[$north getName]/[$south getName]" [expr {$ny0 - $sy1}] $nx0 $sy1 $nx1 $ny0]
