@@ -4,6 +4,9 @@ load_stage 4_scan_swap
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# A buffer at each port, so that every port switches through a cell of the top
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
