@@ -1,2 +1,3 @@
 run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 top-spine-floorplan,parula_tsf,detailed placement,0.097,0.000,0.010,0.099 placement,not routed,2137,ideal clocks at SS; partition views written from placed partition databases ahead of their views target
+top-port-buffers,parula_tsf,detailed placement,0.085,0.000,0.044,0.098 placement,not routed,2121,slices 0 and 1 in the south row; a buffer at every port; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
