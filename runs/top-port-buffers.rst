@@ -36,3 +36,5 @@ The early sign-off on this placed DEF passed lock, placement (taps), exceptions,
    PASS  constrained  19 of 19 items passed
    PASS  sdc          21 of 21 items passed
    SIGNOFF PARTIAL parula_tsf (not signed off)
+
+The picture (``runs/top-port-buffers.png``) is the flow's placement picture reduced to 1000 pixels.
