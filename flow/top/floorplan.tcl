@@ -209,8 +209,9 @@ proc bus {args} {
 }
 
 # west: hits and crossing strobe, across the channel between slices 0 and 2
-set band_y0 [expr {$core_y0 + $slice_height + 0.5}]
-set band_y1 [expr {$north_y - 0.5}]
+lassign [lrange [lindex $channels 0] 2 5] band_x0 band_y0 band_x1 band_y1
+set band_y0 [expr {$band_y0 + 0.5}]
+set band_y1 [expr {$band_y1 - 0.5}]
 place_edge west {M4 M6} [bus hit_valid* hit_data* xing_strobe xing_number*] $band_y0 $band_y1
 
 # east: segment output, across the channel between slices 1 and 3
@@ -218,14 +219,23 @@ place_edge east {M4 M6} [bus seg_valid seg_xing* seg_data*] $band_y0 $band_y1
 
 # north: clock, reset and scan, at the north end of the spine
 set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set slot_pitch [um [expr {2 * ([lindex $m5_tracks 1] - [lindex $m5_tracks 0])}]]
 set north [bus scan_in* clk rst_n scan_en scan_out*]
-set half [expr {[llength $north] * 0.096 / 2 + 1}]
+set half [expr {[llength $north] * $slot_pitch / 2 + 1}]
 place_edge north {M5} $north [expr {$spine_middle - $half}] [expr {$spine_middle + $half}]
 
 # south: AXI4-Lite, at the south end of the spine
 set south [bus s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_rst_n s_axi_ar* s_axi_r*]
-set half [expr {[llength $south] * 0.096 / 2 + 1}]
+set half [expr {[llength $south] * $slot_pitch / 2 + 1}]
 place_edge south {M5} $south [expr {$spine_middle - $half}] [expr {$spine_middle + $half}]
+
+# every port has exactly one pin
+foreach term [$block getBTerms] {
+  if {[llength [$term getBPins]] != 1} {
+    error "port [$term getName] has [llength [$term getBPins]] pins"
+  }
+}
 
 # figures
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]

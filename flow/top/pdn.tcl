@@ -16,8 +16,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 
 # mesh
-# The M9 straps are pitched on multiples of three M7 tracks and centred on a free one, so that the
-# single column of each via stack through M7 stays off the tracks that the chip's buses keep.
+# The M9 straps are pitched on multiples of three M7 tracks and centred between two free ones, so
+# that the single column of each via stack through M7 stays off the tracks that the chip's buses keep.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
@@ -31,6 +31,8 @@ set m9_offset [expr {$m7_first + (30 * 3 + 0.5) * $m7_pitch - $core_x0}]
 add_pdn_stripe -grid top -layer M8 -width $strap -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $strap -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
+# The kit's wide M6 to M7 via rule cuts bars as wide as an M6 strap, which would cross kept M7
+# tracks, so the stacks to M9 use single cuts. The cut pitches keep the V6 and V8 spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
