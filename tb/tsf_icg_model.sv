@@ -1,0 +1,16 @@
+// Behavioral model of the kit's integrated clock gate, for simulators that lack the kit's cell library
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK) enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

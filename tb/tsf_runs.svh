@@ -1,0 +1,786 @@
+// The bench's runs, one task each
+class tsf_runs;
+
+  virtual tsf_bench_if vif;
+  tsf_model model;
+  tsf_axi_master axi;
+  tsf_stimulus stimulus;
+  tsf_track_source source;
+  tsf_scoreboard scoreboard;
+
+  bit [MASK_BITS-1:0] bank[$];
+  int workload_passes;
+
+  function new(virtual tsf_bench_if bench_if, tsf_model block_model, tsf_axi_master master,
+               tsf_stimulus hit_stimulus, tsf_track_source tracks, tsf_scoreboard board);
+    vif = bench_if;
+    model = block_model;
+    axi = master;
+    stimulus = hit_stimulus;
+    source = tracks;
+    scoreboard = board;
+    workload_passes = 60;
+  endfunction
+
+  // ---------------------------------------------------------------- helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(vif.driven);
+  endtask
+
+  task automatic passes(int count);
+    cycles(count * PASS_CYCLES);
+  endtask
+
+  // no strobe may fall in cycles 64 to 79 after the reset ends
+  function bit release_safe();
+    int ahead;
+    ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES;
+    while (ahead < 64) ahead += XING_CYCLES;
+    return ahead >= 80;
+  endfunction
+
+  // ends the core reset; at_axi_edge picks whether that edge is also an axi_clk edge
+  task automatic release_core(bit at_axi_edge, bit with_hits = 0);
+    forever begin
+      @(vif.driven);
+      if (with_hits) reset_hits();
+      if (release_safe() && vif.axi_rise_next == at_axi_edge) break;
+    end
+    vif.rst_n = 1;
+  endtask
+
+  // hits on every stream in the cycle being driven
+  function void reset_hits();
+    for (int k = 0; k < SLICES; k++)
+      stimulus.present_now(k, source.hit_word($urandom % LAYERS, SLICE_CELLS * k + $urandom % SLICE_CELLS, 10));
+  endfunction
+
+  task automatic hold_core_reset(int count);
+    @(vif.driven);
+    vif.rst_n = 0;
+    cycles(count);
+  endtask
+
+  task automatic wait_aligned();
+    for (int i = 0; i < 400 && !model.aligner.aligned; i++) @(vif.driven);
+    if (!model.aligner.aligned) tsf_bench_log::error("the model did not align");
+  endtask
+
+  task automatic power_up(int first_xing);
+    vif.rst_n = 0;
+    vif.axi_rst_n = 0;
+    axi.idle();
+    stimulus.set_orbit(first_xing);
+    cycles(10);
+    axi.to_early();
+    vif.axi_rst_n = 1;
+    release_core(0);
+    wait_aligned();
+  endtask
+
+  // the history, rows and queues of the model hold no hit, and have not for a pass
+  function bit model_empty();
+    if (stimulus.queued() != 0 || model.aligner.rows.size() != 0) return 0;
+    for (int k = 0; k < SLICES; k++) if (model.aligner.queues[k].size() != 0) return 0;
+    for (int i = 0; i < HISTORY; i++) if (model.history[i] != 0) return 0;
+    return 1;
+  endfunction
+
+  // a threshold or mask count change needs every pass around it to see no hit
+  task automatic wait_quiet();
+    int calm;
+    calm = 0;
+    source.traffic = 0;
+    for (int i = 0; i < 40 * PASS_CYCLES && calm < 2 * PASS_CYCLES + 20; i++) begin
+      @(vif.driven);
+      calm = model_empty() ? calm + 1 : 0;
+    end
+    if (calm < 2 * PASS_CYCLES + 20) tsf_bench_log::error("the block did not become quiet");
+  endtask
+
+  task automatic set_config(int mask_count, bit threshold4);
+    axi.wait_mask_idle();
+    if (!model_empty()) wait_quiet();
+    axi.write_check(12'h004, mask_count);
+    axi.write_check(12'h000, threshold4);
+  endtask
+
+  // offsets of every wire that a window of these anchors reads
+  task automatic write_offsets(int anchors[$]);
+    bit done[256];
+    foreach (anchors[i])
+      for (int layer = 0; layer < LAYERS; layer++)
+        for (int cell_number = anchors[i] - 1; cell_number <= anchors[i] + 1; cell_number++) begin
+          int wire_number;
+          wire_number = 64 * layer + cell_number;
+          if (cell_number < 0 || cell_number >= LAYER_CELLS || done[wire_number]) continue;
+          done[wire_number] = 1;
+          axi.write_wire_offset(wire_number, $urandom % 1024);
+        end
+  endtask
+
+  // masks into rows first..first+count-1 of every slice, offsets written while the unit is busy
+  task automatic load_masks(int first, bit [MASK_BITS-1:0] masks[$], int offsets_per_mask = 0);
+    static int next_wire = 0;
+    foreach (masks[i]) begin
+      axi.write_mask(first + i, masks[i]);
+      source.masks[first + i] = masks[i];
+      for (int j = 0; j < offsets_per_mask && next_wire < 256; j++) begin
+        axi.write_wire_offset(next_wire, $urandom % 1024);
+        next_wire++;
+      end
+    end
+    axi.wait_mask_idle();
+  endtask
+
+  task automatic all_offsets();
+    for (int w = 0; w < 256; w++)
+      if (!model.aligner.offset_known[w]) axi.write_wire_offset(w, $urandom % 1024);
+  endtask
+
+  // wait until the model's reports are seen and check the counters
+  task automatic drain();
+    wait_quiet();
+    for (int i = 0; i < 6 * PASS_CYCLES && model.expected.size() != 0; i++) @(vif.driven);
+    axi.read_all();
+  endtask
+
+  function bit [MASK_BITS-1:0] full_mask();
+    bit [MASK_BITS-1:0] mask;
+    do mask = tsf_track_source::random_mask();
+    while ((mask & {LAYERS{16'b0, 16'h0001, 16'h0001}}) != 0 || $countones(mask) < 4);
+    return mask;
+  endfunction
+
+  // a report that the model made holds, or lacks, this segment
+  function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what);
+    bit found;
+    bit seen;
+    found = 0;
+    seen = 0;
+    foreach (model.reports[i]) begin
+      if (model.reports[i].xing != base) continue;
+      seen = 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        bit [SEGMENT_BITS-1:0] slot;
+        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+        if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase && slot[18] == quality) found = 1;
+      end
+    end
+    if (!seen) tsf_bench_log::error($sformatf("%s: the model made no report of pass %0d", what, base));
+    else if (found != present)
+      tsf_bench_log::error($sformatf("%s: the model's pass %0d %s anchor %0d phase %0d quality %0d", what, base,
+                                     present ? "lacks" : "holds", anchor, phase, quality));
+  endfunction
+
+  // base crossing of the first pass that starts lead crossings or more ahead
+  function int next_base(int lead_crossings);
+    int base;
+    int number;
+    number = model.aligner.map_number;
+    base = (model.aligner.xing - MAP_LATENCY + ORBIT) % ORBIT;
+    base = (base - ((number - 1) % GROUP) + ORBIT) % ORBIT;
+    while ((base - model.aligner.xing + ORBIT) % ORBIT < lead_crossings ||
+           (base - model.aligner.xing + ORBIT) % ORBIT > ORBIT / 2)
+      base = (base + GROUP) % ORBIT;
+    return base;
+  endfunction
+
+  // ---------------------------------------------------------------- runs
+
+  // sustained random tracks and noise over many passes
+  task automatic workload();
+    bit [MASK_BITS-1:0] masks[$];
+    int first;
+    power_up(3100);
+    for (int i = 0; i < 24; i++) masks.push_back(tsf_track_source::random_mask());
+    load_masks(0, masks, 11);
+    all_offsets();
+    set_config(24, 0);
+
+    source.tracks_max = 2;
+    source.noise_per_mille = 40;
+    source.wrong_stream_per_mille = 2;
+    source.traffic = 1;
+    first = scoreboard.matched;
+    passes(workload_passes);
+    $display("FIGURE pass_cycles %0d", scoreboard.pass_cycles(first + 1));
+    drain();
+    $display("workload: %0d tracks, %0d noise hits, %0d passes compared, %0d segments", source.tracks,
+             source.noise_hits, scoreboard.matched - first, scoreboard.segments_seen);
+  endtask
+
+  // single tracks, ties, quality, threshold and the drop causes
+  task automatic directed();
+    bit [MASK_BITS-1:0] set[$];
+    bit [MASK_BITS-1:0] main_mask;
+    int anchors[$];
+    int bases[6];
+    int now_xing;
+    power_up(200);
+    main_mask = full_mask();
+    set = '{main_mask, main_mask, tsf_track_source::earlier_mask(main_mask),
+            tsf_track_source::random_mask(), tsf_track_source::random_mask()};
+    anchors = '{0, 2, 5, 6, 7, 8, 12, 15, 16, 17, 22, 27, 30, 32, 33, 37, 40, 42, 47, 48, 52, 53, 57, 60, 63};
+    write_offsets(anchors);
+    load_masks(0, set);
+    set_config(5, 0);
+
+    // one track found, the duplicate row loses the tie
+    bases[0] = next_base(3);
+    source.add_track(main_mask, 5, (bases[0] + 3) % ORBIT);
+    source.add_track(main_mask, 40, (bases[0] + 6) % ORBIT, 2);
+    passes(3);
+
+    // edges of the superlayer and of a slice
+    bases[1] = next_base(3);
+    source.add_track(main_mask, 0, (bases[1] + 1) % ORBIT);
+    source.add_track(main_mask, 63, (bases[1] + 2) % ORBIT);
+    source.add_track(main_mask, 15, (bases[1] + 4) % ORBIT);
+    source.add_track(main_mask, 48, (bases[1] + 4) % ORBIT, 0);
+    passes(3);
+
+    // neighbours: better quality wins, then the lower anchor
+    bases[2] = next_base(3);
+    source.add_track(main_mask, 30, (bases[2] + 2) % ORBIT);
+    source.add_track(main_mask, 8, (bases[2] + 5) % ORBIT, 1);
+    source.add_track(main_mask, 7, (bases[2] + 5) % ORBIT);
+    source.add_track(main_mask, 52, (bases[2] + 5) % ORBIT);
+    source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
+    passes(3);
+
+    // more candidates than slots
+    bases[3] = next_base(3);
+    for (int i = 0; i < 12; i++)
+      source.add_track(main_mask, 2 + 5 * i, (bases[3] + i % PHASES) % ORBIT, (i % 3 == 0) ? i % 4 : -1);
+    passes(3);
+
+    // drop causes at both ends of each range, all tested in the cycle they are presented
+    now_xing = (model.aligner.xing + 1) % ORBIT;
+    for (int i = 0; i < 6; i++) begin
+      int ahead[6] = '{47, 48, 60, 1765, 1766, 1000};
+      int behind[6] = '{15, 16, 17, 30, 200, 1000};
+      stimulus.schedule((2 + 1 + i % 3) % SLICES, source.cycle_of(now_xing, 3 + 3 * i),
+                        source.hit_word(i % 4, 33, now_xing));
+      stimulus.schedule(2, source.cycle_of(now_xing, 3 + 3 * i),
+                        source.hit_word(i % 4, 47, (now_xing + ahead[i]) % ORBIT));
+      stimulus.schedule(1, source.cycle_of(now_xing, 3 + 3 * i),
+                        source.hit_word(i % 4, 16, (now_xing - behind[i] + ORBIT) % ORBIT));
+    end
+    passes(1);
+    drain();
+
+    // four of four
+    set_config(5, 1);
+    bases[4] = next_base(3);
+    source.add_track(main_mask, 6, (bases[4] + 7) % ORBIT);
+    source.add_track(main_mask, 33, (bases[4] + 0) % ORBIT, 1);
+    passes(2);
+    drain();
+
+    model_holds(bases[0], 5, 3, 1, 1, "single track");
+    model_holds(bases[0], 40, 6, 0, 1, "three-layer track");
+    model_holds(bases[2], 8, 5, 0, 0, "worse neighbour");
+    model_holds(bases[2], 7, 5, 1, 1, "better neighbour");
+    model_holds(bases[2], 52, 5, 1, 1, "lower anchor of a tie");
+    model_holds(bases[2], 53, 5, 1, 0, "higher anchor of a tie");
+    model_holds(bases[4], 6, 7, 1, 1, "four of four");
+    model_holds(bases[4], 33, 0, 0, 0, "three of four under THRESHOLD4");
+  endtask
+
+  // R2: hits around the read of their row, with the queue empty and full
+  task automatic queue();
+    bit [MASK_BITS-1:0] set[$];
+    bit [MASK_BITS-1:0] mask;
+    int anchors[$];
+    int bases[4];
+    int critical_bin;
+    power_up(1500);
+    mask = full_mask();
+    set = '{mask, tsf_track_source::earlier_mask(mask)};
+    for (int i = 0; i < 6; i++) anchors.push_back(18 + 2 * i);
+    write_offsets(anchors);
+    load_masks(0, set);
+    set_config(2, 0);
+    critical_bin = 0;
+    for (int b = 0; b < 32; b++) if (mask[32 * 3 + b]) critical_bin = b;
+
+    // six tracks a round; the last layer's hit comes at phases 24, 25, 0, 1, 2 and 3 of its row's read
+    for (int round = 0; round < 4; round++) begin
+      longint critical[6];
+      bases[round] = next_base(6);
+      for (int i = 0; i < 6; i++) begin
+        int time_zero;
+        int read_xing;
+        time_zero = (bases[round] + i) % ORBIT;
+        source.add_track(mask, anchors[i], time_zero, 3, -40, -38);
+        read_xing = (time_zero + critical_bin % 16 + MAP_LATENCY) % ORBIT;
+        critical[i] = source.cycle_of((read_xing - 1 + ORBIT) % ORBIT, 24 + i);
+        stimulus.schedule(1, critical[i],
+                          source.hit_word(3, anchors[i] + layer_offset(3) - OVERLAP + critical_bin / 16,
+                                          (time_zero + critical_bin % 16) % ORBIT));
+      end
+
+      // later rounds keep the stream busy every cycle from round crossings before
+      if (round > 0)
+        for (longint c = critical[0] - longint'(round) * XING_CYCLES; c <= critical[5]; c++) begin
+          bit taken;
+          taken = 0;
+          for (int i = 0; i < 6; i++) if (critical[i] == c) taken = 1;
+          if (!taken) stimulus.schedule(1, c, source.hit_word(c % 4, 20 + c % 8, (model.aligner.xing + ORBIT - 30) % ORBIT));
+        end
+      passes(5);
+    end
+    drain();
+    if (PHASES == 8)
+      for (int i = 0; i < 6; i++)
+        model_holds(bases[0], anchors[i], i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26));
+  endtask
+
+  // R3 and the mask write unit
+  task automatic masks();
+    bit [MASK_BITS-1:0] set[$];
+    bit [MASK_BITS-1:0] first_mask;
+    bit [MASK_BITS-1:0] second_mask;
+    bit [MASK_BITS-1:0] extra_mask;
+    int anchors[$];
+    int bases[4];
+    bit [31:0] status;
+    power_up(2400);
+    for (int i = 0; i < 9; i++) set.push_back(full_mask());
+    anchors = '{4, 12, 20, 28, 36, 44, 52, 60};
+    write_offsets(anchors);
+    load_masks(0, set);
+    set_config(4, 0);
+
+    // rows 4 to 8 hold masks but take no part until MASK_COUNT reaches them
+    bases[0] = next_base(3);
+    for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[0] + i) % ORBIT);
+    passes(1);
+    set_config(8, 0);
+    bases[1] = next_base(3);
+    for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[1] + 7 - i) % ORBIT);
+    passes(1);
+
+    // one slice alone
+    first_mask = full_mask();
+    second_mask = full_mask();
+    extra_mask = full_mask();
+    axi.write_mask(9, first_mask, 4'b1011);
+    axi.write_mask(9, second_mask, 4'b0100);
+    axi.wait_mask_idle();
+    set_config(10, 0);
+    bases[2] = next_base(3);
+    source.add_track(second_mask, 36, (bases[2] + 1) % ORBIT);
+    source.add_track(second_mask, 12, (bases[2] + 3) % ORBIT);
+    source.add_track(first_mask, 20, (bases[2] + 5) % ORBIT);
+    source.add_track(first_mask, 44, (bases[2] + 7) % ORBIT);
+    passes(1);
+
+    // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits
+    axi.write_mask(12, extra_mask);
+    axi.write_mask(10, first_mask);
+    axi.read_check(12'h008, status);
+    if (!status[1]) tsf_bench_log::error("MASK_BUSY clear while the unit holds a write");
+    for (int i = 0; i < 4; i++) axi.write_check(12'h010 + 4 * i, second_mask[32 * i +: 32]);
+    axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd11});
+    axi.read_check(12'h008, status);
+    if (!status[1]) tsf_bench_log::error("MASK_BUSY clear after a waiting MASK_WRITE was taken");
+    axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd192});
+    axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd255});
+    axi.wait_mask_idle();
+    set_config(13, 0);
+    bases[3] = next_base(3);
+    source.add_track(first_mask, 44, (bases[3] + 4) % ORBIT);
+    source.add_track(second_mask, 52, (bases[3] + 6) % ORBIT);
+    source.add_track(extra_mask, 28, (bases[3] + 2) % ORBIT);
+    passes(1);
+    drain();
+
+    model_holds(bases[2], 36, 1, 1, 1, "slice-enabled row");
+    model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed");
+  endtask
+
+  // R4: a late start in the orbit, missing, early and wrong strobes, and a realignment
+  task automatic strobes();
+    bit [MASK_BITS-1:0] set[$];
+    int anchors[$];
+    int base;
+    longint strobe_cycle;
+    int number;
+    vif.rst_n = 0;
+    vif.axi_rst_n = 0;
+    axi.idle();
+    stimulus.strobes_on = 0;
+    cycles(10);
+    axi.to_early();
+    vif.axi_rst_n = 1;
+    vif.rst_n = 1;
+    cycles(100 + $urandom % 26);
+    stimulus.set_orbit(1000);
+    stimulus.strobes_on = 1;
+    wait_aligned();
+    if (model.aligner.xing != 1000) tsf_bench_log::error("the model did not align to crossing 1000");
+
+    for (int i = 0; i < 3; i++) set.push_back(full_mask());
+    anchors = '{10, 25, 41, 57};
+    write_offsets(anchors);
+    load_masks(0, set);
+    set_config(3, 0);
+
+    // missing, early and out-of-sequence strobes keep the alignment
+    for (int kind = 0; kind < 3; kind++) begin
+      base = next_base(3);
+      for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 2 * i + kind % 2) % ORBIT);
+      cycles(2 * XING_CYCLES + 5);
+      stimulus.next_strobe(strobe_cycle, number);
+      case (kind)
+        0: stimulus.force_strobe(strobe_cycle, -1);
+        1: begin
+          stimulus.force_strobe(strobe_cycle - 1, number);
+          stimulus.force_strobe(strobe_cycle, -1);
+        end
+        default: stimulus.force_strobe(strobe_cycle, (number + 7) % ORBIT);
+      endcase
+      passes(2);
+    end
+    drain();
+
+    // three wrong strobes then a right one, then four wrong ones lose the alignment
+    stimulus.next_strobe(strobe_cycle, number);
+    for (int i = 0; i < 8; i++)
+      if (i != 3) stimulus.force_strobe(strobe_cycle + XING_CYCLES * i, (number + i + 101) % ORBIT);
+    cycles(int'(strobe_cycle - vif.cycle) + 3 * XING_CYCLES);
+    if (!model.aligner.aligned) tsf_bench_log::error("the model lost its alignment after three wrong strobes");
+    cycles(4 * XING_CYCLES + 2);
+    stimulus.strobes_on = 0;
+    if (model.aligner.aligned) tsf_bench_log::error("the model kept its alignment after four wrong strobes");
+
+    // hits while not aligned, then a new numbering from 90 cycles on
+    stimulus.schedule(2, vif.cycle + 10, source.hit_word(1, 40, 7));
+    stimulus.schedule(0, vif.cycle + 30, source.hit_word(3, 11, 3000));
+    cycles(90);
+    axi.read_all();
+    stimulus.set_orbit(3000);
+    stimulus.strobes_on = 1;
+    wait_aligned();
+    passes(4);
+    base = next_base(3);
+    for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 3 + i) % ORBIT);
+    passes(1);
+    drain();
+  endtask
+
+  // R4: tracks on both sides of the orbit's end
+  task automatic orbit();
+    bit [MASK_BITS-1:0] set[$];
+    int anchors[$];
+    int base;
+    power_up(3460);
+    for (int i = 0; i < 3; i++) set.push_back(full_mask());
+    anchors = '{3, 19, 35, 51, 62};
+    write_offsets(anchors);
+    load_masks(0, set);
+    set_config(3, 0);
+    while ((ORBIT - model.aligner.xing) % ORBIT > 40) cycles(XING_CYCLES);
+    for (int step = 0; step < 6; step++) begin
+      base = next_base(3);
+      for (int i = 0; i < 5; i++) source.add_track(set[(i + step) % 3], anchors[i], (base + (3 * i + step) % PHASES) % ORBIT);
+      source.add_hit(step % 4, 62, ORBIT - 1, 1);
+      passes(1);
+    end
+    drain();
+  endtask
+
+  // R6: candidates at the pass edge, on one anchor and across slices
+  task automatic ghosts();
+    bit [MASK_BITS-1:0] mask;
+    bit [MASK_BITS-1:0] earlier;
+    bit [MASK_BITS-1:0] other;
+    int anchors[$];
+    int bases[5];
+    power_up(600);
+    mask = full_mask();
+    earlier = tsf_track_source::earlier_mask(mask);
+    other = full_mask();
+    anchors = '{7, 15, 16, 31, 32, 45, 46, 50};
+    write_offsets(anchors);
+    load_masks(0, '{mask, earlier, other});
+    set_config(3, 0);
+
+    // the same hits at the last phase and, one bin earlier, at the next pass's first
+    bases[0] = next_base(3);
+    source.add_track(mask, 7, (bases[0] + PHASES - 1) % ORBIT);
+    passes(3);
+
+    // a three-layer candidate at the last phase loses to a four-layer one across the edge
+    bases[1] = next_base(3);
+    source.add_track(other, 15, (bases[1] + PHASES - 1) % ORBIT, 2);
+    source.add_track(other, 16, (bases[1] + GROUP) % ORBIT);
+    passes(3);
+
+    // equal quality: the earlier time zero stands, across a slice edge
+    bases[2] = next_base(3);
+    source.add_track(other, 31, (bases[2] + PHASES - 1) % ORBIT);
+    source.add_track(other, 32, (bases[2] + GROUP) % ORBIT);
+    passes(3);
+
+    // two crossings apart on one anchor: both stand
+    bases[3] = next_base(3);
+    source.add_track(other, 45, (bases[3] + PHASES - 1) % ORBIT);
+    source.add_track(other, 45, (bases[3] + GROUP + 1) % ORBIT);
+    passes(3);
+
+    // a better candidate at the first phase of the next pass takes the place of one sent before it
+    bases[4] = next_base(3);
+    source.add_track(other, 50, (bases[4] + PHASES - 1) % ORBIT, 0);
+    source.add_track(other, 50, (bases[4] + GROUP) % ORBIT);
+    passes(3);
+    drain();
+
+    if (PHASES == 8) begin
+      model_holds(bases[0], 7, 7, 1, 1, "track at the last phase");
+      model_holds((bases[0] + GROUP) % ORBIT, 7, 0, 1, 0, "its copy at the next first phase");
+      model_holds(bases[1], 15, 7, 0, 0, "worse candidate before the pass edge");
+      model_holds((bases[1] + GROUP) % ORBIT, 16, 0, 1, 1, "better candidate after the pass edge");
+      model_holds(bases[2], 31, 7, 1, 1, "earlier of equal candidates");
+      model_holds((bases[2] + GROUP) % ORBIT, 32, 0, 1, 0, "later of equal candidates");
+      model_holds(bases[3], 45, 7, 1, 1, "first of two apart");
+      model_holds((bases[3] + GROUP) % ORBIT, 45, 1, 1, 1, "second of two apart");
+      model_holds(bases[4], 50, 7, 0, 0, "worse candidate on one anchor");
+      model_holds((bases[4] + GROUP) % ORBIT, 50, 0, 1, 1, "better candidate on one anchor");
+    end
+  endtask
+
+  // register map, responses, byte strobes and ordering
+  task automatic registers();
+    bit [31:0] data;
+    bit [MASK_BITS-1:0] mask;
+    int anchors[$];
+    int base;
+    bit [11:0] unlisted[] = '{12'h00c, 12'h024, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h060, 12'h100, 12'hffc};
+    power_up(50);
+    axi.read_all();
+
+    // full words and unused bits; bits 1:0 of the address are ignored
+    foreach (axi.register_addresses[i]) axi.write_check(axi.register_addresses[i], 32'hffff_ffff);
+    axi.read_all();
+    foreach (axi.register_addresses[i]) axi.write_check(axi.register_addresses[i] | 12'h003, $urandom);
+    foreach (axi.register_addresses[i]) axi.read_quiet(axi.register_addresses[i] | 12'h002);
+    foreach (unlisted[i]) begin
+      axi.write_check(unlisted[i], $urandom);
+      axi.read_check(unlisted[i], data);
+    end
+    axi.read_check(12'h020, data);
+
+    // byte strobes other than all four
+    for (int s = 0; s < 15; s++) begin
+      axi.write_check(12'h010, $urandom, 4'(s));
+      axi.write_check(12'h030, $urandom, 4'(s));
+      axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd3}, 4'(s));
+    end
+    axi.write_check(12'h000, 0);
+    axi.write_check(12'h004, 0);
+    axi.read_all();
+
+    // write first when both arrive together
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] value;
+      value = $urandom;
+      fork
+        axi.write_check(12'h018, value);
+        begin
+          axi.to_early();
+          vif.s_axi_arvalid = 1;
+          vif.s_axi_araddr = 12'h018;
+          do axi.to_late(); while (vif.s_axi_arready !== 1'b1);
+          axi.to_early();
+          vif.s_axi_arvalid = 0;
+          do axi.to_late(); while (vif.s_axi_rvalid !== 1'b1);
+          if (vif.s_axi_rdata !== value) tsf_bench_log::error("a read presented with a write was served first");
+        end
+      join
+    end
+
+    // address before data, and slow response acceptance
+    axi.data_lag = 3;
+    axi.write_check(12'h014, 32'h1234_5678);
+    axi.data_lag = 0;
+    axi.response_lag = 4;
+    axi.write_check(12'h01c, 32'h8765_4321);
+    axi.read_check(12'h014, data);
+    axi.read_check(12'h041, data);
+    axi.response_lag = 0;
+
+    // calibration readback, and an offset used from the cycle after its response
+    anchors = '{9, 24, 38, 55};
+    write_offsets(anchors);
+    for (int w = 0; w < 256; w += 17) begin
+      axi.write_check(12'h030, w);
+      axi.read_check(12'h034, data);
+    end
+    mask = full_mask();
+    load_masks(0, '{mask});
+    set_config(1, 0);
+    for (int i = 0; i < 4; i++) begin
+      int layer;
+      int bin;
+      int cell_number;
+      base = next_base(4);
+      source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
+      layer = 1;
+      bin = 0;
+      for (int b = 0; b < 32; b++) if (mask[32 * layer + b]) bin = b;
+      cell_number = anchors[i] + layer_offset(layer) - OVERLAP + bin / 16;
+      axi.write_check(12'h030, 64 * layer + cell_number);
+      axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
+      stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
+      passes(2);
+    end
+    drain();
+  endtask
+
+  // R1: core reset alone in mid-traffic, after an odd and an even number of transfers
+  task automatic core_reset();
+    bit [MASK_BITS-1:0] set[$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit finished;
+    power_up(700);
+    for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
+    load_masks(0, set);
+    all_offsets();
+    set_config(4, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      source.traffic = 1;
+      passes(4);
+      axi.write_check(12'h000, 1 - round);
+      if (axi.completed % 2 != round) axi.read_quiet(12'h004);
+      axi.write_check(12'h010, 32'hc0de_0000 + round);
+      if (axi.completed % 2 != round) axi.write_check(12'h014, 32'h5a5a_5a5a);
+
+      // hits in every reset cycle and in the first cycle after it, and a transfer there too
+      @(vif.driven);
+      vif.rst_n = 0;
+      repeat (12) begin
+        @(vif.driven);
+        reset_hits();
+      end
+      release_core(round == 0, 1);
+      reset_hits();
+      if (round == 0) axi.write_check(12'h030, 77, 4'hf, 1);
+      else axi.read_check(12'h010, data, 1);
+      axi.read_all();
+      wait_aligned();
+      passes(3);
+      axi.read_all();
+      set_config(4, 0);
+    end
+
+    // a write open when the core reset begins ends with SLVERR and no effect, unless answered before
+    source.traffic = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      int wire_number;
+      longint reset_start;
+      wire_number = 200 + delay;
+      axi.write_check(12'h030, wire_number);
+      fork
+        axi.write(12'h034, 32'(100 + delay), 4'hf, response, finished);
+        begin
+          cycles(delay);
+          vif.rst_n = 0;
+          reset_start = vif.cycle + 1;
+          cycles(6);
+          release_core(delay % 2);
+        end
+      join
+      // bvalid rose two cycles before it was first sampled; one that rose with the reset may go either way
+      tsf_bench_log::info($sformatf("reset at %0d: write accepted %0d answered %0d response %b", reset_start,
+                                    axi.accept_cycle, axi.answer_cycle, response));
+      if (!finished) begin
+        tsf_bench_log::error("a write open at a core reset got no response");
+      end else if (response == 2'b00) begin
+        if (axi.accept_cycle > reset_start + 2) void'(model.top.write(12'h034, 32'(100 + delay), 4'hf));
+        else model.aligner.write_offset(wire_number, 100 + delay);
+        if (axi.accept_cycle <= reset_start + 2 && axi.answer_cycle - 2 > reset_start)
+          tsf_bench_log::error($sformatf("a write open when the core reset began at cycle %0d was answered OKAY at %0d",
+                                         reset_start, axi.answer_cycle));
+      end else if (response == 2'b10) begin
+        if (axi.accept_cycle > reset_start + 2) tsf_bench_log::error("a write accepted after a core reset was refused");
+        if (axi.answer_cycle - 2 < reset_start) tsf_bench_log::error("a write answered before a core reset was refused");
+      end else begin
+        tsf_bench_log::error($sformatf("a write open at a core reset ended with %b", response));
+      end
+      wait_aligned();
+      axi.write_check(12'h030, wire_number);
+      axi.read_check(12'h034, data);
+    end
+    axi.read_all();
+  endtask
+
+  // R1: AXI reset alone in mid-traffic, and at each cycle of an open write
+  task automatic axi_reset();
+    bit [MASK_BITS-1:0] set[$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit finished;
+    power_up(1900);
+    for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
+    load_masks(0, set);
+    all_offsets();
+    set_config(4, 1);
+    source.traffic = 1;
+    source.tracks_max = 3;
+
+    for (int round = 0; round < 2; round++) begin
+      passes(2);
+      axi.write_check(12'h010, 32'hfeed_0000 + round);
+      if (axi.completed % 2 != round) axi.read_quiet(12'h000);
+      axi.to_early();
+      vif.axi_rst_n = 0;
+      repeat (3 + round) axi.to_early();
+      vif.axi_rst_n = 1;
+      if (round == 0) axi.write_check(12'h01c, 32'h0bad_cafe, 4'hf, 1);
+      else axi.read_check(12'h010, data, 1);
+      axi.read_all();
+      passes(1);
+      axi.read_all();
+    end
+
+    // reset at each cycle of an open write: the write may stand or not, and is never repeated
+    for (int delay = 0; delay < 16; delay++) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      old_value = model.top.mask_data[2];
+      new_value = 32'h7000_0000 + delay;
+      fork
+        axi.write(12'h018, new_value, 4'hf, response, finished);
+        begin
+          axi.to_early();
+          repeat (delay) axi.to_early();
+          vif.axi_rst_n = 0;
+          axi.to_early();
+          vif.axi_rst_n = 1;
+        end
+      join
+      if (finished) begin
+        if (response != model.top.write(12'h018, new_value, 4'hf))
+          tsf_bench_log::error("wrong response to a write answered before an AXI reset");
+      end else begin
+        bit [1:0] read_response;
+        axi.read(12'h018, read_response, data, finished, 1);
+        if (data == new_value) model.top.mask_data[2] = new_value;
+        else if (data != old_value) tsf_bench_log::error($sformatf("MASK_DATA2 reads 0x%08x after an AXI reset", data));
+      end
+      axi.write_check(12'h018, 32'h0600_0000 + delay);
+      axi.read_quiet(12'h018);
+      cycles(40);
+      axi.read_quiet(12'h018);
+    end
+    source.traffic = 0;
+    drain();
+  endtask
+
+endclass

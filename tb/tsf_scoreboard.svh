@@ -1,0 +1,125 @@
+// Segment reports and AXI port states against the model
+class tsf_scoreboard;
+
+  virtual tsf_bench_if vif;
+  tsf_model model;
+
+  int matched;
+  int uncertain_seen;
+  int segments_seen;
+  longint match_cycles[$];
+  longint last_unalign;
+  bit open_window;
+  int reset_cycles;
+  int axi_reset_cycles;
+
+  function new(virtual tsf_bench_if bench_if, tsf_model block_model);
+    vif = bench_if;
+    model = block_model;
+    last_unalign = -1000;
+  endfunction
+
+  static function string describe(bit [SEG_OUT_BITS-1:0] slots);
+    string text;
+    text = "";
+    for (int i = 0; i < SEGMENTS; i++) begin
+      bit [SEGMENT_BITS-1:0] slot;
+      slot = slots[SEGMENT_BITS * i +: SEGMENT_BITS];
+      if (slot[19]) text = {text, $sformatf(" [q%0d a%0d p%0d m%0d]", slot[18], slot[17:12], slot[11:8], slot[7:0])};
+      else if (slot != 0) text = {text, $sformatf(" [bad %05x]", slot)};
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function void compare(tsf_expected_pass expected, bit [XING_BITS-1:0] xing, bit [SEG_OUT_BITS-1:0] slots);
+    if (int'(xing) != expected.xing || slots !== expected.slots)
+      tsf_bench_log::error($sformatf("pass %0d:%s\n    expected pass %0d:%s", xing, describe(slots),
+                                     expected.xing, describe(expected.slots)));
+    else
+      tsf_bench_log::info($sformatf("pass %0d:%s", xing, describe(slots)));
+  endfunction
+
+  // a report seen on the segment port
+  function void report(bit [XING_BITS-1:0] xing, bit [SEG_OUT_BITS-1:0] slots);
+    for (int i = 0; i < SEGMENTS; i++) segments_seen += slots[SEGMENT_BITS * i + 19];
+    if ($isunknown({xing, slots})) tsf_bench_log::error("unknown bits on seg_xing or seg_data");
+
+    // stale passes around a loss of alignment
+    while (model.expected.size() != 0 && model.expected[0].uncertain) begin
+      int sure;
+      sure = -1;
+      foreach (model.expected[i]) if (sure < 0 && !model.expected[i].uncertain) sure = i;
+      if (sure >= 0 && int'(xing) == model.expected[sure].xing) begin
+        for (int i = 0; i < sure; i++) void'(model.expected.pop_front());
+        break;
+      end
+      void'(model.expected.pop_front());
+      uncertain_seen++;
+      if (slots != 0) tsf_bench_log::error($sformatf("stale pass %0d carries segments:%s", xing, describe(slots)));
+      return;
+    end
+
+    if (model.expected.size() == 0) begin
+      if (open_window) begin
+        uncertain_seen++;
+        if (slots != 0) tsf_bench_log::error($sformatf("stale pass %0d carries segments:%s", xing, describe(slots)));
+      end else begin
+        tsf_bench_log::error($sformatf("pass %0d reported, none expected:%s", xing, describe(slots)));
+      end
+      return;
+    end
+
+    compare(model.expected[0], xing, slots);
+    void'(model.expected.pop_front());
+    matched++;
+    open_window = 0;
+    match_cycles.push_back(vif.cycle);
+  endfunction
+
+  // every clk falling edge
+  function void sample();
+    if (model.aligner.unalign_cycle != last_unalign) begin
+      last_unalign = model.aligner.unalign_cycle;
+      open_window = 1;
+    end
+
+    if (vif.seg_valid === 1'b1) report(vif.seg_xing, vif.seg_data);
+    else if (vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid unknown");
+
+    while (model.expected.size() != 0 && model.expected[0].deadline < vif.cycle) begin
+      if (!model.expected[0].uncertain)
+        tsf_bench_log::error($sformatf("pass %0d not reported by cycle %0d:%s", model.expected[0].xing,
+                                       model.expected[0].deadline, describe(model.expected[0].slots)));
+      void'(model.expected.pop_front());
+    end
+
+    // core reset: reports in flight are lost
+    if (vif.rst_n === 1'b0) begin
+      reset_cycles++;
+      if (reset_cycles == 3) model.expected.delete();
+      if (reset_cycles > 3 && vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid during the core reset");
+      if (reset_cycles > 3 && vif.axi_rise_next &&
+          (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0))
+        tsf_bench_log::error("AXI ready raised while the core is in reset");
+    end else begin
+      reset_cycles = 0;
+    end
+
+    // AXI reset: no valid or ready once it has acted
+    if (vif.axi_rise_next) begin
+      if (vif.axi_rst_n === 1'b0) axi_reset_cycles++;
+      else axi_reset_cycles = 0;
+      if (axi_reset_cycles > 1 &&
+          (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0 ||
+           vif.s_axi_bvalid !== 1'b0 || vif.s_axi_rvalid !== 1'b0))
+        tsf_bench_log::error("AXI valid or ready raised during the AXI reset");
+    end
+  endfunction
+
+  // cycles between reports over the sure passes seen
+  function int pass_cycles(int first);
+    if (match_cycles.size() < first + 2) return 0;
+    return int'((match_cycles[match_cycles.size()-1] - match_cycles[first]) / (match_cycles.size() - 1 - first));
+  endfunction
+
+endclass
