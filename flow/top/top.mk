@@ -22,8 +22,8 @@ endef
 # synthesis
 # The partitions enter as cells of their slow timing views, so their RTL stays out.
 TOP_SLOW_VIEWS = $(join $(addsuffix /,$(TOP_VIEW_DIRS)),$(addsuffix _SS.lib,$(TOP_PARTITIONS)))
-$(TOP_DIR)/synth.sig: FORCE
-	$(call signature,$@,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc tools/tools.mk,$(TOP_RTL) $(TOP_VIEW_DIRS))
+$(TOP_DIR)/synth.sig: $(TOP_VIEWS) FORCE
+	$(call signature,$@,$(TOP_RTL) $(TOP_SLOW_VIEWS) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc tools/tools.mk,$(TOP_RTL))
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig $(TOP_VIEWS) | libs
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@printf '%s\n' $(TOP_RTL) > $(@D)/rtl_files.txt
