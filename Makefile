@@ -32,7 +32,7 @@ define signature
 endef
 
 FORCE:
-.PHONY: FORCE all libs clean-level ci bench checks $(LEVELS)
+.PHONY: FORCE all libs clean-level ci print-tools checks $(LEVELS)
 
 all: $(LEVELS)
 
@@ -165,12 +165,20 @@ checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 
 # Early sign-off of each partition on its placed DEF
 signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
-	$(SIGNOFF) run signoff/tsf_slice.toml --early $(BUILD)/tsf_slice/7_detail_place.def --out $(BUILD)/signoff-early-slice
-	$(SIGNOFF) run signoff/tsf_aligner.toml --early $(BUILD)/tsf_aligner/7_detail_place.def --out $(BUILD)/signoff-early-aligner
+	$(SIGNOFF) run -j $(THREADS) signoff/tsf_slice.toml --early $(BUILD)/tsf_slice/7_detail_place.def --out $(BUILD)/signoff-early-slice
+	$(SIGNOFF) run -j $(THREADS) signoff/tsf_aligner.toml --early $(BUILD)/tsf_aligner/7_detail_place.def --out $(BUILD)/signoff-early-aligner
 .PHONY: signoff-early
 
 ci:
-	bash .ci/run
+	@bash .ci/checks.sh
+
+# tool commands for the test scripts, as shell assignments
+print-tools:
+	@echo "THREADS='$(THREADS)'"
+	@echo "PNR='$(PNR)'"
+	@echo "PNR_GATE='$(call PNR_STRICT,flow/check_placeable.tcl)'"
+	@echo "VIEW_BATCH='$(VIEW_BATCH)'"
+	@echo "SIGNOFF='$(SIGNOFF)'"
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)

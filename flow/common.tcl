@@ -40,9 +40,10 @@ proc load_stage {stage} {
   read_db $build_dir/$stage.odb
 }
 
+# The functional constraints, or another file given as SDC
 proc read_constraints {} {
   global level
-  read_sdc constraints/$level.func.sdc
+  read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }

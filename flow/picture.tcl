@@ -9,4 +9,9 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.15 $::env(IMAGE)
+# Cells, macros and pins; the supply straps would hide the cells
+save_image -width 400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Rows/* false} \
+  $::env(IMAGE)

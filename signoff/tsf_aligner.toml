@@ -21,39 +21,113 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "hit_*"
-modes = ["func"]
+name = "hit_valid"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.780]
 
 [[timing.port]]
-name = "xing_*"
-modes = ["func"]
+name = "hit_data"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.780]
 
 [[timing.port]]
-name = "map_bits"
-modes = ["func"]
-output_ns = [0.0, 0.470]
+name = "xing_strobe"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "xing_number"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cal_wr_valid"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cal_wr_index"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cal_wr_data"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cal_rd_index"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "count_select"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cal_rd_data"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "count_value"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "aligned"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "map_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = "map_last"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = "map_xing"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]
-name = "scan_*"
+name = "map_bits"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
 output_ns = [0.0, 5.0]
 
 [[macro]]

@@ -21,24 +21,88 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "map_*"
-modes = ["func"]
+name = "map_valid"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.510]
 
 [[timing.port]]
-name = "res_*"
-modes = ["func"]
+name = "map_last"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "map_bits"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cfg_threshold4"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "cfg_mask_count"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "mask_wr_valid"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "mask_wr_index"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "mask_wr_data"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "res_data"
+modes = ["func", "shift"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "mask_wr_done"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.630]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
 output_ns = [0.0, 5.0]
 
 [[macro]]
