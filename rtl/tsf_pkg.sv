@@ -50,8 +50,8 @@ package tsf_pkg;
   localparam int SEG_OUT_BITS = SEGMENTS * SEGMENT_BITS;
 
   // scan chains, set from the synthesized flop counts
-  localparam int SLICE_CHAINS = 16;
-  localparam int ALIGNER_CHAINS = 10;
+  localparam int SLICE_CHAINS = 17;
+  localparam int ALIGNER_CHAINS = 12;
   localparam int TOP_CHAINS = 9;
   localparam int CHAINS = TOP_CHAINS + ALIGNER_CHAINS + SLICES * SLICE_CHAINS;
 
