@@ -225,7 +225,9 @@ module parula_tsf
   );
 
   // Map repeaters
-  tsf_top_repeater u_repeater0 (
+  tsf_top_repeater #(
+    .SLICE (0)
+  ) u_repeater0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .map_valid       (map_valid),
@@ -236,7 +238,9 @@ module parula_tsf
     .slice_map_bits  (slice_map_bits[0])
   );
 
-  tsf_top_repeater u_repeater1 (
+  tsf_top_repeater #(
+    .SLICE (1)
+  ) u_repeater1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .map_valid       (map_valid),
@@ -247,7 +251,9 @@ module parula_tsf
     .slice_map_bits  (slice_map_bits[1])
   );
 
-  tsf_top_repeater u_repeater2 (
+  tsf_top_repeater #(
+    .SLICE (2)
+  ) u_repeater2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .map_valid       (map_valid),
@@ -258,7 +264,9 @@ module parula_tsf
     .slice_map_bits  (slice_map_bits[2])
   );
 
-  tsf_top_repeater u_repeater3 (
+  tsf_top_repeater #(
+    .SLICE (3)
+  ) u_repeater3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .map_valid       (map_valid),

@@ -1,7 +1,9 @@
 // Map repeater register of one slice, placed at the slice's port edge
 module tsf_top_repeater
   import tsf_pkg::*;
-(
+#(
+  parameter int SLICE = 0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic map_valid,
@@ -22,8 +24,23 @@ module tsf_top_repeater
     end
   end
 
-  always_ff @(posedge clk) begin
-    slice_map_bits <= map_bits;
+  // Only wires that a window reads and that lie inside the superlayer get a register.
+  // The others are driven low: no slice reads them, and the aligner sends zeros beyond the edge.
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    for (genvar wire_index = 0; wire_index < MAP_LAYER_WIRES; wire_index++) begin : g_wire
+      localparam int BIT = layer * MAP_LAYER_WIRES + wire_index;
+      localparam int CELL = SLICE_CELLS * SLICE + wire_index - OVERLAP;
+      localparam bit READ = (wire_index >= layer_offset(layer)) && (wire_index <= layer_offset(layer) + ANCHORS);
+      localparam bit INSIDE = (CELL >= 0) && (CELL < LAYER_CELLS);
+
+      if (READ && INSIDE) begin : g_register
+        always_ff @(posedge clk) begin
+          slice_map_bits[BIT] <= map_bits[BIT];
+        end
+      end else begin : g_low
+        assign slice_map_bits[BIT] = 1'b0;
+      end
+    end
   end
 
 endmodule
