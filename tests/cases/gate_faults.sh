@@ -34,7 +34,7 @@ run_case unmatched_constraint "no_such_port" build/ci/gate_faults/unmatched.sdc
 
 # endpoint without a constraint: the result outputs lose their output delays
 grep -v 'result_outputs$' $sdc > build/ci/gate_faults/unconstrained.sdc
-run_case unconstrained_endpoint "constraints leave endpoints open" build/ci/gate_faults/unconstrained.sdc
+run_case unconstrained_endpoint "unconstrained endpoint" build/ci/gate_faults/unconstrained.sdc
 
 run_case illegal_macro "illegal macros" $sdc
 run_case unconnected_supply "supply pins are not connected" $sdc
