@@ -43,10 +43,10 @@ the aligner:
    setup_wns_ps -107.9
    setup_tns_ps -1113.4
 
-The budget decided it. The same netlist met the clock at an input budget of 431 ps
-(+0.045 ns), missed by 0.024 ns at 575 ps, and misses by 0.108 ns at 660 ps. The counter
-read-back (``count_select`` to ``u_counters.count_value``, an eight-way select) just meets at
-660 ps (-0.001 ns in one run, +0.037 in another). Either the notes give ``cal_rd_index`` a
+The budget decides it. Earlier placements of the same RTL met the clock with this input at
+431 ps (+0.045 ns), missed by 0.024 ns at 575 ps, and miss by 0.108 ns at 660 ps. The counter
+read-back (``count_select`` to ``u_counters.count_value``, an eight-way select) misses by
+0.001 ns at 660 ps, and missed by 0.037 ns before the synthesis derate below. Either the notes give ``cal_rd_index`` a
 budget near 430 ps, or the RTL registers the index inside the aligner first, which adds a
 cycle that the interface does not allow today. The constraints keep the notes' figure.
 
