@@ -29,7 +29,10 @@ gatesyn ref --top "$level" "${lib_flags[@]}" --remove-port scan_out --threads "$
 python3 - "$netlist" "$work/in/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
+header, body = text.split(";", 1)
+header = re.sub(r"\bscan_out,\s*", "", header)
+header = re.sub(r",\s*scan_out\)", ")", header)
+text = header + ";" + body
 text = re.sub(r"\n\s*output \[\d+:0\] scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
 text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);", "", text)
