@@ -39,7 +39,7 @@ foreach macro $macro_names {
 # the pins of the lower metals, as in the kit's own flow.
 set_dont_use {
   *DFFHQx4_ASAP7* *DFFLQx4_ASAP7* *DFFASRHQN* *DHLx* *DLLx*
-  SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_SRAM
+  SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
 # Registers as written
