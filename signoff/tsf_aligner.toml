@@ -139,3 +139,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["map_bits[0]", "map_bits[1]", "map_bits[20]", "map_bits[21]", "map_bits[40]", "map_bits[41]",
+         "map_bits[60]", "map_bits[61]", "map_bits[258]", "map_bits[259]", "map_bits[278]", "map_bits[279]",
+         "map_bits[298]", "map_bits[299]", "map_bits[318]", "map_bits[319]"]
+reason = "cells beyond the superlayer's edges, which the specification's section Aligner, Maps to the slices sets to 0"
