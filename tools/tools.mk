@@ -2,6 +2,9 @@
 
 THREADS ?= 4
 
+# programs that the lines below call, for the install check of CI
+TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck openroad signoff
+
 # synthesis: gatesyn runs a Tcl script, which takes its thread count from THREADS
 SYNTH ?= THREADS=$(THREADS) gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
