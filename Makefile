@@ -175,6 +175,7 @@ ci:
 # tool commands for the test scripts, as shell assignments
 print-tools:
 	@echo "THREADS='$(THREADS)'"
+	@echo "TOOL_PROGRAMS='$(TOOL_PROGRAMS)'"
 	@echo "PNR='$(PNR)'"
 	@echo "PNR_GATE='$(call PNR_STRICT,flow/check_placeable.tcl)'"
 	@echo "VIEW_BATCH='$(VIEW_BATCH)'"
