@@ -32,6 +32,7 @@ module tsf_slice
   output logic [SLICE_CHAINS-1:0] scan_out
 );
 
+  logic reset_n;
   logic [PHASES+DRIFT_BINS-2:0][LAYERS-1:0][ANCHORS:0] windows;
   logic history_load;
   logic mem_ce;
@@ -45,11 +46,17 @@ module tsf_slice
   logic threshold4;
   logic first_row;
   logic [MASK_INDEX_BITS-1:0] row;
+  logic select;
   logic capture;
   logic [PHASES-1:0][ANCHORS-1:0][LAYERS-1:0] best_layers;
   logic [PHASES-1:0][ANCHORS-1:0][MASK_INDEX_BITS-1:0] best_row;
 
   assign scan_out = '0;
+
+  // Reset register
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // History
   tsf_slice_history u_history (
@@ -64,7 +71,7 @@ module tsf_slice
   // Pass control
   tsf_slice_pass u_pass (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .map_valid      (map_valid),
     .map_last       (map_last),
     .cfg_threshold4 (cfg_threshold4),
@@ -80,6 +87,7 @@ module tsf_slice
     .threshold4     (threshold4),
     .first_row      (first_row),
     .row            (row),
+    .select         (select),
     .capture        (capture),
     .res_valid      (res_valid),
     .mask_wr_done   (mask_wr_done)
@@ -110,7 +118,7 @@ module tsf_slice
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     tsf_slice_phase_row u_row (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_n),
       .scan_en     (scan_en),
       .mask_word   (mask_word),
       .threshold4  (threshold4),
@@ -126,6 +134,7 @@ module tsf_slice
   tsf_slice_best_phase u_best_phase (
     .clk         (clk),
     .scan_en     (scan_en),
+    .select      (select),
     .capture     (capture),
     .best_layers (best_layers),
     .best_row    (best_row),

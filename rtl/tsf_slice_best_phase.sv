@@ -1,21 +1,29 @@
 // Best phase of each anchor and the result register.
-// A phase with four layers beats one with three, and ties go to the lower phase. An
-// anchor with no candidate in any phase gets an all-zero field.
+// A phase with four layers beats one with three, and ties go to the lower phase. The choice
+// is registered first and the chosen field in the next cycle, so the wide select runs from
+// registers across the whole slice in a cycle of its own. An anchor with no candidate in
+// any phase gets an all-zero field.
 module tsf_slice_best_phase
   import tsf_pkg::*;
 (
   input  logic clk,
   input  logic scan_en,
+  input  logic select,
   input  logic capture,
   input  logic [PHASES-1:0][ANCHORS-1:0][LAYERS-1:0] best_layers,
   input  logic [PHASES-1:0][ANCHORS-1:0][MASK_INDEX_BITS-1:0] best_row,
   output logic [ANCHORS-1:0][RESULT_FIELD-1:0] result
 );
 
-  logic [ANCHORS-1:0][RESULT_FIELD-1:0] field;
   logic [ANCHORS-1:0][PHASES-1:0] full;
   logic [ANCHORS-1:0][PHASES-1:0] valid;
   logic [ANCHORS-1:0][PHASES-1:0] wanted;
+  logic [ANCHORS-1:0][PHASE_BITS-1:0] phase;
+  logic [ANCHORS-1:0] found;
+  logic [ANCHORS-1:0][PHASE_BITS-1:0] chosen_phase;
+  logic [ANCHORS-1:0] chosen;
+  logic [ANCHORS-1:0][RESULT_FIELD-1:0] field;
+  logic choice_clk;
   logic result_clk;
 
   // Phase choice per anchor
@@ -26,11 +34,36 @@ module tsf_slice_best_phase
     end
 
     assign wanted[a] = (|full[a]) ? full[a] : valid[a];
+    assign found[a] = |valid[a];
 
     always_comb begin
-      field[a] = '0;
+      phase[a] = '0;
       for (int p = PHASES - 1; p >= 0; p--) begin
         if (wanted[a][p]) begin
+          phase[a] = PHASE_BITS'(p);
+        end
+      end
+    end
+  end
+
+  tsf_clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    chosen_phase <= phase;
+    chosen <= found;
+  end
+
+  // Chosen field
+  for (genvar a = 0; a < ANCHORS; a++) begin : g_field
+    always_comb begin
+      field[a] = '0;
+      for (int p = 0; p < PHASES; p++) begin
+        if (chosen[a] && chosen_phase[a] == PHASE_BITS'(p)) begin
           field[a] = {best_layers[p][a], PHASE_BITS'(p), best_row[p][a]};
         end
       end

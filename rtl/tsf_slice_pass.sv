@@ -1,9 +1,10 @@
 // Pass control of the slice.
-// A pass starts in the cycle after the map with map_last has entered the staging register,
-// loads the history and runs 208 cycles. Cycles 0 to 191 read mask rows 0 to 191, and a
+// The map with map_last is registered as the pass start, which loads the history, and the
+// pass runs 208 cycles from the next one. Cycles 0 to 191 read mask rows 0 to 191, and a
 // pending mask write is sampled in cycle 192 and written in cycle 193. Row number and
-// first-row flag travel beside the mask word, and the result is captured in cycle 197 of
-// every pass but the first two after reset, with res_valid high in cycle 198.
+// first-row flag travel beside the mask word. The best phase is chosen in cycle 197 and the
+// result is registered in cycle 198, with res_valid high in cycle 199, in every pass but
+// the first two after reset.
 module tsf_slice_pass
   import tsf_pkg::*;
 (
@@ -26,6 +27,7 @@ module tsf_slice_pass
   output logic threshold4,
   output logic first_row,
   output logic [MASK_INDEX_BITS-1:0] row,
+  output logic select,
   output logic capture,
   output logic res_valid,
   output logic mask_wr_done
@@ -36,8 +38,9 @@ module tsf_slice_pass
   localparam int LAST_READ = MASK_READS - 1;
   localparam int WRITE_SAMPLE = MASK_READS;
   localparam int MASK_LATENCY = 5;
-  localparam int CAPTURE_CYCLE = LAST_READ + MASK_LATENCY + 1;
+  localparam int SELECT_CYCLE = LAST_READ + MASK_LATENCY + 1;
   localparam int ROW_STAGES = 4;
+  localparam int FIRST_STAGES = ROW_STAGES + 1;
 
   logic start;
   logic running;
@@ -47,21 +50,29 @@ module tsf_slice_pass
   logic [MASK_INDEX_BITS-1:0] mask_count;
   logic read_next;
   logic write_next;
-  logic [ROW_STAGES-1:0] first_stage;
+  logic [FIRST_STAGES-1:0] first_stage;
   logic [ROW_STAGES-1:0][MASK_INDEX_BITS-1:0] row_stage;
 
+  // Pass start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= map_valid & map_last;
+    end
+  end
+
+  assign history_load = start;
+
   // Pass counter
-  assign start = map_valid & map_last;
   assign next_cycle = start ? '0 : pass_cycle + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       pass_cycle <= '0;
-      history_load <= 1'b0;
       passes <= '0;
     end else begin
-      history_load <= start;
       if (start) begin
         running <= 1'b1;
         pass_cycle <= '0;
@@ -121,7 +132,7 @@ module tsf_slice_pass
     if (!rst_n) begin
       first_stage <= '0;
     end else begin
-      first_stage <= {first_stage[ROW_STAGES-2:0], history_load};
+      first_stage <= {first_stage[FIRST_STAGES-2:0], start};
     end
   end
 
@@ -129,16 +140,18 @@ module tsf_slice_pass
     row_stage <= {row_stage[ROW_STAGES-2:0], mem_addr};
   end
 
-  assign first_row = first_stage[ROW_STAGES-1];
+  assign first_row = first_stage[FIRST_STAGES-1];
   assign row = row_stage[ROW_STAGES-1];
 
-  // Result capture, none for the first two passes after reset
+  // Best phase and result, none for the first two passes after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select <= 1'b0;
       capture <= 1'b0;
       res_valid <= 1'b0;
     end else begin
-      capture <= running & (pass_cycle == CYCLE_BITS'(CAPTURE_CYCLE - 1)) & (passes == 2'd3);
+      select <= running & (pass_cycle == CYCLE_BITS'(SELECT_CYCLE - 1)) & (passes == 2'd3);
+      capture <= select;
       res_valid <= capture;
     end
   end
