@@ -104,6 +104,7 @@ module parula_tsf_tb;
     end else begin
       $display("BENCH FAIL");
       $error("%0d misses", tsf_bench_log::errors);
+      $finish;
     end
   endtask
 

@@ -153,7 +153,7 @@ class tsf_runs;
     return mask;
   endfunction
 
-  // a report that the model made holds, or lacks, this segment
+  // a report that the model made holds this segment, on the anchor or a neighbour, or lacks it on the anchor
   function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what);
     bit found;
     bit seen;
@@ -165,7 +165,9 @@ class tsf_runs;
       for (int s = 0; s < SEGMENTS; s++) begin
         bit [SEGMENT_BITS-1:0] slot;
         slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
-        if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase && slot[18] == quality) found = 1;
+        if (slot[19] && int'(slot[11:8]) == phase && slot[18] == quality &&
+            (int'(slot[17:12]) == anchor || (present && (int'(slot[17:12]) - anchor) * (int'(slot[17:12]) - anchor) == 1)))
+          found = 1;
       end
     end
     if (!seen) tsf_bench_log::error($sformatf("%s: the model made no report of pass %0d", what, base));

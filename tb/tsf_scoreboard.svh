@@ -83,6 +83,8 @@ class tsf_scoreboard;
       open_window = 1;
     end
 
+    // outputs count from the third cycle, once the first reset has acted
+    if (vif.cycle < 3) return;
     if (vif.seg_valid === 1'b1) report(vif.seg_xing, vif.seg_data);
     else if (vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid unknown");
 
