@@ -1,8 +1,7 @@
-// Slice partition of the track segment finder.
-// Maps of eight crossings are staged and then shifted into a 24-crossing history, which
-// stays still for the whole pass. Each cycle of the pass one mask row is read and ANDed
-// against the windows of all anchors and phases, every unit keeps its best mask, and at
-// the end the best phase of each anchor goes to the result register.
+// Slice partition of the track segment finder. Maps of eight crossings are staged and
+// then shifted into a 24-crossing history, which stays still for the whole pass. Each
+// cycle of the pass one mask row is compared with the windows of all anchors and phases,
+// every unit keeps its best mask, and the best phase of each anchor is registered at the end.
 module tsf_slice
   import tsf_pkg::*;
 (

@@ -1,8 +1,7 @@
-// Best phase of each anchor and the result register.
-// A phase with four layers beats one with three, and ties go to the lower phase. The choice
-// is registered first and the chosen field in the next cycle, so the wide select runs from
-// registers across the whole slice in a cycle of its own. An anchor with no candidate in
-// any phase gets an all-zero field.
+// Best phase of each anchor and the result register. Four layers beat three and ties go
+// to the lower phase. The choice is registered one cycle ahead of the chosen field, so the
+// select across all phase rows has a cycle of its own, and an anchor with no candidate
+// gets an all-zero field.
 module tsf_slice_best_phase
   import tsf_pkg::*;
 (

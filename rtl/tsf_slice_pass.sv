@@ -1,10 +1,8 @@
-// Pass control of the slice.
-// The map with map_last is registered as the pass start, which loads the history, and the
-// pass runs 208 cycles from the next one. Cycles 0 to 191 read mask rows 0 to 191, and a
-// pending mask write is sampled in cycle 192 and written in cycle 193. Row number and
-// first-row flag travel beside the mask word. The best phase is chosen in cycle 197 and the
-// result is registered in cycle 198, with res_valid high in cycle 199, in every pass but
-// the first two after reset.
+// Pass control of the slice. The registered map_last starts a pass, which loads the
+// history and runs 208 cycles from the next one. Cycles 0 to 191 read mask rows 0 to 191,
+// and a write pending in cycle 192 goes to the memory in cycle 193. The best phase is
+// chosen in cycle 197 and res_valid is high in cycle 199, except in the first two passes
+// after reset.
 module tsf_slice_pass
   import tsf_pkg::*;
 (

@@ -1,7 +1,7 @@
-// One phase row: its copy of the mask word and the 16 compare units of its phase.
-// The copy register cuts the fan-out of the word from the memory to the 128 units, and
-// the row's own copies of the threshold, the first-row flag and the row number feed only
-// its 16 units. Unit a reads, in layer l, window wires a and a + 1 of that layer.
+// One phase row: its copy of the mask word and the 16 compare units of its phase. The copy
+// cuts the fan-out of the word from the memory to 16 units, and the row's own copies of
+// the threshold, first-row flag and row number feed only its units. Unit a reads, in
+// layer l, window wires a and a + 1 of that layer.
 module tsf_slice_phase_row
   import tsf_pkg::*;
 (

@@ -1,8 +1,7 @@
-// Compare unit of one anchor and phase.
-// The mask is ANDed with the unit's window and each layer's 32 bits are ORed into the
-// layer-match register. The count and compare register keeps the pattern only when it
-// reaches the threshold, and the best register takes it when it has more layers than the
-// best so far, so ties go to the lower row. The first row of a pass always loads.
+// Compare unit of one anchor and phase. The mask is ANDed with the window and each layer's
+// 32 bits are ORed into the layer-match register, and the count and compare register keeps
+// the pattern only when it reaches the threshold. The best register takes the first row of
+// a pass, and later only a pattern with more layers, so ties go to the lower row.
 module tsf_slice_unit
   import tsf_pkg::*;
 (
