@@ -658,10 +658,10 @@ class tsf_runs;
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
       passes(4);
+      // an odd number of transfers before the first reset, an even one before the second
       axi.write_check(12'h000, 1 - round);
       if (axi.completed % 2 != round) axi.read_quiet(12'h004);
       axi.write_check(12'h010, 32'hc0de_0000 + round);
-      if (axi.completed % 2 != round) axi.write_check(12'h014, 32'h5a5a_5a5a);
 
       // hits in every reset cycle and in the first cycle after it, and a transfer there too
       @(vif.driven);
@@ -738,8 +738,8 @@ class tsf_runs;
 
     for (int round = 0; round < 2; round++) begin
       passes(2);
-      axi.write_check(12'h010, 32'hfeed_0000 + round);
       if (axi.completed % 2 != round) axi.read_quiet(12'h000);
+      axi.write_check(12'h010, 32'hfeed_0000 + round);
       axi.to_early();
       vif.axi_rst_n = 0;
       repeat (3 + round) axi.to_early();
