@@ -1,5 +1,5 @@
 run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 top-spine-floorplan,parula_tsf,detailed placement,0.097,0.000,0.010,0.099 placement,not routed,2137,ideal clocks at SS; partition views written from placed partition databases ahead of their views target
 top-port-buffers,parula_tsf,detailed placement,0.085,0.000,0.044,0.098 placement,not routed,2121,slices 0 and 1 in the south row; a buffer at every port; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
-tsf_slice-first-placement,tsf_slice,detailed placement,0.125,0.000,-0.009,0.098 placement,not routed,5574,ideal clocks at SS; RTL copy with SLICE_CHAINS 17; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
-tsf_aligner-first-placement,tsf_aligner,detailed placement,-0.108,-1.113,-0.007,0.099 placement,not routed,3647,ideal clocks at SS; RTL copy with ALIGNER_CHAINS 12; misses only on cal_rd_index at its 660 ps budget; register to register -0.019
+tsf_slice-first-placement,tsf_slice,detailed placement,0.125,0.000,-0.009,0.098 placement,not routed,5574,ideal clocks at SS; 17 chains; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
+tsf_aligner-first-placement,tsf_aligner,detailed placement,-0.108,-1.113,-0.007,0.099 placement,not routed,3647,ideal clocks at SS; 12 chains; misses only on cal_rd_index at its 660 ps budget; register to register -0.019

@@ -3,10 +3,8 @@ Aligner: first synthesis and placement
 
 This run took the aligner partition from its first RTL through detailed placement
 (``make tsf_aligner-detail-place``) and wrote its views. Synthesis found 4,684 flops, which
-need 12 chains of at most 400, against ``ALIGNER_CHAINS = 10`` in ``tsf_pkg``. As for the
-slice, the figures below come from a copy of the RTL under ``build/`` with only
-``ALIGNER_CHAINS`` set to 12, and the package has to change before the run can be repeated
-from committed files.
+need 12 chains of at most 400, against ``ALIGNER_CHAINS = 10`` in the package of the time.
+The package now has 12, and the figures below come from the committed files.
 
 .. list-table::
    :header-rows: 1

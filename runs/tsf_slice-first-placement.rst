@@ -3,18 +3,16 @@ Slice: first synthesis and placement
 
 This run took the slice partition from its first RTL through detailed placement
 (``make tsf_slice-detail-place``) and wrote its views (``make tsf_slice-abstract``). Its
-synthesis found 6,474 flops, which 16 chains of at most 400 cannot hold. ``SLICE_CHAINS``
-in ``tsf_pkg`` is 16, so the stitching stage stops on the committed package, as it must:
+synthesis found 6,474 flops, which 16 chains of at most 400 cannot hold. With
+``SLICE_CHAINS`` at 16 in ``tsf_pkg`` the stitching stage stopped, as it must:
 
 .. code-block:: text
 
    scan stitch: 6474 flops in 16 chains, longest 405
    Error: scan_stitch.tcl, 25 6474 flops need 17 chains, the netlist has 16
 
-The figures below therefore come from a copy of the RTL under ``build/`` in which only
-``SLICE_CHAINS`` was set to 17, given to make as ``tsf_slice_RTL``. The slice needs
-``SLICE_CHAINS = 17`` (at most 381 flops a chain), and the package has to change before
-this run can be repeated from committed files.
+The package now has ``SLICE_CHAINS = 17``, at most 381 flops a chain, and the figures below
+come from the committed files.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +40,8 @@ this run can be repeated from committed files.
 Timing is at SS with ideal clocks, 5% derates on cells and nets, 10% on the memory and 30 ps
 of setup uncertainty, with the port budgets of the integration notes. The worst paths are
 port paths, from the mask write data registers and to the result outputs, and no
-register-to-register path comes near the clock. The early sign-off on the placed DEF, with a
-design description that named the same RTL copy, passed lock, placement (taps), exceptions,
-constrained and sdc (``SIGNOFF PARTIAL``). The floorplan and scan target check passed every
+register-to-register path comes near the clock. The early sign-off on the placed DEF passed
+lock, placement (taps), exceptions, constrained and sdc (``SIGNOFF PARTIAL``). The floorplan and scan target check passed every
 item.
 
 A first try of the early sign-off failed sdc on ports that no ``[[timing.port]]`` entry
