@@ -159,6 +159,7 @@ class tsf_runs;
     bit seen;
     found = 0;
     seen = 0;
+    if (phase >= PHASES) return;
     foreach (model.reports[i]) begin
       if (model.reports[i].xing != base) continue;
       seen = 1;
