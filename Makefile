@@ -51,7 +51,6 @@ $(LIB_DIR)/.done:
 # $(1) level
 define level_rules
 
-$(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) PLACE_DENSITY=$$($(1)_DENSITY)
 $(1)_FLOW_COMMON := flow/common.tcl constraints/$(1).func.sdc
 
