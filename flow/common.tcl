@@ -34,9 +34,9 @@ set_dont_use {
   SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
-# Reads a saved stage, or the netlist for the first one
+# Database of an earlier stage
 proc load_stage {stage} {
-  global build_dir level
+  global build_dir
   read_db $build_dir/$stage.odb
 }
 
