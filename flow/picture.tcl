@@ -9,8 +9,8 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-# Cells, macros and pins; the supply straps would hide the cells
-save_image -width 400 \
+# Cells, macros and pins, without the supply straps that would hide the cells
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Rows/* false} \
