@@ -155,6 +155,8 @@ module tsf_aligner_hit
   logic                 late_now;
   logic                 write_next;
   logic                 late_next;
+  logic [5:0]           row_ahead;
+  logic [5:0]           row_wrapped;
   logic [5:0]           row;
 
   assign difference = {1'b0, xing_d} - {1'b0, read_xing};
@@ -165,7 +167,11 @@ module tsf_aligner_hit
   assign late_now = (distance == '0) || (distance >= XING_BITS'(HALF_ORBIT));
   assign write_next = (distance >= XING_BITS'(2)) && (distance <= XING_BITS'(MAP_DEPTH));
   assign late_next = (distance <= XING_BITS'(1)) || (distance > XING_BITS'(HALF_ORBIT));
-  assign row = xing_d[5:0] + (behind ? row_offset_wrap : row_offset);
+
+  // Both rows are formed ahead of the sign of the difference, which then only selects.
+  assign row_ahead = xing_d[5:0] + row_offset;
+  assign row_wrapped = xing_d[5:0] + row_offset_wrap;
+  assign row = behind ? row_wrapped : row_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
