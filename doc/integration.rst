@@ -137,6 +137,16 @@ For each kind of port we estimate the top's part E and the partition's part P of
      - 100
      - 329
      - input 660
+   * - calibration read select, straight from the top's CAL_INDEX register about 100 um away, into the aligner's 256-entry read-back select
+     - 140 + 120 = 260
+     - 100 + 450 = 550
+     - 119
+     - input 320
+   * - counter read select, straight from a top register about 100 um away, into the aligner's eight-way counter select
+     - 140 + 120 = 260
+     - 100 + 150 = 250
+     - 419
+     - input 470
    * - input from the block's west pins, unregistered in the top, up to 200 um away
      - 432 + 50 + 240 = 722
      - 100
@@ -198,8 +208,8 @@ The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in a
    * - ``cal_rd_index``
      - in
      - ``clk``
-     - input 660 / 0
-     - from the top's core-side configuration registers
+     - input 320 / 0
+     - straight from the top's CAL_INDEX register, with no logic between, because the aligner's read-back select takes most of the cycle
    * - ``cal_rd_data``
      - out
      - ``clk``
@@ -208,8 +218,8 @@ The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in a
    * - ``count_select``
      - in
      - ``clk``
-     - input 660 / 0
-     - from the top's core-side register of the counter read
+     - input 470 / 0
+     - straight from the top's counter select register, ahead of the aligner's eight-way counter select
    * - ``count_value``
      - out
      - ``clk``
