@@ -3,3 +3,4 @@ top-spine-floorplan,parula_tsf,detailed placement,0.097,0.000,0.010,0.099 placem
 top-port-buffers,parula_tsf,detailed placement,0.085,0.000,0.044,0.098 placement,not routed,2121,slices 0 and 1 in the south row; a buffer at every port; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
 tsf_slice-first-placement,tsf_slice,detailed placement,0.125,0.000,-0.009,0.098 placement,not routed,5574,ideal clocks at SS; 17 chains; early sign-off PARTIAL with lock placement exceptions constrained and sdc passing
 tsf_aligner-first-placement,tsf_aligner,detailed placement,-0.108,-1.113,-0.007,0.099 placement,not routed,3647,ideal clocks at SS; 12 chains; misses only on cal_rd_index at its 660 ps budget; register to register -0.019
+tsf_aligner-read-select-budget,tsf_aligner,detailed placement,0.034,0.000,-0.007,0.099 placement,not routed,3575,read selects budgeted from their driving registers; row add moved ahead of the distance sign
