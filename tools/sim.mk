@@ -25,3 +25,8 @@ bench-sim: $(BENCH_SIM_DIR)/files.f
 	exit $$status
 
 .PHONY: bench-sim
+
+# Runs of the project's own checks in four states, with the kit's cell models and no timing:
+# $(call CHECK_SIM,FILE_LIST,TOP,WORK_DIR,THREADS)
+CHECK_SIM = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify \
+  --threads $(4) --build-threads $(4) --cache $(3)/cache
