@@ -1,0 +1,108 @@
+# Parula-TSF checks beside sign-off: scan shift, reset simulation and the targets that sign-off does not measure
+
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
+include tools/tools.mk
+endif
+ifeq ($(filter tools/sim.mk,$(MAKEFILE_LIST)),)
+include tools/sim.mk
+endif
+
+SHELL := /bin/bash
+, := ,
+CHECK_THREADS := 2
+CHECK_LEVELS := tsf_slice tsf_aligner parula_tsf
+CELL_MODELS := build/scan-sim/cells
+SCAN_OUT ?= build/scan-sim
+
+# Netlists with chains: each partition's stitched netlist, and the top's placed netlist, the
+# first that the top flow writes after stitching. Name the final netlists here once they exist.
+CHECK_NETLIST_tsf_slice ?= build/tsf_slice/6_stitch.v
+CHECK_NETLIST_tsf_aligner ?= build/tsf_aligner/6_stitch.v
+CHECK_NETLIST_parula_tsf ?= build/parula_tsf/7_detail_place.v
+CHECK_CHAINS_tsf_slice ?= build/tsf_slice/scan_chains.txt
+CHECK_CHAINS_tsf_aligner ?= build/tsf_aligner/scan_chains.txt
+CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
+MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
+
+.PHONY: checks-all checks-ci check-scan check-reset check-reset-rtl check-reset-netlist check-cases \
+  $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+checks-all: check-scan check-reset check-targets check-cases
+checks-ci: check-targets check-reset-rtl
+
+# Cell models of the kit, with wrappers for the LVT and SLVT names
+$(CELL_MODELS)/cells.f: scripts/cell_models.py
+	@python3 scripts/cell_models.py $(CELL_MODELS)
+
+# Scan shift through every chain of one level
+# $(1) level, $(2) more options of the testbench writer
+define scan_rules
+check-scan-$(1): $(CELL_MODELS)/cells.f
+	@rm -rf $$(SCAN_OUT)/$(1)/sim.log
+	@python3 scripts/scan_sim.py prepare --level $(1) --netlist $$(CHECK_NETLIST_$(1)) \
+	  --chains $$(CHECK_CHAINS_$(1)) --out $$(SCAN_OUT)/$(1) --cells $(CELL_MODELS) $(2)
+	@status=0; $$(call CHECK_SIM,$$(SCAN_OUT)/$(1)/files.f,scan_shift_tb,$$(SCAN_OUT)/$(1),$(CHECK_THREADS)) \
+	  > $$(SCAN_OUT)/$(1)/sim.log 2>&1 || status=$$$$?; \
+	echo "simulator exit $$$$status, log $$(SCAN_OUT)/$(1)/sim.log"; \
+	python3 scripts/scan_sim.py judge --out $$(SCAN_OUT)/$(1) --log $$(SCAN_OUT)/$(1)/sim.log \
+	  | tee $$(SCAN_OUT)/$(1)/result.txt | grep -v '^PASS chain/' ; \
+	grep -q '^PASSED' $$(SCAN_OUT)/$(1)/result.txt && [ $$$$status -eq 0 ]
+endef
+$(eval $(call scan_rules,tsf_slice,--model macros/fakeram_256x128.sv))
+$(eval $(call scan_rules,tsf_aligner,--model macros/fakeregfile_64x64.sv))
+# The top's run holds the partitions' netlists, so it shifts every chain of the block from its pins.
+$(eval $(call scan_rules,parula_tsf,$(addprefix --model ,$(MACRO_MODELS)) \
+  --partition u_aligner$(,)tsf_aligner$(,)$$(CHECK_NETLIST_tsf_aligner)$(,)$$(CHECK_CHAINS_tsf_aligner) \
+  $(foreach k,0 1 2 3,--partition u_slice$(k)$(,)tsf_slice$(,)$$(CHECK_NETLIST_tsf_slice)$(,)$$(CHECK_CHAINS_tsf_slice))))
+
+check-scan:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  echo "== scan shift of $$level"; $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-$$level || status=1; \
+	done; exit $$status
+
+# Four-state reset simulation of the top, on the RTL and on the placed netlists
+RESET_SIM ?= build/reset-sim
+RESET_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(RESET_SIM)/rtl/files.f: FORCE_CHECK $(CELL_MODELS)/cells.f
+	@mkdir -p $(@D)
+	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" $(RESET_RTL_FILES) $(MACRO_MODELS) scripts/reset_check_tb.sv > $@
+
+$(RESET_SIM)/netlist/files.f: FORCE_CHECK $(CELL_MODELS)/cells.f
+	@mkdir -p $(@D)
+	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" rtl/tsf_pkg.sv $(CHECK_NETLIST_parula_tsf) $(CHECK_NETLIST_tsf_aligner) \
+	  $(CHECK_NETLIST_tsf_slice) $(MACRO_MODELS) scripts/reset_check_tb.sv > $@
+
+# $(1) rtl or netlist
+define reset_rules
+check-reset-$(1): $(RESET_SIM)/$(1)/files.f
+	@rm -f $(RESET_SIM)/$(1)/sim.log
+	@for file in $$$$(grep -v '^-f' $$<); do [ -f $$$$file ] || { echo "FAIL reset $(1): missing $$$$file"; exit 1; }; done
+	@echo "reset simulation of the $(1) of parula_tsf, files in $$<"
+	@status=0; $$(call CHECK_SIM,$$<,reset_check_tb,$(RESET_SIM)/$(1),$(CHECK_THREADS)) \
+	  > $(RESET_SIM)/$(1)/sim.log 2>&1 || status=$$$$?; \
+	echo "simulator exit $$$$status, log $(RESET_SIM)/$(1)/sim.log"; \
+	grep -E '^(RESET|PASS|FAIL|PASSED|FAILED)' $(RESET_SIM)/$(1)/sim.log; \
+	[ $$$$status -eq 0 ] && [ "$$$$(grep -E '^(PASSED|FAILED) reset check' $(RESET_SIM)/$(1)/sim.log)" = \
+	  "PASSED reset check: 0 of 9 control outputs unknown after reset" ]
+endef
+$(eval $(call reset_rules,rtl))
+$(eval $(call reset_rules,netlist))
+
+check-reset:
+	@status=0; for part in rtl netlist; do \
+	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-$$part || status=1; \
+	done; exit $$status
+
+FORCE_CHECK:
+.PHONY: FORCE_CHECK
+
+
+# Bad inputs that each check must catch; a case passes when its check fails as it must
+CHECK_CASES := scan_joined_chains reset_lost_response
+
+check-cases:
+	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status
+
+check-case-%:
+	@bash tests/cases/$*.sh
