@@ -12,11 +12,11 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) LIB_DIR=build/lib THREADS=$(THREADS)
   PARTITION_VIEWS="$(TOP_VIEW_DIRS)" PLACE_DENSITY=$(TOP_DENSITY)
 TOP_COMMON := flow/common.tcl flow/top/read.tcl constraints/$(TOP).func.sdc
 
-# $(1) script, $(2) database
+# $(1) script, $(2) database, $(3) more settings
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo "$(notdir $(basename $(1))) of $(TOP)"
-	@$(TOP_ENV) $(PNR) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
+	@$(TOP_ENV) $(3) $(PNR) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
 # synthesis
@@ -76,6 +76,13 @@ $(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/detail_place.sig $(TOP_DIR)/6_stitch.o
 	@PARTITION_LEFS="$(TOP_VIEWS)" IMAGE_DEF=$(TOP_DIR)/7_detail_place.def IMAGE=$(TOP_DIR)/7_detail_place.png \
 	  $(VIEW) flow/top/image.tcl > $(TOP_DIR)/logs/7_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/7_picture.log; exit 1; }
 
+# clock trees and timing repair, setup at SS and hold at FF
+$(TOP_DIR)/cts.sig: $(TOP_DIR)/detail_place.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/cts.tcl,)
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/7_detail_place.odb
+	$(call top_stage,flow/top/cts.tcl,8_cts,FAST_CORNER=FF)
+	@cat $(TOP_DIR)/reports/8_clock_latency.rpt $(TOP_DIR)/reports/8_summary.rpt
+
 # early sign-off of the top on its placed DEF
 signoff-early-top: $(TOP_DIR)/7_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/7_detail_place.def --out build/signoff-early-top
@@ -86,5 +93,6 @@ $(TOP)-pdn: $(TOP_DIR)/3_pdn.odb
 $(TOP)-global-place: $(TOP_DIR)/5_global_place.odb
 $(TOP)-stitch: $(TOP_DIR)/6_stitch.odb
 $(TOP)-detail-place: $(TOP_DIR)/7_detail_place.odb
-$(TOP): $(TOP)-detail-place
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP) signoff-early-top
+$(TOP)-cts: $(TOP_DIR)/8_cts.odb
+$(TOP): $(TOP)-cts
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP)-cts $(TOP) signoff-early-top
