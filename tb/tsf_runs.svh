@@ -669,6 +669,7 @@ class tsf_runs;
       // hits in every reset cycle and in the first cycle after it, and a transfer there too
       @(vif.driven);
       vif.rst_n = 0;
+      stimulus.flush();
       repeat (12) begin
         @(vif.driven);
         reset_hits();

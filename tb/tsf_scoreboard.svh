@@ -12,6 +12,7 @@ class tsf_scoreboard;
   bit open_window;
   int reset_cycles;
   int axi_reset_cycles;
+  int reports_seen;
 
   function new(virtual tsf_bench_if bench_if, tsf_model block_model);
     vif = bench_if;
@@ -70,9 +71,9 @@ class tsf_scoreboard;
     end
 
     compare(model.expected[0], xing, slots);
+    if (model.expected[0].created > last_unalign) open_window = 0;
     void'(model.expected.pop_front());
     matched++;
-    open_window = 0;
     match_cycles.push_back(vif.cycle);
   endfunction
 
@@ -81,6 +82,12 @@ class tsf_scoreboard;
     if (model.aligner.unalign_cycle != last_unalign) begin
       last_unalign = model.aligner.unalign_cycle;
       open_window = 1;
+      tsf_bench_log::info("the model lost its alignment");
+    end
+    if (model.reports.size() != reports_seen) begin
+      reports_seen = model.reports.size();
+      tsf_bench_log::info($sformatf("the model expects pass %0d%s", model.reports[reports_seen-1].xing,
+                                    model.reports[reports_seen-1].uncertain ? " (stale)" : ""));
     end
 
     // outputs count from the third cycle, once the first reset has acted
