@@ -1,19 +1,18 @@
-# Floorplan and scan targets of a partition, held against its floorplan and placed DEF
+# Floorplan and scan targets of one level, held against its placed or final DEF
 set level $::env(LEVEL)
-set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 
 # Targets of the specification
 set targets {
   tsf_slice   {utilization 48.0 macro fakeram_256x128}
   tsf_aligner {utilization 54.0 macro fakeregfile_64x64}
+  parula_tsf  {channel 12.0}
 }
 set utilization_tolerance 1.0
 set least_keep_out 2.0
 set max_chain_length 400
 set pin_layers {M4 M6}
 set edge_pin_layers {M5}
-set top_layer_number 6
 if {![dict exists $targets $level]} { puts "FAIL level: no targets for $level"; exit 1 }
 set target [dict get $targets $level]
 
@@ -28,29 +27,7 @@ proc verdict {name ok detail} {
   }
 }
 
-# Flow settings
-proc setting {file name} {
-  set text [read [set channel [open $file]]]
-  close $channel
-  if {![regexp -line "^set $name (\\S+)" $text -> value]} { error "$file sets no $name" }
-  return $value
-}
-set level_script flow/$level/floorplan.tcl
-set set_utilization [expr {100.0 * [setting $level_script utilization]}]
-verdict setting/utilization [expr {abs($set_utilization - [dict get $target utilization]) < 0.01}] \
-  "the floorplan is sized for $set_utilization%, the target is [dict get $target utilization]%"
-set keep_out [setting $level_script keep_out]
-verdict setting/keep_out [expr {$keep_out >= $least_keep_out}] "$keep_out um around each macro"
-set floorplan_text [read [set channel [open flow/floorplan.tcl]]]
-close $channel
-if {[regexp {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} $floorplan_text -> low high clock_low clock_high]} {
-  verdict setting/layers [expr {$low >= 1 && $high <= $top_layer_number && $clock_high <= $top_layer_number}] \
-    "signals on M$low to M$high, clocks on M$clock_low to M$clock_high"
-} else {
-  verdict setting/layers 0 "flow/floorplan.tcl sets no routing layers"
-}
-
-# Libraries
+# Libraries, and at the top the partitions' abstracts
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -58,6 +35,12 @@ foreach vt {R L SL} {
 }
 foreach macro {fakeram_256x128 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
+}
+if {$level eq "parula_tsf"} {
+  foreach lef $::env(PARTITION_LEFS) {
+    if {![file exists $lef]} { puts "FAIL views: no abstract $lef"; exit 1 }
+    read_lef $lef
+  }
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
@@ -67,149 +50,22 @@ proc physical {master} {
         [string match DECAP* [$master getName]]}
 }
 
-# Starting utilization, on the floorplan: cells over the core less macros and keep-out
-read_def $floorplan_def
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set blocked_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set box [$inst getBBox]
-    set x0 [expr {max([$box xMin] - $keep_out * $dbu, [$core xMin])}]
-    set y0 [expr {max([$box yMin] - $keep_out * $dbu, [$core yMin])}]
-    set x1 [expr {min([$box xMax] + $keep_out * $dbu, [$core xMax])}]
-    set y1 [expr {min([$box yMax] + $keep_out * $dbu, [$core yMax])}]
-    set blocked_area [expr {$blocked_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
-  } elseif {![physical $master]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
+# Flow settings
+proc setting {file name} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {![regexp -line "^set $name (\\S+)" $text -> value]} { error "$file sets no $name" }
+  return $value
 }
-set utilization [expr {100.0 * $cell_area / ($core_area - $blocked_area)}]
-verdict utilization [expr {abs($utilization - [dict get $target utilization]) <= $utilization_tolerance}] \
-  [format "%.1f%% at the floorplan, target %.1f%%" $utilization [dict get $target utilization]]
-odb::dbChip_destroy [[ord::get_db] getChip]
-
-# Placed design
-read_def $placed_def
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-
-# Macros: orientation, side and keep-out
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-set macro_name [dict get $target macro]
-set wanted_macros [expr {$level eq "tsf_slice" ? 1 : 4}]
-verdict macros [expr {[llength $macros] == $wanted_macros}] "[llength $macros] $macro_name instances"
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach macro $macros {
-  set name [$macro getName]
-  set box [$macro getBBox]
-  set orient [$macro getOrient]
-  if {$level eq "tsf_slice"} {
-    set ok [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}]
-    verdict macro/$name $ok "$orient, east edge at [um [$box xMax]] um, core edge at [um [$core xMax]] um"
-  } else {
-    if {![regexp {u_map(\d)} $name -> slice]} { verdict macro/$name 0 "no slice index"; continue }
-    set east [expr {$slice % 2}]
-    set north [expr {$slice >= 2}]
-    set ok [expr {$orient eq ($east ? "R0" : "MY") &&
-                  ([$box xMin] > $middle_x) == $east && ([$box yMin] > $middle_y) == $north}]
-    verdict macro/$name $ok "$orient in the [expr {$north ? "north" : "south"}][expr {[$box xMin] > $middle_x ? "east" : "west"}] quadrant"
-  }
-  set keep [expr {$keep_out * $dbu}]
-  set intruders {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set cell [$inst getBBox]
-    if {[$cell xMin] < [$box xMax] + $keep && [$cell xMax] > [$box xMin] - $keep &&
-        [$cell yMin] < [$box yMax] + $keep && [$cell yMax] > [$box yMin] - $keep} {
-      lappend intruders [$inst getName]
-    }
-  }
-  verdict keep_out/$name [expr {![llength $intruders]}] \
-    "[llength $intruders] cells within $keep_out um [lrange $intruders 0 2]"
+proc file_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
 }
 
-# Pins: edge and layer of every signal port
-proc edge_of {box} {
-  global die
-  if {[$box xMin] == [$die xMin]} { return west }
-  if {[$box xMax] == [$die xMax]} { return east }
-  if {[$box yMin] == [$die yMin]} { return south }
-  if {[$box yMax] == [$die yMax]} { return north }
-  return inside
-}
-proc wanted_edge {level port} {
-  if {$level eq "tsf_slice"} { return west }
-  if {[regexp {^map_bits\[(\d+)\]$} $port -> bit]} {
-    return [expr {($bit / 80) % 2 ? "east" : "west"}]
-  }
-  if {[regexp {^(hit_valid|hit_data|xing_strobe|xing_number)} $port]} { return west }
-  if {[regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $port]} { return north }
-  return south
-}
-set misplaced {}
-set hit_rows {}
-set pin_count 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set port [$bterm getName]
-  set pins [$bterm getBPins]
-  if {![llength $pins]} { lappend misplaced "$port (no pin)"; continue }
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      set edge [edge_of $box]
-      set layer [[$box getTechLayer] getName]
-      set wanted [wanted_edge $level $port]
-      set layers [expr {$wanted in {west east} ? $pin_layers : $edge_pin_layers}]
-      if {$edge ne $wanted || $layer ni $layers} {
-        lappend misplaced "$port ($edge $layer, wanted $wanted [join $layers /])"
-      }
-      if {[regexp {^(hit_valid|hit_data|xing_strobe|xing_number)} $port]} {
-        lappend hit_rows [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-  }
-  incr pin_count
-}
-verdict pins [expr {![llength $misplaced]}] \
-  "[expr {$pin_count - [llength $misplaced]}] of $pin_count ports on their edge and layer [lrange $misplaced 0 4]"
-if {$level eq "tsf_aligner"} {
-  set height [expr {[$die yMax] - [$die yMin]}]
-  set low [tcl::mathfunc::min {*}$hit_rows]
-  set high [tcl::mathfunc::max {*}$hit_rows]
-  verdict pins/hits [expr {$low > [$die yMin] + $height / 4 && $high < [$die yMax] - $height / 4}] \
-    "hit pins from [um $low] to [um $high] um on a [um $height] um edge"
-}
-
-# Layers: nothing above M6
-set high_shapes 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer_number} { incr high_shapes }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_layer_number} { incr high_shapes }
-    }
-  }
-}
-verdict layers [expr {$high_shapes == 0}] "$high_shapes supply or pin shapes above M$top_layer_number"
-
-# Scan chains, traced from each scan input through buffers to its scan output
-# The scan elements that a net reaches through buffers and inverters alone
+# Scan elements that a net reaches through buffers and inverters alone: flops by their scan
+# input, partitions by a scan_in pin, and scan_out ports
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -222,10 +78,13 @@ proc scan_successors {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list block $inst $bit]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
@@ -237,40 +96,40 @@ proc scan_successors {net} {
   }
   return $found
 }
-set chain_lengths {}
-set chain_faults {}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-set traced 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
-  set net [$bterm getNet]
+
+# A chain from one scan input: its flops of this level, the partition chains it passes, and where it ends
+proc trace_chain {net limit} {
   set length 0
-  set end ""
-  while {$end eq ""} {
+  set passes {}
+  while {1} {
     set successors [scan_successors $net]
     set flops [lsearch -all -inline -index 0 $successors flop]
+    set blocks [lsearch -all -inline -index 0 $successors block]
     set ports [lsearch -all -inline -index 0 $successors port]
-    if {[llength $flops] == 1 && $length <= $scan_flops} {
-      incr length
-      set net [[[lindex $flops 0 1] findITerm QN] getNet]
-      if {$net eq "NULL"} { set end "an open scan output" }
-    } elseif {![llength $flops] && [llength $ports] == 1} {
-      set end [lindex $ports 0 1]
-    } else {
-      set end "a fork of [llength $flops] flops and [llength $ports] ports"
+    set count [expr {[llength $flops] + [llength $blocks] + [llength $ports]}]
+    if {$count != 1} {
+      return [list $length "a fork of [llength $flops] flops, [llength $blocks] partitions and [llength $ports] ports" $passes]
     }
+    if {[llength $flops]} {
+      incr length
+      if {$length > $limit} { return [list $length "a loop" $passes] }
+      set net [[[lindex $flops 0 1] findITerm QN] getNet]
+    } elseif {[llength $blocks]} {
+      lassign [lindex $blocks 0] kind inst bit
+      lappend passes "[$inst getName]\[$bit\]"
+      set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+    } else {
+      return [list $length [lindex $ports 0 1] $passes]
+    }
+    if {$net eq "NULL"} { return [list $length "an open scan output" $passes] }
   }
-  incr traced $length
-  lappend chain_lengths $length
-  if {$end ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at $end" }
 }
-set longest [expr {[llength $chain_lengths] ? [tcl::mathfunc::max {*}$chain_lengths] : 0}]
-verdict chains [expr {[llength $chain_lengths] > 0 && $longest <= $max_chain_length && ![llength $chain_faults]}] \
-  "[llength $chain_lengths] chains, longest $longest flops [lrange $chain_faults 0 2]"
-verdict chains/cover [expr {$traced == $scan_flops}] "$traced of $scan_flops scan flops on a chain"
+
+if {$level eq "parula_tsf"} {
+  source flow/checks/top_targets.tcl
+} else {
+  source flow/checks/partition_targets.tcl
+}
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}] $level targets"
 exit [expr {$failures ? 1 : 0}]
