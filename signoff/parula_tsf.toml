@@ -1,9 +1,10 @@
-include = "signoff/parula_tsf.limits.toml"
+include = ["signoff/parula_tsf.limits.toml", "signoff/parula_tsf.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/parula_tsf/1_synth.v"
-def = "build/parula_tsf/7_detail_place.def"
+def = "build/parula_tsf/9_final.def"
+gds = "build/parula_tsf/9_final.gds"
 
 [[mode]]
 name = "func"

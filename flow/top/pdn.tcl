@@ -41,12 +41,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 # Each partition brings its supply pins on M6, and the top's M9 straps reach them by via stacks.
+# The top's own straps stop 1 um short of a partition, so that a wire leaving an M6 pin of the
+# port edge has room for its via before it would meet the end of a strap.
 set partitions [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   $master getName
 }]]
-define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
+define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary -halo 1.0
 add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.078 0.078} -dont_use_vias M7_M6widePWR1p152
 
 pdngen

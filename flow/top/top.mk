@@ -83,6 +83,50 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/7_detail_place.odb
 	$(call top_stage,flow/top/cts.tcl,8_cts,FAST_CORNER=FF)
 	@cat $(TOP_DIR)/reports/8_clock_latency.rpt $(TOP_DIR)/reports/8_summary.rpt
 
+# global route and repair on it
+$(TOP_DIR)/global_route.sig: $(TOP_DIR)/cts.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/global_route.tcl,)
+$(TOP_DIR)/9_1_global_route.odb: $(TOP_DIR)/global_route.sig $(TOP_DIR)/8_cts.odb
+	$(call top_stage,flow/top/global_route.tcl,9_1_global_route,FAST_CORNER=FF)
+	@grep -E 'GRT-0(096|101|103)|overflow' $(TOP_DIR)/logs/9_1_global_route.log | tail -4; cat $(TOP_DIR)/reports/9_1_summary.rpt
+
+# fill and detailed route
+$(TOP_DIR)/detail_route.sig: $(TOP_DIR)/global_route.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_route.tcl,)
+$(TOP_DIR)/9_2_detail_route.odb: $(TOP_DIR)/detail_route.sig $(TOP_DIR)/9_1_global_route.odb
+	$(call top_stage,flow/top/detail_route.tcl,9_2_detail_route)
+	@grep 'router violations' $(TOP_DIR)/logs/9_2_detail_route.log
+
+# final database, DEF, netlist and parasitics
+$(TOP_DIR)/final.sig: $(TOP_DIR)/detail_route.sig FORCE
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/final.tcl,)
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/final.sig $(TOP_DIR)/9_2_detail_route.odb
+	$(call top_stage,flow/top/final.tcl,9_final,FAST_CORNER=FF)
+	@cat $(TOP_DIR)/reports/9_final_summary.rpt
+
+# GDS of the assembled block, from the partitions' own GDS, and its picture
+# The partitions' GDS are read as they stand, since their own flow makes them, and the
+# merge stops if one is missing.
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_PARTITION_GDS ?= $(foreach level,$(TOP_PARTITIONS),build/$(level)/9_final.gds)
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.odb flow/top/gds.py flow/top/gds_image.py
+	@echo "gds of $(TOP)"
+	@PARTITION_LEFS="$(TOP_VIEWS)" PARTITION_GDS="$(TOP_PARTITION_GDS)" \
+	  $(TOP_PYTHON) flow/top/gds.py $(TOP_DIR)/9_final.def $@ > $(TOP_DIR)/logs/9_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_DIR)/logs/9_gds.log; exit 1; }
+	@cat $(TOP_DIR)/logs/9_gds.log
+	@$(TOP_PYTHON) flow/top/gds_image.py $@ $(TOP_DIR)/9_final.png > $(TOP_DIR)/logs/9_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/9_picture.log; exit 1; }
+
+# feed points of the IR analysis on the final straps, a generated file that is committed
+signoff/$(TOP).power.toml: $(TOP_DIR)/9_final.odb flow/top/bumps.py
+	python3 flow/top/bumps.py $(TOP_DIR)/9_final.def $@
+
+# the whole sign-off of the top, one run at a time across the team
+SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
+signoff-top: $(TOP_DIR)/9_final.gds signoff/$(TOP).power.toml
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --out build/signoff-$(TOP)
+
 # early sign-off of the top on its placed DEF
 signoff-early-top: $(TOP_DIR)/7_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/7_detail_place.def --out build/signoff-early-top
@@ -94,5 +138,9 @@ $(TOP)-global-place: $(TOP_DIR)/5_global_place.odb
 $(TOP)-stitch: $(TOP_DIR)/6_stitch.odb
 $(TOP)-detail-place: $(TOP_DIR)/7_detail_place.odb
 $(TOP)-cts: $(TOP_DIR)/8_cts.odb
-$(TOP): $(TOP)-cts
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP)-cts $(TOP) signoff-early-top
+$(TOP)-global-route: $(TOP_DIR)/9_1_global_route.odb
+$(TOP)-detail-route: $(TOP_DIR)/9_2_detail_route.odb
+$(TOP)-final: $(TOP_DIR)/9_final.odb
+$(TOP)-gds: $(TOP_DIR)/9_final.gds
+$(TOP): $(TOP)-final
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP)-cts $(TOP)-global-route $(TOP)-detail-route $(TOP)-final $(TOP)-gds $(TOP) signoff-top signoff-early-top

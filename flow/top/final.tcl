@@ -1,0 +1,47 @@
+# Parula-TSF top level: final database, DEF and netlist, and the routed timing at SS and FF
+source flow/top/read.tcl
+load_stage 9_2_detail_route
+set ::clock_tree_built 1
+read_constraints
+set reports $build_dir/reports
+set block [ord::get_db_block]
+
+# final views, written before extraction
+write_db $build_dir/9_final.odb
+write_def $build_dir/9_final.def
+write_verilog $build_dir/9_final.v
+
+# routed timing, extracted once for both corners, since the kit has one set of rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/9_final.spef
+foreach view_corner [list SS $fast_corner] {
+  read_spef -corner $view_corner $build_dir/9_final.spef
+}
+report_parasitic_annotation > $reports/9_final_annotation.rpt
+
+set summary [open $reports/9_final_summary.rpt w]
+foreach view_corner [list SS $fast_corner] {
+  report_checks -corner $view_corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout capacitance slew} > $reports/9_final_setup_$view_corner.rpt
+  report_checks -corner $view_corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $reports/9_final_hold_$view_corner.rpt
+  puts $summary [format "setup_wns_%s_ps %.1f" $view_corner [worst_slack -corner $view_corner -max]]
+  puts $summary [format "setup_tns_%s_ps %.1f" $view_corner [total_negative_slack -corner $view_corner -max]]
+  puts $summary [format "hold_wns_%s_ps %.1f" $view_corner [worst_slack -corner $view_corner -min]]
+  puts $summary [format "hold_tns_%s_ps %.1f" $view_corner [total_negative_slack -corner $view_corner -min]]
+}
+report_clock_skew > $reports/9_final_clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
+
+# cells of the top, without fill, decap and taps
+set logic_cells 0
+set physical_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { incr physical_cells } else { incr logic_cells }
+}
+puts $summary [format "cell_area_um2 %.1f" [cell_area]]
+puts $summary "logic_cells $logic_cells"
+puts $summary "fill_decap_tap_cells $physical_cells"
+close $summary
