@@ -18,6 +18,15 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(f for f in js
 tsf_slice_RTL = $(or $(call design_files,tsf_slice),rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv rtl/tsf_ram_mask.sv $(wildcard rtl/tsf_slice*.sv))
 tsf_aligner_RTL = $(or $(call design_files,tsf_aligner),rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv rtl/tsf_ram_map.sv $(wildcard rtl/tsf_aligner*.sv))
 
+# Corners of the repair from the clock tree on: setup at SS, hold at FF
+REPAIR_CORNERS := CORNERS="SS FF"
+
+# Python with the klayout module, for the GDS merge
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Levels whose routed database goes through the ECO script before fill
+ECO_LEVELS ?=
+
 # Starting density of global placement, over the utilization of the floorplan
 tsf_slice_DENSITY = 0.62
 tsf_aligner_DENSITY = 0.66
@@ -111,10 +120,58 @@ $(BUILD)/$(1)/7_detail_place.odb: $(BUILD)/$(1)/detail_place.sig $(BUILD)/$(1)/6
 	@DEF=$$(@D)/7_detail_place.def IMAGE=$$(@D)/7_detail_place.png $(VIEW) flow/picture.tcl \
 	  > $$(@D)/logs/7_picture.log 2>&1 || { tail -20 $$(@D)/logs/7_picture.log; exit 1; }
 
-# views for the top: LEF, and Liberty at each corner in a session of its own
-$(BUILD)/$(1)/abstract.sig: $(BUILD)/$(1)/detail_place.sig FORCE
+# clock tree, and repair at SS and FF on it
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/detail_place.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/clock_tree.tcl,)
+$(BUILD)/$(1)/8_cts.odb: $(BUILD)/$(1)/cts.sig $(BUILD)/$(1)/7_detail_place.odb
+	$$(call run_stage,$(1),clock_tree,8_cts,$(REPAIR_CORNERS))
+	@cat $$(@D)/reports/8_summary.rpt
+
+# global route, and repair on it
+$(BUILD)/$(1)/global_route.sig: $(BUILD)/$(1)/cts.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/global_route.tcl,)
+$(BUILD)/$(1)/9_1_global_route.odb: $(BUILD)/$(1)/global_route.sig $(BUILD)/$(1)/8_cts.odb
+	$$(call run_stage,$(1),global_route,9_1_global_route,$(REPAIR_CORNERS))
+	@cat $$(@D)/reports/9_1_summary.rpt
+
+# detailed route
+$(BUILD)/$(1)/detail_route.sig: $(BUILD)/$(1)/global_route.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/detail_route.tcl,)
+$(BUILD)/$(1)/9_2_detail_route.odb: $(BUILD)/$(1)/detail_route.sig $(BUILD)/$(1)/9_1_global_route.odb
+	$$(call run_stage,$(1),detail_route,9_2_detail_route,$(REPAIR_CORNERS))
+	@grep -h 'violations = ' $$(@D)/logs/9_2_detail_route.log | tail -1
+
+# ECO on the routed database, for the levels that list it in ECO_LEVELS
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/detail_route.sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/eco.tcl,)
+$(BUILD)/$(1)/9_3_eco.odb: $(BUILD)/$(1)/eco.sig $(BUILD)/$(1)/9_2_detail_route.odb
+	$$(call run_stage,$(1),eco,9_3_eco,$(REPAIR_CORNERS))
+	@cat $$(@D)/reports/9_3_summary.rpt
+$(1)_ROUTED := $(if $(filter $(1),$(ECO_LEVELS)),9_3_eco,9_2_detail_route)
+$(1)_ROUTED_SIG := $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
+
+# fill, final database, DEF, netlist and parasitics, with the routed timing
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$$($(1)_ROUTED_SIG).sig FORCE
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/final.tcl,$$($(1)_ROUTED))
+$(BUILD)/$(1)/9_final.odb: $(BUILD)/$(1)/final.sig $(BUILD)/$(1)/$$($(1)_ROUTED).odb
+	$$(call run_stage,$(1),final,9_final,$(REPAIR_CORNERS) ROUTED_STAGE=$$($(1)_ROUTED))
+	@cat $$(@D)/reports/9_final_summary.rpt
+
+# GDS, merged from the DEF and the kit's cell layouts, and the picture
+$(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/final.sig FORCE
+	$$(call signature,$$@,$$< flow/gds.py flow/picture.tcl,)
+$(BUILD)/$(1)/9_final.gds: $(BUILD)/$(1)/gds.sig $(BUILD)/$(1)/9_final.odb
+	@echo "GDS of $(1)"
+	@$(KLAYOUT_PYTHON) flow/gds.py $$(@D)/9_final.def $$(@D)/9_final.part.gds > $$(@D)/logs/9_gds.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/9_gds.log; exit 1; }
+	@mv $$(@D)/9_final.part.gds $$@
+	@DEF=$$(@D)/9_final.def IMAGE=$$(@D)/9_final.png $(VIEW) flow/picture.tcl \
+	  > $$(@D)/logs/9_picture.log 2>&1 || { tail -20 $$(@D)/logs/9_picture.log; exit 1; }
+
+# views for the top from the final database: LEF, and Liberty at each corner in a session of its own
+$(BUILD)/$(1)/abstract.sig: $(BUILD)/$(1)/final.sig FORCE
 	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/abstract.tcl,)
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/abstract.sig $(BUILD)/$(1)/7_detail_place.odb
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/abstract.sig $(BUILD)/$(1)/9_final.odb
 	@mkdir -p $$(@D)
 	@grep -v 'set_driving_cell' constraints/$(1).func.sdc > $$(@D)/$(1).views.sdc
 	@for corner in SS TT FF; do \
@@ -135,17 +192,24 @@ $(1)-scan-swap: $(BUILD)/$(1)/4_scan_swap.odb
 $(1)-global-place: $(BUILD)/$(1)/5_global_place.odb
 $(1)-stitch: $(BUILD)/$(1)/6_stitch.odb
 $(1)-detail-place: $(BUILD)/$(1)/7_detail_place.odb
+$(1)-cts: $(BUILD)/$(1)/8_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/9_1_global_route.odb
+$(1)-detail-route: $(BUILD)/$(1)/9_2_detail_route.odb
+$(1)-eco: $(BUILD)/$(1)/9_3_eco.odb
+$(1)-final: $(BUILD)/$(1)/9_final.odb
+$(1)-gds: $(BUILD)/$(1)/9_final.gds
 $(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
-$(1): $(1)-detail-place
-.PHONY: $(1)-equiv $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan-swap $(1)-global-place $(1)-stitch $(1)-detail-place $(1)-abstract
+$(1): $(1)-gds
+.PHONY: $(1)-equiv $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan-swap $(1)-global-place $(1)-stitch $(1)-detail-place
+.PHONY: $(1)-cts $(1)-global-route $(1)-detail-route $(1)-eco $(1)-final $(1)-gds $(1)-abstract
 
 endef
 
-# $(1) level, $(2) script, $(3) database
+# $(1) level, $(2) script, $(3) database, $(4) more settings
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(2) of $(1)"
-	@$($(1)_ENV) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	@$($(1)_ENV) $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 

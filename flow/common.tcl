@@ -18,14 +18,29 @@ foreach macro $macro_names {
   read_lef $platform/lef/$macro.lef
 }
 
-# Timing views of one corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {SIMPLE INVBUF AO OA SEQ} {
-    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_*.lib]
+# Timing views of one corner, or of several (CORNERS) for repair at SS and FF
+# The macros have a typical view only, which every corner reads.
+proc read_views {corner {scene {}}} {
+  global lib_dir platform macro_names
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SIMPLE INVBUF AO OA SEQ} {
+      read_liberty {*}$option {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_*.lib]
+    }
+  }
+  foreach macro $macro_names {
+    read_liberty {*}$option $platform/lib/NLDM/$macro.lib
   }
 }
-foreach macro $macro_names {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  foreach view_corner $corners {
+    read_views $view_corner $view_corner
+  }
+} else {
+  set corners [list $corner]
+  read_views $corner
 }
 
 # Cells the flow must not add
@@ -41,11 +56,19 @@ proc load_stage {stage} {
 }
 
 # The functional constraints, or another file given as SDC
+# Behind the clock tree (::clock_tree_built 1) the SDC counts port budgets from the
+# mean clock arrival, and the clocks are propagated.
 proc read_constraints {} {
   global level
   read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # The kit's clock wire estimate is 51 ohm/um; the tree is routed on M4 to M6, and
+  # M5 (19 ohm/um) is nearer what the extraction gives.
+  set_wire_rc -clock -layer M5
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Pins of a list of ports spread evenly along one edge, from first to last
