@@ -25,7 +25,8 @@ REPAIR_CORNERS := CORNERS="SS FF"
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Levels whose routed database goes through the ECO script before fill
-ECO_LEVELS ?=
+# The aligner's hit input registers ended 0.6 ps short of setup at SS after routing.
+ECO_LEVELS ?= tsf_aligner
 
 # Starting density of global placement, over the utilization of the floorplan
 tsf_slice_DENSITY = 0.62
