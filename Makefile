@@ -2,6 +2,10 @@
 
 include tools/tools.mk
 -include flow/top/top.mk
+-include scripts/checks.mk
+ifeq ($(filter scripts/flat_timing.mk,$(MAKEFILE_LIST)),)
+-include scripts/flat_timing.mk
+endif
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -232,6 +236,30 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 	$(SIGNOFF) run -j $(THREADS) signoff/tsf_slice.toml --early $(BUILD)/tsf_slice/7_detail_place.def --out $(BUILD)/signoff-early-slice
 	$(SIGNOFF) run -j $(THREADS) signoff/tsf_aligner.toml --early $(BUILD)/tsf_aligner/7_detail_place.def --out $(BUILD)/signoff-early-aligner
 .PHONY: signoff-early
+
+# Whole sign-off, outside CI: every level rebuilt to GDS (ECOs included), the sign-off
+# command at each level, partitions first since the top's levels check reads their runs,
+# then the project's own checks. A full run can take over 10 GB, so the team runs one at
+# a time under a lock. Every step runs, and the target fails if any did.
+SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
+SIGNOFF_CHECKS ?= checks checks-all flat-timing
+signoff: | libs
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory $$level-gds $$level-abstract || status=1; \
+	done; \
+	$(MAKE) --no-print-directory $(TOP)-gds || status=1; \
+	for level in $(LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "project check $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff
 
 ci:
 	@bash .ci/checks.sh
