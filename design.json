@@ -80,7 +80,9 @@
       "+test=ghosts",
       "+test=registers",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=units",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

@@ -144,6 +144,8 @@ module parula_tsf_tb;
       "registers": runs.registers();
       "core_reset": runs.core_reset();
       "axi_reset": runs.axi_reset();
+      "units": runs.units();
+      "counters": runs.counters();
       default: tsf_bench_log::error($sformatf("no run named %s", test));
     endcase
     finish();

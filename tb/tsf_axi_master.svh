@@ -7,6 +7,7 @@ class tsf_axi_master;
   int completed;
   longint accept_cycle;
   longint answer_cycle;
+  longint early_cycle;
   int timeout;
   int response_lag;
   int data_lag;
@@ -32,6 +33,12 @@ class tsf_axi_master;
   // clk falling edge just after an axi_clk rising edge, once the stimulus is driven
   task automatic to_early();
     do @(vif.driven); while (vif.axi_rise_next);
+    early_cycle = vif.cycle;
+  endtask
+
+  // a transfer may start at the falling edge where the last one ended
+  task automatic to_start();
+    if (early_cycle != vif.cycle || vif.axi_rise_next) to_early();
   endtask
 
   // clk falling edge just before an axi_clk rising edge
@@ -51,7 +58,7 @@ class tsf_axi_master;
     bit [1:0] seen_response;
     finished = 0;
     response = 2'b11;
-    if (!now) to_early();
+    if (!now) to_start();
     vif.s_axi_awvalid = 1;
     vif.s_axi_awaddr = address;
     vif.s_axi_wvalid = (data_lag == 0);
@@ -136,7 +143,7 @@ class tsf_axi_master;
     finished = 0;
     response = 2'b11;
     data = 0;
-    if (!now) to_early();
+    if (!now) to_start();
     vif.s_axi_arvalid = 1;
     vif.s_axi_araddr = address;
 

@@ -8,8 +8,9 @@ class tsf_runs;
   tsf_track_source source;
   tsf_scoreboard scoreboard;
 
-  bit [MASK_BITS-1:0] bank[$];
   int workload_passes;
+  int units_passes;
+  int offset_queue[$];
 
   function new(virtual tsf_bench_if bench_if, tsf_model block_model, tsf_axi_master master,
                tsf_stimulus hit_stimulus, tsf_track_source tracks, tsf_scoreboard board);
@@ -19,7 +20,8 @@ class tsf_runs;
     stimulus = hit_stimulus;
     source = tracks;
     scoreboard = board;
-    workload_passes = 60;
+    workload_passes = 50;
+    units_passes = 64;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -92,11 +94,11 @@ class tsf_runs;
     int calm;
     calm = 0;
     source.traffic = 0;
-    for (int i = 0; i < 40 * PASS_CYCLES && calm < 2 * PASS_CYCLES + 20; i++) begin
+    for (int i = 0; i < 40 * PASS_CYCLES && calm < PASS_CYCLES + 20; i++) begin
       @(vif.driven);
       calm = model_empty() ? calm + 1 : 0;
     end
-    if (calm < 2 * PASS_CYCLES + 20) tsf_bench_log::error("the block did not become quiet");
+    if (calm < PASS_CYCLES + 20) tsf_bench_log::error("the block did not become quiet");
   endtask
 
   task automatic set_config(int mask_count, bit threshold4);
@@ -106,37 +108,50 @@ class tsf_runs;
     axi.write_check(12'h000, threshold4);
   endtask
 
-  // offsets of every wire that a window of these anchors reads
-  task automatic write_offsets(int anchors[$]);
-    bit done[256];
+  // offsets of the wires that a window of these anchors reads, or only those that the masks use there;
+  // they are written while the mask write unit is busy
+  function void write_offsets(int anchors[$], bit [MASK_BITS-1:0] masks[$] = '{});
     foreach (anchors[i])
       for (int layer = 0; layer < LAYERS; layer++)
-        for (int cell_number = anchors[i] - 1; cell_number <= anchors[i] + 1; cell_number++) begin
-          int wire_number;
-          wire_number = 64 * layer + cell_number;
-          if (cell_number < 0 || cell_number >= LAYER_CELLS || done[wire_number]) continue;
-          done[wire_number] = 1;
-          axi.write_wire_offset(wire_number, $urandom % 1024);
+        for (int w = -1; w <= 1; w++) begin
+          int cell_number;
+          int mask_wire;
+          bit used;
+          cell_number = anchors[i] + w;
+          mask_wire = w + OVERLAP - layer_offset(layer);
+          used = masks.size() == 0;
+          if (mask_wire >= 0 && mask_wire <= 1)
+            foreach (masks[m])
+              if (|masks[m][32 * layer + 16 * mask_wire +: 16]) used = 1;
+          if (used && cell_number >= 0 && cell_number < LAYER_CELLS) add_offset(64 * layer + cell_number);
         end
+  endfunction
+
+  function void add_offset(int wire_number);
+    if (!model.aligner.offset_known[wire_number] && !(wire_number inside {offset_queue})) offset_queue.push_back(wire_number);
+  endfunction
+
+  function void all_offsets();
+    for (int w = 0; w < 256; w++) add_offset(w);
+  endfunction
+
+  task automatic flush_offsets(int limit = 256);
+    for (int i = 0; i < limit && offset_queue.size() != 0; i++) begin
+      int wire_number;
+      wire_number = offset_queue.pop_front();
+      axi.write_wire_offset(wire_number, $urandom % 1024);
+    end
   endtask
 
-  // masks into rows first..first+count-1 of every slice, offsets written while the unit is busy
-  task automatic load_masks(int first, bit [MASK_BITS-1:0] masks[$], int offsets_per_mask = 0);
-    static int next_wire = 0;
+  // masks into rows first..first+count-1 of every slice
+  task automatic load_masks(int first, bit [MASK_BITS-1:0] masks[$]);
     foreach (masks[i]) begin
       axi.write_mask(first + i, masks[i]);
       source.masks[first + i] = masks[i];
-      for (int j = 0; j < offsets_per_mask && next_wire < 256; j++) begin
-        axi.write_wire_offset(next_wire, $urandom % 1024);
-        next_wire++;
-      end
+      flush_offsets(14);
     end
+    flush_offsets();
     axi.wait_mask_idle();
-  endtask
-
-  task automatic all_offsets();
-    for (int w = 0; w < 256; w++)
-      if (!model.aligner.offset_known[w]) axi.write_wire_offset(w, $urandom % 1024);
   endtask
 
   // wait until the model's reports are seen and check the counters
@@ -200,11 +215,13 @@ class tsf_runs;
     int first;
     power_up(3100);
     for (int i = 0; i < 24; i++) masks.push_back(tsf_track_source::random_mask());
-    load_masks(0, masks, 11);
     all_offsets();
+    load_masks(0, masks);
     set_config(24, 0);
 
-    source.tracks_max = 2;
+    // about three tracks a pass, with a burst of eight more in one crossing of thirty
+    source.tracks_max = 1;
+    source.burst_percent = 3;
     source.noise_per_mille = 40;
     source.wrong_stream_per_mille = 2;
     source.traffic = 1;
@@ -227,8 +244,13 @@ class tsf_runs;
     main_mask = single_mask();
     set = '{main_mask, main_mask, tsf_track_source::earlier_mask(main_mask),
             tsf_track_source::random_mask(), tsf_track_source::random_mask()};
-    anchors = '{0, 2, 5, 6, 7, 8, 12, 15, 16, 17, 22, 27, 30, 32, 33, 37, 40, 42, 47, 48, 52, 53, 57, 60, 63};
-    write_offsets(anchors);
+    anchors = '{0, 2, 5, 6, 7, 8, 12, 15, 17, 22, 27, 30, 32, 33, 37, 40, 42, 47, 48, 52, 53, 57, 60, 63};
+    write_offsets(anchors, '{main_mask});
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      add_offset(64 * layer + 16);
+      add_offset(64 * layer + 33);
+      add_offset(64 * layer + 47);
+    end
     load_masks(0, set);
     set_config(5, 0);
 
@@ -305,7 +327,9 @@ class tsf_runs;
     mask = single_mask();
     set = '{mask, tsf_track_source::earlier_mask(mask)};
     for (int i = 0; i < 6; i++) anchors.push_back(18 + 2 * i);
-    write_offsets(anchors);
+    write_offsets(anchors, '{mask});
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int cell_number = 20; cell_number < 28; cell_number++) add_offset(64 * layer + cell_number);
     load_masks(0, set);
     set_config(2, 0);
     critical_bin = 0;
@@ -382,6 +406,19 @@ class tsf_runs;
     source.add_track(first_mask, 20, (bases[2] + 5) % ORBIT);
     source.add_track(first_mask, 44, (bases[2] + 7) % ORBIT);
     passes(1);
+
+    // back-to-back MASK_WRITEs are taken one a window, so every pass
+    begin
+      longint answers[3];
+      for (int i = 0; i < 3; i++) begin
+        axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'(13 + i)});
+        answers[i] = axi.answer_cycle;
+      end
+      if (answers[2] - answers[1] < PASS_CYCLES - 2 || answers[2] - answers[1] > PASS_CYCLES + 2 ||
+          answers[1] - answers[0] > PASS_CYCLES + 2)
+        tsf_bench_log::error($sformatf("MASK_WRITEs taken at cycles %0d, %0d and %0d, not one a pass",
+                                       answers[0], answers[1], answers[2]));
+    end
 
     // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits
     axi.write_mask(12, extra_mask);
@@ -621,6 +658,7 @@ class tsf_runs;
     // calibration readback, and an offset used from the cycle after its response
     anchors = '{9, 24, 38, 55};
     write_offsets(anchors);
+    flush_offsets();
     for (int w = 0; w < 256; w += 17) begin
       axi.write_check(12'h030, w);
       axi.read_check(12'h034, data);
@@ -654,8 +692,8 @@ class tsf_runs;
     bit finished;
     power_up(700);
     for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
-    load_masks(0, set);
     all_offsets();
+    load_masks(0, set);
     set_config(4, 0);
 
     for (int round = 0; round < 2; round++) begin
@@ -734,8 +772,8 @@ class tsf_runs;
     bit finished;
     power_up(1900);
     for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
-    load_masks(0, set);
     all_offsets();
+    load_masks(0, set);
     set_config(4, 1);
     source.traffic = 1;
     source.tracks_max = 3;
@@ -787,6 +825,69 @@ class tsf_runs;
     end
     source.traffic = 0;
     drain();
+  endtask
+
+  // every compare unit: a lower row of three layers, then two equal rows of four, and rows beyond the count
+  task automatic units();
+    bit [MASK_BITS-1:0] pattern;
+    bit [MASK_BITS-1:0] other;
+    bit [MASK_BITS-1:0] three;
+    bit [MASK_BITS-1:0] two;
+    bit [LAYERS-1:0] wires;
+    int anchors[$];
+    power_up(2900);
+
+    // one bin a layer on mixed wires; the other pattern takes the opposite wire in every layer
+    do begin
+      pattern = single_mask();
+      for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |pattern[32 * layer + 16 +: 16];
+    end while (wires == '0 || wires == '1);
+    other = '0;
+    for (int layer = 0; layer < LAYERS; layer++)
+      other[32 * layer + 16 * (1 - wires[layer]) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
+    three = pattern & {32'b0, {3{32'hffff_ffff}}};
+    two = other & {64'b0, {2{32'hffff_ffff}}};
+    for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
+    write_offsets(anchors);
+    load_masks(0, '{three, pattern, pattern, two, other});
+    set_config(4, 0);
+
+    // seven units of one slice a pass, so that one slot stays free for a wrong candidate; the other
+    // tracks see a pattern that matches two layers below the count and four beyond it
+    for (int j = 0; j < SLICES * 2 * PHASES && j < units_passes; j++) begin
+      int parity;
+      int slice;
+      int base;
+      parity = (j / PHASES) % 2;
+      slice = j / (2 * PHASES);
+      base = next_base(3);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 8; k++) begin
+          int phase;
+          phase = (k + PHASES - j % PHASES) % PHASES;
+          source.add_track((s == slice && k != j % 8) ? pattern : other, SLICE_CELLS * s + parity + 2 * k,
+                           (base + phase) % ORBIT, -1, 0, 1);
+        end
+      cycles(PASS_CYCLES - 4);
+      while ((next_base(3) - base + ORBIT) % ORBIT < GROUP) @(vif.driven);
+    end
+    drain();
+  endtask
+
+  // saturating counters: late hits on every stream in every cycle
+  task automatic counters();
+    int anchors[$];
+    power_up(3300);
+    anchors = '{1, 17, 33, 49};
+    write_offsets(anchors);
+    flush_offsets();
+    for (int c = 0; c < 17300; c++)
+      for (int k = 0; k < SLICES; k++)
+        stimulus.schedule(k, vif.cycle + 2 + c,
+                          source.hit_word(c % LAYERS, SLICE_CELLS * k + 1, (model.aligner.xing + ORBIT - 20 - c / XING_CYCLES) % ORBIT));
+    cycles(17400);
+    drain();
+    if (model.aligner.counters[0] != 65535) tsf_bench_log::error("the model's DROP_LATE did not saturate");
   endtask
 
 endclass

@@ -15,6 +15,7 @@ class tsf_track_source;
   int tracks_max;
   int noise_per_mille;
   int wrong_stream_per_mille;
+  int burst_percent;
 
   function new(virtual tsf_bench_if bench_if, tsf_model block_model, tsf_stimulus hit_stimulus);
     vif = bench_if;
@@ -24,6 +25,7 @@ class tsf_track_source;
     tracks_max = 2;
     noise_per_mille = 40;
     wrong_stream_per_mille = 0;
+    burst_percent = 0;
   endfunction
 
   // a straight-line mask: one or two drift bins a layer on one of its two wires
@@ -139,6 +141,7 @@ class tsf_track_source;
     if (model.aligner.phase == 2) begin
       int count;
       count = $urandom % (tracks_max + 1);
+      if ($urandom % 100 < burst_percent) count += 8;
       repeat (count) random_track((model.aligner.xing + 2) % ORBIT);
     end
     if ($urandom % 1000 < noise_per_mille) noise_hit();
