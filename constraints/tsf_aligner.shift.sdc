@@ -30,9 +30,15 @@ set_input_delay {*}$outside -max 780 $hit_inputs
 set_input_delay {*}$outside -min 0 $hit_inputs
 
 # Reset, calibration and counter selects from the spine
-set spine_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*] cal_rd_index[*] count_select[*]}]
+set spine_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*]}]
 set_input_delay {*}$outside -max 660 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+
+# Read selects, driven straight from top registers into the read-back selects
+set_input_delay {*}$outside -max 320 [get_ports {cal_rd_index[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cal_rd_index[*]}]
+set_input_delay {*}$outside -max 470 [get_ports {count_select[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {count_select[*]}]
 
 # Read-back and status to the top's read select
 set status_outputs [get_ports {cal_rd_data[*] count_value[*] aligned}]

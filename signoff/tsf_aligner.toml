@@ -63,12 +63,12 @@ input_ns = [0.0, 0.660]
 [[timing.port]]
 name = "cal_rd_index"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "count_select"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = "cal_rd_data"
