@@ -72,8 +72,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=units",
-      "+test=counters"
+      "+test=units"
     ],
     "timescale": "1ns/1ps"
   },

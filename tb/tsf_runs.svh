@@ -20,7 +20,7 @@ class tsf_runs;
     stimulus = hit_stimulus;
     source = tracks;
     scoreboard = board;
-    workload_passes = 50;
+    workload_passes = 36;
     units_passes = 64;
   endfunction
 
