@@ -29,8 +29,9 @@ REPAIR_CORNERS := CORNERS="SS FF"
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Levels whose routed database goes through the ECO script before fill
-# The aligner's hit input registers ended 0.6 ps short of setup at SS after routing.
-ECO_LEVELS ?= tsf_aligner
+# The aligner's hit input registers ended 0.6 ps short of setup at SS after routing, and
+# the slice's map inputs 0.4 ps short of hold at FF in sign-off.
+ECO_LEVELS ?= tsf_slice tsf_aligner
 
 # Starting density of global placement, over the utilization of the floorplan
 tsf_slice_DENSITY = 0.62

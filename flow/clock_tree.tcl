@@ -20,6 +20,54 @@ foreach iterm $memory_clock_pins {
   $iterm disconnect
 }
 
+# Registers that capture an input port, in SLVT
+# A port register has a narrow window between setup at SS under its input budget and
+# hold at FF from 0 ps. The SLVT flop's shorter setup time widened that window by 11 ps
+# on the aligner's hit inputs. Registers are taken through a port buffer and one gate;
+# a port that reaches more than 16 is a distribution net, such as the reset, and is left.
+proc port_capture_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] eq "scan_en"} continue
+    set nets [list $net]
+    set registers {}
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach current $nets {
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+          if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} { lappend registers $inst }
+          } elseif {$depth < 2 || [string match BUF* [$master getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    set registers [lsort -unique $registers]
+    if {[llength $registers] <= 16} { lappend found {*}$registers }
+  }
+  lsort -unique $found
+}
+set db [ord::get_db]
+set swapped 0
+foreach inst [port_capture_registers] {
+  set master_name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(R|L)$} $master_name _ASAP7_75t_SL fast_name]} {
+    $inst swapMaster [$db findMaster $fast_name]
+    incr swapped
+  }
+}
+puts "port registers in SLVT: $swapped"
+
 # Clock gates in the tree's Vt
 # The hit inputs' 780 ps budget leaves their registers a window of a few tens of ps
 # between setup at SS and hold at FF, and the 5% derates on a long tree take most of it.
@@ -27,7 +75,6 @@ foreach iterm $memory_clock_pins {
 # gates of one Vt scale alike between corners: with LVT buffers and RVT gates a gated
 # branch was 17 ps late at SS and 11 ps early at FF against a plain one.
 set clock_vt SL
-set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|L|SL)$} $master_name -> size vt] && $vt ne $clock_vt} {
@@ -138,7 +185,7 @@ report_clock_latency > $build_dir/reports/8_clock_latency.rpt
 # Repair: setup at SS, hold at FF
 # The hold margin is small, because at 10 ps the hit inputs' hold buffers took more
 # setup slack than they have and the repair took them back.
-repair_design
+repair_design -slew_margin 10 -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -13,7 +13,7 @@ global_route -congestion_report_file $reports/9_1_congestion.rpt
 # Repair on the routes; moved and new cells are routed again at the end
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
