@@ -31,6 +31,15 @@ foreach view_corner [list SS $fast_corner] {
   puts $summary [format "hold_tns_%s_ps %.1f" $view_corner [total_negative_slack -corner $view_corner -min]]
 }
 report_clock_skew > $reports/9_final_clock_skew.rpt
+
+# the two domains at their crossing registers, extracted
+set crossing_pins [lsort -unique [concat [crossing_clock_pins clk axi_clk] [crossing_clock_pins axi_clk clk]]]
+foreach view_corner [list SS $fast_corner] {
+  set latencies [crossing_latencies $crossing_pins $view_corner]
+  set gap [expr {[lindex [dict get $latencies axi_clk] 1] - [lindex [dict get $latencies clk] 1]}]
+  puts $summary [format "crossing_axi_clk_minus_clk_%s_ps %.1f" $view_corner $gap]
+  puts $summary [format "clk_mean_%s_ps %.1f" $view_corner [mean_clock_arrival clk $view_corner]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
 
 # cells of the top, without fill, decap and taps

@@ -13,12 +13,14 @@ set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_iterations 100 -congestion_report_file $reports/9_1_congestion.rpt -verbose
 
 # Repair on the routes; moved and new cells are routed again at the end
+# The margins cover what extraction takes off the estimates of the global routes, which was
+# up to 30 ps of setup and 15 ps of hold at SS on the first routed top.
 # Slew, load and fanout are met here without repair_design, which on the routes would add
 # some 3,800 buffers to the nets at the partitions' pins against crosstalk that no limit asks for.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

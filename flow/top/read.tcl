@@ -32,3 +32,48 @@ if {[info exists ::env(FAST_CORNER)]} {
     read_liberty -corner $fast_corner {*}[glob $views/*_$fast_corner.lib]
   }
 }
+
+# Latency of a register clock pin at one corner, midway between its early and late arrival
+proc clock_latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\([a-z_]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Clock pins of the registers that pass data between two clocks, scan paths left out
+proc crossing_clock_pins {from to} {
+  set pins {}
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0 || [string match */SI $end]} continue
+    foreach pin [list $start $end] {
+      set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      dict set pins $inst/CLK 1
+    }
+  }
+  dict keys $pins
+}
+
+# Mean latency at the crossing registers of each clock, at one corner
+proc crossing_latencies {pins corner} {
+  set by_clock {}
+  foreach clock {clk axi_clk} {
+    set registers [lmap inst [all_registers -clock $clock -edge_triggered] { get_full_name $inst }]
+    set latencies {}
+    foreach pin $pins {
+      if {[string range $pin 0 end-4] in $registers} {
+        lappend latencies [clock_latency [get_pins $pin] $corner]
+      }
+    }
+    if {![llength $latencies]} { error "no crossing registers found on $clock" }
+    dict set by_clock $clock [list [llength $latencies] [mean $latencies]]
+  }
+  return $by_clock
+}
