@@ -25,10 +25,11 @@ CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
 MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
 .PHONY: checks-all checks-ci check-scan check-reset check-reset-rtl check-reset-netlist check-cases \
+  check-targets check-targets-placed \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 checks-all: check-scan check-reset check-targets check-cases
-checks-ci: check-targets check-reset-rtl
+checks-ci: check-targets-placed check-reset-rtl
 
 # Cell models of the kit, with wrappers for the LVT and SLVT names
 $(CELL_MODELS)/cells.f: scripts/cell_models.py
@@ -97,6 +98,15 @@ check-reset:
 FORCE_CHECK:
 .PHONY: FORCE_CHECK
 
+
+# Targets that sign-off does not measure, on the placed databases and on the final ones, against
+# the pending list; the CI runs the placed part
+check-targets check-targets-placed: THREADS = $(CHECK_THREADS)
+check-targets:
+	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) bash scripts/target_checks.sh 7_detail_place 9_final
+check-targets-placed:
+	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) CHECK_LOG=build/checks/placed \
+	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
 CHECK_CASES := scan_joined_chains reset_lost_response

@@ -17,12 +17,16 @@ def main(path, label=None):
         text = open(path).read()
     except OSError as error:
         print(f"{'FAIL slvt/' + label + ': ' if label else ''}cannot read {path}: {error.strerror}")
+        if label:
+            print(f"FAILED threshold share of {label}")
         return 1
     counts = Counter(flavour for name, flavour in cell.findall(text)
                      if not name.startswith(PHYSICAL))
     total = sum(counts.values())
     if total == 0:
         print(f"{'FAIL slvt/' + label + ': ' if label else ''}no standard cells found in {path}")
+        if label:
+            print(f"FAILED threshold share of {label}")
         return 1
     for flavour, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
         print(f"{name:5s} {counts[flavour]:7d} cells {100.0 * counts[flavour] / total:5.1f}%")
@@ -32,6 +36,7 @@ def main(path, label=None):
     if label:
         print(f"{'PASS' if share <= SLVT_LIMIT_PCT else 'FAIL'} slvt/{label}: {share:.1f}% of the {total} cells "
               f"of {path}, limit {SLVT_LIMIT_PCT:.0f}%")
+        print(f"{'PASSED' if share <= SLVT_LIMIT_PCT else 'FAILED'} threshold share of {label}")
     return 0 if share <= SLVT_LIMIT_PCT else 1
 
 
