@@ -14,11 +14,11 @@ CHECK_LEVELS := tsf_slice tsf_aligner parula_tsf
 CELL_MODELS := build/scan-sim/cells
 SCAN_OUT ?= build/scan-sim
 
-# Netlists with chains: each partition's stitched netlist, and the top's placed netlist, the
-# first that the top flow writes after stitching. Name the final netlists here once they exist.
-CHECK_NETLIST_tsf_slice ?= build/tsf_slice/6_stitch.v
-CHECK_NETLIST_tsf_aligner ?= build/tsf_aligner/6_stitch.v
-CHECK_NETLIST_parula_tsf ?= build/parula_tsf/7_detail_place.v
+# Netlists with chains: the final netlist of each level once it is built, before that each partition's
+# stitched netlist and the top's placed one, the first that the top flow writes after stitching
+CHECK_NETLIST_tsf_slice ?= $(firstword $(wildcard build/tsf_slice/9_final.v) build/tsf_slice/6_stitch.v)
+CHECK_NETLIST_tsf_aligner ?= $(firstword $(wildcard build/tsf_aligner/9_final.v) build/tsf_aligner/6_stitch.v)
+CHECK_NETLIST_parula_tsf ?= $(firstword $(wildcard build/parula_tsf/9_final.v) build/parula_tsf/7_detail_place.v)
 CHECK_CHAINS_tsf_slice ?= build/tsf_slice/scan_chains.txt
 CHECK_CHAINS_tsf_aligner ?= build/tsf_aligner/scan_chains.txt
 CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
@@ -28,8 +28,15 @@ MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
   check-targets check-targets-placed \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
-checks-all: check-scan check-reset check-targets check-cases
-checks-ci: check-targets-placed check-reset-rtl
+# Every check, going on past a failure; the CI's part works on the placed databases
+CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+checks-all:
+	@status=0; for target in check-scan check-reset check-targets check-cases; do \
+	  echo "== $$target"; $(CHECK_MAKE) $$target || status=1; done; exit $$status
+checks-ci:
+	@status=0; for target in check-targets-placed check-reset-rtl; do \
+	  echo "== $$target"; $(CHECK_MAKE) $$target || status=1; done; \
+	echo "== check-cases"; CHECK_LOG=build/checks/placed $(CHECK_MAKE) check-cases || status=1; exit $$status
 
 # Cell models of the kit, with wrappers for the LVT and SLVT names
 $(CELL_MODELS)/cells.f: scripts/cell_models.py
@@ -58,7 +65,7 @@ $(eval $(call scan_rules,parula_tsf,$(addprefix --model ,$(MACRO_MODELS)) \
 
 check-scan:
 	@status=0; for level in $(CHECK_LEVELS); do \
-	  echo "== scan shift of $$level"; $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-$$level || status=1; \
+	  echo "== scan shift of $$level"; $(CHECK_MAKE) check-scan-$$level || status=1; \
 	done; exit $$status
 
 # Four-state reset simulation of the top, on the RTL and on the placed netlists
@@ -92,7 +99,7 @@ $(eval $(call reset_rules,netlist))
 
 check-reset:
 	@status=0; for part in rtl netlist; do \
-	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-$$part || status=1; \
+	  $(CHECK_MAKE) check-reset-$$part || status=1; \
 	done; exit $$status
 
 FORCE_CHECK:
@@ -109,7 +116,8 @@ check-targets-placed:
 	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
-CHECK_CASES := scan_joined_chains reset_lost_response
+CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults latency_extra_stage budgets_tight_maps \
+  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread
 
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status

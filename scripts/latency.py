@@ -179,22 +179,21 @@ def stage_counts(netlist, directions, sources):
     reached_nets = {}
     frontier = defaultdict(set)
     for net, count in sources.items():
-        frontier[count].add(net)
-    direct = True
+        frontier[count].add((net, True))
     while frontier:
         count = min(frontier)
         nets = list(frontier.pop(count))
         next_flops = []
         while nets:
-            net = nets.pop()
-            if net in reached_nets and reached_nets[net] <= count:
+            net, direct = nets.pop()
+            if (net, direct) in reached_nets and reached_nets[net, direct] <= count:
                 continue
-            reached_nets[net] = count
+            reached_nets[net, direct] = count
             if netlist.ports.get(net.split("[")[0]) == "output":
                 ends.setdefault(net, count)
             for instance, pin in loads.get(net, ()):
                 if instance == "=":
-                    nets.append(pin)
+                    nets.append((pin, direct))
                     continue
                 master, pins = netlist.instances[instance]
                 if directions[master].get("CLASS") == "BLOCK":
@@ -206,16 +205,16 @@ def stage_counts(netlist, directions, sources):
                             flops[flop] = count + 1
                         next_flops += reached
                 elif sequential(master):
-                    if pin == "D" and instance not in flops:
-                        flops[instance] = count + 1
-                        next_flops.append(instance)
+                    if pin == "D":
                         if direct:
                             first.add(instance)
+                        if instance not in flops:
+                            flops[instance] = count + 1
+                            next_flops.append(instance)
                 else:
-                    nets += outputs(instance)
-        direct = False
+                    nets += [(out, direct) for out in outputs(instance)]
         for instance in next_flops:
-            frontier[count + 1].update(outputs(instance))
+            frontier[count + 1].update((out, False) for out in outputs(instance))
     return flops, ends, first
 
 

@@ -89,6 +89,7 @@ module reset_check_tb;
                              "s_axi_arready", "s_axi_rvalid", "s_axi_rresp", "scan_out"};
   int unknown_cycles [OUTPUTS];
   longint first_unknown [OUTPUTS];
+  longint last_unknown [OUTPUTS];
   longint cycle = 0;
   longint checked = 0;
   bit checking = 1'b0;
@@ -118,6 +119,7 @@ module reset_check_tb;
       for (int i = 0; i < OUTPUTS; i++) begin
         if (unknown_at(i)) begin
           if (unknown_cycles[i] == 0) first_unknown[i] = cycle;
+          last_unknown[i] = cycle;
           unknown_cycles[i]++;
         end
       end
@@ -307,8 +309,8 @@ module reset_check_tb;
       if (unknown_cycles[i] == 0)
         $display("PASS output/%s: known in all %0d checked cycles", names[i], checked);
       else
-        $display("FAIL output/%s: unknown in %0d of %0d checked cycles, first at cycle %0d",
-                 names[i], unknown_cycles[i], checked, first_unknown[i]);
+        $display("FAIL output/%s: unknown in %0d of %0d checked cycles, first at cycle %0d, last at cycle %0d",
+                 names[i], unknown_cycles[i], checked, first_unknown[i], last_unknown[i]);
     end
     if (unknown_cycles[OUTPUTS-1] != 0) begin
       string bits;
