@@ -36,7 +36,7 @@ checks-all:
 checks-ci:
 	@status=0; for target in check-targets-placed check-reset-rtl; do \
 	  echo "== $$target"; $(CHECK_MAKE) $$target || status=1; done; \
-	echo "== check-cases"; CHECK_LOG=build/checks/placed $(CHECK_MAKE) check-cases || status=1; exit $$status
+	echo "== check-cases"; $(CHECK_MAKE) check-cases || status=1; exit $$status
 
 # Cell models of the kit, with wrappers for the LVT and SLVT names
 $(CELL_MODELS)/cells.f: scripts/cell_models.py
@@ -112,7 +112,7 @@ check-targets check-targets-placed: THREADS = $(CHECK_THREADS)
 check-targets:
 	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) bash scripts/target_checks.sh 7_detail_place 9_final
 check-targets-placed:
-	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) CHECK_LOG=build/checks/placed \
+	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) CHECK_LOG=build/checks/placed PLACED_ONLY=1 \
 	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must

@@ -91,6 +91,12 @@ for stage in "${stages[@]}"; do
   done
 done
 
+# Clock insertion and IR drop need the clock trees and the sign-off runs, which a run on the
+# placed databases alone leaves out
+if [[ ${PLACED_ONLY:-0} == 1 ]]; then
+  echo "clock insertion and IR drop are not run on the placed databases"
+else
+
 # Clock insertion across levels, on each level's latest database with a clock tree
 echo "clock insertion"
 clock_args=()
@@ -120,6 +126,7 @@ logs+=("=$work/clocks.log")
 echo "IR drop"
 run $work/ir.log python3 scripts/ir_split.py --reports build
 logs+=("=$work/ir.log")
+fi
 
 # Every verdict, then the gate
 echo
