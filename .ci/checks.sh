@@ -58,9 +58,9 @@ step targets_moved_pin bash tests/cases/targets_moved_pin.sh
 # The project's own checks: targets at every level on the placed databases, the four-state reset
 # simulation of the RTL, and the bad input that each of the project's checks must catch
 step top_detail_place make -s parula_tsf-detail-place
-step project_targets make -s -f scripts/checks.mk check-targets-placed
-step reset_simulation make -s -f scripts/checks.mk check-reset-rtl
-step check_cases make -s -f scripts/checks.mk check-cases
+step project_targets make -s check-targets-placed
+step reset_simulation make -s check-reset-rtl
+step check_cases make -s check-cases
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))
