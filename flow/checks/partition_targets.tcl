@@ -147,6 +147,9 @@ foreach net [$block getNets] {
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer_number} { incr high_shapes }
     }
   }
+  foreach entry [wire_boxes $net] {
+    if {[[lindex $entry 0] getRoutingLevel] > $top_layer_number} { incr high_shapes }
+  }
 }
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
@@ -155,7 +158,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict layers [expr {$high_shapes == 0}] "$high_shapes supply or pin shapes above M$top_layer_number"
+verdict layers [expr {$high_shapes == 0}] "$high_shapes supply, signal or pin shapes above M$top_layer_number"
 
 
 # Scan chains, traced from each scan input through buffers to its scan output

@@ -64,6 +64,24 @@ proc file_text {file} {
   return $text
 }
 
+# Layer and box of every routed shape of a net, copied out since the iterator reuses its shape
+proc wire_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      lappend boxes [list [odb::dbWirePathShape_layer_get $shape] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 # Scan elements that a net reaches through buffers and inverters alone: flops by their scan
 # input, partitions by a scan_in pin, and scan_out ports
 proc scan_successors {net} {

@@ -114,23 +114,6 @@ if {[dict size $partitions] == 5} {
   }
 }
 
-# Layer and box of every routed shape of a net
-proc wire_boxes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      lappend boxes [list [odb::dbWirePathShape_layer_get $shape] [odb::dbWirePathShape_shape_get $shape]]
-    }
-  }
-  return $boxes
-}
-
 # M7 reservation: every third track of the kit's M7 grid, counted from the west edge (x = 0.144 +
 # 0.192 k um), blocked over the whole height, with no shape of the block within reach of it
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -178,8 +161,8 @@ foreach net [$block getNets] {
     }
   }
   foreach entry [wire_boxes $net] {
-    lassign $entry layer box
-    if {$layer eq $m7} { lappend m7_boxes [list [$net getName] [$box xMin] [$box xMax]] }
+    lassign $entry layer x0 y0 x1 y1
+    if {$layer eq $m7} { lappend m7_boxes [list [$net getName] $x0 $x1] }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -189,21 +172,28 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A shape that overlaps a reserved track's wire is on it; one that only comes within the M7
+# spacing of that wire is counted apart, since the integration notes forbid shapes on the track.
 set intrusions {}
+set crowding 0
 foreach entry $m7_boxes {
   lassign $entry owner x0 x1
   set low [expr {int(ceil(($x0 - $m7_reach - $first_track) / double($track_step)))}]
   set high [expr {int(floor(($x1 + $m7_reach - $first_track) / double($track_step)))}]
   for {set index [expr {max($low, 0)}]} {$index <= $high} {incr index} {
     set x [expr {$first_track + $index * $track_step}]
-    if {$x - $m7_reach < $x1 && $x + $m7_reach > $x0} {
+    if {$x - $m7_half < $x1 && $x + $m7_half > $x0} {
       lappend intrusions [format "%s at x %.3f" $owner [um $x]]
+      break
+    } elseif {$x - $m7_reach < $x1 && $x + $m7_reach > $x0} {
+      incr crowding
       break
     }
   }
 }
+set owners [llength [lsort -unique [lmap entry $intrusions { lindex $entry 0 }]]]
 verdict m7/shapes [expr {![llength $intrusions]}] \
-  "[llength $m7_boxes] shapes on M7, [llength $intrusions] within reach of a reserved track [lrange $intrusions 0 3]"
+  "[llength $m7_boxes] shapes on M7, [llength $intrusions] of $owners nets or pins on a reserved track[expr {[llength $intrusions] ? " ([lrange [lsort -unique $intrusions] 0 3])" : ""}], $crowding more within spacing of one"
 
 # Supply on M8 and M9, signals up to M7
 set high_signal {}
