@@ -24,6 +24,8 @@ def level_drop(path):
         return None, f"not run: {path} has no ir check (verdict {report.get('verdict')}, " \
                      f"{'early run' if report.get('early') else 'not run: ' + ', '.join(report.get('not_run', []))})"
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)):
         return None, f"not run: the ir check of {path} ({check.get('status')}) gives no ir_drop_pct"
     items = "; ".join(f"{item.get('name')} {item.get('text')}" for item in check.get("items", []))

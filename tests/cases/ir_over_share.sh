@@ -7,7 +7,8 @@ work=build/checks/cases/ir_over_share
 rm -rf $work
 mkdir -p $work/signoff-parula_tsf $work/signoff-tsf_slice
 report() {
-  printf '{"verdict": "PASS", "early": false, "not_run": [], "figures": {"ir_drop_pct": %s}, "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": %s}, "items": []}}}\n' $2 $2 > $work/signoff-$1/report.json
+  printf '{"verdict": "FAIL", "not_run": [], "figures": {"ir_drop_pct": %s}, "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 2)"}], "figures": {"ir_drop_pct": {"value": %s, "recorded": false, "scale": null}}}}}\n' \
+    $2 $2 $2 > $work/signoff-$1/report.json
 }
 report parula_tsf 1.0
 report tsf_slice 0.8
