@@ -11,7 +11,7 @@ SHARES = {"parula_tsf": 1.4, "tsf_slice": 0.6, "tsf_aligner": 0.6}
 TOTAL_PCT = 2.0
 
 
-def level_drop(path):
+def level_drop(path, level):
     """The worst static drop in percent, and what the report says of it, or None and the reason."""
     if not os.path.isfile(path):
         return None, f"not run: no sign-off report {path}"
@@ -19,6 +19,9 @@ def level_drop(path):
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         return None, f"not run: {path} cannot be read ({error})"
+    if report.get("name", level) != level:
+        return None, f"not run: {path} is the report of {report.get('name')}"
+    layouts = [name for name in report.get("inputs", {}) if name.endswith((".def", ".odb"))]
     check = report.get("checks", {}).get("ir")
     if check is None:
         return None, f"not run: {path} has no ir check (verdict {report.get('verdict')}, " \
@@ -29,7 +32,8 @@ def level_drop(path):
     if not isinstance(figure, (int, float)):
         return None, f"not run: the ir check of {path} ({check.get('status')}) gives no ir_drop_pct"
     items = "; ".join(f"{item.get('name')} {item.get('text')}" for item in check.get("items", []))
-    return float(figure), f"ir check {check.get('status')}{': ' + items if items else ''}"
+    return float(figure), f"{', '.join(layouts) or 'no layout named'}, ir check {check.get('status')}" \
+                          f"{': ' + items if items else ''}"
 
 
 def main():
@@ -41,7 +45,7 @@ def main():
     drops = {}
     for level, share in SHARES.items():
         path = os.path.join(args.reports, f"signoff-{level}", "report.json")
-        drop, detail = level_drop(path)
+        drop, detail = level_drop(path, level)
         if drop is None:
             print(f"FAIL ir/{level}: {detail}")
             failures += 1
