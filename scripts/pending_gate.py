@@ -3,8 +3,10 @@
 
 Each check prints 'PASS name: detail' or 'FAIL name: detail' lines and a closing PASSED or
 FAILED line. A failure whose key (LABEL/name) stands in signoff/pending is open, any other
-fails the gate, and so does a log that is missing or has no closing line."""
+fails the gate, and so does a log that is missing or has no closing line. A key on the list
+may hold * for any run of characters."""
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -48,8 +50,8 @@ def main():
             key = prefix + match.group(2)
             if match.group(1) == "PASS":
                 passed += 1
-            elif key in rows:
-                open_items.append((key, match.group(3), rows[key]))
+            elif listed := next((row for row in rows if fnmatch.fnmatchcase(key, row)), None):
+                open_items.append((key, match.group(3), rows[listed]))
             else:
                 failed.append((key, match.group(3)))
         if not closed:
