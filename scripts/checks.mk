@@ -53,8 +53,9 @@ check-scan-$(1): $(CELL_MODELS)/cells.f
 	  > $$(SCAN_OUT)/$(1)/sim.log 2>&1 || status=$$$$?; \
 	echo "simulator exit $$$$status, log $$(SCAN_OUT)/$(1)/sim.log"; \
 	python3 scripts/scan_sim.py judge --out $$(SCAN_OUT)/$(1) --log $$(SCAN_OUT)/$(1)/sim.log \
-	  | tee $$(SCAN_OUT)/$(1)/result.txt | grep -v '^PASS chain/' ; \
-	grep -q '^PASSED' $$(SCAN_OUT)/$(1)/result.txt && [ $$$$status -eq 0 ]
+	  > $$(SCAN_OUT)/$(1)/result.txt || true; \
+	grep -v '^PASS chain/' $$(SCAN_OUT)/$(1)/result.txt; \
+	[ $$$$status -eq 0 ] && python3 scripts/pending_gate.py scan/$(1)=$$(SCAN_OUT)/$(1)/result.txt
 endef
 $(eval $(call scan_rules,tsf_slice,--model macros/fakeram_256x128.sv))
 $(eval $(call scan_rules,tsf_aligner,--model macros/fakeregfile_64x64.sv))
@@ -90,9 +91,8 @@ check-reset-$(1): $(RESET_SIM)/$(1)/files.f
 	@status=0; $$(call CHECK_SIM,$$<,reset_check_tb,$(RESET_SIM)/$(1),$(CHECK_THREADS)) \
 	  > $(RESET_SIM)/$(1)/sim.log 2>&1 || status=$$$$?; \
 	echo "simulator exit $$$$status, log $(RESET_SIM)/$(1)/sim.log"; \
-	grep -E '^(RESET|PASS|FAIL|PASSED|FAILED)' $(RESET_SIM)/$(1)/sim.log; \
-	[ $$$$status -eq 0 ] && [ "$$$$(grep -E '^(PASSED|FAILED) reset check' $(RESET_SIM)/$(1)/sim.log)" = \
-	  "PASSED reset check: 0 of 9 control outputs unknown after reset" ]
+	grep -E '^(RESET|PASS|FAIL|PASSED|FAILED)' $(RESET_SIM)/$(1)/sim.log || true; \
+	[ $$$$status -eq 0 ] && python3 scripts/pending_gate.py reset/$(1)=$(RESET_SIM)/$(1)/sim.log
 endef
 $(eval $(call reset_rules,rtl))
 $(eval $(call reset_rules,netlist))
