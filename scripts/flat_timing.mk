@@ -1,0 +1,37 @@
+# Flat timing of the block: the top and both partitions from their final netlists and parasitics,
+# at SS and FF in func and shift. Included by the Makefile beside the project's other checks.
+
+FLAT_DIR ?= build/flat
+FLAT_TOP_NETLIST ?= build/parula_tsf/9_final.v
+FLAT_TOP_SPEF ?= build/parula_tsf/9_final.spef
+FLAT_SLICE_NETLIST ?= build/tsf_slice/9_final.v
+FLAT_SLICE_SPEF ?= build/tsf_slice/9_final.spef
+FLAT_ALIGNER_NETLIST ?= build/tsf_aligner/9_final.v
+FLAT_ALIGNER_SPEF ?= build/tsf_aligner/9_final.spef
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+STA ?= sta -no_init -no_splash -threads 1
+
+# Each corner and mode runs in a session of its own, all four side by side on one thread each.
+# A run that fails still writes its summary, and the target fails once all four have ended.
+flat-timing: | libs
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.summary
+	@for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} OUT_DIR=$(FLAT_DIR) LIB_DIR=$(LIB_DIR) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  NETLIST_tsf_slice=$(FLAT_SLICE_NETLIST) SPEF_tsf_slice=$(FLAT_SLICE_SPEF) \
+	  NETLIST_tsf_aligner=$(FLAT_ALIGNER_NETLIST) SPEF_tsf_aligner=$(FLAT_ALIGNER_SPEF) \
+	    $(STA) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 & \
+	done; wait; \
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	  grep -E '^(PASS|FAIL) flat timing' $(FLAT_DIR)/$$run.log || { echo "FAIL flat timing $$run: no verdict, see $(FLAT_DIR)/$$run.log"; status=1; }; \
+	  grep -q '^PASS flat timing' $(FLAT_DIR)/$$run.log || status=1; \
+	done; \
+	cat $(FLAT_DIR)/*.summary 2>/dev/null; exit $$status
+
+# The same check on a case that must fail
+flat-timing-case:
+	@bash tests/cases/flat_timing_cases.sh
+
+.PHONY: flat-timing flat-timing-case
