@@ -20,8 +20,8 @@ class tsf_runs;
     stimulus = hit_stimulus;
     source = tracks;
     scoreboard = board;
-    workload_passes = 36;
-    units_passes = 64;
+    workload_passes = 30;
+    units_passes = 48;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -154,6 +154,15 @@ class tsf_runs;
     axi.wait_mask_idle();
   endtask
 
+  // read back a quarter of the calibration table, every fourth wire from first
+  task automatic read_offsets(int first);
+    bit [31:0] data;
+    for (int w = first; w < 256; w += 4) begin
+      axi.write_check(12'h030, w);
+      axi.read_check(12'h034, data);
+    end
+  endtask
+
   // wait until the model's reports are seen and check the counters
   task automatic drain();
     wait_quiet();
@@ -218,6 +227,7 @@ class tsf_runs;
     all_offsets();
     load_masks(0, masks);
     set_config(24, 0);
+    read_offsets(0);
 
     // about three tracks a pass, with a burst of eight more in one crossing of thirty
     source.tracks_max = 1;
@@ -316,55 +326,78 @@ class tsf_runs;
     model_holds(bases[4], 33, 0, 0, 0, "three of four under THRESHOLD4");
   endtask
 
-  // R2: hits around the read of their row, with the queue empty and full
+  // R2: hits around the read of their row, with the queue empty and full, on every stream
   task automatic queue();
-    bit [MASK_BITS-1:0] set[$];
     bit [MASK_BITS-1:0] mask;
     int anchors[$];
     int bases[4];
     int critical_bin;
     power_up(1500);
     mask = single_mask();
-    set = '{mask, tsf_track_source::earlier_mask(mask)};
-    for (int i = 0; i < 6; i++) anchors.push_back(18 + 2 * i);
+    for (int k = 0; k < SLICES; k++)
+      for (int i = 0; i < 6; i++) anchors.push_back(SLICE_CELLS * k + 2 + 2 * i);
     write_offsets(anchors, '{mask});
     for (int layer = 0; layer < LAYERS; layer++)
-      for (int cell_number = 20; cell_number < 28; cell_number++) add_offset(64 * layer + cell_number);
-    load_masks(0, set);
+      for (int k = 0; k < SLICES; k++)
+        for (int cell_number = 4; cell_number < 16; cell_number++) add_offset(64 * layer + SLICE_CELLS * k + cell_number);
+    load_masks(0, '{mask, tsf_track_source::earlier_mask(mask)});
     set_config(2, 0);
     critical_bin = 0;
     for (int b = 0; b < 32; b++) if (mask[32 * 3 + b]) critical_bin = b;
 
-    // six tracks a round; the last layer's hit comes at phases 24, 25, 0, 1, 2 and 3 of its row's read
-    for (int round = 0; round < 4; round++) begin
+    // six tracks a round on stream round; the last layer's hit comes at phases 24, 25, 0, 1, 2 and 3
+    // of its row's read, and from the second round on the stream is busy in every cycle before it
+    for (int round = 0; round < SLICES; round++) begin
       longint critical[6];
-      bases[round] = next_base(6);
+      bases[round] = (next_base(6) + GROUP * round) % ORBIT;
       for (int i = 0; i < 6; i++) begin
         int time_zero;
         int read_xing;
+        int anchor;
+        anchor = SLICE_CELLS * round + 2 + 2 * i;
         time_zero = (bases[round] + i) % ORBIT;
-        source.add_track(mask, anchors[i], time_zero, 3, -40, -38);
+        source.add_track(mask, anchor, time_zero, 3, -40, -38);
         read_xing = (time_zero + critical_bin % 16 + MAP_LATENCY) % ORBIT;
         critical[i] = source.cycle_of((read_xing - 1 + ORBIT) % ORBIT, 24 + i);
-        stimulus.schedule(1, critical[i],
-                          source.hit_word(3, anchors[i] + layer_offset(3) - OVERLAP + critical_bin / 16,
+        stimulus.schedule(round, critical[i],
+                          source.hit_word(3, anchor + layer_offset(3) - OVERLAP + critical_bin / 16,
                                           (time_zero + critical_bin % 16) % ORBIT));
       end
-
-      // later rounds keep the stream busy every cycle from round crossings before
       if (round > 0)
         for (longint c = critical[0] - longint'(round) * XING_CYCLES; c <= critical[5]; c++) begin
           bit taken;
           taken = 0;
           for (int i = 0; i < 6; i++) if (critical[i] == c) taken = 1;
-          if (!taken) stimulus.schedule(1, c, source.hit_word(c % 4, 20 + c % 8, (model.aligner.xing + ORBIT - 30) % ORBIT));
+          if (!taken)
+            stimulus.schedule(round, c, source.hit_word(c % 4, SLICE_CELLS * round + 4 + c % 8,
+                                                        (model.aligner.xing + ORBIT - 30) % ORBIT));
         end
-      passes(5);
     end
+    passes(7);
+
+    // the ends of each distance range on every stream, at four crossings
+    for (int j = 0; j < 4; j++) begin
+      int now_xing;
+      now_xing = (model.aligner.xing + 1 + j) % ORBIT;
+      for (int k = 0; k < SLICES; k++)
+        for (int i = 0; i < 6; i++) begin
+          int distance[6] = '{0, 1, 63, 64, 1781, 1782};
+          stimulus.schedule(k, source.cycle_of(now_xing, 3 + 3 * i),
+                            source.hit_word(i % 4, SLICE_CELLS * k + 14, (now_xing - MAP_LATENCY + distance[i] + ORBIT) % ORBIT));
+        end
+    end
+    passes(1);
+
+    // every stream busy in every cycle fills its queue by one each crossing
+    for (int c = 0; c < 7 * XING_CYCLES; c++)
+      for (int k = 0; k < SLICES; k++)
+        stimulus.schedule(k, vif.cycle + 10 + c, source.hit_word(c % 4, SLICE_CELLS * k + 4 + (c + k) % 8,
+                                                                (model.aligner.xing + ORBIT - 30) % ORBIT));
+    passes(2);
     drain();
     if (PHASES == 8)
       for (int i = 0; i < 6; i++)
-        model_holds(bases[0], anchors[i], i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26));
+        model_holds(bases[0], 2 + 2 * i, i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26));
   endtask
 
   // R3 and the mask write unit
@@ -378,34 +411,16 @@ class tsf_runs;
     bit [31:0] status;
     power_up(2400);
     for (int i = 0; i < 9; i++) set.push_back(single_mask());
-    anchors = '{4, 12, 20, 28, 36, 44, 52, 60};
-    write_offsets(anchors);
-    load_masks(0, set);
-    set_config(4, 0);
-
-    // rows 4 to 8 hold masks but take no part until MASK_COUNT reaches them
-    bases[0] = next_base(3);
-    for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[0] + i) % ORBIT);
-    passes(1);
-    set_config(8, 0);
-    bases[1] = next_base(3);
-    for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[1] + 7 - i) % ORBIT);
-    passes(1);
-
-    // one slice alone
     first_mask = single_mask();
     second_mask = single_mask();
     extra_mask = single_mask();
+    anchors = '{4, 12, 20, 28, 36, 44, 52, 60};
+    write_offsets(anchors);
+    load_masks(0, set);
+
+    // row 9 differs between slices
     axi.write_mask(9, first_mask, 4'b1011);
     axi.write_mask(9, second_mask, 4'b0100);
-    axi.wait_mask_idle();
-    set_config(10, 0);
-    bases[2] = next_base(3);
-    source.add_track(second_mask, 36, (bases[2] + 1) % ORBIT);
-    source.add_track(second_mask, 12, (bases[2] + 3) % ORBIT);
-    source.add_track(first_mask, 20, (bases[2] + 5) % ORBIT);
-    source.add_track(first_mask, 44, (bases[2] + 7) % ORBIT);
-    passes(1);
 
     // back-to-back MASK_WRITEs are taken one a window, so every pass
     begin
@@ -420,7 +435,8 @@ class tsf_runs;
                                        answers[0], answers[1], answers[2]));
     end
 
-    // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits
+    // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits, and
+    // MASK_DATA may change as soon as its response has arrived
     axi.write_mask(12, extra_mask);
     axi.write_mask(10, first_mask);
     axi.read_check(12'h008, status);
@@ -432,15 +448,26 @@ class tsf_runs;
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd192});
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd255});
     axi.wait_mask_idle();
-    set_config(13, 0);
-    bases[3] = next_base(3);
-    source.add_track(first_mask, 44, (bases[3] + 4) % ORBIT);
-    source.add_track(second_mask, 52, (bases[3] + 6) % ORBIT);
-    source.add_track(extra_mask, 28, (bases[3] + 2) % ORBIT);
-    passes(1);
+    set_config(4, 0);
+
+    // rows 4 to 15 hold masks but take no part until MASK_COUNT reaches them
+    for (int step = 0; step < 2; step++) begin
+      bases[2 * step] = next_base(3);
+      for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[2 * step] + (i + step) % PHASES) % ORBIT);
+      passes(1);
+      bases[2 * step + 1] = next_base(3);
+      source.add_track(second_mask, 36, (bases[2 * step + 1] + 1) % ORBIT);
+      source.add_track(second_mask, 12, (bases[2 * step + 1] + 3) % ORBIT);
+      source.add_track(first_mask, 20, (bases[2 * step + 1] + 5) % ORBIT);
+      source.add_track(first_mask, 44, (bases[2 * step + 1] + 7) % ORBIT);
+      source.add_track(second_mask, 52, (bases[2 * step + 1] + 6) % ORBIT);
+      source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
+      passes(1);
+      if (step == 0) set_config(16, 0);
+    end
     drain();
 
-    model_holds(bases[2], 36, 1, 1, 1, "slice-enabled row");
+    model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row");
     model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed");
   endtask
 
@@ -695,6 +722,7 @@ class tsf_runs;
     all_offsets();
     load_masks(0, set);
     set_config(4, 0);
+    read_offsets(2);
 
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
@@ -775,6 +803,7 @@ class tsf_runs;
     all_offsets();
     load_masks(0, set);
     set_config(4, 1);
+    read_offsets(3);
     source.traffic = 1;
     source.tracks_max = 3;
 
@@ -827,33 +856,43 @@ class tsf_runs;
     drain();
   endtask
 
-  // every compare unit: a lower row of three layers, then two equal rows of four, and rows beyond the count
+  // one bin a layer on wires that are not all alike
+  function bit [MASK_BITS-1:0] mixed_mask(bit [MASK_BITS-1:0] unlike);
+    bit [MASK_BITS-1:0] mask;
+    bit [LAYERS-1:0] wires;
+    do begin
+      mask = single_mask();
+      for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |mask[32 * layer + 16 +: 16];
+    end while (wires == '0 || wires == '1 || $countones(mask & unlike) > 2);
+    return mask;
+  endfunction
+
+  // every compare unit sees two families of rows, each a row of three layers and two equal rows of four
+  // (winners 2 and 5), a pattern that matches two layers below the count and four beyond it, and a
+  // three-layer candidate one phase earlier
   task automatic units();
-    bit [MASK_BITS-1:0] pattern;
+    bit [MASK_BITS-1:0] family[2];
     bit [MASK_BITS-1:0] other;
-    bit [MASK_BITS-1:0] three;
     bit [MASK_BITS-1:0] two;
     bit [LAYERS-1:0] wires;
     int anchors[$];
     power_up(2900);
 
-    // one bin a layer on mixed wires; the other pattern takes the opposite wire in every layer
-    do begin
-      pattern = single_mask();
-      for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |pattern[32 * layer + 16 +: 16];
-    end while (wires == '0 || wires == '1);
+    family[0] = mixed_mask('0);
+    family[1] = mixed_mask(family[0]);
+    for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |family[0][32 * layer + 16 +: 16];
     other = '0;
     for (int layer = 0; layer < LAYERS; layer++)
       other[32 * layer + 16 * (1 - wires[layer]) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
-    three = pattern & {32'b0, {3{32'hffff_ffff}}};
     two = other & {64'b0, {2{32'hffff_ffff}}};
     for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
     write_offsets(anchors);
-    load_masks(0, '{three, pattern, pattern, two, other});
-    set_config(4, 0);
+    load_masks(0, '{two, family[0] & {32'b0, {3{32'hffff_ffff}}}, family[0], family[0],
+                    family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other});
+    set_config(8, 0);
+    read_offsets(1);
 
-    // seven units of one slice a pass, so that one slot stays free for a wrong candidate; the other
-    // tracks see a pattern that matches two layers below the count and four beyond it
+    // seven units of one slice a pass, so that one slot stays free for a wrong candidate
     for (int j = 0; j < SLICES * 2 * PHASES && j < units_passes; j++) begin
       int parity;
       int slice;
@@ -864,13 +903,20 @@ class tsf_runs;
       for (int s = 0; s < SLICES; s++)
         for (int k = 0; k < 8; k++) begin
           int phase;
+          int anchor;
           phase = (k + PHASES - j % PHASES) % PHASES;
-          source.add_track((s == slice && k != j % 8) ? pattern : other, SLICE_CELLS * s + parity + 2 * k,
-                           (base + phase) % ORBIT, -1, 0, 1);
+          anchor = SLICE_CELLS * s + parity + 2 * k;
+          if (s == slice && k != j % 8) begin
+            source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
+            if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
+          end else begin
+            source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
+          end
         end
       cycles(PASS_CYCLES - 4);
       while ((next_base(3) - base + ORBIT) % ORBIT < GROUP) @(vif.driven);
     end
+
     drain();
   endtask
 

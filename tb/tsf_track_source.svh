@@ -77,7 +77,13 @@ class tsf_track_source;
     offset = model.aligner.offsets[64 * layer + cell_number];
     back = $urandom % 4;
     stamp = xing - back;
-    drift = 32 * back + int'($urandom % 32) + offset;
+    // half the hits sit at the first or last 1/32 of their crossing, where an offset that is wrong
+    // by a little moves them to the next crossing
+    case ($urandom % 4)
+      0: drift = 32 * back + offset;
+      1: drift = 32 * back + 31 + offset;
+      default: drift = 32 * back + int'($urandom % 32) + offset;
+    endcase
     if (stamp < 0) stamp += ORBIT;
     if (xing == ORBIT - 1 && offset >= 32 && $urandom % 2) begin
       stamp = 0;
