@@ -326,6 +326,14 @@ class tsf_runs;
     model_holds(bases[4], 33, 0, 0, 0, "three of four under THRESHOLD4");
   endtask
 
+  // queue filler of stream k: late, beyond the map or written in turn, so that a hit lost, repeated or
+  // taken from a stale slot changes a counter
+  function bit [31:0] filler(int stream, int index);
+    int ahead[3] = '{-30, 100, 20};
+    return source.hit_word(index % LAYERS, SLICE_CELLS * stream + 4 + index % 8,
+                           (model.aligner.xing + ORBIT + ahead[index % 3]) % ORBIT);
+  endfunction
+
   // R2: hits around the read of their row, with the queue empty and full, on every stream
   task automatic queue();
     bit [MASK_BITS-1:0] mask;
@@ -368,9 +376,7 @@ class tsf_runs;
           bit taken;
           taken = 0;
           for (int i = 0; i < 6; i++) if (critical[i] == c) taken = 1;
-          if (!taken)
-            stimulus.schedule(round, c, source.hit_word(c % 4, SLICE_CELLS * round + 4 + c % 8,
-                                                        (model.aligner.xing + ORBIT - 30) % ORBIT));
+          if (!taken) stimulus.schedule(round, c, filler(round, int'(c)));
         end
     end
     passes(7);
@@ -390,9 +396,7 @@ class tsf_runs;
 
     // every stream busy in every cycle fills its queue by one each crossing
     for (int c = 0; c < 7 * XING_CYCLES; c++)
-      for (int k = 0; k < SLICES; k++)
-        stimulus.schedule(k, vif.cycle + 10 + c, source.hit_word(c % 4, SLICE_CELLS * k + 4 + (c + k) % 8,
-                                                                (model.aligner.xing + ORBIT - 30) % ORBIT));
+      for (int k = 0; k < SLICES; k++) stimulus.schedule(k, vif.cycle + 10 + c, filler(k, c + k));
     passes(2);
     drain();
     if (PHASES == 8)

@@ -125,10 +125,11 @@ class tsf_scoreboard;
     end
   endfunction
 
-  // cycles between reports over the sure passes seen
+  // cycles between reports over the sure passes seen, rounded, since a report's latency may vary
   function int pass_cycles(int first);
     if (match_cycles.size() < first + 2) return 0;
-    return int'((match_cycles[match_cycles.size()-1] - match_cycles[first]) / (match_cycles.size() - 1 - first));
+    return int'((2 * (match_cycles[match_cycles.size()-1] - match_cycles[first]) + match_cycles.size() - 1 - first) /
+                (2 * (match_cycles.size() - 1 - first)));
   endfunction
 
 endclass
