@@ -71,6 +71,66 @@ proc read_constraints {} {
   }
 }
 
+# Electrical repair with the scan enable free
+# Sign-off holds the scan enable's nets to the slew limit in every mode, but its case
+# analysis hides them from repair, so the repair runs with it lifted. Sign-off's own
+# extraction read 328 ps on scan enable nets that the router's estimate put under 200,
+# so the repair aims at 200 ps, well inside the kit's 320.
+proc repair_electrical {} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
+  set_max_transition 200 [current_design]
+  repair_design -slew_margin 10
+  if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
+}
+
+# A buffer between each port of one direction and the logic it meets
+# Sign-off wants a buffer or a register at each switching port: an input that feeds a
+# gate, or an output whose net also feeds logic inside. Repair must keep these buffers,
+# so they are dont_touch. scan_en, held by case analysis, needs none.
+proc buffer_ports_at_logic {direction} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne $direction || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] eq "scan_en"} continue
+    set loads {}
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {$direction eq "OUTPUT" || (![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]])} {
+        set logic 1
+      }
+      lappend loads $iterm
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set buffered [odb::dbNet_create $block port_buffered_$name]
+    if {$direction eq "INPUT"} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+    } else {
+      # The buffer stands at the pin, and detailed placement makes it legal.
+      $bterm disconnect
+      $bterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    }
+    $buffer setDoNotTouch 1
+    puts "port buffer on [$bterm getName], [llength $loads] loads"
+  }
+}
+
 # Pins of a list of ports spread evenly along one edge, from first to last
 # Layers alternate, so neighbours sit on different metals.
 proc place_port_row {ports edge from to layers} {

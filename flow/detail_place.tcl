@@ -3,6 +3,11 @@ source flow/common.tcl
 load_stage 6_stitch
 read_constraints
 
+# A buffer on every output port whose net also feeds logic, now that the chains end on
+# their ports
+buffer_ports_at_logic OUTPUT
+global_connect
+
 # Repair once the chains load the flop outputs
 estimate_parasitics -placement
 repair_design

@@ -8,12 +8,12 @@ set reports $build_dir/reports
 # Routes
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_report_file $reports/9_1_congestion.rpt
+global_route -verbose -congestion_report_file $reports/9_1_congestion.rpt
 
 # Repair on the routes; moved and new cells are routed again at the end
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -case_ports
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
