@@ -254,7 +254,7 @@ The results leave the slice with ``res_valid`` and pass through the top's captur
 Number of phases
 ----------------
 
-``PHASES`` is planned at 8 and may be set from 6 to 9. It is fixed after the first synthesis of the slice, from its cell count and its timing at SS against the outline below. The slice keeps 8 unless its outline or the timing of its mask path fails at 8, and then 7 is tried before 6. Each phase is one row of 16 compare units with its own copy of the mask word, and a phase taken away saves an eighth of the compare array. With fewer than eight phases the last one or two crossings of each group go untested (section Slice, Throughput). Nine phases test no crossing that eight miss, while they cost a ninth row and a wider result. We keep 9 as a tested size, not as a choice. All widths follow from ``tsf_pkg``, and the sizes 6 and 9 are elaborated and run in a short testbench outside sign-off.
+``PHASES`` is planned at 8 and may be set from 6 to 9. Each phase is one row of 16 compare units with its own copy of the mask word. It was set after the first synthesis to the value whose slice comes nearest to the requirements' estimate of about 25,000 cells as placed. The slice synthesizes to 16,709, 18,747, 20,573 and 22,697 cells at 6, 7, 8 and 9 phases, and at 8 phases it reaches 24,778 cells as routed (sign-off's count), so ``PHASES`` stays at 8. At 9 the slice would come to about 27,300 routed cells. The whole block then comes to about 4 x 24,800 + 14,600 + 11,000, roughly 125,000 placed cells against the estimate of 129,000. With fewer than eight phases the last one or two crossings of each group go untested (section Slice, Throughput), and nine phases test no crossing that eight miss. All widths follow from ``tsf_pkg``, and the sizes 6 and 9 are elaborated and run in a short testbench outside sign-off.
 
 Floorplan
 ---------
@@ -266,42 +266,55 @@ The spine holds the top logic. Along each slice's port edge runs a strip with th
 Sizes
 ~~~~~
 
-The sizes below are first estimates, derived from estimated cell counts. They will be replaced by the figures of the first synthesis and the first floorplan, and each level's first floorplan reports its starting utilization against 48% and 54%. Utilization here is cell area over the core area less the macros and their keep-out.
+The plan's first estimates are replaced here by the first synthesis and floorplan of each level (runs tsf_slice-first-placement, tsf_aligner-read-select-budget and top-spine-floorplan). Utilization is cell area over the core area less the macros and their keep-out, and each level's floorplan sizes its core from the synthesized cell area at its starting utilization.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - slice
-     - aligner
-   * - cells
-     - 25,000, of which 6,200 scan flops
-     - 18,000, of which 3,500 scan flops
-   * - cell area
-     - 6,200 x 0.36 um2 (SDFHx1) + 18,800 x 0.11 um2 = 4,300 um2
-     - 3,500 x 0.36 um2 + 14,500 x 0.115 um2 = 2,950 um2
+     - slice, first estimate
+     - slice, measured
+     - aligner, first estimate
+     - aligner, measured
+   * - synthesized cells
+     - 25,000
+     - 20,573
+     - 18,000
+     - 12,221
+   * - flops
+     - 6,200
+     - 6,474
+     - 3,500
+     - 4,684
+   * - cell area without macros
+     - 4,300 um2
+     - 3,493.5 um2
+     - 2,950 um2
+     - 2,181.5 um2
    * - starting utilization
-     - 48% (the slice is wire-bound)
+     - 48%
+     - 48.0%
      - 54%
-   * - row area
-     - 4,300 / 0.48 = 8,960 um2
-     - 2,950 / 0.54 = 5,460 um2
-   * - macros with a 2 um keep-out
-     - one fakeram_256x128 (16.72 x 84 um): 20.72 x 88 = 1,820 um2
-     - four fakeregfile_64x64 (8.36 x 28 um): 4 x 12.36 x 32 = 1,580 um2
-   * - core area
+     - 54.0%
+   * - macros
+     - one fakeram_256x128 (16.72 x 84 um)
+     - the same
+     - four fakeregfile_64x64 (8.36 x 28 um)
+     - the same
+   * - core
      - 10,780 um2
+     - 98.39 x 90.72 um
      - 7,040 um2
-   * - height
-     - 84 um of memory, 2 x 2 um keep-out and 2 x 2 um of rows: 92 um
-     - two pairs of memories, 2 x 32 um, with rows between and around: 80 um
-   * - width
-     - 10,780 / 92 = 117 um, taken as 118 um
-     - 7,040 / 80 = 88 um, taken as about 90 um
+     - 73.06 x 76.95 um
+   * - outline
+     - 118 x 92 um
+     - 100.55 x 92.88 um
+     - about 90 x 80 um
+     - 75.22 x 79.11 um
 
-The block follows from the slices. Its height is two slice rows, the channel between them and a 2 um margin at each edge, 2 x 92 + 12 + 2 x 2 = 200 um. The 2:1 outline makes it 400 um wide. The spine is what remains after two slices, two channels and the margins, 400 - 2 x 118 - 2 x 12 - 2 x 2 = 136 um. The aligner's 80 um height keeps its west edge (60 to 140 um) across the mouth of the hit channel (94 to 106 um).
+The slice's height is the memory (84 um) with its keep-out and a row at each end. Its width follows from the area. The block's height is two slice rows, the channel between them and a margin at each edge, 2 x 92.88 + 11.95 + 2 x 1.08 + 0.07 = 200.07 um, and the 2:1 outline makes it 400.14 um wide (80,056 um2, core 397.98 x 197.91 um). The spine is what remains after two slices and two 12 um channels, 172.88 um from x = 113.63 to 286.51 um, wider than the plan's 136 um because the measured slice is narrower. The aligner's 79 um height keeps its west edge across the mouth of the hit channel (94.03 to 105.98 um).
 
-The top's own 11,000 cells, about 2,000 um2 with 3,000 scan flops, take about a tenth of the spine's 20,000 um2 that the aligner leaves. Two rows of 92 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
+The top's own 9,649 synthesized cells (3,419 flops, 2,127 um2 placed) fill about a tenth of the spine. Two rows of 93 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
 
 .. list-table:: Placement of the partitions
    :header-rows: 1
@@ -370,31 +383,31 @@ Scan and clock gating
 
 Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's pins through the top as plain wires.
 
-.. list-table:: Chains, first estimates set in ``tsf_pkg``
+.. list-table:: Chains, set in ``tsf_pkg`` from the synthesized flops
    :header-rows: 1
 
    * - level
      - flops
      - chains
-     - flops a chain
+     - longest chain
      - block pins
    * - top
-     - 3,000
+     - 3,419
      - ``TOP_CHAINS`` = 9
-     - about 330
+     - 380
      - ``scan_in[8:0]``
    * - aligner
-     - 3,500
-     - ``ALIGNER_CHAINS`` = 10
-     - about 350
-     - ``scan_in[18:9]``
+     - 4,684
+     - ``ALIGNER_CHAINS`` = 12
+     - 391
+     - ``scan_in[20:9]``
    * - each slice
-     - 6,200
-     - ``SLICE_CHAINS`` = 16
-     - about 390
-     - ``scan_in[34:19]`` for slice 0, then 16 more for each slice in order
+     - 6,474
+     - ``SLICE_CHAINS`` = 17
+     - 381
+     - ``scan_in[37:21]`` for slice 0, then 17 more for each slice in order
 
-``scan_out`` follows the same order, and the 83 chains make ``CHAINS``. The counts are set again from the synthesized flops of each level. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
+``scan_out`` follows the same order, and the 89 chains make ``CHAINS``. The plan's first estimate of 6,200 flops a slice gave 16 chains, and the synthesized 6,474 need 17. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
 
 Clock gates are instances of ``tsf_clock_gate``, a wrapper around ICGx1 whose test enable is ``scan_en``, so every gated register shifts. Gates cover the slice's history and staging registers, which load once a pass and once a crossing, its best and result registers, the aligner's calibration table, which changes only on a write, and the top's configuration registers.
 
