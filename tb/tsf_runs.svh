@@ -731,6 +731,20 @@ class tsf_runs;
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
       passes(4);
+      // every counter above zero before the reset, so that its clear is seen
+      begin
+        longint strobe_cycle;
+        int number;
+        stimulus.next_strobe(strobe_cycle, number);
+        stimulus.force_strobe(strobe_cycle, -1);
+        stimulus.force_strobe(strobe_cycle + XING_CYCLES + 5, number);
+        for (int c = 0; c < 5 * XING_CYCLES; c++) stimulus.schedule(3, vif.cycle + 2 + c, filler(3, c));
+        stimulus.schedule(0, vif.cycle + 3, source.hit_word(1, 5, (model.aligner.xing + ORBIT - 30) % ORBIT));
+        stimulus.schedule(1, vif.cycle + 4, source.hit_word(2, 20, (model.aligner.xing + 100) % ORBIT));
+        stimulus.schedule(2, vif.cycle + 5, source.hit_word(0, 60, model.aligner.xing));
+        cycles(6 * XING_CYCLES);
+      end
+
       // an odd number of transfers before the first reset, an even one before the second
       axi.write_check(12'h000, 1 - round);
       if (axi.completed % 2 != round) axi.read_quiet(12'h004);
@@ -749,6 +763,9 @@ class tsf_runs;
       if (round == 0) axi.write_check(12'h030, 77, 4'hf, 1);
       else axi.read_check(12'h010, data, 1);
       axi.read_all();
+
+      // hits before the alignment count as DROP_UNALIGNED
+      for (int c = 0; c < 6; c++) stimulus.schedule(c % SLICES, vif.cycle + 5 + 7 * c, source.hit_word(c % 4, 16 * (c % 4) + 7, 100));
       wait_aligned();
       passes(3);
       axi.read_all();
