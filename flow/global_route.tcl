@@ -8,6 +8,9 @@ set reports $build_dir/reports
 # Routes
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
+# M6 also carries the supply straps and half of the edge pins; at 0.25 the aligner's
+# routes kept 9 overflowing gcell edges on it next to its east pins.
+set_global_routing_layer_adjustment M6 0.10
 global_route -verbose -congestion_report_file $reports/9_1_congestion.rpt
 
 # Repair on the routes; moved and new cells are routed again at the end
