@@ -185,7 +185,7 @@ report_clock_latency > $build_dir/reports/8_clock_latency.rpt
 # Repair: setup at SS, hold at FF
 # The hold margin is small, because at 10 ps the hit inputs' hold buffers took more
 # setup slack than they have and the repair took them back.
-repair_design -slew_margin 10 -case_ports
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

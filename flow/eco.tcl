@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -case_ports
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
