@@ -18,6 +18,7 @@ class tsf_aligner_model;
   int xing;
   int phase;
   int mismatch_run;
+  bit losing;
   int map_number;
   int counters[COUNTERS];
 
@@ -31,12 +32,10 @@ class tsf_aligner_model;
   int undecided;
   string undecided_log[$];
   longint cycle;
-  longint align_cycle;
   longint unalign_cycle;
 
   function new();
     in_reset = 1;
-    align_cycle = -1000;
     unalign_cycle = -1000;
     for (int i = 0; i < 256; i++) offset_known[i] = 0;
     reset();
@@ -49,6 +48,7 @@ class tsf_aligner_model;
     xing = 0;
     phase = 0;
     mismatch_run = 0;
+    losing = 0;
     map_number = 0;
     for (int i = 0; i < COUNTERS; i++) counters[i] = 0;
     for (int k = 0; k < SLICES; k++) queues[k].delete();
@@ -81,16 +81,14 @@ class tsf_aligner_model;
     return time_32 / 32;
   endfunction
 
+  // from the cycle after the fourth mismatch; queued hits go uncounted
   function void lose_alignment();
     aligned = 0;
     wait_after_reset = 0;
     wait_cycles = 0;
     unalign_cycle = cycle;
     rows.delete();
-    for (int k = 0; k < SLICES; k++) begin
-      if (queues[k].size() != 0) note_undecided("hits queued when alignment was lost");
-      queues[k].delete();
-    end
+    for (int k = 0; k < SLICES; k++) queues[k].delete();
   endfunction
 
   function void strobe_check(bit strobe, int number);
@@ -98,7 +96,7 @@ class tsf_aligner_model;
     mismatch = 0;
     if (phase == 0) begin
       if (!strobe) count(STROBE_MISSING);
-      else if (number == xing) mismatch_run = 0;
+      else if (number % ORBIT == xing) mismatch_run = 0;
       else mismatch = 1;
     end else if (strobe) begin
       mismatch = 1;
@@ -106,7 +104,7 @@ class tsf_aligner_model;
     if (mismatch) begin
       count(STROBE_MISMATCH);
       mismatch_run++;
-      if (mismatch_run == 4) lose_alignment();
+      if (mismatch_run == 4) losing = 1;
     end
   endfunction
 
@@ -147,7 +145,6 @@ class tsf_aligner_model;
         phase = 0;
         map_number = 0;
         mismatch_run = 0;
-        align_cycle = cycle;
         count(REALIGN);
       end else if (wait_after_reset && wait_cycles >= 64) begin
         note_undecided($sformatf("strobe %0d cycles after the reset, where alignment is left open", wait_cycles));
@@ -159,7 +156,6 @@ class tsf_aligner_model;
       bit [31:0] word;
       word = hit_data[32*k +: 32];
       if (hit_valid[k]) begin
-        if (cycle == align_cycle || cycle == unalign_cycle) note_undecided("hit in the cycle of an alignment change");
         if (!aligned) count(DROP_UNALIGNED);
         else if (int'(word[29:28]) != k) count(DROP_SLICE);
         else if (queues[k].size() == QUEUE_DEPTH) count(DROP_FULL);
@@ -199,6 +195,11 @@ class tsf_aligner_model;
       map_event.bits = rows.exists(read_xing) ? rows[read_xing] : '0;
       rows.delete(read_xing);
       map_number++;
+    end
+
+    if (losing) begin
+      losing = 0;
+      lose_alignment();
     end
   endfunction
 

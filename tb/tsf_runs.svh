@@ -499,6 +499,8 @@ class tsf_runs;
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{10, 25, 41, 57};
     write_offsets(anchors);
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int cell_number = 52; cell_number < 60; cell_number++) add_offset(64 * layer + cell_number);
     load_masks(0, set);
     set_config(3, 0);
 
@@ -520,24 +522,38 @@ class tsf_runs;
     end
     drain();
 
-    // three wrong strobes then a right one, then four wrong ones lose the alignment
+    // three wrong strobes then a right one, then four wrong ones lose the alignment from the cycle
+    // after the fourth; hits in its cycle are still aligned, and hits left in a queue go uncounted
     stimulus.next_strobe(strobe_cycle, number);
     for (int i = 0; i < 8; i++)
       if (i != 3) stimulus.force_strobe(strobe_cycle + XING_CYCLES * i, (number + i + 101) % ORBIT);
+    for (longint c = strobe_cycle + 6 * XING_CYCLES; c <= strobe_cycle + 7 * XING_CYCLES + 2; c++)
+      stimulus.schedule(3, c, filler(3, int'(c)));
+    for (int k = 0; k < 3; k++)
+      for (int delta = 0; delta < 2; delta++)
+        stimulus.schedule(k, strobe_cycle + 7 * XING_CYCLES + delta,
+                          source.hit_word(k, SLICE_CELLS * k + 9 + delta, (number + 7 - 30 + ORBIT) % ORBIT));
     cycles(int'(strobe_cycle - vif.cycle) + 3 * XING_CYCLES);
     if (!model.aligner.aligned) tsf_bench_log::error("the model lost its alignment after three wrong strobes");
     cycles(4 * XING_CYCLES + 2);
     stimulus.strobes_on = 0;
     if (model.aligner.aligned) tsf_bench_log::error("the model kept its alignment after four wrong strobes");
 
-    // hits while not aligned, then a new numbering from 90 cycles on
+    // hits while not aligned, then a new numbering from 90 cycles on, its first strobe carrying
+    // 3,564 more, and hits in the aligning strobe's cycle and the one before
     stimulus.schedule(2, vif.cycle + 10, source.hit_word(1, 40, 7));
-    stimulus.schedule(0, vif.cycle + 30, source.hit_word(3, 11, 3000));
+    stimulus.schedule(0, vif.cycle + 30, source.hit_word(3, 11, 20));
     cycles(90);
     axi.read_all();
-    stimulus.set_orbit(3000);
+    stimulus.set_orbit(10);
     stimulus.strobes_on = 1;
+    stimulus.next_strobe(strobe_cycle, number);
+    stimulus.force_strobe(strobe_cycle, number + ORBIT);
+    for (int k = 0; k < SLICES; k++)
+      for (int delta = -1; delta <= 0; delta++)
+        stimulus.schedule(k, strobe_cycle + delta, source.hit_word(k, SLICE_CELLS * k + 10, (number + 2) % ORBIT));
     wait_aligned();
+    if (model.aligner.xing != number) tsf_bench_log::error("the model did not align to a number given 3,564 more");
     passes(4);
     base = next_base(3);
     for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 3 + i) % ORBIT);
@@ -558,6 +574,10 @@ class tsf_runs;
     set_config(3, 0);
     while ((ORBIT - model.aligner.xing) % ORBIT > 40) cycles(XING_CYCLES);
     for (int step = 0; step < 6; step++) begin
+      longint strobe_cycle;
+      int number;
+      stimulus.next_strobe(strobe_cycle, number);
+      if (number < 4096 - ORBIT) stimulus.force_strobe(strobe_cycle, number + ORBIT);
       base = next_base(3);
       for (int i = 0; i < 5; i++) source.add_track(set[(i + step) % 3], anchors[i], (base + (3 * i + step) % PHASES) % ORBIT);
       source.add_hit(step % 4, 62, ORBIT - 1, 1);
