@@ -56,11 +56,17 @@ dict for {type instances} $partitions {
 # constraints
 # The top's constraints of the mode, behind the trees. The memories have only a typical view,
 # so they take the 10% derate that the partitions' own constraints give them.
+# In shift the scan enable holds every clock gate open, but the timer then passes no edge
+# through the gates at all, so the case is lifted again: the gated registers are then timed
+# too, on their functional and their scan inputs alike.
 set ::clock_tree_built 1
 read_sdc [input [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$top.$mode.sdc"}]]
 set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # reports
 set stem $out_dir/${mode}_$corner

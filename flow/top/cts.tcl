@@ -73,10 +73,10 @@ estimate_parasitics -placement
 # that exchange data. The earlier one gets a buffer at its root, right after its port, sized
 # to bring both closest at SS, until they meet within 6 ps. This moves the whole domain, so
 # its port budgets follow it.
-# The aim is axi_clk 24 ps ahead of clk by these estimates, because they put the long clk tree
-# about 24 ps later than its extraction and the compact axi_clk tree within 1 ps of it (the
-# first routed top, runs/top-signoff-1.rst). The final stage reports the extracted gap.
-set estimate_lead 24.0
+# The aim is axi_clk 18 ps ahead of clk by these estimates, because they put the long clk tree
+# 11 to 25 ps further behind its extraction than the compact axi_clk tree on the routed tops so
+# far (runs/top-signoff-1.rst). The final stage reports the extracted gap.
+set estimate_lead 18.0
 proc crossing_gap {pins} {
   global estimate_lead
   estimate_parasitics -placement

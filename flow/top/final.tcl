@@ -42,15 +42,30 @@ foreach view_corner [list SS $fast_corner] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
 
-# cells of the top, without fill, decap and taps
+# cells of the top, without fill, decap and taps, and the utilization with the partitions
+set dbu [$block getDbUnitsPerMicron]
 set logic_cells 0
 set physical_cells 0
+set logic_area 0.0
+set partition_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { incr physical_cells } else { incr logic_cells }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr physical_cells
+  } else {
+    incr logic_cells
+    set logic_area [expr {$logic_area + $area}]
+  }
 }
-puts $summary [format "cell_area_um2 %.1f" [cell_area]]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+puts $summary [format "cell_area_um2 %.1f" $logic_area]
+puts $summary [format "partition_area_um2 %.1f" $partition_area]
+puts $summary [format "core_area_um2 %.1f" $core_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($logic_area + $partition_area) / $core_area}]]
 puts $summary "logic_cells $logic_cells"
 puts $summary "fill_decap_tap_cells $physical_cells"
 close $summary
