@@ -43,18 +43,18 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# hardened partitions, by the views that the partition flow writes
+# hardened partitions, by the hand-off that the top was built on (make parula_tsf-views)
 [[macro]]
 name = "tsf_slice"
-lef = "build/tsf_slice/views/tsf_slice.lef"
-gds = "build/tsf_slice/9_final.gds"
-lib = { slow = "build/tsf_slice/views/tsf_slice_SS.lib", typical = "build/tsf_slice/views/tsf_slice_TT.lib", fast = "build/tsf_slice/views/tsf_slice_FF.lib" }
+lef = "build/parula_tsf/views/tsf_slice/tsf_slice.lef"
+gds = "build/parula_tsf/views/tsf_slice/tsf_slice.gds"
+lib = { slow = "build/parula_tsf/views/tsf_slice/tsf_slice_SS.lib", typical = "build/parula_tsf/views/tsf_slice/tsf_slice_TT.lib", fast = "build/parula_tsf/views/tsf_slice/tsf_slice_FF.lib" }
 
 [[macro]]
 name = "tsf_aligner"
-lef = "build/tsf_aligner/views/tsf_aligner.lef"
-gds = "build/tsf_aligner/9_final.gds"
-lib = { slow = "build/tsf_aligner/views/tsf_aligner_SS.lib", typical = "build/tsf_aligner/views/tsf_aligner_TT.lib", fast = "build/tsf_aligner/views/tsf_aligner_FF.lib" }
+lef = "build/parula_tsf/views/tsf_aligner/tsf_aligner.lef"
+gds = "build/parula_tsf/views/tsf_aligner/tsf_aligner.gds"
+lib = { slow = "build/parula_tsf/views/tsf_aligner/tsf_aligner_SS.lib", typical = "build/parula_tsf/views/tsf_aligner/tsf_aligner_TT.lib", fast = "build/parula_tsf/views/tsf_aligner/tsf_aligner_FF.lib" }
 
 # memories inside the partitions, with the project's models
 [[macro]]

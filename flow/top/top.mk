@@ -4,8 +4,10 @@ TOP := parula_tsf
 TOP_DIR := build/$(TOP)
 TOP_PARTITIONS := tsf_slice tsf_aligner
 TOP_RTL = rtl/tsf_pkg.sv rtl/tsf_clock_gate.sv $(wildcard rtl/tsf_top_*.sv) rtl/$(TOP).sv
-# The partitions' abstracts; another folder of views can be named on the command line.
-TOP_VIEW_DIRS ?= $(foreach level,$(TOP_PARTITIONS),build/$(level)/views)
+# The partitions' views, taken together with their GDS into the top's build folder by
+# 'make parula_tsf-views', so that the top, its GDS and its sign-off keep one hand-off while the
+# partitions move on. Another folder of views can be named on the command line.
+TOP_VIEW_DIRS ?= $(foreach level,$(TOP_PARTITIONS),$(TOP_DIR)/views/$(level))
 TOP_VIEWS = $(join $(addsuffix /,$(TOP_VIEW_DIRS)),$(addsuffix .lef,$(TOP_PARTITIONS)))
 TOP_DENSITY = 0.55
 TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) LIB_DIR=build/lib THREADS=$(THREADS) \
@@ -18,6 +20,20 @@ define top_stage
 	@echo "$(notdir $(basename $(1))) of $(TOP)"
 	@$(TOP_ENV) $(3) $(PNR) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
+
+# hand-off of the partitions: LEF, Liberty at SS, TT and FF, and GDS of each, copied when the
+# partition's own flow has written them anew
+# $(1) partition
+define top_view_rules
+$(TOP_DIR)/views/$(1)/$(1).lef: build/$(1)/views/$(1).lef build/$(1)/9_final.gds
+	@mkdir -p $$(@D)
+	@cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib $$(@D)/
+	@cp build/$(1)/9_final.gds $$(@D)/$(1).gds
+	@echo "hand-off of $(1) taken"
+endef
+$(foreach level,$(TOP_PARTITIONS),$(eval $(call top_view_rules,$(level))))
+$(TOP)-views: $(foreach level,$(TOP_PARTITIONS),$(TOP_DIR)/views/$(level)/$(level).lef)
+.PHONY: $(TOP)-views
 
 # synthesis
 # The partitions enter as cells of their slow timing views, so their RTL stays out.
@@ -108,7 +124,7 @@ $(TOP_DIR)/9_final.odb: $(TOP_DIR)/final.sig $(TOP_DIR)/9_2_detail_route.odb
 # The partitions' GDS are read as they stand, since their own flow makes them, and the
 # merge stops if one is missing.
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_PARTITION_GDS ?= $(foreach level,$(TOP_PARTITIONS),build/$(level)/9_final.gds)
+TOP_PARTITION_GDS ?= $(join $(addsuffix /,$(TOP_VIEW_DIRS)),$(addsuffix .gds,$(TOP_PARTITIONS)))
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.odb flow/top/gds.py flow/top/gds_image.py
 	@echo "gds of $(TOP)"
 	@PARTITION_LEFS="$(TOP_VIEWS)" PARTITION_GDS="$(TOP_PARTITION_GDS)" \
