@@ -203,6 +203,11 @@ class tsf_runs;
                                      present ? "lacks" : "holds", anchor, phase, quality));
   endfunction
 
+  // the aligner's crossing in a coming cycle
+  function int xing_at(longint at_cycle);
+    return (model.aligner.xing + int'((model.aligner.phase + at_cycle - vif.cycle) / XING_CYCLES)) % ORBIT;
+  endfunction
+
   // base crossing of the first pass that starts lead crossings or more ahead
   function int next_base(int lead_crossings);
     int base;
@@ -393,6 +398,18 @@ class tsf_runs;
         end
     end
     passes(1);
+
+    // the ends of each distance range at every phase, one hit every other cycle on every stream
+    begin
+      int ends[10] = '{-1, 0, 1, 2, 62, 63, 64, 65, 1781, 1782};
+      longint start;
+      start = vif.cycle + 5;
+      for (int c = 0; c < 10 * XING_CYCLES; c++)
+        for (int k = 0; k < SLICES; k++)
+          stimulus.schedule(k, start + 2 * c, source.hit_word(c % 4, SLICE_CELLS * k + 14 + c % 2,
+                                                              (xing_at(start + 2 * c) - MAP_LATENCY + ends[c / XING_CYCLES] + ORBIT) % ORBIT));
+      passes(3);
+    end
 
     // every stream busy in every cycle fills its queue by one each crossing
     for (int c = 0; c < 7 * XING_CYCLES; c++)
