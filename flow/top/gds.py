@@ -65,15 +65,48 @@ if missing:
 top_only = gds_path + ".top.gds"
 top.write(top_only)
 
+
+def same_drawing(layout_a, cell_a, layout_b, cell_b):
+    """Whether two cells hold the same shapes on every layer, their children included."""
+    layers = {(info.layer, info.datatype) for layout in (layout_a, layout_b)
+              for info in (layout.get_info(index) for index in layout.layer_indexes())}
+    for layer, datatype in layers:
+        index_a = layout_a.find_layer(layer, datatype)
+        index_b = layout_b.find_layer(layer, datatype)
+        region_a = db.Region(cell_a.begin_shapes_rec(index_a)) if index_a is not None else db.Region()
+        region_b = db.Region(cell_b.begin_shapes_rec(index_b)) if index_b is not None else db.Region()
+        if not (region_a ^ region_b).is_empty():
+            return False
+    return True
+
+
 # assembly
 # The partitions come first, so their cells are the ones kept. The top then comes in with
 # every cell that already stands skipped: the kit's cells are the same in all three files, and
-# the empty partitions of the top give way to the drawn ones.
+# the empty partitions of the top give way to the drawn ones. A cell of a later partition that
+# has the name of an earlier one's but another drawing (a via of the same name) takes its
+# partition's name in front, so that each partition keeps its own.
 merged = db.Layout()
 skip = db.LoadLayoutOptions()
 skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in partition_gds:
-    merged.read(path, skip)
+    partition = db.Layout()
+    partition.read(path)
+    partition_top = partition.top_cell().name
+    renamed = []
+    for cell in list(partition.each_cell()):
+        standing = merged.cell(cell.name)
+        if cell.name == partition_top or standing is None:
+            continue
+        if not same_drawing(merged, standing, partition, cell):
+            renamed.append(cell.name)
+            partition.rename_cell(cell.cell_index(), f"{partition_top}_{cell.name}")
+    if renamed:
+        print(f"{path}: renamed {' '.join(renamed)}, drawn otherwise in an earlier partition")
+    copy = gds_path + f".{partition_top}.gds"
+    partition.write(copy)
+    merged.read(copy, skip)
+    os.remove(copy)
 merged.read(top_only, skip)
 os.remove(top_only)
 
