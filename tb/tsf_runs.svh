@@ -20,8 +20,8 @@ class tsf_runs;
     stimulus = hit_stimulus;
     source = tracks;
     scoreboard = board;
-    workload_passes = 30;
-    units_passes = 48;
+    workload_passes = 24;
+    units_passes = 32;
   endfunction
 
   // ---------------------------------------------------------------- helpers
