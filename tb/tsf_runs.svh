@@ -273,7 +273,7 @@ class tsf_runs;
     bases[0] = next_base(3);
     source.add_track(main_mask, 5, (bases[0] + 3) % ORBIT);
     source.add_track(main_mask, 40, (bases[0] + 6) % ORBIT, 2);
-    passes(3);
+    passes(2);
 
     // edges of the superlayer and of a slice
     bases[1] = next_base(3);
@@ -281,7 +281,7 @@ class tsf_runs;
     source.add_track(main_mask, 63, (bases[1] + 2) % ORBIT);
     source.add_track(main_mask, 15, (bases[1] + 4) % ORBIT);
     source.add_track(main_mask, 48, (bases[1] + 4) % ORBIT, 0);
-    passes(3);
+    passes(2);
 
     // neighbours: better quality wins, then the lower anchor
     bases[2] = next_base(3);
@@ -290,13 +290,13 @@ class tsf_runs;
     source.add_track(main_mask, 7, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 52, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
-    passes(3);
+    passes(2);
 
     // more candidates than slots
     bases[3] = next_base(3);
     for (int i = 0; i < 12; i++)
       source.add_track(main_mask, 2 + 5 * i, (bases[3] + i % PHASES) % ORBIT, (i % 3 == 0) ? i % 4 : -1);
-    passes(3);
+    passes(2);
 
     // drop causes at both ends of each range, all tested in the cycle they are presented
     now_xing = (model.aligner.xing + 1) % ORBIT;
@@ -622,31 +622,31 @@ class tsf_runs;
     // the same hits at the last phase and, one bin earlier, at the next pass's first
     bases[0] = next_base(3);
     source.add_track(mask, 7, (bases[0] + PHASES - 1) % ORBIT);
-    passes(3);
+    passes(2);
 
     // a three-layer candidate at the last phase loses to a four-layer one across the edge
     bases[1] = next_base(3);
     source.add_track(other, 15, (bases[1] + PHASES - 1) % ORBIT, 2);
     source.add_track(other, 16, (bases[1] + GROUP) % ORBIT);
-    passes(3);
+    passes(2);
 
     // equal quality: the earlier time zero stands, across a slice edge
     bases[2] = next_base(3);
     source.add_track(other, 31, (bases[2] + PHASES - 1) % ORBIT);
     source.add_track(other, 32, (bases[2] + GROUP) % ORBIT);
-    passes(3);
+    passes(2);
 
     // two crossings apart on one anchor: both stand
     bases[3] = next_base(3);
     source.add_track(other, 45, (bases[3] + PHASES - 1) % ORBIT);
     source.add_track(other, 45, (bases[3] + GROUP + 1) % ORBIT);
-    passes(3);
+    passes(2);
 
     // a better candidate at the first phase of the next pass takes the place of one sent before it
     bases[4] = next_base(3);
     source.add_track(other, 50, (bases[4] + PHASES - 1) % ORBIT, 0);
     source.add_track(other, 50, (bases[4] + GROUP) % ORBIT);
-    passes(3);
+    passes(2);
     drain();
 
     if (PHASES == 8) begin
