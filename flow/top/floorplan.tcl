@@ -156,36 +156,43 @@ tapcell -distance 25 \
   -halo_width_y $halo
 
 # pins
-# The slots of an edge are every second track of each of its layers between start and end, in
-# order along the edge, and the pins take slots spread evenly over them in the order given.
+# Pins alternate between the layers of an edge in the order given, the first on the first
+# layer. Each takes the track of its layer nearest its even share of the span, past the pin
+# before it and at least two tracks from the last pin on its layer.
 proc place_edge {edge layers names start end} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set slots {}
+  set gaps {}
   foreach layer $layers {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
-    set index 0
-    foreach track $tracks {
-      if {$track >= $start * $dbu && $track <= $end * $dbu && $index % 2 == 0} {
-        lappend slots [list $track $layer]
-      }
-      if {$track >= $start * $dbu} { incr index }
-    }
+    dict set slots $layer [lmap track $tracks { if {$track < $start * $dbu || $track > $end * $dbu} continue; set track }]
+    dict set gaps $layer [expr {2 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+    dict set last $layer -1000000
   }
-  set slots [lsort -integer -index 0 $slots]
   set count [llength $names]
-  if {$count > [llength $slots]} {
-    error "$edge edge: $count pins, [llength $slots] slots between $start and $end um"
-  }
   set length 0.5
+  set previous -1
   set index 0
   foreach name $names {
-    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] track layer
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set aim [expr {($start + ($index + 0.5) * ($end - $start) / $count) * $dbu}]
+    set best ""
+    foreach track [dict get $slots $layer] {
+      if {$track <= $previous || $track < [dict get $last $layer] + [dict get $gaps $layer]} continue
+      if {$best eq "" || abs($track - $aim) < abs($best - $aim)} { set best $track }
+      if {$track > $aim} break
+    }
+    if {$best eq ""} {
+      error "$edge edge: no $layer slot left for $name between $start and $end um"
+    }
+    set previous $best
+    dict set last $layer $best
     set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
-    set at [expr {$track / double($dbu)}]
+    set at [expr {$best / double($dbu)}]
     switch $edge {
       west { place_pin -pin_name $name -layer $layer -location [list [expr {$length / 2}] $at] -pin_size [list $length $width] }
       east { place_pin -pin_name $name -layer $layer -location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $at] -pin_size [list $length $width] }
@@ -194,7 +201,7 @@ proc place_edge {edge layers names start end} {
     }
     incr index
   }
-  puts [format "%-5s edge: %d pins on %s in %d slots from %.3f to %.3f um" $edge $count [join $layers /] [llength $slots] $start $end]
+  puts [format "%-5s edge: %d pins on %s from %.3f to %.3f um" $edge $count [join $layers /] $start $end]
 }
 
 # port names of each bus, bit 0 first
@@ -208,11 +215,22 @@ proc bus {args} {
   return $names
 }
 
-# west: hits and crossing strobe, across the channel between slices 0 and 2
+# west: hits and crossing strobe, across the channel between slices 0 and 2, in the order of
+# the integration notes (section Pin order): each stream's valid and then its data, streams 0
+# and 1, the strobe and crossing number, then streams 2 and 3
 lassign [lrange [lindex $channels 0] 2 5] band_x0 band_y0 band_x1 band_y1
-set band_y0 [expr {$band_y0 + 0.5}]
-set band_y1 [expr {$band_y1 - 0.5}]
-place_edge west {M4 M6} [bus hit_valid* hit_data* xing_strobe xing_number*] $band_y0 $band_y1
+set band_y0 [expr {$band_y0 + 0.1}]
+set band_y1 [expr {$band_y1 - 0.1}]
+set hit_data [bus hit_data*]
+set west {}
+foreach stream {0 1 crossing 2 3} {
+  if {$stream eq "crossing"} {
+    lappend west {*}[bus xing_strobe xing_number*]
+    continue
+  }
+  lappend west hit_valid\[$stream\] {*}[lrange $hit_data [expr {32 * $stream}] [expr {32 * $stream + 31}]]
+}
+place_edge west {M4 M6} $west $band_y0 $band_y1
 
 # east: segment output, across the channel between slices 1 and 3
 place_edge east {M4 M6} [bus seg_valid seg_xing* seg_data*] $band_y0 $band_y1
