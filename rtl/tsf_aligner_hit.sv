@@ -32,18 +32,14 @@ module tsf_aligner_hit
   localparam int COARSE_BITS = XING_BITS + 2;
 
   // input register
+  // The reset reaches this partition one cycle after the block's port, so the input register takes none.
+  // The next stage is cleared by the port reset instead, which keeps a hit presented in the first cycle
+  // after the reset ends and drops those presented during it.
   logic                valid_a;
   logic [HIT_BITS-1:0] data_a;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_a <= 1'b0;
-    end else begin
-      valid_a <= hit_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    valid_a <= hit_valid;
     data_a <= hit_data;
   end
 
@@ -69,7 +65,7 @@ module tsf_aligner_hit
   logic [OFFSET_BITS-1:0] offset_b;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n) begin
       valid_b <= 1'b0;
     end else begin
       valid_b <= valid_a;
