@@ -87,7 +87,6 @@ module tsf_aligner
 
   tsf_aligner_cal u_cal (
     .clk           (clk),
-    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cal_wr_valid  (cal_wr_valid),
     .cal_wr_index  (cal_wr_index),

@@ -4,7 +4,6 @@ module tsf_aligner_cal
   import tsf_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
   input  logic                           scan_en,
   input  logic                           cal_wr_valid,
   input  logic [WIRE_BITS-1:0]           cal_wr_index,
@@ -18,19 +17,13 @@ module tsf_aligner_cal
   localparam int ENTRIES = 1 << WIRE_BITS;
 
   // write port register
+  // It takes no reset, so that a write that the top committed as a core reset began still lands.
   logic                   write_valid_q;
   logic [WIRE_BITS-1:0]   write_index_q;
   logic [OFFSET_BITS-1:0] write_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid_q <= 1'b0;
-    end else begin
-      write_valid_q <= cal_wr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    write_valid_q <= cal_wr_valid;
     write_index_q <= cal_wr_index;
     write_data_q <= cal_wr_data;
   end

@@ -267,21 +267,20 @@ module tsf_top_registers
     .gated_clk   (offset_clk)
   );
 
+  // The calibration table keeps its contents through a core reset, so its write takes no reset. A write
+  // that commits as the reset begins was already answered OKAY, and it still reaches the table with the
+  // index it was meant for, which is taken here before CAL_INDEX is cleared.
   always_ff @(posedge offset_clk) begin
+    cal_wr_index <= cal_index;
     cal_wr_data <= request_data[OFFSET_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cal_wr_valid <= 1'b0;
-    end else begin
-      cal_wr_valid <= write_cal_offset;
-    end
+    cal_wr_valid <= write_cal_offset;
   end
 
   assign cfg_threshold4 = threshold4;
   assign cfg_mask_count = mask_count;
-  assign cal_wr_index = cal_index;
   assign cal_rd_index = cal_index;
   assign mask_load_row = request_data[MASK_INDEX_BITS-1:0];
   assign mask_load_enable = request_data[16 +: SLICES];
