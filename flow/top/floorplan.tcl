@@ -69,8 +69,11 @@ foreach inst $slices place $slice_places {
 }
 
 # spine
-set spine_x0 [expr {$core_x0 + $slice_width + $channel_limit}]
-set spine_x1 [expr {$east_x - $channel_limit}]
+# The slices' port edges lie on the site grid, and the spine's rows begin a whole number of
+# sites from them, so the channel is 11.988 um, the widest that the sites allow under 12 um.
+set channel_sites [expr {floor($channel_limit / $site_width) * $site_width}]
+set spine_x0 [expr {$core_x0 + $slice_width + $channel_sites}]
+set spine_x1 [expr {$east_x - $channel_sites}]
 set spine_width [expr {$spine_x1 - $spine_x0}]
 if {$spine_width < $aligner_width + 2 * $channel_limit} {
   error [format "spine of %.2f um cannot hold the %.2f um aligner" $spine_width $aligner_width]
