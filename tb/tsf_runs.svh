@@ -179,6 +179,14 @@ class tsf_runs;
     return mask;
   endfunction
 
+  // one drift bin in every layer, on the wire that bit l of wires gives for layer l
+  function bit [MASK_BITS-1:0] edge_mask(int bin, bit [LAYERS-1:0] wires);
+    bit [MASK_BITS-1:0] mask;
+    mask = '0;
+    for (int layer = 0; layer < LAYERS; layer++) mask[32 * layer + 16 * wires[layer] + bin] = 1;
+    return mask;
+  endfunction
+
   // a report that the model made holds this segment, on the anchor or a neighbour, or lacks it on the anchor
   function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what);
     bit found;
@@ -254,12 +262,13 @@ class tsf_runs;
     bit [MASK_BITS-1:0] main_mask;
     int anchors[$];
     int bases[6];
+    int late_anchors[4] = '{10, 25, 43, 58};
     int now_xing;
     power_up(200);
     main_mask = single_mask();
     set = '{main_mask, main_mask, tsf_track_source::earlier_mask(main_mask),
             tsf_track_source::random_mask(), tsf_track_source::random_mask()};
-    anchors = '{0, 2, 5, 6, 7, 8, 12, 15, 17, 22, 27, 30, 32, 33, 37, 40, 42, 47, 48, 52, 53, 57, 60, 63};
+    anchors = '{0, 2, 5, 6, 7, 8, 10, 12, 15, 17, 22, 25, 27, 30, 32, 33, 37, 40, 42, 43, 47, 48, 52, 53, 57, 58, 60, 63};
     write_offsets(anchors, '{main_mask});
     for (int layer = 0; layer < LAYERS; layer++) begin
       add_offset(64 * layer + 16);
@@ -292,6 +301,25 @@ class tsf_runs;
     source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
     passes(2);
 
+    // a hit tested after the clear of its row's read is dropped as late; written there, it would come
+    // back 64 crossings later as the missing fourth layer of these tracks, one on each stream; the
+    // next two cases run in the meantime
+    begin
+      int bin;
+      bin = 0;
+      for (int b = 0; b < 32; b++) if (main_mask[32 * 3 + b]) bin = b;
+      bases[5] = next_base(52);
+      for (int k = 0; k < SLICES; k++) begin
+        int time_zero;
+        int late_xing;
+        time_zero = (bases[5] + 2 * k) % ORBIT;
+        late_xing = (time_zero + bin % 16 - MAP_DEPTH + ORBIT) % ORBIT;
+        source.add_track(main_mask, late_anchors[k], time_zero, 3);
+        stimulus.schedule(k, source.cycle_of((late_xing + MAP_LATENCY) % ORBIT, 5 + 5 * k),
+                          source.hit_word(3, late_anchors[k] + layer_offset(3) - OVERLAP + bin / 16, late_xing));
+      end
+    end
+
     // more candidates than slots
     bases[3] = next_base(3);
     for (int i = 0; i < 12; i++)
@@ -321,6 +349,23 @@ class tsf_runs;
     passes(2);
     drain();
 
+    // drift bins 0 and 15 of every layer and wire, in slice 0 and in another slice
+    begin
+      bit [MASK_BITS-1:0] edges[$];
+      int edge_anchors[$];
+      int edge_base;
+      edges = '{edge_mask(15, 4'b1100), edge_mask(0, 4'b0011), edge_mask(15, 4'b0011), edge_mask(0, 4'b1100)};
+      edge_anchors = '{5, 13, 9, 2, 36, 52, 24, 59};
+      write_offsets(edge_anchors, edges);
+      load_masks(5, edges);
+      set_config(9, 1);
+      edge_base = next_base(3);
+      for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (edge_base + i) % ORBIT);
+      passes(2);
+      drain();
+      for (int i = 0; i < 8; i++) model_holds(edge_base, edge_anchors[i], i, 1, 1, "track on the edge bins");
+    end
+
     model_holds(bases[0], 5, 3, 1, 1, "single track");
     model_holds(bases[0], 40, 6, 0, 1, "three-layer track");
     model_holds(bases[2], 8, 5, 0, 0, "worse neighbour");
@@ -329,6 +374,7 @@ class tsf_runs;
     model_holds(bases[2], 53, 5, 1, 0, "higher anchor of a tie");
     model_holds(bases[4], 6, 7, 1, 1, "four of four");
     model_holds(bases[4], 33, 0, 0, 0, "three of four under THRESHOLD4");
+    for (int k = 0; k < SLICES; k++) model_holds(bases[5], late_anchors[k], 2 * k, 0, 1, "three layers beside a late hit");
   endtask
 
   // queue filler of stream k: late, beyond the map or written in turn, so that a hit lost, repeated or
@@ -399,16 +445,31 @@ class tsf_runs;
     end
     passes(1);
 
-    // the ends of each distance range at every phase, one hit every other cycle on every stream
+    // the ends of each distance range at every phase, one hit every third cycle on every stream; a
+    // crossing's 26 cycles are even, so a step of two would leave out every phase 1 and its queued hit
     begin
       int ends[10] = '{-1, 0, 1, 2, 62, 63, 64, 65, 1781, 1782};
       longint start;
       start = vif.cycle + 5;
       for (int c = 0; c < 10 * XING_CYCLES; c++)
         for (int k = 0; k < SLICES; k++)
-          stimulus.schedule(k, start + 2 * c, source.hit_word(c % 4, SLICE_CELLS * k + 14 + c % 2,
-                                                              (xing_at(start + 2 * c) - MAP_LATENCY + ends[c / XING_CYCLES] + ORBIT) % ORBIT));
-      passes(3);
+          stimulus.schedule(k, start + 3 * c, source.hit_word(c % 4, SLICE_CELLS * k + 14 + c % 2,
+                                                              (xing_at(start + 3 * c) - MAP_LATENCY + ends[c / XING_CYCLES] + ORBIT) % ORBIT));
+      passes(4);
+    end
+
+    // a hit in every cycle of a crossing on every stream, so that from phase 2 on each one waits a cycle
+    // in a queue that it alone holds, at the ends of the write and late ranges
+    for (int j = 0; j < 3; j++) begin
+      int ends[3] = '{1, 64, 1782};
+      int now_xing;
+      now_xing = (model.aligner.xing + 2) % ORBIT;
+      for (int phase = 0; phase < XING_CYCLES; phase++)
+        for (int k = 0; k < SLICES; k++)
+          stimulus.schedule(k, source.cycle_of(now_xing, phase),
+                            source.hit_word(phase % 4, SLICE_CELLS * k + 14 + phase % 2,
+                                            (now_xing - MAP_LATENCY + ends[(phase + j + k) % 3] + ORBIT) % ORBIT));
+      cycles(2 * XING_CYCLES);
     end
 
     // every stream busy in every cycle fills its queue by one each crossing
@@ -587,9 +648,27 @@ class tsf_runs;
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{3, 19, 35, 51, 62};
     write_offsets(anchors);
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int k = 0; k < SLICES; k++) add_offset(64 * layer + SLICE_CELLS * k + 14);
     load_masks(0, set);
     set_config(3, 0);
     while ((ORBIT - model.aligner.xing) % ORBIT > 40) cycles(XING_CYCLES);
+
+    // the ends of the write and beyond ranges while the read crossing is behind the hit's by the
+    // orbit's end, on every stream over eight crossings
+    if (model.aligner.xing < ORBIT - 46 || model.aligner.xing > ORBIT - 24)
+      tsf_bench_log::error($sformatf("the orbit's end is not ahead of the map's read at crossing %0d", model.aligner.xing));
+    for (int j = 0; j < 8; j++) begin
+      int now_xing;
+      now_xing = (model.aligner.xing + 1 + j) % ORBIT;
+      for (int k = 0; k < SLICES; k++)
+        for (int i = 0; i < 6; i++) begin
+          int distance[6] = '{62, 63, 64, 1780, 1781, 1782};
+          stimulus.schedule(k, source.cycle_of(now_xing, 3 + 3 * i),
+                            source.hit_word(i % 4, SLICE_CELLS * k + 14, (now_xing - MAP_LATENCY + distance[i] + ORBIT) % ORBIT));
+        end
+    end
+    cycles(9 * XING_CYCLES);
     for (int step = 0; step < 6; step++) begin
       longint strobe_cycle;
       int number;
