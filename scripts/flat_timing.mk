@@ -4,10 +4,13 @@
 FLAT_DIR ?= build/flat
 FLAT_TOP_NETLIST ?= build/parula_tsf/9_final.v
 FLAT_TOP_SPEF ?= build/parula_tsf/9_final.spef
-FLAT_SLICE_NETLIST ?= build/tsf_slice/9_final.v
-FLAT_SLICE_SPEF ?= build/tsf_slice/9_final.spef
-FLAT_ALIGNER_NETLIST ?= build/tsf_aligner/9_final.v
-FLAT_ALIGNER_SPEF ?= build/tsf_aligner/9_final.spef
+# The partitions as handed to the top (make parula_tsf-views), so that every level is the one
+# that the top was built on
+FLAT_HANDOFF ?= build/parula_tsf/views
+FLAT_SLICE_NETLIST ?= $(FLAT_HANDOFF)/tsf_slice/tsf_slice.v
+FLAT_SLICE_SPEF ?= $(FLAT_HANDOFF)/tsf_slice/tsf_slice.spef
+FLAT_ALIGNER_NETLIST ?= $(FLAT_HANDOFF)/tsf_aligner/tsf_aligner.v
+FLAT_ALIGNER_SPEF ?= $(FLAT_HANDOFF)/tsf_aligner/tsf_aligner.spef
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
 STA ?= sta -no_init -no_splash -threads 1
 

@@ -21,14 +21,16 @@ define top_stage
 	@$(TOP_ENV) $(3) $(PNR) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
-# hand-off of the partitions: LEF, Liberty at SS, TT and FF, and GDS of each, copied when the
-# partition's own flow has written them anew
+# hand-off of the partitions: LEF, Liberty at SS, TT and FF, GDS, final netlist and parasitics
+# of each, copied when the partition's own flow has written them anew
 # $(1) partition
 define top_view_rules
 $(TOP_DIR)/views/$(1)/$(1).lef: build/$(1)/views/$(1).lef build/$(1)/9_final.gds
 	@mkdir -p $$(@D)
 	@cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib $$(@D)/
 	@cp build/$(1)/9_final.gds $$(@D)/$(1).gds
+	@cp build/$(1)/9_final.v $$(@D)/$(1).v
+	@cp build/$(1)/9_final.spef $$(@D)/$(1).spef
 	@echo "hand-off of $(1) taken"
 endef
 $(foreach level,$(TOP_PARTITIONS),$(eval $(call top_view_rules,$(level))))

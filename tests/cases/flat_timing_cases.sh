@@ -11,10 +11,10 @@ mkdir -p $work
 top_netlist=${FLAT_TOP_NETLIST:-build/parula_tsf/9_final.v}
 common=(LIB_DIR=build/lib
   TOP_SPEF=${FLAT_TOP_SPEF:-build/parula_tsf/9_final.spef}
-  NETLIST_tsf_slice=${FLAT_SLICE_NETLIST:-build/tsf_slice/9_final.v}
-  SPEF_tsf_slice=${FLAT_SLICE_SPEF:-build/tsf_slice/9_final.spef}
-  NETLIST_tsf_aligner=${FLAT_ALIGNER_NETLIST:-build/tsf_aligner/9_final.v}
-  SPEF_tsf_aligner=${FLAT_ALIGNER_SPEF:-build/tsf_aligner/9_final.spef})
+  NETLIST_tsf_slice=${FLAT_SLICE_NETLIST:-build/parula_tsf/views/tsf_slice/tsf_slice.v}
+  SPEF_tsf_slice=${FLAT_SLICE_SPEF:-build/parula_tsf/views/tsf_slice/tsf_slice.spef}
+  NETLIST_tsf_aligner=${FLAT_ALIGNER_NETLIST:-build/parula_tsf/views/tsf_aligner/tsf_aligner.v}
+  SPEF_tsf_aligner=${FLAT_ALIGNER_SPEF:-build/parula_tsf/views/tsf_aligner/tsf_aligner.spef})
 
 # slice 3 taken out of the top's netlist
 awk '/^ *tsf_slice u_slice3 \(/ { skip = 1 } !skip { print } skip && /\);$/ { skip = 0 }' \
