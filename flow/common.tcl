@@ -117,11 +117,15 @@ proc buffer_ports_at_logic {direction} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $buffered
     } else {
-      # The buffer stands at the pin, and detailed placement makes it legal.
-      $bterm disconnect
-      $bterm connect $buffered
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffered
+      # The port keeps its net, whose name the netlist writer takes for the port, and the
+      # driver and the inner loads move to the new one. The buffer stands at the pin, and
+      # detailed placement makes it legal.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $buffered
+      [$buffer findITerm Y] connect $net
       set box [[lindex [$bterm getBPins] 0] getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
