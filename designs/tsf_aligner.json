@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=units"
+      "+test=units",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

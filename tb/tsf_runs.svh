@@ -469,7 +469,26 @@ class tsf_runs;
           stimulus.schedule(k, source.cycle_of(now_xing, phase),
                             source.hit_word(phase % 4, SLICE_CELLS * k + 14 + phase % 2,
                                             (now_xing - MAP_LATENCY + ends[(phase + j + k) % 3] + ORBIT) % ORBIT));
-      cycles(2 * XING_CYCLES);
+      cycles(3 * XING_CYCLES);
+    end
+
+    // late hits in every cycle from phase 2 until a queue holds three, and again until it holds two in
+    // a phase 1, where a written hit takes its third place
+    for (int round = 0; round < 2; round++) begin
+      int first_xing;
+      longint first_cycle;
+      longint last_cycle;
+      first_xing = (model.aligner.xing + 2) % ORBIT;
+      first_cycle = source.cycle_of(first_xing, 2);
+      last_cycle = source.cycle_of((first_xing + 3) % ORBIT, round == 0 ? 5 : 1);
+      for (longint c = first_cycle; c <= last_cycle; c++)
+        for (int k = 0; k < SLICES; k++) begin
+          int ahead;
+          ahead = (round == 1 && c == last_cycle) ? 30 : -14;
+          stimulus.schedule(k, c, source.hit_word(int'(c % LAYERS), SLICE_CELLS * k + 4 + int'(c % 8),
+                                                  (xing_at(c) - MAP_LATENCY + ahead + ORBIT) % ORBIT));
+        end
+      cycles(int'(last_cycle - vif.cycle) + 2 * XING_CYCLES);
     end
 
     // every stream busy in every cycle fills its queue by one each crossing
@@ -1057,7 +1076,8 @@ class tsf_runs;
     drain();
   endtask
 
-  // saturating counters: late hits on every stream in every cycle
+  // saturating counters: hits beyond the map on every stream in every cycle, so that DROP_BEYOND
+  // saturates while DROP_LATE stays at zero
   task automatic counters();
     int anchors[$];
     power_up(3300);
@@ -1067,10 +1087,11 @@ class tsf_runs;
     for (int c = 0; c < 17300; c++)
       for (int k = 0; k < SLICES; k++)
         stimulus.schedule(k, vif.cycle + 2 + c,
-                          source.hit_word(c % LAYERS, SLICE_CELLS * k + 1, (model.aligner.xing + ORBIT - 20 - c / XING_CYCLES) % ORBIT));
+                          source.hit_word(c % LAYERS, SLICE_CELLS * k + 1, (model.aligner.xing + 100 + c / XING_CYCLES) % ORBIT));
     cycles(17400);
     drain();
-    if (model.aligner.counters[0] != 65535) tsf_bench_log::error("the model's DROP_LATE did not saturate");
+    if (model.aligner.counters[1] != 65535) tsf_bench_log::error("the model's DROP_BEYOND did not saturate");
+    if (model.aligner.counters[0] != 0) tsf_bench_log::error("the model counted late hits");
   endtask
 
 endclass
