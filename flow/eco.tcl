@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_electrical
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+# Sign-off's own extraction read setup at SS up to 4 ps worse than the router's on the
+# aligner's hit registers, and hold at FF up to 2 ps worse, so the ECO keeps those margins.
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
 
 # Legalize with the unchanged cells locked, so that only new and resized cells move
 set standing {}
