@@ -16,47 +16,47 @@ The plan was reviewed before any design work, independently of its authors and f
      - Each domain's reset cleared its own toggle of the request and acknowledge pair. After an odd number of transfers, an AXI reset alone dropped the request toggle while the core's acknowledge stayed set, and the core carried out whatever the holding registers held. A core reset alone did the reverse and repeated the last write, so a 4-of-4 threshold written before the reset came back after it.
      - serious
      - While a domain is in reset its toggle follows the other side's. The AXI port accepts no transfer while the core is in reset, and a transfer open when the core reset began ends with SLVERR and no effect (specification, section Top).
-     - Testbench runs that reset each domain alone in mid-traffic, after an odd and after an even number of completed transfers, with an access in the first cycle after the reset ends.
+     - Testbench runs that reset each domain alone in mid-traffic, after an odd and after an even number of completed transfers, with an access in the first cycle after the reset ends (runs ``test=core_reset`` and ``test=axi_reset``).
    * - R2
      - The already-read test was made when a hit entered its write queue. With three hits queued in the cycle before a row read, a hit for the row about to be read passed the test, was written after the read and the clear, and was read 64 crossings later as a hit of the wrong crossing. With an empty queue, a hit written in the read cycle missed the read, was erased by the clear and was never counted.
      - serious
      - The test is made at the head of the queue in the cycle of the write, and the row read in that cycle counts as read. The map wrapper's model states read-during-write (specification, section Aligner, Queue and read order).
-     - Testbench cases with the queue full at a row read and with one hit arriving in the read cycle, checked hit by hit and counter by counter against the reference model.
+     - Testbench cases with the queue full at a row read and with one hit arriving in the read cycle, checked hit by hit and counter by counter against the reference model (run ``test=queue``).
    * - R3
      - Every pass read all 192 mask rows. After power-up with 100 or 150 masks loaded, the other rows held random bits, matched four layers about once in sixteen, and gave false candidates with wrong time zeros, and unknown segments in simulation.
      - serious
      - MASK_COUNT, reset to 0, makes every row at or above it match nothing.
-     - Testbench runs from random mask memory contents that load fewer than 192 masks, gate-level runs from a random start state, and the four-state reset simulation.
+     - Testbench runs from random mask memory contents that load fewer than 192 masks, gate-level runs from a random start state, and the four-state reset simulation (run ``test=masks``, sign-off's gate simulation, ``make check-reset``).
    * - R4
      - Crossing numbers wrap after 3,564 crossings, not 4,096. A row taken as the crossing modulo 64 skipped 20 rows at each wrap, and a pass marker taken modulo 8 left a group of four. A missing strobe left a row unread and uncleared, and its hits came back 64 crossings later.
      - serious
      - Crossing arithmetic is modulo 3,564. The aligner's own counter steps every 26 cycles and drives rows and passes in strict order, and missing, early and out-of-sequence strobes are counted.
-     - A testbench run across an orbit wrap with tracks on both sides of it, and runs with a missing, an early and an out-of-sequence strobe.
+     - A testbench run across an orbit wrap with tracks on both sides of it, and runs with a missing, an early and an out-of-sequence strobe (runs ``test=orbit`` and ``test=strobes``).
    * - R5
      - With nine phases the last phase is 8, which a 3-bit field stores as 0, and it repeats the next pass's phase 0.
      - serious
      - The phase field is ceil(log2(PHASES)) bits from ``tsf_pkg``, and every result and capture width follows (256 bits a slice at nine phases). The pass-edge ghost test removes the repeat.
-     - Elaboration and a short testbench run at PHASES = 6 and 9, outside sign-off.
+     - Elaboration and a short testbench run at PHASES = 6 and 9, outside sign-off (``tb/run_phases.sh 6`` and ``9``).
    * - R6
      - A track whose time zero is the last phase of pass N matches 4 of 4 there, and in pass N+1 the same hits, one bin earlier, match another mask 3 of 4 at phase 0. Best-phase choice and ghost cancellation both stopped at the pass edge, so the track was sent twice. About a quarter of all time zeros were exposed.
      - serious
      - The ghost test runs across the pass edge. Its first form was corrected by S2 and S5 below.
-     - Testbench cases with tracks at the first and at the last phase of a pass, on one anchor and across a slice edge, against the reference model.
+     - Testbench cases with tracks at the first and at the last phase of a pass, on one anchor and across a slice edge, against the reference model (run ``test=ghosts``).
    * - R7
      - The aligner's first outline of 78 x 80 um could not hold its cells at 54%. Its 2,950 um2 of cells need 5,470 um2 of rows, and the four register files with 2 um halos take 1,580 um2 more, 7,050 um2 against 6,240 um2, a start at 63%.
      - moderate
      - The first estimate is now about 90 x 80 um, and every outline is recomputed from the first synthesis.
-     - The first floorplan of each level, reporting its starting utilization against 48% and 54%.
+     - The first floorplan of each level, reporting its starting utilization against 48% and 54% (runs tsf_slice-first-placement and tsf_aligner-first-placement: 48.0% and 54.0%, at 100.55 x 92.88 um and 75.22 x 79.11 um).
    * - R8
      - The slice's own registers (history, staging, mask copies, layer-match, count, best and result) add up to about 6,130 flops against an estimate of 5,500. Fourteen chains would then hold about 438 flops each, over the limit of 400.
      - moderate
      - The estimate is now 6,200 flops and 16 chains a slice, with the slice at about 118 x 92 um and the spine at about 136 um. The chain count is set from the synthesized flops.
-     - The scan stitching report and the chain-length check after the first global placement.
+     - The scan stitching report and the chain-length check after the first global placement (6,474 flops a slice in 17 chains of at most 381).
    * - R9
      - Taking the east output delay and the west input hold from the clock port, with no insertion delay outside, made both seem to miss with a balanced tree.
      - not a fault
      - No change. Budgets count from the mean clock arrival at the level's registers, and port registers stay within 30 ps of it. The segment output registers sit at the east side of the spine to reach the pins, about 126 um away, within 449 ps less their clock-to-output.
-     - Placed and flat timing of ``seg_*`` setup at SS and ``hit_*`` hold at FF.
+     - Placed and flat timing of ``seg_*`` setup at SS and ``hit_*`` hold at FF (runs top-port-buffers and top-signoff-1, ``make flat-timing``).
 
 A second reading of the plan found five more cases, which the specification now handles.
 
@@ -73,24 +73,24 @@ A second reading of the plan found five more cases, which the specification now 
      - The aligner's crossing counter was never aligned to the strobe. A core reset that ends in the middle of an orbit leaves the counter at its reset value while the hits carry crossing numbers far from it, and every hit falls outside the map.
      - serious
      - The counter aligns to the first strobe after the map has been cleared, and after four mismatched strobes with no matching one between them the aligner clears the map and aligns again (specification, section Aligner).
-     - Testbench runs with a core reset ending mid-orbit, with four mismatched strobes in a row, and with three mismatches followed by a matching strobe, checking the drop and strobe counters and REALIGN against the reference model.
+     - Testbench runs with a core reset ending mid-orbit, with four mismatched strobes in a row, and with three mismatches followed by a matching strobe, checking the drop and strobe counters and REALIGN against the reference model (run ``test=strobes``).
    * - S2
      - The cross-pass ghost rule dropped the next pass's candidate so that the earlier report stood. When the earlier segment is 3 of 4 and the later one 4 of 4, the block reports the worse one.
      - serious
      - Each pass is held until the next pass's results arrive, and the ghost test compares candidates of the pass before, the pass itself and the pass after. Quality decides, with ties to the earlier time zero (specification, section Top, Capture and ghosts).
-     - Testbench cases with one track split over a pass edge, better in the later pass, better in the earlier pass and equal in both, against the reference model.
+     - Testbench cases with one track split over a pass edge, better in the later pass, better in the earlier pass and equal in both, against the reference model (run ``test=ghosts``).
    * - S3
      - Settings were held twice, in the AXI register file and in the core's configuration registers. After a reset of one domain alone the two copies disagree, so a read returns a value that does not act.
      - serious
      - Every register is held on the core side only and reset by the core reset. The AXI reset alone changes no setting (interface, section Register map).
-     - Testbench runs that write every setting, reset each domain alone in mid-traffic and read every register back, checking both the values read and the behaviour.
+     - Testbench runs that write every setting, reset each domain alone in mid-traffic and read every register back, checking both the values read and the behaviour (runs ``test=core_reset``, ``test=axi_reset`` and ``test=registers``).
    * - S4
      - An AXI reset that takes effect at the edge where the core acknowledges makes the request toggle follow a stale acknowledge, and the core sees a new request and starts a false write from the holding registers.
      - serious
      - The core starts no transfer while the AXI domain's reset register shows reset (specification, section Top, Resets).
-     - A testbench run that asserts the AXI reset in each cycle around the core's acknowledge of a write, checking that no register changes and that the first transfer after the reset is served normally.
+     - A testbench run that asserts the AXI reset in each cycle around the core's acknowledge of a write, checking that no register changes and that the first transfer after the reset is served normally (run ``test=axi_reset``, 16 reset cycles around an open write).
    * - S5
      - The cross-pass rule compared the last phase of one pass with the first phase of the next. That pair is one crossing apart only at eight phases. At six or seven phases it suppresses genuine segments two or three crossings apart, and at nine it misses ghosts one crossing apart.
      - moderate
      - Candidates are compared by absolute time zero, the pass's first crossing plus the phase, and a ghost lies at most one crossing away (specification, section Top, Capture and ghosts).
-     - The PHASES = 6 and 9 testbench runs, outside sign-off, with tracks on both sides of each pass edge, against the reference model.
+     - The PHASES = 6 and 9 testbench runs, outside sign-off, with tracks on both sides of each pass edge, against the reference model (``tb/run_phases.sh``).
