@@ -699,6 +699,29 @@ class tsf_runs;
       passes(1);
     end
     drain();
+
+    // realign so that a pass begins at crossing 0, lose the alignment before the next one, and realign
+    // so that the next pass begins four crossings before it, across the orbit's end
+    realign(16);
+    cycles((41 - model.aligner.xing) * XING_CYCLES);
+    realign(28);
+    passes(5);
+    drain();
+  endtask
+
+  // four mismatched strobes, then alignment on number from 90 cycles on
+  task automatic realign(int number);
+    longint strobe_cycle;
+    int expected;
+    stimulus.next_strobe(strobe_cycle, expected);
+    for (int i = 0; i < 4; i++) stimulus.force_strobe(strobe_cycle + XING_CYCLES * i, (expected + i + 101) % ORBIT);
+    cycles(int'(strobe_cycle - vif.cycle) + 3 * XING_CYCLES + 2);
+    stimulus.strobes_on = 0;
+    cycles(90);
+    stimulus.set_orbit(number);
+    stimulus.strobes_on = 1;
+    wait_aligned();
+    if (model.aligner.xing != number) tsf_bench_log::error($sformatf("the model did not realign to crossing %0d", number));
   endtask
 
   // R6: candidates at the pass edge, on one anchor and across slices
