@@ -8,3 +8,5 @@ top-signoff-1,parula_tsf,sign-off (stopped in drc),0.033,0.000,0.007,0 global ro
 top-final,parula_tsf,GDS and sign-off without drc,0.057,0.000,0.007,0 global route,0 router; sign-off drc see top-signoff-1.rst,2690,RTL of 18:00; partitions' hand-off of 17:17; M9 strap every 84 tracks; west pin order and 11.988 um channels; flat setup +0.057 and hold +0.007 ns
 tsf_slice-signoff-1,tsf_slice,sign-off,0.065,0.000,-0.0004,0 global route,0 router; drc passed,5770,first whole sign-off; slew on the scan enable tree and 13 unbuffered ports failed electrical; hold 0.4 ps short at FF on map_bits[3]; bench coverage mutants gatesim failed in the top-level testbench
 tsf_slice-signoff-2,tsf_slice,sign-off,0.067,0.000,0.008,0 global route,0 router; drc passed,5834,ECO and port buffers; every layout deck timing and logic check passed; failed only bench coverage mutants gatesim (core_reset and strobes runs of the top-level testbench)
+tsf_aligner-signoff-groups,tsf_aligner,sign-off (all groups but function),-0.0009,-0.0009,0.004,0 global route,0 router; drc passed,3861,setup 0.9 ps short at SS from hit_data[58] to a hit register; power and ir could not build the bench; bench coverage mutants gatesim not run
+tsf_aligner-eco-margins,tsf_aligner,sign-off (slack electrical structure placement routing lvs),0.0005,0.000,0.004,0 global route,0 router,3855,ECO keeps 5 ps of setup and 3 ps of hold; every group run passed; no whole run got the sign-off lock in time

@@ -1,4 +1,15 @@
 name,figure,value
+tsf_aligner,cell_area_um2,2873.03
+tsf_aligner,core_area_um2,5622.12
+tsf_aligner,die_area_um2,5950.81
+tsf_aligner,excepted_endpoints,0
+tsf_aligner,exceptions,2
+tsf_aligner,hold_slack_ns,0.00403
+tsf_aligner,period_ns,0.959
+tsf_aligner,setup_slack_ns,0.000492
+tsf_aligner,synth_cells,12200
+tsf_aligner,timed_endpoints,21114
+tsf_aligner,wire_length_um,117325
 tsf_slice,bench_pass_cycles,208
 tsf_slice,cell_area_um2,4395.45
 tsf_slice,core_area_um2,8925.76
