@@ -34,7 +34,7 @@ top_early() {
 }
 
 # Specification lock, design description and testbench of the top
-step top_lock_design_bench $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only lock,design,bench --out build/ci/signoff-top
+step top_lock_design_bench $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
 
 # The main partition through global placement, behind the gate on constraints, macros and supplies
 step slice_global_place make -s tsf_slice-global-place
