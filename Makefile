@@ -1,4 +1,4 @@
-# Parula-TSF build: the hardened partitions from RTL to placed layout and their views
+# Parula-TSF build: the hardened partitions from RTL to GDS and their views, and the sign-off
 
 include tools/tools.mk
 -include flow/top/top.mk
@@ -11,6 +11,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+
+.DEFAULT_GOAL := all
 
 BUILD := build
 LIB_DIR := $(BUILD)/lib
