@@ -1,8 +1,8 @@
 // Base crossing of the pass whose result comes next.
-// Each group end sets B to its crossing less 23, the oldest crossing of the history for the
-// pass that follows. That pass answers about 200 cycles later, while the next group ends
-// 208 cycles later, so B is handed on once it is 128 cycles old and stays put until the
-// result has been captured.
+// Each group end sets B to the first crossing of the group two ends before, the oldest crossing
+// of the history for the pass that follows. That pass answers about 200 cycles later, while the
+// next group ends 208 cycles later, so B is handed on once it is 128 cycles old and stays put
+// until the result has been captured.
 module tsf_top_base
   import tsf_pkg::*;
 (
@@ -14,7 +14,6 @@ module tsf_top_base
   output logic [XING_BITS-1:0] base_xing
 );
 
-  localparam int BACK = HISTORY - 1;
   localparam int MATURE = 128;
 
   logic group_end;
@@ -23,9 +22,17 @@ module tsf_top_base
 
   assign group_end = map_valid & map_last;
 
+  // Group ends
+  // B is taken from the ends actually sent rather than from the newest end less 23, since after a
+  // realignment the history still holds groups numbered before it.
+  logic [XING_BITS-1:0] end_previous;
+  logic [XING_BITS-1:0] end_before;
+
   always_ff @(posedge clk) begin
     if (group_end) begin
-      recent <= (map_xing >= XING_BITS'(BACK)) ? map_xing - XING_BITS'(BACK) : map_xing + XING_BITS'(ORBIT - BACK);
+      end_previous <= map_xing;
+      end_before <= end_previous;
+      recent <= (end_before >= XING_BITS'(GROUP - 1)) ? end_before - XING_BITS'(GROUP - 1) : end_before + XING_BITS'(ORBIT - GROUP + 1);
     end
   end
 
