@@ -422,3 +422,10 @@ Threshold voltages
 ------------------
 
 Cells come from the RVT, LVT and SLVT libraries. SLVT cells are at most 25% of the cells of every level, each partition and the top's own cells counted apart, with tap, fill and decap cells left out of the count. The partition budgets were derived with RVT flops, the slowest that may be used.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. The three changes just before the freeze had such reasons, all from the testbench. Hits presented in the first cycle after a core reset were lost uncounted (run ``test=core_reset``), a calibration write answered OKAY could be lost when a core reset began beside it (same run), and the pass after a realignment reported a base crossing that its history did not hold (run ``test=strobes`` from a random start).
+
+The routed layouts of the first full pass were built before the last of these. The aligner and slice layouts carry the first two changes, and the top's layout predates the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.

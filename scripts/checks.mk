@@ -24,7 +24,7 @@ CHECK_CHAINS_tsf_aligner ?= build/tsf_aligner/scan_chains.txt
 CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
 MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
-.PHONY: checks-all checks-ci check-scan check-reset check-reset-rtl check-reset-netlist check-cases \
+.PHONY: phases checks-all checks-ci check-scan check-reset check-reset-rtl check-reset-netlist check-cases \
   check-targets check-targets-placed \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
@@ -124,3 +124,7 @@ check-cases:
 
 check-case-%:
 	@bash tests/cases/$*.sh
+
+# The testbench at six and at nine phases, elaborated and run briefly outside sign-off
+phases:
+	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count directed ghosts queue || status=1; done; exit $$status
