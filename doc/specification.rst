@@ -428,4 +428,4 @@ RTL freeze
 
 The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. The three changes just before the freeze had such reasons, all from the testbench. Hits presented in the first cycle after a core reset were lost uncounted (run ``test=core_reset``), a calibration write answered OKAY could be lost when a core reset began beside it (same run), and the pass after a realignment reported a base crossing that its history did not hold (run ``test=strobes`` from a random start).
 
-The routed layouts of the first full pass were built before the last of these. The aligner and slice layouts carry the first two changes, and the top's layout predates the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.
+The routed layouts of the first full pass do not all carry these changes. The slice's RTL did not change, and the aligner's layout was built after the first two. The top's layout was synthesized before the top's part of the calibration change and before the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.
