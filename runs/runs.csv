@@ -10,3 +10,5 @@ tsf_slice-signoff-1,tsf_slice,sign-off,0.065,0.000,-0.0004,0 global route,0 rout
 tsf_slice-signoff-2,tsf_slice,sign-off,0.067,0.000,0.008,0 global route,0 router; drc passed,5834,ECO and port buffers; every layout deck timing and logic check passed; failed only bench coverage mutants gatesim (core_reset and strobes runs of the top-level testbench)
 tsf_aligner-signoff-groups,tsf_aligner,sign-off (all groups but function),-0.0009,-0.0009,0.004,0 global route,0 router; drc passed,3861,setup 0.9 ps short at SS from hit_data[58] to a hit register; power and ir could not build the bench; bench coverage mutants gatesim not run
 tsf_aligner-eco-margins,tsf_aligner,sign-off (slack electrical structure placement routing lvs),0.0005,0.000,0.004,0 global route,0 router,3855,ECO keeps 5 ps of setup and 3 ps of hold; every group run passed; no whole run got the sign-off lock in time
+tsf_slice-signoff-3,tsf_slice,sign-off (all groups but function),0.063,0.000,0.009,0 global route,0 router; drc passed,5852,output ports keep their nets; 23 checks passed with drc lvs equiv rtl; function group not run
+tsf_slice-eco-margins,tsf_slice,sign-off (slack electrical structure placement routing lvs),0.063,0.000,0.008,0 global route,0 router,5845,ECO keeps 5 ps of setup and 3 ps of hold; every group run passed; layout of the committed flow

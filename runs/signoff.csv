@@ -11,15 +11,15 @@ tsf_aligner,synth_cells,12200
 tsf_aligner,timed_endpoints,21114
 tsf_aligner,wire_length_um,117325
 tsf_slice,bench_pass_cycles,208
-tsf_slice,cell_area_um2,4395.45
+tsf_slice,cell_area_um2,4405.89
 tsf_slice,core_area_um2,8925.76
 tsf_slice,die_area_um2,9338.9
 tsf_slice,excepted_endpoints,0
 tsf_slice,exceptions,2
-tsf_slice,hold_slack_ns,0.008109
+tsf_slice,hold_slack_ns,0.00759
 tsf_slice,period_ns,0.959
-tsf_slice,power_mw,11.8719
-tsf_slice,setup_slack_ns,0.066693
+tsf_slice,power_mw,12.1566
+tsf_slice,setup_slack_ns,0.06262
 tsf_slice,synth_cells,20572
 tsf_slice,timed_endpoints,26956
-tsf_slice,wire_length_um,191166
+tsf_slice,wire_length_um,191454

@@ -5,11 +5,12 @@ These runs took the slice partition from its placed database through the clock t
 at SS and FF, global and detailed routing on M2 to M6, the ECO script, fill and the GDS merge
 (``make tsf_slice tsf_slice-abstract``), and then ran the whole sign-off on it
 (``signoff run signoff/tsf_slice.toml``). The first sign-off ran on the flow of commit
-``70cbcfc``, the second on the flow as committed with this record.
+``70cbcfc``, the second on the flow of commit ``0d20d54``, and the last
+group runs on the flow as committed with this record.
 
 .. image:: tsf_slice-signoff-1.png
 
-The picture is the flow's routed picture of the second run (``build/tsf_slice/9_final.png``),
+The picture is the flow's routed picture of the last layout (``build/tsf_slice/9_final.png``),
 reduced to 32 colours.
 
 Clock tree
@@ -128,6 +129,36 @@ figures in ``runs/signoff.csv``:
 What is left is the testbench's: core_reset fails on the RTL, and so in coverage, mutants and
 on both netlists, and strobes fails on both netlists from one of the random starts. These
 stand in ``signoff/pending``.
+
+Rebuilt layout
+--------------
+
+Two later flow changes came from the aligner's runs and also rebuilt the slice: an output
+port keeps its own net when it gets a buffer (the netlist writer names the port after that
+net), and the ECO keeps 5 ps of setup and 3 ps of hold in hand. Every group but function ran
+on the layout with the first change (``--only logic,layout,timing,decks,design,lock``) and
+passed, 23 checks in all, with drc, lvs, equiv and rtl among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1363 s
+   PASS  drc          3 of 3 items passed, 2314 s
+   figures: ... cell_area_um2=4413.5 wire_length_um=1.9153e+05 power_mw=12.157 setup_slack_ns=0.062773 hold_slack_ns=0.008763
+   SIGNOFF PARTIAL tsf_slice (not signed off): 23 passed
+
+The layout with both changes, which the committed flow builds, is the one in the picture.
+It passed the groups that these changes can move
+(``--only slack,electrical,structure,placement,routing,lvs``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 382 s
+   PASS  electrical   13 of 13 items passed, 537 s
+   PASS  slack        36 of 36 items passed, 538 s
+   figures: ... cell_area_um2=4405.9 wire_length_um=1.9145e+05 setup_slack_ns=0.06262 hold_slack_ns=0.00759
+
+Its flow figures are +0.062 ns of setup at SS, +0.008 ns of hold at FF, no global route
+overflow, no router violation and 5,844.8 um2 of cells with the memory.
 
 Not checked here: flat timing with the top, and the slice in its four placed contexts. The
 memory's timing rests on its typical view with 10% derates, so every path through it is an
