@@ -26,8 +26,8 @@ arrival.
 .. code-block:: text
 
    [INFO CTS-0018]     Created 386 clock buffers.
-   [INFO CTS-0901]  Latency 193.4 - 203.4 ps, skew 10.1 ps, largest slew at a register 44.7 ps
-   memory u_masks.u_ram clocked by clkbuf_memory_u_masks_u_ram (BUFx4_ASAP7_75t_SL) from clknet_2_2__f_clk
+   [INFO CTS-0901]  Latency 192.4 - 209.2 ps, skew 16.7 ps, largest slew at a register 36.5 ps
+   memory u_masks.u_ram clocked by clkbuf_memory_u_masks_u_ram (BUFx8_ASAP7_75t_SL) from clknet_3_1__f_clk
 
 The first tree, of LVT buffers with the memory's pin on the nearest leaf, was also used on the
 aligner, where its cross-corner skew closed the hit inputs' window (see the aligner's record).
