@@ -5,7 +5,7 @@ tsf_slice-first-placement,tsf_slice,detailed placement,0.125,0.000,-0.009,0.098 
 tsf_aligner-first-placement,tsf_aligner,detailed placement,-0.108,-1.113,-0.007,0.099 placement,not routed,3647,ideal clocks at SS; 12 chains; misses only on cal_rd_index at its 660 ps budget; register to register -0.019
 tsf_aligner-read-select-budget,tsf_aligner,detailed placement,0.034,0.000,-0.007,0.099 placement,not routed,3575,read selects budgeted from their driving registers; row add moved ahead of the distance sign
 top-signoff-1,parula_tsf,sign-off (stopped in drc),0.033,0.000,0.007,0 global route,0 router; 157 beyond stock in 105 of 173 windows,2716,first routed top on the partitions' routed views; structure lvs and ir (1.59% of VDD) failed; flat timing passed at SS and FF in func and shift
-top-final,parula_tsf,GDS and sign-off without drc,0.057,0.000,0.007,0 global route,0 router; sign-off drc see top-signoff-1.rst,2690,RTL of 18:00; partitions' hand-off of 17:17; M9 strap every 84 tracks; west pin order and 11.988 um channels; flat setup +0.057 and hold +0.007 ns
+top-final,parula_tsf,sign-off,0.066,0.000,0.006,0 global route,0 router; drc 0 beyond stock in 173 windows,2690,RTL of 18:00; partitions' hand-off of 17:17; structure lvs routing slack ir (1.03% aligner by Liberty only) passed; levels open; flat setup +0.057 and hold +0.007 ns
 tsf_slice-signoff-1,tsf_slice,sign-off,0.065,0.000,-0.0004,0 global route,0 router; drc passed,5770,first whole sign-off; slew on the scan enable tree and 13 unbuffered ports failed electrical; hold 0.4 ps short at FF on map_bits[3]; bench coverage mutants gatesim failed in the top-level testbench
 tsf_slice-signoff-2,tsf_slice,sign-off,0.067,0.000,0.008,0 global route,0 router; drc passed,5834,ECO and port buffers; every layout deck timing and logic check passed; failed only bench coverage mutants gatesim (core_reset and strobes runs of the top-level testbench)
 tsf_aligner-signoff-groups,tsf_aligner,sign-off (all groups but function),-0.0009,-0.0009,0.004,0 global route,0 router; drc passed,3861,setup 0.9 ps short at SS from hit_data[58] to a hit register; power and ir could not build the bench; bench coverage mutants gatesim not run

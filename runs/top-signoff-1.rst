@@ -58,9 +58,9 @@ by its Liberty view, because its own run was made on an earlier GDS, so the 1.59
 of its power.
 
 The bench's ``core_reset`` run and the mutation baseline fail on the RTL itself, and were left to
-the RTL and its testbench. The DRC windows that had ended held markers beyond the stock rules, all
-in the spine and the channels, where the fill and the router's wires meet rules that the
-technology LEF does not give the router.
+the RTL and its testbench. The report files of the DRC windows that had ended held markers of rules
+beyond the stock ones, all in the spine and the channels, where the fill and the router's wires
+meet rules that the technology LEF does not give the router.
 
 .. list-table:: DRC markers beyond the stock rules, 105 of 173 windows
    :header-rows: 1
@@ -125,7 +125,7 @@ The check now passes all 34 of its items on the final layout.
      - 2,690 um2
    * - sign-off structure, lvs, ir
      - fail, fail, 1.59% of VDD
-     - pass, pass, see below
+     - pass, pass, 1.03% of VSS (estimate, see below)
 
 Flat timing (``make flat-timing``) read the final netlists and parasitics of the top and both
 partitions, the slice's under all four instances, and passed in both modes at SS and FF. Shift
@@ -154,8 +154,11 @@ The aligner's registers come 45 ps ahead of the top's at SS. The tree balances e
 against the latest register of its view, and the aligner's view spreads 41 ps between its
 earliest and its latest register.
 
-Structure and LVS passed in single-group runs on the layout before its last pin and channel
-changes, with the merge fix in place. The IR drop was measured on that layout with the partitions'
+The whole run on the final layout passed structure, LVS, routing, slack and power, and read an
+IR drop of 0.87% of VDD and 1.03% of VSS with each slice at the 11.87 mW of its own run. The
+aligner counted there only by its Liberty view, since its own run was made on an earlier GDS, so
+that figure is an estimate that leaves out most of the aligner's power. The drop was also measured
+on the layout before the last pin and channel changes, with the same grid and the partitions'
 power given by hand. With the partitions at their own runs' power (11.9 mW a slice, 34.4 mW for the
 aligner, whose four register files count their Liberty power and the specification's 1.5 mW
 each) the drop was 2.12% of VDD and 2.75% of VSS at the aligner's centre, where the analysis
@@ -164,5 +167,31 @@ register files' Liberty power (9.0 mW a slice, 11.5 mW for the aligner) it was 0
 M8 straps at twice the pitch density made the first case worse (2.48% of VDD and 4.36% of VSS,
 at clock buffers in the spine) and were not kept.
 
-Not checked here: DRC on the final layout, which is most of a whole run at the top, and the
-levels check, which needs each partition's own passing run of the hand-off that the top is built on.
+The whole run on the final layout ended as below. Its DRC found no marker beyond the rules that
+stock blocks break (100,636 of those in 173 of 861 windows). The windows' own report files of this
+run still hold markers of the rules in the table above, which sign-off does not count; why was not
+settled. The failures of bench, coverage, ir and
+drc are pending rows of the first run under which nothing failed any more, and have been removed.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row parula_tsf:ir: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row parula_tsf:drc: remove the row
+   OPEN  levels       0 of 2 items passed
+           fail tsf_slice: .../signoff-tsf_slice/report.json says FAIL, but changed since: rtl/tsf_top_base.sv
+           fail tsf_aligner: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for parula_tsf: run once with --record, and commit it
+   SIGNOFF FAIL parula_tsf (not signed off): 22 passed; failed: bench, coverage, ir, drc, record;
+     open: mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Top alone at SS the worst setup path keeps 66 ps (an AXI request word into the core's read
+data) and hold 29 ps, and at FF hold keeps 6 ps. The port registers of ``clk`` lie within 7 ps of
+their mean and those of ``axi_clk`` within 1 ps.
+
+Not checked here: the levels check, which needs each partition's own passing run of the hand-off
+that the top is built on, and a whole run with ``--record``.
