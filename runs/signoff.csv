@@ -1,4 +1,5 @@
 name,figure,value
+tsf_aligner,bench_pass_cycles,208
 tsf_aligner,cell_area_um2,2873.03
 tsf_aligner,core_area_um2,5622.12
 tsf_aligner,die_area_um2,5950.81
@@ -6,6 +7,7 @@ tsf_aligner,excepted_endpoints,0
 tsf_aligner,exceptions,2
 tsf_aligner,hold_slack_ns,0.00403
 tsf_aligner,period_ns,0.959
+tsf_aligner,power_mw,34.53
 tsf_aligner,setup_slack_ns,0.000492
 tsf_aligner,synth_cells,12200
 tsf_aligner,timed_endpoints,21114

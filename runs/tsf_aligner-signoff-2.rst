@@ -47,3 +47,7 @@ stream-2 queue flag and two gated calibration entries, which the mutant record o
 testbench explains. The setup slack of 0.5 ps is on the hit input registers, whose window the
 780 ps input budget leaves nearly closed. Not checked here: the aligner in the top's flat
 timing on this layout, which ran on the 18:15 build.
+
+After the run, ``signoff run signoff/tsf_aligner.toml --only bench,power --record`` wrote the two
+figures (208 cycles a pass and 34.53 mW, as in the whole run) into ``runs/signoff.csv``. A whole
+run has not been made again since.
