@@ -57,3 +57,7 @@ output_ns = [0.0, 0.768]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 208
+
+[[goal]]
+figure = "die_area_um2"
+max = 80100
