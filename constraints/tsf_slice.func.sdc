@@ -39,9 +39,10 @@ set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
-# Write answer to the mask write unit in the spine
-set_output_delay {*}$outside -max 630 [get_ports mask_wr_done]
-set_output_delay {*}$outside -min 0 [get_ports mask_wr_done]
+# Write answer and pass shift to the spine
+set spine_outputs [get_ports {mask_wr_done res_shift}]
+set_output_delay {*}$outside -max 630 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan ports, idle while the enable is low
 set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]

@@ -90,6 +90,7 @@ module parula_tsf
   logic [XING_BITS-1:0] base_xing;
 
   logic [SLICES-1:0] res_valid;
+  logic [SLICES-1:0] res_shift;
   logic [SLICES-1:0][RESULT_BITS-1:0] res_data;
 
   logic shift;
@@ -300,6 +301,7 @@ module parula_tsf
     .mask_wr_data   (mask_wr_data),
     .mask_wr_done   (mask_wr_done[0]),
     .res_valid      (res_valid[0]),
+    .res_shift      (res_shift[0]),
     .res_data       (res_data[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICE_SCAN + 0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -319,6 +321,7 @@ module parula_tsf
     .mask_wr_data   (mask_wr_data),
     .mask_wr_done   (mask_wr_done[1]),
     .res_valid      (res_valid[1]),
+    .res_shift      (res_shift[1]),
     .res_data       (res_data[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICE_SCAN + 1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -338,6 +341,7 @@ module parula_tsf
     .mask_wr_data   (mask_wr_data),
     .mask_wr_done   (mask_wr_done[2]),
     .res_valid      (res_valid[2]),
+    .res_shift      (res_shift[2]),
     .res_data       (res_data[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICE_SCAN + 2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -357,6 +361,7 @@ module parula_tsf
     .mask_wr_data   (mask_wr_data),
     .mask_wr_done   (mask_wr_done[3]),
     .res_valid      (res_valid[3]),
+    .res_shift      (res_shift[3]),
     .res_data       (res_data[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICE_SCAN + 3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -369,6 +374,7 @@ module parula_tsf
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .res_valid    (res_valid),
+    .res_shift    (res_shift),
     .res_data     (res_data),
     .base_xing    (base_xing),
     .shift        (shift),

@@ -21,6 +21,7 @@ module tsf_slice
   output logic mask_wr_done,
 
   output logic res_valid,
+  output logic res_shift,
   output logic [RESULT_BITS-1:0] res_data,
 
   input  logic scan_en,
@@ -89,6 +90,7 @@ module tsf_slice
     .select         (select),
     .capture        (capture),
     .res_valid      (res_valid),
+    .res_shift      (res_shift),
     .mask_wr_done   (mask_wr_done)
   );
 

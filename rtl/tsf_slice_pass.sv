@@ -28,6 +28,7 @@ module tsf_slice_pass
   output logic select,
   output logic capture,
   output logic res_valid,
+  output logic res_shift,
   output logic mask_wr_done
 );
 
@@ -142,15 +143,19 @@ module tsf_slice_pass
   assign row = row_stage[ROW_STAGES-1];
 
   // Best phase and result, none for the first two passes after reset
+  // res_shift is a second copy of res_valid for the top's pass logic in the spine, so that
+  // res_valid loads only the capture gate in the strip at the slice's port edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select <= 1'b0;
       capture <= 1'b0;
       res_valid <= 1'b0;
+      res_shift <= 1'b0;
     end else begin
       select <= running & (pass_cycle == CYCLE_BITS'(SELECT_CYCLE - 1)) & (passes == 2'd3);
       capture <= select;
       res_valid <= capture;
+      res_shift <= capture;
     end
   end
 

@@ -1,7 +1,8 @@
 // Capture of the four slice results and the held pass.
 // Each slice result is captured on its res_valid with the base crossing of its pass. At the
-// same edge the pass captured before moves to the held-pass register, cut down to what ghost
-// cancellation and selection read, so the held pass and the next one stand side by side.
+// same edge, on the slices' res_shift copies, the pass captured before moves to the held-pass
+// register, cut down to what ghost cancellation and selection read, so the held pass and the
+// next one stand side by side.
 module tsf_top_capture
   import tsf_pkg::*;
 (
@@ -10,6 +11,7 @@ module tsf_top_capture
   input  logic scan_en,
 
   input  logic [SLICES-1:0] res_valid,
+  input  logic [SLICES-1:0] res_shift,
   input  logic [SLICES-1:0][RESULT_BITS-1:0] res_data,
   input  logic [XING_BITS-1:0] base_xing,
 
@@ -29,7 +31,7 @@ module tsf_top_capture
   logic next_full;
   logic held_clk;
 
-  assign shift = |res_valid;
+  assign shift = |res_shift;
 
   // Capture, one gate a slice
   for (genvar s = 0; s < SLICES; s++) begin : g_slice

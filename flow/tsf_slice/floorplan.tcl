@@ -62,5 +62,5 @@ set north_ports [concat clk rst_n scan_en [bus_ports scan_in] [bus_ports scan_ou
   mask_wr_valid [bus_ports mask_wr_index] mask_wr_done]
 place_port_row $north_ports west [expr {$data_high + 0.5}] [expr {$die_height - $margin}] {M4 M6}
 
-set south_ports [concat map_valid map_last [bus_ports map_bits] res_valid [bus_ports res_data]]
+set south_ports [concat map_valid map_last [bus_ports map_bits] res_valid res_shift [bus_ports res_data]]
 place_port_row $south_ports west $margin [expr {$data_low - 0.5}] {M4 M6}
