@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 
 # Hits and strobe from the block's west pins, unregistered in the top
 set hit_inputs [get_ports {hit_valid[*] hit_data[*] xing_strobe xing_number[*]}]
-set_input_delay {*}$outside -max 780 $hit_inputs
+set_input_delay {*}$outside -max 720 $hit_inputs
 set_input_delay {*}$outside -min 0 $hit_inputs
 
 # Reset, calibration and counter selects from the spine
