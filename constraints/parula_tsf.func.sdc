@@ -48,9 +48,11 @@ set_input_delay {*}$core -max 432 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # north: scan chains, idle in this mode
-set_input_delay {*}$core -max 480 [get_ports scan_in*]
+# Scan data moves only in shift, which holds the pins to their budgets. Here they are timed
+# only so that every scan input of a flop stays constrained, as if registered at the pin.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 480 [get_ports scan_out*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # east: segment output
