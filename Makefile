@@ -6,6 +6,7 @@ include tools/tools.mk
 ifeq ($(filter scripts/flat_timing.mk,$(MAKEFILE_LIST)),)
 -include scripts/flat_timing.mk
 endif
+-include flow/handoff/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
