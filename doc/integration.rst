@@ -30,7 +30,7 @@ Each group of ports sits on one edge. Port timing counts from the mean clock arr
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, and both clocks at 10 ns in ``shift``
-     - ``rst_n`` as the west inputs, scan ports half the 10 ns period
+     - ``rst_n`` as the west inputs, scan ports 2,000 ps in ``shift`` (a fifth of the 10 ns period)
 
 The west and east pins are on M4 and M6, the north and south pins on M5. ``clk`` is at the middle of the north edge and ``axi_clk`` at the middle of the south edge, both over the spine. The AXI pins stand in a group at the south end of the spine and the scan pins along the north end.
 
@@ -78,6 +78,179 @@ Power feed
 ----------
 
 The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, which gives 32 bumps of each rail over 400 x 200 um. Each bump lands on the M9 straps through a 16 um pad. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
+
+Views
+-----
+
+The block is handed over as the views below. ``make handoff`` writes them into ``build/handoff`` from the top's routed database and from the partitions' files that the top was built on, which ``make parula_tsf-gds parula_tsf-views`` makes. The hand-off builds neither of these and stops with a list of what is missing. Each group of views is made again when the content of its inputs or of its scripts (``flow/handoff``) changes, ``SHA256SUMS`` lists the files handed over, and ``reports`` keeps the checks that were run on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - how it is made
+   * - ``parula_tsf.gds``
+     - layout
+     - The top's merged GDS, the file that the top's sign-off checks. It is copied once the top cell is seen to place four ``tsf_slice`` and one ``tsf_aligner`` and each partition cell to hold, layer by layer, as many shapes as the partition's own GDS (a count, not a geometric comparison).
+   * - ``parula_tsf.lef``
+     - abstract
+     - Written from the final DEF. It holds the outline, every signal pin as placed, with ``clk`` and ``axi_clk`` as clock pins, and the supply pins. The pin order and layers are checked against the section Pin order. M1 to M6 and M8 are obstructed over the whole outline. M7 is obstructed except for a 0.096 um band on each kept track (a chip wire of 0.032 um and the kit's 0.032 um spacing on either side), and every M7 shape drawn in the GDS is checked to lie off these bands. ``VDD`` and ``VSS`` are pins on M9 under the bump pads of the section Power feed, namely each pad's 16 um span of every strap of its rail whose centre line lies under the pad, as the IR analysis feeds them (96 shapes under 32 pads for each rail). The rest of M9, the other rail's straps under a pad included, is obstructed.
+   * - ``parula_tsf_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model
+     - See below.
+   * - ``parula_tsf.v``
+     - netlist
+     - The top's final netlist and both partitions' final netlists in one hierarchical file, without fill, decap and tap cells, which carry no logic and have no timing view. It is checked to link with the kit's Liberty and the memories' Liberty alone, with every leaf cell bound and the five partition instances in place.
+   * - ``parula_tsf.spef``, ``tsf_slice/tsf_slice.spef``, ``tsf_aligner/tsf_aligner.spef``
+     - parasitics
+     - The extracted parasitics of the top and of each partition, as their flows wrote them. A partition's file is read under each of its instances (``read_spef -path``). The names are those that the flat timing script takes, and ``make handoff-flat`` runs it on the hand-off.
+   * - ``parula_tsf.func.sdc``, ``parula_tsf.shift.sdc``
+     - constraints
+     - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
+
+Timing model
+~~~~~~~~~~~~
+
+Each corner's model is written flat. The hand-off netlist is linked, the top's parasitics are read and each partition's are read under each of its instances, and the block's constraints of the mode are read behind the built trees. The clock ports get no driving cell, because the model writer would count its delay into every arc. The memories take 10% each way, since they have a typical view only. Each corner and mode runs in a session of its own, one after another, because a fast model written with the slow corner loaded gets the slow clock-to-output. Every arc has a late and an early group, and the early one carries an ``sdf_cond``.
+
+In ``func`` the scan enable is held low by case analysis, so the functional model has no arc at ``scan_en``. We also write a model in ``shift``, where the enable's case is lifted so that it gets setup and hold against both clocks and the clock gates pass their edges. Each corner's Liberty is the functional model with the groups of ``scan_en``, ``scan_in`` and ``scan_out`` taken from the shift model. We merge rather than hand over a second view because a port's arcs do not depend on the clock period, and the scan data ports came out the same in both modes. The chip then times both modes with one cell and sets the mode by its own case analysis on ``scan_en``. The merge stops unless every input but the clocks has setup and hold arcs and every output has a clock-to-output arc, all against ``clk`` or ``axi_clk``. The exceptions are ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are never read, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low (interface, sections Register map and AXI4-Lite behaviour).
+
+The model's setup and hold checks contain the block's own 5% on-chip variation. Its delay arcs (clock to output) contain none, so the chip's timing must derate the block's cell on delays like any other cell (``set_timing_derate -cell_delay``) and must set no check derate on it. The comparison below is made that way.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the run below the ``clk`` reference was 0.2 ps from the mean at every corner (348.2 ps at SS, 263.6 ps at TT and 216.9 ps at FF) and the ``axi_clk`` reference was within 0.1 ps (347.2, 247.7 and 189.9 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
+
+Block timing views against flat timing
+--------------------------------------
+
+The Liberty is checked against flat timing on five ports of the west edge, four of the east edge and six of the south edge, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, a BUFx4 at every input, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. The check passes when the two sides agree within 5 ps at every figure.
+
+.. list-table:: Port timing in ps, flat and from the Liberty
+   :header-rows: 1
+
+   * - port
+     - figure
+     - SS flat
+     - SS Liberty
+     - FF flat
+     - FF Liberty
+   * - ``hit_valid[0]``
+     - setup
+     - 0.3
+     - 6.2
+     - -20.5
+     - -16.4
+   * - ``hit_valid[0]``
+     - hold
+     - 139.7
+     - 134.5
+     - 118.3
+     - 114.7
+   * - ``hit_data[127]``
+     - setup
+     - -0.2
+     - 5.7
+     - -15.6
+     - -11.1
+   * - ``hit_data[127]``
+     - hold
+     - 139.6
+     - 135.1
+     - 112.3
+     - 108.4
+   * - ``xing_number[11]``
+     - setup
+     - -19.3
+     - -12.9
+     - -25.9
+     - -21.3
+   * - ``xing_number[11]``
+     - hold
+     - 155.2
+     - 149.6
+     - 121.9
+     - 117.8
+   * - ``seg_valid``
+     - late
+     - 612.2
+     - 612.5
+     - 326.3
+     - 326.5
+   * - ``seg_valid``
+     - early
+     - 517.3
+     - 516.9
+     - 281.5
+     - 281.5
+   * - ``seg_data[159]``
+     - late
+     - 613.4
+     - 613.8
+     - 330.2
+     - 330.4
+   * - ``seg_data[159]``
+     - early
+     - 518.6
+     - 518.4
+     - 285.0
+     - 284.9
+   * - ``s_axi_wdata[31]``
+     - setup
+     - -144.7
+     - -144.8
+     - -76.0
+     - -76.1
+   * - ``s_axi_wdata[31]``
+     - hold
+     - 290.7
+     - 291.0
+     - 170.1
+     - 170.3
+   * - ``s_axi_araddr[11]``
+     - setup
+     - -139.3
+     - -138.6
+     - -71.2
+     - -71.1
+   * - ``s_axi_araddr[11]``
+     - hold
+     - 291.4
+     - 291.6
+     - 168.7
+     - 168.8
+   * - ``s_axi_rdata[0]``
+     - late
+     - 618.3
+     - 618.7
+     - 312.7
+     - 313.1
+   * - ``s_axi_rdata[0]``
+     - early
+     - 522.7
+     - 522.6
+     - 272.3
+     - 272.2
+   * - ``s_axi_bvalid``
+     - late
+     - 704.2
+     - 705.0
+     - 356.2
+     - 356.4
+   * - ``s_axi_bvalid``
+     - early
+     - 580.1
+     - 579.7
+     - 299.3
+     - 299.2
+
+The clock-to-output arcs and the AXI inputs agree within 1 ps. At the west inputs the Liberty asks 3.6 to 6.4 ps more setup than flat timing, which is safe, and 3.2 to 5.6 ps less hold, which is not. These inputs run through a port buffer and about 155 um of wire to the aligner's hold buffers, while the AXI inputs that agree meet their registers close to the pins. The cause was not found. Until it is, chip timing should keep 6 ps of hold margin at the west inputs, and the check fails (largest difference 6.4 ps at ``xing_number[11]``, setup at SS).
+
+The hand-off's netlist and parasitics also passed the project's flat timing script in both modes at SS and FF (``make handoff-flat``, ``build/h3-standin/reports/flat``), with a setup WNS of 17.9 ps at SS in ``func`` and a hold WNS of 9.5 ps at SS and 6.8 ps at FF. With the hand-off SDC in place of the block's own ``func`` constraints the same script gave the same figures at SS and differed by at most 1.5 ps at FF (``build/h3-flat-sdc``), so the reference registers stand in for the mean arrival.
+
+The figures are from ``build/h3-standin/reports/compare.rpt``. That hand-off was made from a stand-in, because the top's routed database of 18:01, which its sign-off run checked, predates the rule that keeps the partitions' netlists and parasitics beside their views, and those files had been overwritten since. The run took the top's database with the partitions' final netlists and parasitics of 20:42, a later build whose slice has one more output (``res_shift``) that the top leaves unconnected, and the parasitics of that one net were left out. These figures must be made again with ``make handoff`` once the top is rebuilt on its current partitions.
 
 Partition budgets
 -----------------
