@@ -56,16 +56,9 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
-# In shift the scan enable is lifted from its case, so that it gets its own arcs and the
-# clock gates, whose test enable it drives, pass their edges.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
-write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(OUT)
-
 # clock arrival at every register, midway between early and late, for the hand-off SDC's
-# reference pins; clock gates and memories are left out as in flat timing
+# reference pins; clock gates and memories are left out as in flat timing. In shift it is taken
+# with the scan enable held high, so that only registers clocked in that state can be chosen.
 set channel [open $::env(ARRIVALS) w]
 foreach clock {clk axi_clk} {
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
@@ -85,3 +78,12 @@ foreach clock {clk axi_clk} {
   }
 }
 close $channel
+
+# In shift the scan enable is lifted from its case, so that it gets its own arcs and the
+# clock gates, whose test enable it drives, pass their edges.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(OUT)
+
