@@ -243,25 +243,44 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 
 # Whole sign-off, outside CI: every level rebuilt to GDS (ECOs included), the sign-off
 # command at each level, partitions first since the top's levels check reads their runs,
-# then the project's own checks. A full run can take over 10 GB, so the team runs one at
-# a time under a lock. Every step runs, and the target fails if any did.
+# then the project's own checks. The two partitions build and sign off side by side, each
+# on PART_THREADS, and the top on TOP_THREADS. A full run can take over 10 GB, so runs from
+# different checkouts queue on one lock file. Every step runs, and the target fails if any
+# did. Each step's start and end go to build/signoff-times.txt.
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
 SIGNOFF_CHECKS ?= checks checks-all flat-timing
+PART_THREADS ?= 7
+TOP_THREADS ?= 14
+SIGNOFF_TIMES := $(BUILD)/signoff-times.txt
+stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 signoff: | libs
+	@mkdir -p $(dir $(SIGNOFF_LOCK)) $(BUILD)
+	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" > $(SIGNOFF_TIMES)
 	@status=0; \
+	$(call stamp,start partitions layout); \
+	$(MAKE) --no-print-directory -j 3 THREADS=$(PART_THREADS) \
+	  $(foreach level,$(LEVELS),$(level)-gds $(level)-abstract) || status=1; \
+	$(call stamp,end partitions layout); \
+	$(call stamp,start $(TOP) layout); \
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) $(TOP)-gds || status=1; \
+	$(call stamp,end $(TOP) layout); \
+	$(call stamp,start partitions sign-off); \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory $$level-gds $$level-abstract || status=1; \
+	  ( echo "sign-off of $$level"; \
+	    flock -s $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(PART_THREADS) signoff/$$level.toml --out $(BUILD)/signoff-$$level \
+	      > $(BUILD)/signoff-$$level.log 2>&1; code=$$?; tail -3 $(BUILD)/signoff-$$level.log; \
+	    $(call stamp,end sign-off of $$level); exit $$code ) & \
 	done; \
-	$(MAKE) --no-print-directory $(TOP)-gds || status=1; \
-	for level in $(LEVELS); do \
-	  echo "sign-off of $$level"; \
-	  flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff-$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	for level in $(LEVELS); do wait -n || status=1; done; \
+	$(call stamp,start $(TOP) sign-off); \
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) signoff-top || status=1; \
+	$(call stamp,end $(TOP) sign-off); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "project check $$check"; \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory THREADS=$(TOP_THREADS) $$check || status=1; \
+	  $(call stamp,end project check $$check); \
 	done; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
 .PHONY: signoff
 

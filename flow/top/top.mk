@@ -143,6 +143,7 @@ signoff/$(TOP).power.toml: $(TOP_DIR)/9_final.odb flow/top/bumps.py
 # the whole sign-off of the top, one run at a time across the team
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
 signoff-top: $(TOP_DIR)/9_final.gds signoff/$(TOP).power.toml
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --out build/signoff-$(TOP)
 
 # early sign-off of the top on its placed DEF
