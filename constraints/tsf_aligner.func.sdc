@@ -52,7 +52,9 @@ set_output_delay {*}$outside -min 0 $map_control
 
 # Map bits to each slice's repeater registers
 set_output_delay {*}$outside -max 470 [get_ports {map_bits[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {map_bits[*]}]
+# The repeater registers are clocked up to 6 ps after the mean arrival, so the map bits are
+# held 25 ps past it.
+set_output_delay {*}$outside -min -25 [get_ports {map_bits[*]}]
 
 # Scan ports, idle while the enable is low
 set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]

@@ -324,7 +324,7 @@ For each kind of port we estimate the top's part E and the partition's part P of
      - 432 + 50 + 240 = 722
      - 100
      - 107
-     - input 780
+     - input 780, re-split to 720 (below)
    * - output to the top's capture registers at the port edge
      - 5 + 50 + 160 + 45 = 260
      - 190
@@ -346,9 +346,21 @@ For each kind of port we estimate the top's part E and the partition's part P of
      - 418
      - output 530
 
-The minimum delay is 0 ps for every input and output. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
+The minimum delay is 0 ps for every input and output but the two kinds re-split below. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
 
-The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in and out. In ``func`` ``scan_en`` is held low by case analysis, and ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630), which leaves no endpoint unconstrained.
+Re-splits
+~~~~~~~~~
+
+Three budgets were moved once both levels' figures showed the slack.
+
+- Hits and strobe into the aligner, from 780 to 720 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure and the aligner gains 60 ps (12.1 ps of setup slack at SS in its routed database, run closure-1).
+- Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -25 ps. These registers are clocked behind the capture gates or late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The spare of 24 and 37 ps is split about evenly, so each partition holds these outputs 25 ps past the mean arrival and the top keeps 10 ps or more.
+- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps.
+
+Scan ports
+~~~~~~~~~~
+
+Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, and the block times its own north scan pins there as registered at the pin (0 ps). The top's part in ``func`` is then the port buffers and the wire along the spine.
 
 .. list-table:: ``tsf_aligner``
    :header-rows: 1
@@ -371,7 +383,7 @@ The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in a
    * - ``hit_valid``, ``hit_data``, ``xing_strobe``, ``xing_number``
      - in
      - ``clk``
-     - input 780 / 0
+     - input 720 / 0
      - the block's west inputs (432 ps), a port buffer in the spine and about 155 um along the channel between slices 0 and 2 to the aligner's west edge
    * - ``cal_wr_valid``, ``cal_wr_index``, ``cal_wr_data``
      - in
@@ -411,7 +423,7 @@ The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in a
    * - ``map_bits``
      - out
      - ``clk``
-     - output 470 / 0
+     - output 470 / -25
      - from the aligner edge that faces each slice to that slice's repeater registers, one channel short of the slice
    * - ``scan_en``, ``scan_in``
      - in
@@ -465,8 +477,13 @@ The scan ports are budgeted in ``shift`` at half the 10 ns period, 5,000 ps in a
    * - ``res_valid``, ``res_data``
      - out
      - ``clk``
-     - output 500 / 0
+     - output 500 / -25
      - to the top's capture registers in the strip at the slice's port edge, with ``res_valid`` as their load enable
+   * - ``res_shift``
+     - out
+     - ``clk``
+     - output 630 / 0
+     - the copy of ``res_valid`` for the top's pass logic in the spine, the held-pass gate and the pass sequence
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk`` in ``shift``

@@ -42,7 +42,7 @@ def main(path):
                 for port in ports:
                     lines.append(f"{level} {port} {row[1]} none - -")
                 continue
-            budget = re.fullmatch(r"(input|output) ([\d,]+) / ([\d,]+)", row[3])
+            budget = re.fullmatch(r"(input|output) ([\d,]+) / (-?[\d,]+)", row[3])
             if not ports or not budget or direction == "unknown":
                 print(f"ERROR cannot read the {level} row {row[:4]}")
                 return 1
