@@ -84,16 +84,47 @@ proc crossing_gap {pins} {
   expr {[lindex [dict get $latencies clk] 1] - [lindex [dict get $latencies axi_clk] 1] - $estimate_lead}
 }
 set crossing_pins [lsort -unique [concat [crossing_clock_pins clk axi_clk] [crossing_clock_pins axi_clk clk]]]
+set match_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set match_buffers {}
 set gap [crossing_gap $crossing_pins]
 for {set step 0} {$step < 6 && abs($gap) > 6.0} {incr step} {
   puts [format "clock match %d: axi_clk %+.1f ps from its aim at the crossing registers" $step [expr {-$gap}]]
   set early [expr {$gap > 0 ? "axi_clk" : "clk"}]
+
+  # A buffer step can overshoot, since the smallest is about 20 ps. Once the other clock has
+  # a buffer, the gap is closed by sizing the buffers already there and the roots of both
+  # trees, not by adding to both.
+  if {[llength $match_buffers] && [lindex $match_buffers end 0] ne $early} {
+    set roots {}
+    foreach clock {clk axi_clk} {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $clock]]] {
+        if {[get_property $pin direction] eq "input" && [string match clkbuf_0_* [get_full_name [get_cells -of_objects $pin]]]} {
+          lappend roots [list $clock [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    for {set round 0} {$round < 3} {incr round} {
+      foreach entry [concat $match_buffers $roots] {
+        set buffer [lindex $entry 1]
+        set best {}
+        foreach cell [concat $match_cells BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R] {
+          replace_cell $buffer $cell
+          set trial [crossing_gap $crossing_pins]
+          if {![llength $best] || abs($trial) < abs([lindex $best 1])} { set best [list $cell $trial] }
+        }
+        replace_cell $buffer [lindex $best 0]
+      }
+    }
+    set gap [crossing_gap $crossing_pins]
+    break
+  }
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $early] getBPins] 0] getBoxes] 0]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $early]] \
     -buffer_name ${early}_match_$step -net_name ${early}_match_$step \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+  lappend match_buffers [list $early $buffer]
   set best {}
-  foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+  foreach cell $match_cells {
     replace_cell $buffer $cell
     set trial [crossing_gap $crossing_pins]
     if {![llength $best] || abs($trial) < abs([lindex $best 1])} { set best [list $cell $trial] }
