@@ -4,6 +4,9 @@ import argparse
 import json
 import os
 import sys
+import tomllib
+
+from partition_power import PARTITIONS, partition_load
 
 # The drops of the two levels add, so the 2% limit is shared as 1.4% for the top and 0.6% for
 # each partition (specification, section Power grid and IR drop).
@@ -36,15 +39,47 @@ def level_drop(path, level):
                           f"{': ' + items if items else ''}"
 
 
+def load_check(config_path, folders):
+    """Whether the top counts each partition at the power that its own run now gives."""
+    try:
+        with open(config_path, "rb") as handle:
+            configured = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    except (OSError, ValueError) as error:
+        return False, f"not run: {config_path} cannot be read ({error})"
+    found = []
+    for name in PARTITIONS:
+        if name not in configured:
+            return False, f"{config_path} sets no power.macro_mw.{name}, so the top counts the run's total"
+        try:
+            logic_mw, memory_mw, _ = partition_load(folders[name],
+                                                   f"signoff/{name}.limits.toml", "specification")
+        except SystemExit as error:
+            return False, f"not run: {error}"
+        if abs(configured[name] - (logic_mw + memory_mw)) > 0.006:
+            return False, f"{config_path} counts {name} at {configured[name]} mW where its run now gives " \
+                          f"{logic_mw + memory_mw:.2f} mW: run scripts/partition_power.py and the top's ir again"
+        found.append(f"{name} at {configured[name]} mW")
+    return True, f"the top counts {' and '.join(found)}, each at its own run's logic power plus the specification's memory power"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build", help="folder of the signoff-LEVEL folders")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="take a level's report from another run folder")
+    parser.add_argument("--config", default="signoff/parula_tsf.toml", help="the top's configuration")
     args = parser.parse_args()
+    folders = {level: os.path.join(args.reports, f"signoff-{level}") for level in SHARES}
+    for entry in args.level:
+        level, _, folder = entry.partition("=")
+        if level not in SHARES or not folder:
+            parser.error(f"--level {entry}: give one of {', '.join(SHARES)} and a folder")
+        folders[level] = folder
 
     failures = 0
     drops = {}
     for level, share in SHARES.items():
-        path = os.path.join(args.reports, f"signoff-{level}", "report.json")
+        path = os.path.join(folders[level], "report.json")
         drop, detail = level_drop(path, level)
         if drop is None:
             print(f"FAIL ir/{level}: {detail}")
@@ -62,6 +97,11 @@ def main():
     else:
         print("FAIL ir/sum: not run, a level has no figure")
         failures += 1
+
+    # The top's figure holds only while its partition power follows the partitions' own runs.
+    ok, detail = load_check(args.config, folders)
+    print(f"{'PASS' if ok else 'FAIL'} ir/load: {detail}")
+    failures += 0 if ok else 1
     print(f"{'FAILED' if failures else 'PASSED'} ir split with {failures} failures")
     return 1 if failures else 0
 
