@@ -13,3 +13,4 @@ tsf_aligner-eco-margins,tsf_aligner,sign-off (slack electrical structure placeme
 tsf_slice-signoff-3,tsf_slice,sign-off (all groups but function),0.063,0.000,0.009,0 global route,0 router; drc passed,5852,output ports keep their nets; 23 checks passed with drc lvs equiv rtl; function group not run
 tsf_slice-eco-margins,tsf_slice,sign-off (slack electrical structure placement routing lvs),0.063,0.000,0.008,0 global route,0 router,5845,ECO keeps 5 ps of setup and 3 ps of hold; every group run passed; layout of the committed flow
 tsf_aligner-signoff-2,tsf_aligner,signoff,0.0005,0.000,0.004,0,0,2873,whole sign-off: every check passes but record (two figures not yet recorded)
+top-mutants-repro,parula_tsf,sign-off (mutants only),n/a,n/a,n/a,n/a,n/a,n/a,no mutant judged: every unmutated run fails its first write because the simulator's dataflow optimisation sets the shared awvalid and wvalid term at time 0 only; -fno-dfg passes; reproduced by tests/repro/dfg-valid-term
