@@ -89,6 +89,12 @@ module parula_tsf_tb;
     finish();
   end
 
+  // Every run here is functional, so scan_en must stay low in all of them. The partitions' functional
+  // constraints take their scan ports as false paths on that ground.
+  always @(posedge bench_if.clk or bench_if.scan_en)
+    assert (bench_if.scan_en === 1'b0)
+    else tsf_bench_log::error($sformatf("scan_en is %b during the functional run %s", bench_if.scan_en, test));
+
   task automatic finish();
     if (model.aligner.undecided != 0) begin
       foreach (model.aligner.undecided_log[i])

@@ -18,7 +18,7 @@ bench=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.j
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module parula_tsf_tb -Imodel -Itb --Mdir $out/obj -o bench \
   $out/tsf_pkg.sv $rtl macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv tb/tsf_icg_model.sv $bench \
-  > $out/build.log 2>&1
+  > $out/build.log 2>&1 || { echo "PHASES=$phases: the build failed, see $out/build.log"; exit 1; }
 
 status=0
 for run in $runs; do

@@ -187,28 +187,58 @@ class tsf_runs;
     return mask;
   endfunction
 
-  // a report that the model made holds this segment, on the anchor or a neighbour, or lacks it on the anchor
-  function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what);
-    bit found;
-    bit seen;
-    found = 0;
-    seen = 0;
-    if (phase >= PHASES) return;
-    foreach (model.reports[i]) begin
-      if (model.reports[i].xing != base) continue;
-      seen = 1;
-      for (int s = 0; s < SEGMENTS; s++) begin
-        bit [SEGMENT_BITS-1:0] slot;
-        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
-        if (slot[19] && int'(slot[11:8]) == phase && slot[18] == quality &&
-            (int'(slot[17:12]) == anchor || (present && (int'(slot[17:12]) - anchor) * (int'(slot[17:12]) - anchor) == 1)))
-          found = 1;
+  // the model's reports hold this segment at time zero base + phase, on the anchor or a neighbour, or lack it on
+  // the anchor; row is the mask row, or -1 for any
+  //
+  // With more phases than a group, one time zero is tested by two passes. The earlier one reports it and the
+  // ghost rule removes the later one's copy, so we look for it in the earliest pass that tests it and check
+  // that the later ones do not hold it on the anchor.
+  function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what, int row = -1);
+    int covering[$];
+    for (int j = -(PHASES / GROUP) - 1; j <= phase / GROUP + 1; j++)
+      if (phase - j * GROUP >= 0 && phase - j * GROUP < PHASES) covering.push_back(j);
+
+    // a time zero that no pass tests
+    if (covering.size() == 0) return;
+
+    foreach (covering[c]) begin
+      int pass_base;
+      int offset;
+      bit seen;
+      bit on_anchor;
+      bit beside;
+      bit copy;
+      pass_base = (base + covering[c] * GROUP + ORBIT) % ORBIT;
+      offset = phase - covering[c] * GROUP;
+      seen = 0;
+      on_anchor = 0;
+      beside = 0;
+      copy = 0;
+      foreach (model.reports[i]) begin
+        if (model.reports[i].xing != pass_base) continue;
+        seen = 1;
+        for (int s = 0; s < SEGMENTS; s++) begin
+          bit [SEGMENT_BITS-1:0] slot;
+          int distance;
+          slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+          distance = int'(slot[17:12]) - anchor;
+          if (!slot[19] || int'(slot[11:8]) != offset || slot[18] != quality) continue;
+          if (distance == 0) copy = 1;
+          if (row >= 0 && int'(slot[7:0]) != row) continue;
+          if (distance == 0) on_anchor = 1;
+          if (distance == 1 || distance == -1) beside = 1;
+        end
       end
+
+      if (!seen)
+        tsf_bench_log::error($sformatf("%s: the model made no report of pass %0d", what, pass_base));
+      else if (present && c == 0 && !(on_anchor || beside))
+        tsf_bench_log::error($sformatf("%s: the model's pass %0d lacks anchor %0d phase %0d quality %0d%s", what,
+                                       pass_base, anchor, offset, quality, row >= 0 ? $sformatf(" row %0d", row) : ""));
+      else if ((!present || c > 0) && copy)
+        tsf_bench_log::error($sformatf("%s: the model's pass %0d holds anchor %0d phase %0d quality %0d", what,
+                                       pass_base, anchor, offset, quality));
     end
-    if (!seen) tsf_bench_log::error($sformatf("%s: the model made no report of pass %0d", what, base));
-    else if (found != present)
-      tsf_bench_log::error($sformatf("%s: the model's pass %0d %s anchor %0d phase %0d quality %0d", what, base,
-                                     present ? "lacks" : "holds", anchor, phase, quality));
   endfunction
 
   // the aligner's crossing in a coming cycle
@@ -363,18 +393,19 @@ class tsf_runs;
       for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (edge_base + i) % ORBIT);
       passes(2);
       drain();
-      for (int i = 0; i < 8; i++) model_holds(edge_base, edge_anchors[i], i, 1, 1, "track on the edge bins");
+      for (int i = 0; i < 8; i++) model_holds(edge_base, edge_anchors[i], i, 1, 1, "track on the edge bins", 5 + i % 4);
     end
 
-    model_holds(bases[0], 5, 3, 1, 1, "single track");
-    model_holds(bases[0], 40, 6, 0, 1, "three-layer track");
+    model_holds(bases[0], 5, 3, 1, 1, "single track", 0);
+    model_holds(bases[0], 40, 6, 0, 1, "three-layer track", 0);
     model_holds(bases[2], 8, 5, 0, 0, "worse neighbour");
-    model_holds(bases[2], 7, 5, 1, 1, "better neighbour");
-    model_holds(bases[2], 52, 5, 1, 1, "lower anchor of a tie");
+    model_holds(bases[2], 7, 5, 1, 1, "better neighbour", 0);
+    model_holds(bases[2], 52, 5, 1, 1, "lower anchor of a tie", 0);
     model_holds(bases[2], 53, 5, 1, 0, "higher anchor of a tie");
-    model_holds(bases[4], 6, 7, 1, 1, "four of four");
+    model_holds(bases[4], 6, 7, 1, 1, "four of four", 0);
     model_holds(bases[4], 33, 0, 0, 0, "three of four under THRESHOLD4");
-    for (int k = 0; k < SLICES; k++) model_holds(bases[5], late_anchors[k], 2 * k, 0, 1, "three layers beside a late hit");
+    for (int k = 0; k < SLICES; k++)
+      model_holds(bases[5], late_anchors[k], 2 * k, 0, 1, "three layers beside a late hit", 0);
   endtask
 
   // queue filler of stream k: late, beyond the map or written in turn, so that a hit lost, repeated or
@@ -496,9 +527,8 @@ class tsf_runs;
       for (int k = 0; k < SLICES; k++) stimulus.schedule(k, vif.cycle + 10 + c, filler(k, c + k));
     passes(2);
     drain();
-    if (PHASES == 8)
-      for (int i = 0; i < 6; i++)
-        model_holds(bases[0], 2 + 2 * i, i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26));
+    for (int i = 0; i < 6; i++)
+      model_holds(bases[0], 2 + 2 * i, i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26), 0);
   endtask
 
   // R3 and the mask write unit
