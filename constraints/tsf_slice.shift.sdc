@@ -37,9 +37,9 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 # Results to the top's capture registers at the port edge
 set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 500 $result_outputs
-# The capture registers are clocked behind their gate, up to 15 ps after the mean arrival, so
-# the results are held 25 ps past it.
-set_output_delay {*}$outside -min -25 $result_outputs
+# The capture registers are clocked behind their gate, up to 27 ps after the mean arrival, so
+# the results are held 40 ps past it.
+set_output_delay {*}$outside -min -40 $result_outputs
 
 # Write answer and pass shift to the spine
 set spine_outputs [get_ports {mask_wr_done res_shift}]

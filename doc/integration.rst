@@ -354,7 +354,7 @@ Re-splits
 Three budgets were moved once both levels' figures showed the slack.
 
 - Hits and strobe into the aligner, from 780 to 720 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure and the aligner gains 60 ps (12.1 ps of setup slack at SS in its routed database, run closure-1).
-- Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -25 ps. These registers are clocked behind the capture gates or late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The spare of 24 and 37 ps is split about evenly, so each partition holds these outputs 25 ps past the mean arrival and the top keeps 10 ps or more.
+- Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which leaves the top 13 ps over its worst figure so far. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly.
 - ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps.
 
 Scan ports
@@ -477,7 +477,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
    * - ``res_valid``, ``res_data``
      - out
      - ``clk``
-     - output 500 / -25
+     - output 500 / -40
      - to the top's capture registers in the strip at the slice's port edge, with ``res_valid`` as their load enable
    * - ``res_shift``
      - out
