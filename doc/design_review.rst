@@ -94,3 +94,20 @@ A second reading of the plan found five more cases, which the specification now 
      - moderate
      - Candidates are compared by absolute time zero, the pass's first crossing plus the phase, and a ghost lies at most one crossing away (specification, section Top, Capture and ghosts).
      - The PHASES = 6 and 9 testbench runs, outside sign-off, with tracks on both sides of each pass edge, against the reference model (``tb/run_phases.sh``).
+
+Closure
+-------
+
+.. list-table:: Findings of the closure runs
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The slice's ``res_valid`` was both the load enable of the top's capture registers at the slice's port edge and, through a four-input OR, the enable of the held-pass gate in the spine. The top's part of the pin reached 587 ps against its 500 ps budget.
+     - moderate
+     - Each slice sends a register copy, ``res_shift``, that takes the spine's load with the 630 ps budget, and ``res_valid`` loads only its own capture gate (specification, section Slice).
+     - All testbench runs, and the partition budget check on the routed top (run closure-2).

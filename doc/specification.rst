@@ -182,6 +182,10 @@ Every partition port is registered on the partition's side unless the table says
      - out
      - 1, ``RESULT_BITS``
      - the pass result; ``res_data`` holds until the next ``res_valid``
+   * - ``res_shift``
+     - out
+     - 1
+     - a register copy of ``res_valid`` for the top's pass logic in the spine
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, ``SLICE_CHAINS``, ``SLICE_CHAINS``
@@ -428,4 +432,6 @@ RTL freeze
 
 The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. The three changes just before the freeze had such reasons, all from the testbench. Hits presented in the first cycle after a core reset were lost uncounted (run ``test=core_reset``), a calibration write answered OKAY could be lost when a core reset began beside it (same run), and the pass after a realignment reported a base crossing that its history did not hold (run ``test=strobes`` from a random start).
 
-The routed layouts of the first full pass do not all carry these changes. The slice's RTL did not change, and the aligner's layout was built after the first two. The top's layout was synthesized before the top's part of the calibration change and before the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.
+One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine. Each slice now sends a register copy, ``res_shift``, for the spine, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
+
+The routed layouts of the first full pass did not all carry the changes before the freeze. The slice's RTL did not change, and the aligner's layout was built after the first two. The top's layout was synthesized before the top's part of the calibration change and before the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.
