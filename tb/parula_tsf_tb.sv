@@ -51,28 +51,38 @@ module parula_tsf_tb;
   tsf_axi_master axi;
   tsf_runs runs;
 
-  real period_ns;
+  // clk period that the bench is built for
+  parameter real PERIOD_NS = 0.959;
+
   longint max_cycles;
   string test;
 
   // clocks: axi_clk rises with every other clk rising edge, in the same time step
-  initial begin
-    period_ns = 0.959;
-    void'($value$plusargs("period_ns=%f", period_ns));
+  //
+  // The half periods are constants because the simulator's dataflow optimisation, with a delay read at
+  // run time, kept the AND of awvalid and wvalid at its time-0 value. +period_ns is checked instead.
+  initial begin : clocks
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns > PERIOD_NS + 1e-6 || period_ns < PERIOD_NS - 1e-6)) begin
+      $display("BENCH FAIL: +period_ns=%0.4f asks for a clk period that the bench is not built for (PERIOD_NS = %0.3f)",
+               period_ns, PERIOD_NS);
+      $error("no clock of %0.4f ns", period_ns);
+      $finish;
+    end
     bench_if.clk = 0;
     bench_if.axi_clk = 0;
     bench_if.cycle = 0;
     bench_if.axi_rise_next = 1;
     wait (runs != null);
     forever begin
-      #(period_ns / 2.0);
+      #(PERIOD_NS / 2.0);
       bench_if.clk = 1;
       bench_if.axi_clk = bench_if.axi_rise_next;
       bench_if.cycle++;
       tsf_bench_log::cycle = bench_if.cycle;
       model.step(bench_if.rst_n, bench_if.hit_valid, bench_if.hit_data, bench_if.xing_strobe, bench_if.xing_number);
       bench_if.axi_rise_next = !bench_if.axi_rise_next;
-      #(period_ns / 2.0);
+      #(PERIOD_NS / 2.0);
       bench_if.clk = 0;
       scoreboard.sample();
       source.tick();
