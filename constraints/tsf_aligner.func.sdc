@@ -27,7 +27,9 @@ set outside [at_mean_arrival clk]
 # Hits and strobe from the block's west pins, unregistered in the top
 set hit_inputs [get_ports {hit_valid[*] hit_data[*] xing_strobe xing_number[*]}]
 set_input_delay {*}$outside -max 720 $hit_inputs
-set_input_delay {*}$outside -min 0 $hit_inputs
+# The top's port buffers and the wire along the channel take at least 26 ps at FF, so the hits
+# change no earlier than 15 ps after the mean arrival.
+set_input_delay {*}$outside -min 15 $hit_inputs
 
 # Reset, calibration and counter selects from the spine
 set spine_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*]}]

@@ -81,13 +81,16 @@ for stage in "${stages[@]}"; do
   if [[ $stage == 9_final ]]; then
     timing_env=(CLOCK_TREE_BUILT=1 SPEF=build/parula_tsf/9_final.spef)
   fi
+  # The minimums bind at FF, where the top's part is shortest, so each mode is judged at both corners.
   for mode in func shift; do
-    log=$out/budgets_$mode.log
-    logs+=("$stage=$log")
-    missing $log build/parula_tsf/$stage.odb build/tsf_slice/views/tsf_slice_SS.lib build/tsf_aligner/views/tsf_aligner_SS.lib || \
-      run $log env LEVEL=parula_tsf BUILD_DIR=build/parula_tsf LIB_DIR=build/lib THREADS=$THREADS \
-        PARTITION_VIEWS="build/tsf_slice/views build/tsf_aligner/views" DATABASE=$stage MODE=$mode \
-        BUDGETS=$budget_dir/budgets.txt "${timing_env[@]}" $PNR flow/checks/budgets.tcl
+    for corner in SS FF; do
+      log=$out/budgets_$mode$([[ $corner == SS ]] || echo _$corner).log
+      logs+=("$stage=$log")
+      missing $log build/parula_tsf/$stage.odb build/tsf_slice/views/tsf_slice_$corner.lib build/tsf_aligner/views/tsf_aligner_$corner.lib || \
+        run $log env LEVEL=parula_tsf BUILD_DIR=build/parula_tsf LIB_DIR=build/lib THREADS=$THREADS CORNER=$corner \
+          PARTITION_VIEWS="build/tsf_slice/views build/tsf_aligner/views" DATABASE=$stage MODE=$mode \
+          BUDGETS=$budget_dir/budgets.txt "${timing_env[@]}" $PNR flow/checks/budgets.tcl
+    done
   done
 done
 

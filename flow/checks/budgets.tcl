@@ -77,7 +77,7 @@ foreach inst [lsort $partitions] {
   }
   foreach port [lsort [dict keys $groups]] {
     set pins [dict get $groups $port]
-    set label budget/$mode/$inst/$port
+    set label [expr {$corner eq "SS" ? "budget/$mode/$inst/$port" : "budget/$mode/$corner/$inst/$port"}]
     if {![dict exists $budgets $partition $port]} {
       verdict $label 0 "[llength $pins] pins with no budget in the integration notes"
       continue
