@@ -1,8 +1,9 @@
 # Parula-TSF hand-off: port timing of the block at one corner, either flat from its final netlists
 # and parasitics (SIDE flat) or from its timing model in a wrapper (SIDE model)
 # Both sides take the same plain constraints: every port at zero external delay from the ideal
-# edge of its clock, a BUFx4 at each input and 10 fF at each output. A port's figures then read
-# as the setup and hold it needs at the pin, or its clock-to-output, from the edge at the clock pin.
+# edge of its clock, 10 fF at each output, and at each input a BUFx4 (DRIVE cell) or a 20 ps
+# transition (DRIVE ideal). A port's figures then read as the setup and hold it needs at the pin,
+# or its clock-to-output, from the edge at the clock pin.
 
 set corner $::env(CORNER)
 set side $::env(SIDE)
@@ -66,7 +67,16 @@ set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty holds each port net as a lumped pin capacitance, where flat timing drives the net's
+# RC, so a driving cell sees a heavier load on the model side. The ideal transition leaves that
+# out and compares the model's tables alone.
+if {$::env(DRIVE) eq "cell"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} elseif {$::env(DRIVE) eq "ideal"} {
+  set_input_transition 20 [all_inputs]
+} else {
+  error "DRIVE must be cell or ideal"
+}
 set_load 10 [all_outputs]
 set core_ports [get_ports {hit_* xing_* rst_n seg_* scan_in* scan_out*}]
 set axi_ports [get_ports {s_axi_* axi_rst_n}]

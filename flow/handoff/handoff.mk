@@ -36,8 +36,9 @@ HANDOFF_VIEW_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HAND
 # ports of each edge for the comparison of the timing model with flat timing
 HANDOFF_COMPARE_PORTS := hit_valid[0] hit_data[0] hit_data[127] xing_strobe xing_number[11] \
   seg_valid seg_xing[0] seg_data[0] seg_data[159] \
-  s_axi_awvalid s_axi_wdata[31] s_axi_araddr[11] s_axi_rdata[0] s_axi_bvalid s_axi_arready
+  s_axi_awvalid s_axi_wvalid s_axi_arvalid s_axi_wdata[31] s_axi_araddr[11] s_axi_rdata[0] s_axi_bvalid s_axi_arready
 HANDOFF_COMPARE_CORNERS := SS FF
+HANDOFF_COMPARE_DRIVES := cell ideal
 
 # The views come first, and the target fails last if the Liberty strays from flat timing.
 handoff: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_WORK)/compare.pass
@@ -128,14 +129,18 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_WORK)/sdc.sig $(HANDOFF_WORK)/models.done
 
 # port timing of the Liberty against flat timing, at SS and FF
 $(HANDOFF_WORK)/compare.sig: $(HANDOFF_WORK)/lib.sig FORCE
-	$(call signature,$@,$< flow/handoff/compare.tcl flow/handoff/compare_table.py,$(HANDOFF_COMPARE_PORTS) $(HANDOFF_COMPARE_CORNERS))
+	$(call signature,$@,$< flow/handoff/compare.tcl flow/handoff/compare_table.py,$(HANDOFF_COMPARE_PORTS) $(HANDOFF_COMPARE_CORNERS) $(HANDOFF_COMPARE_DRIVES))
 $(HANDOFF_WORK)/compare.pass: $(HANDOFF_WORK)/compare.sig $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).v
 	@for corner in $(HANDOFF_COMPARE_CORNERS); do \
-	  for side in flat model; do \
-	    echo "port timing at $$corner, $$side"; \
-	    $(HANDOFF_MODEL_ENV) CORNER=$$corner SIDE=$$side MODEL=$(HANDOFF_DIR)/$(TOP)_$$corner.lib PORTS='$(HANDOFF_COMPARE_PORTS)' \
-	      OUT=$(HANDOFF_WORK)/compare_$${side}_$$corner.txt $(PNR) flow/handoff/compare.tcl > $(HANDOFF_WORK)/compare_$${side}_$$corner.log 2>&1 \
-	      || { tail -20 $(HANDOFF_WORK)/compare_$${side}_$$corner.log; exit 1; }; \
+	  for drive in $(HANDOFF_COMPARE_DRIVES); do \
+	    for side in flat model; do \
+	      run=$${side}_$${corner}_$$drive; \
+	      echo "port timing at $$corner, $$side, $$drive drive"; \
+	      $(HANDOFF_MODEL_ENV) CORNER=$$corner SIDE=$$side DRIVE=$$drive MODEL=$(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+	        PORTS='$(HANDOFF_COMPARE_PORTS)' OUT=$(HANDOFF_WORK)/compare_$$run.txt \
+	        $(PNR) flow/handoff/compare.tcl > $(HANDOFF_WORK)/compare_$$run.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/compare_$$run.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
 	@$(HANDOFF_PYTHON) flow/handoff/compare_table.py $(HANDOFF_WORK) $(HANDOFF_COMPARE_CORNERS) > $(HANDOFF_REPORTS)/compare.rpt
