@@ -23,22 +23,22 @@ load_ff = 10
 [[timing.port]]
 name = "hit_valid"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.780]
+input_ns = [0.015, 0.720]
 
 [[timing.port]]
 name = "hit_data"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.780]
+input_ns = [0.015, 0.720]
 
 [[timing.port]]
 name = "xing_strobe"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.780]
+input_ns = [0.015, 0.720]
 
 [[timing.port]]
 name = "xing_number"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.780]
+input_ns = [0.015, 0.720]
 
 [[timing.port]]
 name = "rst_n"
@@ -103,7 +103,7 @@ output_ns = [0.0, 0.530]
 [[timing.port]]
 name = "map_bits"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.470]
+output_ns = [-0.025, 0.470]
 
 [[timing.port]]
 name = "scan_in"

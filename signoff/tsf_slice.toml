@@ -68,12 +68,17 @@ input_ns = [0.0, 0.660]
 [[timing.port]]
 name = "res_valid"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.040, 0.500]
 
 [[timing.port]]
 name = "res_data"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.040, 0.500]
+
+[[timing.port]]
+name = "res_shift"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "mask_wr_done"
