@@ -53,24 +53,35 @@ updated in the NBA region and the variable is recomputed there.
 Reproduction
 ------------
 
-``tests/repro/dfg-valid-term/run.sh`` flattens the top with ``flatten.ys``, builds it with a small
-driver (``driver.sv``: the block's ports on an interface, one write through a virtual interface,
-the clock period from a plusarg) with the optimisation on and off, and runs both. It exits 1 while
-the fault is there. The last run, on the RTL of commit a68bd5c with 4 threads, took 4 minutes.
+``tests/repro/dfg-valid-term/run.sh`` flattens the top with ``flatten.ys`` and builds it with a small
+driver (``driver.sv``: the block's ports on an interface, one write through a virtual interface)
+three times: with the optimisation on and the clock period read from a plusarg, the same with
+``-fno-dfg``, and with the optimisation on and the constant clock that the testbench now has
+(``CONSTANT_CLOCK``: half periods of a 0.959 ns parameter, the plusarg only checked). It exits 1
+while any of the three loses the write, which the first one does as long as the simulator has the
+fault. The last run, on the RTL of commit 23f713c with one thread, took 12 minutes.
 
 .. code-block:: text
 
-   THREADS=4 tests/repro/dfg-valid-term/run.sh
+   THREADS=1 REPRO_DIR=build/h7-repro tests/repro/dfg-valid-term/run.sh
 
    valid terms of the flattened top:
    35816:  assign _03653_ = _24440_ & s_axi_awvalid;
    36023:  assign _24434_ = _03653_ & s_axi_wvalid;
    38109:  assign _04931_ = _04644_ & s_axi_awvalid;
    38443:  assign _05057_ = _04931_ & s_axi_wvalid;
-   dataflow on: __VdfgRegularize_he50b618e_0_0 = awvalid & wvalid, set only in Vaxi_driver___024root___stl_sequent__TOP__10
-   dataflow on: write not accepted in 100 cycles
-   dataflow off: no shared term of the two valid inputs
-   dataflow off: write accepted after 1 cycles
+   on: __VdfgRegularize_he50b618e_0_0 = awvalid & wvalid, set in Vaxi_driver___024root___stl_sequent__TOP__10
+   on: write not accepted in 100 cycles
+   off: no shared term of the two valid inputs
+   off: write accepted after 1 cycles
+   constant: __VdfgRegularize_he50b618e_0_0 = awvalid & wvalid, set in Vaxi_driver___024root___eval_nba
+             Vaxi_driver___024root___nba_comb__TOP__15 Vaxi_driver___024root___stl_sequent__TOP__10
+   constant: write accepted after 1 cycles
+
+With the constant clock the optimiser still makes the shared term, but it is also recomputed in the
+NBA region, so the write is accepted in its first cycle. The testbench's clock was changed to the
+same form in commit 346f6ff, and with it the mutant check's own build passes all twelve unmutated
+runs (run top-mutants-1).
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +89,23 @@ the fault is there. The last run, on the RTL of commit a68bd5c with 4 threads, t
    * - build
      - shared valid term
      - first write
-   * - testbench, mutant build as the check runs it
+   * - testbench, mutant build as the check runs it, run-time clock
      - written at time 0 only
      - never accepted, all 12 runs fail
    * - testbench, same command with ``-fno-dfg``
      - none
      - workload and registers runs pass
-   * - reproduction, optimisation on
+   * - testbench, mutant build, constant clock
+     - written at time 0 and in the NBA region
+     - all 12 runs pass
+   * - reproduction, optimisation on, run-time clock
      - written at time 0 only
      - not accepted in 100 cycles
    * - reproduction, optimisation off
      - none
+     - accepted after 1 cycle
+   * - reproduction, optimisation on, constant clock
+     - written at time 0 and in the NBA region
      - accepted after 1 cycle
 
 The reproduction is not smaller than the whole flattened top. The bridge module alone, read by
@@ -100,8 +117,9 @@ Yosys 0.69.
 Not done
 --------
 
-No mutant was drawn or judged, because the check stops at the unmutated runs, so this run gives no
-count of killed or surviving mutants for the top. The pending row stays. No RTL form of the bridge
+In the run of this record no mutant was drawn or judged, because the check stopped at the unmutated
+runs. The constant clock now lets the check start (run top-mutants-1). The fault itself is still in
+the simulator, and a bench of this block whose clock delay is read at run time would meet it again. No RTL form of the bridge
 that avoids the shared term was tried. Every equivalent form still ANDs both valid inputs in both
 places, and we expect the optimisation to pair them in the same way, but that was not checked.
 The other ten runs of the ``-fno-dfg`` build were not run.

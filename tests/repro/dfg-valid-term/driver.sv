@@ -95,8 +95,29 @@ module axi_driver;
     .s_axi_rdata(bench.s_axi_rdata), .s_axi_rresp(bench.s_axi_rresp),
     .scan_en(bench.scan_en), .scan_in(bench.scan_in), .scan_out(bench.scan_out));
 
-  // The period is read at run time. With a constant delay the simulator schedules the logic
-  // differently and the fault does not show.
+  // The period is read at run time, as the testbench's clock did. CONSTANT_CLOCK builds the clock
+  // that the testbench has now, whose half periods are constants and which only checks the plusarg.
+`ifdef CONSTANT_CLOCK
+  parameter real PERIOD_NS = 0.959;
+
+  initial begin
+    period_ns = PERIOD_NS;
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns > PERIOD_NS + 1e-6 || period_ns < PERIOD_NS - 1e-6)) begin
+      $display("clock period %0.4f ns not built", period_ns);
+      $finish;
+    end
+    bench.clk = 0;
+    bench.axi_clk = 0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      bench.clk = 1;
+      bench.axi_clk = !bench.axi_clk;
+      #(PERIOD_NS / 2.0);
+      bench.clk = 0;
+      ->bench.driven;
+    end
+  end
+`else
   initial begin
     period_ns = 0.959;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -111,6 +132,7 @@ module axi_driver;
       ->bench.driven;
     end
   end
+`endif
 
   initial begin
     int waited;

@@ -19,4 +19,3 @@ bwmuxmap
 # optimiser pairs the operands of an AND.
 rename -hide w:* i:* o:* %u %d
 rename -hide c:*
-write_verilog -noattr build/repro/dfg-valid-term/flat.v
