@@ -21,7 +21,7 @@ class tsf_runs;
     source = tracks;
     scoreboard = board;
     workload_passes = 24;
-    units_passes = 32;
+    units_passes = SLICES * 2 * PHASES;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -1076,23 +1076,69 @@ class tsf_runs;
     return mask;
   endfunction
 
-  // every compare unit sees two families of rows, each a row of three layers and two equal rows of four
-  // (winners 2 and 5), a pattern that matches two layers below the count and four beyond it, and a
-  // three-layer candidate one phase earlier
+  // the model's report of the pass at base holds this segment on the anchor, from this row
+  function bit model_reports(int base, int anchor, int phase, bit quality, int row);
+    foreach (model.reports[i]) begin
+      if (model.reports[i].xing != base) continue;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        bit [SEGMENT_BITS-1:0] slot;
+        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+        if (slot[19] && slot[18] == quality && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase &&
+            int'(slot[7:0]) == row)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A track of the single-bin pattern meets the mask's bin of a layer only from the window's own anchor
+  // or a neighbour, which the two wires of the layer decide. Two layers met from one anchor at one time
+  // zero, or at time zeros seven crossings apart as the units run places them in consecutive passes, would let
+  // tracks of the pattern on neighbouring anchors add up to three or four layers of the mask.
+  function bit aligns(bit [MASK_BITS-1:0] pattern, bit [MASK_BITS-1:0] mask);
+    int shift[LAYERS];
+    int side[LAYERS];
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int b = 0; b < 32; b++) begin
+        if (pattern[32 * layer + b]) begin
+          shift[layer] += b % 16;
+          side[layer] -= b / 16;
+        end
+        if (mask[32 * layer + b]) begin
+          shift[layer] -= b % 16;
+          side[layer] += b / 16;
+        end
+      end
+    for (int i = 0; i < LAYERS; i++)
+      for (int j = i + 1; j < LAYERS; j++)
+        if (side[i] == side[j] && (shift[i] - shift[j]) inside {-GROUP + 1, 0, GROUP - 1}) return 1;
+    return 0;
+  endfunction
+
+  // Two families of rows, each a row of three layers and two equal rows of four (rows 1 to 3 and 4 to 6),
+  // a pattern that matches two layers below the count and four beyond it. Each unit of every slice is
+  // visited once, but for one phase of each slice and anchor parity. With the anchor at 16 slice + parity
+  // + 2k, where k and the phase add up to an even number the track has four layers (winners 2 and 5)
+  // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
+  // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
   task automatic units();
     bit [MASK_BITS-1:0] family[2];
     bit [MASK_BITS-1:0] other;
     bit [MASK_BITS-1:0] two;
     bit [LAYERS-1:0] wires;
     int anchors[$];
+    int intended[$][5];
+    int reported;
     power_up(2900);
 
     family[0] = mixed_mask('0);
     family[1] = mixed_mask(family[0]);
     for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |family[0][32 * layer + 16 +: 16];
-    other = '0;
-    for (int layer = 0; layer < LAYERS; layer++)
-      other[32 * layer + 16 * (1 - wires[layer]) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
+    do begin
+      other = '0;
+      for (int layer = 0; layer < LAYERS; layer++)
+        other[32 * layer + 16 * (1 - wires[layer]) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
+    end while (aligns(other, family[0]) || aligns(other, family[1]));
     two = other & {64'b0, {2{32'hffff_ffff}}};
     for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
     write_offsets(anchors);
@@ -1102,22 +1148,30 @@ class tsf_runs;
     read_offsets(1);
 
     // seven units of one slice a pass, so that one slot stays free for a wrong candidate
-    for (int j = 0; j < SLICES * 2 * PHASES && j < units_passes; j++) begin
+    for (int j = 0; j < units_passes; j++) begin
+      int rotation;
       int parity;
       int slice;
+      int skipped;
       int base;
+      rotation = j % PHASES;
       parity = (j / PHASES) % 2;
-      slice = j / (2 * PHASES);
+      slice = (j / (2 * PHASES)) % SLICES;
+      skipped = (2 * slice + parity) % PHASES;
       base = next_base(3);
       for (int s = 0; s < SLICES; s++)
         for (int k = 0; k < 8; k++) begin
           int phase;
           int anchor;
-          phase = (k + PHASES - j % PHASES) % PHASES;
+          phase = (k + PHASES - rotation) % PHASES;
           anchor = SLICE_CELLS * s + parity + 2 * k;
-          if (s == slice && k != j % 8) begin
+          if (s == slice && phase != skipped && (k + phase) % 2 == 0) begin
             source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
             if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
+            intended.push_back('{base, anchor, phase, 1, 3 * (k % 2) + 2});
+          end else if (s == slice && phase != skipped) begin
+            source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, (k % 2) ? 0 : 3, 0, 1);
+            intended.push_back('{base, anchor, phase, 0, 3 * (k % 2) + 1});
           end else begin
             source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
           end
@@ -1127,6 +1181,14 @@ class tsf_runs;
     end
 
     drain();
+
+    // The model decides what each pass reports. At the superlayer's edges a family wire can lie outside
+    // it, and for some seeds a neighbour's track adds the missing layer of a three-layer one, so a case
+    // that the model reports otherwise is only counted.
+    reported = 0;
+    foreach (intended[i])
+      reported += model_reports(intended[i][0], intended[i][1], intended[i][2], intended[i][3], intended[i][4]);
+    $display("units: %0d of %0d unit cases reported as intended", reported, intended.size());
   endtask
 
   // saturating counters: hits beyond the map on every stream in every cycle, so that DROP_BEYOND
