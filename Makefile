@@ -250,6 +250,8 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
 SIGNOFF_CHECKS ?= checks checks-all flat-timing
 PART_THREADS ?= 7
+# more options of every whole run, such as --record or --release
+SIGNOFF_ARGS ?=
 TOP_THREADS ?= 14
 SIGNOFF_TIMES := $(BUILD)/signoff-times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
@@ -267,7 +269,7 @@ signoff: | libs
 	$(call stamp,start partitions sign-off); \
 	for level in $(LEVELS); do \
 	  ( echo "sign-off of $$level"; \
-	    flock -s $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(PART_THREADS) signoff/$$level.toml --out $(BUILD)/signoff-$$level \
+	    flock -s $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(PART_THREADS) signoff/$$level.toml --out $(BUILD)/signoff-$$level $(SIGNOFF_ARGS) \
 	      > $(BUILD)/signoff-$$level.log 2>&1; code=$$?; tail -3 $(BUILD)/signoff-$$level.log; \
 	    $(call stamp,end sign-off of $$level); exit $$code ) & \
 	done; \
