@@ -101,7 +101,7 @@ if {$side eq "flat"} {
 proc port_slack {port side_of_path delay_type} {
   set option [expr {$side_of_path eq "from" ? "-from" : "-to"}]
   set paths [find_timing_paths $option [get_ports $port] -path_delay $delay_type -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  if {![llength $paths]} { error "no $delay_type path $side_of_path $port" }
+  if {![llength $paths]} { return "" }
   set worst ""
   foreach path $paths {
     set slack [get_property $path slack]
@@ -110,21 +110,37 @@ proc port_slack {port side_of_path delay_type} {
   return $worst
 }
 
+# every port but the clocks, and the scan ports, whose arcs come from the shift mode
+if {$::env(PORTS) eq "all"} {
+  set ports [lmap port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk axi_clk} || [string match scan_* $name]} continue
+    set name
+  }]
+} else {
+  set ports $::env(PORTS)
+}
+
+# A figure without a path reads none, and the table asks both sides to agree on it.
 set channel [open $::env(OUT) w]
-foreach port $::env(PORTS) {
+foreach port $ports {
   set clock [expr {[string match s_axi_* $port] || $port eq "axi_rst_n" ? "axi_clk" : "clk"}]
   set period [get_property [get_clocks $clock] period]
   if {[get_property [get_ports $port] direction] eq "input"} {
     # setup and hold needed at the pin, uncertainty included
-    set first [expr {$period - [port_slack $port from max]}]
-    set second [expr {-[port_slack $port from min]}]
+    set late [port_slack $port from max]
+    set early [port_slack $port from min]
+    set first [expr {$late eq "" ? "none" : [format %.1f [expr {$period - $late}]]}]
+    set second [expr {$early eq "" ? "none" : [format %.1f [expr {-$early}]]}]
     set kind "setup hold"
   } else {
     # latest and earliest clock-to-output at the pin
-    set first [expr {$period - 30 - [port_slack $port to max]}]
-    set second [expr {[port_slack $port to min] + 8}]
+    set late [port_slack $port to max]
+    set early [port_slack $port to min]
+    set first [expr {$late eq "" ? "none" : [format %.1f [expr {$period - 30 - $late}]]}]
+    set second [expr {$early eq "" ? "none" : [format %.1f [expr {$early + 8}]]}]
     set kind "late early"
   }
-  puts $channel [format "%s %s %s %.1f %.1f" $port $clock [join $kind /] $first $second]
+  puts $channel [format "%s %s %s %s %s" $port $clock [join $kind /] $first $second]
 }
 close $channel

@@ -8,6 +8,11 @@ drives = ("cell", "ideal")
 limit = 5.0
 # A Liberty figure above flat timing is on the safe side for these, below it for the others.
 safe_above = {"setup", "hold", "late"}
+edges = (("west", ("hit_", "xing_")), ("east", ("seg_",)), ("south", ("s_axi_", "axi_rst_n")), ("north", ("rst_n",)))
+
+
+def edge_of(port):
+    return next(name for name, prefixes in edges if port.startswith(prefixes))
 
 
 def read(side, corner, drive):
@@ -20,15 +25,24 @@ def read(side, corner, drive):
 
 
 rows = []
+pathless = set()
+failures = []
 worst = {drive: 0.0 for drive in drives}
 for corner in corners:
     runs = {(side, drive): read(side, corner, drive) for side in ("flat", "model") for drive in drives}
-    ports = set(runs["flat", "cell"])
-    if any(set(run) != ports for run in runs.values()):
+    ports = list(runs["flat", "cell"])
+    if any(set(run) != set(ports) for run in runs.values()):
         sys.exit(f"the runs at {corner} compare different ports")
-    for port, (clock, kinds, *_) in runs["flat", "cell"].items():
+    for port in ports:
+        clock, kinds = runs["flat", "cell"][port][:2]
         for index, kind in enumerate(kinds.split("/")):
-            figures = {key: float(run[port][2 + index]) for key, run in runs.items()}
+            texts = {key: run[port][2 + index] for key, run in runs.items()}
+            if "none" in texts.values():
+                if set(texts.values()) != {"none"}:
+                    failures.append(f"{corner} {port} {kind}: a path on one side only {texts}")
+                pathless.add(port)
+                continue
+            figures = {key: float(text) for key, text in texts.items()}
             difference = {drive: figures["model", drive] - figures["flat", drive] for drive in drives}
             for drive in drives:
                 worst[drive] = max(worst[drive], abs(difference[drive]))
@@ -42,7 +56,23 @@ print(f"{'corner':6} {'port':18} {'clock':8} {'figure':7} {'flat ps':>9} {'Liber
 for corner, port, clock, kind, flat, model, difference, side, ideal, net in rows:
     print(f"{corner:6} {port:18} {clock:8} {kind:7} {flat:9.1f} {model:10.1f} {difference:+10.1f} "
           f"{side:6} {ideal:+8.1f} {net:+8.1f}")
+
+print("\nLargest difference of each edge and figure, with a BUFx4 (port), and at a 20 ps transition")
+for corner in corners:
+    for edge, _ in edges:
+        for kind in ("setup", "hold", "late", "early"):
+            chosen = [row for row in rows if row[0] == corner and row[3] == kind and edge_of(row[1]) == edge]
+            if not chosen:
+                continue
+            cell = max(chosen, key=lambda row: abs(row[6]))
+            ideal = max(chosen, key=lambda row: abs(row[8]))
+            print(f"{corner:6} {edge:6} {kind:6} {len(chosen):4} ports  {cell[6]:+6.1f} {cell[7]:6} ({cell[1]})"
+                  f"  {ideal[8]:+6.1f} ({ideal[1]})")
+
+for failure in failures:
+    print(f"FAIL {failure}")
 largest = max(worst.values())
-verdict = "PASS" if largest <= limit else "FAIL"
+verdict = "PASS" if largest <= limit and not failures else "FAIL"
 print(f"{verdict} compare: largest difference {worst['cell']:.1f} ps with a BUFx4 and {worst['ideal']:.1f} ps "
-      f"at a 20 ps transition, over {len(rows)} figures each, limit {limit:.1f} ps")
+      f"at a 20 ps transition, over {len(rows)} figures each, limit {limit:.1f} ps; "
+      f"no path on either side at {', '.join(sorted(pathless)) or 'no port'}")

@@ -33,10 +33,8 @@ HANDOFF_SPEFS := $(HANDOFF_DIR)/$(TOP).spef $(foreach level,$(HANDOFF_PARTITIONS
 HANDOFF_VIEW_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-# ports of each edge for the comparison of the timing model with flat timing
-HANDOFF_COMPARE_PORTS := hit_valid[0] hit_data[0] hit_data[127] xing_strobe xing_number[11] \
-  seg_valid seg_xing[0] seg_data[0] seg_data[159] \
-  s_axi_awvalid s_axi_wvalid s_axi_arvalid s_axi_wdata[31] s_axi_araddr[11] s_axi_rdata[0] s_axi_bvalid s_axi_arready
+# The timing model is compared with flat timing at every port but the clocks and the scan ports.
+HANDOFF_COMPARE_PORTS := all
 HANDOFF_COMPARE_CORNERS := SS FF
 HANDOFF_COMPARE_DRIVES := cell ideal
 
