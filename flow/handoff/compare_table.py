@@ -40,7 +40,8 @@ for corner in corners:
             if "none" in texts.values():
                 if set(texts.values()) != {"none"}:
                     failures.append(f"{corner} {port} {kind}: a path on one side only {texts}")
-                pathless.add(port)
+                else:
+                    pathless.add(port)
                 continue
             figures = {key: float(text) for key, text in texts.items()}
             difference = {drive: figures["model", drive] - figures["flat", drive] for drive in drives}
