@@ -69,6 +69,45 @@ The west order is that of the aligner's hit pins on its own west edge, so the 14
    * - 14 to 173
      - ``seg_data[0]`` to ``seg_data[159]``, slot 0 first and slot 7 last
 
+Clocks
+------
+
+``clk`` is the core clock of 959 ps (1.042 GHz) and ``axi_clk`` the AXI4-Lite clock at half that rate. The two domains exchange data through toggles and holding registers that are timed in one ``clk`` period, with no synchronizers, so the clocks must be synchronous. The chip must derive ``axi_clk`` from the source of ``clk`` by a divider by two, so that every rising edge of ``axi_clk`` comes with a rising edge of ``clk``. Which of the two ``clk`` edges of a period it pairs with is free, because the handshake works whichever ``clk`` edge falls inside an ``axi_clk`` cycle. The block's constraints declare ``axi_clk`` at its own pin as ``clk`` divided by two, with no delay between the two pins, and the AXI ports are timed on ``axi_clk`` at the pin.
+
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 5.7 ps after ``clk`` at SS and 4.9 ps at FF in the final extraction of closure-2. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the hand-off netlist and parasitics with the hand-off SDC (closure-2, ``func`` at SS and FF and ``shift`` at FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_clk`` edge at its pin against the ``clk`` edge
+     - limited by
+     - slack at closure-2
+   * - at most 5 ps later
+     - hold from a ``clk`` register into the scan input of ``u_axi.request_data[3]``, timed in both modes (19.3 ps on functional inputs alone)
+     - 5.2 ps at FF, 23.2 ps at SS
+   * - at most 53 ps earlier
+     - hold from an ``axi_clk`` register into ``u_registers.g_mask_word[2].word[27]``
+     - 53.7 ps at FF, 119.2 ps at SS
+
+Setup leaves far more room on both sides (483.7 ps from ``clk`` into ``axi_clk`` and 66.6 ps the other way, at SS). In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` within the budgets of the section Edges. Each reset is registered once in the top, and the core reset is registered again at each partition's port edge. Each domain can be reset alone, with the outcome below (interface, sections Register map and Requests that meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted alone
+   * - ``rst_n``, core
+     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented during the reset are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. The AXI domain keeps running.
+   * - ``axi_rst_n``, bus
+     - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core and all its registers keep their state and go on. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended.
+
+In both cases the first transfer presented in the cycle after the reset ends is served normally.
+
 M7 reservation
 --------------
 
@@ -78,6 +117,41 @@ Power feed
 ----------
 
 The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, which gives 32 bumps of each rail over 400 x 200 um. Each bump lands on the M9 straps through a 16 um pad. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
+
+Scan test
+---------
+
+The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's north pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
+
+.. list-table:: Chains of closure-2 (scan flops counted in the hand-off netlist, lengths from each level's stitching report)
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - flops per chain
+     - block pins
+   * - top
+     - 3,451
+     - 9
+     - 383 to 384
+     - ``scan_in[8:0]``
+   * - ``u_aligner``
+     - 4,684
+     - 12
+     - 390 to 391
+     - ``scan_in[20:9]``
+   * - ``u_slice0`` to ``u_slice3``
+     - 6,475 each
+     - 17 each
+     - 380 to 381
+     - ``scan_in[37:21]``, ``[54:38]``, ``[71:55]`` and ``[88:72]``
+
+SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity (at closure-2, 69 of the 89 chains are odd).
+
+``scan_en`` is high in shift. Every scan flop then takes its scan input, and every clock gate passes its clock, because the gates' test enable is ``scan_en``, so the gated registers shift too. In ``func`` it must be held low, and the functional constraints hold it low by case analysis. Both clocks run at 10 ns in shift, as the section Clocks describes, and the scan ports are timed at 2,000 ps in and out against them. The timing model gives ``scan_en``, ``scan_in`` and ``scan_out`` their arcs of the shift mode (section Timing model).
+
+``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. The whole block's run (``build/h8-scan/parula_tsf/result.txt``) passed all 89 chains in 974 shifts, the longest 391 flops. It ran on closure-2's top and slice netlists with the aligner of the build that replaced closure-2's while the run was set up, which has the same 12 chains of 390 and 391 flops. The partition levels' own runs were not repeated. No test patterns are part of the hand-off.
 
 Views
 -----
@@ -109,6 +183,8 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
+On closure-2, ``make handoff THREADS=4`` made every view in 5.7 minutes, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 27,760 drawn M7 shapes. The netlist links 137,433 cells and the 8 memories from Liberty alone. Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The target then failed on its last step, the comparison with flat timing (section Block timing views against flat timing).
+
 Timing model
 ~~~~~~~~~~~~
 
@@ -116,141 +192,112 @@ Each corner's model is written flat. The hand-off netlist is linked, the top's p
 
 In ``func`` the scan enable is held low by case analysis, so the functional model has no arc at ``scan_en``. We also write a model in ``shift``, where the enable's case is lifted so that it gets setup and hold against both clocks and the clock gates pass their edges. Each corner's Liberty is the functional model with the groups of ``scan_en``, ``scan_in`` and ``scan_out`` taken from the shift model. We merge rather than hand over a second view because a port's arcs do not depend on the clock period, and the scan data ports came out the same in both modes. The chip then times both modes with one cell and sets the mode by its own case analysis on ``scan_en``. The merge stops unless every input but the clocks has setup and hold arcs and every output has a clock-to-output arc, all against ``clk`` or ``axi_clk``. The exceptions are ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are never read, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low (interface, sections Register map and AXI4-Lite behaviour).
 
-The model's setup and hold checks contain the block's own 5% on-chip variation. Its delay arcs (clock to output) contain none, so the chip's timing must derate the block's cell on delays like any other cell (``set_timing_derate -cell_delay``) and must set no check derate on it. The comparison below is made that way.
+The model's setup and hold checks contain the block's own 5% on-chip variation, because they are differences of clock and data delays inside the block. Its delay arcs (clock to output) contain none. The chip's timing must therefore derate the block's cell on delays by exactly the block's figures, 1.05 late and 0.95 early (``set_timing_derate -cell_delay`` on the cell), even where it uses others for its own cells, and must set no check derate on it. The comparison below is made that way.
 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the run below the ``clk`` reference was 0.2 ps from the mean at every corner (348.2 ps at SS, 263.6 ps at TT and 216.9 ps at FF) and the ``axi_clk`` reference was within 0.1 ps (347.2, 247.7 and 189.9 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
+Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the closure-2 hand-off the ``clk`` reference was ``u_slice3/u_history.history[1546]``, at most 0.2 ps from the mean at every corner (336.9 ps at SS, 254.6 ps at TT and 208.9 ps at FF), and the ``axi_clk`` reference was ``u_axi.request_data[27]``, within 0.1 ps (386.8, 275.4 and 210.5 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
 
 Block timing views against flat timing
 --------------------------------------
 
-The Liberty is checked against flat timing on five ports of the west edge, four of the east edge and six of the south edge, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, a BUFx4 at every input, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. The check passes when the two sides agree within 5 ps at every figure.
+The Liberty is checked against flat timing at every port but the clocks and the scan ports, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. Every port is timed twice, once with a BUFx4 at every input, clocks included, as the section Edges assumes, and once with an ideal 20 ps transition there instead. The check passes when the two sides agree within 5 ps at every figure with either drive, and when both find no path at the same figures (the six ports without arcs).
 
-.. list-table:: Port timing in ps, flat and from the Liberty
+The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
+
+.. list-table:: Closure-2, Liberty less flat timing (ps)
    :header-rows: 1
 
-   * - port
+   * - edge
      - figure
-     - SS flat
-     - SS Liberty
-     - FF flat
-     - FF Liberty
-   * - ``hit_valid[0]``
+     - ports
+     - SS, BUFx4
+     - SS, 20 ps
+     - FF, BUFx4
+     - FF, 20 ps
+   * - west
      - setup
-     - 0.3
-     - 6.2
-     - -20.5
-     - -16.4
-   * - ``hit_valid[0]``
+     - 145
+     - +5.7 (``hit_data[57]``)
+     - -2.0 (``xing_strobe``)
+     - +4.0 (``hit_data[57]``)
+     - -2.0
+   * - west
      - hold
-     - 139.7
-     - 134.5
-     - 118.3
-     - 114.7
-   * - ``hit_data[127]``
+     - 145
+     - -4.2 (``hit_data[57]``)
+     - -0.1
+     - -2.8 (``hit_data[57]``)
+     - +0.1
+   * - east
+     - late
+     - 173
+     - +4.1 (``seg_xing[11]``)
+     - -0.5
+     - +3.0
+     - +0.2
+   * - east
+     - early
+     - 173
+     - +2.6 (``seg_data[111]``)
+     - -1.0
+     - +2.2
+     - -0.5
+   * - south
      - setup
+     - 62
+     - +6.5 (``s_axi_awvalid``)
+     - +6.7 (``s_axi_awvalid``)
+     - +0.5
+     - +0.4
+   * - south
+     - hold
+     - 62
+     - -0.3
+     - +0.1
      - -0.2
-     - 5.7
-     - -15.6
-     - -11.1
-   * - ``hit_data[127]``
-     - hold
-     - 139.6
-     - 135.1
-     - 112.3
-     - 108.4
-   * - ``xing_number[11]``
+     - +0.1
+   * - south
+     - late
+     - 39
+     - +0.6
+     - +0.4
+     - +0.3
+     - +0.3
+   * - south
+     - early
+     - 39
+     - -0.4
+     - -0.6
+     - -0.2
+     - -0.1
+   * - north (``rst_n``)
      - setup
-     - -19.3
-     - -12.9
-     - -25.9
-     - -21.3
-   * - ``xing_number[11]``
+     - 1
+     - -1.0
+     - -1.3
+     - -1.0
+     - -1.2
+   * - north (``rst_n``)
      - hold
-     - 155.2
-     - 149.6
-     - 121.9
-     - 117.8
-   * - ``seg_valid``
-     - late
-     - 612.2
-     - 612.5
-     - 326.3
-     - 326.5
-   * - ``seg_valid``
-     - early
-     - 517.3
-     - 516.9
-     - 281.5
-     - 281.5
-   * - ``seg_data[159]``
-     - late
-     - 613.4
-     - 613.8
-     - 330.2
-     - 330.4
-   * - ``seg_data[159]``
-     - early
-     - 518.6
-     - 518.4
-     - 285.0
-     - 284.9
-   * - ``s_axi_wdata[31]``
-     - setup
-     - -144.7
-     - -144.8
-     - -76.0
-     - -76.1
-   * - ``s_axi_wdata[31]``
-     - hold
-     - 290.7
-     - 291.0
-     - 170.1
-     - 170.3
-   * - ``s_axi_araddr[11]``
-     - setup
-     - -139.3
-     - -138.6
-     - -71.2
-     - -71.1
-   * - ``s_axi_araddr[11]``
-     - hold
-     - 291.4
-     - 291.6
-     - 168.7
-     - 168.8
-   * - ``s_axi_rdata[0]``
-     - late
-     - 618.3
-     - 618.7
-     - 312.7
-     - 313.1
-   * - ``s_axi_rdata[0]``
-     - early
-     - 522.7
-     - 522.6
-     - 272.3
-     - 272.2
-   * - ``s_axi_bvalid``
-     - late
-     - 704.2
-     - 705.0
-     - 356.2
-     - 356.4
-   * - ``s_axi_bvalid``
-     - early
-     - 580.1
-     - 579.7
-     - 299.3
-     - 299.2
+     - 1
+     - +1.6
+     - 0.0
+     - +1.5
+     - 0.0
 
-The clock-to-output arcs and the AXI inputs agree within 1 ps. At the west inputs the Liberty asks 3.6 to 6.4 ps more setup than flat timing, which is safe, and 3.2 to 5.6 ps less hold, which is not. These inputs run through a port buffer and about 155 um of wire to the aligner's hold buffers, while the AXI inputs that agree meet their registers close to the pins. The cause was not found. Until it is, chip timing should keep 6 ps of hold margin at the west inputs, and the check fails (largest difference 6.4 ps at ``xing_number[11]``, setup at SS).
+The check fails on closure-2, at the setup of ``s_axi_awvalid`` (6.5 ps with the BUFx4 and 6.7 ps at 20 ps) and of ``hit_data[57]`` (5.7 ps with the BUFx4), both at SS and both on the safe side. Every difference over 2 ps comes from one of two causes, and neither lies in how the model is written or compared.
 
-The hand-off's netlist and parasitics also passed the project's flat timing script in both modes at SS and FF (``make handoff-flat``, ``build/h3-standin/reports/flat``), with a setup WNS of 17.9 ps at SS in ``func`` and a hold WNS of 9.5 ps at SS and 6.8 ps at FF. With the hand-off SDC in place of the block's own ``func`` constraints the same script gave the same figures at SS and differed by at most 1.5 ps at FF (``build/h3-flat-sdc``), so the reference registers stand in for the mean arrival.
+The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance. The west inputs carry 11 to 22 fF of wire to their port buffers (``hit_valid[0]``: 14.0 fF and 14.7 ps of wire at SS), and ``clk`` carries 10 fF to the root of its tree (7.9 ps). A BUFx4 is slower into the lumped load than into the wire, by 6.0 ps at ``hit_valid[0]`` (24.5 against 18.5 ps, late at SS) and by 2.2 to 2.8 ps at ``clk``. The Liberty therefore sees the west data and every ``clk`` edge arrive late. At the west inputs the two partly cancel, which leaves the Liberty asking up to 5.7 ps more setup and up to 4.2 ps less hold than flat timing. At the east outputs only the clock counts, so the earliest clock-to-output is up to 2.6 ps later than in flat timing, which is the unsafe side for the hold of the chip's receivers. The AXI pins have short nets (at most 4 fF). At the 20 ps transition this part is gone, and the Liberty's own tables agree with flat timing within 2.0 ps at every port but the AXI valid inputs. The hand-off of the earlier stand-in had a ``clk`` net of 2.5 fF, so nothing offset its west data pins, which differed by 3.6 to 6.4 ps in setup and 3.2 to 5.6 ps in hold at the five ports compared then (``build/h3-standin``). At a 20 ps transition the same stand-in agreed within 1.1 ps (``build/h8-probe``). A chip timer that reads the Liberty sees the same lumped loads. With the layout of closure-2 and a BUFx4 driver it must therefore keep 5 ps of hold margin at the west inputs and 3 ps at the receivers of the east outputs, or time those edges flat with the hand-off netlist and parasitics. Port buffers placed at the pins would remove this part.
 
-The figures are from ``build/h3-standin/reports/compare.rpt``. That hand-off was made from a stand-in, because the top's routed database of 18:01, which its sign-off run checked, predates the rule that keeps the partitions' netlists and parasitics beside their views, and those files had been overwritten since. The run took the top's database with the partitions' final netlists and parasitics of 20:42, a later build whose slice has one more output (``res_shift``) that the top leaves unconnected, and the parasitics of that one net were left out. These figures must be made again with ``make handoff`` once the top is rebuilt on its current partitions.
+The second is in the model writer. ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` each reach the request registers along two branches that meet again in one gate (for ``s_axi_awvalid`` the AO332 ``_11821_``, on inputs A3 and C2), and the timer delays such a gate for inputs that switch together. Flat timing adds that delay for the port edge that makes the two inputs switch against each other, 8.2 ps for a falling ``s_axi_awvalid`` and 0.5 ps for a rising one at SS. The writer adds 8.9 to 9.8 ps for both edges, so the Liberty asks 9.3 ps more setup than flat timing for a rising valid, and the worse of the two edges shows 2.5 to 6.7 ps. With that delay left out on both sides the two agreed within 0.1 ps (``build/h8-probe``). The difference lies on the safe side, is 0.5 ps at FF, and needs nothing of the chip. The limit holds both ways, so the check keeps failing on it.
+
+The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 1.0 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
+
+The figures are from ``build/h8-compare/compare.rpt``, made with the comparison scripts of this revision on the files of the closure-2 hand-off (``build/handoff``, whose inputs ``reports/inputs.sha256`` lists). The hand-off's own report (``build/handoff/reports/compare.rpt``) compared 17 of these ports with the same result at each. The top was rebuilt after the hand-off was made, so ``make handoff`` itself could not be run again on closure-2.
+
+The hand-off's netlist and parasitics also passed the project's flat timing script in both modes at SS and FF (closure-2, ``build/h8-flat``, one corner at a time on the files of ``build/handoff``), with a setup WNS of 18.8 ps at SS in ``func`` and a hold WNS of 21.8 ps at SS and 5.2 ps at FF in both modes, every cell annotated. The hold at FF is that of the scan input of ``u_axi.request_data[3]`` from a ``clk`` register (section Clocks), which the hand-off SDC gives as 5.2 ps too. The full comparison of the hand-off SDC with the block's own constraints was made on the stand-in only, where the two differed by at most 1.5 ps at FF (``build/h3-flat-sdc``).
 
 Partition budgets
 -----------------
