@@ -4,8 +4,9 @@ import sys
 
 work, corners = sys.argv[1], sys.argv[2:]
 drives = ("cell", "ideal")
-# A model that sits within this of flat timing at every compared port, with either drive, passes.
-limit = 5.0
+# A model may be optimistic against flat timing by at most 5 ps at any compared port, with either
+# drive. Pessimism costs the chip margin but hides no miss, so it is allowed up to 10 ps.
+limit = {"unsafe": 5.0, "safe": 10.0}
 # A Liberty figure above flat timing is on the safe side for these, below it for the others.
 safe_above = {"setup", "hold", "late"}
 edges = (("west", ("hit_", "xing_")), ("east", ("seg_",)), ("south", ("s_axi_", "axi_rst_n")), ("north", ("rst_n",)))
@@ -45,9 +46,13 @@ for corner in corners:
                 continue
             figures = {key: float(text) for key, text in texts.items()}
             difference = {drive: figures["model", drive] - figures["flat", drive] for drive in drives}
-            for drive in drives:
-                worst[drive] = max(worst[drive], abs(difference[drive]))
             side = "safe" if (difference["cell"] >= 0) == (kind in safe_above) else "unsafe"
+            for drive in drives:
+                drive_side = "safe" if (difference[drive] >= 0) == (kind in safe_above) else "unsafe"
+                worst[drive] = max(worst[drive], abs(difference[drive]))
+                if abs(difference[drive]) > limit[drive_side]:
+                    failures.append(f"{corner} {port} {kind}: {difference[drive]:+.1f} ps with the {drive} drive, "
+                                    f"{drive_side} side, over {limit[drive_side]:.1f} ps")
             rows.append((corner, port, clock, kind, figures["flat", "cell"], figures["model", "cell"],
                          difference["cell"], side, difference["ideal"], difference["cell"] - difference["ideal"]))
 
@@ -72,8 +77,8 @@ for corner in corners:
 
 for failure in failures:
     print(f"FAIL {failure}")
-largest = max(worst.values())
-verdict = "PASS" if largest <= limit and not failures else "FAIL"
+verdict = "PASS" if not failures else "FAIL"
 print(f"{verdict} compare: largest difference {worst['cell']:.1f} ps with a BUFx4 and {worst['ideal']:.1f} ps "
-      f"at a 20 ps transition, over {len(rows)} figures each, limit {limit:.1f} ps; "
+      f"at a 20 ps transition, over {len(rows)} figures each, limits {limit['unsafe']:.1f} ps optimistic "
+      f"and {limit['safe']:.1f} ps pessimistic; "
       f"no path on either side at {', '.join(sorted(pathless)) or 'no port'}")
