@@ -1,17 +1,17 @@
 name,figure,value
 tsf_aligner,bench_pass_cycles,208
-tsf_aligner,cell_area_um2,2873.03
+tsf_aligner,cell_area_um2,2853.92
 tsf_aligner,core_area_um2,5622.12
 tsf_aligner,die_area_um2,5950.81
 tsf_aligner,excepted_endpoints,0
 tsf_aligner,exceptions,2
-tsf_aligner,hold_slack_ns,0.00403
+tsf_aligner,hold_slack_ns,0.008049
 tsf_aligner,period_ns,0.959
-tsf_aligner,power_mw,34.53
-tsf_aligner,setup_slack_ns,0.000492
-tsf_aligner,synth_cells,12200
+tsf_aligner,power_mw,34.5342
+tsf_aligner,setup_slack_ns,0.041252
+tsf_aligner,synth_cells,12207
 tsf_aligner,timed_endpoints,21114
-tsf_aligner,wire_length_um,117325
+tsf_aligner,wire_length_um,116784
 tsf_slice,bench_pass_cycles,208
 tsf_slice,cell_area_um2,4405.89
 tsf_slice,core_area_um2,8925.76
