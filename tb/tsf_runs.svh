@@ -21,7 +21,7 @@ class tsf_runs;
     source = tracks;
     scoreboard = board;
     workload_passes = 24;
-    units_passes = SLICES * 2 * PHASES;
+    units_passes = (SLICES + 1) * 2 * PHASES;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -1121,6 +1121,8 @@ class tsf_runs;
   // + 2k, where k and the phase add up to an even number the track has four layers (winners 2 and 5)
   // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
   // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
+  // Slice 0 is then visited again with the two kinds of track swapped, so that its units see both.
+  // Both for every slice would take 64 passes more, which the bench's time does not allow.
   task automatic units();
     bit [MASK_BITS-1:0] family[2];
     bit [MASK_BITS-1:0] other;
@@ -1152,12 +1154,14 @@ class tsf_runs;
       int rotation;
       int parity;
       int slice;
+      bit swapped;
       int skipped;
       int base;
       rotation = j % PHASES;
       parity = (j / PHASES) % 2;
       slice = (j / (2 * PHASES)) % SLICES;
-      skipped = (2 * slice + parity) % PHASES;
+      swapped = j >= SLICES * 2 * PHASES;
+      skipped = (2 * slice + parity + 4 * swapped) % PHASES;
       base = next_base(3);
       for (int s = 0; s < SLICES; s++)
         for (int k = 0; k < 8; k++) begin
@@ -1165,7 +1169,7 @@ class tsf_runs;
           int anchor;
           phase = (k + PHASES - rotation) % PHASES;
           anchor = SLICE_CELLS * s + parity + 2 * k;
-          if (s == slice && phase != skipped && (k + phase) % 2 == 0) begin
+          if (s == slice && phase != skipped && ((k + phase) % 2 == 0) != swapped) begin
             source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
             if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
             intended.push_back('{base, anchor, phase, 1, 3 * (k % 2) + 2});
