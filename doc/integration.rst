@@ -118,6 +118,83 @@ Power feed
 
 The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, which gives 32 bumps of each rail over 400 x 200 um. Each bump lands on the M9 straps through a 16 um pad. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
 
+In the top's analysis each partition is a single load on its M6 supply pins. Its power is the logic power of the partition's own sign-off run (every instance of the run's instance power report except the memories) plus the specification's memory power, 1.5 mW for each 64x64 register file and 4 mW for each 256x128 SRAM. ``scripts/partition_power.py`` derives these figures and writes them into the top's configuration. It has to be run again whenever a partition's run changes, and ``scripts/ir_split.py`` fails while the two disagree. We do not take the run's own total, because it also holds the memories' abstract Liberty power, which is typical-only and far above the specification's figure for the register files (5.7 mW each).
+
+.. list-table:: Partition power in the top's IR analysis (the partitions' sign-off runs of the rebuilt layouts)
+   :header-rows: 1
+
+   * - partition
+     - run's total
+     - logic
+     - memories, as specified
+     - memories, Liberty
+     - counted at
+   * - ``tsf_slice``
+     - 12.28 mW
+     - 5.35 mW
+     - 4.00 mW
+     - 2.93 mW
+     - 9.35 mW
+   * - ``tsf_aligner``
+     - 34.53 mW
+     - 5.59 mW
+     - 6.00 mW
+     - 22.94 mW
+     - 11.59 mW
+
+The run's total of the aligner is its logic, the register files' Liberty power and a further 1.5 mW for each register file, which the aligner's own limits add.
+
+.. list-table:: Static drop of the top
+   :header-rows: 1
+
+   * - partition power
+     - VDD
+     - VSS
+     - run
+   * - logic and the specification's memory power (sign-off setting)
+     - 0.72%
+     - 0.93%
+     - top-ir-load-3 (0.72% and 0.93% with the slices at 8.94 mW, top-ir-load-1)
+   * - logic and the memories' Liberty power (estimate)
+     - 1.76%
+     - 2.28%
+     - top-ir-load-4 (the same on the layout before, top-ir-load-2)
+   * - each partition's run total (before the setting)
+     - 2.12%
+     - 2.75%
+     - top-signoff-1, on the layout before its last pin changes
+
+Both rails are within the top's 1.4% with the sign-off setting. The worst node of either rail is the aligner's supply pin, because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load in the spine. With the memories at their Liberty power the aligner's current more than doubles and the top misses its share. That figure rests on the register files' typical-only abstract view and is an estimate. The worst partition, the aligner at 0.50% of its own (its sign-off run on the rebuilt layout), brings the two levels to 1.43% against the limit of 2%.
+
+The drop at the worst node splits as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). The bumps and the M8 and M9 mesh take about a fifth of it. The largest part is the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part is mostly an artefact of the single-load model. It is larger on VSS, whose nearest M9 straps lie 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, and they take under a fifth.
+
+.. list-table:: Where the worst drop sits (the layout and loads of top-ir-load-1, from ``scripts/ir_breakdown``)
+   :header-rows: 1
+
+   * - part of the grid
+     - VDD
+     - VSS
+   * - M9 straps, from the bumps' feed points on
+     - 0.90 mV (18%)
+     - 1.18 mV (18%)
+   * - M8 straps
+     - 0.07 mV (1%)
+     - 0.19 mV (3%)
+   * - via stacks M9 to M6 (V8, V7, V6)
+     - 0.95 mV (19%)
+     - 0.83 mV (13%)
+   * - partition M6 pins, from a stack to the load column
+     - 3.02 mV (60%)
+     - 4.27 mV (66%)
+   * - the top's own straps and rails (M1 to M5)
+     - 0.06 mV (1%)
+     - 0.01 mV (0%)
+   * - total at the worst node
+     - 5.01 mV (0.72%)
+     - 6.49 mV (0.93%)
+
+The aligner's pins are crossed by 406 via stacks of each rail, and the drop to the slices' pins is 3.3 to 4.6 mV on VDD and 4.3 to 5.4 mV on VSS. The grid was not changed, since both rails meet the top's share.
+
 Scan test
 ---------
 

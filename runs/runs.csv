@@ -14,3 +14,7 @@ tsf_slice-signoff-3,tsf_slice,sign-off (all groups but function),0.063,0.000,0.0
 tsf_slice-eco-margins,tsf_slice,sign-off (slack electrical structure placement routing lvs),0.063,0.000,0.008,0 global route,0 router,5845,ECO keeps 5 ps of setup and 3 ps of hold; every group run passed; layout of the committed flow
 tsf_aligner-signoff-2,tsf_aligner,signoff,0.0005,0.000,0.004,0,0,2873,whole sign-off: every check passes but record (two figures not yet recorded)
 top-mutants-repro,parula_tsf,sign-off (mutants only),n/a,n/a,n/a,n/a,n/a,n/a,no mutant judged: every unmutated run fails its first write because the simulator's dataflow optimisation sets the shared awvalid and wvalid term at time 0 only; -fno-dfg passes; reproduced by tests/repro/dfg-valid-term
+top-ir-load-1,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,first full pass layout; partitions at logic plus specified memory power; VDD 0.72% VSS 0.93%
+top-ir-load-2,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,first full pass layout; memories at Liberty power; VDD 1.76% VSS 2.28% (estimate)
+top-ir-load-3,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,closure-2 layout; committed setting slice 9.35 aligner 11.59 mW; VDD 0.716% VSS 0.928%
+top-ir-load-4,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,closure-2 layout; memories at Liberty power; VDD 1.76% VSS 2.28% (estimate)
