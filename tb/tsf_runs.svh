@@ -1122,7 +1122,7 @@ class tsf_runs;
   // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
   // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
   // Slice 0 is then visited again with the two kinds of track swapped, so that its units see both.
-  // Both for every slice would take 64 passes more, which the bench's time does not allow.
+  // Both kinds in slices 1 to 3 too would take 48 passes (about 2.4 s) more, too close to the bench's 40 s.
   task automatic units();
     bit [MASK_BITS-1:0] family[2];
     bit [MASK_BITS-1:0] other;
