@@ -18,3 +18,7 @@ top-ir-load-1,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,first full pass layout;
 top-ir-load-2,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,first full pass layout; memories at Liberty power; VDD 1.76% VSS 2.28% (estimate)
 top-ir-load-3,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,closure-2 layout; committed setting slice 9.35 aligner 11.59 mW; VDD 0.716% VSS 0.928%
 top-ir-load-4,parula_tsf,ir only,n/a,n/a,n/a,n/a,n/a,n/a,closure-2 layout; memories at Liberty power; VDD 1.76% VSS 2.28% (estimate)
+top-mutants-1/run1,parula_tsf,sign-off (mutants only),n/a,n/a,n/a,n/a,n/a,n/a,first judged run with the constant testbench clock: all 30 of 30 and control 16 of 20 (80%); survivors 92 93 100 104 in compare units that the units run never reached
+top-mutants-1/run2,parula_tsf,sign-off (mutants only),n/a,n/a,n/a,n/a,n/a,n/a,units run over all four slices with one kind of track a unit: all 30 of 30 and control 18 of 20 (90%); 93 100 104 caught; 96 now survives; 92 changes no output
+top-mutants-1/run3,parula_tsf,sign-off (mutants only),n/a,n/a,n/a,n/a,n/a,n/a,slice 0 visited again with the tracks swapped: all 30 of 30 and control 19 of 20 (95%); only 92 survives and it changes no output
+top-mutants-1/bench,parula_tsf,sign-off (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,all 12 runs pass on the final testbench; bench_pass_cycles 208; 35.3 s of simulation; lines 99.7% and branches 99.6%
