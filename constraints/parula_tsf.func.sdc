@@ -49,10 +49,11 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # north: scan chains, idle in this mode
 # Scan data moves only in shift, which holds the pins to their budgets. Here they are timed
-# only so that every scan input of a flop stays constrained, as if registered at the pin.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# so that every scan input of a flop stays constrained, with 300 ps, which leaves the
+# partitions' scan ports their spine budgets.
+set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # east: segment output

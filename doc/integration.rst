@@ -30,7 +30,7 @@ Each group of ports sits on one edge. Port timing counts from the mean clock arr
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, and both clocks at 10 ns in ``shift``
-     - ``rst_n`` as the west inputs, scan ports 2,000 ps in ``shift`` (a fifth of the 10 ns period)
+     - ``rst_n`` as the west inputs, scan ports 300 ps in ``func`` and 2,000 ps in ``shift`` (a fifth of the 10 ns period)
 
 The west and east pins are on M4 and M6, the north and south pins on M5. ``clk`` is at the middle of the north edge and ``axi_clk`` at the middle of the south edge, both over the spine. The AXI pins stand in a group at the south end of the spine and the scan pins along the north end.
 
@@ -484,7 +484,7 @@ Three budgets were moved once both levels' figures showed the slack.
 Scan ports
 ~~~~~~~~~~
 
-Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, and the block times its own north scan pins there as registered at the pin (0 ps). The top's part in ``func`` is then the port buffers and the wire along the spine.
+Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, and the block times its own north scan pins there with 300 ps in and out. The top's part in ``func`` is then that and the port buffers and wire along the spine, at most 297 ps beyond the block's pin on the routed top of closure-2, which leaves the partitions' spine budgets over 60 ps.
 
 .. list-table:: ``tsf_aligner``
    :header-rows: 1
