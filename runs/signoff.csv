@@ -13,15 +13,15 @@ tsf_aligner,synth_cells,12207
 tsf_aligner,timed_endpoints,21114
 tsf_aligner,wire_length_um,116784
 tsf_slice,bench_pass_cycles,208
-tsf_slice,cell_area_um2,4405.89
+tsf_slice,cell_area_um2,4456.04
 tsf_slice,core_area_um2,8925.76
 tsf_slice,die_area_um2,9338.9
 tsf_slice,excepted_endpoints,0
 tsf_slice,exceptions,2
-tsf_slice,hold_slack_ns,0.00759
+tsf_slice,hold_slack_ns,0.007179
 tsf_slice,period_ns,0.959
-tsf_slice,power_mw,12.1566
-tsf_slice,setup_slack_ns,0.06262
-tsf_slice,synth_cells,20572
-tsf_slice,timed_endpoints,26956
-tsf_slice,wire_length_um,191454
+tsf_slice,power_mw,12.2793
+tsf_slice,setup_slack_ns,0.076938
+tsf_slice,synth_cells,20570
+tsf_slice,timed_endpoints,26962
+tsf_slice,wire_length_um,190913
