@@ -36,8 +36,8 @@ top_early() {
 # Specification lock, design description and testbench of the top
 step top_lock_design_bench $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
 
-# Mutants of both partitions, which the top-level testbench runs where they stand; the top's own
-# mutant run cannot start in the simulator build that the sign-off command makes (see the pending list)
+# Mutants of the top and of both partitions, which the top-level testbench runs where they stand
+step top_mutants $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only mutants --out build/ci/signoff-top-mutants
 step slice_mutants $SIGNOFF run -j $THREADS signoff/tsf_slice.toml --only mutants --out build/ci/signoff-slice-mutants
 step aligner_mutants $SIGNOFF run -j $THREADS signoff/tsf_aligner.toml --only mutants --out build/ci/signoff-aligner-mutants
 
