@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The floorplan and scan target check must fail on a slice whose result pin was moved, and name it,
-# from the port edge to the memory's edge. It runs on a copy of the placed DEF.
+# The floorplan and scan target check must fail on a slice whose result pin was moved from the
+# port edge to the memory's edge, and name the pin. It runs on a copy of the placed DEF.
 set -euo pipefail
 
 placed=build/tsf_slice/7_detail_place.def
