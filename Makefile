@@ -250,8 +250,9 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
 SIGNOFF_CHECKS ?= checks checks-all flat-timing
 PART_THREADS ?= 7
-# more options of every whole run, such as --record or --release
+# more options of every whole run, such as --record or --release, and of the top's alone
 SIGNOFF_ARGS ?=
+TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 TOP_THREADS ?= 14
 SIGNOFF_TIMES := $(BUILD)/signoff-times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)

@@ -139,7 +139,12 @@ report_checks -path_delay max -corner SS -group_path_count 5 -format end > $repo
 report_checks -path_delay min -corner $fast_corner -group_path_count 5 -format end > $reports/8_hold_before_repair.rpt
 
 # repair: setup at SS, hold at FF
-repair_design
+# Sign-off holds the scan enable's nets to the slew limit in every mode, but its case analysis
+# hides them from repair, so that is lifted here. Extraction read up to 324 ps on these nets
+# where the estimates had met 320, so the repair aims 30% inside the limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -144,7 +144,7 @@ signoff/$(TOP).power.toml: $(TOP_DIR)/9_final.odb flow/top/bumps.py
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
 signoff-top: $(TOP_DIR)/9_final.gds signoff/$(TOP).power.toml
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --out build/signoff-$(TOP) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --out build/signoff-$(TOP) $(TOP_SIGNOFF_ARGS)
 
 # early sign-off of the top on its placed DEF
 signoff-early-top: $(TOP_DIR)/7_detail_place.odb
