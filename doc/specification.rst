@@ -434,4 +434,4 @@ The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a rea
 
 One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine. Each slice now sends a register copy, ``res_shift``, for the spine, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
 
-The routed layouts of the first full pass did not all carry the changes before the freeze. The slice's RTL did not change, and the aligner's layout was built after the first two. The top's layout was synthesized before the top's part of the calibration change and before the base-crossing change, so the next build of the top brings its layout up to the frozen RTL.
+The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.
