@@ -1,4 +1,17 @@
 name,figure,value
+parula_tsf,bench_pass_cycles,208
+parula_tsf,cell_area_um2,2489.53
+parula_tsf,core_area_um2,34220.2
+parula_tsf,die_area_um2,80056
+parula_tsf,excepted_endpoints,0
+parula_tsf,exceptions,4
+parula_tsf,hold_slack_ns,0.009858
+parula_tsf,period_ns,0.959
+parula_tsf,power_mw,52.0466
+parula_tsf,setup_slack_ns,0.041053
+parula_tsf,synth_cells,9730
+parula_tsf,timed_endpoints,16670
+parula_tsf,wire_length_um,337212
 tsf_aligner,bench_pass_cycles,208
 tsf_aligner,cell_area_um2,2853.92
 tsf_aligner,core_area_um2,5622.12
