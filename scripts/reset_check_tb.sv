@@ -84,9 +84,12 @@ module reset_check_tb;
   end
 
   // Control outputs, sampled at every clk falling edge once checking is on
-  localparam int OUTPUTS = 9;
+  // scan_out is not one of them. It carries data only in shift, and in the netlist each chain
+  // ends on a data register without reset, which stays unknown until the logic first writes it.
+  // Its unknown bits are reported below.
+  localparam int OUTPUTS = 8;
   string names [OUTPUTS] = '{"seg_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp",
-                             "s_axi_arready", "s_axi_rvalid", "s_axi_rresp", "scan_out"};
+                             "s_axi_arready", "s_axi_rvalid", "s_axi_rresp"};
   int unknown_cycles [OUTPUTS];
   longint first_unknown [OUTPUTS];
   longint last_unknown [OUTPUTS];
@@ -94,6 +97,7 @@ module reset_check_tb;
   longint checked = 0;
   bit checking = 1'b0;
   bit [CHAINS-1:0] scan_unknown_bits = '0;
+  int scan_end_unknown = 0;
   int seg_valid_count = 0;
   int bvalid_count = 0;
   int rvalid_count = 0;
@@ -107,8 +111,7 @@ module reset_check_tb;
       4: return $isunknown(s_axi_bresp);
       5: return $isunknown(s_axi_arready);
       6: return $isunknown(s_axi_rvalid);
-      7: return $isunknown(s_axi_rresp);
-      default: return $isunknown(scan_out);
+      default: return $isunknown(s_axi_rresp);
     endcase
   endfunction
 
@@ -312,7 +315,7 @@ module reset_check_tb;
         $display("FAIL output/%s: unknown in %0d of %0d checked cycles, first at cycle %0d, last at cycle %0d",
                  names[i], unknown_cycles[i], checked, first_unknown[i], last_unknown[i]);
     end
-    if (unknown_cycles[OUTPUTS-1] != 0) begin
+    if (|scan_unknown_bits) begin
       string bits;
       int at_end;
       bits = "";
@@ -323,15 +326,21 @@ module reset_check_tb;
       end
       $display("RESET scan_out bits unknown in some checked cycle:%s", bits);
       $display("RESET scan_out bits unknown at the end: %0d of %0d", at_end, CHAINS);
+      scan_end_unknown = at_end;
     end
+    if (scan_end_unknown != 0)
+      $display("FAIL output/scan_out: %0d of %0d bits still unknown at the end", scan_end_unknown, CHAINS);
+    else
+      $display("PASS output/scan_out: every bit known at the end");
     $display("RESET seen: %0d cycles with seg_valid, %0d write and %0d read responses",
              seg_valid_count, bvalid_count, rvalid_count);
     begin
       int failed;
       failed = 0;
       for (int i = 0; i < OUTPUTS; i++) failed += (unknown_cycles[i] != 0);
-      $display("%s reset check: %0d of %0d control outputs unknown after reset", failed ? "FAILED" : "PASSED",
-               failed, OUTPUTS);
+      $display("%s reset check: %0d of %0d control outputs unknown after reset, scan_out %s at the end",
+               (failed || scan_end_unknown) ? "FAILED" : "PASSED", failed, OUTPUTS,
+               scan_end_unknown ? "unknown" : "known");
     end
     $finish;
   end
