@@ -260,7 +260,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-On closure-2, ``make handoff THREADS=4`` made every view in 5.7 minutes, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 27,760 drawn M7 shapes. The netlist links 137,433 cells and the 8 memories from Liberty alone. Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The target then failed on its last step, the comparison with flat timing (section Block timing views against flat timing).
+In run signoff-clean-1, ``make handoff THREADS=4`` made every view in 7.3 minutes in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,796 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 137,607 cells and the 8 memories from Liberty alone. Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The target then failed on its last step, the comparison with flat timing (section Block timing views against flat timing).
 
 Timing model
 ~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The Liberty is checked against flat timing at every port but the clocks and the 
 
 The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
 
-.. list-table:: Closure-2, Liberty less flat timing (ps)
+.. list-table:: Run signoff-clean-1, Liberty less flat timing (ps)
    :header-rows: 1
 
    * - edge
@@ -296,85 +296,83 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
    * - west
      - setup
      - 145
-     - +5.7 (``hit_data[57]``)
-     - -2.0 (``xing_strobe``)
-     - +4.0 (``hit_data[57]``)
-     - -2.0
+     - +8.5 (``hit_data[31]``)
+     - -2.0 (``hit_data[65]``)
+     - +6.1 (``hit_data[31]``)
+     - -2.0 (``hit_data[126]``)
    * - west
      - hold
      - 145
-     - -4.2 (``hit_data[57]``)
-     - -0.1
-     - -2.8 (``hit_data[57]``)
+     - -7.4 (``hit_data[37]``)
+     - +0.1
+     - -5.3 (``hit_data[31]``)
      - +0.1
    * - east
      - late
      - 173
-     - +4.1 (``seg_xing[11]``)
-     - -0.5
-     - +3.0
+     - +0.5
+     - -0.2
+     - +0.4
      - +0.2
    * - east
      - early
      - 173
-     - +2.6 (``seg_data[111]``)
-     - -1.0
-     - +2.2
-     - -0.5
+     - -0.4
+     - -0.7
+     - -0.2
+     - -0.3
    * - south
      - setup
      - 62
-     - +6.5 (``s_axi_awvalid``)
-     - +6.7 (``s_axi_awvalid``)
-     - +0.5
-     - +0.4
+     - +2.2 (``s_axi_arvalid``)
+     - +1.2
+     - +1.8 (``s_axi_arvalid``)
+     - +0.9
    * - south
      - hold
      - 62
-     - -0.3
-     - +0.1
-     - -0.2
+     - -0.4
+     - -0.1
+     - -0.4
      - +0.1
    * - south
      - late
      - 39
+     - +0.9
      - +0.6
      - +0.4
-     - +0.3
-     - +0.3
+     - +0.5
    * - south
      - early
      - 39
+     - -0.5
+     - -0.8
      - -0.4
-     - -0.6
-     - -0.2
-     - -0.1
+     - -0.3
    * - north (``rst_n``)
      - setup
      - 1
+     - +0.9
      - -1.0
-     - -1.3
-     - -1.0
-     - -1.2
+     - +0.7
+     - -1.1
    * - north (``rst_n``)
      - hold
      - 1
-     - +1.6
-     - 0.0
-     - +1.5
-     - 0.0
+     - -0.9
+     - +0.0
+     - -0.8
+     - +0.1
 
-The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. On closure-2 the largest differences are the setup of ``s_axi_awvalid`` (6.5 ps with the BUFx4 and 6.7 ps at 20 ps) and of ``hit_data[57]`` (5.7 ps with the BUFx4), both at SS and both pessimistic, and the largest optimistic one is 4.2 ps, so the check passes. Every difference over 2 ps comes from one of two causes, and neither lies in how the model is written or compared.
+The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It fails on the layout of run signoff-clean-1. With a BUFx4 driving the west inputs the Liberty asks up to 7.4 ps less hold than flat timing at SS (``hit_data[37]``) and 5.3 ps less at FF (``hit_data[31]``), which is optimistic, on 48 of the 145 west inputs at SS and 2 at FF. At a 20 ps transition the two agree within 2.0 ps at every port. Every difference over 2 ps comes from one of two causes, and neither lies in how the model is written or compared.
 
-The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance. The west inputs carry 11 to 22 fF of wire to their port buffers (``hit_valid[0]``: 14.0 fF and 14.7 ps of wire at SS), and ``clk`` carries 10 fF to the root of its tree (7.9 ps). A BUFx4 is slower into the lumped load than into the wire, by 6.0 ps at ``hit_valid[0]`` (24.5 against 18.5 ps, late at SS) and by 2.2 to 2.8 ps at ``clk``. The Liberty therefore sees the west data and every ``clk`` edge arrive late. At the west inputs the two partly cancel, which leaves the Liberty asking up to 5.7 ps more setup and up to 4.2 ps less hold than flat timing. At the east outputs only the clock counts, so the earliest clock-to-output is up to 2.6 ps later than in flat timing, which is the unsafe side for the hold of the chip's receivers. The AXI pins have short nets (at most 4 fF). At the 20 ps transition this part is gone, and the Liberty's own tables agree with flat timing within 2.0 ps at every port but the AXI valid inputs. The hand-off of the earlier stand-in had a ``clk`` net of 2.5 fF, so nothing offset its west data pins, which differed by 3.6 to 6.4 ps in setup and 3.2 to 5.6 ps in hold at the five ports compared then (``build/h3-standin``). At a 20 ps transition the same stand-in agreed within 1.1 ps (``build/h8-probe``). A chip timer that reads the Liberty sees the same lumped loads. With the layout of closure-2 and a BUFx4 driver it must therefore keep 5 ps of hold margin at the west inputs and 3 ps at the receivers of the east outputs, or time those edges flat with the hand-off netlist and parasitics. Port buffers placed at the pins would remove this part.
+The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance. The west inputs carry 11 to 22 fF of wire to their port buffers (``hit_valid[0]``: 14.0 fF and 14.7 ps of wire at SS, measured on an earlier build of closure-2), and ``clk`` carries about 10 fF to the root of its tree. A BUFx4 is slower into the lumped load than into the wire, by 6.0 ps at ``hit_valid[0]`` (24.5 against 18.5 ps, late at SS) and by 2 to 3 ps at ``clk``. The Liberty therefore sees the west data arrive late, which makes it ask less hold and more setup than flat timing. At the 20 ps transition this part is gone. A chip timer that reads the Liberty sees the same lumped loads. With the layout of run signoff-clean-1 and a BUFx4 driver it must therefore keep 8 ps of hold margin at the west inputs, or time that edge flat with the hand-off netlist and parasitics. Port buffers placed right at the west pins would remove this part, since the lumped net would then be a few microns long. That change to the top's flow was not made, and the comparison stays failing until it is.
 
 The second is in the model writer. ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` each reach the request registers along two branches that meet again in one gate (for ``s_axi_awvalid`` the AO332 ``_11821_``, on inputs A3 and C2), and the timer delays such a gate for inputs that switch together. Flat timing adds that delay for the port edge that makes the two inputs switch against each other, 8.2 ps for a falling ``s_axi_awvalid`` and 0.5 ps for a rising one at SS. The writer adds 8.9 to 9.8 ps for both edges, so the Liberty asks 9.3 ps more setup than flat timing for a rising valid, and the worse of the two edges shows 2.5 to 6.7 ps. With that delay left out on both sides the two agreed within 0.1 ps (``build/h8-probe``). The difference lies on the safe side, is 0.5 ps at FF, and needs nothing of the chip.
 
 The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 1.0 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
 
-The figures are from ``build/h8-compare/compare.rpt``, made with the comparison scripts of this revision on the files of the closure-2 hand-off (``build/handoff``, whose inputs ``reports/inputs.sha256`` lists). The hand-off's own report (``build/handoff/reports/compare.rpt``) compared 17 of these ports with the same result at each. The top was rebuilt after the hand-off was made, so ``make handoff`` itself could not be run again on closure-2.
-
-The hand-off's netlist and parasitics also passed the project's flat timing script in both modes at SS and FF (closure-2, ``build/h8-flat``, one corner at a time on the files of ``build/handoff``), with a setup WNS of 18.8 ps at SS in ``func`` and a hold WNS of 21.8 ps at SS and 5.2 ps at FF in both modes, every cell annotated. The hold at FF is that of the scan input of ``u_axi.request_data[3]`` from a ``clk`` register (section Clocks), which the hand-off SDC gives as 5.2 ps too. The full comparison of the hand-off SDC with the block's own constraints was made on the stand-in only, where the two differed by at most 1.5 ps at FF (``build/h3-flat-sdc``).
+The figures are from the hand-off report of run signoff-clean-1 (``make handoff`` in the clean checkout, build/handoff/reports/compare.rpt). The hand-off's netlist and parasitics passed the project's flat timing in both modes at SS and FF in the same run, with a setup WNS of 33.7 ps at SS in ``func`` and a hold WNS of 7.5 ps at FF, every cell annotated.
 
 Partition budgets
 -----------------
