@@ -26,8 +26,8 @@ as in the working build folder (the DEFs, netlists and Liberty views have equal 
    PASS flat timing func SS / func FF / shift SS / shift FF
 
 The layouts took 6.5 minutes and the sign-off 65, the partitions side by side. ``lock`` is not
-applicable in a clone outside the project's shared folder, since there is nothing to compare;
-the working checkout's runs pass it.
+applicable in the clean clone, where the command finds no originals of the locked limits to
+compare with; the working checkout's runs pass it.
 
 One project check failed. The four-state reset simulation of the netlists found ``scan_out``
 unknown for up to 1,193 cycles after reset. Each chain ends on a data register without reset,
