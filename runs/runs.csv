@@ -26,3 +26,4 @@ closure-1,all levels,final,0.0121,0.000,0.0073,0 global route,0 router,n/a,froze
 closure-2,all levels,sign-off of the partitions; final of the top,0.0340,0.000,0.0072,0 global route,0 router,n/a,budgets re-split and met at SS and FF; top clock match and scan enable repair; slice and aligner SIGNOFF PASS (setup +76.9/+41.3 ps hold +7.2/+8.0 ps); top final +34.0/+9.8 ps
 signoff-clean-1,all levels,make signoff from a clean checkout of b2a0e56,0.0411,0.000,0.0072,0,0,n/a,SIGNOFF PASS at tsf_slice and tsf_aligner (release bars) and parula_tsf (record); project checks passed but the netlist reset check on scan_out; 72 minutes
 parula_tsf-release-1,parula_tsf,sign-off --release,0.0411,0.000,0.0099,0,0,2489.5,release bars on the closure-2 layout: SIGNOFF PASS (30 passed); IR 0.72%/0.93%; mutants 30/30 and 19/20
+signoff-clean-2,all levels,make signoff --release from a clean checkout of e6cf50c,0.0411,0.000,0.0072,0,0,n/a,SIGNOFF PASS at all three levels under the release bars and every project check passed; 78.6 minutes
