@@ -52,5 +52,13 @@ the top's power 52.0 mW. All ten bad inputs of the project's checks failed their
 they must. ``lock`` is not applicable in the clean clone, where the command finds no originals
 of the locked limits; the working checkout's runs pass it.
 
-``make handoff`` ran after the sign-off in the same clone, as in signoff-clean-1, whose
-hand-off failed its comparison with flat timing on the west inputs' hold.
+``make handoff`` ran after the sign-off in the same clone, in 5.9 minutes. It built and checked
+every view, and failed its last step as in signoff-clean-1, with the same figures: the block's
+Liberty is optimistic by up to 7.4 ps of hold at the west inputs with a BUFx4 driver, against
+the 5 ps that the comparison allows (integration notes, section Block timing views against flat
+timing).
+
+.. code-block:: text
+
+   FAIL compare: largest difference 8.5 ps with a BUFx4 and 2.0 ps at a 20 ps transition, over 1680 figures each, limits 5.0 ps optimistic and 10.0 ps pessimistic
+   make handoff exit 2 at 2026-12-21T02:20:04Z
