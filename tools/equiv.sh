@@ -25,7 +25,8 @@ gatesyn ref --top "$level" "${lib_flags[@]}" --remove-port scan_out --threads "$
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
-# Netlist copy without the scan outputs and the taps, which have no function
+# Netlist copy without the scan outputs, and without the cells that have no function: taps, fill
+# and decap, and the spare cells with their ties, whose outputs are open
 python3 - "$netlist" "$work/in/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -35,7 +36,9 @@ header = re.sub(r",\s*scan_out\)", ")", header)
 text = header + ";" + body
 text = re.sub(r"\n\s*output \[\d+:0\] scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
-text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);", "", text)
+text = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ \S+ \(\);", "", text)
+text = re.sub(r"\n\s*\w+ spare_\w+ \([^;]*\);", "", text)
+text = re.sub(r"\n\s*wire spare_\w+;", "", text)
 open(sys.argv[2], "w").write(text)
 PY
 

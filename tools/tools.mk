@@ -27,5 +27,12 @@ SIM ?= poppy sim
 # $(EQUIV) LEVEL NETLIST WORK_DIR RTL_FILES..
 EQUIV ?= THREADS=$(THREADS) LIB_DIR=build/lib tools/equiv.sh
 
+# equivalence of the slice with survivor 92 of the top's mutant check, at the slice's outputs:
+# $(MUTANT_PROOF) VALUE WORK_DIR [STEPS]
+MUTANT_PROOF ?= THREADS=2 LIB_DIR=build/lib tools/mutant_proof.sh
+
+# the router's settings for the block's timing models, sourced by flow/handoff/liberty.tcl
+MODEL_HOOK := tools/model_hook.tcl
+
 # sign-off
 SIGNOFF ?= signoff
