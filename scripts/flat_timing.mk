@@ -18,7 +18,7 @@ STA ?= sta -no_init -no_splash -threads 1
 # A run that fails still writes its summary, and the target fails once all four have ended.
 flat-timing: | libs
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.summary
+	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.window.rpt
 	@for run in $(FLAT_RUNS); do \
 	  MODE=$${run%_*} CORNER=$${run#*_} OUT_DIR=$(FLAT_DIR) LIB_DIR=$(LIB_DIR) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -31,7 +31,7 @@ flat-timing: | libs
 	  grep -E '^(PASS|FAIL) flat timing' $(FLAT_DIR)/$$run.log || { echo "FAIL flat timing $$run: no verdict, see $(FLAT_DIR)/$$run.log"; status=1; }; \
 	  grep -q '^PASS flat timing' $(FLAT_DIR)/$$run.log || status=1; \
 	done; \
-	cat $(FLAT_DIR)/*.summary 2>/dev/null; exit $$status
+	cat $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.window.rpt 2>/dev/null; exit $$status
 
 # The same check on a case that must fail
 flat-timing-case:

@@ -132,6 +132,20 @@ dict for {level times} $arrivals {
 }
 close $channel
 
+# hold between the two clocks each way, which sets how far apart the chip may bring their edges
+# to the pins (integration notes, section Clocks)
+set channel [open $stem.window.rpt w]
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min -group_path_count 1]
+  if {![llength $paths]} {
+    error "flat timing: no hold path from $from to $to"
+  }
+  set path [lindex $paths 0]
+  puts $channel [format "%-5s %s hold from %-7s to %-7s %7.1f ps at %s" $mode $corner $from $to [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+close $channel
+
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]

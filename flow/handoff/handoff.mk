@@ -90,11 +90,11 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_WORK)/spef.sig
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(HANDOFF_DIR)/$(level)/$(level).spef: $(HANDOFF_WORK)/spef.sig ; @cp $(HANDOFF_SPEF_$(level)) $$@))
 
 # timing models, flat from the hand-off netlist and parasitics, one session a corner and mode, one after another
-HANDOFF_MODEL_ENV = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+HANDOFF_MODEL_ENV = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) NETLIST=$(HANDOFF_DIR)/$(TOP).v MODEL_HOOK=$(MODEL_HOOK) \
   TOP_SPEF=$(HANDOFF_TOP_SPEF) $(foreach level,$(HANDOFF_PARTITIONS),SPEF_$(level)=$(HANDOFF_SPEF_$(level)))
 $(HANDOFF_WORK)/models.sig: $(HANDOFF_WORK)/netlist.sig $(HANDOFF_WORK)/spef.sig FORCE
 	$(call signature,$@,$(HANDOFF_WORK)/netlist.sig $(HANDOFF_WORK)/spef.sig $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
-	  flow/handoff/liberty.tcl tools/tools.mk,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+	  flow/handoff/liberty.tcl tools/tools.mk $(MODEL_HOOK),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 $(HANDOFF_WORK)/models.done: $(HANDOFF_WORK)/models.sig $(HANDOFF_DIR)/$(TOP).v | libs
 	@for mode in $(HANDOFF_MODES); do \
 	  sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' constraints/$(TOP).$$mode.sdc > $(HANDOFF_WORK)/view.$$mode.sdc; \

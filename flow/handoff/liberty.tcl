@@ -85,5 +85,10 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# The writer puts the timer's delay for gate inputs that share a net and switch together on both
+# edges of a port, where flat timing puts it on the edge that causes it, so the router's settings
+# for the models time the inputs of a gate one by one (run axi-valid-model-1).
+source $::env(MODEL_HOOK)
+
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(OUT)
 

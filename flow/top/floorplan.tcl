@@ -54,14 +54,24 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
+# west strip
+# The west inputs' port buffers stand in a strip of the top's own rows along the west edge, so
+# that each port net is a few microns long and the buffer drives the route through the channel.
+# A chip timer sees a port net only as a lumped pin load, which on a long net ran the Liberty
+# several ps off flat timing. The strip's rows and the keep-out east of them come out of the spine.
+set halo 2.0
+set strip_rows 3.0
+set strip_width [expr {ceil(($strip_rows + $halo) / $site_width) * $site_width}]
+set west_x [expr {$core_x0 + $strip_width}]
+
 # slices
 # West slices are mirrored (MY) and east ones are not, so every port edge faces the spine.
 # Slices 0 and 1 form the south row, 2 and 3 the north row.
 set east_x [expr {floor(($core_x1 - $slice_width - $core_x0) / $site_width) * $site_width + $core_x0}]
 set slice_places [list \
-  [list $core_x0 $south_y MY] \
+  [list $west_x $south_y MY] \
   [list $east_x $south_y R0] \
-  [list $core_x0 $north_y MY] \
+  [list $west_x $north_y MY] \
   [list $east_x $north_y R0]]
 foreach inst $slices place $slice_places {
   lassign $place x y orientation
@@ -72,7 +82,7 @@ foreach inst $slices place $slice_places {
 # The slices' port edges lie on the site grid, and the spine's rows begin a whole number of
 # sites from them, so the channel is 11.988 um, the widest that the sites allow under 12 um.
 set channel_sites [expr {floor($channel_limit / $site_width) * $site_width}]
-set spine_x0 [expr {$core_x0 + $slice_width + $channel_sites}]
+set spine_x0 [expr {$west_x + $slice_width + $channel_sites}]
 set spine_x1 [expr {$east_x - $channel_sites}]
 set spine_width [expr {$spine_x1 - $spine_x0}]
 if {$spine_width < $aligner_width + 2 * $channel_limit} {
@@ -120,7 +130,7 @@ foreach channel $channels {
 # plain channels
 # The channels carry only the buses that cross them, so they hold no cell and no row.
 set plain [list \
-  [list [expr {$core_x0 + $slice_width}] $core_y0 $spine_x0 $core_y1] \
+  [list [expr {$west_x + $slice_width}] $core_y0 $spine_x0 $core_y1] \
   [list $spine_x1 $core_y0 $east_x $core_y1]]
 foreach channel [lrange $channels 0 1] {
   lappend plain [lrange $channel 2 5]
@@ -151,7 +161,6 @@ foreach region $plain {
 }
 
 # taps and keep-outs
-set halo 2.0
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
@@ -262,6 +271,7 @@ foreach term [$block getBTerms] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "core %.3f x %.3f um, %.1f um2" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
+puts [format "west strip %.3f um from x %.3f, rows to %.3f" $strip_width $core_x0 [expr {$west_x - $halo}]]
 puts [format "spine %.3f um from x %.3f to %.3f" $spine_width $spine_x0 $spine_x1]
 foreach inst [concat $slices [list $aligner]] {
   lassign [edges $inst] x0 y0 x1 y1
