@@ -37,6 +37,8 @@ puts $summary [format "cell_area_um2 %.1f" [expr {$design_area * 1e12}]]
 puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
 close $summary
 
+source flow/spares.tcl
+
 write_db $build_dir/7_detail_place.odb
 write_def $build_dir/7_detail_place.def
 write_verilog $build_dir/7_detail_place.v

@@ -30,7 +30,7 @@ if "FLOW_HOME" not in os.environ:
 # DEF: die, rows, partitions and block pins
 die = None
 units = 1000.0
-rows = db.DBox()
+rows = []
 partitions = {}
 pins = []
 orientations = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -49,7 +49,7 @@ with open(args.def_path) as def_file:
                           float(words[6]) / units, float(words[7]) / units)
         elif words[0] == "ROW":
             x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
-            rows += db.DBox(x / units, y / units, (x + count * step) / units, y / units)
+            rows.append(db.DBox(x / units, y / units, (x + count * step) / units, y / units))
         elif words[0] in ("COMPONENTS", "PINS"):
             section = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS"):
@@ -68,10 +68,8 @@ with open(args.def_path) as def_file:
         elif section == "PINS" and pin_name and words[0] == "+" and words[1] in ("FIXED", "PLACED"):
             pins.append((pin_name, db.DPoint(float(words[3]) / units, float(words[4]) / units)))
             pin_name = None
-if die is None or not partitions:
-    sys.exit(f"layout_picture: no die area or no partitions in {args.def_path}")
-# The DEF gives no row height, so the spine's top margin is taken equal to its bottom one
-spine = db.DBox(rows.left, rows.bottom, rows.right, die.top - rows.bottom)
+if die is None or not partitions or not rows:
+    sys.exit(f"layout_picture: no die area, rows or partitions in {args.def_path}")
 
 
 def lef_size(cell_name):
@@ -131,6 +129,25 @@ missing = set(partitions) - set(outlines)
 if missing:
     sys.exit(f"layout_picture: {', '.join(sorted(missing))} not found in {gds_path}")
 
+# Spine: the rows between the west and east partitions. Rows west of the west partitions form
+# the west strip. The DEF gives no row height, so each top margin is taken equal to the bottom one.
+west_side = max((o.right for o in outlines.values() if o.right < die.center().x), default=die.left)
+east_side = min((o.left for o in outlines.values() if o.left > die.center().x), default=die.right)
+west_left = min((o.left for o in outlines.values() if o.right < die.center().x), default=die.left)
+
+
+def row_span(boxes):
+    span = db.DBox()
+    for box in boxes:
+        span += box
+    return db.DBox(span.left, span.bottom, span.right, die.top - span.bottom) if boxes else None
+
+
+spine = row_span([r for r in rows if r.left >= west_side and r.right <= east_side])
+strip = row_span([r for r in rows if r.right <= west_left])
+if spine is None:
+    sys.exit(f"layout_picture: no rows between the partitions in {args.def_path}")
+
 # Picture layout in microns, one layer for each colour
 picture = db.Layout()
 picture.dbu = 0.001
@@ -175,6 +192,8 @@ strong_labels = layer(0x000000, 0x000000, width=2)
 
 die_shapes.insert(die)
 spine_shapes.insert(spine)
+if strip is not None:
+    spine_shapes.insert(strip)
 for box in cells["top"]:
     top_cells.insert(box)
 for name, outline in outlines.items():
@@ -222,6 +241,11 @@ spine_label_y = (max((o.top for o in middle), default=spine.center().y) + spine.
 text(strong_labels, "spine", spine.center().x, spine_label_y + 12, 9)
 text(labels, "top-level logic, repeaters and capture", spine.center().x, spine_label_y, 5.5)
 text(small_labels, f"{spine.width():.2f} um wide", spine.center().x, spine_label_y - 9, 4.5)
+
+# West strip label, beside the north-west partition
+if strip is not None:
+    text(small_labels, f"west strip, {strip.width():.2f} um", strip.center().x,
+         (spine_label_y + spine.top) / 2 - 30, 3.2, rotate=True)
 
 # Block pins as ticks on the die edge, named by group outside it
 edges = {"west": [], "east": [], "south": [], "north": []}

@@ -36,11 +36,14 @@ def module_ports(netlist, module):
 
 
 def scan_flops(netlist, module):
-    """Scan flop instances inside one module of a netlist."""
+    """Scan flop instances inside one module of a netlist, as the count of flops for the chains
+    and the count of spare flops, which stay off them."""
     text = open(netlist).read()
     start = re.search(rf"^module\s+{module}\s*\(", text, re.MULTILINE)
     body = text[start.end():text.find("endmodule", start.end())]
-    return len(re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s", body, re.MULTILINE))
+    names = re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(\S+)", body, re.MULTILINE)
+    spares = sum(1 for name in names if name.lstrip("\\").startswith("spare_"))
+    return len(names) - spares, spares
 
 
 def read_chains(path):
@@ -88,7 +91,7 @@ def prepare(args):
         notes.append(f"scan_in[{bit}] is on no chain list and is not shifted")
 
     # Every scan flop of this level is on its list
-    flops = scan_flops(args.netlist, args.level)
+    flops, spare_flops = scan_flops(args.netlist, args.level)
     listed = sum(own.values())
 
     # Testbench
@@ -187,7 +190,8 @@ def prepare(args):
         out.write("\n".join(files + [os.path.join(args.out, "scan_shift_tb.sv")]) + "\n")
 
     plan = {"level": args.level, "netlist": args.netlist, "chains": chains, "notes": notes,
-            "scan_flops": flops, "listed_flops": listed, "width": width, "cycles": cycles}
+            "scan_flops": flops, "spare_flops": spare_flops, "listed_flops": listed, "width": width,
+            "cycles": cycles}
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
     print(f"scan shift {args.level}: testbench for {len(chains)} chains of {args.netlist}, "
@@ -208,7 +212,8 @@ def judge(args):
     print(f"scan shift {level}: netlist {plan['netlist']}, {plan['cycles']} shifts, "
           f"{PATTERN_BITS} pattern bits compared on each chain")
     verdict("flops", plan["scan_flops"] == plan["listed_flops"],
-            f"{plan['listed_flops']} flops on the chain list, {plan['scan_flops']} scan flops of {level} in the netlist")
+            f"{plan['listed_flops']} flops on the chain list, {plan['scan_flops']} scan flops of {level} in the netlist"
+            f" and {plan.get('spare_flops', 0)} spare flops off the chains")
 
     results = {}
     done = False

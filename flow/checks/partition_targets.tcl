@@ -161,10 +161,11 @@ foreach bterm [$block getBTerms] {
 verdict layers [expr {$high_shapes == 0}] "$high_shapes supply, signal or pin shapes above M$top_layer_number"
 
 
-# Scan chains, traced from each scan input through buffers to its scan output
+# Scan chains, traced from each scan input through buffers to its scan output; spare flops
+# stay off the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![spare $inst]} { incr scan_flops }
 }
 set chain_lengths {}
 set chain_faults {}

@@ -4,9 +4,9 @@ set placed_def $::env(PLACED_DEF)
 
 # Targets of the specification
 set targets {
-  tsf_slice   {utilization 48.0 macro fakeram_256x128}
-  tsf_aligner {utilization 54.0 macro fakeregfile_64x64}
-  parula_tsf  {channel 12.0}
+  tsf_slice   {utilization 48.0 macro fakeram_256x128 spare_reach 30.0}
+  tsf_aligner {utilization 54.0 macro fakeregfile_64x64 spare_reach 30.0}
+  parula_tsf  {channel 12.0 spare_reach 45.0}
 }
 set utilization_tolerance 1.0
 set least_keep_out 2.0
@@ -49,6 +49,8 @@ proc physical {master} {
         [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
         [string match DECAP* [$master getName]]}
 }
+
+proc spare {inst} { string match spare_* [$inst getName] }
 
 # Flow settings
 proc setting {file name} {
@@ -148,6 +150,101 @@ if {$level eq "parula_tsf"} {
 } else {
   source flow/checks/partition_targets.tcl
 }
+
+# Spare cells, apart from the logic: groups, area, placement, ties, and the distance from every
+# register to the nearest spare of each kind
+set block [ord::get_db_block]
+set groups {}
+set spare_area 0.0
+set logic_area 0.0
+set loose {}
+set faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical $master]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![spare $inst]} {
+    set logic_area [expr {$logic_area + $area}]
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  if {![regexp {^(spare_x\d+_y\d+)_(\w+)$} [$inst getName] -> group kind]} {
+    lappend faults "[$inst getName] is not named as a group member"
+    continue
+  }
+  regsub {_[ab]$} $kind {} kind
+  dict lappend groups $group [list $kind $inst]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend loose [$inst getName] }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend faults "[$inst getName]/[$mterm getName] drives a net"
+      }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [spare [$driver getInst]] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+      }
+    }
+    if {!$tied} { lappend faults "[$inst getName]/[$mterm getName] is not on a spare tie" }
+  }
+}
+set kinds [lsort -unique [lmap entry [concat {*}[dict values $groups]] { lindex $entry 0 }]]
+set spare_kinds [llength [lsearch -all -inline -not $kinds tie]]
+set incomplete [lmap group [dict keys $groups] {
+  if {[llength [lsort -unique [lmap entry [dict get $groups $group] { lindex $entry 0 }]]] == [llength $kinds]} continue
+  set group
+}]
+set spare_cells [llength [concat {*}[dict values $groups]]]
+# A partition's starting utilization counts the logic alone; the spares' share of the same free
+# area is given beside it.
+set core_um2 [expr {[um [[$block getCoreArea] dx]] * [um [[$block getCoreArea] dy]]}]
+set free_share ""
+if {[info exists blocked_area]} {
+  set free_share [format ", %.2f%% of the area left for cells beside the logic's %.1f%% at the floorplan" \
+    [expr {100.0 * $spare_area / ($core_area - $blocked_area)}] $utilization]
+}
+verdict spares [expr {[dict size $groups] > 0 && ![llength $incomplete]}] \
+  [format "%d groups of %d kinds and a tie, %d cells, %.2f um2 against %.2f um2 of logic (%.2f%%) and %.2f um2 of core (%.2f%%)%s%s" \
+    [dict size $groups] $spare_kinds $spare_cells $spare_area $logic_area [expr {100.0 * $spare_area / max($logic_area, 1e-9)}] \
+    $core_um2 [expr {100.0 * $spare_area / $core_um2}] $free_share [expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 2]" : ""}]]
+verdict spares/fixed [expr {![llength $loose]}] "[expr {$spare_cells - [llength $loose]}] of $spare_cells spare cells fixed [lrange $loose 0 2]"
+verdict spares/ties [expr {![llength $faults]}] "[llength $faults] spare pins not tied low or not open[expr {[llength $faults] ? ": [join [lrange $faults 0 2] {, }]" : ""}]"
+
+set places {}
+foreach entry [concat {*}[dict values $groups]] {
+  lassign $entry kind inst
+  set box [$inst getBBox]
+  if {$kind ne "tie"} { dict lappend places $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+}
+set reach 0
+set farthest ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[spare $inst] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {kind points} $places {
+    set nearest ""
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest "[$inst getName] to a spare $kind"
+    }
+  }
+}
+set reach_limit [dict get $target spare_reach]
+verdict spares/reach [expr {[dict size $places] > 0 && [um $reach] <= $reach_limit}] \
+  [format "every register within %.1f um of a spare of each kind, limit %.1f um (farthest: %s)" [um $reach] $reach_limit $farthest]
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}] $level targets"
 exit [expr {$failures ? 1 : 0}]

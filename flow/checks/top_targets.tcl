@@ -304,10 +304,10 @@ if {[dict size $partitions] == 5} {
 }
 
 # Scan chains of the top, traced from each scan input; the partitions' chains pass through the
-# top as wires and must leave on the scan output of the same bit
+# top as wires and must leave on the scan output of the same bit. Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![spare $inst]} { incr scan_flops }
 }
 set chain_lengths {}
 set through 0

@@ -57,6 +57,8 @@ puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro
 puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
 close $summary
 
+source flow/spares.tcl
+
 write_db $build_dir/7_detail_place.odb
 write_def $build_dir/7_detail_place.def
 write_verilog $build_dir/7_detail_place.v
