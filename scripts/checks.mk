@@ -116,8 +116,8 @@ check-targets-placed:
 	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
-CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults latency_extra_stage budgets_tight_maps \
-  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread
+CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
+  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers
 
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status
@@ -125,6 +125,6 @@ check-cases:
 check-case-%:
 	@bash tests/cases/$*.sh
 
-# The testbench at six and at nine phases, elaborated and run briefly outside sign-off
+# The testbench at six and at nine phases, outside sign-off; tb/phases_misses lists the known misses
 phases:
-	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count directed ghosts queue || status=1; done; exit $$status
+	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count ghosts directed queue resets_units || status=1; done; exit $$status
