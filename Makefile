@@ -50,7 +50,7 @@ define signature
 endef
 
 FORCE:
-.PHONY: FORCE all libs clean-level ci print-tools checks $(LEVELS)
+.PHONY: FORCE all libs clean-level ci print-tools checks mutant-proof $(LEVELS)
 
 all: $(LEVELS)
 
@@ -121,7 +121,7 @@ $(BUILD)/$(1)/6_stitch.odb: $(BUILD)/$(1)/stitch.sig $(BUILD)/$(1)/5_global_plac
 
 # detailed placement, timing and picture
 $(BUILD)/$(1)/detail_place.sig: $(BUILD)/$(1)/stitch.sig FORCE
-	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/detail_place.tcl flow/picture.tcl,)
+	$$(call signature,$$@,$$< $$($(1)_FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/picture.tcl,)
 $(BUILD)/$(1)/7_detail_place.odb: $(BUILD)/$(1)/detail_place.sig $(BUILD)/$(1)/6_stitch.odb
 	$$(call run_stage,$(1),detail_place,7_detail_place)
 	@python3 scripts/vt_share.py $$(@D)/7_detail_place.v > $$(@D)/reports/7_vt_share.rpt
@@ -243,12 +243,12 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 
 # Whole sign-off, outside CI: every level rebuilt to GDS (ECOs included), the sign-off
 # command at each level, partitions first since the top's levels check reads their runs,
-# then the project's own checks. The two partitions build and sign off side by side, each
+# then the project's own checks and the spare cell ECO on the routed top. The two partitions build and sign off side by side, each
 # on PART_THREADS, and the top on TOP_THREADS. A full run can take over 10 GB, so runs from
 # different checkouts queue on one lock file. Every step runs, and the target fails if any
 # did. Each step's start and end go to build/signoff-times.txt.
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
-SIGNOFF_CHECKS ?= checks checks-all flat-timing
+SIGNOFF_CHECKS ?= checks checks-all flat-timing spare-eco
 PART_THREADS ?= 7
 # more options of every whole run, such as --record or --release, and of the top's alone
 SIGNOFF_ARGS ?=
@@ -290,6 +290,10 @@ signoff: | libs
 ci:
 	@bash .ci/checks.sh
 
+# Proof that survivor 92 of the top's mutant check changes no output of the slice
+mutant-proof: libs
+	@$(MUTANT_PROOF) 1 $(BUILD)/mutant-proof
+
 # tool commands for the test scripts, as shell assignments
 print-tools:
 	@echo "THREADS='$(THREADS)'"
@@ -298,6 +302,7 @@ print-tools:
 	@echo "PNR_GATE='$(call PNR_STRICT,flow/check_placeable.tcl)'"
 	@echo "VIEW_BATCH='$(VIEW_BATCH)'"
 	@echo "SIGNOFF='$(SIGNOFF)'"
+	@echo "MUTANT_PROOF='$(MUTANT_PROOF)'"
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)

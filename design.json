@@ -79,10 +79,7 @@
       "+test=orbit",
       "+test=ghosts",
       "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=units",
-      "+test=counters"
+      "+test=resets_units"
     ],
     "timescale": "1ns/1ps"
   },

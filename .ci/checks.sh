@@ -41,6 +41,9 @@ step top_mutants $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only mutants
 step slice_mutants $SIGNOFF run -j $THREADS signoff/tsf_slice.toml --only mutants --out build/ci/signoff-slice-mutants
 step aligner_mutants $SIGNOFF run -j $THREADS signoff/tsf_aligner.toml --only mutants --out build/ci/signoff-aligner-mutants
 
+# The proof that the top's one surviving mutant changes no output of its slice with scan_en at 0
+step mutant_proof make -s mutant-proof
+
 # The main partition through global placement, behind the gate on constraints, macros and supplies
 step slice_global_place make -s tsf_slice-global-place
 

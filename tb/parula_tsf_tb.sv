@@ -158,10 +158,7 @@ module parula_tsf_tb;
       "orbit": runs.orbit();
       "ghosts": runs.ghosts();
       "registers": runs.registers();
-      "core_reset": runs.core_reset();
-      "axi_reset": runs.axi_reset();
-      "units": runs.units();
-      "counters": runs.counters();
+      "resets_units": runs.resets_units();
       default: tsf_bench_log::error($sformatf("no run named %s", test));
     endcase
     finish();

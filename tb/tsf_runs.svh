@@ -8,8 +8,16 @@ class tsf_runs;
   tsf_track_source source;
   tsf_scoreboard scoreboard;
 
+  static const int QUIET_CYCLES = 30;
+
   int workload_passes;
   int units_passes;
+  int holds_checked;
+  int holds_untested;
+
+  // rows of the units run
+  bit [MASK_BITS-1:0] family[2];
+  bit [MASK_BITS-1:0] other;
   int offset_queue[$];
 
   function new(virtual tsf_bench_if bench_if, tsf_model block_model, tsf_axi_master master,
@@ -21,7 +29,7 @@ class tsf_runs;
     source = tracks;
     scoreboard = board;
     workload_passes = 24;
-    units_passes = (SLICES + 1) * 2 * PHASES;
+    units_passes = 2 * SLICES * 2 * PHASES;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -89,24 +97,35 @@ class tsf_runs;
     return 1;
   endfunction
 
-  // a threshold or mask count change needs every pass around it to see no hit
+  // A threshold or mask count change needs every pass around it to see no hit. Once the model's
+  // history is empty, the slices' pass in flight has taken its settings at its start, and the next one
+  // starts with an empty history, so a few cycles for the map's latency are enough.
   task automatic wait_quiet();
     int calm;
     calm = 0;
     source.traffic = 0;
-    for (int i = 0; i < 40 * PASS_CYCLES && calm < PASS_CYCLES + 20; i++) begin
+    for (int i = 0; i < 40 * PASS_CYCLES && calm < QUIET_CYCLES; i++) begin
       @(vif.driven);
       calm = model_empty() ? calm + 1 : 0;
     end
-    if (calm < PASS_CYCLES + 20) tsf_bench_log::error("the block did not become quiet");
+    if (calm < QUIET_CYCLES) tsf_bench_log::error("the block did not become quiet");
   endtask
 
+  // The slices take the settings at the start of each pass, and the model when it runs the pass at the
+  // group's last map, a few cycles before. With hits about, the change is made early in a pass, so that
+  // both see it from the same pass on.
   task automatic set_config(int mask_count, bit threshold4);
     axi.wait_mask_idle();
-    if (!model_empty()) wait_quiet();
+    if (!model_empty())
+      while (model.aligner.aligned && !(pass_elapsed() inside {[24:100]})) @(vif.driven);
     axi.write_check(12'h004, mask_count);
     axi.write_check(12'h000, threshold4);
   endtask
+
+  // cycles since the model last ran a pass
+  function int pass_elapsed();
+    return (model.aligner.map_number % GROUP) * XING_CYCLES + model.aligner.phase;
+  endfunction
 
   // offsets of the wires that a window of these anchors reads, or only those that the masks use there;
   // they are written while the mask write unit is busy
@@ -199,7 +218,11 @@ class tsf_runs;
       if (phase - j * GROUP >= 0 && phase - j * GROUP < PHASES) covering.push_back(j);
 
     // a time zero that no pass tests
-    if (covering.size() == 0) return;
+    if (covering.size() == 0) begin
+      holds_untested++;
+      return;
+    end
+    holds_checked++;
 
     foreach (covering[c]) begin
       int pass_base;
@@ -527,8 +550,13 @@ class tsf_runs;
       for (int k = 0; k < SLICES; k++) stimulus.schedule(k, vif.cycle + 10 + c, filler(k, c + k));
     passes(2);
     drain();
-    for (int i = 0; i < 6; i++)
-      model_holds(bases[0], 2 + 2 * i, i, i < 2, 1, $sformatf("hit at phase %0d of its row's read", (24 + i) % 26), 0);
+
+    // In round r the stream's queue holds r hits when the first of the six arrives, so each one is
+    // tested r cycles after it is presented. Only a test before the read's cycle writes the hit.
+    for (int round = 0; round < SLICES; round++)
+      for (int i = 0; i < 6; i++)
+        model_holds(bases[round], SLICE_CELLS * round + 2 + 2 * i, i, i + round < 2, 1,
+                    $sformatf("hit at phase %0d of its row's read behind %0d queued", (24 + i) % 26, round), 0);
   endtask
 
   // R3 and the mask write unit
@@ -645,7 +673,7 @@ class tsf_runs;
         end
         default: stimulus.force_strobe(strobe_cycle, (number + 7) % ORBIT);
       endcase
-      passes(2);
+      passes(1);
     end
     drain();
 
@@ -754,64 +782,88 @@ class tsf_runs;
     if (model.aligner.xing != number) tsf_bench_log::error($sformatf("the model did not realign to crossing %0d", number));
   endtask
 
-  // R6: candidates at the pass edge, on one anchor and across slices
+  // R6: candidates at the pass edge, on one anchor and across slices, all in one pair of passes
+  //
+  // Each case puts its first track at the last phase of a pass and its second one at or after the
+  // next pass's first crossing. With eight or nine phases the two lie at most one crossing apart, and
+  // the ghost rule decides between them. With six or seven they are two or more apart, and both stand.
+  // At nine phases the next pass's first crossing is also the last phase of the pass before.
   task automatic ghosts();
     bit [MASK_BITS-1:0] mask;
     bit [MASK_BITS-1:0] earlier;
     bit [MASK_BITS-1:0] other;
     int anchors[$];
-    int bases[5];
+    int full_anchors[GROUP] = '{1, 10, 18, 26, 35, 41, 54, 63};
+    int full_base;
+    int base;
+    bit edge_near;
     power_up(600);
     mask = single_mask();
     earlier = tsf_track_source::earlier_mask(mask);
     other = single_mask();
-    anchors = '{7, 15, 16, 31, 32, 45, 46, 50};
+    anchors = '{7, 15, 16, 31, 32, 45, 50, 60};
     write_offsets(anchors);
+    anchors = '{22};
+    foreach (full_anchors[i]) anchors.push_back(full_anchors[i]);
+    write_offsets(anchors, '{other});
     load_masks(0, '{mask, earlier, other});
     set_config(3, 0);
+    edge_near = PHASES >= GROUP;
+
+    // A three-layer track at the next pass's first crossing, behind four-layer tracks at the pass's
+    // other crossings. It must be reported once. At nine phases the pass before tests it too, at its
+    // last phase, where eight four-layer candidates fill the slots, and its copy in the next pass is
+    // then a ghost of a candidate that was never sent. The cases below start two passes later.
+    full_base = next_base(3);
+    for (int i = 0; i < GROUP; i++) source.add_track(other, full_anchors[i], (full_base + 1 + i) % ORBIT);
+    source.add_track(other, 22, (full_base + GROUP) % ORBIT, 1);
+    passes(2);
+    base = next_base(3);
 
     // the same hits at the last phase and, one bin earlier, at the next pass's first
-    bases[0] = next_base(3);
-    source.add_track(mask, 7, (bases[0] + PHASES - 1) % ORBIT);
-    passes(2);
+    source.add_track(mask, 7, (base + PHASES - 1) % ORBIT);
 
     // a three-layer candidate at the last phase loses to a four-layer one across the edge
-    bases[1] = next_base(3);
-    source.add_track(other, 15, (bases[1] + PHASES - 1) % ORBIT, 2);
-    source.add_track(other, 16, (bases[1] + GROUP) % ORBIT);
-    passes(2);
+    source.add_track(other, 15, (base + PHASES - 1) % ORBIT, 2);
+    source.add_track(other, 16, (base + GROUP) % ORBIT);
 
     // equal quality: the earlier time zero stands, across a slice edge
-    bases[2] = next_base(3);
-    source.add_track(other, 31, (bases[2] + PHASES - 1) % ORBIT);
-    source.add_track(other, 32, (bases[2] + GROUP) % ORBIT);
-    passes(2);
+    source.add_track(other, 31, (base + PHASES - 1) % ORBIT);
+    source.add_track(other, 32, (base + GROUP) % ORBIT);
 
-    // two crossings apart on one anchor: both stand
-    bases[3] = next_base(3);
-    source.add_track(other, 45, (bases[3] + PHASES - 1) % ORBIT);
-    source.add_track(other, 45, (bases[3] + GROUP + 1) % ORBIT);
-    passes(2);
+    // two crossings apart on one anchor: both stand, but for nine phases, where they are one apart
+    source.add_track(other, 45, (base + PHASES - 1) % ORBIT);
+    source.add_track(other, 45, (base + GROUP + 1) % ORBIT);
 
-    // a better candidate at the first phase of the next pass takes the place of one sent before it
-    bases[4] = next_base(3);
-    source.add_track(other, 50, (bases[4] + PHASES - 1) % ORBIT, 0);
-    source.add_track(other, 50, (bases[4] + GROUP) % ORBIT);
+    // a better candidate at the first phase of the next pass takes the place of one before it
+    source.add_track(other, 50, (base + PHASES - 1) % ORBIT, 0);
+    source.add_track(other, 50, (base + GROUP) % ORBIT);
+
+    // a track at the next pass's first crossing and one of equal layers three crossings later on the
+    // same anchor: the anchor's result of that pass is the first one, at its lowest phase, so the
+    // second is not reported. At nine phases the first is a copy of the last phase before the edge,
+    // which the ghost rule removes, and the anchor then reports nothing in that pass.
+    source.add_track(other, 60, (base + GROUP) % ORBIT);
+    source.add_track(other, 60, (base + GROUP + 3) % ORBIT);
     passes(2);
     drain();
 
-    if (PHASES == 8) begin
-      model_holds(bases[0], 7, 7, 1, 1, "track at the last phase");
-      model_holds((bases[0] + GROUP) % ORBIT, 7, 0, 1, 0, "its copy at the next first phase");
-      model_holds(bases[1], 15, 7, 0, 0, "worse candidate before the pass edge");
-      model_holds((bases[1] + GROUP) % ORBIT, 16, 0, 1, 1, "better candidate after the pass edge");
-      model_holds(bases[2], 31, 7, 1, 1, "earlier of equal candidates");
-      model_holds((bases[2] + GROUP) % ORBIT, 32, 0, 1, 0, "later of equal candidates");
-      model_holds(bases[3], 45, 7, 1, 1, "first of two apart");
-      model_holds((bases[3] + GROUP) % ORBIT, 45, 1, 1, 1, "second of two apart");
-      model_holds(bases[4], 50, 7, 0, 0, "worse candidate on one anchor");
-      model_holds((bases[4] + GROUP) % ORBIT, 50, 0, 1, 1, "better candidate on one anchor");
-    end
+    model_holds(base, 7, PHASES - 1, 1, 1, "track at the last phase");
+    if (PHASES <= GROUP) model_holds((base + GROUP) % ORBIT, 7, 0, 1, 0, "its copy at the next first phase");
+    model_holds(base, 15, PHASES - 1, 0, !edge_near, "three-layer candidate before the pass edge");
+    model_holds((base + GROUP) % ORBIT, 16, 0, 1, 1, "four-layer candidate after the pass edge");
+    model_holds(base, 31, PHASES - 1, 1, 1, "earlier of equal candidates");
+    model_holds((base + GROUP) % ORBIT, 32, 0, 1, !edge_near, "later of equal candidates");
+    model_holds(base, 45, PHASES - 1, 1, 1, "first of two on one anchor");
+    model_holds((base + GROUP) % ORBIT, 45, 1, 1, PHASES <= GROUP, "second of two on one anchor");
+    model_holds(base, 50, PHASES - 1, 0, !edge_near, "worse candidate on one anchor");
+    model_holds((base + GROUP) % ORBIT, 50, 0, 1, 1, "better candidate on one anchor");
+    model_holds(base, 60, GROUP, 1, 1, "track at the next pass's first crossing");
+    model_holds(base, 60, GROUP + 3, 1, 0, "equal track behind it on the same anchor");
+    model_holds(full_base, 22, GROUP, 0, 1, "three-layer track behind a full pass");
+    $display("ghosts: %0d cases checked at %0d phases, %0d on crossings that no pass tests", holds_checked, PHASES,
+             holds_untested);
+    if (holds_untested != 0) tsf_bench_log::error("a pass-edge case lies on a crossing that no pass tests");
   endtask
 
   // register map, responses, byte strobes and ordering
@@ -885,11 +937,11 @@ class tsf_runs;
     mask = single_mask();
     load_masks(0, '{mask});
     set_config(1, 0);
+    base = next_base(6);
     for (int i = 0; i < 4; i++) begin
       int layer;
       int bin;
       int cell_number;
-      base = next_base(4);
       source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
       layer = 1;
       bin = 0;
@@ -898,23 +950,20 @@ class tsf_runs;
       axi.write_check(12'h030, 64 * layer + cell_number);
       axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
       stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
-      passes(2);
     end
+    passes(2);
     drain();
   endtask
 
   // R1: core reset alone in mid-traffic, after an odd and an even number of transfers
   task automatic core_reset();
-    bit [MASK_BITS-1:0] set[$];
     bit [31:0] data;
     bit [1:0] response;
     bit finished;
     power_up(700);
-    for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
     all_offsets();
-    load_masks(0, set);
-    set_config(4, 0);
-    read_offsets(2);
+    unit_masks();
+    set_config(9, 0);
 
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
@@ -957,7 +1006,7 @@ class tsf_runs;
       wait_aligned();
       passes(3);
       axi.read_all();
-      set_config(4, 0);
+      set_config(9, 0);
     end
 
     // a write open when the core reset begins ends with SLVERR and no effect, unless answered before
@@ -994,27 +1043,26 @@ class tsf_runs;
       end else begin
         tsf_bench_log::error($sformatf("a write open at a core reset ended with %b", response));
       end
-      wait_aligned();
       axi.write_check(12'h030, wire_number);
       axi.read_check(12'h034, data);
     end
+    wait_aligned();
     axi.read_all();
+  endtask
+
+  // R1: each reset alone in mid-traffic, then the compare units. The core reset's part loads the units'
+  // rows and the whole calibration table, which a core reset leaves as they are. The units part runs the
+  // AXI reset's part and the readback of the table beside its passes, since neither touches the core.
+  task automatic resets_units();
+    core_reset();
+    units();
   endtask
 
   // R1: AXI reset alone in mid-traffic, and at each cycle of an open write
   task automatic axi_reset();
-    bit [MASK_BITS-1:0] set[$];
     bit [31:0] data;
     bit [1:0] response;
     bit finished;
-    power_up(1900);
-    for (int i = 0; i < 4; i++) set.push_back(tsf_track_source::random_mask());
-    all_offsets();
-    load_masks(0, set);
-    set_config(4, 1);
-    read_offsets(3);
-    source.traffic = 1;
-    source.tracks_max = 3;
 
     for (int round = 0; round < 2; round++) begin
       passes(2);
@@ -1061,8 +1109,6 @@ class tsf_runs;
       cycles(40);
       axi.read_quiet(12'h018);
     end
-    source.traffic = 0;
-    drain();
   endtask
 
   // one bin a layer on wires that are not all alike
@@ -1115,24 +1161,11 @@ class tsf_runs;
     return 0;
   endfunction
 
-  // Two families of rows, each a row of three layers and two equal rows of four (rows 1 to 3 and 4 to 6),
-  // a pattern that matches two layers below the count and four beyond it. Each unit of every slice is
-  // visited once, but for one phase of each slice and anchor parity. With the anchor at 16 slice + parity
-  // + 2k, where k and the phase add up to an even number the track has four layers (winners 2 and 5)
-  // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
-  // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
-  // Slice 0 is then visited again with the two kinds of track swapped, so that its units see both.
-  // Both kinds in slices 1 to 3 too would take 48 passes (about 2.4 s) more, too close to the bench's 40 s.
-  task automatic units();
-    bit [MASK_BITS-1:0] family[2];
-    bit [MASK_BITS-1:0] other;
+  // the two families and the other pattern into rows 0 to 8
+  task automatic unit_masks();
     bit [MASK_BITS-1:0] two;
     bit [LAYERS-1:0] wires;
     int anchors[$];
-    int intended[$][5];
-    int reported;
-    power_up(2900);
-
     family[0] = mixed_mask('0);
     family[1] = mixed_mask(family[0]);
     for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |family[0][32 * layer + 16 +: 16];
@@ -1146,45 +1179,88 @@ class tsf_runs;
     write_offsets(anchors);
     load_masks(0, '{two, family[0] & {32'b0, {3{32'hffff_ffff}}}, family[0], family[0],
                     family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other});
+  endtask
+
+  // Two families of rows, each a row of three layers and two equal rows of four (rows 1 to 3 and 4 to 6),
+  // a pattern that matches two layers below the count and four beyond it. Each unit of every slice is
+  // visited twice, but for one phase of each slice and anchor parity. With the anchor at 16 slice + parity
+  // + 2k, where k and the phase add up to an even number the track has four layers (winners 2 and 5)
+  // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
+  // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
+  // The second visit swaps the two kinds of track, so that every visited unit sees both.
+  //
+  // Meanwhile every stream carries a hit beyond the map in each cycle that no track hit takes and whose
+  // queue holds at most one hit, so that DROP_BEYOND saturates while DROP_LATE and DROP_FULL stay at
+  // zero, and some hits wait in the queue across a crossing's start.
+  task automatic units();
+    int intended[$][5];
+    int reported;
+    bit passes_done;
+    source.beyond_fill = 1;
     set_config(8, 0);
-    read_offsets(1);
 
-    // seven units of one slice a pass, so that one slot stays free for a wrong candidate
-    for (int j = 0; j < units_passes; j++) begin
-      int rotation;
-      int parity;
-      int slice;
-      bit swapped;
-      int skipped;
-      int base;
-      rotation = j % PHASES;
-      parity = (j / PHASES) % 2;
-      slice = (j / (2 * PHASES)) % SLICES;
-      swapped = j >= SLICES * 2 * PHASES;
-      skipped = (2 * slice + parity + 4 * swapped) % PHASES;
-      base = next_base(3);
-      for (int s = 0; s < SLICES; s++)
-        for (int k = 0; k < 8; k++) begin
-          int phase;
-          int anchor;
-          phase = (k + PHASES - rotation) % PHASES;
-          anchor = SLICE_CELLS * s + parity + 2 * k;
-          if (s == slice && phase != skipped && ((k + phase) % 2 == 0) != swapped) begin
-            source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
-            if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
-            intended.push_back('{base, anchor, phase, 1, 3 * (k % 2) + 2});
-          end else if (s == slice && phase != skipped) begin
-            source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, (k % 2) ? 0 : 3, 0, 1);
-            intended.push_back('{base, anchor, phase, 0, 3 * (k % 2) + 1});
-          end else begin
-            source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
-          end
+    passes_done = 0;
+    fork
+      // seven units of one slice a pass, so that one slot stays free for a wrong candidate
+      begin
+        for (int j = 0; j < units_passes; j++) begin
+          int rotation;
+          int parity;
+          int slice;
+          bit swapped;
+          int skipped;
+          int base;
+          rotation = j % PHASES;
+          parity = (j / PHASES) % 2;
+          slice = (j / (2 * PHASES)) % SLICES;
+          swapped = j >= SLICES * 2 * PHASES;
+          skipped = (2 * slice + parity) % PHASES;
+          base = next_base(3);
+          for (int s = 0; s < SLICES; s++)
+            for (int k = 0; k < 8; k++) begin
+              int phase;
+              int anchor;
+              phase = (k + PHASES - rotation) % PHASES;
+              anchor = SLICE_CELLS * s + parity + 2 * k;
+              if (s == slice && phase != skipped && ((k + phase) % 2 == 0) != swapped) begin
+                source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
+                if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
+                intended.push_back('{base, anchor, phase, 1, 3 * (k % 2) + 2});
+              end else if (s == slice && phase != skipped) begin
+                source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, (k % 2) ? 0 : 3, 0, 1);
+                intended.push_back('{base, anchor, phase, 0, 3 * (k % 2) + 1});
+              end else begin
+                source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
+              end
+            end
+          cycles(PASS_CYCLES - 4);
+          while ((next_base(3) - base + ORBIT) % ORBIT < GROUP) @(vif.driven);
         end
-      cycles(PASS_CYCLES - 4);
-      while ((next_base(3) - base + ORBIT) % ORBIT < GROUP) @(vif.driven);
-    end
+        passes_done = 1;
+      end
 
+      // DROP_BEYOND is read while the beyond hits pause, every 2,000 cycles until it saturates. The
+      // AXI reset's part reads every counter after each reset, so it waits for the saturation.
+      begin
+        bit [31:0] data;
+        for (int quarter = 1; quarter < 4; quarter++) read_offsets(quarter);
+        while (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != 65535 && !passes_done) begin
+          cycles(2000);
+          source.beyond_fill = 0;
+          cycles(10);
+          axi.read_check(12'h044, data);
+          source.beyond_fill = !passes_done;
+        end
+        axi_reset();
+      end
+    join
+
+    source.beyond_fill = 0;
     drain();
+    if (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != 65535)
+      tsf_bench_log::error("the model's DROP_BEYOND did not saturate");
+    if (model.aligner.counters[tsf_aligner_model::DROP_LATE] != 0 || model.aligner.counters[tsf_aligner_model::DROP_FULL] != 0)
+      tsf_bench_log::error("the model counted late hits or a full queue");
 
     // The model decides what each pass reports. At the superlayer's edges a family wire can lie outside
     // it, and for some seeds a neighbour's track adds the missing layer of a three-layer one, so a case
@@ -1193,24 +1269,6 @@ class tsf_runs;
     foreach (intended[i])
       reported += model_reports(intended[i][0], intended[i][1], intended[i][2], intended[i][3], intended[i][4]);
     $display("units: %0d of %0d unit cases reported as intended", reported, intended.size());
-  endtask
-
-  // saturating counters: hits beyond the map on every stream in every cycle, so that DROP_BEYOND
-  // saturates while DROP_LATE stays at zero
-  task automatic counters();
-    int anchors[$];
-    power_up(3300);
-    anchors = '{1, 17, 33, 49};
-    write_offsets(anchors);
-    flush_offsets();
-    for (int c = 0; c < 17300; c++)
-      for (int k = 0; k < SLICES; k++)
-        stimulus.schedule(k, vif.cycle + 2 + c,
-                          source.hit_word(c % LAYERS, SLICE_CELLS * k + 1, (model.aligner.xing + 100 + c / XING_CYCLES) % ORBIT));
-    cycles(17400);
-    drain();
-    if (model.aligner.counters[1] != 65535) tsf_bench_log::error("the model's DROP_BEYOND did not saturate");
-    if (model.aligner.counters[0] != 0) tsf_bench_log::error("the model counted late hits");
   endtask
 
 endclass

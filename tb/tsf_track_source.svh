@@ -10,6 +10,10 @@ class tsf_track_source;
   int noise_hits;
   bit wide_crossing_field;
 
+  // hits beyond the map in free cycles
+  bit beyond_fill;
+  int beyond_hits;
+
   // random traffic
   bit traffic;
   int tracks_max;
@@ -141,8 +145,23 @@ class tsf_track_source;
     add_hit(layer, cell_number, (model.aligner.xing + 1 + int'($urandom % 3)) % ORBIT, $urandom % 3);
   endfunction
 
+  // A beyond hit goes only into a queue that holds at most one hit, so that it delays a track's hit by
+  // a cycle or two, and the queue, which takes no hit out in phase 1, never fills. The queue then holds
+  // one or two hits, and the hit that enters in a crossing's last cycle is tested in the next one.
+  function void fill_beyond();
+    longint now;
+    now = vif.cycle + 1;
+    for (int k = 0; k < SLICES; k++)
+      if ((stimulus.pending[k].size() == 0 || stimulus.pending[k][0].due > now) && model.aligner.queues[k].size() <= 1) begin
+        stimulus.schedule(k, now, hit_word(beyond_hits % LAYERS, SLICE_CELLS * k + beyond_hits % SLICE_CELLS,
+                                           (model.aligner.xing + 100) % ORBIT));
+        beyond_hits++;
+      end
+  endfunction
+
   // every clk falling edge
   function void tick();
+    if (beyond_fill && model.aligner.aligned) fill_beyond();
     if (!traffic || !model.aligner.aligned) return;
     if (model.aligner.phase == 2) begin
       int count;
