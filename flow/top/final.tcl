@@ -1,6 +1,6 @@
 # Parula-TSF top level: final database, DEF and netlist, and the routed timing at SS and FF
 source flow/top/read.tcl
-load_stage 9_2_detail_route
+load_stage 9_3_eco
 set ::clock_tree_built 1
 read_constraints
 set reports $build_dir/reports

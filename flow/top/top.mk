@@ -86,7 +86,7 @@ $(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/stitch.sig $(TOP_DIR)/5_global_place.odb
 
 # detailed placement, placed timing at SS and the picture
 $(TOP_DIR)/detail_place.sig: $(TOP_DIR)/stitch.sig FORCE
-	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_place.tcl flow/top/image.tcl,)
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_place.tcl flow/spares.tcl flow/top/image.tcl,)
 $(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/detail_place.sig $(TOP_DIR)/6_stitch.odb
 	$(call top_stage,flow/top/detail_place.tcl,7_detail_place)
 	@python3 scripts/vt_share.py $(TOP_DIR)/7_detail_place.v > $(TOP_DIR)/reports/7_vt_share.rpt
@@ -115,10 +115,21 @@ $(TOP_DIR)/9_2_detail_route.odb: $(TOP_DIR)/detail_route.sig $(TOP_DIR)/9_1_glob
 	$(call top_stage,flow/top/detail_route.tcl,9_2_detail_route)
 	@grep 'router violations' $(TOP_DIR)/logs/9_2_detail_route.log
 
+# ECO on the routed database for the partition pins at or over their budgets
+# The budget table is made here from the integration notes, as the checks make it, so that
+# the stage runs again when a budget moves.
+$(TOP_DIR)/eco.sig: $(TOP_DIR)/detail_route.sig FORCE
+	@mkdir -p $(TOP_DIR)
+	@python3 scripts/budget_table.py doc/integration.rst > $(TOP_DIR)/budgets.txt
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/eco.tcl $(TOP_DIR)/budgets.txt,)
+$(TOP_DIR)/9_3_eco.odb: $(TOP_DIR)/eco.sig $(TOP_DIR)/9_2_detail_route.odb
+	$(call top_stage,flow/top/eco.tcl,9_3_eco,BUDGETS=$(TOP_DIR)/budgets.txt)
+	@cat $(TOP_DIR)/reports/9_3_budget_eco.rpt
+
 # final database, DEF, netlist and parasitics
-$(TOP_DIR)/final.sig: $(TOP_DIR)/detail_route.sig FORCE
+$(TOP_DIR)/final.sig: $(TOP_DIR)/eco.sig FORCE
 	$(call signature,$@,$< $(TOP_COMMON) flow/top/final.tcl,)
-$(TOP_DIR)/9_final.odb: $(TOP_DIR)/final.sig $(TOP_DIR)/9_2_detail_route.odb
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/final.sig $(TOP_DIR)/9_3_eco.odb
 	$(call top_stage,flow/top/final.tcl,9_final,FAST_CORNER=FF)
 	@cat $(TOP_DIR)/reports/9_final_summary.rpt
 
@@ -150,6 +161,37 @@ signoff-top: $(TOP_DIR)/9_final.gds signoff/$(TOP).power.toml
 signoff-early-top: $(TOP_DIR)/7_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/7_detail_place.def --out build/signoff-early-top
 
+# Metal-only ECO on a copy of the routed top: one spare buffer wired in as a repeater, the
+# incremental route, the GDS from the same partitions' GDS, and the comparison of instances and
+# base layers with the routed top. The routed top must hold spares (SPARE_PATTERN, buffers).
+# Another routed top can be named by SPARE_ECO_BASE, a folder with its 9_final files and views/.
+SPARE_ECO_BASE ?= $(TOP_DIR)
+SPARE_ECO_DIR ?= build/$(TOP)-spare-eco
+SPARE_PATTERN ?= spare_*
+SPARE_ECO_VIEWS = $(foreach level,$(TOP_PARTITIONS),$(SPARE_ECO_BASE)/views/$(level))
+spare-eco: $(SPARE_ECO_BASE)/9_final.odb $(SPARE_ECO_BASE)/9_final.gds
+	@rm -rf $(SPARE_ECO_DIR)
+	@mkdir -p $(SPARE_ECO_DIR)/logs $(SPARE_ECO_DIR)/reports
+	@echo "spare ECO of $(TOP) on $(SPARE_ECO_BASE)"
+	@start=$$(date +%s); \
+	LEVEL=$(TOP) BUILD_DIR=$(SPARE_ECO_DIR) LIB_DIR=build/lib THREADS=$(THREADS) FAST_CORNER=FF \
+	  PARTITION_VIEWS="$(SPARE_ECO_VIEWS)" ECO_BASE=$(SPARE_ECO_BASE) SPARE_PATTERN='$(SPARE_PATTERN)' \
+	  $(PNR) flow/top/spare_eco.tcl > $(SPARE_ECO_DIR)/logs/spare_eco.log 2>&1 \
+	  || { tail -20 $(SPARE_ECO_DIR)/logs/spare_eco.log; exit 1; }; \
+	cat $(SPARE_ECO_DIR)/reports/spare_eco.rpt; \
+	PARTITION_LEFS="$(join $(addsuffix /,$(SPARE_ECO_VIEWS)),$(addsuffix .lef,$(TOP_PARTITIONS)))" \
+	  PARTITION_GDS="$(join $(addsuffix /,$(SPARE_ECO_VIEWS)),$(addsuffix .gds,$(TOP_PARTITIONS)))" \
+	  $(TOP_PYTHON) flow/top/gds.py $(SPARE_ECO_DIR)/9_final.def $(SPARE_ECO_DIR)/9_final.gds \
+	  > $(SPARE_ECO_DIR)/logs/9_gds.log 2>&1 || { rm -f $(SPARE_ECO_DIR)/9_final.gds; tail -20 $(SPARE_ECO_DIR)/logs/9_gds.log; exit 1; }; \
+	status=0; $(TOP_PYTHON) scripts/eco_base_compare.py \
+	  --before-def $(SPARE_ECO_BASE)/9_final.def --after-def $(SPARE_ECO_DIR)/9_final.def \
+	  --before-gds $(SPARE_ECO_BASE)/9_final.gds --after-gds $(SPARE_ECO_DIR)/9_final.gds \
+	  > $(SPARE_ECO_DIR)/reports/base_compare.rpt 2>&1 || status=$$?; \
+	cat $(SPARE_ECO_DIR)/reports/base_compare.rpt; \
+	echo "spare ECO and comparison took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+.PHONY: spare-eco
+
 $(TOP)-synth: $(TOP_DIR)/1_synth.v
 $(TOP)-floorplan: $(TOP_DIR)/2_floorplan.odb
 $(TOP)-pdn: $(TOP_DIR)/3_pdn.odb
@@ -159,7 +201,8 @@ $(TOP)-detail-place: $(TOP_DIR)/7_detail_place.odb
 $(TOP)-cts: $(TOP_DIR)/8_cts.odb
 $(TOP)-global-route: $(TOP_DIR)/9_1_global_route.odb
 $(TOP)-detail-route: $(TOP_DIR)/9_2_detail_route.odb
+$(TOP)-eco: $(TOP_DIR)/9_3_eco.odb
 $(TOP)-final: $(TOP_DIR)/9_final.odb
 $(TOP)-gds: $(TOP_DIR)/9_final.gds
 $(TOP): $(TOP)-final
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP)-cts $(TOP)-global-route $(TOP)-detail-route $(TOP)-final $(TOP)-gds $(TOP) signoff-top signoff-early-top
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-global-place $(TOP)-stitch $(TOP)-detail-place $(TOP)-cts $(TOP)-global-route $(TOP)-detail-route $(TOP)-eco $(TOP)-final $(TOP)-gds $(TOP) signoff-top signoff-early-top
