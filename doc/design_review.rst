@@ -111,3 +111,67 @@ Closure
      - moderate
      - Each slice sends a register copy, ``res_shift``, that takes the spine's load with the 630 ps budget, and ``res_valid`` loads only its own capture gate (specification, section Slice).
      - All testbench runs, and the partition budget check on the routed top (run closure-2).
+
+Release 1.1
+-----------
+
+The changes of release 1.1 (the west strip with the hit inputs' port buffers, the spare cells at every level, and the reduced gates and model setting at the AXI valid inputs) were reviewed in the same way, from the requirements, the specification and the integration notes alone.
+
+.. list-table:: Findings on the release 1.1 changes
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The hand-off figures came from different layouts: the views from west-strip-1, the comparison from axi-valid-model-1, the scan chains from closure-2, while the top had been rebuilt in between, so its crossing skews and window slacks could not be assumed to carry over.
+     - moderate
+     - Every hand-off figure of the integration notes now comes from the release layout, which runs axi-valid-model-1 and signoff-clean-3 both built, and names its run.
+     - ``make handoff``, ``make flat-timing`` and ``make check-scan`` in run signoff-clean-3.
+   * - V2
+     - The integration notes did not mention the 132 spare flops and 132 spare clock gates, which are on no chain and have tied clocks, so a chip's test and timing tools would report them without explanation.
+     - moderate
+     - Section Scan test gives their names, counts, ties and test status, and section Views counts the spare cells in the netlist.
+     - The spare checks of ``make check-targets`` (every spare fixed, its inputs tied and its outputs open).
+   * - V3
+     - The comparison's rule was stated both as agreement within 5 ps and as 5 ps optimistic and 10 ps pessimistic, and the notes told the chip to take the figures as they stand while the Liberty is up to 2.8 ps optimistic at the AXI valid inputs.
+     - moderate
+     - One rule is stated, and the largest optimistic figures are given for the chip.
+     - ``make handoff`` in run signoff-clean-3.
+   * - V4
+     - The gate replacement handles only an AO32 or AO332 whose A2 and A3 share a net; gates that take a net twice in another way stay, and the notes said every such gate is replaced.
+     - low
+     - The notes say which gates are replaced, and the two that remain on the valid inputs' paths, with their effect, are an open item.
+     - Run axi-valid-model-1.
+   * - V5
+     - The block height's sum, 2 x 92.88 + 11.95 + 2 x 1.08 + 0.07, gives 199.94 um, not 200.07 um.
+     - low
+     - The specification gives the rounding to whole rows.
+     - None needed.
+   * - V6
+     - With the strip the aligner is no longer in the middle of the spine (43.89 um of spine to its west, 48.77 um to its east).
+     - low
+     - The specification places it at the block's centre, which it is.
+     - None needed.
+   * - V7
+     - The power grid section described the top's rails and straps in the spine only, not in the strip.
+     - low
+     - The section covers the strip's rows, which the top's grid reaches like the spine's.
+     - The sign-off command's grid and IR checks of the top in run signoff-clean-3.
+   * - V8
+     - The re-split of the hit budget quoted the top's hit path figures from before the strip, which added a buffer and a longer unrepeated route to most hit paths.
+     - low
+     - The integration notes quote the top's part of the hit paths on the release layout.
+     - The partition budget check (``make check-targets``) in run signoff-clean-3.
+   * - V9
+     - The clock window was set from hold alone, the spare clock gates' effect on the SLVT share was misstated for the aligner, the TT model is not compared with flat timing, and where the release layout's ``clk`` root stands was not recorded.
+     - low
+     - Setup each way, the SLVT effect and the TT model are stated. The ``clk`` root's place stays unrecorded, since the comparison already bounds its effect.
+     - Flat timing of the release layout; ``make handoff``.
+   * - V10
+     - Spare cells serve no function in the netlist, while the requirements ask that every cell serve the function.
+     - low
+     - The spares are there for metal-only ECOs of the released block, as the specification's section Spare cells explains, and are counted apart from the logic in every figure of utilization and area.
+     - None needed.

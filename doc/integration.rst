@@ -57,6 +57,27 @@ The west pins are spread evenly over the mouth of the channel between slices 0 a
 
 The west order is that of the aligner's hit pins on its own west edge, so the 145 wires run straight through the channel and the spine without crossing.
 
+Each west input has its port buffer in the west strip, a column of the top's own rows 3 um wide along the west edge, beside its pin. The buffer drives the route through the channel between slices 0 and 2, and in most cases a second buffer at the west side of the spine then drives the aligner's hit pin. A west port net is therefore a few microns long and holds little more than the buffer's input. Each east output is driven by its buffer at the east side of the spine, at the inner end of the channel between slices 1 and 3, so an east port net holds the whole channel route. The figures below are from the final layout of run west-strip-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - pin span
+     - port buffers
+     - port buffer to pin
+   * - west
+     - 145
+     - y = 94.19 to 105.85 um
+     - in the west strip, x = 1.3 to 3.7 um
+     - 1.1 to 3.8 um
+   * - east
+     - 173
+     - y = 94.19 to 105.85 um
+     - at the east side of the spine, x = 282.3 to 286.2 um
+     - 114 to 120 um
+
 .. list-table:: East edge, 173 pins
    :header-rows: 1
 
@@ -74,22 +95,24 @@ Clocks
 
 ``clk`` is the core clock of 959 ps (1.042 GHz) and ``axi_clk`` the AXI4-Lite clock at half that rate. The two domains exchange data through toggles and holding registers that are timed in one ``clk`` period, with no synchronizers, so the clocks must be synchronous. The chip must derive ``axi_clk`` from the source of ``clk`` by a divider by two, so that every rising edge of ``axi_clk`` comes with a rising edge of ``clk``. Which of the two ``clk`` edges of a period it pairs with is free, because the handshake works whichever ``clk`` edge falls inside an ``axi_clk`` cycle. The block's constraints declare ``axi_clk`` at its own pin as ``clk`` divided by two, with no delay between the two pins, and the AXI ports are timed on ``axi_clk`` at the pin.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 5.7 ps after ``clk`` at SS and 4.9 ps at FF in the final extraction of closure-2. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the hand-off netlist and parasitics with the hand-off SDC (closure-2, ``func`` at SS and FF and ``shift`` at FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.3 ps before ``clk`` at SS and 15.3 ps at FF in the final extraction of the release layout. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table::
+.. list-table:: Run signoff-clean-3, release layout
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
-     - slack at closure-2
-   * - at most 5 ps later
-     - hold from a ``clk`` register into the scan input of ``u_axi.request_data[3]``, timed in both modes (19.3 ps on functional inputs alone)
-     - 5.2 ps at FF, 23.2 ps at SS
-   * - at most 53 ps earlier
-     - hold from an ``axi_clk`` register into ``u_registers.g_mask_word[2].word[27]``
-     - 53.7 ps at FF, 119.2 ps at SS
+     - slack
+   * - at most 13 ps later
+     - hold from a ``clk`` register into the scan input of ``u_axi.read_data[5]``, timed in both modes
+     - 13.4 ps at SS, 18.1 ps at FF (``u_axi.request_data[6]``)
+   * - at most 63 ps earlier
+     - hold from an ``axi_clk`` register into the scan input of ``u_registers.answer_data[1]``
+     - 63.7 ps at FF, 158.5 ps at SS
 
-Setup leaves far more room on both sides (483.7 ps from ``clk`` into ``axi_clk`` and 66.6 ps the other way, at SS). In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies.
+Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the release layout, ``func`` at SS and FF).
+
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (15.5 ps and 158.5 ps at SS, 18.1 ps and 63.7 ps at FF in ``shift``).
 
 Resets
 ------
@@ -200,7 +223,7 @@ Scan test
 
 The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's north pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
 
-.. list-table:: Chains of closure-2 (scan flops counted in the hand-off netlist, lengths from each level's stitching report)
+.. list-table:: Chains of runs closure-2 and signoff-clean-3, which are the same (scan flops counted in the hand-off netlist, lengths from each level's stitching report, spare flops left out)
    :header-rows: 1
 
    * - level
@@ -224,11 +247,13 @@ The block is fully scanned with SDFHx1 flops. Each level has chains of its own, 
      - 380 to 381
      - ``scan_in[37:21]``, ``[54:38]``, ``[71:55]`` and ``[88:72]``
 
+The block also holds 132 spare SDFHx1 flops and 132 spare ICGx1 clock gates, one of each in every spare cell group (36 groups in the top, 16 in the aligner and 20 in each slice, specification, section Spare cells). Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
+
 SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity (at closure-2, 69 of the 89 chains are odd).
 
 ``scan_en`` is high in shift. Every scan flop then takes its scan input, and every clock gate passes its clock, because the gates' test enable is ``scan_en``, so the gated registers shift too. In ``func`` it must be held low, and the functional constraints hold it low by case analysis. Both clocks run at 10 ns in shift, as the section Clocks describes, and the scan ports are timed at 2,000 ps in and out against them. The timing model gives ``scan_en``, ``scan_in`` and ``scan_out`` their arcs of the shift mode (section Timing model).
 
-``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. The whole block's run (``build/h8-scan/parula_tsf/result.txt``) passed all 89 chains in 974 shifts, the longest 391 flops. It ran on closure-2's top and slice netlists with the aligner of the build that replaced closure-2's while the run was set up, which has the same 12 chains of 390 and 391 flops. The partition levels' own runs were not repeated. No test patterns are part of the hand-off.
+``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3 every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. No test patterns are part of the hand-off.
 
 Views
 -----
@@ -260,7 +285,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-In run signoff-clean-1, ``make handoff THREADS=4`` made every view in 7.3 minutes in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,796 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 137,607 cells and the 8 memories from Liberty alone. Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The target then failed on its last step, the comparison with flat timing (section Block timing views against flat timing).
+In run signoff-clean-3, ``make handoff`` made every view of the release layout in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,317 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
 
 Timing model
 ~~~~~~~~~~~~
@@ -274,16 +299,16 @@ The model's setup and hold checks contain the block's own 5% on-chip variation, 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the closure-2 hand-off the ``clk`` reference was ``u_slice3/u_history.history[1546]``, at most 0.2 ps from the mean at every corner (336.9 ps at SS, 254.6 ps at TT and 208.9 ps at FF), and the ``axi_clk`` reference was ``u_axi.request_data[27]``, within 0.1 ps (386.8, 275.4 and 210.5 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
+Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the hand-off of run signoff-clean-3 the ``clk`` reference is ``u_slice2/g_phase[6].u_row.g_anchor[6].u_unit.candidate[1]``, at most 1.7 ps from the mean at every corner (372.8 ps at SS, 280.7 ps at TT and 229.2 ps at FF), and the ``axi_clk`` reference is ``u_axi.request_data[18]``, within 0.1 ps (377.8, 268.9 and 205.6 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
 
 Block timing views against flat timing
 --------------------------------------
 
-The Liberty is checked against flat timing at every port but the clocks and the scan ports, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. Every port is timed twice, once with a BUFx4 at every input, clocks included, as the section Edges assumes, and once with an ideal 20 ps transition there instead. The check passes when the two sides agree within 5 ps at every figure with either drive, and when both find no path at the same figures (the six ports without arcs).
+The Liberty is checked against flat timing at every port but the clocks and the scan ports, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. Every port is timed twice, once with a BUFx4 at every input, clocks included, as the section Edges assumes, and once with an ideal 20 ps transition there instead. The check passes when, with either drive, no figure of the Liberty is more than 5 ps optimistic or more than 10 ps pessimistic against flat timing, and when both sides find no path at the same figures (the six ports without arcs).
 
 The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
 
-.. list-table:: Run signoff-clean-1, Liberty less flat timing (ps)
+.. list-table:: Runs axi-valid-model-1 and signoff-clean-3 (one layout), Liberty less flat timing (ps)
    :header-rows: 1
 
    * - edge
@@ -296,83 +321,89 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
    * - west
      - setup
      - 145
-     - +8.5 (``hit_data[31]``)
-     - -2.0 (``hit_data[65]``)
-     - +6.1 (``hit_data[31]``)
-     - -2.0 (``hit_data[126]``)
+     - -0.3 (``hit_data[40]``)
+     - -0.1
+     - -0.2 (``hit_data[113]``)
+     - -0.1
    * - west
      - hold
      - 145
-     - -7.4 (``hit_data[37]``)
+     - +0.3 (``hit_data[126]``)
      - +0.1
-     - -5.3 (``hit_data[31]``)
+     - +0.2 (``hit_data[126]``)
      - +0.1
    * - east
      - late
      - 173
-     - +0.5
-     - -0.2
-     - +0.4
+     - +0.9 (``seg_data[9]``)
+     - +0.6
+     - +0.3 (``seg_data[141]``)
      - +0.2
    * - east
      - early
      - 173
-     - -0.4
-     - -0.7
-     - -0.2
+     - -0.7 (``seg_data[7]``)
+     - -1.0
+     - -0.3 (``seg_data[158]``)
      - -0.3
    * - south
      - setup
      - 62
-     - +2.2 (``s_axi_arvalid``)
-     - +1.2
-     - +1.8 (``s_axi_arvalid``)
-     - +0.9
+     - +1.2 (``s_axi_wdata[17]``)
+     - -1.4 (``s_axi_awvalid``)
+     - -1.4 (``s_axi_wvalid``)
+     - -2.8 (``s_axi_awvalid``)
    * - south
      - hold
      - 62
-     - -0.4
-     - -0.1
-     - -0.4
-     - +0.1
+     - -1.1 (``s_axi_wdata[5]``)
+     - -0.3
+     - -0.9 (``s_axi_wdata[5]``)
+     - -0.2
    * - south
      - late
      - 39
-     - +0.9
      - +0.6
      - +0.4
-     - +0.5
+     - +0.4
+     - +0.4
    * - south
      - early
      - 39
      - -0.5
-     - -0.8
-     - -0.4
+     - -0.7
      - -0.3
+     - -0.2
    * - north (``rst_n``)
      - setup
      - 1
-     - +0.9
-     - -1.0
-     - +0.7
-     - -1.1
+     - +1.3
+     - -1.2
+     - +1.0
+     - -1.2
    * - north (``rst_n``)
      - hold
      - 1
-     - -0.9
+     - -1.2
      - +0.0
-     - -0.8
-     - +0.1
+     - -1.1
+     - +0.0
 
-The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It fails on the layout of run signoff-clean-1. With a BUFx4 driving the west inputs the Liberty asks up to 7.4 ps less hold than flat timing at SS (``hit_data[37]``) and 5.3 ps less at FF (``hit_data[31]``), which is optimistic, on 48 of the 145 west inputs at SS and 2 at FF. At a 20 ps transition the two agree within 2.0 ps at every port. Every difference over 2 ps comes from one of two causes, and neither lies in how the model is written or compared.
+The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passes on the release layout (runs axi-valid-model-1 and signoff-clean-3, which built the same layout). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
 
-The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance. The west inputs carry 11 to 22 fF of wire to their port buffers (``hit_valid[0]``: 14.0 fF and 14.7 ps of wire at SS, measured on an earlier build of closure-2), and ``clk`` carries about 10 fF to the root of its tree. A BUFx4 is slower into the lumped load than into the wire, by 6.0 ps at ``hit_valid[0]`` (24.5 against 18.5 ps, late at SS) and by 2 to 3 ps at ``clk``. The Liberty therefore sees the west data arrive late, which makes it ask less hold and more setup than flat timing. At the 20 ps transition this part is gone. A chip timer that reads the Liberty sees the same lumped loads. With the layout of run signoff-clean-1 and a BUFx4 driver it must therefore keep 8 ps of hold margin at the west inputs, or time that edge flat with the hand-off netlist and parasitics. Port buffers placed right at the west pins would remove this part, since the lumped net would then be a few microns long. That change to the top's flow was not made, and the comparison stays failing until it is.
+The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. The west inputs' buffers now stand beside their pins in the west strip (section Pin order), so a west port net is a few microns long. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
 
-The second is in the model writer. ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` each reach the request registers along two branches that meet again in one gate (for ``s_axi_awvalid`` the AO332 ``_11821_``, on inputs A3 and C2), and the timer delays such a gate for inputs that switch together. Flat timing adds that delay for the port edge that makes the two inputs switch against each other, 8.2 ps for a falling ``s_axi_awvalid`` and 0.5 ps for a rising one at SS. The writer adds 8.9 to 9.8 ps for both edges, so the Liberty asks 9.3 ps more setup than flat timing for a rising valid, and the worse of the two edges shows 2.5 to 6.7 ps. With that delay left out on both sides the two agreed within 0.1 ps (``build/h8-probe``). The difference lies on the safe side, is 0.5 ps at FF, and needs nothing of the chip.
+On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. We kept it, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. We did not record where that layout's root of ``clk`` stands. The root of ``axi_clk`` stands 1.6 um from its pin. The east outputs keep their buffers at the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agree within 0.6 ps.
 
-The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 1.0 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
+A chip timer that reads the Liberty with a BUFx4 at the inputs and at ``clk`` can therefore take the block's figures at every edge with the optimism of the table at most, which is 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF), 1.2 ps of hold at ``rst_n`` and 1.1 ps of hold at the AXI data inputs. It needs no hold margin of its own at the west inputs, where the Liberty is within 0.3 ps.
 
-The figures are from the hand-off report of run signoff-clean-1 (``make handoff`` in the clean checkout, build/handoff/reports/compare.rpt). The hand-off's netlist and parasitics passed the project's flat timing in both modes at SS and FF in the same run, with a setup WNS of 33.7 ps at SS in ``func`` and a hold WNS of 7.5 ps at FF, every cell annotated.
+The second was in the model writer, and it showed at the AXI valid inputs. The timer delays a gate whose inputs on one net switch together (the router's joint inputs, on by default), and synthesis had left gates that take one net on two inputs of the same product, 37 of them on the paths from the AXI inputs to their registers. Behind ``s_axi_arvalid`` the AO332 ``_11774_`` took the inverted valid on A2 and A3, and at SS the timer added 9.3 ps when that net rose and 0.5 ps when it fell. Flat timing adds each to the port edge that makes it, but the writer put 12 to 13 ps on both edges. On the layout of the integrated release 1.1 the Liberty therefore asked 14.6 ps of setup at ``s_axi_arvalid`` where flat timing needed 3.7 ps, and the check failed at +10.9 ps. With joint inputs off on both sides the two agreed within 0.7 ps at all three valid inputs (setup at SS with a BUFx4), so the whole difference came from that delay. Earlier layouts showed 6.7, 6.8 and 11.4 ps, because how much of it shows depends on which edge's path is the slower without it.
+
+We removed it in two steps. First, the top's global placement replaces every AO32 and AO332 between a port and its registers whose A2 and A3 share a net by the gate with that product's input taken once (AO32 by AO22, AO332 by AO322), which has the same function and no inputs on one net. Gates that take one net on two inputs in another way are left as they are. Flat timing then put under 1 ps of the delay on the paths of ``s_axi_arvalid``, but the writer still put 11.7 ps on a rising ``s_axi_arvalid``, and the check failed at +12.1 ps (``s_axi_awvalid``). So the writer adds the delay where no input of a gate on those paths shares a net, which we did not trace further. Second, the models are written with the inputs of a gate timed one by one (``flow/handoff/liberty.tcl``). On the layout of run axi-valid-model-1 the valid inputs then agree within 1.4 ps with a BUFx4 and 2.8 ps at a 20 ps transition. Two gates that take one net twice across products remain on the valid inputs' paths (the AO32 ``_17057_`` and ``_17080_``), and with no cell to replace them by, the model leaves out the delay that flat timing puts on them. That is the likely source of the remaining optimism at ``s_axi_awvalid`` and ``s_axi_wvalid`` at FF, which lies well inside the 5 ps limit.
+
+The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.7 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
+
+The figures are from the hand-off report of run axi-valid-model-1 (build/handoff/reports/compare.rpt), and ``make handoff`` in run signoff-clean-3 gave the same on the same layout. The TT model is written the same way but is not compared with flat timing.
 
 Partition budgets
 -----------------
@@ -475,9 +506,9 @@ Re-splits
 
 Three budgets were moved once both levels' figures showed the slack.
 
-- Hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2).
+- Hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the release layout, where each hit input has its port buffer in the west strip and crosses the channel from there, the top's part is at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (run signoff-clean-3).
 - Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which leaves the top 13 ps over its worst figure so far. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly.
-- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps.
+- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps. On the release layout the top's part of ``res_shift`` is 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The top's ECO stage now mends such a miss (section Partition budgets), and took it to 621 ps (run top-budget-eco-1). The budget stays.
 
 Scan ports
 ~~~~~~~~~~
@@ -506,7 +537,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 720 / 15
-     - the block's west inputs (432 ps), a port buffer in the spine and about 155 um along the channel between slices 0 and 2 to the aligner's west edge
+     - the block's west inputs (432 ps), a port buffer beside the pin in the west strip and about 160 um along the channel between slices 0 and 2 and the spine to the aligner's west edge
    * - ``cal_wr_valid``, ``cal_wr_index``, ``cal_wr_data``
      - in
      - ``clk``
@@ -617,4 +648,4 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - output 5,000 / 0
      - to the block's north pins through the top
 
-The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/.
+The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. In run top-budget-eco-1 it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.

@@ -264,7 +264,7 @@ Requests that meet
    * - write and read presented together
      - The write is served first.
    * - core reset alone
-     - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. The first transfer presented in the cycle after the core reset ends is served normally.
+     - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. The first transfer presented in the cycle after the core reset ends is served normally. One case differs, and is a known fault of this release: a mask write that the mask write unit still holds when the core reset begins is lost, although its MASK_WRITE was answered OKAY. The calibration write had the same fault until the RTL freeze, and was mended so that an answered write takes effect.
    * - AXI reset alone
      - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core keeps all registers and goes on. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended. The first transfer presented in the cycle after the AXI reset ends is served normally.
    * - hits during core reset

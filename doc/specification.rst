@@ -263,9 +263,9 @@ Number of phases
 Floorplan
 ---------
 
-The block is a 2:1 rectangle, long side east-west, built around a full-height spine of top-level logic. The aligner sits in the middle of the spine. The four slices stand in two rows of two on either side of it, each mirrored so that its port edge faces the spine across a 12 um channel. Slices 0 and 2 are on the west side (orientation MY), slices 1 and 3 on the east side (R0), with slices 0 and 1 in the south row. In a slice's own frame (R0) the port edge is the west edge.
+The block is a 2:1 rectangle, long side east-west, built around a full-height spine of top-level logic. The aligner sits at the block's centre, in the spine. The four slices stand in two rows of two on either side of it, each mirrored so that its port edge faces the spine across a 12 um channel. Slices 0 and 2 are on the west side (orientation MY), slices 1 and 3 on the east side (R0), with slices 0 and 1 in the south row. In a slice's own frame (R0) the port edge is the west edge.
 
-The spine holds the top logic. Along each slice's port edge runs a strip with that slice's repeater and capture registers. The AXI port and its logic are at the south end of the spine, the clock, reset and scan ports at the north end, and the segment output registers at the east side of the spine beside the channel between slices 1 and 3. Every bus between the aligner, the slices and the top logic crosses only one 12 um channel. The two long east-west routes are the hit inputs, from the west edge to the aligner along the channel between slices 0 and 2, and the segment output, from the spine to the east edge along the channel between slices 1 and 3. Each carries under 180 bits, and a 12 um channel has 250 M4 tracks and 187 M6 tracks. The channels carry routes only, and the buffers of these two routes sit in the spine at the channel's inner end.
+The spine holds the top logic. Along each slice's port edge runs a strip with that slice's repeater and capture registers. The AXI port and its logic are at the south end of the spine, the clock, reset and scan ports at the north end, and the segment output registers at the east side of the spine beside the channel between slices 1 and 3. Every bus between the aligner, the slices and the top logic crosses only one 12 um channel. The two long east-west routes are the hit inputs, from the west edge to the aligner along the channel between slices 0 and 2, and the segment output, from the spine to the east edge along the channel between slices 1 and 3. Each carries under 180 bits, and a 12 um channel has 250 M4 tracks and 187 M6 tracks. The channels carry routes only. The hit inputs' port buffers stand beside their pins in the west strip, a column of top-level rows along the west edge, and drive the route through the channel. The segment output's buffers sit in the spine at the channel's inner end.
 
 Sizes
 ~~~~~
@@ -316,7 +316,7 @@ The plan's first estimates are replaced here by the first synthesis and floorpla
      - about 90 x 80 um
      - 75.22 x 79.11 um
 
-The slice's height is the memory (84 um) with its keep-out and a row at each end. Its width follows from the area. The block's height is two slice rows, the channel between them and a margin at each edge, 2 x 92.88 + 11.95 + 2 x 1.08 + 0.07 = 200.07 um, and the 2:1 outline makes it 400.14 um wide (80,056 um2, core 397.98 x 197.91 um). The spine is what remains after two slices and two 12 um channels, 172.88 um from x = 113.63 to 286.51 um, wider than the plan's 136 um because the measured slice is narrower. The aligner's 79 um height keeps its west edge across the mouth of the hit channel (94.03 to 105.98 um).
+The slice's height is the memory (84 um) with its keep-out and a row at each end. Its width follows from the area. The block's height is two slice rows, the channel between them and a margin at each edge, 2 x 92.88 + 11.95 + 2 x 1.08 = 199.94 um, rounded up to 733 rows of core and the two margins, 200.07 um, and the 2:1 outline makes it 400.14 um wide (80,056 um2, core 397.98 x 197.91 um). The west strip takes 5.02 um along the west edge: 3.02 um of rows (x = 1.08 to 4.10 um) for the hit inputs' port buffers and the 2 um keep-out to slices 0 and 2, which stand at x = 6.10 um. The spine is what remains after the strip, two slices and two 12 um channels, 167.89 um from x = 118.64 to 286.52 um, wider than the plan's 136 um because the measured slice is narrower. The strip was taken from the spine, which was 172.91 um wide before and held the top's cells at about a tenth of its area. The aligner's 79 um height keeps its west edge across the mouth of the hit channel (94.03 to 105.98 um).
 
 The top's own 9,649 synthesized cells (3,419 flops, 2,127 um2 placed) fill about a tenth of the spine. Two rows of 93 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
 
@@ -344,23 +344,116 @@ The top's own 9,649 synthesized cells (3,419 flops, 2,127 um2 placed) fill about
      - north
      - R0
    * - ``u_aligner``
-     - middle of the spine
+     - at the block's centre, in the spine
      - middle
      - R0
 
-For example, a hit of stream 2 enters at the west edge near y = 100 um, crosses 118 um of channel between slices 0 and 2 and 23 um of spine, and reaches the aligner's west edge at x = 155 um.
+For example, a hit of stream 2 enters at the west edge near y = 100 um, meets its port buffer in the west strip within 4 um of the pin, crosses 112.5 um of channel between slices 0 and 2 and beside the spine, then 43.9 um of spine, and reaches the aligner's west edge at x = 162.53 um.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
 
 Every macro has its pins on one edge in M4, which faces the logic that talks to it, and a 2 um keep-out. In the slice, ``u_masks`` stands along the edge opposite the port edge with its pin edge facing the compare array. In the aligner, ``u_map0`` and ``u_map1`` form the south pair and ``u_map2`` and ``u_map3`` the north pair, and the two memories of a pair face each other across the logic between them, one of them mirrored. Each memory is then in the aligner's quadrant nearest its slice.
 
-A slice has all its signal pins on its port edge, in M4 and M6. The aligner has its hit inputs at the middle of its west edge, the map bits of slices 0 and 2 on its west edge and of slices 1 and 3 on its east edge, ``map_valid``, ``map_last`` and ``map_xing`` with the configuration and counter ports on its south edge, and ``rst_n`` and the scan ports on its north edge. The block's own pins are described in the integration notes.
+A slice has all its signal pins on its port edge, in M4 and M6. The aligner has its hit inputs at the middle of its west edge, the map bits of slices 0 and 2 on its west edge and of slices 1 and 3 on its east edge, ``map_valid``, ``map_last`` and ``map_xing`` with the configuration and counter ports on its south edge, and ``rst_n`` and the scan ports on its north edge. The block's own pins and the places of their port buffers are described in the integration notes (section Pin order). Every west input has its buffer in the west strip, at most 4 um from its pin, so that the block's timing model, which holds a port net as a lumped pin load, stays within a few ps of flat timing.
 
 Layers
 ~~~~~~
 
 The partitions route on M1 to M6, with signal pins on M4 and M6 and supply pins on M6. The top routes signals on M1 to M7. Chip-level buses that cross the block reserve one third of the M7 tracks, and a routing blockage covers every third M7 track over the whole outline. M8 and M9 carry the top's supply mesh. M7 runs north-south, which leaves the top no layer to cross a partition east-west. That is why every bus crosses a single channel.
+
+Spare cells
+-----------
+
+A level that has been released is mended by metal-only ECOs, which can rewire only cells that are already in the base layers. Every level therefore carries spare cells, in groups on a regular grid over its rows. A group holds the cells below, which cover the usual small fixes: a missing term in an enable, a wrong polarity, a mux or a register added to a path, and a clock gate with a changed enable. The logic cells are RVT like nearly all of the logic. The kit has no 2:1 mux cell, so the AO22 with one of the group's inverters on its select serves as one. XOR2x1 is taken rather than XOR2xp5 because the flow keeps the weak xp cells out of the logic, and OA21 comes in x2 only.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - instance
+     - use
+   * - INVx2
+     - 2
+     - ``inv_a``, ``inv_b``
+     - a polarity, the select of the mux
+   * - BUFx4f
+     - 1
+     - ``buf``
+     - a repeater or a delay
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - ``nand2``, ``nor2``
+     - any two-input function with the inverters
+   * - AO21x1, OA21x2
+     - 1 each
+     - ``ao21``, ``oa21``
+     - an and-or or or-and term
+   * - AO22x1
+     - 1
+     - ``ao22``
+     - a 2:1 mux with an inverter
+   * - XOR2x1
+     - 1
+     - ``xor2``
+     - a parity or compare bit
+   * - SDFHx1
+     - 1
+     - ``flop``
+     - a register, the scan flop of the logic
+   * - ICGx1
+     - 1
+     - ``icg``
+     - a clock gate, in the Vt of the level's clock tree (SLVT in the partitions, RVT at the top)
+   * - TIELOx1
+     - 1
+     - ``tie``
+     - holds every input of the group low
+
+A group takes 1.57 um2 in 12 cells. Its instances are named ``spare_xC_yR_`` and the name in the table, where C and R number the grid's column and row from the south-west, and its tie net is ``spare_xC_yR_low``. The one tie cell drives all 26 inputs of its group, the clock pins of the flop and the clock gate included, and every output is left open. The tied clocks keep the spares off the clock tree, which neither sees them nor carries their load. The spare flops stay out of the scan chains, which are stitched before the spares are placed, so every chain keeps its length. An ECO takes a spare by cutting its input pins from the tie net on M1 and M2 and routing its new nets. A spare flop then gets its clock from the nearest leaf net of the tree, and it shifts only if the ECO also threads it into a chain.
+
+The spares are placed after the logic's detailed placement, with the logic locked where it stands. The bounding box of the level's rows is cut into equal tiles close to the level's pitch, and a tile gets a group when rows cover at least a quarter of it, so tiles over a macro or a partition stay empty. Each group starts at the point of the tile's rows nearest the tile's centre and is legalized onto the free sites around it, within 3.6 um. The grid is found from the rows alone, so it follows the floorplan wherever that puts rows. The spares are then fixed and dont_touch, so timing repair, the clock tree and the router leave them, and fill goes around them.
+
+An ECO that puts a spare into a path adds the route from the path to the spare and back. The pitch keeps that route short. At 20 um the farthest register is about 20 um from a spare of each kind, which makes about 40 um of route or 7 fF at the kit's 0.17 fF/um. The partitions, whose logic fills their rows densely, use 20 um. The top's own logic fills about a tenth of the spine, in the strips along the slices' port edges and at the AXI port, and its paths already span tens of microns, so it uses 30 um. The west strip's rows, 3 um wide, cover about a tenth of each tile along the west edge, so the strip gets no group. It holds only the west inputs' port buffers and no register, and the nearest spares to it are the groups at the spine's west side, at the other end of the channel route.
+
+.. list-table:: Spare cells of each level, on the routed layouts
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - tiles
+     - groups
+     - cells
+     - area
+     - share of the logic's area
+     - farthest register from a spare of each kind
+   * - ``tsf_slice``
+     - 20 um
+     - 5 x 5 of 19.68 x 18.14 um
+     - 20, none over the memory
+     - 240
+     - 31.49 um2
+     - 0.71%
+     - 20.4 um
+   * - ``tsf_aligner``
+     - 20 um
+     - 4 x 4 of 18.27 x 19.24 um
+     - 16
+     - 192
+     - 25.19 um2
+     - 0.87%
+     - 19.8 um
+   * - ``parula_tsf``
+     - 30 um
+     - 10 x 7 of 28.54 x 28.27 um over the west strip and the spine
+     - 36, all in the spine
+     - 432
+     - 56.69 um2
+     - 2.18%
+     - 29.2 um
+
+Every register must lie within 30 um of a spare of each kind in a partition and within 45 um at the top, measured between cell centres along x and y. The starting utilization of section Sizes counts the logic alone, 48.0% in the slice and 54.0% in the aligner. On the same area left for cells the spares would add 0.43 and 0.62 points. The spare cells count toward each level's SLVT share. In a partition the spare clock gates are SLVT and the other spares RVT, so together they change the share by less than 0.1 point (the aligner's 16 SLVT gates among its 192 spares move its share by a few hundredths of a point, because the RVT spares dilute them).
 
 Clocks
 ------
@@ -418,7 +511,7 @@ Clock gates are instances of ``tsf_clock_gate``, a wrapper around ICGx1 whose te
 Power grid and IR drop
 ----------------------
 
-The supplies are VDD and VSS. Each partition has rails on M1 and M2, straps on M5 and M6, and its supply pins on the M6 straps. The top has its own rails and straps under M7 in the spine and a mesh on M8 and M9 over the whole outline, with via stacks through M7 down to the partitions' M6 pins and to its own straps. The via stacks use only the M7 tracks that are not reserved.
+The supplies are VDD and VSS. Each partition has rails on M1 and M2, straps on M5 and M6, and its supply pins on the M6 straps. The top has its own rails and straps under M7 in its rows, in the spine and in the west strip alike, and a mesh on M8 and M9 over the whole outline, with via stacks through M7 down to the partitions' M6 pins and to its own straps. The via stacks use only the M7 tracks that are not reserved.
 
 Static IR drop is at most 2% for each rail. The drops of the two levels add, so the limit is shared as 1.4% for the top and 0.6% for each partition. Each partition is analysed alone with its supply at its M6 pins, and the top with the partitions as loads. The analysis assumes 4 mW for each 256x128 macro and 1.5 mW for each 64x64 macro, and takes the logic's activity from the sustained workload of the testbench. The top is fed from bumps at a pitch of 50 um for each rail, as the integration notes give in full (section Power feed).
 

@@ -27,3 +27,9 @@ closure-2,all levels,sign-off of the partitions; final of the top,0.0340,0.000,0
 signoff-clean-1,all levels,make signoff from a clean checkout of b2a0e56,0.0411,0.000,0.0072,0,0,n/a,SIGNOFF PASS at tsf_slice and tsf_aligner (release bars) and parula_tsf (record); project checks passed but the netlist reset check on scan_out; 72 minutes
 parula_tsf-release-1,parula_tsf,sign-off --release,0.0411,0.000,0.0099,0,0,2489.5,release bars on the closure-2 layout: SIGNOFF PASS (30 passed); IR 0.72%/0.93%; mutants 30/30 and 19/20
 signoff-clean-2,all levels,make signoff --release from a clean checkout of e6cf50c,0.0411,0.000,0.0072,0,0,n/a,SIGNOFF PASS at all three levels under the release bars and every project check passed; 78.6 minutes
+spare-eco-1,parula_tsf,metal-only ECO on a routed top with spares,0.0523,0.000,0.0120,n/a,0,2602.7,spare_x4_y4_buf wired into _01978_ as a repeater by routing alone; 0 router violations; base comparison passed (instances and every base layer unchanged) and failed a poly shape added
+mutant-92-1,tsf_slice,equivalence of survivor 92 (RTL),n/a,n/a,n/a,n/a,n/a,n/a,slice with candidate_valid stuck at 1 in g_phase[6] anchor 13 proved equal to the slice at its outputs with scan_en at 0: 13 jobs in 90 s; not equivalent with scan_en free (the gates' test enable shows it) and with the unit stuck at 0
+west-strip-1,parula_tsf,whole top sign-off on the west-strip layout,0.1315,0.000,0.0001,0,0,2385.1,make handoff passes its comparison (largest 6.8 ps); SIGNOFF FAIL on levels (no partition runs in the build folder) and record (figures moved with the floorplan); 28 passed; hold at FF 0.1 ps on a clk to axi_clk scan path
+axi-valid-model-1,parula_tsf,hand-off,0.0591,0.000,0.0083,n/a,n/a,2651.4,AO32 and AO332 gates with one net on two inputs replaced in the port cones (37) and models written with joint inputs off; make handoff passes: largest difference 1.4 ps with a BUFx4 and 2.8 ps at 20 ps (was 10.9 at s_axi_arvalid); both partitions rebuilt too
+spares-1,all levels,whole sign-off with spare cells,0.0500,0.000,0.0074,0,0,n/a,spares at every level (20/16/36 groups); slice and aligner SIGNOFF PASS (setup +75.7/+50.0 ps hold +7.4/+8.3 ps) recorded; top SIGNOFF FAIL on electrical (scan enable slew 459 ps after the clock tree stage's setup repair; not the spares) and record (cell area +4.5%); top setup +57.5 ps hold +12.3 ps
+signoff-clean-3,all levels,make signoff --release from a clean checkout of 0a34013 next to the locked limits,0.0501,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed but the routed top's budget of slice 2's res_shift (631 against 630 ps); 70.3 minutes

@@ -1,40 +1,40 @@
 name,figure,value
 parula_tsf,bench_pass_cycles,208
-parula_tsf,cell_area_um2,2489.53
-parula_tsf,core_area_um2,34220.2
+parula_tsf,cell_area_um2,2651.39
+parula_tsf,core_area_um2,56492.2
 parula_tsf,die_area_um2,80056
 parula_tsf,excepted_endpoints,0
 parula_tsf,exceptions,4
-parula_tsf,hold_slack_ns,0.009858
+parula_tsf,hold_slack_ns,0.007006
 parula_tsf,period_ns,0.959
-parula_tsf,power_mw,52.0466
-parula_tsf,setup_slack_ns,0.041053
-parula_tsf,synth_cells,9730
+parula_tsf,power_mw,52.626
+parula_tsf,setup_slack_ns,0.065089
+parula_tsf,synth_cells,9726
 parula_tsf,timed_endpoints,16670
-parula_tsf,wire_length_um,337212
+parula_tsf,wire_length_um,329580
 tsf_aligner,bench_pass_cycles,208
-tsf_aligner,cell_area_um2,2853.92
+tsf_aligner,cell_area_um2,2914.24
 tsf_aligner,core_area_um2,5622.12
 tsf_aligner,die_area_um2,5950.81
 tsf_aligner,excepted_endpoints,0
 tsf_aligner,exceptions,2
-tsf_aligner,hold_slack_ns,0.008049
+tsf_aligner,hold_slack_ns,0.008336
 tsf_aligner,period_ns,0.959
-tsf_aligner,power_mw,34.5342
-tsf_aligner,setup_slack_ns,0.041252
+tsf_aligner,power_mw,34.5643
+tsf_aligner,setup_slack_ns,0.050025
 tsf_aligner,synth_cells,12207
 tsf_aligner,timed_endpoints,21114
-tsf_aligner,wire_length_um,116784
+tsf_aligner,wire_length_um,117761
 tsf_slice,bench_pass_cycles,208
-tsf_slice,cell_area_um2,4456.04
+tsf_slice,cell_area_um2,4476.28
 tsf_slice,core_area_um2,8925.76
 tsf_slice,die_area_um2,9338.9
 tsf_slice,excepted_endpoints,0
 tsf_slice,exceptions,2
-tsf_slice,hold_slack_ns,0.007179
+tsf_slice,hold_slack_ns,0.007424
 tsf_slice,period_ns,0.959
-tsf_slice,power_mw,12.2793
-tsf_slice,setup_slack_ns,0.076938
+tsf_slice,power_mw,12.3127
+tsf_slice,setup_slack_ns,0.07571
 tsf_slice,synth_cells,20570
 tsf_slice,timed_endpoints,26962
-tsf_slice,wire_length_um,190913
+tsf_slice,wire_length_um,190795
