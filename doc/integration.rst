@@ -141,7 +141,7 @@ Power feed
 
 The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, which gives 32 bumps of each rail over 400 x 200 um. Each bump lands on the M9 straps through a 16 um pad. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
 
-In the top's analysis each partition is a single load on its M6 supply pins. Its power is the logic power of the partition's own sign-off run (every instance of the run's instance power report except the memories) plus the specification's memory power, 1.5 mW for each 64x64 register file and 4 mW for each 256x128 SRAM. ``scripts/partition_power.py`` derives these figures and writes them into the top's configuration. It has to be run again whenever a partition's run changes, and ``scripts/ir_split.py`` fails while the two disagree. We do not take the run's own total, because it also holds the memories' abstract Liberty power, which is typical-only and far above the specification's figure for the register files (5.7 mW each).
+In the top's analysis each partition is a single load on its M6 supply pins. Its power is the logic power of the partition's own sign-off run (every instance of the run's instance power report except the memories) plus the specification's memory power, 1.5 mW for each 64x64 register file and 4 mW for each 256x128 SRAM. ``scripts/partition_power.py`` derives these figures and writes them into the top's configuration. It has to be run again whenever a partition's run changes, and ``scripts/ir_split.py`` fails while the two disagree. The run's own total is not taken, because it also holds the memories' abstract Liberty power, which is typical-only and far above the specification's figure for the register files (5.7 mW each).
 
 .. list-table:: Partition power in the top's IR analysis (the partitions' sign-off runs of the rebuilt layouts)
    :header-rows: 1
@@ -292,7 +292,7 @@ Timing model
 
 Each corner's model is written flat. The hand-off netlist is linked, the top's parasitics are read and each partition's are read under each of its instances, and the block's constraints of the mode are read behind the built trees. The clock ports get no driving cell, because the model writer would count its delay into every arc. The memories take 10% each way, since they have a typical view only. Each corner and mode runs in a session of its own, one after another, because a fast model written with the slow corner loaded gets the slow clock-to-output. Every arc has a late and an early group, and the early one carries an ``sdf_cond``.
 
-In ``func`` the scan enable is held low by case analysis, so the functional model has no arc at ``scan_en``. We also write a model in ``shift``, where the enable's case is lifted so that it gets setup and hold against both clocks and the clock gates pass their edges. Each corner's Liberty is the functional model with the groups of ``scan_en``, ``scan_in`` and ``scan_out`` taken from the shift model. We merge rather than hand over a second view because a port's arcs do not depend on the clock period, and the scan data ports came out the same in both modes. The chip then times both modes with one cell and sets the mode by its own case analysis on ``scan_en``. The merge stops unless every input but the clocks has setup and hold arcs and every output has a clock-to-output arc, all against ``clk`` or ``axi_clk``. The exceptions are ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are never read, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low (interface, sections Register map and AXI4-Lite behaviour).
+In ``func`` the scan enable is held low by case analysis, so the functional model has no arc at ``scan_en``. A model is also written in ``shift``, where the enable's case is lifted so that it gets setup and hold against both clocks and the clock gates pass their edges. Each corner's Liberty is the functional model with the groups of ``scan_en``, ``scan_in`` and ``scan_out`` taken from the shift model. The two are merged rather than handed over as a second view because a port's arcs do not depend on the clock period, and the scan data ports came out the same in both modes. The chip then times both modes with one cell and sets the mode by its own case analysis on ``scan_en``. The merge stops unless every input but the clocks has setup and hold arcs and every output has a clock-to-output arc, all against ``clk`` or ``axi_clk``. The exceptions are ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are never read, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low (interface, sections Register map and AXI4-Lite behaviour).
 
 The model's setup and hold checks contain the block's own 5% on-chip variation, because they are differences of clock and data delays inside the block. Its delay arcs (clock to output) contain none. The chip's timing must therefore derate the block's cell on delays by exactly the block's figures, 1.05 late and 0.95 early (``set_timing_derate -cell_delay`` on the cell), even where it uses others for its own cells, and must set no check derate on it. The comparison below is made that way.
 
@@ -393,13 +393,13 @@ The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by
 
 The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. The west inputs' buffers now stand beside their pins in the west strip (section Pin order), so a west port net is a few microns long. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
 
-On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. We kept it, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. We did not record where that layout's root of ``clk`` stands. The root of ``axi_clk`` stands 1.6 um from its pin. The east outputs keep their buffers at the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agree within 0.6 ps.
+On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. It was kept, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. Where that layout's root of ``clk`` stands was not recorded. The root of ``axi_clk`` stands 1.6 um from its pin. The east outputs keep their buffers at the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agree within 0.6 ps.
 
 A chip timer that reads the Liberty with a BUFx4 at the inputs and at ``clk`` can therefore take the block's figures at every edge with the optimism of the table at most, which is 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF), 1.2 ps of hold at ``rst_n`` and 1.1 ps of hold at the AXI data inputs. It needs no hold margin of its own at the west inputs, where the Liberty is within 0.3 ps.
 
 The second was in the model writer, and it showed at the AXI valid inputs. The timer delays a gate whose inputs on one net switch together (the router's joint inputs, on by default), and synthesis had left gates that take one net on two inputs of the same product, 37 of them on the paths from the AXI inputs to their registers. Behind ``s_axi_arvalid`` the AO332 ``_11774_`` took the inverted valid on A2 and A3, and at SS the timer added 9.3 ps when that net rose and 0.5 ps when it fell. Flat timing adds each to the port edge that makes it, but the writer put 12 to 13 ps on both edges. On the layout of the integrated release 1.1 the Liberty therefore asked 14.6 ps of setup at ``s_axi_arvalid`` where flat timing needed 3.7 ps, and the check failed at +10.9 ps. With joint inputs off on both sides the two agreed within 0.7 ps at all three valid inputs (setup at SS with a BUFx4), so the whole difference came from that delay. Earlier layouts showed 6.7, 6.8 and 11.4 ps, because how much of it shows depends on which edge's path is the slower without it.
 
-We removed it in two steps. First, the top's global placement replaces every AO32 and AO332 between a port and its registers whose A2 and A3 share a net by the gate with that product's input taken once (AO32 by AO22, AO332 by AO322), which has the same function and no inputs on one net. Gates that take one net on two inputs in another way are left as they are. Flat timing then put under 1 ps of the delay on the paths of ``s_axi_arvalid``, but the writer still put 11.7 ps on a rising ``s_axi_arvalid``, and the check failed at +12.1 ps (``s_axi_awvalid``). So the writer adds the delay where no input of a gate on those paths shares a net, which we did not trace further. Second, the models are written with the inputs of a gate timed one by one (``flow/handoff/liberty.tcl``). On the layout of run axi-valid-model-1 the valid inputs then agree within 1.4 ps with a BUFx4 and 2.8 ps at a 20 ps transition. Two gates that take one net twice across products remain on the valid inputs' paths (the AO32 ``_17057_`` and ``_17080_``), and with no cell to replace them by, the model leaves out the delay that flat timing puts on them. That is the likely source of the remaining optimism at ``s_axi_awvalid`` and ``s_axi_wvalid`` at FF, which lies well inside the 5 ps limit.
+It was removed in two steps. First, the top's global placement replaces every AO32 and AO332 between a port and its registers whose A2 and A3 share a net by the gate with that product's input taken once (AO32 by AO22, AO332 by AO322), which has the same function and no inputs on one net. Gates that take one net on two inputs in another way are left as they are. Flat timing then put under 1 ps of the delay on the paths of ``s_axi_arvalid``, but the writer still put 11.7 ps on a rising ``s_axi_arvalid``, and the check failed at +12.1 ps (``s_axi_awvalid``). So the writer adds the delay where no input of a gate on those paths shares a net, which was not traced further. Second, the models are written with the inputs of a gate timed one by one (``flow/handoff/liberty.tcl``). On the layout of run axi-valid-model-1 the valid inputs then agree within 1.4 ps with a BUFx4 and 2.8 ps at a 20 ps transition. Two gates that take one net twice across products remain on the valid inputs' paths (the AO32 ``_17057_`` and ``_17080_``), and with no cell to replace them by, the model leaves out the delay that flat timing puts on them. That is the likely source of the remaining optimism at ``s_axi_awvalid`` and ``s_axi_wvalid`` at FF, which lies well inside the 5 ps limit.
 
 The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.7 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
 
@@ -443,7 +443,7 @@ The figures come from the kit's SS Liberty (0.63 V, 100 C) for RVT cells, the sl
      - two port-buffer levels and an AO22x1 enable mux
      - 160 ps
 
-For each kind of port we estimate the top's part E and the partition's part P of the path. The spare, 929 - E - P, is split evenly, so the budget is E plus half the spare, rounded to 10 ps. The spare on each side covers what neither estimate sees, such as detours around the M7 reservation and the difference between the mean arrivals of the two levels in flat timing. An input's P is a port buffer, a short wire and the setup of the port register (100 ps). An output's P is the port register and its buffer (190 ps).
+For each kind of port the top's part E and the partition's part P of the path are estimated. The spare, 929 - E - P, is split evenly, so the budget is E plus half the spare, rounded to 10 ps. The spare on each side covers what neither estimate sees, such as detours around the M7 reservation and the difference between the mean arrivals of the two levels in flat timing. An input's P is a port buffer, a short wire and the setup of the port register (100 ps). An output's P is the port register and its buffer (190 ps).
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ Cause
    A2 ^ -> Y ^   Inputs that switch together: delay 9.32, slew 0.88
    A2 v -> Y v   Inputs that switch together: delay 0.47, slew 0.30
 
-Flat timing puts the 9.3 ps on a falling valid (``_05477_`` rises) and 0.5 ps on a rising one. We wrote the SS model twice in one session, with joint inputs on and off. The rising valid's setup constraint dropped by 13.2 ps and the falling one's by 12.2 ps, while the same session's path report for a rising valid moved by 0.5 ps. The writer therefore puts about the rising figure on both edges. With joint inputs off on both sides, the Liberty and flat timing agreed within 0.7 ps at the three valid inputs (setup at SS with a BUFx4), the 2.5 ps once put down to the port net included.
+Flat timing puts the 9.3 ps on a falling valid (``_05477_`` rises) and 0.5 ps on a rising one. The SS model was written twice in one session, with joint inputs on and off. The rising valid's setup constraint dropped by 13.2 ps and the falling one's by 12.2 ps, while the same session's path report for a rising valid moved by 0.5 ps. The writer therefore puts about the rising figure on both edges. With joint inputs off on both sides, the Liberty and flat timing agreed within 0.7 ps at the three valid inputs (setup at SS with a BUFx4), the 2.5 ps once put down to the port net included.
 
 .. list-table:: Setup at SS with a BUFx4, joint inputs off on both sides (ps)
    :header-rows: 1
@@ -37,12 +37,12 @@ Flat timing puts the 9.3 ps on a falling valid (``_05477_`` rises) and 0.5 ps on
      - 52.8
      - 53.4
 
-Synthesis leaves many such gates. The top holds 1,923 pairs of inputs on one net, and 37 of the gates lie between the AXI inputs and their registers (5 AO332 and 32 AO32, each with A2 and A3 on one net). Sizing the inverter that drives ``_05477_`` (INVx5 to INVx11 in the probe) gave a sharper edge there but slowed the 110 ps node before it and did not remove the difference, so we did not follow that route.
+Synthesis leaves many such gates. The top holds 1,923 pairs of inputs on one net, and 37 of the gates lie between the AXI inputs and their registers (5 AO332 and 32 AO32, each with A2 and A3 on one net). Sizing the inverter that drives ``_05477_`` (INVx5 to INVx11 in the probe) gave a sharper edge there but slowed the 110 ps node before it and did not remove the difference, so that route was not followed.
 
 Fix
 ---
 
-The top's global placement now replaces each AO32 or AO332 in a port's cone that takes one net on A2 and A3 by the gate with the product's input taken once (AO22, or AO322 with the three-input product moved to A). The function is the same and no input shares a net. On the rebuilt layout flat timing put under 1 ps of the joint delay on the paths of ``s_axi_arvalid``, yet the writer still put 11.7 ps on a rising valid, and the check failed again at +12.1 ps (``s_axi_awvalid``), +11.5 ps (``s_axi_arvalid``) and +12.0 ps (``s_axi_wvalid``). We did not find where the writer takes that delay from, since no gate on those paths then had two inputs on one net but ``_17057_`` (B1 and B2) and ``_17080_`` (A1 and B1). Removing their second pin in the probe session changed no table value.
+The top's global placement now replaces each AO32 or AO332 in a port's cone that takes one net on A2 and A3 by the gate with the product's input taken once (AO22, or AO322 with the three-input product moved to A). The function is the same and no input shares a net. On the rebuilt layout flat timing put under 1 ps of the joint delay on the paths of ``s_axi_arvalid``, yet the writer still put 11.7 ps on a rising valid, and the check failed again at +12.1 ps (``s_axi_awvalid``), +11.5 ps (``s_axi_arvalid``) and +12.0 ps (``s_axi_wvalid``). Where the writer takes that delay from was not found, since no gate on those paths then had two inputs on one net but ``_17057_`` (B1 and B2) and ``_17080_`` (A1 and B1). Removing their second pin in the probe session changed no table value.
 
 The models are therefore written with joint inputs off (the router's setting in the tools' model hook, which ``flow/handoff/liberty.tcl`` sources). With the gates replaced, that is what flat timing finds on the port paths, within the two gates above.
 

@@ -23,7 +23,7 @@ equal layers three crossings later on the same anchor. The slice keeps one resul
 the best phase with ties to the lower one, so the anchor's result of that pass is the first track (at
 nine phases, its copy). At nine phases the ghost rule then removes that copy, and the second track,
 which is not a candidate, is not reported. At eight phases the same two tracks also give only the
-first, since it holds the anchor's result. We therefore take the specification's outcome to be the
+first, since it holds the anchor's result. The specification's outcome is therefore taken to be the
 first track once and the second not at all, at every number of phases, and the case passes at six,
 eight and nine. Nine phases change only the pass in which the first track is reported.
 
@@ -64,7 +64,7 @@ Where the time went
 Nearly all of a cycle's time is the block itself. A profile of the units run (perf, on the sign-off
 command's own build) put 60% in the compare units' combinational code and about 2% in the testbench
 and the model. A count of calls (callgrind, 1,500 cycles) showed most of that code run at both clock
-edges, which we take to come from the latch in each unit's clock gate. The testbench cannot change
+edges, which are taken to come from the latch in each unit's clock gate. The testbench cannot change
 that. The time therefore follows the number of cycles, and a cycle costs 0.21 to 0.29 ms depending
 on the machine's load. The cycles went to register transfers (a calibration entry takes two, of
 about eight cycles each, and four runs wrote all 256), to mask loads (one row a pass), to waiting
@@ -167,7 +167,9 @@ Before is run so-bench-0 on commit d506cb7, after is run so-bench-6 on commit b7
 of 813245c). The machine was shared with other work, and the after run had about seven times the
 load of the before run, so the gain in seconds is understated. An earlier run of nearly the same
 bench (so-bench-5, commit 9aa40ec) took 29.75 s at a load of 11.5 to 14.8. The cycles are 24.7%
-fewer, and each run's cycles do not depend on the load.
+fewer, and each run's cycles do not depend on the load. Commits b76f28f, 813245c and 9aa40ec are
+not in the repository's history; the testbench came into it with ce0fd8d, and the bench of that
+testbench is timed again in the release's clean run (runs/signoff-clean-4.rst).
 
 Mutants and coverage
 --------------------
@@ -226,8 +228,8 @@ The other survivors are those of the partitions' own draws: at the slice, 107
 (``u_pass.pass_cycle[5]`` stuck at 1 in the running branch) and 109 (``u_pass.capture`` stuck at 1
 in the reset branch); at the aligner, 0 (a queue's ``advanced_q`` with its kept value inverted), 13
 (``cell_q`` of map wire 18 of layer 0 of slice 2 inverted), and 97 and 100 (the calibration table's
-``write_valid_q`` stuck at 1 and inverted in the clock enables of entries 188 and 235). We did not
-work through them here.
+``write_valid_q`` stuck at 1 and inverted in the clock enables of entries 188 and 235). They were not
+worked through here.
 
 
 Six and nine phases

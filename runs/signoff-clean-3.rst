@@ -8,6 +8,8 @@ reduced gates of the AXI port cones with the models written with joint inputs of
 testbench with its new checks, and the top's figures recorded on the same layout
 (``signoff run --only ... --record`` in the working build). The layouts came out as those of the
 working build: every DEF is bit for bit the same, and the GDS files differ only in their dates.
+Commit 0a34013 is not in the repository's history: its files came into it again with commits
+446763e to 9af6f00, along with the top's ECO stage (eb5d6d9) that this run led to.
 
 The sign-off command passed every level under the release bars, ``lock`` included, which the
 clean clone now judges because it stands beside the locked limits. Every project check passed

@@ -8,7 +8,7 @@ nearby net as a repeater by connectivity edits and an incremental route
 (``flow/top/spare_eco.tcl``), merges the GDS as the top's own flow does, and then checks with
 ``scripts/eco_base_compare.py`` that only metal and vias changed.
 
-The spare cells are placed by ``flow/spares.tcl``, which is not yet on this branch. The routed
+The spare cells are placed by ``flow/spares.tcl``, which was not yet committed then. The routed
 top with spares was therefore built from that script apart and copied, with the partitions' views
 it was merged from, into ``build/spares-top-base``::
 
@@ -146,14 +146,15 @@ Not checked
   layers, so a moved pin would pass as metal.
 - The stage was first tried on a scratch copy of the release top with one stand-in spare group in
   place of a decap. That result is not the demonstration and nothing of it is committed.
-- ``make spare-eco`` with no base named works on this branch's routed top, which has no spares
-  until the spare placement lands.
+- At the time of this run ``make spare-eco`` with no base named worked on a routed top without
+  spares, since the spare placement had not yet come in; it now comes with every build.
 
 From committed files
 --------------------
 
 ``make signoff`` now ends with ``make spare-eco`` on the routed top. In the clean run
-signoff-clean-3 (commit 0a34013, the release layout with the west strip) the stage took
+signoff-clean-3 (commit 0a34013, the release layout with the west strip; that commit is not in
+the repository's history, and its files came in with 446763e to 9af6f00) the stage took
 ``spare_x8_y4_buf`` into net ``_02158_`` for its two sinks, routed it with no violation, and the
 comparison passed every one of the 118,298 instances and every base layer of all 259 cells, in
 60 s.

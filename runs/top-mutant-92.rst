@@ -3,12 +3,13 @@ Top: survivor 92 proved to change no output of the slice
 
 Mutant 92 of the top's mutant check holds ``candidate_valid`` at 1 in one compare unit,
 ``u_slice0.g_phase[6].u_row.g_anchor[13].u_unit`` (rtl/tsf_slice_unit.sv, line 57). It survived
-every run of top-mutants-1, and that record only reasoned that it changes no output. We have now
-proved it with the equivalence checker. With ``scan_en`` held at 0, the slice with that one unit
+every run of top-mutants-1, and that record only reasoned that it changes no output. The equivalence
+checker now proves it. With ``scan_en`` held at 0, the slice with that one unit
 mutated and the slice as written give the same outputs in every cycle and for every input
 sequence, from any power-up of one and a matching power-up of the other.
 
-Run mutant-92-1 (``make mutant-proof``, commit c892603, RTL unchanged since d506cb7, two threads)
+Run mutant-92-1 (``make mutant-proof``, commit c892603, RTL unchanged since d506cb7, two threads;
+c892603 is not in the repository's history, and its proof files came in with 446763e)
 took 90 s for its thirteen jobs, and every job was proved. With ``scan_en`` left free the checker
 finds a difference, which only a rise of the clock gates' test enable brings out (see Scan enable
 below). The checker's own lines for this record are in tools/excerpts/mutant-92-1.txt.
@@ -43,7 +44,7 @@ number in the mutant only, so the two designs hold different register values for
 on the two designs as written and without hints, gave no answer after 437 s, and named the input
 of the unit's clock gate as the point that differs.
 
-We gave the checker this strengthening invariant in a hint file. The checker does not take a hint
+The checker is given this strengthening invariant in a hint file. The checker does not take a hint
 on trust: it proves the invariant before it uses it.
 
 .. code-block:: text

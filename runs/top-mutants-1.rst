@@ -38,13 +38,13 @@ anchor, which the best-phase choice hides. Mutants 93 (slice 2, phase 0), 100 an
 therefore never exposed. Mutant 104 keeps a three-layer candidate out of an empty best after the
 first row, so it shows only where a unit's reported best is three layers from row 1 or later.
 
-Mutant 92 changes no output, as far as we can reason. With ``candidate_valid`` stuck at 1 the replace
+Mutant 92 changes no output, as far as reasoning goes. With ``candidate_valid`` stuck at 1 the replace
 term differs only when the candidate is empty and the best is empty too. The best register then
 loads the empty candidate, so ``best_layers`` is the same in every cycle, and only ``best_row`` takes
 another row number while ``best_layers`` is zero. The best-phase choice reads a unit's
 ``best_row`` only for the phase that it chose, which needs ``best_layers`` of that phase to be
 non-zero, and those registers do not change between the choice and the capture. No test can catch
-it. The check's own proof did not decide it within its time, and we ran no proof of our own.
+it. The check's own proof did not decide it within its time, and no proof of the project's own was run.
 
 Fix
 ---
@@ -117,8 +117,8 @@ Open
 - Slices 1 to 3 see one kind of track in each unit, so a mutant of a unit there that only the other
   kind shows (such as 96 or 104) is caught about half the time. Both kinds in every slice would take
   48 passes more, about 2.4 s at the units run's 0.235 ms a cycle. That would bring the twelve runs to
-  about 37.7 s, and the load of this machine moved the same bench's total by 2 to 4 s between our
-  measurements, so we kept it within the 40 s with that margin instead.
+  about 37.7 s, and the load of this machine moved the same bench's total by 2 to 4 s between
+  measurements, so it was kept within the 40 s with that margin instead.
 - Survivor 92 stands on the reasoning above, not on a proof.
 - The simulator fault is still there. A testbench clock with a delay read at run time would bring
   it back (``tests/repro/dfg-valid-term``).

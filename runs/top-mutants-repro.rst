@@ -1,7 +1,7 @@
 Top: the mutant check that cannot start, reduced to one write
 =============================================================
 
-We ran the top's mutant check again with the installed sign-off command (1.6d) to see whether the
+The top's mutant check ran again with the installed sign-off command (1.6d) to see whether the
 fault listed in signoff/pending still stops it. It does. The check builds the testbench against the
 top as Yosys reads it, one flattened module, and with no mutant switched on every one of the twelve
 runs fails on its first register write:
@@ -121,5 +121,5 @@ In the run of this record no mutant was drawn or judged, because the check stopp
 runs. The constant clock now lets the check start (run top-mutants-1). The fault itself is still in
 the simulator, and a bench of this block whose clock delay is read at run time would meet it again. No RTL form of the bridge
 that avoids the shared term was tried. Every equivalent form still ANDs both valid inputs in both
-places, and we expect the optimisation to pair them in the same way, but that was not checked.
+places, and the optimisation is expected to pair them in the same way, but that was not checked.
 The other ten runs of the ``-fno-dfg`` build were not run.
