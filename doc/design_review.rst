@@ -115,7 +115,7 @@ Closure
 Release 1.1
 -----------
 
-The changes of release 1.1 (the west strip with the hit inputs' port buffers, the spare cells at every level, and the reduced gates and model setting at the AXI valid inputs) were reviewed in the same way, from the requirements, the specification and the integration notes alone.
+The changes of release 1.1 (the west strip with the hit inputs' port buffers, the spare cells at every level, and the reduced gates and model setting at the AXI valid inputs) were reviewed in the same way, from the requirements, the specification and the integration notes alone. The top's ECO stage on the routed database, which came after this review, was not part of it.
 
 .. list-table:: Findings on the release 1.1 changes
    :header-rows: 1
@@ -128,8 +128,8 @@ The changes of release 1.1 (the west strip with the hit inputs' port buffers, th
    * - V1
      - The hand-off figures came from different layouts: the views from west-strip-1, the comparison from axi-valid-model-1, the scan chains from closure-2, while the top had been rebuilt in between, so its crossing skews and window slacks could not be assumed to carry over.
      - moderate
-     - Every hand-off figure of the integration notes now comes from the release layout, which runs axi-valid-model-1 and signoff-clean-3 both built, and names its run.
-     - ``make handoff``, ``make flat-timing`` and ``make check-scan`` in run signoff-clean-3.
+     - Every hand-off figure of the integration notes now comes from one layout and names its run: signoff-clean-3 at first, and the release layout of signoff-clean-4 once the top's ECO stage had changed one buffer.
+     - ``make handoff``, ``make flat-timing`` and ``make check-scan`` in runs signoff-clean-3 and signoff-clean-4.
    * - V2
      - The integration notes did not mention the 132 spare flops and 132 spare clock gates, which are on no chain and have tied clocks, so a chip's test and timing tools would report them without explanation.
      - moderate
@@ -139,7 +139,7 @@ The changes of release 1.1 (the west strip with the hit inputs' port buffers, th
      - The comparison's rule was stated both as agreement within 5 ps and as 5 ps optimistic and 10 ps pessimistic, and the notes told the chip to take the figures as they stand while the Liberty is up to 2.8 ps optimistic at the AXI valid inputs.
      - moderate
      - One rule is stated, and the largest optimistic figures are given for the chip.
-     - ``make handoff`` in run signoff-clean-3.
+     - ``make handoff`` in runs signoff-clean-3 and signoff-clean-4.
    * - V4
      - The gate replacement handles only an AO32 or AO332 whose A2 and A3 share a net; gates that take a net twice in another way stay, and the notes said every such gate is replaced.
      - low
@@ -159,12 +159,12 @@ The changes of release 1.1 (the west strip with the hit inputs' port buffers, th
      - The power grid section described the top's rails and straps in the spine only, not in the strip.
      - low
      - The section covers the strip's rows, which the top's grid reaches like the spine's.
-     - The sign-off command's grid and IR checks of the top in run signoff-clean-3.
+     - The sign-off command's grid and IR checks of the top in runs signoff-clean-3 and signoff-clean-4.
    * - V8
      - The re-split of the hit budget quoted the top's hit path figures from before the strip, which added a buffer and a longer unrepeated route to most hit paths.
      - low
      - The integration notes quote the top's part of the hit paths on the release layout.
-     - The partition budget check (``make check-targets``) in run signoff-clean-3.
+     - The partition budget check (``make check-targets``) in runs signoff-clean-3 and signoff-clean-4.
    * - V9
      - The clock window was set from hold alone, the spare clock gates' effect on the SLVT share was misstated for the aligner, the TT model is not compared with flat timing, and where the release layout's ``clk`` root stands was not recorded.
      - low

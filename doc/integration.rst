@@ -95,9 +95,9 @@ Clocks
 
 ``clk`` is the core clock of 959 ps (1.042 GHz) and ``axi_clk`` the AXI4-Lite clock at half that rate. The two domains exchange data through toggles and holding registers that are timed in one ``clk`` period, with no synchronizers, so the clocks must be synchronous. The chip must derive ``axi_clk`` from the source of ``clk`` by a divider by two, so that every rising edge of ``axi_clk`` comes with a rising edge of ``clk``. Which of the two ``clk`` edges of a period it pairs with is free, because the handshake works whichever ``clk`` edge falls inside an ``axi_clk`` cycle. The block's constraints declare ``axi_clk`` at its own pin as ``clk`` divided by two, with no delay between the two pins, and the AXI ports are timed on ``axi_clk`` at the pin.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.3 ps before ``clk`` at SS and 15.3 ps at FF in the final extraction of the release layout. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the release layout (run signoff-clean-4). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table:: Run signoff-clean-3, release layout
+.. list-table:: Run signoff-clean-4, release layout
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
@@ -105,10 +105,10 @@ Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the regi
      - slack
    * - at most 13 ps later
      - hold from a ``clk`` register into the scan input of ``u_axi.read_data[5]``, timed in both modes
-     - 13.4 ps at SS, 18.1 ps at FF (``u_axi.request_data[6]``)
+     - 13.4 ps at SS, 18.0 ps at FF (``u_axi.request_data[6]``)
    * - at most 63 ps earlier
      - hold from an ``axi_clk`` register into the scan input of ``u_registers.answer_data[1]``
-     - 63.7 ps at FF, 158.5 ps at SS
+     - 63.8 ps at FF, 158.5 ps at SS
 
 Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the release layout, ``func`` at SS and FF).
 
@@ -223,7 +223,7 @@ Scan test
 
 The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's north pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
 
-.. list-table:: Chains of runs closure-2 and signoff-clean-3, which are the same (scan flops counted in the hand-off netlist, lengths from each level's stitching report, spare flops left out)
+.. list-table:: Chains of runs closure-2, signoff-clean-3 and signoff-clean-4, which are the same (scan flops counted in the hand-off netlist, lengths from each level's stitching report, spare flops left out)
    :header-rows: 1
 
    * - level
@@ -285,7 +285,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-In run signoff-clean-3, ``make handoff`` made every view of the release layout in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,317 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
+In run signoff-clean-4, ``make handoff`` made every view of the release layout in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
 
 Timing model
 ~~~~~~~~~~~~
@@ -308,7 +308,7 @@ The Liberty is checked against flat timing at every port but the clocks and the 
 
 The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
 
-.. list-table:: Runs axi-valid-model-1 and signoff-clean-3 (one layout), Liberty less flat timing (ps)
+.. list-table:: Run signoff-clean-4, release layout, Liberty less flat timing (ps)
    :header-rows: 1
 
    * - edge
@@ -321,31 +321,31 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
    * - west
      - setup
      - 145
-     - -0.3 (``hit_data[40]``)
+     - -0.2 (``xing_strobe``)
      - -0.1
-     - -0.2 (``hit_data[113]``)
+     - -0.2 (``hit_data[45]``)
      - -0.1
    * - west
      - hold
      - 145
-     - +0.3 (``hit_data[126]``)
+     - +0.3 (``xing_strobe``)
      - +0.1
-     - +0.2 (``hit_data[126]``)
-     - +0.1
+     - +0.2 (``hit_data[119]``)
+     - -0.1
    * - east
      - late
      - 173
-     - +0.9 (``seg_data[9]``)
+     - +1.0 (``seg_data[9]``)
      - +0.6
-     - +0.3 (``seg_data[141]``)
+     - +0.3 (``seg_data[155]``)
      - +0.2
    * - east
      - early
      - 173
-     - -0.7 (``seg_data[7]``)
+     - -0.7 (``seg_data[159]``)
      - -1.0
      - -0.3 (``seg_data[158]``)
-     - -0.3
+     - -0.4
    * - south
      - setup
      - 62
@@ -379,7 +379,7 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
      - 1
      - +1.3
      - -1.2
-     - +1.0
+     - +1.1
      - -1.2
    * - north (``rst_n``)
      - hold
@@ -387,9 +387,9 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
      - -1.2
      - +0.0
      - -1.1
-     - +0.0
+     - +0.1
 
-The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passes on the release layout (runs axi-valid-model-1 and signoff-clean-3, which built the same layout). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
+The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passes on the release layout (run signoff-clean-4). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
 
 The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. The west inputs' buffers now stand beside their pins in the west strip (section Pin order), so a west port net is a few microns long. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
 
@@ -403,7 +403,7 @@ It was removed in two steps. First, the top's global placement replaces every AO
 
 The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.7 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
 
-The figures are from the hand-off report of run axi-valid-model-1 (build/handoff/reports/compare.rpt), and ``make handoff`` in run signoff-clean-3 gave the same on the same layout. The TT model is written the same way but is not compared with flat timing.
+The figures are from the hand-off report of run signoff-clean-4 (build/handoff/reports/compare.rpt). Runs axi-valid-model-1 and signoff-clean-3, whose layout differs from it only by the one buffer of the top's ECO stage, gave the same largest differences, with figures of single ports up to 0.2 ps apart. The TT model is written the same way but is not compared with flat timing.
 
 Partition budgets
 -----------------
@@ -506,9 +506,9 @@ Re-splits
 
 Three budgets were moved once both levels' figures showed the slack.
 
-- Hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the release layout, where each hit input has its port buffer in the west strip and crosses the channel from there, the top's part is at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (run signoff-clean-3).
+- Hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the release layout, where each hit input has its port buffer in the west strip and crosses the channel from there, the top's part is at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4).
 - Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which leaves the top 13 ps over its worst figure so far. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly.
-- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps. On the release layout the top's part of ``res_shift`` is 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The top's ECO stage now mends such a miss (section Partition budgets), and took it to 621 ps (run top-budget-eco-1). The budget stays.
+- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the release layout slice 2's is 621 ps (run signoff-clean-4). The budget stays.
 
 Scan ports
 ~~~~~~~~~~

@@ -33,3 +33,5 @@ west-strip-1,parula_tsf,whole top sign-off on the west-strip layout,0.1315,0.000
 axi-valid-model-1,parula_tsf,hand-off,0.0591,0.000,0.0083,n/a,n/a,2651.4,AO32 and AO332 gates with one net on two inputs replaced in the port cones (37) and models written with joint inputs off; make handoff passes: largest difference 1.4 ps with a BUFx4 and 2.8 ps at 20 ps (was 10.9 at s_axi_arvalid); both partitions rebuilt too
 spares-1,all levels,whole sign-off with spare cells,0.0500,0.000,0.0074,0,0,n/a,spares at every level (20/16/36 groups); slice and aligner SIGNOFF PASS (setup +75.7/+50.0 ps hold +7.4/+8.3 ps) recorded; top SIGNOFF FAIL on electrical (scan enable slew 459 ps after the clock tree stage's setup repair; not the spares) and record (cell area +4.5%); top setup +57.5 ps hold +12.3 ps
 signoff-clean-3,all levels,make signoff --release from a clean checkout of 0a34013 next to the locked limits,0.0501,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed but the routed top's budget of slice 2's res_shift (631 against 630 ps); 70.3 minutes
+top-budget-eco-1,parula_tsf,ECO on the routed database,0.0650,0.000,0.0070,0,0,2651.4,budget ECO stage sized rebuffer3750 to LVT; slice 2 res_shift 631 to 621 ps against 630; make check-targets 536 of 536 and handoff pass; a part of the sign-off command's checks
+signoff-clean-4,all levels,make signoff --release from a clean checkout of 9af6f00 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed (536 of 536 items; res_shift of slice 2 at 621 ps after the top ECO stage); make signoff and make handoff exit 0; 63.6 and 4.6 minutes

@@ -5,10 +5,10 @@ parula_tsf,core_area_um2,56492.2
 parula_tsf,die_area_um2,80056
 parula_tsf,excepted_endpoints,0
 parula_tsf,exceptions,4
-parula_tsf,hold_slack_ns,0.007006
+parula_tsf,hold_slack_ns,0.007004
 parula_tsf,period_ns,0.959
 parula_tsf,power_mw,52.626
-parula_tsf,setup_slack_ns,0.065089
+parula_tsf,setup_slack_ns,0.06504
 parula_tsf,synth_cells,9726
 parula_tsf,timed_endpoints,16670
 parula_tsf,wire_length_um,329580
