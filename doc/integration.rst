@@ -648,4 +648,4 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - output 5,000 / 0
      - to the block's north pins through the top
 
-The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. In run top-budget-eco-1 it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
+The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. In runs top-budget-eco-1 and signoff-clean-4 it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
