@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/top/top.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 ifeq ($(filter scripts/flat_timing.mk,$(MAKEFILE_LIST)),)
 -include scripts/flat_timing.mk
