@@ -46,7 +46,7 @@ PY
 cp -r "$(dirname "$netlist")/synth/stages" "$work/in/stages"
 
 list=$(printf "'%s', " "${libs[@]}")
-sed "s|@LIBERTY_FILES@|[${list%, }]|" "$(dirname "$0")/equiv/$level.yaml" > "$work/job.yaml"
+sed -e "s|@LIBERTY_FILES@|[${list%, }]|" -e "s|@THREADS@|${THREADS:-4}|" "$(dirname "$0")/equiv/$level.yaml" > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
 tail -5 run.log
