@@ -14,18 +14,28 @@ CHECK_LEVELS := tsf_slice tsf_aligner parula_tsf
 CELL_MODELS := build/scan-sim/cells
 SCAN_OUT ?= build/scan-sim
 
+# Released top
+# The final checks, flat timing and the hand-off read the top of the release: the ECO'd top,
+# its patched sources and its own sign-off run. Its partitions, its scan chains and its placed
+# database are those of the base top in build/parula_tsf. Release 1.1 is checked with
+# RELEASE_TOP=build/parula_tsf RELEASE_DESIGN=design.json.
+RELEASE_TOP ?= build/parula_tsf-eco
+RELEASE_DESIGN ?= $(RELEASE_TOP)/src/design.json
+RELEASE_SIGNOFF ?= signoff/$(subst -,_,$(notdir $(RELEASE_TOP))).toml
+
 # Netlists with chains: the final netlist of each level once it is built, before that each partition's
-# stitched netlist and the top's placed one, the first that the top flow writes after stitching
+# stitched netlist and the top's placed one, the first that the top flow writes after stitching.
+# Once the base top is routed, the top's netlist is the released one, which must then exist.
 CHECK_NETLIST_tsf_slice ?= $(firstword $(wildcard build/tsf_slice/9_final.v) build/tsf_slice/6_stitch.v)
 CHECK_NETLIST_tsf_aligner ?= $(firstword $(wildcard build/tsf_aligner/9_final.v) build/tsf_aligner/6_stitch.v)
-CHECK_NETLIST_parula_tsf ?= $(firstword $(wildcard build/parula_tsf/9_final.v) build/parula_tsf/7_detail_place.v)
+CHECK_NETLIST_parula_tsf ?= $(if $(wildcard build/parula_tsf/9_final.v $(RELEASE_TOP)/9_final.v),$(RELEASE_TOP)/9_final.v,build/parula_tsf/7_detail_place.v)
 CHECK_CHAINS_tsf_slice ?= build/tsf_slice/scan_chains.txt
 CHECK_CHAINS_tsf_aligner ?= build/tsf_aligner/scan_chains.txt
 CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
 MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
 .PHONY: phases checks-all checks-ci check-scan check-reset check-reset-rtl check-reset-netlist check-cases \
-  check-targets check-targets-placed \
+  check-targets check-targets-placed print-release \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 # Every check, going on past a failure; the CI's part works on the placed databases
@@ -47,6 +57,8 @@ $(CELL_MODELS)/cells.f: scripts/cell_models.py
 define scan_rules
 check-scan-$(1): $(CELL_MODELS)/cells.f
 	@rm -rf $$(SCAN_OUT)/$(1)/sim.log
+	@for file in $$(CHECK_NETLIST_$(1)) $$(CHECK_CHAINS_$(1)); do \
+	  [ -f $$$$file ] || { echo "FAIL scan $(1): missing $$$$file"; exit 1; }; done
 	@python3 scripts/scan_sim.py prepare --level $(1) --netlist $$(CHECK_NETLIST_$(1)) \
 	  --chains $$(CHECK_CHAINS_$(1)) --out $$(SCAN_OUT)/$(1) --cells $(CELL_MODELS) $(2)
 	@status=0; $$(call CHECK_SIM,$$(SCAN_OUT)/$(1)/files.f,scan_shift_tb,$$(SCAN_OUT)/$(1),$(CHECK_THREADS)) \
@@ -69,17 +81,20 @@ check-scan:
 	  echo "== scan shift of $$level"; $(CHECK_MAKE) check-scan-$$level || status=1; \
 	done; exit $$status
 
-# Four-state reset simulation of the top, on the RTL and on the placed netlists
+# Four-state reset simulation of the top, on the released RTL and on the netlists
+# A design description that is missing stands in the file lists itself, so that the check
+# names it as missing.
 RESET_SIM ?= build/reset-sim
-RESET_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_RTL_FILES ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(RELEASE_DESIGN) 2>/dev/null)
+RESET_PACKAGE ?= $(or $(filter %/tsf_pkg.sv,$(RESET_RTL_FILES)),$(RELEASE_DESIGN))
 
 $(RESET_SIM)/rtl/files.f: FORCE_CHECK $(CELL_MODELS)/cells.f
 	@mkdir -p $(@D)
-	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" $(RESET_RTL_FILES) $(MACRO_MODELS) scripts/reset_check_tb.sv > $@
+	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" $(or $(RESET_RTL_FILES),$(RELEASE_DESIGN)) $(MACRO_MODELS) scripts/reset_check_tb.sv > $@
 
 $(RESET_SIM)/netlist/files.f: FORCE_CHECK $(CELL_MODELS)/cells.f
 	@mkdir -p $(@D)
-	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" rtl/tsf_pkg.sv $(CHECK_NETLIST_parula_tsf) $(CHECK_NETLIST_tsf_aligner) \
+	@printf '%s\n' "-f $(CELL_MODELS)/cells.f" $(RESET_PACKAGE) $(CHECK_NETLIST_parula_tsf) $(CHECK_NETLIST_tsf_aligner) \
 	  $(CHECK_NETLIST_tsf_slice) $(MACRO_MODELS) scripts/reset_check_tb.sv > $@
 
 # $(1) rtl or netlist
@@ -110,20 +125,28 @@ FORCE_CHECK:
 # the pending list; the CI runs the placed part
 check-targets check-targets-placed: THREADS = $(CHECK_THREADS)
 check-targets:
-	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) bash scripts/target_checks.sh 7_detail_place 9_final
+	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) RELEASE_TOP=$(RELEASE_TOP) RELEASE_SIGNOFF=$(RELEASE_SIGNOFF) \
+	  bash scripts/target_checks.sh 7_detail_place 9_final
 check-targets-placed:
 	@PNR="$(PNR)" VIEW_BATCH="$(VIEW_BATCH)" THREADS=$(CHECK_THREADS) CHECK_LOG=build/checks/placed PLACED_ONLY=1 \
 	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
 CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
-  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers
+  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers \
+  eco_cones_swapped
 
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status
 
 check-case-%:
 	@bash tests/cases/$*.sh
+
+# The released top, as shell assignments for the cases on final databases
+print-release:
+	@echo "RELEASE_TOP='$(RELEASE_TOP)'"
+	@echo "RELEASE_DESIGN='$(RELEASE_DESIGN)'"
+	@echo "RELEASE_SIGNOFF='$(RELEASE_SIGNOFF)'"
 
 # The testbench at six and at nine phases, outside sign-off; tb/phases_misses lists the known misses
 phases:

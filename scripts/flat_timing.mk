@@ -1,11 +1,12 @@
-# Flat timing of the block: the top and both partitions from their final netlists and parasitics,
-# at SS and FF in func and shift. Included by the Makefile beside the project's other checks.
+# Flat timing of the block: the released top and both partitions from their final netlists and
+# parasitics, at SS and FF in func and shift. Included by the Makefile after scripts/checks.mk,
+# which names the released top.
 
 FLAT_DIR ?= build/flat
-FLAT_TOP_NETLIST ?= build/parula_tsf/9_final.v
-FLAT_TOP_SPEF ?= build/parula_tsf/9_final.spef
-# The partitions as handed to the top (make parula_tsf-views), so that every level is the one
-# that the top was built on
+FLAT_TOP_NETLIST ?= $(RELEASE_TOP)/9_final.v
+FLAT_TOP_SPEF ?= $(RELEASE_TOP)/9_final.spef
+# The partitions as handed to the base top (make parula_tsf-views), so that every level is the
+# one that the top was built on. An ECO of the top keeps them.
 FLAT_HANDOFF ?= build/parula_tsf/views
 FLAT_SLICE_NETLIST ?= $(FLAT_HANDOFF)/tsf_slice/tsf_slice.v
 FLAT_SLICE_SPEF ?= $(FLAT_HANDOFF)/tsf_slice/tsf_slice.spef
@@ -17,6 +18,9 @@ STA ?= sta -no_init -no_splash -threads 1
 # Each corner and mode runs in a session of its own, all four side by side on one thread each.
 # A run that fails still writes its summary, and the target fails once all four have ended.
 flat-timing: | libs
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+	  $(FLAT_ALIGNER_NETLIST) $(FLAT_ALIGNER_SPEF); do \
+	  [ -f $$file ] || { echo "FAIL flat timing: missing $$file"; exit 1; }; done
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.window.rpt
 	@for run in $(FLAT_RUNS); do \

@@ -14,7 +14,7 @@ SHARES = {"parula_tsf": 1.4, "tsf_slice": 0.6, "tsf_aligner": 0.6}
 TOTAL_PCT = 2.0
 
 
-def level_drop(path, level):
+def level_drop(path, level, run_name):
     """The worst static drop in percent, and what the report says of it, or None and the reason."""
     if not os.path.isfile(path):
         return None, f"not run: no sign-off report {path}"
@@ -22,7 +22,7 @@ def level_drop(path, level):
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         return None, f"not run: {path} cannot be read ({error})"
-    if report.get("name", level) != level:
+    if report.get("name", run_name) != run_name:
         return None, f"not run: {path} is the report of {report.get('name')}"
     layouts = [name for name in report.get("inputs", {}) if name.endswith((".def", ".odb"))]
     check = report.get("checks", {}).get("ir")
@@ -39,11 +39,26 @@ def level_drop(path, level):
                           f"{': ' + items if items else ''}"
 
 
+def configuration(path, seen=()):
+    """A sign-off configuration with the tables of the files that it includes, which add up."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.pop("include", [])
+    for included in [includes] if isinstance(includes, str) else includes:
+        if included in seen:
+            continue
+        for key, value in configuration(included, seen + (path,)).items():
+            if isinstance(value, dict) and isinstance(config.get(key), dict):
+                config[key] = {**value, **config[key]}
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def load_check(config_path, folders):
     """Whether the top counts each partition at the power that its own run now gives."""
     try:
-        with open(config_path, "rb") as handle:
-            configured = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        configured = configuration(config_path).get("power", {}).get("macro_mw", {})
     except (OSError, ValueError) as error:
         return False, f"not run: {config_path} cannot be read ({error})"
     found = []
@@ -67,9 +82,18 @@ def main():
     parser.add_argument("--reports", default="build", help="folder of the signoff-LEVEL folders")
     parser.add_argument("--level", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="take a level's report from another run folder")
-    parser.add_argument("--config", default="signoff/parula_tsf.toml", help="the top's configuration")
+    parser.add_argument("--config", default="signoff/parula_tsf.toml",
+                        help="the configuration of the released top, whose run is signoff-NAME")
     args = parser.parse_args()
-    folders = {level: os.path.join(args.reports, f"signoff-{level}") for level in SHARES}
+
+    # The top's run bears the name of its configuration. An unreadable one fails the load check.
+    top_run = os.path.splitext(os.path.basename(args.config))[0]
+    try:
+        top_run = configuration(args.config).get("name", top_run)
+    except (OSError, ValueError):
+        pass
+    runs = {level: top_run if level == "parula_tsf" else level for level in SHARES}
+    folders = {level: os.path.join(args.reports, f"signoff-{runs[level]}") for level in SHARES}
     for entry in args.level:
         level, _, folder = entry.partition("=")
         if level not in SHARES or not folder:
@@ -80,7 +104,7 @@ def main():
     drops = {}
     for level, share in SHARES.items():
         path = os.path.join(folders[level], "report.json")
-        drop, detail = level_drop(path, level)
+        drop, detail = level_drop(path, level, runs[level])
         if drop is None:
             print(f"FAIL ir/{level}: {detail}")
             failures += 1

@@ -5,6 +5,14 @@ set -uo pipefail
 : "${PNR:?}" "${VIEW_BATCH:?}" "${THREADS:?}" "${FLOW_HOME:?}"
 stages=("$@")
 [[ ${#stages[@]} -gt 0 ]] || { echo "usage: $0 STAGE.."; exit 2; }
+if [[ ${PLACED_ONLY:-0} != 1 || " ${stages[*]} " == *" 9_final "* ]]; then
+  : "${RELEASE_TOP:?the folder of the released top}" "${RELEASE_SIGNOFF:?the sign-off configuration of the released top}"
+fi
+
+# The top's final database is the released one, its placed database the base top's.
+top_folder() {
+  if [[ $1 == 9_final ]]; then echo $RELEASE_TOP; else echo build/parula_tsf; fi
+}
 
 work=${CHECK_LOG:-build/checks}
 budget_dir=$work/budgets
@@ -29,8 +37,8 @@ missing() {
   shift
   for file in "$@"; do
     if [[ ! -f $file ]]; then
-      { echo "FAIL input: not run, no $file"; echo "FAILED for want of $file"; } > $log
-      echo "  $log (no $file)"
+      { echo "FAIL input: not run, missing $file"; echo "FAILED for want of $file"; } > $log
+      echo "  $log (missing $file)"
       return 0
     fi
   done
@@ -43,6 +51,7 @@ python3 scripts/budget_table.py doc/integration.rst > $budget_dir/budgets.txt ||
 for stage in "${stages[@]}"; do
   out=$work/$stage
   mkdir -p $out
+  top=$(top_folder $stage)
   echo "checks on $stage"
 
   # floorplan, pins, layers and chains of each level
@@ -50,8 +59,8 @@ for stage in "${stages[@]}"; do
     log=$out/targets_$level.log
     logs+=("targets/$level/$stage=$log")
     if [[ $level == parula_tsf ]]; then
-      missing $log build/$level/$stage.def $partition_lefs || \
-        run $log env LEVEL=$level PLACED_DEF=build/$level/$stage.def PARTITION_LEFS="$partition_lefs" \
+      missing $log $top/$stage.def $partition_lefs || \
+        run $log env LEVEL=$level PLACED_DEF=$top/$stage.def PARTITION_LEFS="$partition_lefs" \
           $VIEW_BATCH flow/checks/targets.tcl
     else
       missing $log build/$level/$stage.def build/$level/2_floorplan.def || \
@@ -64,30 +73,34 @@ for stage in "${stages[@]}"; do
   for level in tsf_slice tsf_aligner parula_tsf; do
     log=$out/slvt_$level.log
     logs+=("=$log")
-    run $log python3 scripts/vt_share.py build/$level/$stage.v --label $level/$stage
+    netlist=build/$level/$stage.v
+    [[ $level == parula_tsf ]] && netlist=$top/$stage.v
+    missing $log $netlist || run $log python3 scripts/vt_share.py $netlist --label $level/$stage
   done
 
   # map and mask latencies
   log=$out/latency.log
   logs+=("latency/$stage=$log")
-  missing $log build/tsf_slice/$stage.v build/tsf_aligner/$stage.v build/parula_tsf/$stage.v $partition_lefs || \
+  missing $log build/tsf_slice/$stage.v build/tsf_aligner/$stage.v $top/$stage.v $partition_lefs || \
     run $log python3 scripts/latency.py --slice build/tsf_slice/$stage.v --aligner build/tsf_aligner/$stage.v \
-      --top build/parula_tsf/$stage.v --lef "$platform_lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+      --top $top/$stage.v --lef "$platform_lef/asap7sc7p5t_28_*_1x_220121a.lef" \
       --lef $platform_lef/fakeram_256x128.lef --lef $platform_lef/fakeregfile_64x64.lef \
       --lef build/tsf_slice/views/tsf_slice.lef --lef build/tsf_aligner/views/tsf_aligner.lef
 
   # partition budgets in every placed context, from the top's timing with the partitions' views
   timing_env=()
+  timing_inputs=($top/$stage.odb)
   if [[ $stage == 9_final ]]; then
-    timing_env=(CLOCK_TREE_BUILT=1 SPEF=build/parula_tsf/9_final.spef)
+    timing_env=(CLOCK_TREE_BUILT=1 SPEF=$top/9_final.spef)
+    timing_inputs+=($top/9_final.spef)
   fi
   # The minimums bind at FF, where the top's part is shortest, so each mode is judged at both corners.
   for mode in func shift; do
     for corner in SS FF; do
       log=$out/budgets_$mode$([[ $corner == SS ]] || echo _$corner).log
       logs+=("$stage=$log")
-      missing $log build/parula_tsf/$stage.odb build/tsf_slice/views/tsf_slice_$corner.lib build/tsf_aligner/views/tsf_aligner_$corner.lib || \
-        run $log env LEVEL=parula_tsf BUILD_DIR=build/parula_tsf LIB_DIR=build/lib THREADS=$THREADS CORNER=$corner \
+      missing $log "${timing_inputs[@]}" build/tsf_slice/views/tsf_slice_$corner.lib build/tsf_aligner/views/tsf_aligner_$corner.lib || \
+        run $log env LEVEL=parula_tsf BUILD_DIR=$top LIB_DIR=build/lib THREADS=$THREADS CORNER=$corner \
           PARTITION_VIEWS="build/tsf_slice/views build/tsf_aligner/views" DATABASE=$stage MODE=$mode \
           BUDGETS=$budget_dir/budgets.txt "${timing_env[@]}" $PNR flow/checks/budgets.tcl
     done
@@ -100,22 +113,25 @@ if [[ ${PLACED_ONLY:-0} == 1 ]]; then
   echo "clock insertion and IR drop are not run on the placed databases"
 else
 
-# Clock insertion across levels, on each level's latest database with a clock tree
+# Clock insertion across levels, on each level's latest database with a clock tree, the top's
+# in the released top's folder
 echo "clock insertion"
 clock_args=()
 for level in tsf_slice tsf_aligner parula_tsf; do
   log=$work/clocks_$level.log
+  folder=build/$level
+  [[ $level == parula_tsf ]] && folder=$RELEASE_TOP
   database=""
   for stage in 9_final 8_cts; do
-    [[ -f build/$level/$stage.odb ]] && { database=$stage; break; }
+    [[ -f $folder/$stage.odb ]] && { database=$stage; break; }
   done
   if [[ -z $database ]]; then
-    echo "CLOCK fault: not run, no clock tree database of $level" > $log
-    echo "  $log (no clock tree database)"
+    echo "CLOCK fault: not run, no clock tree database of $level (missing $folder/9_final.odb and $folder/8_cts.odb)" > $log
+    echo "  $log (no clock tree database in $folder)"
   else
     timing_env=()
-    [[ $database == 9_final && -f build/$level/9_final.spef ]] && timing_env=(SPEF=build/$level/9_final.spef)
-    run $log env LEVEL=$level BUILD_DIR=build/$level LIB_DIR=build/lib THREADS=$THREADS \
+    [[ $database == 9_final && -f $folder/9_final.spef ]] && timing_env=(SPEF=$folder/9_final.spef)
+    run $log env LEVEL=$level BUILD_DIR=$folder LIB_DIR=build/lib THREADS=$THREADS \
       PARTITION_VIEWS="build/tsf_slice/views build/tsf_aligner/views" DATABASE=$database "${timing_env[@]}" \
       $PNR flow/checks/clocks.tcl
     echo "CLOCK database $level $database" >> $log
@@ -127,7 +143,7 @@ logs+=("=$work/clocks.log")
 
 # Static IR drop of each level against its share, from the sign-off reports
 echo "IR drop"
-run $work/ir.log python3 scripts/ir_split.py --reports build
+run $work/ir.log python3 scripts/ir_split.py --reports build --config $RELEASE_SIGNOFF
 logs+=("=$work/ir.log")
 fi
 

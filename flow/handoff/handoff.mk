@@ -1,13 +1,14 @@
 # Parula-TSF hand-off for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block
-# The views are made from the top's routed database and the partitions' files that the top was
-# built on (make parula_tsf-gds parula_tsf-views), as they stand: the hand-off builds neither.
+# The views are made from the released top's final database (RELEASE_TOP, from scripts/checks.mk)
+# and the partitions' files that the base top was built on (make parula_tsf-views), as they stand:
+# the hand-off builds neither. An ECO of the top keeps the base top's partitions.
 # Each group of views is made again when the bytes of its inputs or scripts change.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
-HANDOFF_SOURCE ?= build/parula_tsf
-HANDOFF_VIEWS ?= $(HANDOFF_SOURCE)/views
+HANDOFF_SOURCE ?= $(RELEASE_TOP)
+HANDOFF_VIEWS ?= $(TOP_DIR)/views
 HANDOFF_PARTITIONS := tsf_slice tsf_aligner
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -50,7 +51,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEW_FILES)
 # A missing input stops the hand-off with the list of what is missing.
 handoff-inputs:
 	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -f $$file ] || echo $$file; done); \
-	if [ -n "$$missing" ]; then echo "hand-off inputs missing (make $(TOP)-gds $(TOP)-views):" $$missing; exit 1; fi
+	if [ -n "$$missing" ]; then echo "hand-off inputs missing (the released top in $(HANDOFF_SOURCE), the partitions in $(HANDOFF_VIEWS)):" $$missing; exit 1; fi
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS) $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$(level))
 
 # GDS: the top's merged GDS, as sign-off checks it, once it is seen to hold both partitions

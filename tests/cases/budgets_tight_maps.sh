@@ -1,13 +1,23 @@
 #!/usr/bin/env bash
 # The budget check must fail when the slices' map inputs are budgeted at 100 ps, which the top's
-# repeaters cannot meet. It runs on a copy of the integration notes and the top's placed database.
+# repeaters cannot meet. It runs on a copy of the integration notes and the top's placed database,
+# or with STAGE=9_final on the released top's final one.
 set -euo pipefail
 source <(make -s --no-print-directory print-tools THREADS=2)
 
 stage=${STAGE:-7_detail_place}
+folder=build/parula_tsf
+timing_env=()
+if [[ $stage == 9_final ]]; then
+  source <(make -s --no-print-directory print-release)
+  folder=$RELEASE_TOP
+  timing_env=(CLOCK_TREE_BUILT=1 SPEF=$folder/9_final.spef)
+fi
+inputs=($folder/$stage.odb build/tsf_slice/views/tsf_slice_SS.lib build/tsf_aligner/views/tsf_aligner_SS.lib)
+[[ $stage == 9_final ]] && inputs+=($folder/9_final.spef)
 work=build/checks/cases/budgets_tight_maps
 mkdir -p $work
-for file in build/parula_tsf/$stage.odb build/tsf_slice/views/tsf_slice_SS.lib build/tsf_aligner/views/tsf_aligner_SS.lib; do
+for file in "${inputs[@]}"; do
   [[ -f $file ]] || { echo "budgets_tight_maps: missing $file"; exit 1; }
 done
 
@@ -21,9 +31,9 @@ if cmp -s doc/integration.rst $work/integration.rst; then echo "budgets_tight_ma
 python3 scripts/budget_table.py $work/integration.rst > $work/budgets.txt
 
 status=0
-LEVEL=parula_tsf BUILD_DIR=build/parula_tsf LIB_DIR=build/lib THREADS=$THREADS \
+env LEVEL=parula_tsf BUILD_DIR=$folder LIB_DIR=build/lib THREADS=$THREADS \
   PARTITION_VIEWS="build/tsf_slice/views build/tsf_aligner/views" DATABASE=$stage MODE=func BUDGETS=$work/budgets.txt \
-  $PNR flow/checks/budgets.tcl > $work/check.log 2>&1 || status=$?
+  ${timing_env[@]+"${timing_env[@]}"} $PNR flow/checks/budgets.tcl > $work/check.log 2>&1 || status=$?
 failed=$(grep -c '^FAIL budget/func/u_slice[0-3]/map_bits: .*budget input 100 / 0 ps [0-9]* late' $work/check.log || true)
 if [[ $status -ne 0 && $failed -eq 4 ]]; then
   echo "budgets_tight_maps: the check failed on the map inputs of all four slices, as it must"

@@ -8,9 +8,14 @@ work=build/flat/cases
 rm -rf $work
 mkdir -p $work
 
-top_netlist=${FLAT_TOP_NETLIST:-build/parula_tsf/9_final.v}
+source <(make -s --no-print-directory print-release)
+top_netlist=${FLAT_TOP_NETLIST:-$RELEASE_TOP/9_final.v}
+top_spef=${FLAT_TOP_SPEF:-$RELEASE_TOP/9_final.spef}
+for file in "$top_netlist" "$top_spef"; do
+  [[ -f $file ]] || { echo "FAIL cases: missing $file"; exit 1; }
+done
 common=(LIB_DIR=build/lib
-  TOP_SPEF=${FLAT_TOP_SPEF:-build/parula_tsf/9_final.spef}
+  TOP_SPEF=$top_spef
   NETLIST_tsf_slice=${FLAT_SLICE_NETLIST:-build/parula_tsf/views/tsf_slice/tsf_slice.v}
   SPEF_tsf_slice=${FLAT_SLICE_SPEF:-build/parula_tsf/views/tsf_slice/tsf_slice.spef}
   NETLIST_tsf_aligner=${FLAT_ALIGNER_NETLIST:-build/parula_tsf/views/tsf_aligner/tsf_aligner.v}

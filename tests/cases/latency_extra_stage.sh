@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # The latency check must fail on a top netlist that puts one more register in front of one map
-# bit of u_slice2, which gives that slice a fifth stage. It runs on a copy of the top's netlist.
+# bit of u_slice2, which gives that slice a fifth stage. It runs on a copy of the top's netlist,
+# the base top's when placed and the released top's when final.
 set -euo pipefail
 
 stage=${STAGE:-7_detail_place}
 top=build/parula_tsf/$stage.v
+if [[ $stage == 9_final ]]; then
+  source <(make -s --no-print-directory print-release)
+  top=$RELEASE_TOP/$stage.v
+fi
 work=build/checks/cases/latency_extra_stage
 mkdir -p $work
 [[ -f $top ]] || { echo "latency_extra_stage: missing $top"; exit 1; }
