@@ -5,22 +5,42 @@ cd "$(dirname "$0")/.."
 source <(make -s --no-print-directory print-tools)
 
 log_dir=build/ci/logs
-mkdir -p $log_dir
-passed=0
-failed=0
+verdict_dir=build/ci/verdicts
+rm -rf $verdict_dir
+mkdir -p $log_dir $verdict_dir
 
+# Steps in the order of their verdicts, which is not the order in which they end
+order=(libraries top_lock_design_bench top_mutants slice_mutants aligner_mutants mutant_proof
+  slice_global_place slice_stitch slice_equivalence gate_faults slice_detail_place aligner_detail_place
+  slice_early aligner_early top_early targets targets_moved_pin top_detail_place project_targets
+  eco_lock_design_bench reset_simulation check_cases)
+
+# step NAME THREADS COMMAND..
 step() {
-  local name=$1
-  shift
+  local name=$1 threads=$2
+  shift 2
   local start=$SECONDS
-  if "$@" > $log_dir/$name.log 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+  if THREADS=$threads "$@" > $log_dir/$name.log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" > $verdict_dir/$name.part
   else
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    tail -15 $log_dir/$name.log | sed 's/^/    /'
-    failed=$((failed + 1))
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+      tail -15 $log_dir/$name.log | sed 's/^/    /'
+    } > $verdict_dir/$name.part
   fi
+  mv $verdict_dir/$name.part $verdict_dir/$name
+}
+
+# Wait for other steps to end, passed or failed
+after() {
+  local name
+  for name in "$@"; do
+    until [[ -f $verdict_dir/$name ]]; do sleep 2; done
+  done
+}
+
+signoff_run() {
+  $SIGNOFF run -j $THREADS "$@"
 }
 
 early() {
@@ -29,46 +49,94 @@ early() {
   $SIGNOFF run -j $THREADS $config --early $database --out $out
 }
 
+eco_bench() {
+  make -s eco-src && signoff_run signoff/parula_tsf_eco.toml --only lock,design,bench --out build/ci/signoff-eco
+}
+
 top_early() {
   make -s parula_tsf-synth && early signoff/parula_tsf.toml build/parula_tsf/1_synth.v build/signoff-early-top
 }
 
-# Specification lock, design description and testbench of the top
-step top_lock_design_bench $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
+# Cell libraries and simulation models come first, because several steps below would otherwise
+# unpack them at the same time.
+step libraries 1 make -s libs build/scan-sim/cells/cells.f
 
-# Mutants of the top and of both partitions, which the top-level testbench runs where they stand
-step top_mutants $SIGNOFF run -j $THREADS signoff/parula_tsf.toml --only mutants --out build/ci/signoff-top-mutants
-step slice_mutants $SIGNOFF run -j $THREADS signoff/tsf_slice.toml --only mutants --out build/ci/signoff-slice-mutants
-step aligner_mutants $SIGNOFF run -j $THREADS signoff/tsf_aligner.toml --only mutants --out build/ci/signoff-aligner-mutants
+# The steps run in five lanes side by side, on 5, 4, 2, 2 and 2 threads. Every make call that
+# builds a level's stages stands in one lane, or after the steps that build that level in
+# another, because two make calls on one build folder rewrite the same stage signatures.
 
-# The proof that the top's one surviving mutant changes no output of its slice with scan_en at 0
-step mutant_proof make -s mutant-proof
+# Mutants of the top
+{
+  step top_mutants 5 signoff_run signoff/parula_tsf.toml --only mutants --out build/ci/signoff-top-mutants
+} &
 
-# The main partition through global placement, behind the gate on constraints, macros and supplies
-step slice_global_place make -s tsf_slice-global-place
+# Mutants of both partitions, which the top-level testbench runs where they stand
+{
+  step slice_mutants 4 signoff_run signoff/tsf_slice.toml --only mutants --out build/ci/signoff-slice-mutants
+  step aligner_mutants 4 signoff_run signoff/tsf_aligner.toml --only mutants --out build/ci/signoff-aligner-mutants
+} &
 
-# Scan chains and the equivalence of the stitched netlist with the RTL
-step slice_stitch make -s tsf_slice-stitch
-step slice_equivalence make -s tsf_slice-equiv
+# The main partition through global placement behind the gate on constraints, macros and supplies,
+# its scan chains and placement, the floorplan and scan targets of both placed partitions, the top
+# placed on the partitions' views with its early sign-off, and the proof that the top's one
+# surviving mutant changes no output of its slice with scan_en at 0
+{
+  step slice_global_place 2 make -s tsf_slice-global-place
+  step slice_stitch 2 make -s tsf_slice-stitch
+  step slice_detail_place 2 make -s tsf_slice-detail-place
+  after aligner_detail_place
+  step targets 2 make -s checks
+  step top_detail_place 2 make -s parula_tsf-detail-place
+  step top_early 2 top_early
+  step mutant_proof 2 make -s mutant-proof
+} &
 
-# The gate's own faults
-step gate_faults bash tests/cases/gate_faults.sh
+# The aligner placed, the gate's own faults, the equivalence of the stitched slice with the RTL,
+# and the project's targets at every level on the placed databases with the bad inputs of its checks
+{
+  step aligner_detail_place 2 make -s tsf_aligner-detail-place
+  after slice_global_place
+  step gate_faults 2 bash tests/cases/gate_faults.sh
+  after slice_stitch
+  # -o keeps this make away from the slice's stage signatures while the slice is placed beside it.
+  step slice_equivalence 2 make -s -o build/tsf_slice/6_stitch.odb tsf_slice-equiv
+  after slice_detail_place
+  step slice_early 2 early signoff/tsf_slice.toml build/tsf_slice/7_detail_place.def build/signoff-early-slice
+  after top_detail_place
+  step project_targets 2 make -s check-targets-placed
+  step check_cases 2 make -s check-cases
+} &
 
-# Placed partitions, their constraints and taps, and their floorplan and scan targets
-step slice_detail_place make -s tsf_slice-detail-place
-step aligner_detail_place make -s tsf_aligner-detail-place
-step slice_early early signoff/tsf_slice.toml build/tsf_slice/7_detail_place.def build/signoff-early-slice
-step aligner_early early signoff/tsf_aligner.toml build/tsf_aligner/7_detail_place.def build/signoff-early-aligner
-step top_early top_early
-step targets make -s checks
-step targets_moved_pin bash tests/cases/targets_moved_pin.sh
+# Specification lock, design description and testbench of the top, the aligner's early sign-off,
+# the patched sources of the mask write ECO with their testbench, and the four-state reset
+# simulation of the released RTL, which is the patched one
+{
+  step top_lock_design_bench 2 signoff_run signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
+  after aligner_detail_place
+  step aligner_early 2 early signoff/tsf_aligner.toml build/tsf_aligner/7_detail_place.def build/signoff-early-aligner
+  after slice_detail_place
+  step targets_moved_pin 2 bash tests/cases/targets_moved_pin.sh
+  step eco_lock_design_bench 2 eco_bench
+  step reset_simulation 2 make -s check-reset-rtl
+} &
 
-# The project's own checks: targets at every level on the placed databases, the four-state reset
-# simulation of the RTL, and the bad input that each of the project's checks must catch
-step top_detail_place make -s parula_tsf-detail-place
-step project_targets make -s check-targets-placed
-step reset_simulation make -s check-reset-rtl
-step check_cases make -s check-cases
+# Verdicts in order, each as soon as it and all before it are in
+passed=0
+failed=0
+for name in "${order[@]}"; do
+  until [[ -f $verdict_dir/$name || -z $(jobs -pr) ]]; do sleep 2; done
+  if [[ -f $verdict_dir/$name ]]; then
+    cat $verdict_dir/$name
+  else
+    echo "FAIL $name, not run"
+  fi
+  if [[ -f $verdict_dir/$name && $(head -c 4 $verdict_dir/$name) == PASS ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+wait
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

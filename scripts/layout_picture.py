@@ -13,6 +13,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from checkout_path import checkout_path
+
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--def", dest="def_path", default="build/parula_tsf/9_final.def")
 parser.add_argument("--gds", default=None)
@@ -26,6 +28,11 @@ for path in (args.def_path, gds_path):
         sys.exit(f"layout_picture: {path} not found")
 if "FLOW_HOME" not in os.environ:
     sys.exit("layout_picture: FLOW_HOME is not set")
+
+# Inputs as the checkout names them, for the caption
+def_name, gds_name = checkout_path(args.def_path), checkout_path(gds_path)
+if def_name is None or gds_name is None:
+    sys.exit(f"layout_picture: {args.def_path} and {gds_path} must lie in the checkout")
 
 # DEF: die, rows, partitions and block pins
 die = None
@@ -296,7 +303,8 @@ built = datetime.datetime.fromtimestamp(os.path.getmtime(args.def_path), datetim
 title_y = die.top + 15
 text(strong_labels, f"{top.name}, die {die.width():.2f} x {die.height():.2f} um", die.left, title_y, 6.5,
      halign=db.HAlign.HAlignLeft)
-origin = f"{args.def_path} and .gds, {built:%Y-%m-%d %H:%M} UTC"
+sources = f"{def_name} and .gds" if os.path.splitext(def_name)[0] + ".gds" == gds_name else f"{def_name} and {gds_name}"
+origin = f"{sources}, {built:%Y-%m-%d %H:%M} UTC"
 if args.run:
     origin = f"run {args.run}, {origin}"
 legend_y = die.bottom - 16
@@ -334,4 +342,4 @@ view.max_hier()
 scene = db.DBox(die.left - 12, legend_y - 15, die.right + 12, title_y + 6)
 height = round(args.width * scene.height() / scene.width())
 view.save_image_with_options(args.out, args.width, height, 0, 2, 0, scene, False)
-print(f"{args.out}: {args.width} x {height} pixels from {args.def_path} and {gds_path}")
+print(f"{args.out}: {args.width} x {height} pixels from {def_name} and {gds_name}")

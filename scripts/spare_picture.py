@@ -15,6 +15,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from checkout_path import checkout_path
+
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--out", required=True)
@@ -23,6 +25,9 @@ parser.add_argument("--width", type=int, default=900)
 args = parser.parse_args()
 if "FLOW_HOME" not in os.environ:
     sys.exit("spare_picture: FLOW_HOME is not set")
+def_name = checkout_path(args.def_path)
+if def_name is None:
+    sys.exit(f"spare_picture: {args.def_path} must lie in the checkout")
 
 # Sizes of every cell and macro of the kit
 sizes = {}
@@ -112,7 +117,7 @@ for box in groups.values():
 level = os.path.basename(os.path.dirname(os.path.abspath(args.def_path)))
 built = datetime.datetime.fromtimestamp(os.path.getmtime(args.def_path), datetime.timezone.utc)
 caption = f"{level}: {len(groups)} spare groups (red, ties black) over the logic (grey)"
-origin = f"{args.def_path}, {built:%Y-%m-%d %H:%M} UTC" + (f", run {args.run}" if args.run else "")
+origin = f"{def_name}, {built:%Y-%m-%d %H:%M} UTC" + (f", run {args.run}" if args.run else "")
 size = die.width() / 60
 text(labels, caption, die.left, die.top + 2.2 * size, size)
 text(labels, origin, die.left, die.bottom - 1.6 * size, 0.8 * size)
@@ -137,4 +142,4 @@ view.max_hier()
 scene = db.DBox(die.left - 2 * size, die.bottom - 3 * size, die.right + 2 * size, die.top + 4 * size)
 height = round(args.width * scene.height() / scene.width())
 view.save_image_with_options(args.out, args.width, height, 0, 2, 0, scene, False)
-print(f"{args.out}: {args.width} x {height} pixels from {args.def_path}")
+print(f"{args.out}: {args.width} x {height} pixels from {def_name}")

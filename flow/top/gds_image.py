@@ -6,7 +6,13 @@ import sys
 
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from checkout_path import checkout_path
+
 gds_path, image_path = sys.argv[1], sys.argv[2]
+gds_name = checkout_path(gds_path)
+if gds_name is None:
+    sys.exit(f"gds_image: {gds_path} must lie in the checkout")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 view = lay.LayoutView()
@@ -27,4 +33,4 @@ view.zoom_fit()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.save_image(image_path, 800, 400)
-print(f"{image_path}: 800 x 400 pixels of {gds_path}")
+print(f"{image_path}: 800 x 400 pixels of {gds_name}")

@@ -19,7 +19,7 @@ if cmp -s $placed $work/moved.def; then echo "the pin was not moved"; exit 1; fi
 
 status=0
 LEVEL=tsf_slice FLOORPLAN_DEF=$floorplan PLACED_DEF=$work/moved.def \
-  ${VIEW_BATCH:-openroad -exit -no_init -no_splash -threads 4} flow/checks/targets.tcl > $work/check.log 2>&1 || status=$?
+  ${VIEW_BATCH:-openroad -exit -no_init -no_splash -threads ${THREADS:-4}} flow/checks/targets.tcl > $work/check.log 2>&1 || status=$?
 if [[ $status -ne 0 ]] && grep -q '^FAIL pins: .*res_data\[0\] (' $work/check.log; then
   echo "targets_moved_pin: the check failed on the moved pin, as it must"
   exit 0
