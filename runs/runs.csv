@@ -35,3 +35,4 @@ spares-1,all levels,whole sign-off with spare cells,0.0500,0.000,0.0074,0,0,n/a,
 signoff-clean-3,all levels,make signoff --release from a clean checkout of 0a34013 next to the locked limits,0.0501,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed but the routed top's budget of slice 2's res_shift (631 against 630 ps); 70.3 minutes
 top-budget-eco-1,parula_tsf,ECO on the routed database,0.0650,0.000,0.0070,0,0,2651.4,budget ECO stage sized rebuffer3750 to LVT; slice 2 res_shift 631 to 621 ps against 630; make check-targets 536 of 536 and handoff pass; a part of the sign-off command's checks
 signoff-clean-4,all levels,make signoff --release from a clean checkout of 9af6f00 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed (536 of 536 items; res_shift of slice 2 at 621 ps after the top ECO stage); make signoff and make handoff exit 0; 63.6 and 4.6 minutes
+mask-eco-1,parula_tsf,metal-only ECO on the routed 1.1 top,0.0581,0.000,0.0070,0,0,2651.4,spare_x7_y1_inv_a and spare_x7_y1_ao21 wired in by metal alone; 6 nets rerouted (one a neighbour); no cell added moved or resized; 19 checks of the ECO's configuration passed (equiv and rtl on the patched RTL; drc and lvs); the bench's checks not run
