@@ -86,7 +86,7 @@ Transfers between domains
     A register access is passed from the AXI domain to the core by a toggle request and returned by a toggle acknowledge, with address, data and response held in registers of the sending side. The clocks are synchronous, so there are no synchronizers, and every path between them is timed in one ``clk`` period.
 
 Configuration
-    CONTROL, MASK_COUNT, the mask staging registers and the mask write unit are core registers. The calibration table is in the aligner and is written and read through the top. The mask write unit drives the same row and word to every enabled slice and holds them until each has answered.
+    CONTROL, MASK_COUNT, the mask staging registers and the mask write unit are core registers. The calibration table is in the aligner and is written and read through the top. The mask write unit drives the same row and word to every enabled slice and holds them until each has answered. It keeps a held write through a core reset alone, since the write was already answered OKAY, and the slices write it in their first window after the reset. Only a cycle in which both reset registers show reset, as at power-on, empties the unit. Its state can't simply move onto the AXI reset, because an AXI reset alone keeps the core's state, and a reset of both must still leave the unit empty and known.
 
 Capture and ghosts
     The top captures each pass's 64 anchor results with the crossing B of the pass. A candidate's time zero is B + phase. A candidate is better than another when it has more layers, or as many and an earlier time zero, or both of those equal and an earlier pass, or all three equal and a lower anchor. A candidate is a ghost when another candidate lies on the same or an adjacent anchor (across slice edges too), has a time zero at most one crossing away, and is better. The test runs over the pass's own candidates and those of the passes before and after it. A pass is therefore reported only once the next pass's results have arrived, and the candidates of the pass before it are kept for the test.
@@ -473,7 +473,7 @@ Every reset is synchronous and active low, because no ASAP7 scan flop has an asy
 
 Control state is reset (counters, pointers, valid bits, toggles and the configuration registers). Data registers whose contents are not used before they are written need no reset, such as the history, the mask copies and the calibration table, and the sections above say which outputs are held back after a reset. The four-state reset simulation checks that no control output is unknown after either reset.
 
-Each domain can be reset alone. A core reset leaves the AXI domain running, and an AXI reset leaves the core and every setting as they are. The outcome at the ports is given in the interface (section Requests that meet), and the handshake rules in the section Top.
+Each domain can be reset alone. A core reset leaves the AXI domain running, and an AXI reset leaves the core and every setting as they are. The mask write unit is the one core register that a core reset alone does not clear: it clears only while both reset registers show reset. The outcome at the ports is given in the interface (section Requests that meet), and the handshake rules in the section Top.
 
 Scan and clock gating
 ---------------------
@@ -504,7 +504,7 @@ Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan
      - 381
      - ``scan_in[37:21]`` for slice 0, then 17 more for each slice in order
 
-``scan_out`` follows the same order, and the 89 chains make ``CHAINS``. The plan's first estimate of 6,200 flops a slice gave 16 chains, and the synthesized 6,474 need 17. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
+``scan_out`` follows the same order, and the 89 chains make ``CHAINS``. The ECO of release 1.2 uses a spare inverter and a spare AO21 and no spare flop, so no register of the released block is off the chains. The plan's first estimate of 6,200 flops a slice gave 16 chains, and the synthesized 6,474 need 17. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
 
 Clock gates are instances of ``tsf_clock_gate``, a wrapper around ICGx1 whose test enable is ``scan_en``, so every gated register shifts. Gates cover the slice's history and staging registers, which load once a pass and once a crossing, its best and result registers, the aligner's calibration table, which changes only on a write, and the top's configuration registers.
 
@@ -526,5 +526,7 @@ RTL freeze
 The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. The three changes just before the freeze had such reasons, all from the testbench. Hits presented in the first cycle after a core reset were lost uncounted (run ``test=core_reset``), a calibration write answered OKAY could be lost when a core reset began beside it (same run), and the pass after a realignment reported a base crossing that its history did not hold (run ``test=strobes`` from a random start).
 
 One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine. Each slice now sends a register copy, ``res_shift``, for the spine, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
+
+Release 1.2 makes one more change, as an ECO of the routed top. The mask write unit kept its held write only until a core reset, so a MASK_WRITE answered OKAY could be lost (testbench run ``test=mask_reset``, run mask-reset-1). The RTL of 1.1 stays as it is, and the change lives in eco/rtl.patch, which make applies to a copy of the sources. The unit now clears only when both reset registers show reset. In the routed top the change is two spare cells wired in by metal alone (integration notes, section Release 1.2 ECO).
 
 The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.
