@@ -274,6 +274,11 @@ foreach inst [$block getInsts] {
   dict incr groups $group$used
 }
 
+set channel [open $reports/spares_used.txt w]
+puts $channel [$inverter getName]
+puts $channel $spare_name
+close $channel
+
 set summary [open $reports/mask_eco.rpt w]
 puts $summary "base $base/9_final.odb"
 foreach cell [list $spare $inverter] {

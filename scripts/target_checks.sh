@@ -61,7 +61,7 @@ for stage in "${stages[@]}"; do
     if [[ $level == parula_tsf ]]; then
       missing $log $top/$stage.def $partition_lefs || \
         run $log env LEVEL=$level PLACED_DEF=$top/$stage.def PARTITION_LEFS="$partition_lefs" \
-          $VIEW_BATCH flow/checks/targets.tcl
+          USED_SPARES="$(cat $top/reports/spares_used.txt 2>/dev/null)" $VIEW_BATCH flow/checks/targets.tcl
     else
       missing $log build/$level/$stage.def build/$level/2_floorplan.def || \
         run $log env LEVEL=$level FLOORPLAN_DEF=build/$level/2_floorplan.def PLACED_DEF=build/$level/$stage.def \

@@ -156,6 +156,10 @@ if {$level eq "parula_tsf"} {
 set block [ord::get_db_block]
 set groups {}
 set spare_area 0.0
+# Spares that an ECO has wired in drive the logic, so they are held to that instead of to the
+# ties, and no longer count as free for the reach.
+set used_spares [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : {}}]
+set used_faults {}
 set logic_area 0.0
 set loose {}
 set faults {}
@@ -173,8 +177,16 @@ foreach inst [$block getInsts] {
     continue
   }
   regsub {_[ab]$} $kind {} kind
-  dict lappend groups $group [list $kind $inst]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend loose [$inst getName] }
+  if {[$inst getName] in $used_spares} {
+    dict lappend groups $group [list used $inst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} {
+      lappend used_faults "[$inst getName] drives nothing"
+    }
+    continue
+  }
+  dict lappend groups $group [list $kind $inst]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -194,12 +206,16 @@ foreach inst [$block getInsts] {
     if {!$tied} { lappend faults "[$inst getName]/[$mterm getName] is not on a spare tie" }
   }
 }
-set kinds [lsort -unique [lmap entry [concat {*}[dict values $groups]] { lindex $entry 0 }]]
+set kinds [lsort -unique [lsearch -all -inline -not [lmap entry [concat {*}[dict values $groups]] { lindex $entry 0 }] used]]
 set spare_kinds [llength [lsearch -all -inline -not $kinds tie]]
 set incomplete [lmap group [dict keys $groups] {
-  if {[llength [lsort -unique [lmap entry [dict get $groups $group] { lindex $entry 0 }]]] == [llength $kinds]} continue
+  set present [lmap entry [dict get $groups $group] { lindex $entry 0 }]
+  if {[llength [lsort -unique [lsearch -all -inline -not $present used]]] == [llength $kinds] || "used" in $present} continue
   set group
 }]
+foreach name $used_spares {
+  if {[$block findInst $name] eq "NULL" || ![spare [$block findInst $name]]} { lappend used_faults "$name is not a spare cell" }
+}
 set spare_cells [llength [concat {*}[dict values $groups]]]
 # A partition's starting utilization counts the logic alone; the spares' share of the same free
 # area is given beside it.
@@ -214,13 +230,17 @@ verdict spares [expr {[dict size $groups] > 0 && ![llength $incomplete]}] \
     [dict size $groups] $spare_kinds $spare_cells $spare_area $logic_area [expr {100.0 * $spare_area / max($logic_area, 1e-9)}] \
     $core_um2 [expr {100.0 * $spare_area / $core_um2}] $free_share [expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 2]" : ""}]]
 verdict spares/fixed [expr {![llength $loose]}] "[expr {$spare_cells - [llength $loose]}] of $spare_cells spare cells fixed [lrange $loose 0 2]"
+if {[llength $used_spares]} {
+  verdict spares/used [expr {![llength $used_faults]}] \
+    "[llength $used_spares] spare cells wired in by an ECO: [join $used_spares {, }][expr {[llength $used_faults] ? "; [join $used_faults {, }]" : ""}]"
+}
 verdict spares/ties [expr {![llength $faults]}] "[llength $faults] spare pins not tied low or not open[expr {[llength $faults] ? ": [join [lrange $faults 0 2] {, }]" : ""}]"
 
 set places {}
 foreach entry [concat {*}[dict values $groups]] {
   lassign $entry kind inst
   set box [$inst getBBox]
-  if {$kind ne "tie"} { dict lappend places $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+  if {$kind ni {tie used}} { dict lappend places $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] }
 }
 set reach 0
 set farthest ""
