@@ -175,3 +175,47 @@ The changes of release 1.1 (the west strip with the hit inputs' port buffers, th
      - low
      - The spares are there for metal-only ECOs of the released block, as the specification's section Spare cells explains, and are counted apart from the logic in every figure of utilization and area.
      - None needed.
+
+Release 1.2
+-----------
+
+The mask write ECO of release 1.2 (the RTL patch and the way the routed top takes it) was reviewed in the same way, from the requirements, the specification, the interface and the integration notes, with short simulations of the patched unit and top. No case was found in which an answered write is lost or a refused one takes effect. The findings were in the documents.
+
+.. list-table:: Findings on the release 1.2 change
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The interface said that a MASK_WRITE answered OKAY takes effect whatever reset of the core follows, while both resets together drop a held write, as the power-on case requires.
+     - moderate
+     - The text says a core reset alone, and names the cycle in which both reset registers show reset as the one that drops the write.
+     - Run ``mask_reset`` (power-on case).
+   * - E2
+     - The register map gave STATUS a reset value of 0, but after a core reset over a held write MASK_BUSY reads 1.
+     - moderate
+     - The reset column and the integration notes' reset row say so.
+     - Run ``mask_reset`` (STATUS read in the first cycle after the reset).
+   * - E3
+     - A core reset that begins in the cycle in which the slices write the row, or the cycle after, finds the unit already empty, so MASK_BUSY reads 0 after it, while the documents gave only the held outcome.
+     - low
+     - The interface gives both outcomes for those two cycles. The row is written either way.
+     - Run ``mask_reset``, which accepts either outcome there and checks that MASK_BUSY and the next write agree.
+   * - E4
+     - The condition for emptying the unit was given as both resets low for one ``axi_clk`` period, which is sufficient but not exact.
+     - low
+     - The interface gives the exact condition at the clock edges.
+     - None needed.
+   * - E5
+     - After power-on or scan test with a core reset alone, the unit would keep whatever state it had, and the slices would write an arbitrary row.
+     - low
+     - The integration notes require both resets together at power-on and after scan test.
+     - The four-state reset check, which starts with both resets low.
+   * - E6
+     - The documents did not define when a core reset begins, which decides whether a write that meets it is answered OKAY or SLVERR.
+     - low
+     - The interface defines it as the first cycle in which the core's reset register shows reset.
+     - Run ``core_reset`` (a write open at each cycle of the reset's start) and run ``mask_reset``.

@@ -125,11 +125,13 @@ Both resets are active low and synchronous to their own clock. The block has no 
    * - reset
      - asserted alone
    * - ``rst_n``, core
-     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented during the reset are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. The AXI domain keeps running.
+     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented during the reset are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. A mask write that was answered OKAY and is still held by the mask write unit is kept, and the slices write it in their first write window after the reset. MASK_BUSY reads 1 until they have. The AXI domain keeps running.
    * - ``axi_rst_n``, bus
-     - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core and all its registers keep their state and go on. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended.
+     - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core and all its registers keep their state and go on, a held mask write included. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended.
 
-In both cases the first transfer presented in the cycle after the reset ends is served normally.
+In both cases the first transfer presented in the cycle after the reset ends is served normally. When both resets are low together for at least one ``axi_clk`` period, the mask write unit is emptied as well. Releases 1.0 and 1.1 lost a held mask write on a core reset alone.
+
+Because a core reset alone keeps the mask write unit's state, the chip must hold both resets low together for at least one ``axi_clk`` period at power-on and after scan test, which leaves the unit's registers with arbitrary values. A core reset alone there would let the slices write an arbitrary row in their first window.
 
 M7 reservation
 --------------
@@ -253,7 +255,73 @@ SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the
 
 ``scan_en`` is high in shift. Every scan flop then takes its scan input, and every clock gate passes its clock, because the gates' test enable is ``scan_en``, so the gated registers shift too. In ``func`` it must be held low, and the functional constraints hold it low by case analysis. Both clocks run at 10 ns in shift, as the section Clocks describes, and the scan ports are timed at 2,000 ps in and out against them. The timing model gives ``scan_en``, ``scan_in`` and ``scan_out`` their arcs of the shift mode (section Timing model).
 
-``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3 every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. No test patterns are part of the hand-off.
+``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3 every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. No test patterns are part of the hand-off. After scan test both resets must be asserted together (section Resets).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is release 1.1's routed top changed in metal and vias alone. The partitions, their views and GDS, the top's base layers and the master, place and orientation of every cell (fill, taps and decaps included) are those of 1.1, and so are the outline, the pins and their order. The one functional change is in the mask write unit. In 1.1 a MASK_WRITE that had been answered OKAY was lost when a core reset began while the unit still held it, because the unit's four ``waiting`` bits cleared on the core reset. They now clear only while both reset registers show reset, so the chip sees the outcome of the section Resets (interface, section Requests that meet). The RTL change is eco/rtl.patch, and ``make signoff`` builds the ECO from the routed 1.1 top by ``eco/mask_write.tcl`` after the base.
+
+In the routed netlist each ``waiting`` bit cleared through one gate input on ``net1134``, the buffered inverted output of the core reset register: ``_11749_/A``, ``_11751_/A`` and ``_11757_/A`` (NOR2) and ``_11754_/C`` (AO221). The four inputs now take the net ``eco_mask_unit_clear``, which ``spare_x7_y1_ao21`` drives high only while both resets are asserted. Its A1 is ``net1134``, its A2 is the inverted AXI reset from ``spare_x7_y1_inv_a``, which takes ``_04798_``, the output of the AXI reset register's own inverter ``_11076_``, and its B stays on the group's tie. The AXI reset is taken after that inverter rather than from the register's SDFHx1 output, which also drives the AXI bridge's worst path and would have lost 27 ps there instead of 12.7 ps (run mask-eco-1).
+
+.. list-table:: The ECO's figures in run signoff-clean-5
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spare cells used
+     - ``spare_x7_y1_inv_a`` (16.9 um from ``_11076_``) and ``spare_x7_y1_ao21`` (19.3 to 27.3 um from the four gates)
+   * - spare cells left
+     - 9 of 11 logic spares in group x7_y1 and all 11 in each of the other 35 groups of the top, 394 of 396; the partitions' 432 untouched; no spare flop used, so every register stays on its chain
+   * - nets routed again
+     - 6: ``net1134``, ``_04798_``, ``eco_mask_axi_reset``, ``eco_mask_unit_clear``, the tie net ``spare_x7_y1_low``, and ``_03414_``, a neighbour that the router moved aside beside ``_11076_``
+   * - frozen check against the 1.1 top
+     - cells added 0, removed 0, resized 0, moved 0; base layers, pins, pin order, outline and ports unchanged; nothing changed on V7, M8, V8 and M9
+   * - setup at SS, hold at FF (sign-off command)
+     - +58.1 ps and +7.0 ps, against +65.0 ps and +7.0 ps in 1.1
+   * - flat timing of the block
+     - setup +44.5 ps at SS and hold +7.8 ps at FF, as in 1.1, since the worst paths lie in the partitions
+
+.. list-table:: Paths that the change touches, worst slack in ps from the ECO stage's extraction before and after its route
+   :header-rows: 1
+
+   * - paths
+     - setup at SS before
+     - after
+     - hold at FF before
+     - after
+   * - AXI write into the unit (every register of the unit)
+     - 305.1
+     - 304.1
+     - 19.4
+     - 19.4
+   * - unit to the slices' mask ports
+     - 179.5
+     - 179.4
+     - 81.9
+     - 82.0
+   * - core reset register to the ``waiting`` bits
+     - 614.8
+     - 509.3
+     - 78.8
+     - 119.7
+   * - AXI reset register to the ``waiting`` bits
+     - 305.1
+     - 304.1
+     - 114.9
+     - 61.4
+   * - core reset register, every path
+     - 198.1
+     - 198.0
+     - 70.6
+     - 71.0
+   * - AXI reset register, every path
+     - 62.1
+     - 49.4
+     - 26.2
+     - 26.2
+
+The hand-off of 1.2 is made from the ECO'd top (section Views), and only its GDS, netlist, parasitics and Liberty differ from 1.1's. The AXI reset register's paths keep their one ``clk`` period, as every path between the two domains does (section Clocks).
 
 Views
 -----

@@ -453,7 +453,7 @@ An ECO that puts a spare into a path adds the route from the path to the spare a
      - 2.18%
      - 29.2 um
 
-Every register must lie within 30 um of a spare of each kind in a partition and within 45 um at the top, measured between cell centres along x and y. The starting utilization of section Sizes counts the logic alone, 48.0% in the slice and 54.0% in the aligner. On the same area left for cells the spares would add 0.43 and 0.62 points. The spare cells count toward each level's SLVT share. In a partition the spare clock gates are SLVT and the other spares RVT, so together they change the share by less than 0.1 point (the aligner's 16 SLVT gates among its 192 spares move its share by a few hundredths of a point, because the RVT spares dilute them).
+Every register must lie within 30 um of a spare of each kind in a partition and within 45 um at the top, measured between cell centres along x and y. The starting utilization of section Sizes counts the logic alone, 48.0% in the slice and 54.0% in the aligner. On the same area left for cells the spares would add 0.43 and 0.62 points. The mask write ECO of release 1.2 took the inverter ``inv_a`` and the AO21 of the top's group x7_y1. Spares that an ECO wired in are counted apart by the target check: each must drive a net, and the reach is measured to the free spares alone, which puts the top's farthest register 39.3 um from a free AO21. The spare cells count toward each level's SLVT share. In a partition the spare clock gates are SLVT and the other spares RVT, so together they change the share by less than 0.1 point (the aligner's 16 SLVT gates among its 192 spares move its share by a few hundredths of a point, because the RVT spares dilute them).
 
 Clocks
 ------
