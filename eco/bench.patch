@@ -168,12 +168,12 @@ index dd42874..cf8b25f 100644
    function void read(bit [11:0] address, output bit [1:0] response, output bit [31:0] data, output bit [31:0] care);
      int word;
 diff --git a/tb/README.rst b/tb/README.rst
-index 488a30d..cccc815 100644
+index 6ce1c55..e2599b0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -57,6 +57,12 @@ Runs
-        open write (R1), the calibration table is read back, and hits beyond the map fill the free
-        stream cycles until DROP_BEYOND saturates, with some of them queued across a crossing's
+        (R1), the calibration table is read back, and hits beyond the map fill the free stream
+        cycles until DROP_BEYOND saturates, with some of them queued across a crossing's
         start
 +   * - ``mask_reset``
 +     - a MASK_WRITE answered OKAY and still held by the mask write unit, over a core reset that begins
@@ -182,11 +182,11 @@ index 488a30d..cccc815 100644
 +       MASK_WRITE or a STATUS read in the first cycle after each reset; every row is then tracked, and
 +       each track must give the row that the model predicts
  
- The ``resets_units`` run visits 448 of the 512 compare units (one phase of each slice and anchor
- parity is left out), each once with a four-layer track that must beat a three-layer candidate one
-@@ -65,6 +71,16 @@ many of its 896 unit cases the model reports as intended. A case at a superlayer
- the family mask lies beyond the last cell, may be reported otherwise, so that count is printed and
- not judged.
+ The mask write ECO of release 1.2 adds a tenth run, ``mask_reset``, and the model's part of the
+ fix, as a patch of this testbench (eco/bench.patch) that make applies to a copy beside the patched
+@@ -91,6 +97,16 @@ it where it can. A case at the last phase keeps the next pass off its anchor, an
+ phase 1 gets no three-layer candidate one phase earlier. At six phases the run counts 768 cases, and
+ at nine 1,152.
  
 +The ``mask_reset`` run checks the mask write unit as release 1.2 has it, and fails on the RTL of
 +release 1.1, which loses a held row at a core reset (Parula-TSF interface, section Requests that
@@ -201,7 +201,7 @@ index 488a30d..cccc815 100644
  Where each check runs
  ---------------------
  
-@@ -75,10 +91,10 @@ Where each check runs
+@@ -101,10 +117,10 @@ Where each check runs
       - runs
       - phases
     * - sign-off bench (``signoff run ... --only bench``), also its gate-level and coverage checks
@@ -237,10 +237,10 @@ index c1ca3a5..04031aa 100644
      endcase
      finish();
 diff --git a/tb/tsf_runs.svh b/tb/tsf_runs.svh
-index 71b40db..7302128 100644
+index b87f961..fdbb458 100644
 --- a/tb/tsf_runs.svh
 +++ b/tb/tsf_runs.svh
-@@ -284,6 +284,444 @@ class tsf_runs;
+@@ -282,6 +282,444 @@ class tsf_runs;
  
    // ---------------------------------------------------------------- runs
  

@@ -11,7 +11,6 @@ class tsf_runs;
   static const int QUIET_CYCLES = 30;
 
   int workload_passes;
-  int units_passes;
   int holds_checked;
   int holds_untested;
 
@@ -29,7 +28,6 @@ class tsf_runs;
     source = tracks;
     scoreboard = board;
     workload_passes = 24;
-    units_passes = 2 * SLICES * 2 * PHASES;
   endfunction
 
   // ---------------------------------------------------------------- helpers
@@ -1111,128 +1109,408 @@ class tsf_runs;
     end
   endtask
 
-  // one bin a layer on wires that are not all alike
-  function bit [MASK_BITS-1:0] mixed_mask(bit [MASK_BITS-1:0] unlike);
+  // rows below the mask count of the units run
+  localparam int UNIT_ROWS = 8;
+
+  // one bin a layer, away from both ends, on wire 1 in layers 0 and 2 and on wire 0 in layers 1 and 3
+  function bit [MASK_BITS-1:0] unit_pattern();
     bit [MASK_BITS-1:0] mask;
-    bit [LAYERS-1:0] wires;
-    do begin
-      mask = single_mask();
-      for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |mask[32 * layer + 16 +: 16];
-    end while (wires == '0 || wires == '1 || $countones(mask & unlike) > 2);
+    mask = '0;
+    for (int layer = 0; layer < LAYERS; layer++)
+      mask[32 * layer + 16 * (1 - layer % 2) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
     return mask;
   endfunction
 
-  // the model's report of the pass at base holds this segment on the anchor, from this row
-  function bit model_reports(int base, int anchor, int phase, bit quality, int row);
-    foreach (model.reports[i]) begin
-      if (model.reports[i].xing != base) continue;
-      for (int s = 0; s < SEGMENTS; s++) begin
-        bit [SEGMENT_BITS-1:0] slot;
-        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
-        if (slot[19] && slot[18] == quality && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase &&
-            int'(slot[7:0]) == row)
-          return 1;
+  // the bin of a layer in a pattern of the units run, or -1 where it has none
+  function int unit_bin(bit [MASK_BITS-1:0] pattern, int layer);
+    for (int d = 0; d < DRIFT_BINS; d++)
+      if (pattern[32 * layer + 16 * (1 - layer % 2) + d]) return d;
+    return -1;
+  endfunction
+
+  // the most layers that a row matches in a window of these hits, from 32 crossings before the pass's
+  // base, and the first phase and row that match them, as the slice chooses
+  function void anchor_best(int row_bins[UNIT_ROWS][LAYERS], bit [95:0] hits[LAYERS], output int best_layers,
+                            output int best_phase, output int best_row);
+    best_layers = 0;
+    best_phase = 0;
+    best_row = 0;
+    for (int p = 0; p < PHASES; p++)
+      for (int r = 0; r < UNIT_ROWS; r++) begin
+        int layers;
+        layers = 0;
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (row_bins[r][layer] >= 0 && hits[layer][32 + p + row_bins[r][layer]]) layers++;
+        if (layers >= 3 && layers > best_layers) begin
+          best_layers = layers;
+          best_phase = p;
+          best_row = r;
+        end
       end
+  endfunction
+
+  // Whatever kinds of track the passes before and after put on an anchor, the rows give it the intended
+  // result of its own pass: the case's row at the case's phase, or no candidate under the other pattern.
+  // This covers a stretch of passes, in which the slice turns one phase further a pass. With more phases
+  // than a group, tracks on a time zero that two passes test are left to the rules of meets_before.
+  function bit settles(bit [MASK_BITS-1:0] rows[$]);
+    int row_bins[UNIT_ROWS][LAYERS];
+    int pattern_bins[3][LAYERS];
+    foreach (row_bins[r, layer]) row_bins[r][layer] = unit_bin(rows[r], layer);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      pattern_bins[0][layer] = unit_bin(other, layer);
+      pattern_bins[1][layer] = unit_bin(family[0], layer);
+      pattern_bins[2][layer] = unit_bin(family[1], layer);
+    end
+
+    for (int x = 0; x < 2; x++)
+      for (int phase = 0; phase < PHASES; phase++)
+        for (int kinds = 0; kinds < 3 ** 5; kinds++) begin
+          bit [95:0] hits[LAYERS];
+          bit shared;
+          int kind;
+          int best_layers;
+          int best_phase;
+          int best_row;
+          int weight;
+          foreach (hits[layer]) hits[layer] = '0;
+          shared = 0;
+          weight = 1;
+
+          // kinds of track in the two passes before, in this one and in the two after, a digit each: 0 the
+          // other pattern, 1 four layers, 2 three layers; hits by layer, from 32 crossings before the base
+          for (int m = -2; m <= 2; m++) begin
+            int at;
+            int time_zero;
+            int missing;
+            kind = kinds / weight % 3;
+            weight *= 3;
+            at = (phase - m + PHASES) % PHASES;
+            time_zero = GROUP * m + at;
+            if (at >= GROUP || at < PHASES - GROUP) shared = 1;
+            missing = (kind == 2) ? (x ? 0 : 3) : -1;
+            foreach (hits[layer]) begin
+              int bin;
+              bin = pattern_bins[(kind == 0) ? 0 : 1 + x][layer];
+              if (layer != missing) hits[layer][32 + time_zero + bin] = 1;
+              if (kind == 1 && beside_earlier(at) && layer != 3) hits[layer][31 + time_zero + bin] = 1;
+            end
+          end
+          if (shared) continue;
+
+          anchor_best(row_bins, hits, best_layers, best_phase, best_row);
+          kind = kinds / 9 % 3;
+          if (kind == 0 && best_layers != 0) return 0;
+          if (kind == 1 && !(best_layers == 4 && best_phase == phase && best_row == 3 * x + 2)) return 0;
+          if (kind == 2 && !(best_layers == 3 && best_phase == phase && best_row == 3 * x + 1)) return 0;
+        end
+    return 1;
+  endfunction
+
+  // the two families and the other pattern into rows 0 to 8
+  //
+  // All three keep layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0. The window of anchor 0 has no
+  // wire 0 in layers 0 and 2, and that of anchor 63 no wire 1 in layers 1 and 3, so the tracks there keep
+  // all their layers. A track on a neighbouring anchor then lies on the other wire of every layer of the
+  // window and meets no row, so tracks on neighbouring anchors never add up. The patterns are drawn
+  // until settles holds for them.
+  task automatic unit_masks();
+    bit [MASK_BITS-1:0] two;
+    bit [MASK_BITS-1:0] rows[$];
+    int anchors[$];
+    do begin
+      family[0] = unit_pattern();
+      family[1] = unit_pattern();
+      other = unit_pattern();
+      two = other & {64'b0, {2{32'hffff_ffff}}};
+      rows = '{two, family[0] & {32'b0, {3{32'hffff_ffff}}}, family[0], family[0],
+               family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other};
+    end while (!settles(rows));
+    for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
+    write_offsets(anchors);
+    load_masks(0, rows);
+  endtask
+
+  // cases of the units run by number, from the first pending to those whose pass the model has reported
+  int pending_cases[$];
+  int driven_cases[$][6];
+  int reported_cases[$][2];
+  int cases_again;
+
+  // case tracks of the last pass driven: anchor, time zero and layers
+  int placed_tracks[$][3];
+  int placed_base;
+
+  // a case: a compare unit, by slice, phase and local anchor, and the kind of its track (1 for four layers)
+  function int unit_case(int slice, int phase, int anchor, bit four);
+    return ((slice * PHASES + phase) * ANCHORS + anchor) * 2 + four;
+  endfunction
+
+  function void case_fields(int number, output int slice, output int phase, output int anchor, output bit four);
+    four = number % 2;
+    anchor = (number / 2) % ANCHORS;
+    phase = (number / (2 * ANCHORS)) % PHASES;
+    slice = number / (2 * ANCHORS * PHASES);
+  endfunction
+
+  // the rotation of a pass that puts the case's anchor at its phase
+  function int case_rotation(int number);
+    int slice;
+    int phase;
+    int anchor;
+    bit four;
+    case_fields(number, slice, phase, anchor, four);
+    return (anchor / 2 + PHASES - phase) % PHASES;
+  endfunction
+
+  // Every case, in the order that the passes take them. A pass of one parity and rotation offers the same
+  // 64 cases each time and drives seven of them, so its ninth pass leaves one. Within the 64 the slices
+  // take turns, and slice rotation / span comes last, so that the cases left lie in different slices and
+  // the last passes take one from each slice at once.
+  function void order_cases();
+    int span;
+    span = (PHASES + SLICES - 1) / SLICES;
+    pending_cases.delete();
+    for (int parity = 0; parity < 2; parity++)
+      for (int rotation = 0; rotation < PHASES; rotation++)
+        for (int n = 0; n < SLICES * ANCHORS; n++) begin
+          int slice;
+          int k;
+          slice = (rotation / span + 1 + n) % SLICES;
+          k = (n / SLICES) % (ANCHORS / 2);
+          pending_cases.push_back(unit_case(slice, (k + PHASES - rotation) % PHASES, parity + 2 * k,
+                                            n / (SLICES * ANCHORS / 2)));
+        end
+  endfunction
+
+  // a pending case of this parity, and of this slice and rotation unless they are -1
+  function bit pending_at(int parity, int slice, int rotation);
+    foreach (pending_cases[i])
+      if ((pending_cases[i] / 2) % 2 == parity && (slice < 0 || pending_cases[i] / (2 * ANCHORS * PHASES) == slice) &&
+          (rotation < 0 || case_rotation(pending_cases[i]) == rotation))
+        return 1;
+    return 0;
+  endfunction
+
+  // the rotation of the slice's first pending case of this parity, or the fallback
+  function int first_rotation(int parity, int slice, int fallback);
+    foreach (pending_cases[i])
+      if ((pending_cases[i] / 2) % 2 == parity && pending_cases[i] / (2 * ANCHORS * PHASES) == slice)
+        return case_rotation(pending_cases[i]);
+    return fallback;
+  endfunction
+
+  // A four-layer track gets a three-layer candidate one phase earlier, unless the pass before also tests
+  // that time zero, as it does with more phases than a group.
+  function bit beside_earlier(int phase);
+    return phase > 0 && phase > PHASES - GROUP;
+  endfunction
+
+  // A case here and a case of the pass before meet through the ghost rule when their anchors and time zeros
+  // lie at most one apart. With more phases than a group, the pass before also tests this pass's first time
+  // zero, and this pass its last one. A case there then must not share its anchor with one here, and a case
+  // here at that time zero must be outdone there by the anchor's own case, or the pass before reports it.
+  function bit meets_before(int base, int anchor, int phase, bit four);
+    int needed;
+    needed = (phase < PHASES - GROUP) ? 3 + four : 0;
+    if ((base - placed_base + ORBIT) % ORBIT == GROUP)
+      foreach (placed_tracks[i]) begin
+        int apart;
+        apart = (base + phase - placed_tracks[i][1] + ORBIT) % ORBIT;
+        if (placed_tracks[i][0] - anchor inside {[-1:1]} && apart inside {0, 1, ORBIT - 1}) return 1;
+        if (placed_tracks[i][0] == anchor && (placed_tracks[i][1] - base + ORBIT) % ORBIT < PHASES) return 1;
+        if (placed_tracks[i][0] == anchor && placed_tracks[i][2] >= needed) needed = 0;
+      end
+    return needed != 0;
+  endfunction
+
+  // One pass at base: the first pending cases that it offers, one an anchor and one fewer than the slots,
+  // so that a slot stays free for a wrong candidate. Every other anchor of the parity gets the other pattern.
+  //
+  // With more phases than a group, cases at the first time zero go first, since only a pass after a case
+  // on their anchor can take them. Where the next pass, turning one phase further, would find such a case
+  // pending, this pass drives a four-layer case on its anchor, a second time if need be.
+  function void drive_pass(int base, int parity, int rotation[SLICES]);
+    int chosen[SLICES][ANCHORS / 2];
+    int left[$];
+    int count;
+    foreach (chosen[s, k]) chosen[s][k] = -1;
+    count = 0;
+    for (int first_time_zero = 1; first_time_zero >= 0; first_time_zero--)
+      foreach (pending_cases[i]) begin
+        int slice;
+        int phase;
+        int anchor;
+        bit four;
+        case_fields(pending_cases[i], slice, phase, anchor, four);
+        if (count < SEGMENTS - 1 && (phase < PHASES - GROUP) == first_time_zero && anchor % 2 == parity &&
+            case_rotation(pending_cases[i]) == rotation[slice] && chosen[slice][anchor / 2] < 0 &&
+            !meets_before(base, SLICE_CELLS * slice + anchor, phase, four)) begin
+          chosen[slice][anchor / 2] = pending_cases[i];
+          count++;
+        end
+      end
+
+    // four-layer cases on the anchors of first time zero cases of the next pass
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < ANCHORS / 2; k++) begin
+        int phase;
+        phase = (k + PHASES - rotation[s]) % PHASES;
+        if (count < SEGMENTS - 1 && phase > 0 && phase <= PHASES - GROUP && chosen[s][k] < 0 &&
+            (unit_case(s, phase - 1, parity + 2 * k, 0) inside {pending_cases} ||
+             unit_case(s, phase - 1, parity + 2 * k, 1) inside {pending_cases}) &&
+            !meets_before(base, SLICE_CELLS * s + parity + 2 * k, phase, 1)) begin
+          chosen[s][k] = unit_case(s, phase, parity + 2 * k, 1);
+          count++;
+        end
+      end
+
+    foreach (pending_cases[i]) begin
+      int slice;
+      int phase;
+      int anchor;
+      bit four;
+      case_fields(pending_cases[i], slice, phase, anchor, four);
+      if (chosen[slice][anchor / 2] != pending_cases[i]) left.push_back(pending_cases[i]);
+    end
+    pending_cases = left;
+
+    // tracks, and the cases that the model's report must hold
+    placed_tracks.delete();
+    placed_base = base;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < ANCHORS / 2; k++) begin
+        int phase;
+        int anchor;
+        int number;
+        phase = (k + PHASES - rotation[s]) % PHASES;
+        anchor = SLICE_CELLS * s + parity + 2 * k;
+        number = chosen[s][k];
+        if (number < 0) begin
+          source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
+          continue;
+        end
+        if (number % 2) begin
+          source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
+          if (beside_earlier(phase)) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
+          driven_cases.push_back('{base, number, anchor, phase, 1, 3 * (k % 2) + 2});
+        end else begin
+          source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, (k % 2) ? 0 : 3, 0, 1);
+          driven_cases.push_back('{base, number, anchor, phase, 0, 3 * (k % 2) + 1});
+        end
+        placed_tracks.push_back('{anchor, (base + phase) % ORBIT, 3 + number % 2});
+      end
+  endfunction
+
+  // index of the model's report of the pass at base, from report first on, or -1
+  function int report_of(int base, int first);
+    for (int i = first; i < model.reports.size(); i++)
+      if (model.reports[i].xing == base) return i;
+    return -1;
+  endfunction
+
+  // the report holds this segment on the anchor, from this row
+  function bit holds(tsf_expected_pass report, int anchor, int phase, bit quality, int row);
+    for (int s = 0; s < SEGMENTS; s++) begin
+      bit [SEGMENT_BITS-1:0] slot;
+      slot = report.slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+      if (slot[19] && slot[18] == quality && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase &&
+          int'(slot[7:0]) == row)
+        return 1;
     end
     return 0;
   endfunction
 
-  // A track of the single-bin pattern meets the mask's bin of a layer only from the window's own anchor
-  // or a neighbour, which the two wires of the layer decide. Two layers met from one anchor at one time
-  // zero, or at time zeros seven crossings apart as the units run places them in consecutive passes, would let
-  // tracks of the pattern on neighbouring anchors add up to three or four layers of the mask.
-  function bit aligns(bit [MASK_BITS-1:0] pattern, bit [MASK_BITS-1:0] mask);
-    int shift[LAYERS];
-    int side[LAYERS];
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int b = 0; b < 32; b++) begin
-        if (pattern[32 * layer + b]) begin
-          shift[layer] += b % 16;
-          side[layer] -= b / 16;
-        end
-        if (mask[32 * layer + b]) begin
-          shift[layer] -= b % 16;
-          side[layer] += b / 16;
-        end
+  // Driven cases whose pass the model has reported are kept when the report holds them as intended, and
+  // go back to the front of the queue otherwise. settles covers the passes inside a stretch, not those
+  // where a slice skips phases, at a stretch's start and in the last passes.
+  function void sort_driven(int first);
+    int waiting[$][6];
+    foreach (driven_cases[i]) begin
+      int report;
+      report = report_of(driven_cases[i][0], first);
+      if (report < 0) begin
+        waiting.push_back(driven_cases[i]);
+      end else if (holds(model.reports[report], driven_cases[i][2], driven_cases[i][3], driven_cases[i][4],
+                         driven_cases[i][5])) begin
+        reported_cases.push_back('{driven_cases[i][1], report});
+      end else begin
+        pending_cases.push_front(driven_cases[i][1]);
+        cases_again++;
       end
-    for (int i = 0; i < LAYERS; i++)
-      for (int j = i + 1; j < LAYERS; j++)
-        if (side[i] == side[j] && (shift[i] - shift[j]) inside {-GROUP + 1, 0, GROUP - 1}) return 1;
-    return 0;
+    end
+    driven_cases = waiting;
   endfunction
 
-  // the two families and the other pattern into rows 0 to 8
-  task automatic unit_masks();
-    bit [MASK_BITS-1:0] two;
-    bit [LAYERS-1:0] wires;
-    int anchors[$];
-    family[0] = mixed_mask('0);
-    family[1] = mixed_mask(family[0]);
-    for (int layer = 0; layer < LAYERS; layer++) wires[layer] = |family[0][32 * layer + 16 +: 16];
-    do begin
-      other = '0;
-      for (int layer = 0; layer < LAYERS; layer++)
-        other[32 * layer + 16 * (1 - wires[layer]) + 1 + $urandom % (DRIFT_BINS - 2)] = 1;
-    end while (aligns(other, family[0]) || aligns(other, family[1]));
-    two = other & {64'b0, {2{32'hffff_ffff}}};
-    for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
-    write_offsets(anchors);
-    load_masks(0, '{two, family[0] & {32'b0, {3{32'hffff_ffff}}}, family[0], family[0],
-                    family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other});
-  endtask
-
   // Two families of rows, each a row of three layers and two equal rows of four (rows 1 to 3 and 4 to 6),
-  // a pattern that matches two layers below the count and four beyond it. Each unit of every slice is
-  // visited twice, but for one phase of each slice and anchor parity. With the anchor at 16 slice + parity
-  // + 2k, where k and the phase add up to an even number the track has four layers (winners 2 and 5)
-  // with a three-layer candidate one phase earlier. Elsewhere it has three, so each of the family's
-  // rows matches three layers and the first one, after the empty row 0, must stand (winners 1 and 4).
-  // The second visit swaps the two kinds of track, so that every visited unit sees both.
+  // a pattern that matches two layers below the count and four beyond it. Every compare unit gets each
+  // kind of track, and the anchor at 16 slice + parity + 2k takes family k % 2. A four-layer track must
+  // win in rows 2 or 5 over a three-layer candidate one phase earlier. A three-layer track matches three
+  // layers in each of its family's rows, and the first one, after the empty row 0, must stand (rows 1
+  // and 4).
+  //
+  // The passes come in stretches of one anchor parity, nine turns of the phases long, in which each slice
+  // turns one phase further a pass. A pass takes seven of the 64 cases that its parity and rotation
+  // offer, and the cases that nine turns leave are taken after both parities' stretches, one from each
+  // slice a pass. The run goes on until the model has reported every case as intended, and fails unless
+  // every case of every unit is counted with the block's report of its pass matching the model's.
   //
   // Meanwhile every stream carries a hit beyond the map in each cycle that no track hit takes and whose
   // queue holds at most one hit, so that DROP_BEYOND saturates while DROP_LATE and DROP_FULL stay at
   // zero, and some hits wait in the queue across a crossing's start.
   task automatic units();
-    int intended[$][5];
-    int reported;
+    int total;
+    int turns;
+    int first;
+    int passes_driven;
+    bit checked[int];
     bit passes_done;
     source.beyond_fill = 1;
-    set_config(8, 0);
+    set_config(UNIT_ROWS, 0);
+    order_cases();
+    total = SLICES * PHASES * ANCHORS * 2;
+    turns = SLICES * ANCHORS / (SEGMENTS - 1);
+    first = model.reports.size();
+    passes_driven = 0;
+    cases_again = 0;
 
     passes_done = 0;
     fork
-      // seven units of one slice a pass, so that one slot stays free for a wrong candidate
       begin
-        for (int j = 0; j < units_passes; j++) begin
-          int rotation;
-          int parity;
-          int slice;
-          bit swapped;
-          int skipped;
+        int parity;
+        int stretch;
+        int rotation[SLICES];
+        int limit;
+        // the first pass starts a stretch of parity 0
+        parity = 1;
+        stretch = PHASES * turns;
+        foreach (rotation[s]) rotation[s] = 0;
+
+        // the passes that the cases fill, four turns more for cases driven again, and then passes without
+        // cases until the model has reported the last ones
+        limit = total / (SEGMENTS - 1) + 4 * PHASES;
+        for (int pass = 0; pass < limit + 16; pass++) begin
           int base;
-          rotation = j % PHASES;
-          parity = (j / PHASES) % 2;
-          slice = (j / (2 * PHASES)) % SLICES;
-          swapped = j >= SLICES * 2 * PHASES;
-          skipped = (2 * slice + parity) % PHASES;
+          sort_driven(first);
+          if (driven_cases.size() == 0 && (pending_cases.size() == 0 || passes_driven >= limit)) break;
           base = next_base(3);
-          for (int s = 0; s < SLICES; s++)
-            for (int k = 0; k < 8; k++) begin
-              int phase;
-              int anchor;
-              phase = (k + PHASES - rotation) % PHASES;
-              anchor = SLICE_CELLS * s + parity + 2 * k;
-              if (s == slice && phase != skipped && ((k + phase) % 2 == 0) != swapped) begin
-                source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, -1, 0, 1);
-                if (phase > 0) source.add_track(family[k % 2], anchor, (base + phase - 1) % ORBIT, 3, 0, 1);
-                intended.push_back('{base, anchor, phase, 1, 3 * (k % 2) + 2});
-              end else if (s == slice && phase != skipped) begin
-                source.add_track(family[k % 2], anchor, (base + phase) % ORBIT, (k % 2) ? 0 : 3, 0, 1);
-                intended.push_back('{base, anchor, phase, 0, 3 * (k % 2) + 1});
-              end else begin
-                source.add_track(other, anchor, (base + phase) % ORBIT, -1, 0, 1);
-              end
+
+          // a new stretch takes the other parity and starts each slice at its first pending case
+          if (pending_cases.size() != 0 && passes_driven < limit) begin
+            if (stretch >= PHASES * turns || !pending_at(parity, -1, -1)) begin
+              if (pending_at(1 - parity, -1, -1)) parity = 1 - parity;
+              stretch = 0;
             end
+            for (int s = 0; s < SLICES; s++) begin
+              int next;
+              next = (rotation[s] + 1) % PHASES;
+              if (stretch == 0 || !pending_at(parity, s, next)) next = first_rotation(parity, s, next);
+              rotation[s] = next;
+            end
+            stretch++;
+            drive_pass(base, parity, rotation);
+            passes_driven++;
+          end
           cycles(PASS_CYCLES - 4);
           while ((next_base(3) - base + ORBIT) % ORBIT < GROUP) @(vif.driven);
         end
@@ -1262,13 +1540,22 @@ class tsf_runs;
     if (model.aligner.counters[tsf_aligner_model::DROP_LATE] != 0 || model.aligner.counters[tsf_aligner_model::DROP_FULL] != 0)
       tsf_bench_log::error("the model counted late hits or a full queue");
 
-    // The model decides what each pass reports. At the superlayer's edges a family wire can lie outside
-    // it, and for some seeds a neighbour's track adds the missing layer of a three-layer one, so a case
-    // that the model reports otherwise is only counted.
-    reported = 0;
-    foreach (intended[i])
-      reported += model_reports(intended[i][0], intended[i][1], intended[i][2], intended[i][3], intended[i][4]);
-    $display("units: %0d of %0d unit cases reported as intended", reported, intended.size());
+    // a case counts once the model's report of its pass holds it and the block's report agreed
+    foreach (reported_cases[i])
+      if (scoreboard.agreed.exists(model.reports[reported_cases[i][1]].created)) checked[reported_cases[i][0]] = 1;
+    $display("units: %0d of %0d unit cases (slice, phase, anchor, kind) driven and checked, in %0d passes, %0d driven again",
+             checked.num(), total, passes_driven, cases_again);
+    for (int number = 0; number < total; number++)
+      if (!checked.exists(number)) begin
+        int slice;
+        int phase;
+        int anchor;
+        bit four;
+        case_fields(number, slice, phase, anchor, four);
+        tsf_bench_log::error($sformatf("units: %0d unit cases not checked, the first slice %0d phase %0d anchor %0d with %0d layers",
+                                       total - checked.num(), slice, phase, anchor, 3 + four));
+        break;
+      end
   endtask
 
 endclass

@@ -14,6 +14,9 @@ class tsf_scoreboard;
   int axi_reset_cycles;
   int reports_seen;
 
+  // creation cycles of the model's reports that the block's report matched
+  bit agreed[longint];
+
   function new(virtual tsf_bench_if bench_if, tsf_model block_model);
     vif = bench_if;
     model = block_model;
@@ -36,8 +39,10 @@ class tsf_scoreboard;
     if (int'(xing) != expected.xing || slots !== expected.slots)
       tsf_bench_log::error($sformatf("pass %0d:%s\n    expected pass %0d:%s", xing, describe(slots),
                                      expected.xing, describe(expected.slots)));
-    else
+    else begin
+      agreed[expected.created] = 1;
       tsf_bench_log::info($sformatf("pass %0d:%s", xing, describe(slots)));
+    end
   endfunction
 
   // a report seen on the segment port
