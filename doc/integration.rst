@@ -95,9 +95,9 @@ Clocks
 
 ``clk`` is the core clock of 959 ps (1.042 GHz) and ``axi_clk`` the AXI4-Lite clock at half that rate. The two domains exchange data through toggles and holding registers that are timed in one ``clk`` period, with no synchronizers, so the clocks must be synchronous. The chip must derive ``axi_clk`` from the source of ``clk`` by a divider by two, so that every rising edge of ``axi_clk`` comes with a rising edge of ``clk``. Which of the two ``clk`` edges of a period it pairs with is free, because the handshake works whichever ``clk`` edge falls inside an ``axi_clk`` cycle. The block's constraints declare ``axi_clk`` at its own pin as ``clk`` divided by two, with no delay between the two pins, and the AXI ports are timed on ``axi_clk`` at the pin.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the release layout (run signoff-clean-4). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the 1.1 layout (run signoff-clean-4), whose clock trees the ECO of release 1.2 leaves as they are. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table:: Run signoff-clean-4, release layout
+.. list-table:: Run signoff-clean-6, release 1.2 layout
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
@@ -105,14 +105,14 @@ Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the regi
      - slack
    * - at most 13 ps later
      - hold from a ``clk`` register into the scan input of ``u_axi.read_data[5]``, timed in both modes
-     - 13.4 ps at SS, 18.0 ps at FF (``u_axi.request_data[6]``)
-   * - at most 63 ps earlier
-     - hold from an ``axi_clk`` register into the scan input of ``u_registers.answer_data[1]``
-     - 63.8 ps at FF, 158.5 ps at SS
+     - 13.4 ps at SS, 18.1 ps at FF (``u_axi.request_data[6]``)
+   * - at most 61 ps earlier
+     - hold from the AXI reset register into ``u_mask_writer.waiting[2]``, the path that the ECO of release 1.2 added (in 1.1 the limit was 63 ps, at the scan input of ``u_registers.answer_data[1]``)
+     - 61.9 ps at FF, 158.9 ps at SS (``u_registers.cal_wr_data[8]``)
 
-Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the release layout, ``func`` at SS and FF).
+Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the 1.1 layout, ``func`` at SS and FF). The ECO of release 1.2 loads the AXI reset's inverter, and the sign-off command times the ECO'd top's worst path, from the AXI reset register into ``u_registers.answer_data``, at +58.1 ps, which leaves 45 ps for a late ``axi_clk``. The flat probe was not repeated on the 1.2 layout.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (15.5 ps and 158.5 ps at SS, 18.1 ps and 63.7 ps at FF in ``shift``).
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (15.5 ps and 158.9 ps at SS, 18.1 ps and 61.9 ps at FF in ``shift``).
 
 Resets
 ------
@@ -264,7 +264,7 @@ Release 1.2 is release 1.1's routed top changed in metal and vias alone. The par
 
 In the routed netlist each ``waiting`` bit cleared through one gate input on ``net1134``, the buffered inverted output of the core reset register: ``_11749_/A``, ``_11751_/A`` and ``_11757_/A`` (NOR2) and ``_11754_/C`` (AO221). The four inputs now take the net ``eco_mask_unit_clear``, which ``spare_x7_y1_ao21`` drives high only while both resets are asserted. Its A1 is ``net1134``, its A2 is the inverted AXI reset from ``spare_x7_y1_inv_a``, which takes ``_04798_``, the output of the AXI reset register's own inverter ``_11076_``, and its B stays on the group's tie. The AXI reset is taken after that inverter rather than from the register's SDFHx1 output, which also drives the AXI bridge's worst path and would have lost 27 ps there instead of 12.7 ps (run mask-eco-1).
 
-.. list-table:: The ECO's figures in run signoff-clean-5
+.. list-table:: The ECO's figures in run signoff-clean-6
    :header-rows: 1
 
    * - figure
@@ -353,7 +353,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-In run signoff-clean-4, ``make handoff`` made every view of the release layout in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
+In run signoff-clean-4, ``make handoff`` made every view of the 1.1 layout in the clean checkout, and each view's own check passed; in run signoff-clean-6 it made them from the ECO'd top of release 1.2, and every check passed again. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
 
 Timing model
 ~~~~~~~~~~~~
@@ -471,7 +471,7 @@ It was removed in two steps. First, the top's global placement replaces every AO
 
 The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.7 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
 
-The figures are from the hand-off report of run signoff-clean-4 (build/handoff/reports/compare.rpt). Runs axi-valid-model-1 and signoff-clean-3, whose layout differs from it only by the one buffer of the top's ECO stage, gave the same largest differences, with figures of single ports up to 0.2 ps apart. The TT model is written the same way but is not compared with flat timing.
+The table and the figures above are from the hand-off report of run signoff-clean-4 (build/handoff/reports/compare.rpt), the 1.1 layout. The hand-off of release 1.2 (run signoff-clean-6), whose top differs only in the nets of the ECO, passed the same check with its largest optimistic difference 1.3 ps with a BUFx4 (setup at ``s_axi_awvalid`` and ``s_axi_wvalid``, FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid``, FF), and its largest pessimistic one 1.3 ps (setup at ``rst_n``, SS); its table by edge was not written out here. Runs axi-valid-model-1 and signoff-clean-3, whose layout differs from it only by the one buffer of the top's ECO stage, gave the same largest differences, with figures of single ports up to 0.2 ps apart. The TT model is written the same way but is not compared with flat timing.
 
 Partition budgets
 -----------------
