@@ -5,7 +5,12 @@
 # not expected and waiting[1] was not seen to differ.
 set -euo pipefail
 
-netlist=${ROUTED_NETLIST:-build/parula_tsf/9_final.v}
+# The routed netlist where the top is routed, else the placed one, which CI builds
+netlist=${ROUTED_NETLIST:-}
+for candidate in build/parula_tsf/9_final.v build/parula_tsf/7_detail_place.v; do
+  [[ -z $netlist && -f $candidate ]] && netlist=$candidate
+done
+netlist=${netlist:-build/parula_tsf/9_final.v}
 python=${PYTHON_EXE:-python3}
 work=build/checks/cases/eco_cones_swapped
 rm -rf $work
