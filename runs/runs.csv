@@ -36,3 +36,6 @@ signoff-clean-3,all levels,make signoff --release from a clean checkout of 0a340
 top-budget-eco-1,parula_tsf,ECO on the routed database,0.0650,0.000,0.0070,0,0,2651.4,budget ECO stage sized rebuffer3750 to LVT; slice 2 res_shift 631 to 621 ps against 630; make check-targets 536 of 536 and handoff pass; a part of the sign-off command's checks
 signoff-clean-4,all levels,make signoff --release from a clean checkout of 9af6f00 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,SIGNOFF PASS at all three levels under the release bars with lock passing; every project check passed (536 of 536 items; res_shift of slice 2 at 621 ps after the top ECO stage); make signoff and make handoff exit 0; 63.6 and 4.6 minutes
 mask-eco-1,parula_tsf,metal-only ECO on the routed 1.1 top,0.0581,0.000,0.0070,0,0,2651.4,spare_x7_y1_inv_a and spare_x7_y1_ao21 wired in by metal alone; 6 nets rerouted (one a neighbour); no cell added moved or resized; 19 checks of the ECO's configuration passed (equiv and rtl on the patched RTL; drc and lvs); the bench's checks not run
+record-1,all levels,make signoff --record in the working checkout at deccabb,0.0500,0.000,0.0070,0,0,n/a,first whole run with the mask write ECO; SIGNOFF PASS for both partitions and parula_tsf_eco (31 passed) with figures written to runs/signoff.csv; project checks failed only the spare ties check on the two spares the ECO wired in (mended in 6a83141); flat +44.5 ps setup +7.8 ps hold
+signoff-clean-5,all levels,make signoff --release from a clean checkout of 6a83141 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,partitions SIGNOFF PASS; parula_tsf_eco SIGNOFF FAIL on mutants only: the sign-off command's runner could not execute its own bench script (Text file busy); every project check passed (537 of 537) and make handoff exit 0; 72.3 minutes
+signoff-clean-6,all levels,make signoff --release from a clean checkout of 6a83141 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,release 1.2: SIGNOFF PASS for both partitions (29 passed) and parula_tsf_eco (32 passed) under the release bars with lock record frozen goals and faults passing; top setup +58.1 ps hold +7.0 ps; every project check passed (537 of 537); make signoff and make handoff exit 0 in 73.1 and 4.3 minutes
