@@ -2,7 +2,6 @@
 
 include tools/tools.mk
 -include flow/top/top.mk
--include eco/eco.mk
 -include scripts/checks.mk
 ifeq ($(filter scripts/flat_timing.mk,$(MAKEFILE_LIST)),)
 -include scripts/flat_timing.mk
@@ -244,10 +243,8 @@ signoff-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_detail_place.odb)
 
 # Whole sign-off, outside CI: every level rebuilt to GDS (ECOs included), the sign-off
 # command at each level, partitions first since the top's levels check reads their runs,
-# then the project's own checks and the spare cell ECO on the routed top. The top that is
-# signed off is the mask write ECO of the routed 1.1 top (eco/eco.mk); the 1.1 top is rebuilt
-# as its start, and its own sign-off is make signoff-top. The two partitions build and sign off side by side, each
-# on PART_THREADS, and the top on TOP_THREADS. A full run can take over 10 GB, so runs from
+# then the project's own checks and the spare cell ECO on the routed top. The two partitions
+# build and sign off side by side, each on PART_THREADS, and the top on TOP_THREADS. A full run can take over 10 GB, so runs from
 # different checkouts queue on one lock file. Every step runs, and the target fails if any
 # did. Each step's start and end go to build/signoff-times.txt.
 SIGNOFF_LOCK ?= /var/cache/parula-tsf/signoff.lock
@@ -270,8 +267,6 @@ signoff: | libs
 	$(call stamp,start $(TOP) layout); \
 	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) $(TOP)-gds || status=1; \
 	$(call stamp,end $(TOP) layout); \
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) eco-gds || status=1; \
-	$(call stamp,end $(TOP) ECO layout); \
 	$(call stamp,start partitions sign-off); \
 	for level in $(LEVELS); do \
 	  ( echo "sign-off of $$level"; \
@@ -280,9 +275,9 @@ signoff: | libs
 	    $(call stamp,end sign-off of $$level); exit $$code ) & \
 	done; \
 	for level in $(LEVELS); do wait -n || status=1; done; \
-	$(call stamp,start $(TOP) ECO sign-off); \
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) signoff-eco || status=1; \
-	$(call stamp,end $(TOP) ECO sign-off); \
+	$(call stamp,start $(TOP) sign-off); \
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) signoff-top || status=1; \
+	$(call stamp,end $(TOP) sign-off); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "project check $$check"; \
 	  $(MAKE) --no-print-directory THREADS=$(TOP_THREADS) $$check || status=1; \

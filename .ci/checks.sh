@@ -13,7 +13,7 @@ mkdir -p $log_dir $verdict_dir
 order=(libraries top_lock_design_bench top_mutants slice_mutants aligner_mutants mutant_proof
   slice_global_place slice_stitch slice_equivalence gate_faults slice_detail_place aligner_detail_place
   slice_early aligner_early top_early targets targets_moved_pin top_detail_place project_targets
-  eco_lock_design_bench reset_simulation check_cases)
+  reset_simulation check_cases)
 
 # step NAME THREADS COMMAND..
 step() {
@@ -47,10 +47,6 @@ early() {
   local config=$1 database=$2 out=$3
   [[ -f $database ]] || { echo "missing $database"; return 1; }
   $SIGNOFF run -j $THREADS $config --early $database --out $out
-}
-
-eco_bench() {
-  make -s eco-src && signoff_run signoff/parula_tsf_eco.toml --only lock,design,bench --out build/ci/signoff-eco
 }
 
 top_early() {
@@ -108,15 +104,13 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
 } &
 
 # Specification lock, design description and testbench of the top, the aligner's early sign-off,
-# the patched sources of the mask write ECO with their testbench, and the four-state reset
-# simulation of the released RTL, which is the patched one
+# and the four-state reset simulation of the RTL
 {
   step top_lock_design_bench 2 signoff_run signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
   after aligner_detail_place
   step aligner_early 2 early signoff/tsf_aligner.toml build/tsf_aligner/7_detail_place.def build/signoff-early-aligner
   after slice_detail_place
   step targets_moved_pin 2 bash tests/cases/targets_moved_pin.sh
-  step eco_lock_design_bench 2 eco_bench
   step reset_simulation 2 make -s check-reset-rtl
 } &
 

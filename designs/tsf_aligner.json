@@ -70,7 +70,8 @@
       "+test=orbit",
       "+test=ghosts",
       "+test=registers",
-      "+test=resets_units"
+      "+test=resets_units",
+      "+test=mask_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -527,6 +527,6 @@ The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a rea
 
 One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine. Each slice now sends a register copy, ``res_shift``, for the spine, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
 
-Release 1.2 makes one more change, as an ECO of the routed top. The mask write unit kept its held write only until a core reset, so a MASK_WRITE answered OKAY could be lost (testbench run ``test=mask_reset``, run mask-reset-1). The RTL of 1.1 stays as it is, and the change lives in eco/rtl.patch, which make applies to a copy of the sources. The unit now clears only when both reset registers show reset. In the routed top the change is two spare cells wired in by metal alone (integration notes, section Release 1.2 ECO).
+Release 1.2 made one more change, as an ECO of the routed top. The mask write unit kept its held write only until a core reset, so a MASK_WRITE answered OKAY could be lost (testbench run ``test=mask_reset``, run mask-reset-1, which fails with 8 misses on the RTL before the fix). The unit now clears only when both reset registers show reset. Release 1.2 carried the change as a patch applied to a copy of the sources and as two spare cells wired in by metal alone. Release 2.0 is a full-layer revision, so the same change now stands in the RTL itself (``tsf_top_mask_writer`` and its ``bus_rst_n`` port), for the reason that run mask-reset-1 gives, and the testbench's ``mask_reset`` run is one of its ten runs.
 
 The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.

@@ -9,6 +9,15 @@ class tsf_model;
   int passes_since_reset;
   int pass_number;
   bit was_aligned;
+  bit bus_in_reset;
+
+  // The model runs a pass in the cycle in which it reads the group's last map, ahead of the block's
+  // pipeline. The slices sample a held mask write in their pass cycle 192, which comes 205 cycles
+  // later; the mask_reset run sees the same at the ports.
+  static const int WINDOW_DELAY = 205;
+  longint pass_cycle;
+  longint window_cycle;
+  longint last_window;
 
   tsf_expected_pass expected[$];
   tsf_expected_pass reports[$];
@@ -20,6 +29,8 @@ class tsf_model;
     top = new(aligner);
     report_delay = 3 * PASS_CYCLES;
     pass_number = 0;
+    bus_in_reset = 1;
+    last_window = -1;
     core_reset();
   endfunction
 
@@ -30,6 +41,7 @@ class tsf_model;
     end
     passes_since_reset = 0;
     was_aligned = 0;
+    window_cycle = -1;
     top.reset();
     top.restart();
   endfunction
@@ -46,6 +58,8 @@ class tsf_model;
     base = history_xing[0];
     passes_since_reset++;
     pass_number++;
+    pass_cycle = cycle;
+    window_cycle = cycle + WINDOW_DELAY;
     if (passes_since_reset <= 2) return;
 
     for (int s = 0; s < SLICES; s++) begin
@@ -69,13 +83,19 @@ class tsf_model;
     end
   endfunction
 
-  // one presented cycle of the block's inputs
-  function void step(bit rst_n, bit [SLICES-1:0] hit_valid, bit [SLICES*HIT_BITS-1:0] hit_data,
-                     bit strobe, bit [XING_BITS-1:0] number);
+  // one presented cycle of the block's inputs; axi_edge marks a cycle that ends on an axi_clk edge
+  function void step(bit rst_n, bit axi_rst_n, bit axi_edge, bit [SLICES-1:0] hit_valid,
+                     bit [SLICES*HIT_BITS-1:0] hit_data, bit strobe, bit [XING_BITS-1:0] number);
     tsf_map_event_t map_event;
     cycle++;
+    if (axi_edge) bus_in_reset = !axi_rst_n;
+    if (!rst_n && bus_in_reset) top.power_on();
     if (!rst_n) begin
       core_reset();
+    end
+    if (cycle == window_cycle) begin
+      last_window = cycle;
+      top.write_window();
     end
     aligner.step(rst_n, hit_valid, hit_data, strobe, number, map_event);
 

@@ -13,6 +13,12 @@ class tsf_top_model;
   bit [31:0] mask_data[4];
   int cal_index;
 
+  // mask write unit
+  bit mask_held;
+  int held_row;
+  bit [MASK_BITS-1:0] held_mask;
+  bit [SLICES-1:0] held_enables;
+
   // candidates of the last two passes, the later one not yet reported
   tsf_candidate_t older[$];
   tsf_candidate_t pending[$];
@@ -50,14 +56,36 @@ class tsf_top_model;
       'h010, 'h014, 'h018, 'h01c: mask_data[(word - 'h010) / 4] = data;
       'h020: begin
         if (int'(data[7:0]) >= MASK_READS) return SLVERR;
-        for (int s = 0; s < SLICES; s++)
-          if (data[16 + s]) slices[s].write_mask(int'(data[7:0]), {mask_data[3], mask_data[2], mask_data[1], mask_data[0]});
+        load_mask_unit(int'(data[7:0]), {mask_data[3], mask_data[2], mask_data[1], mask_data[0]}, data[16 +: SLICES]);
       end
       'h030: cal_index = int'(data[7:0]);
       'h034: aligner.write_offset(cal_index, int'(data[9:0]));
       default: return SLVERR;
     endcase
     return OKAY;
+  endfunction
+
+  // An answered MASK_WRITE enters the unit. The unit takes a write only when it is free, so a row that
+  // it still holds here has been written in a window that the model placed a little late.
+  function void load_mask_unit(int row, bit [MASK_BITS-1:0] value, bit [SLICES-1:0] enables);
+    if (mask_held) write_window();
+    mask_held = enables != 0;
+    held_row = row;
+    held_mask = value;
+    held_enables = enables;
+  endfunction
+
+  // the slices' write window of a running pass
+  function void write_window();
+    if (!mask_held) return;
+    for (int s = 0; s < SLICES; s++)
+      if (held_enables[s]) slices[s].write_mask(held_row, held_mask);
+    mask_held = 0;
+  endfunction
+
+  // both resets together empty the unit; a core reset alone leaves the held row to the first window after it
+  function void power_on();
+    mask_held = 0;
   endfunction
 
   // register reads: response, data and the bits that are decided

@@ -187,6 +187,7 @@ module parula_tsf
   tsf_top_mask_writer u_mask_writer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .bus_rst_n     (bus_rst_n),
     .scan_en       (scan_en),
     .load          (mask_load),
     .load_row      (mask_load_row),

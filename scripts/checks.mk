@@ -15,12 +15,9 @@ CELL_MODELS := build/scan-sim/cells
 SCAN_OUT ?= build/scan-sim
 
 # Released top
-# The final checks, flat timing and the hand-off read the top of the release: the ECO'd top,
-# its patched sources and its own sign-off run. Its partitions, its scan chains and its placed
-# database are those of the base top in build/parula_tsf. Release 1.1 is checked with
-# RELEASE_TOP=build/parula_tsf RELEASE_DESIGN=design.json.
-RELEASE_TOP ?= build/parula_tsf-eco
-RELEASE_DESIGN ?= $(RELEASE_TOP)/src/design.json
+# The final checks, flat timing and the hand-off read the top of the release and its own sign-off run.
+RELEASE_TOP ?= build/parula_tsf
+RELEASE_DESIGN ?= design.json
 RELEASE_SIGNOFF ?= signoff/$(subst -,_,$(notdir $(RELEASE_TOP))).toml
 
 # Netlists with chains: the final netlist of each level once it is built, before that each partition's
@@ -28,7 +25,7 @@ RELEASE_SIGNOFF ?= signoff/$(subst -,_,$(notdir $(RELEASE_TOP))).toml
 # Once the base top is routed, the top's netlist is the released one, which must then exist.
 CHECK_NETLIST_tsf_slice ?= $(firstword $(wildcard build/tsf_slice/9_final.v) build/tsf_slice/6_stitch.v)
 CHECK_NETLIST_tsf_aligner ?= $(firstword $(wildcard build/tsf_aligner/9_final.v) build/tsf_aligner/6_stitch.v)
-CHECK_NETLIST_parula_tsf ?= $(if $(wildcard build/parula_tsf/9_final.v $(RELEASE_TOP)/9_final.v),$(RELEASE_TOP)/9_final.v,build/parula_tsf/7_detail_place.v)
+CHECK_NETLIST_parula_tsf ?= $(firstword $(wildcard build/parula_tsf/9_final.v) build/parula_tsf/7_detail_place.v)
 CHECK_CHAINS_tsf_slice ?= build/tsf_slice/scan_chains.txt
 CHECK_CHAINS_tsf_aligner ?= build/tsf_aligner/scan_chains.txt
 CHECK_CHAINS_parula_tsf ?= build/parula_tsf/scan_chains.txt
@@ -133,8 +130,7 @@ check-targets-placed:
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
 CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
-  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers \
-  eco_cones_swapped
+  slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers
 
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status

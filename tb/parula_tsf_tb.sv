@@ -80,7 +80,8 @@ module parula_tsf_tb;
       bench_if.axi_clk = bench_if.axi_rise_next;
       bench_if.cycle++;
       tsf_bench_log::cycle = bench_if.cycle;
-      model.step(bench_if.rst_n, bench_if.hit_valid, bench_if.hit_data, bench_if.xing_strobe, bench_if.xing_number);
+      model.step(bench_if.rst_n, bench_if.axi_rst_n, bench_if.axi_clk, bench_if.hit_valid, bench_if.hit_data,
+                 bench_if.xing_strobe, bench_if.xing_number);
       bench_if.axi_rise_next = !bench_if.axi_rise_next;
       #(PERIOD_NS / 2.0);
       bench_if.clk = 0;
@@ -159,6 +160,7 @@ module parula_tsf_tb;
       "ghosts": runs.ghosts();
       "registers": runs.registers();
       "resets_units": runs.resets_units();
+      "mask_reset": runs.mask_reset();
       default: tsf_bench_log::error($sformatf("no run named %s", test));
     endcase
     finish();

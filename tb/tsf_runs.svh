@@ -282,6 +282,444 @@ class tsf_runs;
 
   // ---------------------------------------------------------------- runs
 
+  // rows and state of the mask_reset run
+  bit [MASK_BITS-1:0] check_masks[$];
+  int check_rows[$];
+  string check_names[$];
+  bit [SEG_OUT_BITS-1:0] seen_reports[int];
+  bit [MASK_BITS-1:0] traffic_mask;
+  int traffic_anchors[$] = '{15, 48};
+  bit traffic_on;
+  bit background_on;
+  longint response_latency;
+
+  // tracks of the traffic row, and the block's reports
+  task automatic mask_background();
+    while (background_on) begin
+      @(vif.driven);
+      if (vif.seg_valid === 1'b1) seen_reports[int'(vif.seg_xing)] = vif.seg_data;
+      if (traffic_on && vif.rst_n === 1'b1 && model.aligner.aligned && model.aligner.phase == 2 && $urandom % 3 == 0)
+        source.add_track(traffic_mask, traffic_anchors[$urandom % 2], (model.aligner.xing + 2) % ORBIT,
+                         ($urandom % 4 == 0) ? int'($urandom % 4) : -1);
+    end
+  endtask
+
+  // A track of one mask meets at most two layers of the other, at any anchor and time shift. Both
+  // masks hold one bin a layer, so a shift matches a layer when the layer's wire and bin differ by it.
+  function bit masks_apart(bit [MASK_BITS-1:0] first, bit [MASK_BITS-1:0] second);
+    int wire_step[LAYERS];
+    int bin_step[LAYERS];
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int b = 0; b < 32; b++) begin
+        if (first[32 * layer + b]) begin
+          wire_step[layer] -= b / 16;
+          bin_step[layer] -= b % 16;
+        end
+        if (second[32 * layer + b]) begin
+          wire_step[layer] += b / 16;
+          bin_step[layer] += b % 16;
+        end
+      end
+    for (int i = 0; i < LAYERS; i++) begin
+      int same;
+      same = 0;
+      for (int j = 0; j < LAYERS; j++) same += (wire_step[j] == wire_step[i] && bin_step[j] == bin_step[i]);
+      if (same > 2) return 0;
+    end
+    return 1;
+  endfunction
+
+  // a single-bin mask apart from every mask taken so far
+  function bit [MASK_BITS-1:0] distinct_mask(ref bit [MASK_BITS-1:0] taken[$]);
+    bit [MASK_BITS-1:0] mask;
+    bit clear;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      mask = single_mask();
+      clear = 1;
+      foreach (taken[i]) if (!masks_apart(mask, taken[i])) clear = 0;
+      if (clear) break;
+    end
+    if (!clear) tsf_bench_log::error("no mask found apart from the others");
+    taken.push_back(mask);
+    return mask;
+  endfunction
+
+  // The end of the run tracks eight rows in one pass and up to seven in the next. Tracks four or more
+  // cells apart share no window, so the second pass's tracks sit between the first pass's.
+  function int check_anchor(int index);
+    return 3 + 8 * (index % GROUP) + 4 * (index / GROUP);
+  endfunction
+
+  // a track for the end of the run: mask, the row that must report it (-1 for none) and what it shows
+  function void add_check(bit [MASK_BITS-1:0] mask, int row, string what);
+    write_offsets('{check_anchor(check_masks.size())}, '{mask});
+    check_masks.push_back(mask);
+    check_rows.push_back(row);
+    check_names.push_back(what);
+  endfunction
+
+  // the pass after the latest core reset whose write window came last
+  function int window_pass();
+    return model.passes_since_reset - (model.pass_cycle > model.last_window);
+  endfunction
+
+  // a write presented in the coming cycle, with the cycle in which bvalid is first high
+  task automatic timed_write(bit [11:0] address, bit [31:0] data, output bit [1:0] response, output bit finished,
+                             output longint answered);
+    bit done;
+    done = 0;
+    answered = -1;
+    fork
+      begin
+        axi.write(address, data, 4'hf, response, finished, 1);
+        done = 1;
+      end
+      begin
+        do @(vif.driven); while (!done && vif.s_axi_bvalid !== 1'b1);
+        if (vif.s_axi_bvalid === 1'b1) answered = vif.cycle + 1;
+      end
+    join
+  endtask
+
+  // MASK_DATA0 to 3, each timed, which also gives the latency of a write that nothing holds up
+  task automatic stage_mask(bit [MASK_BITS-1:0] mask);
+    bit [1:0] response;
+    bit finished;
+    longint answered;
+    longint presented;
+    for (int i = 0; i < 4; i++) begin
+      axi.to_start();
+      presented = vif.cycle + 1;
+      timed_write(12'h010 + 4 * i, mask[32 * i +: 32], response, finished, answered);
+      if (!finished || response != model.top.write(12'h010 + 4 * i, mask[32 * i +: 32], 4'hf))
+        tsf_bench_log::error($sformatf("MASK_DATA%0d write ended with %b", i, response));
+      response_latency = answered - presented;
+    end
+  endtask
+
+  // the cycle in which the model ran its last pass, or a later pass, from which lead cycles are ahead
+  function longint pass_from(int lead);
+    longint start;
+    start = vif.cycle - pass_elapsed();
+    while (start + lead < vif.cycle) start += PASS_CYCLES;
+    return start;
+  endfunction
+
+  // A MASK_WRITE to all slices, once the unit is free, answered lead cycles after the start of a pass
+  // or one cycle earlier. The model takes the row when bvalid rises, with the mask staged before,
+  // because a core reset that begins with the response clears MASK_DATA before the handshake ends.
+  task automatic held_write(int row, int lead, output longint pass_start, output longint answered);
+    bit [1:0] response;
+    bit finished;
+    bit done;
+    bit [MASK_BITS-1:0] staged;
+    longint target;
+    staged = {model.top.mask_data[3], model.top.mask_data[2], model.top.mask_data[1], model.top.mask_data[0]};
+    for (int i = 0; i < 4 * PASS_CYCLES && model.top.mask_held; i++) @(vif.driven);
+    if (model.top.mask_held) tsf_bench_log::error("the model's mask write unit stayed busy");
+    pass_start = pass_from(lead - int'(response_latency) - 4);
+    target = pass_start + lead;
+    do axi.to_early(); while (vif.cycle + 1 + response_latency < target - 1);
+    done = 0;
+    answered = -1;
+    fork
+      begin
+        axi.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, 4'hf, response, finished, 1);
+        done = 1;
+      end
+      begin
+        do @(vif.driven); while (!done && vif.s_axi_bvalid !== 1'b1);
+        if (vif.s_axi_bvalid === 1'b1 && vif.s_axi_bresp === 2'b00) begin
+          answered = vif.cycle + 1;
+          model.top.load_mask_unit(row, staged, 4'b1111);
+        end
+      end
+    join
+    if (!finished || response != 2'b00)
+      tsf_bench_log::error($sformatf("MASK_WRITE of row %0d ended with %b", row, response));
+    else if (answered < target - 1 || answered > target)
+      tsf_bench_log::error($sformatf("MASK_WRITE of row %0d answered in cycle %0d, not %0d", row, answered, target));
+  endtask
+
+  // the core reset's last cycles, with hits, up to the first cycle after it
+  task automatic end_core_reset(bit at_axi_edge);
+    repeat (4) begin
+      @(vif.driven);
+      reset_hits();
+    end
+    release_core(at_axi_edge, 1);
+  endtask
+
+  // settings of the traffic, which a core reset clears
+  task automatic traffic_settings();
+    axi.write_check(12'h004, 1);
+    axi.write_check(12'h000, 0);
+  endtask
+
+  // A MASK_WRITE presented in the first cycle after a core reset, and whether it waited for the unit.
+  // One that waits must be answered just after the unit frees in the first window after the reset.
+  task automatic write_after_reset(int row, longint free_delay, output bit waited);
+    bit [1:0] response;
+    bit finished;
+    longint answered;
+    longint presented;
+    presented = vif.cycle + 1;
+    timed_write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, response, finished, answered);
+    if (!finished || response != model.top.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, 4'hf))
+      tsf_bench_log::error($sformatf("the MASK_WRITE after the core reset ended with %b", response));
+    waited = answered - presented > response_latency + 2;
+    if (waited && (window_pass() != 1 || answered <= model.last_window ||
+                   answered > model.last_window + free_delay - model.WINDOW_DELAY + 1))
+      tsf_bench_log::error($sformatf("a MASK_WRITE waiting after the core reset was answered in cycle %0d, not just after the first window after the reset",
+                                     answered));
+  endtask
+
+  // R1 and the mask write unit: an answered MASK_WRITE held over each kind of reset
+  //
+  // A MASK_WRITE answered OKAY must reach every enabled slice whatever reset follows, but for both
+  // resets together, which empty the unit. Each case leaves its own mask in its own row, and the
+  // rows are tracked at the end, after the power-on reset, where the row that each track must report
+  // is known. The old content of every case's row is known and matches none of the tracks.
+  task automatic mask_reset();
+    bit [MASK_BITS-1:0] taken[$];
+    bit [MASK_BITS-1:0] axi_mask;
+    bit [MASK_BITS-1:0] kept_mask;
+    bit [MASK_BITS-1:0] refused_mask;
+    bit [MASK_BITS-1:0] case_masks[$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit finished;
+    bit waited;
+    bit written;
+    longint answered;
+    longint presented;
+    longint pass_start;
+    longint free_delay;
+    int target_lead;
+    int span;
+    int first_free;
+    int held_cases;
+    int busy_reads;
+    int bases[2];
+    int reported;
+
+    power_up(1200);
+    response_latency = 6;
+    traffic_mask = distinct_mask(taken);
+    axi_mask = distinct_mask(taken);
+    kept_mask = distinct_mask(taken);
+    refused_mask = distinct_mask(taken);
+    add_check(traffic_mask, 0, "old content kept through a power-on reset");
+    add_check(axi_mask, 1, "held over an AXI reset");
+    add_check(kept_mask, 2, "held over a core reset while a refused MASK_WRITE waited");
+    add_check(refused_mask, -1, "refused at a core reset");
+    write_offsets(traffic_anchors, '{traffic_mask});
+    flush_offsets();
+    background_on = 1;
+
+    fork
+      mask_background();
+      begin
+        // row 0 carries the traffic, and is the old content of the power-on case
+        stage_mask(traffic_mask);
+        axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd0});
+        traffic_settings();
+        traffic_on = 1;
+
+        // AXI reset alone while row 1 is held, and a MASK_WRITE of row 2 in the first cycle after it,
+        // which waits for row 1's window and shows where a waiting write is answered
+        stage_mask(axi_mask);
+        axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd1});
+        stage_mask(kept_mask);
+        pass_start = vif.cycle - pass_elapsed();
+        if (!model.top.mask_held) tsf_bench_log::error("the model does not hold row 1 at the AXI reset");
+        axi.to_early();
+        vif.axi_rst_n = 0;
+        repeat (2) axi.to_early();
+        vif.axi_rst_n = 1;
+        presented = vif.cycle + 1;
+        timed_write(12'h020, {12'b0, 4'b1111, 8'b0, 8'd2}, response, finished, answered);
+        if (!finished || response != model.top.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'd2}, 4'hf))
+          tsf_bench_log::error($sformatf("the MASK_WRITE after the AXI reset ended with %b", response));
+        free_delay = answered - pass_start;
+        if (answered - presented <= response_latency + 2)
+          tsf_bench_log::error($sformatf("the MASK_WRITE after an AXI reset was answered at once, in cycle %0d, while row 1 was held",
+                                         answered));
+        // after a wrong answer here the cases below still run, with the delay that the unit should show
+        if (free_delay <= model.WINDOW_DELAY || free_delay > model.WINDOW_DELAY + 8) begin
+          tsf_bench_log::error($sformatf("a MASK_WRITE waiting behind row 1 was answered %0d cycles after the pass began",
+                                         free_delay));
+          free_delay = model.WINDOW_DELAY + 4;
+        end
+
+        // A MASK_WRITE waiting behind row 2 when a core reset begins is refused. Row 2 is taken in
+        // the first window after the reset, and MASK_BUSY reads 1 until then. STATUS is polled without
+        // the model, whose ALIGNED may change between a read and its check.
+        stage_mask(refused_mask);
+        fork
+          axi.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'd1}, 4'hf, response, finished);
+          begin
+            longint accepted;
+            accepted = axi.accept_cycle;
+            for (int i = 0; i < axi.timeout && axi.accept_cycle == accepted; i++) @(vif.driven);
+            cycles(10);
+            if (!model.top.mask_held) tsf_bench_log::error("the model does not hold row 2 at the core reset");
+            vif.rst_n = 0;
+            stimulus.flush();
+          end
+        join
+        if (!finished || response != 2'b10)
+          tsf_bench_log::error($sformatf("a MASK_WRITE waiting at the core reset ended with %b, not SLVERR", response));
+        end_core_reset(1);
+        busy_reads = 0;
+        axi.read_check(12'h008, data, 1);
+        while (data[1] && busy_reads < 100) begin
+          busy_reads++;
+          axi.read(12'h008, response, data, finished);
+        end
+        if (busy_reads == 0)
+          tsf_bench_log::error("MASK_BUSY read 0 in the first cycle after a core reset that began while row 2 was held");
+        else if (window_pass() != 1 || axi.answer_cycle <= model.last_window ||
+                 axi.answer_cycle > model.last_window + free_delay - model.WINDOW_DELAY + 2 * response_latency)
+          tsf_bench_log::error($sformatf("MASK_BUSY read 0 in cycle %0d, not just after the first window after the core reset",
+                                         axi.answer_cycle));
+        axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd3});
+        traffic_settings();
+
+        // The held window: the response comes target_lead cycles before the slices take the row in
+        // pass cycle 192, and the unit is free once a MASK_WRITE waiting behind it is answered. A core
+        // reset begins in each cycle from the response to that one.
+        target_lead = 4;
+        span = int'(free_delay) - (model.WINDOW_DELAY - target_lead);
+        $display("mask_reset: held window %0d to %0d cycles after the model's pass, from the response at pass cycle %0d past the slices' write at 192 to a waiting MASK_WRITE's response at %0d",
+                 model.WINDOW_DELAY - target_lead, free_delay, 192 - target_lead, 192 - model.WINDOW_DELAY + free_delay);
+        for (int o = 0; o <= span; o++) begin
+          case_masks.push_back(distinct_mask(taken));
+          add_check(case_masks[o], 3 + o, $sformatf("core reset %0d cycles after the response", o));
+        end
+        if (check_masks.size() > 2 * GROUP - 1) tsf_bench_log::error("more rows to track than two passes take");
+
+        // Core reset in each cycle of the held window. The MASK_WRITE after the reset writes zeros
+        // into the next case's row, or in the last case into row 0, where the power-on reset drops it.
+        first_free = -1;
+        held_cases = busy_reads > 0;
+        for (int o = 0; o <= span; o++) begin
+          longint reset_start;
+          longint window;
+          bit busy;
+          stage_mask(case_masks[o]);
+          written = 0;
+          fork
+            begin
+              held_write(3 + o, model.WINDOW_DELAY - target_lead, pass_start, answered);
+              written = 1;
+            end
+            begin
+              do @(vif.driven); while (vif.s_axi_bvalid !== 1'b1 && !written);
+              repeat (o) @(vif.driven);
+              vif.rst_n = 0;
+              reset_start = vif.cycle + 1;
+              stimulus.flush();
+            end
+          join
+          window = pass_start + model.WINDOW_DELAY;
+          end_core_reset(o % 2);
+
+          // first transfer after the reset: STATUS in odd cases, else the MASK_WRITE
+          busy = 0;
+          if (o % 2) begin
+            axi.read_check(12'h008, data, 1);
+            busy = data[1];
+          end
+          write_after_reset(o < span ? 4 + o : 0, free_delay, waited);
+          tsf_bench_log::info($sformatf("core reset from cycle %0d, slices' window in cycle %0d: the next MASK_WRITE waited %0d",
+                                        reset_start, window, waited));
+          if (waited) begin
+            held_cases++;
+            if (first_free >= 0)
+              tsf_bench_log::error($sformatf("a core reset %0d cycles after the response left the row held, one %0d cycles after did not",
+                                             o, first_free));
+          end else if (first_free < 0) begin
+            first_free = o;
+          end
+          if (o % 2 && busy != waited)
+            tsf_bench_log::error($sformatf("MASK_BUSY read %b after the core reset, and the next MASK_WRITE waited %0d", busy, waited));
+          if (reset_start <= window - 2 && !waited)
+            tsf_bench_log::error($sformatf("a core reset %0d cycles after the response, before the slices took the row, left the unit empty",
+                                           o));
+          if (reset_start >= pass_start + free_delay && waited)
+            tsf_bench_log::error($sformatf("a core reset %0d cycles after the response, once the unit was free, left it busy", o));
+          if (o < span) begin
+            traffic_settings();
+            flush_offsets(8);
+          end
+
+          // the counters once, after a reset that left the row held, where the wait is long
+          if (o == 1 && waited) axi.read_all();
+        end
+
+        // power-on reset in the first pass after the last core reset, while the zeros for row 0 are held
+        flush_offsets();
+        for (int i = 0; i < 2 * PASS_CYCLES && !(model.passes_since_reset == 1 && pass_elapsed() >= 40); i++)
+          @(vif.driven);
+        if (!model.top.mask_held) tsf_bench_log::error("the model does not hold row 0 at the power-on reset");
+        traffic_on = 0;
+        axi.to_early();
+        vif.rst_n = 0;
+        vif.axi_rst_n = 0;
+        stimulus.flush();
+        cycles(10);
+        axi.to_early();
+        vif.axi_rst_n = 1;
+        release_core(0);
+        axi.read_check(12'h008, data, 1);
+        if (data[1]) tsf_bench_log::error("MASK_BUSY read 1 after a power-on reset");
+
+        // every row below MASK_COUNT is written; the rows are tracked in two passes
+        axi.write_check(12'h004, 4 + span);
+        wait_aligned();
+        bases[0] = next_base(0);
+        bases[1] = (bases[0] + GROUP) % ORBIT;
+        foreach (check_masks[i])
+          source.add_track(check_masks[i], check_anchor(i), (bases[i / GROUP] + i % PHASES) % ORBIT);
+        seen_reports.delete();
+        for (int i = 0; i < 12 * PASS_CYCLES && !seen_reports.exists(bases[1]); i++) @(vif.driven);
+        cycles(2);
+        background_on = 0;
+      end
+    join
+
+    // the model must report each row as intended, and the block must agree
+    reported = 0;
+    foreach (check_masks[i]) begin
+      int anchor;
+      int phase;
+      int base;
+      int found;
+      anchor = check_anchor(i);
+      phase = i % PHASES;
+      base = bases[i / GROUP];
+      model_holds(base, anchor, phase, 1, check_rows[i] >= 0, check_names[i], check_rows[i]);
+      found = -1;
+      if (seen_reports.exists(base))
+        for (int s = 0; s < SEGMENTS; s++) begin
+          bit [SEGMENT_BITS-1:0] slot;
+          slot = seen_reports[base][SEGMENT_BITS * s +: SEGMENT_BITS];
+          if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase) found = int'(slot[7:0]);
+        end
+      if (!seen_reports.exists(base))
+        tsf_bench_log::error($sformatf("mask_reset: %s: the block did not report pass %0d", check_names[i], base));
+      else if (found != check_rows[i])
+        tsf_bench_log::error($sformatf("mask_reset: %s: the block's pass %0d reports %s at anchor %0d phase %0d, expected %s",
+                                       check_names[i], base, found >= 0 ? $sformatf("row %0d", found) : "nothing", anchor,
+                                       phase, check_rows[i] >= 0 ? $sformatf("row %0d", check_rows[i]) : "nothing"));
+      else
+        reported++;
+    end
+    $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d rows as intended",
+             span + 4, span + 2, held_cases, reported, check_masks.size());
+  endtask
+
   // sustained random tracks and noise over many passes
   task automatic workload();
     bit [MASK_BITS-1:0] masks[$];
