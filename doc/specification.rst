@@ -263,9 +263,13 @@ Number of phases
 Floorplan
 ---------
 
-The block is a 2:1 rectangle, long side east-west, built around a full-height spine of top-level logic. The aligner sits at the block's centre, in the spine. The four slices stand in two rows of two on either side of it, each mirrored so that its port edge faces the spine across a 12 um channel. Slices 0 and 2 are on the west side (orientation MY), slices 1 and 3 on the east side (R0), with slices 0 and 1 in the south row. In a slice's own frame (R0) the port edge is the west edge.
+The block is a 2:1 rectangle, long side east-west. The five partitions stand side by side in one row along the north edge, each with its port edge to the south, and under them runs a strip of top-level rows the whole width of the block. From west to east the row holds the aligner and slices 0 to 3, all in orientation R0, with a plain channel of about 4 um between neighbours. Every signal between the partitions and the top, and every east-west route of the top, runs in the strip.
 
-The spine holds the top logic. Along each slice's port edge runs a strip with that slice's repeater and capture registers. The AXI port and its logic are at the south end of the spine, the clock, reset and scan ports at the north end, and the segment output registers at the east side of the spine beside the channel between slices 1 and 3. Every bus between the aligner, the slices and the top logic crosses only one 12 um channel. The two long east-west routes are the hit inputs, from the west edge to the aligner along the channel between slices 0 and 2, and the segment output, from the spine to the east edge along the channel between slices 1 and 3. Each carries under 180 bits, and a 12 um channel has 250 M4 tracks and 187 M6 tracks. The channels carry routes only. The hit inputs' port buffers stand beside their pins in the west strip, a column of top-level rows along the west edge, and drive the route through the channel. The segment output's buffers sit in the spine at the channel's inner end.
+The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports are at the middle of the south edge. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
+
+Partitions block the top on M1 to M6, and M7 runs north-south, so no east-west route can pass over a partition. That rules out a second row of partitions or a partition inside the strip, because the partitions above it would then reach the strip only through the channels. It also sets the height of the row. The slice's memory is 16.72 x 84 um with its pins in M4 along a long edge, and turning it would put those pins across M4's direction, so a slice stays taller than about 89 um. Five partitions whose areas sum to about 43,000 um2 fit under the 2:1 outline's width only if they are at least about 125 um tall, and the strip gets the rest of the height.
+
+Run top-floorplans compared this order with the aligner in the middle of the row (slices 0 and 1, the aligner, slices 2 and 3), both placed and globally routed with the same settings. The central aligner halved the longest map routes, but it put the aligner's 565 pins and the AXI and selection logic in one place, and the selection logic was stretched between there and the east edge. At global route the top then had 22.4 ps of setup slack at SS against 94.9 ps, an overflow of 115 tracks against 72, and 205,000 um of bus routes against 190,000 um. The aligner at the west end also keeps the hit routes under 75 um, and each slice faces its neighbours across one channel, which the ghost test between slices uses.
 
 Sizes
 ~~~~~
@@ -307,60 +311,56 @@ The plan's first estimates are replaced here by the first synthesis and floorpla
      - the same
    * - core
      - 10,780 um2
-     - 98.39 x 90.72 um
+     - 72.36 x 122.85 um
      - 7,040 um2
-     - 73.06 x 76.95 um
+     - 43.69 x 122.85 um
    * - outline
      - 118 x 92 um
-     - 100.55 x 92.88 um
+     - 74.52 x 125.01 um (9,315.7 um2)
      - about 90 x 80 um
-     - 75.22 x 79.11 um
+     - 45.85 x 125.01 um (5,731.7 um2)
 
-The slice's height is the memory (84 um) with its keep-out and a row at each end. Its width follows from the area. The block's height is two slice rows, the channel between them and a margin at each edge, 2 x 92.88 + 11.95 + 2 x 1.08 = 199.94 um, rounded up to 733 rows of core and the two margins, 200.07 um, and the 2:1 outline makes it 400.14 um wide (80,056 um2, core 397.98 x 197.91 um). The west strip takes 5.02 um along the west edge: 3.02 um of rows (x = 1.08 to 4.10 um) for the hit inputs' port buffers and the 2 um keep-out to slices 0 and 2, which stand at x = 6.10 um. The spine is what remains after the strip, two slices and two 12 um channels, 167.89 um from x = 118.64 to 286.52 um, wider than the plan's 136 um because the measured slice is narrower. The strip was taken from the spine, which was 172.91 um wide before and held the top's cells at about a tenth of its area. The aligner's 79 um height keeps its west edge across the mouth of the hit channel (94.03 to 105.98 um).
+Both partitions have a core of 455 rows (122.85 um) and a margin of 1.08 um, so they are 125.01 um tall, and each one's width follows from its area at its starting utilization. The slice's memory sits in the north-east corner of its core and the aligner's four memories against its west and east core edges, so the keep-out on those sides lies outside the core and costs no area. With its memory centred on an edge the slice would need 9,352 um2, over its 9,350 um2 goal.
 
-The top's own 9,649 synthesized cells (3,419 flops, 2,127 um2 placed) fill about a tenth of the spine. Two rows of 93 um slices under a 2:1 outline make the block larger than its contents, and that slack lands in the spine, where it holds the repeaters, the capture strips and decoupling capacitance.
+The die is the largest 2:1 outline on the row grid under the 66,000 um2 goal: 664 rows of core (179.28 um) and a margin of 1.08 um at each edge make it 362.88 x 181.44 um (65,840.9 um2, core 360.72 x 179.28 um). The partitions stand at y = 55.296 um, on a grid of 0.144 um common to the M3 and M5 tracks, so that their pins meet the top's tracks, and their north edges are 0.054 um inside the core. Their widths sum to 343.93 um, which leaves four channels of 4.10 to 4.25 um, each partition starting on the pin grid. The top's rows end 2 um under the partitions, so the strip is 52.22 um of rows (y = 1.08 to 53.30 um). The channels hold no rows and carry only the supply.
 
-.. list-table:: Placement of the partitions
+The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seventh of the strip. They gather under the slices' port edges and at the middle of the south edge, and the rest of the strip carries routes.
+
+.. list-table:: Placement of the partitions, west to east
    :header-rows: 1
 
    * - instance
-     - side
-     - row
+     - x, from
      - orientation
+   * - ``u_aligner``
+     - 1.152 um
+     - R0
    * - ``u_slice0``
-     - west
-     - south
-     - MY
+     - 51.120 um
+     - R0
    * - ``u_slice1``
-     - east
-     - south
+     - 129.888 um
      - R0
    * - ``u_slice2``
-     - west
-     - north
-     - MY
-   * - ``u_slice3``
-     - east
-     - north
+     - 208.512 um
      - R0
-   * - ``u_aligner``
-     - at the block's centre, in the spine
-     - middle
+   * - ``u_slice3``
+     - 287.280 um
      - R0
 
-For example, a hit of stream 2 enters at the west edge near y = 100 um, meets its port buffer in the west strip within 4 um of the pin, crosses 112.5 um of channel between slices 0 and 2 and beside the spine, then 43.9 um of spine, and reaches the aligner's west edge at x = 162.53 um.
+For example, a hit of stream 2 enters at the west edge near y = 30 um, meets its port buffer beside the pin, and runs east through the strip to its pin on the aligner's south edge, about 20 um east of the aligner's west edge. A map bit for slice 3 leaves the aligner's south edge near its east end, reaches its repeater register in the strip and then the slice's south edge, about 300 um east, in two steps of one cycle each.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
 
-Every macro has its pins on one edge in M4, which faces the logic that talks to it, and a 2 um keep-out. In the slice, ``u_masks`` stands along the edge opposite the port edge with its pin edge facing the compare array. In the aligner, ``u_map0`` and ``u_map1`` form the south pair and ``u_map2`` and ``u_map3`` the north pair, and the two memories of a pair face each other across the logic between them, one of them mirrored. Each memory is then in the aligner's quadrant nearest its slice.
+Every macro has its pins on one edge in M4, which faces the logic that talks to it, and a 2 um keep-out. In the slice, ``u_masks`` stands in R0 in the north-east corner with its pin edge facing west over the compare array. In the aligner, ``u_map0`` and ``u_map1`` stand on the west core edge (MY) and ``u_map2`` and ``u_map3`` on the east core edge (R0), so each faces the logic between them. The memories of slices 1 and 2, which two neighbour gathers read besides their own, take the lower places, nearer the map pins.
 
-A slice has all its signal pins on its port edge, in M4 and M6. The aligner has its hit inputs at the middle of its west edge, the map bits of slices 0 and 2 on its west edge and of slices 1 and 3 on its east edge, ``map_valid``, ``map_last`` and ``map_xing`` with the configuration and counter ports on its south edge, and ``rst_n`` and the scan ports on its north edge. The block's own pins and the places of their port buffers are described in the integration notes (section Pin order). Every west input has its buffer in the west strip, at most 4 um from its pin, so that the block's timing model, which holds a port net as a lumped pin load, stays within a few ps of flat timing.
+Every signal pin of a partition is on its south edge, in M5 and M3 alternately. In the slice they run west to east from the clock, reset, scan and configuration pins over the map and the result to the mask write pins, which end under the memory. In the aligner they run from the hit inputs with the strobe and crossing number, over the clock, reset, scan, configuration and counter pins and the map control, to the maps of slices 0 to 3. The block's own pins and the places of their port buffers are described in the integration notes (section Pin order). Every west input has its buffer within 4 um of its pin, in the strip's own rows, so that the block's timing model, which holds a port net as a lumped pin load, stays within a few ps of flat timing. The separate column of rows along the west edge that release 1.1 needed for these buffers is gone, because the strip's rows now reach the west edge.
 
 Layers
 ~~~~~~
 
-The partitions route on M1 to M6, with signal pins on M4 and M6 and supply pins on M6. The top routes signals on M1 to M7. Chip-level buses that cross the block reserve one third of the M7 tracks, and a routing blockage covers every third M7 track over the whole outline. M8 and M9 carry the top's supply mesh. M7 runs north-south, which leaves the top no layer to cross a partition east-west. That is why every bus crosses a single channel.
+The partitions route on M1 to M6, with signal pins on M3 and M5 and supply pins on M6. The top routes signals on M1 to M7. Chip-level buses that cross the block reserve one third of the M7 tracks, and a routing blockage covers every third M7 track over the whole outline. M8 and M9 carry the top's supply mesh. M7 runs north-south, which leaves the top no layer to cross a partition east-west. That is why every route of the top runs in the strip.
 
 Spare cells
 -----------

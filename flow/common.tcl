@@ -7,6 +7,9 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_names {fakeram_256x128 fakeregfile_64x64}
 
+# Both partitions stand in one row above the top's strip, so they share one core height.
+set partition_rows 455
+
 set_thread_count $::env(THREADS)
 
 # Technology and cells

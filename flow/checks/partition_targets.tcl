@@ -1,6 +1,7 @@
 # Targets of a partition: utilization at its floorplan, macros, keep-outs, pins, layers and chains
 set floorplan_def $::env(FLOORPLAN_DEF)
 set top_layer_number 6
+set partition_pin_layers {M5 M3}
 
 # Flow settings
 set level_script flow/$level/floorplan.tcl
@@ -62,15 +63,14 @@ foreach macro $macros {
   set box [$macro getBBox]
   set orient [$macro getOrient]
   if {$level eq "tsf_slice"} {
-    set ok [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}]
-    verdict macro/$name $ok "$orient, east edge at [um [$box xMax]] um, core edge at [um [$core xMax]] um"
+    set ok [expr {$orient eq "R0" && [$box xMax] == [$core xMax] && [$core yMax] - [$box yMax] < 0.192 * $dbu}]
+    verdict macro/$name $ok "$orient, north-east corner at ([um [$box xMax]], [um [$box yMax]]) um, core's at ([um [$core xMax]], [um [$core yMax]]) um"
   } else {
     if {![regexp {u_map(\d)} $name -> slice]} { verdict macro/$name 0 "no slice index"; continue }
-    set east [expr {$slice % 2}]
-    set north [expr {$slice >= 2}]
-    set ok [expr {$orient eq ($east ? "R0" : "MY") &&
-                  ([$box xMin] > $middle_x) == $east && ([$box yMin] > $middle_y) == $north}]
-    verdict macro/$name $ok "$orient in the [expr {$north ? "north" : "south"}][expr {[$box xMin] > $middle_x ? "east" : "west"}] quadrant"
+    set west [expr {$slice < 2}]
+    set ok [expr {$orient eq ($west ? "MY" : "R0") &&
+                  ($west ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax])}]
+    verdict macro/$name $ok "$orient, [expr {[$box xMin] == [$core xMin] ? "on the west core edge" : [$box xMax] == [$core xMax] ? "on the east core edge" : "off the core edges"}], wanted [expr {$west ? "MY on the west" : "R0 on the east"}] core edge"
   }
   set keep [expr {$keep_out * $dbu}]
   set intruders {}
@@ -96,16 +96,9 @@ proc edge_of {box} {
   return inside
 }
 proc wanted_edge {level port} {
-  if {$level eq "tsf_slice"} { return west }
-  if {[regexp {^map_bits\[(\d+)\]$} $port -> bit]} {
-    return [expr {($bit / 80) % 2 ? "east" : "west"}]
-  }
-  if {[regexp {^(hit_valid|hit_data|xing_strobe|xing_number)} $port]} { return west }
-  if {[regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $port]} { return north }
   return south
 }
 set misplaced {}
-set hit_rows {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -117,12 +110,9 @@ foreach bterm [$block getBTerms] {
       set edge [edge_of $box]
       set layer [[$box getTechLayer] getName]
       set wanted [wanted_edge $level $port]
-      set layers [expr {$wanted in {west east} ? $pin_layers : $edge_pin_layers}]
+      set layers $partition_pin_layers
       if {$edge ne $wanted || $layer ni $layers} {
         lappend misplaced "$port ($edge $layer, wanted $wanted [join $layers /])"
-      }
-      if {[regexp {^(hit_valid|hit_data|xing_strobe|xing_number)} $port]} {
-        lappend hit_rows [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
@@ -130,14 +120,6 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins [expr {![llength $misplaced]}] \
   "[expr {$pin_count - [llength $misplaced]}] of $pin_count ports on their edge and layer [lrange $misplaced 0 4]"
-if {$level eq "tsf_aligner"} {
-  set height [expr {[$die yMax] - [$die yMin]}]
-  set low [tcl::mathfunc::min {*}$hit_rows]
-  set high [tcl::mathfunc::max {*}$hit_rows]
-  verdict pins/hits [expr {$low > [$die yMin] + $height / 4 && $high < [$die yMax] - $height / 4}] \
-    "hit pins from [um $low] to [um $high] um on a [um $height] um edge"
-}
-
 # Layers: nothing above M6
 set high_shapes 0
 foreach net [$block getNets] {

@@ -20,37 +20,25 @@ set die_height [um [$die dy]]
 verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01 * $die_width}] \
   [format "die %.3f x %.3f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Partitions: side, row and orientation of each, as the specification's floorplan places them
-set wanted {
-  u_slice0  {tsf_slice west south MY}
-  u_slice1  {tsf_slice east south R0}
-  u_slice2  {tsf_slice west north MY}
-  u_slice3  {tsf_slice east north R0}
-  u_aligner {tsf_aligner middle middle R0}
-}
-set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+# Partitions: one row along the north core edge, west to east in the specification's order,
+# each in R0 with its port edge facing the strip
+set wanted_order {u_aligner u_slice0 u_slice1 u_slice2 u_slice3}
 set partitions {}
-foreach {name place} $wanted {
+foreach name $wanted_order {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { verdict partition/$name 0 "not in the layout"; continue }
   dict set partitions $name $inst
-  lassign $place master side row orient
+}
+set seen_order [lmap inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]] { $inst getName }]
+verdict partitions/order [expr {$seen_order eq $wanted_order}] "west to east: $seen_order"
+foreach name [dict keys $partitions] {
+  set inst [dict get $partitions $name]
   set box [$inst getBBox]
-  set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  if {$side eq "middle"} {
-    set seen_side [expr {abs($middle_x - $die_middle_x) <= 2 * $dbu ? "middle" : "off the middle"}]
-    set seen_row [expr {abs($middle_y - $die_middle_y) <= 2 * $dbu ? "middle" : "off the middle"}]
-  } else {
-    set seen_side [expr {$middle_x < $die_middle_x ? "west" : "east"}]
-    set seen_row [expr {$middle_y < $die_middle_y ? "south" : "north"}]
-  }
-  set ok [expr {[[$inst getMaster] getName] eq $master && $seen_side eq $side && $seen_row eq $row &&
-                [$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  verdict partition/$name $ok [format "%s %s, %s %s, %s, %s, at (%.3f, %.3f)" [[$inst getMaster] getName] \
-    [$inst getOrient] $seen_side $seen_row [$inst getPlacementStatus] "wanted $side $row $orient" \
-    [um [$box xMin]] [um [$box yMin]]]
+  set gap [um [expr {[$core yMax] - [$box yMax]}]]
+  set ok [expr {[$inst getOrient] eq "R0" && $gap >= 0 && $gap < 0.27 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  verdict partition/$name $ok [format "%s %s, %s, at (%.3f, %.3f), %.3f um under the core's north edge" \
+    [[$inst getMaster] getName] [$inst getOrient] [$inst getPlacementStatus] [um [$box xMin]] [um [$box yMin]] $gap]
 }
 
 # Keep-out around the partitions
@@ -76,41 +64,19 @@ foreach name [dict keys $partitions] {
     "[llength $intruders] cells within $least_keep_out um, $logic of them logic[expr {$nearest eq "" ? "" : ", nearest at $nearest um:"}] [lmap inst [lrange $intruders 0 2] { $inst getName }]"
 }
 
-# Channels: between the two slices of a column, and from each slice's port edge to the
-# nearest row or partition of the spine across its whole height
+# Channels: between neighbouring partitions, with no row in them
 if {[dict size $partitions] == 5} {
-  foreach {north south} {u_slice2 u_slice0 u_slice3 u_slice1} {
-    set gap [um [expr {[[[dict get $partitions $north] getBBox] yMin] - [[[dict get $partitions $south] getBBox] yMax]}]]
-    verdict channel/$south/$north [expr {$gap >= 0 && $gap <= $channel_limit + 1e-6}] \
-      [format "%.3f um, limit %.1f um" $gap $channel_limit]
-  }
-  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-    set box [[dict get $partitions $name] getBBox]
-    set west [expr {[$box xMax] < $die_middle_x}]
-    set edge [expr {$west ? [$box xMax] : [$box xMin]}]
-    set nearest ""
-    set obstacles {}
-    foreach row [$block getRows] { lappend obstacles [$row getBBox] }
-    foreach {other inst} $partitions {
-      if {$other ne $name} { lappend obstacles [$inst getBBox] }
+  foreach west [lrange $wanted_order 0 end-1] east [lrange $wanted_order 1 end] {
+    set west_box [[dict get $partitions $west] getBBox]
+    set east_box [[dict get $partitions $east] getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    set rows_in 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] > [$west_box xMax] && [$box xMin] < [$east_box xMin] && [$box yMax] > [$west_box yMin]} { incr rows_in }
     }
-    foreach other $obstacles {
-      if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
-      if {$west && [$other xMin] >= $edge} {
-        set gap [expr {[$other xMin] - $edge}]
-      } elseif {!$west && [$other xMax] <= $edge} {
-        set gap [expr {$edge - [$other xMax]}]
-      } else {
-        continue
-      }
-      if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
-    }
-    if {$nearest eq ""} {
-      verdict channel/$name/spine 0 "nothing faces the port edge"
-    } else {
-      verdict channel/$name/spine [expr {[um $nearest] <= $channel_limit + 1e-6}] \
-        [format "%.3f um from the port edge to the spine's nearest row, limit %.1f um" [um $nearest] $channel_limit]
-    }
+    verdict channel/$west/$east [expr {$gap >= 0 && [um $gap] <= $channel_limit + 1e-6 && $rows_in == 0}] \
+      [format "%.3f um, limit %.1f um, %d rows in it" [um $gap] $channel_limit $rows_in]
   }
 }
 
@@ -210,7 +176,7 @@ proc top_edge {port} {
   if {[regexp {^(hit_valid|hit_data|xing_strobe|xing_number)} $port]} { return west }
   if {[regexp {^seg_} $port]} { return east }
   if {[regexp {^(axi_clk|axi_rst_n|s_axi_)} $port]} { return south }
-  if {[regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $port]} { return north }
+  if {[regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $port]} { return south }
   return none
 }
 proc edge_of {box} {
@@ -261,7 +227,8 @@ foreach stream {0 1 strobe 2 3} {
 set east_order [list seg_valid]
 for {set bit 0} {$bit < 12} {incr bit} { lappend east_order "seg_xing\[$bit\]" }
 for {set bit 0} {$bit < 160} {incr bit} { lappend east_order "seg_data\[$bit\]" }
-foreach {edge order south north} {west $west_order u_slice0 u_slice2 east $east_order u_slice1 u_slice3} {
+set strip_top [tcl::mathfunc::min {*}[lmap inst [dict values $partitions] { [$inst getBBox] yMin }]]
+foreach {edge order} {west $west_order east $east_order} {
   set order [subst $order]
   set seen [lsort -integer -index 0 [dict get $rows $edge]]
   set names [lmap entry $seen { lindex $entry 1 }]
@@ -281,26 +248,23 @@ foreach {edge order south north} {west $west_order u_slice0 u_slice2 east $east_
     incr index
   }
   verdict pins/$edge/layers [expr {$wrong_layers == 0}] "$wrong_layers pins off the alternation of M4 and M6 from the south"
-  if {[dict exists $partitions $south] && [dict exists $partitions $north] && [llength $seen]} {
-    set low [[[dict get $partitions $south] getBBox] yMax]
-    set high [[[dict get $partitions $north] getBBox] yMin]
+  if {[llength $seen]} {
     set first [lindex $seen 0 0]
     set last [lindex $seen end 0]
-    verdict pins/$edge/channel [expr {$first >= $low && $last <= $high}] \
-      [format "pins from %.3f to %.3f um, channel mouth from %.3f to %.3f um" [um $first] [um $last] [um $low] [um $high]]
+    verdict pins/$edge/strip [expr {$first >= [$core yMin] && $last <= $strip_top}] \
+      [format "pins from %.3f to %.3f um, strip from %.3f to %.3f um" [um $first] [um $last] [um [$core yMin]] [um $strip_top]]
   }
 }
 
-# north and south groups over the spine
-if {[dict size $partitions] == 5} {
-  set spine_west [[[dict get $partitions u_slice0] getBBox] xMax]
-  set spine_east [[[dict get $partitions u_slice1] getBBox] xMin]
-  foreach edge {north south} {
-    set seen [lsort -integer -index 0 [dict get $rows $edge]]
-    set outside [lmap entry $seen { if {[lindex $entry 0] > $spine_west && [lindex $entry 0] < $spine_east} continue; lindex $entry 1 }]
-    verdict pins/$edge/spine [expr {[llength $seen] && ![llength $outside]}] \
-      "[llength $seen] pins, [llength $outside] outside the spine [lrange $outside 0 2]"
-  }
+# south group: scan, clock, reset and AXI4-Lite, one group over the middle of the edge
+set seen [lsort -integer -index 0 [dict get $rows south]]
+if {[llength $seen]} {
+  set group_middle [expr {([lindex $seen 0 0] + [lindex $seen end 0]) / 2.0}]
+  set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  verdict pins/south/middle [expr {abs($group_middle - $die_middle_x) <= 2 * $dbu && ![llength [dict get $rows north]]}] \
+    [format "%d pins centred at x %.3f um, die middle %.3f um, %d pins on the north edge" [llength $seen] [um $group_middle] [um $die_middle_x] [llength [dict get $rows north]]]
+} else {
+  verdict pins/south/middle 0 "no pins on the south edge"
 }
 
 # Scan chains of the top, traced from each scan input; the partitions' chains pass through the

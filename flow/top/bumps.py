@@ -1,9 +1,8 @@
 """Feed points of the top's IR analysis: the bump plan of the integration notes on the final M9 straps.
 
 Each rail has bumps at a pitch of 50 um, VDD centred at (12.5 + 50 i, 12.5 + 50 j) um and VSS
-25 um further in x and y, eight columns by four rows over the 400 x 200 um block. A bump lands
-through a 16 um pad, so every M9 strap of its rail that the pad covers is fed at three points
-along the pad.
+25 um further in x and y, as many as the die holds with the whole pad on it. A bump lands through
+a 16 um pad, so every M9 strap of its rail that the pad covers is fed at three points along the pad.
 """
 
 import re
@@ -12,7 +11,6 @@ import sys
 def_path, toml_path = sys.argv[1], sys.argv[2]
 pitch = 50.0
 pad = 16.0
-columns, rows = 8, 4
 first = {"VDD": 12.5, "VSS": 37.5}
 
 text = open(def_path).read()
@@ -40,16 +38,19 @@ lines = [
     "# Feed points of the bump plan in the integration notes, section Power feed.",
     "[power]",
 ]
+bumps = 0
 for net, origin in first.items():
     if not straps[net]:
         sys.exit(f"{net} has no M9 straps in {def_path}")
+    columns = int((die[2] - pad / 2 - origin) // pitch) + 1
+    rows = int((die[3] - pad / 2 - origin) // pitch) + 1
+    lines.append(f"# {net}: {columns} columns by {rows} rows of bumps")
+    bumps += columns * rows
     points = []
     for column in range(columns):
         for row in range(rows):
             x = origin + pitch * column
             y = origin + pitch * row
-            if x + pad / 2 > die[2] or y + pad / 2 > die[3]:
-                sys.exit(f"{net} bump at ({x}, {y}) um lies off the die")
             fed = 0
             for strap_x, low, high in straps[net]:
                 if abs(strap_x - x) > pad / 2:
@@ -66,4 +67,4 @@ for net, origin in first.items():
 
 with open(toml_path, "w") as out:
     out.write("\n".join(lines) + "\n")
-print(f"{toml_path}: {sum(line.count('M9') for line in lines)} feed points under {2 * columns * rows} bumps")
+print(f"{toml_path}: {sum(line.count('M9') for line in lines)} feed points under {bumps} bumps")

@@ -108,6 +108,15 @@ $(TOP_DIR)/9_1_global_route.odb: $(TOP_DIR)/global_route.sig $(TOP_DIR)/8_cts.od
 	$(call top_stage,flow/top/global_route.tcl,9_1_global_route,FAST_CORNER=FF)
 	@grep -E 'GRT-0(096|101|103)|overflow' $(TOP_DIR)/logs/9_1_global_route.log | tail -4; cat $(TOP_DIR)/reports/9_1_summary.rpt
 
+# figures of the floorplan on the global routes, and a picture of the router's congestion report
+$(TOP)-floorplan-figures: $(TOP_DIR)/9_1_global_route.odb
+	@$(TOP_ENV) FAST_CORNER=FF $(PNR) flow/top/floorplan_figures.tcl > $(TOP_DIR)/logs/floorplan_figures.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/floorplan_figures.log; exit 1; }
+	@python3 scripts/congestion_map.py $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/reports/9_1_congestion.rpt \
+	  $(TOP_DIR)/reports/9_1_congestion.png $(TOP_VIEWS)
+	@cat $(TOP_DIR)/reports/floorplan_figures.rpt
+.PHONY: $(TOP)-floorplan-figures
+
 # fill and detailed route
 $(TOP_DIR)/detail_route.sig: $(TOP_DIR)/global_route.sig FORCE
 	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_route.tcl,)
