@@ -43,14 +43,14 @@ set west [get_ports {hit_* xing_*}]
 set_input_delay {*}$core -max 432 $west
 set_input_delay {*}$core -min 0 $west
 
-# north: core reset
+# south: core reset
 set_input_delay {*}$core -max 432 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# north: scan chains, idle in this mode
+# south: scan chains, idle in this mode
 # Scan data moves only in shift, which holds the pins to their budgets. Here they are timed
 # so that every scan input of a flop stays constrained, with 300 ps, which leaves the
-# partitions' scan ports their spine budgets.
+# partitions' scan ports their strip budgets.
 set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]

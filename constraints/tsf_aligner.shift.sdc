@@ -26,15 +26,15 @@ set outside [at_mean_arrival clk]
 
 # Hits and strobe from the block's west pins, unregistered in the top
 set hit_inputs [get_ports {hit_valid[*] hit_data[*] xing_strobe xing_number[*]}]
-set_input_delay {*}$outside -max 720 $hit_inputs
-# The top's port buffers and the wire along the channel take at least 26 ps at FF, so the hits
-# change no earlier than 15 ps after the mean arrival.
-set_input_delay {*}$outside -min 15 $hit_inputs
+set_input_delay {*}$outside -max 660 $hit_inputs
+# The hit pins lie a few microns from the block's west pins, so the top's part can be as short as
+# 7 ps at FF, and the aligner closes hold on its hit inputs from the mean arrival itself.
+set_input_delay {*}$outside -min 0 $hit_inputs
 
-# Reset, calibration and counter selects from the spine
-set spine_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*]}]
-set_input_delay {*}$outside -max 660 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+# Reset, calibration and counter selects from the strip
+set strip_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*]}]
+set_input_delay {*}$outside -max 660 $strip_inputs
+set_input_delay {*}$outside -min 0 $strip_inputs
 
 # Read selects, driven straight from top registers into the read-back selects
 set_input_delay {*}$outside -max 320 [get_ports {cal_rd_index[*]}]

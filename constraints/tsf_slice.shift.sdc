@@ -29,10 +29,10 @@ set map_inputs [get_ports {map_valid map_last map_bits[*]}]
 set_input_delay {*}$outside -max 510 $map_inputs
 set_input_delay {*}$outside -min 0 $map_inputs
 
-# Reset, configuration and mask writes from the spine
-set spine_inputs [get_ports {rst_n cfg_threshold4 cfg_mask_count[*] mask_wr_valid mask_wr_index[*] mask_wr_data[*]}]
-set_input_delay {*}$outside -max 660 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+# Reset, configuration and mask writes from the strip
+set strip_inputs [get_ports {rst_n cfg_threshold4 cfg_mask_count[*] mask_wr_valid mask_wr_index[*] mask_wr_data[*]}]
+set_input_delay {*}$outside -max 660 $strip_inputs
+set_input_delay {*}$outside -min 0 $strip_inputs
 
 # Results to the top's capture registers at the port edge
 set result_outputs [get_ports {res_valid res_data[*]}]
@@ -41,10 +41,10 @@ set_output_delay {*}$outside -max 500 $result_outputs
 # the results are held 40 ps past it.
 set_output_delay {*}$outside -min -40 $result_outputs
 
-# Write answer and pass shift to the spine
-set spine_outputs [get_ports {mask_wr_done res_shift}]
-set_output_delay {*}$outside -max 630 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+# Write answer and pass shift to the strip
+set strip_outputs [get_ports {mask_wr_done res_shift}]
+set_output_delay {*}$outside -max 630 $strip_outputs
+set_output_delay {*}$outside -min 0 $strip_outputs
 
 # Scan ports, half the shift period on each side
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]

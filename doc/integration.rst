@@ -604,8 +604,8 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
    * - ``hit_valid``, ``hit_data``, ``xing_strobe``, ``xing_number``
      - in
      - ``clk``
-     - input 720 / 15
-     - the block's west inputs (432 ps), a port buffer beside the pin in the west strip and about 160 um along the channel between slices 0 and 2 and the spine to the aligner's west edge
+     - input 660 / 0
+     - the block's west inputs (432 ps), a port buffer beside the pin and up to 75 um of the strip to the aligner's south edge
    * - ``cal_wr_valid``, ``cal_wr_index``, ``cal_wr_data``
      - in
      - ``clk``

@@ -20,7 +20,7 @@ set die_height [um [$die dy]]
 verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01 * $die_width}] \
   [format "die %.3f x %.3f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Partitions: one row along the north core edge, west to east in the specification's order,
+# Partitions: one row along the north edge, within a row of the die's margin, west to east in the specification's order,
 # each in R0 with its port edge facing the strip
 set wanted_order {u_aligner u_slice0 u_slice1 u_slice2 u_slice3}
 set partitions {}
@@ -35,9 +35,9 @@ verdict partitions/order [expr {$seen_order eq $wanted_order}] "west to east: $s
 foreach name [dict keys $partitions] {
   set inst [dict get $partitions $name]
   set box [$inst getBBox]
-  set gap [um [expr {[$core yMax] - [$box yMax]}]]
-  set ok [expr {[$inst getOrient] eq "R0" && $gap >= 0 && $gap < 0.27 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  verdict partition/$name $ok [format "%s %s, %s, at (%.3f, %.3f), %.3f um under the core's north edge" \
+  set gap [um [expr {[$die yMax] - [$box yMax]}]]
+  set ok [expr {[$inst getOrient] eq "R0" && $gap >= 1.08 - 1e-6 && $gap < 1.08 + 0.27 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  verdict partition/$name $ok [format "%s %s, %s, at (%.3f, %.3f), %.3f um under the die's north edge, whose margin is 1.08 um" \
     [[$inst getMaster] getName] [$inst getOrient] [$inst getPlacementStatus] [um [$box xMin]] [um [$box yMin]] $gap]
 }
 
@@ -256,15 +256,16 @@ foreach {edge order} {west $west_order east $east_order} {
   }
 }
 
-# south group: scan, clock, reset and AXI4-Lite, one group over the middle of the edge
+# south group: scan, clock, reset and AXI4-Lite, one group centred under the channel between
+# slices 0 and 1
 set seen [lsort -integer -index 0 [dict get $rows south]]
-if {[llength $seen]} {
+if {[llength $seen] && [dict exists $partitions u_slice0] && [dict exists $partitions u_slice1]} {
   set group_middle [expr {([lindex $seen 0 0] + [lindex $seen end 0]) / 2.0}]
-  set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
-  verdict pins/south/middle [expr {abs($group_middle - $die_middle_x) <= 2 * $dbu && ![llength [dict get $rows north]]}] \
-    [format "%d pins centred at x %.3f um, die middle %.3f um, %d pins on the north edge" [llength $seen] [um $group_middle] [um $die_middle_x] [llength [dict get $rows north]]]
+  set channel_middle [expr {([[[dict get $partitions u_slice0] getBBox] xMax] + [[[dict get $partitions u_slice1] getBBox] xMin]) / 2.0}]
+  verdict pins/south/group [expr {abs($group_middle - $channel_middle) <= 2 * $dbu && ![llength [dict get $rows north]]}] \
+    [format "%d pins centred at x %.3f um, channel between slices 0 and 1 at %.3f um, %d pins on the north edge" [llength $seen] [um $group_middle] [um $channel_middle] [llength [dict get $rows north]]]
 } else {
-  verdict pins/south/middle 0 "no pins on the south edge"
+  verdict pins/south/group 0 "no pins on the south edge, or slice 0 or 1 missing"
 }
 
 # Scan chains of the top, traced from each scan input; the partitions' chains pass through the

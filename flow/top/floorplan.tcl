@@ -215,8 +215,13 @@ place_edge west {M4 M6} $west $band_y0 $band_y1
 # east: segment output, over the strip's height
 place_edge east {M4 M6} [bus seg_valid seg_xing* seg_data*] $band_y0 $band_y1
 
-# south: scan, clock and reset, then AXI4-Lite, in one group at the middle of the edge
-set middle [expr {$die_width / 2}]
+# south: scan, clock and reset, then AXI4-Lite, in one group centred under the channel between
+# slices 0 and 1. The configuration registers behind the AXI port then lie about 100 um from the
+# aligner's calibration read select, whose input budget is the tightest of the partitions, and
+# about 200 um from slice 3.
+lassign [edges [$block findInst u_slice0]] - - slice0_east
+lassign [edges [$block findInst u_slice1]] slice1_west
+set middle [expr {($slice0_east + $slice1_west) / 2}]
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set slot_pitch [um [expr {2 * ([lindex $m5_tracks 1] - [lindex $m5_tracks 0])}]]
 set south [bus scan_in* clk rst_n scan_en scan_out* s_axi_aw* s_axi_w* s_axi_b* axi_clk axi_rst_n s_axi_ar* s_axi_r*]
