@@ -40,3 +40,5 @@ record-1,all levels,make signoff --record in the working checkout at deccabb,0.0
 signoff-clean-5,all levels,make signoff --release from a clean checkout of 6a83141 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,partitions SIGNOFF PASS; parula_tsf_eco SIGNOFF FAIL on mutants only: the sign-off command's runner could not execute its own bench script (Text file busy); every project check passed (537 of 537) and make handoff exit 0; 72.3 minutes
 signoff-clean-6,all levels,make signoff --release from a clean checkout of 6a83141 next to the locked limits,0.0500,0.000,0.0070,0,0,n/a,release 1.2: SIGNOFF PASS for both partitions (29 passed) and parula_tsf_eco (32 passed) under the release bars with lock record frozen goals and faults passing; top setup +58.1 ps hold +7.0 ps; every project check passed (537 of 537); make signoff and make handoff exit 0 in 73.1 and 4.3 minutes
 ci-parallel-1,all levels,CI from a fresh clone of e5fff7d with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,22 of 22 steps passed in 845 s in five lanes on 15 threads (1.1: 20 steps in 46 minutes one after another); the first try at 8fcc8ed failed only the cone comparison's bad-input case for want of the routed netlist
+top-floorplans-middle,parula_tsf,global route and final by stage scripts,0.0159,0.000,-0.0004,115 then 709 tracks on the adjusted capacity,0,2500,die 362.88 x 181.44 um; aligner between slices 1 and 2; global route setup +22.4 ps; IR VDD 1.25% VSS 0.68%
+top-floorplans-west,parula_tsf,global route and final,0.0833,0.000,0.0081,72 then 55 tracks on the adjusted capacity,0,2505,die 362.88 x 181.44 um; aligner at the west end; global route setup +94.9 ps; IR VDD 0.79% VSS 0.86%; chosen

@@ -12,7 +12,7 @@ import sys
 import zlib
 
 def_path, report_path, png_path = sys.argv[1:4]
-scale = 4  # pixels per micron
+scale = 2  # pixels per micron
 
 text = open(def_path).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -10,7 +10,7 @@ foreach lef $::env(PARTITION_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # placement view: cells, partitions and pins without the supply grid
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] \
   -display_option {Rows/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
