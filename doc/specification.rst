@@ -265,7 +265,7 @@ Floorplan
 
 The block is a 2:1 rectangle, long side east-west. The five partitions stand side by side in one row along the north edge, each with its port edge to the south, and under them runs a strip of top-level rows the whole width of the block. From west to east the row holds the aligner and slices 0 to 3, all in orientation R0, with a plain channel of about 4 um between neighbours. Every signal between the partitions and the top, and every east-west route of the top, runs in the strip.
 
-The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports are at the middle of the south edge. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
+The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports form one group on the south edge, centred under the channel between slices 0 and 1, so that the configuration registers behind the AXI port lie about 100 um from the aligner's calibration read select, whose budget is the tightest of any partition input, and about 200 um from slice 3. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
 
 Partitions block the top on M1 to M6, and M7 runs north-south, so no east-west route can pass over a partition. That rules out a second row of partitions or a partition inside the strip, because the partitions above it would then reach the strip only through the channels. It also sets the height of the row. The slice's memory is 16.72 x 84 um with its pins in M4 along a long edge, and turning it would put those pins across M4's direction, so a slice stays taller than about 89 um. Five partitions whose areas sum to about 43,000 um2 fit under the 2:1 outline's width only if they are at least about 125 um tall, and the strip gets the rest of the height.
 
@@ -324,7 +324,7 @@ Both partitions have a core of 455 rows (122.85 um) and a margin of 1.08 um, so 
 
 The die is the largest 2:1 outline on the row grid under the 66,000 um2 goal: 664 rows of core (179.28 um) and a margin of 1.08 um at each edge make it 362.88 x 181.44 um (65,840.9 um2, core 360.72 x 179.28 um). The partitions stand at y = 55.296 um, on a grid of 0.144 um common to the M3 and M5 tracks, so that their pins meet the top's tracks, and their north edges are 0.054 um inside the core. Their widths sum to 343.93 um, which leaves four channels of 4.10 to 4.25 um, each partition starting on the pin grid. The top's rows end 2 um under the partitions, so the strip is 52.22 um of rows (y = 1.08 to 53.30 um). The channels hold no rows and carry only the supply.
 
-The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seventh of the strip. They gather under the slices' port edges and at the middle of the south edge, and the rest of the strip carries routes.
+The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seventh of the strip. They gather under the slices' port edges, at the AXI group and toward the segment pins at the east edge, and the rest of the strip carries routes.
 
 .. list-table:: Placement of the partitions, west to east
    :header-rows: 1
