@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The floorplan and scan target check must fail on a slice whose result pin was moved from the
-# port edge to the memory's edge, and name the pin. It runs on a copy of the placed DEF.
+# port edge to the north edge, and name the pin. It runs on a copy of the placed DEF.
 set -euo pipefail
 
 placed=build/tsf_slice/7_detail_place.def
@@ -9,11 +9,11 @@ work=build/ci/targets_moved_pin
 mkdir -p $work
 [[ -f $placed && -f $floorplan ]] || { echo "missing $placed or $floorplan"; exit 1; }
 
-# Pin res_data[0] goes to the east edge of the die, at its own height
-east=$(awk '/^DIEAREA/ {print $7}' $placed)
-awk -v east=$east '
+# Pin res_data[0] goes to the north edge of the die, at its own x, turned to face south
+north=$(awk '/^DIEAREA/ {print $8}' $placed)
+awk -v north=$north '
   /^    - res_data\[0\] / { moving = 1 }
-  moving && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ /, "( " (east - 35) " "); sub(/ N ;$/, " S ;"); moving = 0 }
+  moving && /\+ (FIXED|PLACED) \(/ { sub(/ -?[0-9]+ \) N ;$/, " " (north - 42) " ) S ;"); moving = 0 }
   { print }' $placed > $work/moved.def
 if cmp -s $placed $work/moved.def; then echo "the pin was not moved"; exit 1; fi
 
