@@ -1,5 +1,6 @@
 # Parula-TSF top level: clock trees, timing repair on them, detailed placement
 source flow/top/read.tcl
+source flow/top/scan_enable.tcl
 load_stage 7_detail_place
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -152,6 +153,16 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# scan enable slew, repaired again (flow/top/scan_enable.tcl)
+# The setup repair after the first slew repair moves and resizes cells on the scan enable's
+# nets, which nothing checked again.
+set scan_slew_before [scan_enable_worst_slew]
+puts [format "scan enable before the second slew repair: worst %.1f ps at %s, %d pins over 320 ps" {*}$scan_slew_before]
+set scan_repair_changed [repair_scan_enable_slew]
+set scan_slew [scan_enable_worst_slew]
+puts [format "scan enable after the second slew repair: worst %.1f ps at %s, %d pins over 320 ps (cells %s)" {*}$scan_slew \
+  [expr {$scan_repair_changed ? "added or resized, placement legalized" : "unchanged"}]]
+
 # clock report: the top's registers, each partition's clock pin, the crossing registers
 set latency_report [open $reports/8_clock_latency.rpt w]
 set top_means {}
@@ -200,6 +211,8 @@ puts $summary [format "hold_wns_ss_ps %.1f" [worst_slack -min -corner SS]]
 puts $summary [format "clk_mean_ss_ps %.1f" [dict get $top_means SS]]
 set crossing_miss [crossing_gap $crossing_pins]
 puts $summary [format "crossing_aim_miss_ps %.1f" $crossing_miss]
+puts $summary [format "scan_en_slew_before_second_repair_ps %.1f" [lindex $scan_slew_before 0]]
+puts $summary [format "scan_en_slew_ps %.1f" [lindex $scan_slew 0]]
 puts $summary [format "cell_area_um2 %.1f" [cell_area]]
 puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
 close $summary

@@ -96,7 +96,7 @@ $(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/detail_place.sig $(TOP_DIR)/6_stitch.o
 
 # clock trees and timing repair, setup at SS and hold at FF
 $(TOP_DIR)/cts.sig: $(TOP_DIR)/detail_place.sig FORCE
-	$(call signature,$@,$< $(TOP_COMMON) flow/top/cts.tcl,)
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/cts.tcl flow/top/scan_enable.tcl,)
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/7_detail_place.odb
 	$(call top_stage,flow/top/cts.tcl,8_cts,FAST_CORNER=FF)
 	@cat $(TOP_DIR)/reports/8_clock_latency.rpt $(TOP_DIR)/reports/8_summary.rpt
