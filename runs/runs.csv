@@ -42,3 +42,4 @@ signoff-clean-6,all levels,make signoff --release from a clean checkout of 6a831
 ci-parallel-1,all levels,CI from a fresh clone of e5fff7d with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,22 of 22 steps passed in 845 s in five lanes on 15 threads (1.1: 20 steps in 46 minutes one after another); the first try at 8fcc8ed failed only the cone comparison's bad-input case for want of the routed netlist
 top-floorplans-middle,parula_tsf,global route and final by stage scripts,0.0159,0.000,-0.0004,115 then 709 tracks on the adjusted capacity,0,2500,die 362.88 x 181.44 um; aligner between slices 1 and 2; global route setup +22.4 ps; IR VDD 1.25% VSS 0.68%
 top-floorplans-west,parula_tsf,global route and final,0.0833,0.000,0.0081,72 then 55 tracks on the adjusted capacity,0,2505,die 362.88 x 181.44 um; aligner at the west end; global route setup +94.9 ps; IR VDD 0.79% VSS 0.86%; chosen
+scan-enable-slew-1,parula_tsf,clock tree stage to GDS with the second scan enable slew repair,0.0743,0.000,0.0119,n/a,not run,2519,scan enable worst slew at SS with the case lifted 153.9 ps before and after the second repair on placement estimates; sign-off electrical 13 of 13 and slack 36 of 36; the bad input scan_enable_weak_tree went from 513.0 to 213.6 ps
