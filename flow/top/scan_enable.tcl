@@ -1,8 +1,7 @@
 # Parula-TSF top level: the scan enable's slew with its case analysis lifted
 # Sign-off holds the scan enable's nets to the kit's 320 ps slew limit in every mode, but the
 # functional constraints hold scan_en at 0, which hides these nets from the timer's checks and
-# from repair. The clock tree stage (flow/top/cts.tcl) and the case
-# tests/cases/scan_enable_weak_tree.sh both take these procedures from here.
+# from repair.
 
 # Nets of the scan enable tree: the port's net and the nets behind its buffers and inverters
 proc scan_enable_nets {} {
