@@ -269,7 +269,7 @@ The strip holds all of the top's logic. The hit inputs enter at the west end of 
 
 Partitions block the top on M1 to M6, and M7 runs north-south, so no east-west route can pass over a partition. That rules out a second row of partitions or a partition inside the strip, because the partitions above it would then reach the strip only through the channels. It also sets the height of the row. The slice's memory is 16.72 x 84 um with its pins in M4 along a long edge, and turning it would put those pins across M4's direction, so a slice stays taller than about 89 um. Five partitions whose areas sum to about 43,000 um2 fit under the 2:1 outline's width only if they are at least about 125 um tall, and the strip gets the rest of the height.
 
-Run top-floorplans compared this order with the aligner in the middle of the row (slices 0 and 1, the aligner, slices 2 and 3), both placed and globally routed with the same settings. The central aligner halved the longest map routes, but it put the aligner's 565 pins and the AXI and selection logic in one place, and the selection logic was stretched between there and the east edge. At global route the top then had 22.4 ps of setup slack at SS against 94.9 ps, an overflow of 115 tracks against 72, and 205,000 um of bus routes against 190,000 um. The aligner at the west end also keeps the hit routes under 75 um, and each slice faces its neighbours across one channel, which the ghost test between slices uses.
+Run top-floorplans compared this order with the aligner in the middle of the row (slices 0 and 1, the aligner, slices 2 and 3), both placed and globally routed with the same settings. The central aligner halved the longest map routes, but it put the aligner's 565 pins and the AXI and selection logic in one place, and the selection logic was stretched between there and the east edge. At global route the top then had 22.4 ps of setup slack at SS against 94.9 ps, an overflow of 115 tracks against 72, and 205,000 um of bus routes against 190,000 um. The aligner at the west end also keeps the hit routes under 75 um.
 
 Sizes
 ~~~~~
@@ -322,7 +322,7 @@ The plan's first estimates are replaced here by the first synthesis and floorpla
 
 Both partitions have a core of 455 rows (122.85 um) and a margin of 1.08 um, so they are 125.01 um tall, and each one's width follows from its area at its starting utilization. The slice's memory sits in the north-east corner of its core and the aligner's four memories against its west and east core edges, so the keep-out on those sides lies outside the core and costs no area. With its memory centred on an edge the slice would need 9,352 um2, over its 9,350 um2 goal.
 
-The die is the largest 2:1 outline on the row grid under the 66,000 um2 goal: 664 rows of core (179.28 um) and a margin of 1.08 um at each edge make it 362.88 x 181.44 um (65,840.9 um2, core 360.72 x 179.28 um). The partitions stand at y = 55.296 um, on a grid of 0.144 um common to the M3 and M5 tracks, so that their pins meet the top's tracks, and their north edges are 0.054 um inside the core. Their widths sum to 343.93 um, which leaves four channels of 4.10 to 4.25 um, each partition starting on the pin grid. The top's rows end 2 um under the partitions, so the strip is 52.22 um of rows (y = 1.08 to 53.30 um). The channels hold no rows and carry only the supply.
+The die is the largest 2:1 outline on the row grid under the 66,000 um2 goal: 664 rows of core (179.28 um) and a margin of 1.08 um at each edge make it 362.88 x 181.44 um (65,840.9 um2, core 360.72 x 179.28 um). The partitions stand at y = 55.296 um, on a grid of 0.144 um common to the M3 and M5 tracks, so that their pins meet the top's tracks, and their north edges are 0.054 um inside the core. Their widths sum to 343.93 um, which leaves four channels of 4.10 to 4.25 um, each partition starting on the pin grid. The top's rows stop at least 2 um under the partitions, so the strip holds 193 rows, 52.11 um (y = 1.08 to 53.19 um). The channels hold no rows and carry only the supply.
 
 The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seventh of the strip. They gather under the slices' port edges, at the AXI group and toward the segment pins at the east edge, and the rest of the strip carries routes.
 

@@ -1,7 +1,7 @@
 Top level: two floorplans under 66,000 um2
 ==========================================
 
-Release 2.0 takes the block from 400.14 x 200.07 um to the largest 2:1 outline on the row grid under 66,000 um2, 362.88 x 181.44 um (65,840.9 um2). Partitions block the top on M1 to M6 and M7 runs north-south, so no east-west route of the top can pass over a partition, and the slice can't be much shorter than 89 um because of its memory. Both floorplans below therefore stand the five partitions in one row along the north edge, 125.01 um tall, with every port on their south edge, over a strip of top rows 52.22 um high that carries all of the top's logic and every east-west route. They differ in the place of the aligner:
+Release 2.0 takes the block from 400.14 x 200.07 um to the largest 2:1 outline on the row grid under 66,000 um2, 362.88 x 181.44 um (65,840.9 um2). Partitions block the top on M1 to M6 and M7 runs north-south, so no east-west route of the top can pass over a partition, and the slice can't be much shorter than 89 um because of its memory. Both floorplans below therefore stand the five partitions in one row along the north edge, 125.01 um tall, with every port on their south edge, over a strip of 193 top rows, 52.11 um high, that carries all of the top's logic and every east-west route. They differ in the place of the aligner:
 
 - middle: slice 0, slice 1, the aligner, slice 2, slice 3;
 - west: the aligner, then slices 0 to 3.
@@ -78,7 +78,7 @@ Every overflow above is against the capacity after the 30% adjustment of the glo
 Cause and choice
 ----------------
 
-With the aligner in the middle, its 565 pins, the AXI port and the top's selection logic all came to the middle of the strip. The selection logic was stretched between there and the segment registers at the east edge, and its worst path, ``u_select.emit_anchor[20]`` to ``u_select.words[107]``, ran through six slew buffers and set the top's slack (+22.4 ps at global route). The congestion gathered under the aligner and slice 2, where the maps and the results turn up into the partitions' pins. With the aligner at the west end the middle of the strip holds only the top's own logic, the worst path at global route is a calibration index into the aligner (+94.9 ps), and the overflow is two thirds as large. The central aligner halves the first leg of the map routes, but every map bit has a repeater register, so each leg is one cycle and both meet with room. The west aligner also takes the hit routes from 304 um to 72 um at most, and the slices stand next to each other, so the ghost test between neighbouring slices spans one channel. The IR drop is lower on VDD and a little higher on VSS.
+With the aligner in the middle, its 565 pins, the AXI port and the top's selection logic all came to the middle of the strip. The selection logic was stretched between there and the segment registers at the east edge, and its worst path, ``u_select.emit_anchor[20]`` to ``u_select.words[107]``, ran through six slew buffers and set the top's slack (+22.4 ps at global route). The congestion gathered under the aligner and slice 2, where the maps and the results turn up into the partitions' pins. With the aligner at the west end the middle of the strip holds only the top's own logic, the worst path at global route is a calibration index into the aligner (+94.9 ps), and the overflow is two thirds as large. The central aligner halves the first leg of the map routes, but every map bit has a repeater register, so each leg is one cycle and both meet with room. The west aligner also takes the hit routes from 304 um to 72 um at most. The IR drop is lower on VDD and a little higher on VSS.
 
 The west floorplan was chosen. Its aligner's pins were then put in the order that suits it, the hits at the west end of its south edge and the maps of slices 0 to 3 at the east end. With that, the first full route of the chosen floorplan met setup by +83.3 ps and hold by +8.1 ps.
 

@@ -59,7 +59,7 @@ set core_y1 [um [$core yMax]]
 
 # partitions
 # The aligner stands at the west end, where the hit inputs enter, and the slices follow in
-# superlayer order, so that the ghost test between neighbouring slices spans one channel. Run
+# superlayer order. Run
 # top-floorplans compared this with the aligner between slices 1 and 2, which shortened the map
 # routes but crowded the strip's middle and left the top 70 ps less setup slack at global route.
 # PARTITION_ORDER names another order, west to east, for such a comparison.
