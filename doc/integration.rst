@@ -1,7 +1,7 @@
 Parula-TSF integration notes
 ============================
 
-Parula-TSF is a hard block of the muon trigger ASIC, placed once for each superlayer of a chamber sector. It is a 2:1 rectangle with its long side east-west, about 400 x 200 um in the first floorplan. Hits come in on the west edge and segments leave on the east edge, so the block sits in a west-to-east data flow between the hit source and the segment consumer. The ports, their widths and their meaning are given in the interface (section Ports), and the floorplan in the specification (section Floorplan).
+Parula-TSF is a hard block of the muon trigger ASIC, placed once for each superlayer of a chamber sector. It is a 2:1 rectangle with its long side east-west, 362.88 x 181.44 um (65,840.9 um2) from release 2.0 on; releases 1.0 to 1.2 were 400.14 x 200.07 um. Hits come in on the west edge and segments leave on the east edge, so the block sits in a west-to-east data flow between the hit source and the segment consumer. The clocks, resets, scan ports and the AXI4-Lite port enter on the south edge, and the north edge has no pin. The ports, their widths and their meaning are given in the interface (section Ports), and the floorplan in the specification (section Floorplan).
 
 Edges
 -----
@@ -23,21 +23,21 @@ Each group of ports sits on one edge. Port timing counts from the mean clock arr
      - ``seg_valid``, ``seg_xing``, ``seg_data``
      - ``clk``
      - output 480 ps max, 0 min
-   * - south
-     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
-     - ``axi_clk``
-     - input and output 768 ps max, 0 min
-   * - north
+   * - south, west part of the group
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, and both clocks at 10 ns in ``shift``
      - ``rst_n`` as the west inputs, scan ports 300 ps in ``func`` and 2,000 ps in ``shift`` (a fifth of the 10 ns period)
+   * - south, east part of the group
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
+     - ``axi_clk``
+     - input and output 768 ps max, 0 min
 
-The west and east pins are on M4 and M6, the north and south pins on M5. ``clk`` is at the middle of the north edge and ``axi_clk`` at the middle of the south edge, both over the spine. The AXI pins stand in a group at the south end of the spine and the scan pins along the north end.
+The north edge has no pin. The west and east pins are on M4 and M6 and the south pins on M5. The south pins form one group of 289, centred under the channel between slices 0 and 1 (x = 112.956 to 142.572 um, whose middle is the channel's, x = 127.764 um): the scan inputs, ``clk``, ``rst_n``, ``scan_en`` and the scan outputs in its west part, the AXI ports with ``axi_clk`` and ``axi_rst_n`` in its east part. ``clk`` is at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1. Releases 1.0 to 1.2 had the scan pins, ``clk``, ``rst_n`` and ``scan_en`` on the north edge and the AXI group in the middle of the south edge.
 
 Pin order
 ---------
 
-The west pins are spread evenly over the mouth of the channel between slices 0 and 2 (y = 94 to 106 um in the first floorplan), and the east pins over the mouth of the channel between slices 1 and 3 (the same span on the east edge). Both groups alternate between M4 and M6, starting with M4 at the south end. The pins below are listed from south to north, and a bus runs from its lowest bit to its highest. The exact coordinates are those of the block's LEF.
+The west pins are spread evenly over the height of the strip of top rows under the partitions, about 0.36 um apart (y = 1.356 to 53.004 um), and the east pins over the same height on the east edge, about 0.30 um apart (y = 1.308 to 53.052 um). Both groups alternate between M4 and M6, starting with M4 at the south end. The south pins stand in one group on M5, 0.096 or 0.144 um apart (two or three M5 tracks), from x = 112.956 to 142.572 um. The west and east pins below are listed from south to north, the south pins from west to east, and a bus runs from its lowest bit to its highest. The exact coordinates are those of the block's LEF; the figures here are measured on the final DEF of the routed 2.0 layout. Releases 1.0 to 1.2 spread the west and east pins over the mouths of the channels between the slices (y = 94 to 106 um) and had 181 pins on the north edge.
 
 .. list-table:: West edge, 145 pins
    :header-rows: 1
@@ -55,28 +55,7 @@ The west pins are spread evenly over the mouth of the channel between slices 0 a
    * - 113 to 145
      - ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
 
-The west order is that of the aligner's hit pins on its own west edge, so the 145 wires run straight through the channel and the spine without crossing.
-
-Each west input has its port buffer in the west strip, a column of the top's own rows 3 um wide along the west edge, beside its pin. The buffer drives the route through the channel between slices 0 and 2, and in most cases a second buffer at the west side of the spine then drives the aligner's hit pin. A west port net is therefore a few microns long and holds little more than the buffer's input. Each east output is driven by its buffer at the east side of the spine, at the inner end of the channel between slices 1 and 3, so an east port net holds the whole channel route. The figures below are from the final layout of run west-strip-1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - pin span
-     - port buffers
-     - port buffer to pin
-   * - west
-     - 145
-     - y = 94.19 to 105.85 um
-     - in the west strip, x = 1.3 to 3.7 um
-     - 1.1 to 3.8 um
-   * - east
-     - 173
-     - y = 94.19 to 105.85 um
-     - at the east side of the spine, x = 282.3 to 286.2 um
-     - 114 to 120 um
+The west order is that of the aligner's hit pins, which stand in the same order from west to east at the west end of its south edge (x = 2.268 to 13.452 um). Each hit route runs from its west pin east along the strip and turns north to its aligner pin, 15 to 56 um from pin to pin along its buffers.
 
 .. list-table:: East edge, 173 pins
    :header-rows: 1
@@ -90,12 +69,69 @@ Each west input has its port buffer in the west strip, a column of the top's own
    * - 14 to 173
      - ``seg_data[0]`` to ``seg_data[159]``, slot 0 first and slot 7 last
 
+.. list-table:: South edge, 289 pins
+   :header-rows: 1
+
+   * - positions from the west
+     - pins
+   * - 1 to 89
+     - ``scan_in[0]`` to ``scan_in[88]``
+   * - 90 to 92
+     - ``clk`` (x = 122.124 um), ``rst_n``, ``scan_en``
+   * - 93 to 181
+     - ``scan_out[0]`` to ``scan_out[88]``
+   * - 182 to 195
+     - ``s_axi_awaddr[0]`` to ``s_axi_awaddr[11]``, ``s_axi_awready``, ``s_axi_awvalid``
+   * - 196 to 233
+     - ``s_axi_wdata[0]`` to ``s_axi_wdata[31]``, ``s_axi_wready``, ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``, ``s_axi_wvalid``
+   * - 234 to 237
+     - ``s_axi_bready``, ``s_axi_bresp[0]``, ``s_axi_bresp[1]``, ``s_axi_bvalid``
+   * - 238 and 239
+     - ``axi_clk`` (x = 137.340 um), ``axi_rst_n``
+   * - 240 to 253
+     - ``s_axi_araddr[0]`` to ``s_axi_araddr[11]``, ``s_axi_arready``, ``s_axi_arvalid``
+   * - 254 to 289
+     - ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, ``s_axi_rready``, ``s_axi_rresp[0]``, ``s_axi_rresp[1]``, ``s_axi_rvalid``
+
+Each west input has its port buffer in the strip's own rows beside its pin, and that buffer drives the route to the aligner's hit pin. A west port net is therefore about a micron long and holds little more than the buffer's input. Each east output is driven from the strip's east end, most of them by a port buffer beside the pin. The south inputs of the AXI port have their buffers at the group, most within a few microns of the pin, while the scan inputs' first cells stand toward the chains that they start, so a scan input's port net runs tens of microns into the strip. The figures below are measured on the final DEF of the routed 2.0 layout, as the distance along x and y from the pin's centre to the centre of the cell on its net. Release 1.1 needed a separate column of rows 3 um wide along the west edge for the west inputs' buffers (the west strip of run west-strip-1); in 2.0 the strip's own rows reach the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - pin span
+     - port buffers
+     - port buffer to pin
+   * - west
+     - 145
+     - y = 1.356 to 53.004 um
+     - in the strip's rows at the west edge, x = 1.32 to 1.40 um
+     - 1.1 to 1.2 um
+   * - east
+     - 173
+     - y = 1.308 to 53.052 um
+     - ``seg_data`` and ``seg_valid``: port buffers at x = 356.2 to 361.6 um; ``seg_xing``: buffers of the top's repair at x = 331.1 to 354.3 um
+     - 1.1 to 15.6 um (``seg_data``, ``seg_valid``), 8.4 to 36.2 um (``seg_xing``)
+   * - south, AXI port
+     - 108 (``s_axi_*``, ``axi_clk``, ``axi_rst_n``)
+     - x = 131.580 to 142.572 um
+     - inputs at x = 125.0 to 137.8 um, outputs at x = 133.4 to 142.2 um; ``axi_clk``'s match buffer, the first cell of its tree, 2.6 um from its pin
+     - 1.0 to 7.3 um, but 12 to 38 um for 27 of the 32 ``s_axi_wdata`` inputs, 21 um for ``s_axi_bready``, 23 um for ``axi_rst_n`` and 26 um for ``s_axi_bvalid``; ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not connected
+   * - south, scan, clock and reset
+     - 181 (``scan_in``, ``clk``, ``rst_n``, ``scan_en``, ``scan_out``)
+     - x = 112.956 to 131.484 um
+     - scan inputs' first cells at x = 42.5 to 230.4 um, scan outputs' drivers at x = 81.5 to 168.2 um
+     - ``scan_in`` 31 to 117 um, ``scan_out`` 1.2 to 73 um, ``rst_n`` 6.1 um, ``scan_en`` 22 um, ``clk`` 48 um to the root buffer of its tree
+
 Clocks
 ------
 
 ``clk`` is the core clock of 959 ps (1.042 GHz) and ``axi_clk`` the AXI4-Lite clock at half that rate. The two domains exchange data through toggles and holding registers that are timed in one ``clk`` period, with no synchronizers, so the clocks must be synchronous. The chip must derive ``axi_clk`` from the source of ``clk`` by a divider by two, so that every rising edge of ``axi_clk`` comes with a rising edge of ``clk``. Which of the two ``clk`` edges of a period it pairs with is free, because the handshake works whichever ``clk`` edge falls inside an ``axi_clk`` cycle. The block's constraints declare ``axi_clk`` at its own pin as ``clk`` divided by two, with no delay between the two pins, and the AXI ports are timed on ``axi_clk`` at the pin.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the 1.1 layout (run signoff-clean-4), whose clock trees the ECO of release 1.2 leaves as they are. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
+
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the 1.1 layout (run signoff-clean-4), whose clock trees the ECO of release 1.2 left as they were. The 2.0 layout has new trees from the new pin places, and these figures and the window below are those of the 1.x layouts until the release run of 2.0 measures them again. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
 .. list-table:: Run signoff-clean-6, release 1.2 layout
    :header-rows: 1
@@ -107,10 +143,10 @@ Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the regi
      - hold from a ``clk`` register into the scan input of ``u_axi.read_data[5]``, timed in both modes
      - 13.4 ps at SS, 18.1 ps at FF (``u_axi.request_data[6]``)
    * - at most 61 ps earlier
-     - hold from the AXI reset register into ``u_mask_writer.waiting[2]``, the path that the ECO of release 1.2 added (in 1.1 the limit was 63 ps, at the scan input of ``u_registers.answer_data[1]``)
+     - hold from the AXI reset register into ``u_mask_writer.waiting[2]``, the path that the mask write change of release 1.2 added, which 2.0 keeps in its RTL (in 1.1 the limit was 63 ps, at the scan input of ``u_registers.answer_data[1]``)
      - 61.9 ps at FF, 158.9 ps at SS (``u_registers.cal_wr_data[8]``)
 
-Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the 1.1 layout, ``func`` at SS and FF). The ECO of release 1.2 loads the AXI reset's inverter, and the sign-off command times the ECO'd top's worst path, from the AXI reset register into ``u_registers.answer_data``, at +58.1 ps, which leaves 45 ps for a late ``axi_clk``. The flat probe was not repeated on the 1.2 layout.
+Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the 1.1 layout, ``func`` at SS and FF). The ECO of release 1.2 loaded the AXI reset's inverter, and the sign-off command timed the ECO'd top's worst path, from the AXI reset register into ``u_registers.answer_data``, at +58.1 ps, which leaves 45 ps for a late ``axi_clk``. The flat probe was not repeated on the 1.2 layout.
 
 In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (15.5 ps and 158.9 ps at SS, 18.1 ps and 61.9 ps at FF in ``shift``).
 
@@ -136,16 +172,16 @@ Because a core reset alone keeps the mask write unit's state, the chip must hold
 M7 reservation
 --------------
 
-The chip's buses may cross the block north-south on M7. One track in three is kept free for them over the whole outline, namely the third M7 track from the west edge and every third after it, on the kit's M7 grid of 64 nm pitch. These are the tracks at x = 0.144 + 0.192 k um, about 2,080 of the 6,250 tracks across 400 um. The block puts no shape on them, neither signal nor supply, and its abstract leaves them free of M7 obstruction. The other M7 tracks, and all of M1 to M6 and M8 and M9, belong to the block.
+The chip's buses may cross the block north-south on M7. One track in three is kept free for them over the whole outline, namely the third M7 track from the west edge and every third after it, on the kit's M7 grid of 64 nm pitch. These are the tracks at x = 0.144 + 0.192 k um, 1,890 of the 5,670 tracks across the 362.88 um of the 2.0 outline (k = 0 to 1,889, the last at x = 362.832 um), each covered by an M7 routing blockage over the block's whole height in the final DEF. The block puts no shape on them, neither signal nor supply, and its abstract leaves them free of M7 obstruction. The other M7 tracks, and all of M1 to M6 and M8 and M9, belong to the block.
 
 Power feed
 ----------
 
-The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, which gives 32 bumps of each rail over 400 x 200 um. Each bump lands on the M9 straps through a 16 um pad. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
+The block's supply mesh is on M8 and M9 over the whole outline, and it is fed from bumps directly above it. The block's IR analysis assumes a bump array with a pitch of 50 um for each rail, the VDD and VSS arrays offset from each other by 25 um in x and in y, with as many bumps of each rail as the die holds with the whole of each 16 um pad on it (``flow/top/bumps.py``). On the 2.0 outline that is 28 VDD bumps, 7 columns by 4 rows at (12.5 + 50 i, 12.5 + 50 j) um for i = 0 to 6 and j = 0 to 3, and 21 VSS bumps, 7 columns by 3 rows at (37.5 + 50 i, 37.5 + 50 j) um for i = 0 to 6 and j = 0 to 2. The pads reach x = 320.5 um on VDD and 345.5 um on VSS, so the die's east 17 um carry no pad and its east 42 um no VDD pad. The lowest row of each rail (VDD at y = 12.5 um, VSS at y = 37.5 um) stands over the strip of top rows and the other rows over the partitions. Each bump lands on the M9 straps through its pad, which covers three M9 straps of its rail on the routed 2.0 layout (84 strap spans under the VDD pads and 63 under the VSS pads). Releases 1.0 to 1.2 had 32 bumps of each rail over 400 x 200 um. The top's IR analysis uses this feed against the top's share of the limit, 1.4%, while each partition has 0.6% of its own (specification, section Power grid and IR drop). A sparser bump plan has to be analysed again with the block's IR run before it is accepted.
 
 In the top's analysis each partition is a single load on its M6 supply pins. Its power is the logic power of the partition's own sign-off run (every instance of the run's instance power report except the memories) plus the specification's memory power, 1.5 mW for each 64x64 register file and 4 mW for each 256x128 SRAM. ``scripts/partition_power.py`` derives these figures and writes them into the top's configuration. It has to be run again whenever a partition's run changes, and ``scripts/ir_split.py`` fails while the two disagree. The run's own total is not taken, because it also holds the memories' abstract Liberty power, which is typical-only and far above the specification's figure for the register files (5.7 mW each).
 
-.. list-table:: Partition power in the top's IR analysis (the partitions' sign-off runs of the rebuilt layouts)
+.. list-table:: Partition power in the top's IR analysis of release 1.x (the partitions' sign-off runs of the rebuilt layouts)
    :header-rows: 1
 
    * - partition
@@ -167,7 +203,7 @@ In the top's analysis each partition is a single load on its M6 supply pins. Its
      - 22.94 mW
      - 11.59 mW
 
-The run's total of the aligner is its logic, the register files' Liberty power and a further 1.5 mW for each register file, which the aligner's own limits add.
+The run's total of the aligner is its logic, the register files' Liberty power and a further 1.5 mW for each register file, which the aligner's own limits add. The top's configuration carries 9.38 mW for the slice and 11.62 mW for the aligner, from the partitions' runs of release 1.1. Release 2.0's partitions have new layouts (specification, section Sizes), so their loads have to come from their 2.0 sign-off runs, through ``scripts/partition_power.py``, before the top's release run.
 
 .. list-table:: Static drop of the top
    :header-rows: 1
@@ -188,10 +224,14 @@ The run's total of the aligner is its logic, the register files' Liberty power a
      - 2.12%
      - 2.75%
      - top-signoff-1, on the layout before its last pin changes
+   * - logic and the specification's memory power, with the partitions' loads of release 1.2, on the 2.0 outline with 28 VDD and 21 VSS bumps (the sign-off command's IR check alone)
+     - 0.79%
+     - 0.86%
+     - top-floorplans, the first routed top of the chosen floorplan
 
-Both rails are within the top's 1.4% with the sign-off setting. The worst node of either rail is the aligner's supply pin, because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load in the spine. With the memories at their Liberty power the aligner's current more than doubles and the top misses its share. That figure rests on the register files' typical-only abstract view and is an estimate. The worst partition, the aligner at 0.50% of its own (its sign-off run on the rebuilt layout), brings the two levels to 1.43% against the limit of 2%.
+The first three rows are those of the 1.x layout, and the last one is that of the first routed 2.0 top, whose partitions' loads were still those of release 1.2. The release run of 2.0 gives the figures with the 2.0 partitions' loads. Both rails are within the top's 1.4% with the sign-off setting in both. On the 1.x layout the worst node of either rail was the aligner's supply pin, because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner was the largest load. With the memories at their Liberty power the aligner's current more than doubles and the top misses its share. That figure rests on the register files' typical-only abstract view and is an estimate. The worst partition of 1.x, the aligner at 0.50% of its own (its sign-off run on the rebuilt layout), brought the two levels to 1.43% against the limit of 2%; the 2.0 partitions' own figures come from their 2.0 sign-off runs.
 
-The drop at the worst node splits as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). The bumps and the M8 and M9 mesh take about a fifth of it. The largest part is the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part is mostly an artefact of the single-load model. It is larger on VSS, whose nearest M9 straps lie 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, and they take under a fifth.
+On the 1.x layout the drop at the worst node split as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). The bumps and the M8 and M9 mesh took about a fifth of it. The largest part was the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part is mostly an artefact of the single-load model. It was larger on VSS, whose nearest M9 straps lay 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, and they took under a fifth.
 
 .. list-table:: Where the worst drop sits (the layout and loads of top-ir-load-1, from ``scripts/ir_breakdown``)
    :header-rows: 1
@@ -218,14 +258,14 @@ The drop at the worst node splits as below, from a solution of the same grid and
      - 5.01 mV (0.72%)
      - 6.49 mV (0.93%)
 
-The aligner's pins are crossed by 406 via stacks of each rail, and the drop to the slices' pins is 3.3 to 4.6 mV on VDD and 4.3 to 5.4 mV on VSS. The grid was not changed, since both rails meet the top's share.
+On that layout the aligner's pins were crossed by 406 via stacks of each rail, and the drop to the slices' pins was 3.3 to 4.6 mV on VDD and 4.3 to 5.4 mV on VSS. The grid was not changed, since both rails met the top's share. The breakdown has not been repeated on the 2.0 layout.
 
 Scan test
 ---------
 
-The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's north pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
+The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's south pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
 
-.. list-table:: Chains of runs closure-2, signoff-clean-3 and signoff-clean-4, which are the same (scan flops counted in the hand-off netlist, lengths from each level's stitching report, spare flops left out)
+.. list-table:: Chains of runs closure-2, signoff-clean-3 and signoff-clean-4 and of the routed 2.0 layouts, which are the same (scan flops counted in the hand-off netlist, for 2.0 in the stitching report, lengths from each level's stitching report, spare flops left out)
    :header-rows: 1
 
    * - level
@@ -249,79 +289,22 @@ The block is fully scanned with SDFHx1 flops. Each level has chains of its own, 
      - 380 to 381
      - ``scan_in[37:21]``, ``[54:38]``, ``[71:55]`` and ``[88:72]``
 
-The block also holds 132 spare SDFHx1 flops and 132 spare ICGx1 clock gates, one of each in every spare cell group (36 groups in the top, 16 in the aligner and 20 in each slice, specification, section Spare cells). Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
+Each level stitches its chains by location. On the routed 2.0 layout the top's nine chains each take a stretch of the strip, in order from west to east: chain 0 runs from x = 17 to 114 um and chain 8 from x = 331 to 361 um, and the seven between them take 15 to 79 um each.
 
-SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity (at closure-2, 69 of the 89 chains are odd).
+The 2.0 block holds 116 spare SDFHx1 flops and 116 spare ICGx1 clock gates, one of each in every spare cell group (24 groups in the top, 12 in the aligner and 20 in each slice, specification, section Spare cells); release 1.2 held 132. Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
+
+SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity (at closure-2, 69 of the 89 chains were odd, and the same 69 are odd on the 2.0 layouts).
 
 ``scan_en`` is high in shift. Every scan flop then takes its scan input, and every clock gate passes its clock, because the gates' test enable is ``scan_en``, so the gated registers shift too. In ``func`` it must be held low, and the functional constraints hold it low by case analysis. Both clocks run at 10 ns in shift, as the section Clocks describes, and the scan ports are timed at 2,000 ps in and out against them. The timing model gives ``scan_en``, ``scan_in`` and ``scan_out`` their arcs of the shift mode (section Timing model).
 
-``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3 every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. No test patterns are part of the hand-off. After scan test both resets must be asserted together (section Resets).
+``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3, on the 1.1 layout, every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. The release run of 2.0 repeats it on the 2.0 netlists. No test patterns are part of the hand-off. After scan test both resets must be asserted together (section Resets).
 
-Release 1.2 ECO
----------------
+Releases 1.2 and 2.0
+--------------------
 
-Release 1.2 is release 1.1's routed top changed in metal and vias alone. The partitions, their views and GDS, the top's base layers and the master, place and orientation of every cell (fill, taps and decaps included) are those of 1.1, and so are the outline, the pins and their order. The one functional change is in the mask write unit. In 1.1 a MASK_WRITE that had been answered OKAY was lost when a core reset began while the unit still held it, because the unit's four ``waiting`` bits cleared on the core reset. They now clear only while both reset registers show reset, so the chip sees the outcome of the section Resets (interface, section Requests that meet). The RTL change is eco/rtl.patch, and ``make signoff`` builds the ECO from the routed 1.1 top by ``eco/mask_write.tcl`` after the base.
+Release 1.2 was a metal-only ECO of release 1.1's routed top. The partitions, the top's base layers, the outline and the pins stayed those of 1.1, and two spare cells of one of the top's spare groups, an inverter and an AO21, were wired in by metal and vias alone (runs mask-eco-1 and signoff-clean-6). It made one functional change, in the mask write unit. In 1.1 a MASK_WRITE that had been answered OKAY was lost when a core reset began while the unit still held it, because the unit's four ``waiting`` bits cleared on the core reset. From 1.2 on they clear only while both reset registers show reset, so the chip sees the outcome of the section Resets (interface, section Requests that meet).
 
-In the routed netlist each ``waiting`` bit cleared through one gate input on ``net1134``, the buffered inverted output of the core reset register: ``_11749_/A``, ``_11751_/A`` and ``_11757_/A`` (NOR2) and ``_11754_/C`` (AO221). The four inputs now take the net ``eco_mask_unit_clear``, which ``spare_x7_y1_ao21`` drives high only while both resets are asserted. Its A1 is ``net1134``, its A2 is the inverted AXI reset from ``spare_x7_y1_inv_a``, which takes ``_04798_``, the output of the AXI reset register's own inverter ``_11076_``, and its B stays on the group's tie. The AXI reset is taken after that inverter rather than from the register's SDFHx1 output, which also drives the AXI bridge's worst path and would have lost 27 ps there instead of 12.7 ps (run mask-eco-1).
-
-.. list-table:: The ECO's figures in run signoff-clean-6
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - spare cells used
-     - ``spare_x7_y1_inv_a`` (16.9 um from ``_11076_``) and ``spare_x7_y1_ao21`` (19.3 to 27.3 um from the four gates)
-   * - spare cells left
-     - 9 of 11 logic spares in group x7_y1 and all 11 in each of the other 35 groups of the top, 394 of 396; the partitions' 432 untouched; no spare flop used, so every register stays on its chain
-   * - nets routed again
-     - 6: ``net1134``, ``_04798_``, ``eco_mask_axi_reset``, ``eco_mask_unit_clear``, the tie net ``spare_x7_y1_low``, and ``_03414_``, a neighbour that the router moved aside beside ``_11076_``
-   * - frozen check against the 1.1 top
-     - cells added 0, removed 0, resized 0, moved 0; base layers, pins, pin order, outline and ports unchanged; nothing changed on V7, M8, V8 and M9
-   * - setup at SS, hold at FF (sign-off command)
-     - +58.1 ps and +7.0 ps, against +65.0 ps and +7.0 ps in 1.1
-   * - flat timing of the block
-     - setup +44.5 ps at SS and hold +7.8 ps at FF, as in 1.1, since the worst paths lie in the partitions
-
-.. list-table:: Paths that the change touches, worst slack in ps from the ECO stage's extraction before and after its route
-   :header-rows: 1
-
-   * - paths
-     - setup at SS before
-     - after
-     - hold at FF before
-     - after
-   * - AXI write into the unit (every register of the unit)
-     - 305.1
-     - 304.1
-     - 19.4
-     - 19.4
-   * - unit to the slices' mask ports
-     - 179.5
-     - 179.4
-     - 81.9
-     - 82.0
-   * - core reset register to the ``waiting`` bits
-     - 614.8
-     - 509.3
-     - 78.8
-     - 119.7
-   * - AXI reset register to the ``waiting`` bits
-     - 305.1
-     - 304.1
-     - 114.9
-     - 61.4
-   * - core reset register, every path
-     - 198.1
-     - 198.0
-     - 70.6
-     - 71.0
-   * - AXI reset register, every path
-     - 62.1
-     - 49.4
-     - 26.2
-     - 26.2
-
-The hand-off of 1.2 is made from the ECO'd top (section Views), and only its GDS, netlist, parasitics and Liberty differ from 1.1's. The AXI reset register's paths keep their one ``clk`` period, as every path between the two domains does (section Clocks).
+Release 2.0 is a full-layer revision on the new floorplan, and it carries the same change in the RTL (specification, section RTL freeze). No spare cell is wired in, and every spare of every level is free (specification, section Spare cells).
 
 Views
 -----
@@ -339,7 +322,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - The top's merged GDS, the file that the top's sign-off checks. It is copied once the top cell is seen to place four ``tsf_slice`` and one ``tsf_aligner`` and each partition cell to hold, layer by layer, as many shapes as the partition's own GDS (a count, not a geometric comparison).
    * - ``parula_tsf.lef``
      - abstract
-     - Written from the final DEF. It holds the outline, every signal pin as placed, with ``clk`` and ``axi_clk`` as clock pins, and the supply pins. The pin order and layers are checked against the section Pin order. M1 to M6 and M8 are obstructed over the whole outline. M7 is obstructed except for a 0.096 um band on each kept track (a chip wire of 0.032 um and the kit's 0.032 um spacing on either side), and every M7 shape drawn in the GDS is checked to lie off these bands. ``VDD`` and ``VSS`` are pins on M9 under the bump pads of the section Power feed, namely each pad's 16 um span of every strap of its rail whose centre line lies under the pad, as the IR analysis feeds them (96 shapes under 32 pads for each rail). The rest of M9, the other rail's straps under a pad included, is obstructed.
+     - Written from the final DEF. It holds the outline, every signal pin as placed, with ``clk`` and ``axi_clk`` as clock pins, and the supply pins. The pin order and layers are checked against the section Pin order. M1 to M6 and M8 are obstructed over the whole outline. M7 is obstructed except for a 0.096 um band on each kept track (a chip wire of 0.032 um and the kit's 0.032 um spacing on either side), and every M7 shape drawn in the GDS is checked to lie off these bands. ``VDD`` and ``VSS`` are pins on M9 under the bump pads of the section Power feed, namely each pad's 16 um span of every strap of its rail whose centre line lies under the pad, as the IR analysis feeds them (on the 2.0 layout, 84 shapes under the 28 VDD pads and 63 under the 21 VSS pads; 96 under 32 pads of each rail in 1.x). The rest of M9, the other rail's straps under a pad included, is obstructed.
    * - ``parula_tsf_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model
      - See below.
@@ -353,7 +336,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-In run signoff-clean-4, ``make handoff`` made every view of the 1.1 layout in the clean checkout, and each view's own check passed; in run signoff-clean-6 it made them from the ECO'd top of release 1.2, and every check passed again. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
+The figures of this paragraph are those of the 1.x hand-off; the release run of 2.0 makes and checks the views of the 2.0 layout. In run signoff-clean-4, ``make handoff`` made every view of the 1.1 layout in the clean checkout, and each view's own check passed; in run signoff-clean-6 it made them from the ECO'd top of release 1.2, and every check passed again. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0. The 2.0 layout has the same 607 signal pins, 145 west, 173 east and 289 south, and 1,392 spare cells in 116 groups.
 
 Timing model
 ~~~~~~~~~~~~
@@ -367,16 +350,16 @@ The model's setup and hold checks contain the block's own 5% on-chip variation, 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the hand-off of run signoff-clean-3 the ``clk`` reference is ``u_slice2/g_phase[6].u_row.g_anchor[6].u_unit.candidate[1]``, at most 1.7 ps from the mean at every corner (372.8 ps at SS, 280.7 ps at TT and 229.2 ps at FF), and the ``axi_clk`` reference is ``u_axi.request_data[18]``, within 0.1 ps (377.8, 268.9 and 205.6 ps). These arrivals leave out the clock port's driving cell, which shifts every register alike.
+Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the hand-off of run signoff-clean-3, on the 1.1 layout, the ``clk`` reference was ``u_slice2/g_phase[6].u_row.g_anchor[6].u_unit.candidate[1]``, at most 1.7 ps from the mean at every corner (372.8 ps at SS, 280.7 ps at TT and 229.2 ps at FF), and the ``axi_clk`` reference was ``u_axi.request_data[18]``, within 0.1 ps (377.8, 268.9 and 205.6 ps). The 2.0 layout has new clock trees, so its hand-off chooses its references again. These arrivals leave out the clock port's driving cell, which shifts every register alike.
 
 Block timing views against flat timing
 --------------------------------------
 
 The Liberty is checked against flat timing at every port but the clocks and the scan ports, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. Every port is timed twice, once with a BUFx4 at every input, clocks included, as the section Edges assumes, and once with an ideal 20 ps transition there instead. The check passes when, with either drive, no figure of the Liberty is more than 5 ps optimistic or more than 10 ps pessimistic against flat timing, and when both sides find no path at the same figures (the six ports without arcs).
 
-The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
+The figures of this section are those of the 1.x layouts, whose ``rst_n`` was on the north edge; the release run of 2.0 repeats the comparison on the 2.0 layout. The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
 
-.. list-table:: Run signoff-clean-4, release layout, Liberty less flat timing (ps)
+.. list-table:: Run signoff-clean-4, the 1.1 release layout, Liberty less flat timing (ps)
    :header-rows: 1
 
    * - edge
@@ -457,13 +440,13 @@ The table gives the largest difference, Liberty less flat, over the ports of eac
      - -1.1
      - +0.1
 
-The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passes on the release layout (run signoff-clean-4). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
+The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passed on the 1.1 release layout (run signoff-clean-4). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
 
-The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. The west inputs' buffers now stand beside their pins in the west strip (section Pin order), so a west port net is a few microns long. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
+The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, the north-south column of top rows in the middle of the 1.x floorplan, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. From run west-strip-1 on, the west inputs' buffers stood beside their pins in the west strip, a column of top rows along the west edge, and in 2.0 they stand beside their pins in the strip's own rows (section Pin order), so a west port net is a few microns long, about a micron in 2.0. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
 
-On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. It was kept, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. Where that layout's root of ``clk`` stands was not recorded. The root of ``axi_clk`` stands 1.6 um from its pin. The east outputs keep their buffers at the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agree within 0.6 ps.
+On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. It was kept, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. Where that layout's root of ``clk`` stood was not recorded. Its root of ``axi_clk`` stood 1.6 um from its pin, and its east outputs kept their buffers at the east side of the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agreed within 0.6 ps. On the routed 2.0 layout the root buffer of ``clk`` stands at (124.3, 46.3) um, at the top of the strip 46 um north of its pin, so the ``clk`` port net again holds the trunk of the tree as on the layout of run west-strip-1, while the first buffer of ``axi_clk`` stands 2.6 um from its pin and the east outputs' drivers 1.1 to 36 um from their pins (section Pin order). The release run's comparison shows what the ``clk`` port net costs there.
 
-A chip timer that reads the Liberty with a BUFx4 at the inputs and at ``clk`` can therefore take the block's figures at every edge with the optimism of the table at most, which is 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF), 1.2 ps of hold at ``rst_n`` and 1.1 ps of hold at the AXI data inputs. It needs no hold margin of its own at the west inputs, where the Liberty is within 0.3 ps.
+On the 1.1 layout a chip timer that read the Liberty with a BUFx4 at the inputs and at ``clk`` could therefore take the block's figures at every edge with the optimism of the table at most, which was 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF), 1.2 ps of hold at ``rst_n`` and 1.1 ps of hold at the AXI data inputs. It needed no hold margin of its own at the west inputs, where the Liberty was within 0.3 ps. The same holds for 2.0 only once its release run has compared the 2.0 Liberty.
 
 The second was in the model writer, and it showed at the AXI valid inputs. The timer delays a gate whose inputs on one net switch together (the router's joint inputs, on by default), and synthesis had left gates that take one net on two inputs of the same product, 37 of them on the paths from the AXI inputs to their registers. Behind ``s_axi_arvalid`` the AO332 ``_11774_`` took the inverted valid on A2 and A3, and at SS the timer added 9.3 ps when that net rose and 0.5 ps when it fell. Flat timing adds each to the port edge that makes it, but the writer put 12 to 13 ps on both edges. On the layout of the integrated release 1.1 the Liberty therefore asked 14.6 ps of setup at ``s_axi_arvalid`` where flat timing needed 3.7 ps, and the check failed at +10.9 ps. With joint inputs off on both sides the two agreed within 0.7 ps at all three valid inputs (setup at SS with a BUFx4), so the whole difference came from that delay. Earlier layouts showed 6.7, 6.8 and 11.4 ps, because how much of it shows depends on which edge's path is the slower without it.
 
@@ -498,7 +481,7 @@ The figures come from the kit's SS Liberty (0.63 V, 100 C) for RVT cells, the sl
    * - port buffer
      - BUFx4f A to Y 46.0 ps at 40 ps input slew and 8 fF
      - 50 ps
-   * - wire up to 32 um (a 12 um channel and 20 um inside the top)
+   * - wire up to 32 um (a short route in the strip or inside a partition)
      - 32 ohm/um and 0.17 fF/um, the platform's estimate for signal wires
      - 5 ps
    * - longer route, BUFx4f every 60 um
@@ -511,7 +494,9 @@ The figures come from the kit's SS Liberty (0.63 V, 100 C) for RVT cells, the sl
      - two port-buffer levels and an AO22x1 enable mux
      - 160 ps
 
-For each kind of port the top's part E and the partition's part P of the path are estimated. The spare, 929 - E - P, is split evenly, so the budget is E plus half the spare, rounded to 10 ps. The spare on each side covers what neither estimate sees, such as detours around the M7 reservation and the difference between the mean arrivals of the two levels in flat timing. An input's P is a port buffer, a short wire and the setup of the port register (100 ps). An output's P is the port register and its buffer (190 ps).
+For each kind of port the top's part E and the partition's part P of the path are estimated. The spare, 929 - E - P, is split evenly, so the budget is E plus half the spare, rounded to 10 ps. The spare on each side covers what neither estimate sees, such as detours around the M7 reservation and the difference between the mean arrivals of the two levels in flat timing. An input's P is a port buffer, a short wire and the setup of the port register (100 ps), and an output's P the port register and its buffer (190 ps). Where the port register stands deeper in the partition, P takes the route to it at 1.2 ps/um instead of the short wire.
+
+The budgets were derived on the distances of the 1.x floorplan. The table gives E and P on the distances of the routed 2.0 layout, measured on the final DEFs of the top and of both partitions along x and y from pin to register, through the buffers, and beside the budget in force the figure that the rule now gives. Where the two differ the budget was kept, since the top's measured part still holds it (below), except for the hits, which were re-split.
 
 .. list-table::
    :header-rows: 1
@@ -521,67 +506,142 @@ For each kind of port the top's part E and the partition's part P of the path ar
      - P (ps)
      - spare (ps)
      - budget (ps)
-   * - input from a top register in the strip at the partition's port edge
-     - 140 + 50 + 5 = 195
+   * - map bits and control into a slice, from its repeater registers in the strip, up to 185 um from the slice's pins (slice 3; 34, 66 and 111 um for slices 0 to 2), into staging registers up to 107 um inside the slice
+     - 140 + 1.2 x 185 = 362
+     - 50 + 1.2 x 107 + 45 = 223
+     - 344
+     - input 510 (the rule gives 530)
+   * - input from a top register elsewhere in the strip, up to 270 um away (the mask write unit to slice 3; the configuration and core reset registers up to 196 um, the calibration write registers up to 131 um)
+     - 140 + 1.2 x 270 = 464
      - 100
-     - 634
-     - input 510
-   * - input from a top register elsewhere in the spine, up to 300 um away
-     - 140 + 360 = 500
-     - 100
-     - 329
-     - input 660
-   * - calibration read select, straight from the top's CAL_INDEX register about 100 um away, into the aligner's 256-entry read-back select
-     - 140 + 120 = 260
+     - 365
+     - input 660 (the rule gives 650)
+   * - calibration read select, straight from the top's CAL_INDEX register 123 to 133 um away, into the aligner's 256-entry read-back select
+     - 140 + 1.2 x 133 = 300
      - 100 + 450 = 550
-     - 119
-     - input 320
-   * - counter read select, straight from a top register about 100 um away, into the aligner's eight-way counter select
-     - 140 + 120 = 260
+     - 79
+     - input 320 (the rule gives 340)
+   * - counter read select, straight from a top register up to 142 um away, into the aligner's eight-way counter select
+     - 140 + 1.2 x 142 = 310
      - 100 + 150 = 250
-     - 419
-     - input 470
-   * - input from the block's west pins, unregistered in the top, up to 200 um away
-     - 432 + 50 + 240 = 722
-     - 100
-     - 107
-     - input 780, re-split to 720 (below)
-   * - output to the top's capture registers at the port edge
-     - 5 + 50 + 160 + 45 = 260
+     - 369
+     - input 470 (the rule gives 490)
+   * - input from the block's west pins, unregistered in the top, up to 75 um to the aligner's south edge (56 um on the routed layout), into hit registers up to 83 um inside the aligner
+     - 432 + 50 + 1.2 x 75 = 572
+     - 50 + 1.2 x 83 + 45 = 195
+     - 162
+     - input 660 (the rule gives 650), re-split from 720 (below)
+   * - output to the top's capture registers, up to 171 um away (slice 3; 125, 50 and 73 um for slices 0 to 2), with ``res_valid`` as their load enable
+     - 1.2 x 171 + 160 + 45 = 410
      - 190
-     - 479
-     - output 500
-   * - output to top logic elsewhere in the spine, up to 300 um away
-     - 360 + 120 + 45 = 525
+     - 329
+     - output 500 (the rule gives 570)
+   * - output to top logic elsewhere in the strip, up to 230 um away (slice 3's mask write answer to the mask write unit; ``res_shift`` to the ghost and pass logic up to 186 um, the aligner's read-back outputs up to 138 um)
+     - 1.2 x 230 + 120 + 45 = 441
      - 190
-     - 214
-     - output 630
-   * - map bits to the repeater registers, up to 130 um away
-     - 156 + 45 = 201
+     - 298
+     - output 630 (the rule gives 590)
+   * - map bits to the repeater registers, up to 150 um away
+     - 1.2 x 150 + 45 = 225
      - 190
-     - 538
-     - output 470
-   * - map control to the repeaters of all four slices (up to 210 um) and to the top's pass logic (up to 130 um and the select logic)
-     - 156 + 120 + 45 = 321
+     - 514
+     - output 470 (the rule gives 480)
+   * - map control to the repeaters of all four slices (up to 276 um) and to the top's pass logic (up to 163 um and the select logic)
+     - 1.2 x 276 + 45 = 376
      - 190
-     - 418
-     - output 530
+     - 363
+     - output 530 (the rule gives 560)
 
-The minimum delay is 0 ps for every input and output but the three kinds re-split below. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
+Where each repeater register stands is left to placement; nothing holds it at its slice's port edge. On the routed 2.0 layout slice 0's map bit repeaters stand at x = 28 to 65 um, slice 1's at 79 to 140 um and those of slices 2 and 3 both at 122 to 181 um, so each map bit's two legs are 12 to 150 um from the aligner's pin to the repeater and 5 to 185 um from there to the slice's pin. The route through the top from the aligner's pin to slice 3's is 261 to 280 um. The map control's repeaters stand within 26 um of their slices' pins.
+
+The minimum delay is 0 ps for every input and output but the outputs to the top's capture and repeater registers, re-split below. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
+
+Check on the 2.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's budget check measured the top's part of every partition pin on the first routed top of the chosen floorplan, placed and routed, at SS and at FF, with the budgets of 1.x (run top-floorplans, which records that top; the check ran before the two re-splits below). Every figure of the table below is from that check. Each kind is given by its worst pin over all the partition instances: the largest top's part at SS, placed and routed, and the least at SS and FF, routed. That top still had the AXI group at the middle of the south edge.
+
+.. list-table:: Top's part of each kind of port on the first routed top of the chosen floorplan (run top-floorplans), ps
+   :header-rows: 1
+
+   * - kind of port
+     - budget, max / min
+     - largest, placed / routed
+     - least at SS / FF, routed
+     - room left
+   * - map into the slices
+     - input 510 / 0
+     - 383 / 483 (``u_slice3/map_bits[28]``)
+     - 83 / 32
+     - 27
+   * - inputs from top registers elsewhere (reset, configuration, mask write, calibration write)
+     - input 660 / 0
+     - 443 / 482 (``u_slice3/mask_wr_index[3]``)
+     - 89 / 43
+     - 178
+   * - calibration read select
+     - input 320 / 0
+     - 354 / 310 (``u_aligner/cal_rd_index[6]`` and ``[7]``)
+     - 128 / 72
+     - 34 over placed, 10 routed; the AXI group was moved (below)
+   * - counter read select
+     - input 470 / 0
+     - 349 / 324
+     - 208 / 102
+     - 121
+   * - hits and strobe
+     - input 720 / 15 then
+     - 563 / 616 (``u_aligner/hit_data[0]``)
+     - 31 / 7 (``u_aligner/hit_data[13]``)
+     - 8 under the minimum at FF; re-split to 660 / 0 (below)
+   * - outputs to the capture registers
+     - output 500 / -40
+     - 254 / 280 (``u_slice3/res_data[230]``)
+     - -30 / -19 (``u_slice1/res_data``)
+     - 220, and 10 over the minimum at SS
+   * - outputs to top logic elsewhere
+     - output 630 / 0
+     - 558 / 570 (``u_slice3/res_shift``)
+     - 51 / 20
+     - 60
+   * - map bits to the repeaters
+     - output 470 / -25
+     - 231 / 311
+     - 49 / 24
+     - 159
+   * - map control
+     - output 530 / 0
+     - 505 / 506 (``u_aligner/map_last``)
+     - 100 / 43
+     - 24
+   * - scan inputs in ``func``
+     - input 660 / 0
+     - 550 / 536
+     - 42 / 13
+     - 110
+   * - scan outputs in ``func``
+     - output 630 / 0
+     - 560 / 499
+     - 35 / 26
+     - 70
+
+All budgets but the two re-split below held on that top. Three kinds hold with little room: the map into the slices (27 ps, at slice 3, whose repeaters stand about halfway between the aligner and the slice), the map control (24 ps) and the minimum of the outputs to the capture registers (10 ps at SS). The first two are the longest routes of the top, and their routed parts exceed the rule's E by about 120 ps. On the 2.0 distances the rule would give them 20 and 30 ps more than their budgets, out of partition spares of 344 and 363 ps. The release run's budget check gives the figures of the 2.0 layout with the AXI group in its place.
 
 Re-splits
 ~~~~~~~~~
 
-Three budgets were moved once both levels' figures showed the slack.
+Budgets are moved once both levels' figures show the slack. The first three moves below were made in release 1.x and the last two in 2.0.
 
-- Hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the release layout, where each hit input has its port buffer in the west strip and crosses the channel from there, the top's part is at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4).
-- Minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which leaves the top 13 ps over its worst figure so far. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly.
-- ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine through a four-input OR. A register copy, ``res_shift``, takes that load with the spine's output budget of 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the release layout slice 2's is 621 ps (run signoff-clean-4). The budget stays.
+- Release 1.x, hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the 1.1 release layout, where each hit input had its port buffer in the west strip and crossed the channel between slices 0 and 2 from there, the top's part was at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4). Release 2.0 moved this budget again (below).
+- Release 1.x, minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which left the top 13 ps over its worst figure of 1.x. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly. On the first routed 2.0 top the top's hold requirement reached 30 ps after the mean arrival on ``res_data`` at SS (the least top's part, -30 ps), and on ``map_bits`` none past the mean arrival (run top-floorplans). Both minimums stay.
+- Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans). The budget stays.
+- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to 0 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 15 to 56 um along the buffers from the block's west pins. On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). At 660 / 0 ps the top keeps 44 ps over its routed figure, and the aligner closes hold on its hit inputs from the mean arrival, which leaves it 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget.
+- Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the routed 2.0 layout the CAL_INDEX register then stands 123 to 133 um from those pins, 300 ps by the rule. The budget stays at 320 / 0, and the release run's budget check gives the top's part with the group in its new place.
 
 Scan ports
 ~~~~~~~~~~
 
-Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, and the block times its own north scan pins there with 300 ps in and out. The top's part in ``func`` is then that and the port buffers and wire along the spine, at most 297 ps beyond the block's pin on the routed top of closure-2, which leaves the partitions' spine budgets over 60 ps.
+Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, the budgets of top logic elsewhere in the strip, which keep the name of the 1.x floorplan's spine because ``scripts/budget_table.py`` reads them by it. The block times its own south scan pins there with 300 ps in and out. The top's part in ``func`` is then that and the port buffers and wire along the strip, at most 236 ps beyond the block's pin for the scan inputs and 199 ps for the scan outputs on the first routed 2.0 top (run top-floorplans; 297 ps on the routed top of closure-2), which leaves the partitions' budgets 124 and 131 ps routed, and 70 ps placed for the scan outputs.
 
 .. list-table:: ``tsf_aligner``
    :header-rows: 1
@@ -600,7 +660,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core reset register at the north end of the spine, which also feeds the slices
+     - from the top's core reset register in the strip near the south group, 160 um from the aligner's pin, which also feeds the slices
    * - ``hit_valid``, ``hit_data``, ``xing_strobe``, ``xing_number``
      - in
      - ``clk``
@@ -610,12 +670,12 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core-side configuration registers at the south end of the spine
+     - from the top's core-side configuration registers, up to 131 um from the aligner's pins
    * - ``cal_rd_index``
      - in
      - ``clk``
      - input 320 / 0
-     - straight from the top's CAL_INDEX register, with no logic between, because the aligner's read-back select takes most of the cycle
+     - straight from the top's CAL_INDEX register, 123 to 133 um away, with no logic between, because the aligner's read-back select takes most of the cycle
    * - ``cal_rd_data``
      - out
      - ``clk``
@@ -625,7 +685,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 470 / 0
-     - straight from the top's counter select register, ahead of the aligner's eight-way counter select
+     - straight from the top's counter select register, up to 142 um away, ahead of the aligner's eight-way counter select
    * - ``count_value``
      - out
      - ``clk``
@@ -640,22 +700,22 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - out
      - ``clk``
      - output 530 / 0
-     - from the aligner's south edge to the repeaters of all four slices and to the top's pass logic
+     - from the aligner's south edge to the repeaters of all four slices (up to 276 um) and to the top's pass logic
    * - ``map_bits``
      - out
      - ``clk``
      - output 470 / -25
-     - from the aligner edge that faces each slice to that slice's repeater registers, one channel short of the slice
+     - from the east part of the aligner's south edge to each slice's repeater registers in the strip, up to 150 um away
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk`` in ``shift``
      - input 5,000 / 0
-     - from the block's north pins through the top
+     - from the block's south pins through the top
    * - ``scan_out``
      - out
      - ``clk`` in ``shift``
      - output 5,000 / 0
-     - to the block's north pins through the top
+     - to the block's south pins through the top
 
 .. list-table:: ``tsf_slice``, the same in all four places
    :header-rows: 1
@@ -674,22 +734,22 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core reset register, about 260 um from the farthest slice pin
+     - from the top's core reset register, up to 196 um from the slice's pin (slice 3)
    * - ``map_valid``, ``map_last``, ``map_bits``
      - in
      - ``clk``
      - input 510 / 0
-     - from the top's repeater registers in the strip at the slice's port edge, one clock away across the 12 um channel
+     - from the top's repeater registers in the strip, one clock away and up to 185 um from the slice's pins (slice 3)
    * - ``cfg_threshold4``, ``cfg_mask_count``
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core-side configuration registers at the south end of the spine
+     - from the top's core-side configuration registers, up to 196 um from the slice's pins (slice 3)
    * - ``mask_wr_valid``, ``mask_wr_index``, ``mask_wr_data``
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's mask write unit, one register set for all four slices
+     - from the top's mask write unit, one register set for all four slices, up to 270 um from the slice's pins (slice 3)
    * - ``mask_wr_done``
      - out
      - ``clk``
@@ -699,21 +759,21 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - out
      - ``clk``
      - output 500 / -40
-     - to the top's capture registers in the strip at the slice's port edge, with ``res_valid`` as their load enable
+     - to the top's capture registers in the strip, up to 171 um away (slice 3), with ``res_valid`` as their load enable
    * - ``res_shift``
      - out
      - ``clk``
      - output 630 / 0
-     - the copy of ``res_valid`` for the top's pass logic in the spine, the held-pass gate and the pass sequence
+     - the copy of ``res_valid`` for the top's pass logic in the strip, the held-pass gate and the pass sequence
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk`` in ``shift``
      - input 5,000 / 0
-     - from the block's north pins through the top
+     - from the block's south pins through the top
    * - ``scan_out``
      - out
      - ``clk`` in ``shift``
      - output 5,000 / 0
-     - to the block's north pins through the top
+     - to the block's south pins through the top
 
 The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. In runs top-budget-eco-1 and signoff-clean-4 it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.

@@ -60,13 +60,13 @@ Ports
    * - ``clk``
      - in
      - 1
-     - north
+     - south
      -
      - core clock, 0.959 ns
    * - ``rst_n``
      - in
      - 1
-     - north
+     - south
      - ``clk``
      - core reset, active low, synchronous
    * - ``axi_clk``
@@ -90,13 +90,13 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - north
+     - south
      -
      - scan shift enable, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``CHAINS``
-     - north
+     - south
      -
      - scan chains; the outputs read 0 until scan is inserted
 
