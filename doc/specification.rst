@@ -53,7 +53,7 @@ Maps to the slices
     The row read in crossing K is the map of crossing K - L. The aligner assembles for slice s an 80-bit map: in layer l, bits 20l+19 to 20l, bit j holds superlayer cell 16s + j - 2 of that layer, and is 0 when that cell lies outside 0 to 63. Slice s thus gets its own 16 cells and two cells of each neighbour in every layer. With the map go ``map_valid``, the crossing number ``map_xing`` and ``map_last``. The maps are numbered from the first one sent after alignment (number 0, the map of crossing N - L), and ``map_last`` marks numbers 7, 15, 23 and so on, which end a group of eight crossings.
 
 Latency
-    From the read of a row to the slice's staging register is 4 cycles for every slice: the map memory read, the aligner's register on the memory output, the aligner's map register, the top's repeater register at the slice's port edge, and the slice's staging register.
+    From the read of a row to the slice's staging register is 4 cycles for every slice: the map memory read, the aligner's register on the memory output, the aligner's map register, the top's repeater register in the strip, and the slice's staging register.
 
 Slice
 -----
@@ -113,7 +113,7 @@ Every partition port is registered on the partition's side unless the table says
    * - ``hit_valid``, ``hit_data``, ``xing_strobe``, ``xing_number``
      - in
      - 4, 128, 1, 12
-     - the block's west inputs, unregistered in the top
+     - the block's west inputs, unregistered in the top, from port buffers beside the block's pins
    * - ``cal_wr_valid``, ``cal_wr_index``, ``cal_wr_data``
      - in
      - 1, 8, 10
@@ -185,7 +185,7 @@ Every partition port is registered on the partition's side unless the table says
    * - ``res_shift``
      - out
      - 1
-     - a register copy of ``res_valid`` for the top's pass logic in the spine
+     - a register copy of ``res_valid`` for the top's pass logic in the strip
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, ``SLICE_CHAINS``, ``SLICE_CHAINS``
@@ -206,25 +206,25 @@ Two paths have fixed latencies, and neither can take a stage beyond them. Each s
    * - 0
      - read of the row of crossing K - L in phase 0 of crossing K
      - aligner
-     - ``u_mapS`` in the aligner's quadrant nearest slice s
+     - ``u_mapS``, those of slices 0 and 1 on the aligner's west core edge and those of slices 2 and 3 on its east core edge, ``u_map1`` and ``u_map2`` the lower
    * - 1
      - register on the memory output
      - aligner
-     - at the memory's pin edge
+     - between its memory and the aligner's south edge
    * - 2
      - map register, 80 bits a slice with the neighbour cells
      - aligner
-     - at the aligner edge that faces slice s
+     - along the aligner's south edge under its map pins for slice s, within 11 um of its pin
    * - 3
      - repeater register
      - top
-     - in the strip along slice s's port edge
+     - in the strip, where the top's placement puts it between the aligner's map pins and slice s's
    * - 4
      - staging register
      - slice
-     - along the port edge
+     - up to 107 um from the slice's map pins
 
-The neighbour cells are gathered between edges 1 and 2, where each map register reads the output registers of up to three memories. Two paths cross a boundary: the aligner's map register to the repeater (up to about 130 um inside the top) and the repeater to the staging register (one channel). All four slices have the same stages, which makes their latencies equal by construction rather than by balanced wires. The staging register is the first register of the history, and the history takes a whole group from it at the pass boundary.
+The neighbour cells are gathered between edges 1 and 2, where each map register reads the output registers of up to three memories. Two paths cross a boundary, each in one cycle: the aligner's map register to the repeater, up to 160 um (up to 11 um inside the aligner and up to 150 um in the strip), and the repeater to the staging register, up to 282 um (up to 185 um in the strip and up to 107 um inside the slice). Nothing holds a repeater at its slice's port edge. On the routed 2.0 layout slice 0's stand at x = 28 to 65 um, slice 1's at 79 to 140 um and those of slices 2 and 3 both at 122 to 181 um, so for slice 3 the second leg is the longer. From the aligner's map register to the staging register the map runs up to 166, 243, 313 and 388 um for slices 0 to 3. The distances are measured on the routed 2.0 layouts along x and y, through the buffers, from register to register. All four slices have the same stages, which makes their latencies equal by construction rather than by balanced wires. The staging register is the first register of the history, and the history takes a whole group from it at the pass boundary.
 
 .. list-table:: Mask path, 5 cycles
    :header-rows: 1
@@ -234,13 +234,13 @@ The neighbour cells are gathered between edges 1 and 2, where each map register 
      - placed
    * - 0
      - read of mask row r in pass cycle r
-     - ``u_masks``, along the slice edge opposite the port edge
+     - ``u_masks``, in the slice's north-east corner, its pin edge facing west
    * - 1
      - register beside the memory, 128 bits
-     - at the memory's pin edge
+     - along the memory's pin edge, within 10 um of it
    * - 2
-     - one copy of the word for each phase row, PHASES x 128 bits
-     - along the memory's pin edge, one copy at the end of each row
+     - one copy of the word for each phase, PHASES x 128 bits
+     - spread over the compare array
    * - 3
      - layer-match register, 4 bits a unit
      - in the unit
@@ -251,7 +251,7 @@ The neighbour cells are gathered between edges 1 and 2, where each map register 
      - best register
      - in the unit
 
-The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies spread along the memory's 84 um pin edge, and each copy drives the 16 units of its own phase row, which runs from the memory toward the port edge. The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
+The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies, and each copy drives the 16 units of its phase. Placement spreads the copies and the units over the compare array, west of the memory and south of it, rather than in rows: on the routed 2.0 layout a copy stands up to 97 um from the bit that drives it (35 um at the median), and it reaches the farthest of its 16 units up to 111 um away (45 um at the median). The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
 
 The results leave the slice with ``res_valid`` and pass through the top's capture, ghost test, selection and output registers. That path has no fixed latency, and each step may take several cycles, since a pass allows 208.
 
@@ -415,9 +415,9 @@ A group takes 1.57 um2 in 12 cells. Its instances are named ``spare_xC_yR_`` and
 
 The spares are placed after the logic's detailed placement, with the logic locked where it stands. The bounding box of the level's rows is cut into equal tiles close to the level's pitch, and a tile gets a group when rows cover at least a quarter of it, so tiles over a macro or a partition stay empty. Each group starts at the point of the tile's rows nearest the tile's centre and is legalized onto the free sites around it, within 3.6 um. The grid is found from the rows alone, so it follows the floorplan wherever that puts rows. The spares are then fixed and dont_touch, so timing repair, the clock tree and the router leave them, and fill goes around them.
 
-An ECO that puts a spare into a path adds the route from the path to the spare and back. The pitch keeps that route short. At 20 um the farthest register is about 20 um from a spare of each kind, which makes about 40 um of route or 7 fF at the kit's 0.17 fF/um. The partitions, whose logic fills their rows densely, use 20 um. The top's own logic fills about a tenth of the spine, in the strips along the slices' port edges and at the AXI port, and its paths already span tens of microns, so it uses 30 um. The west strip's rows, 3 um wide, cover about a tenth of each tile along the west edge, so the strip gets no group. It holds only the west inputs' port buffers and no register, and the nearest spares to it are the groups at the spine's west side, at the other end of the channel route.
+An ECO that puts a spare into a path adds the route from the path to the spare and back. The pitch keeps that route short. At 20 um the farthest register is about 20 um from a spare of each kind, which makes about 40 um of route or 7 fF at the kit's 0.17 fF/um. The partitions, whose logic fills their rows densely, use 20 um. The top's own logic fills about a seventh of the strip, under the slices' port edges, at the AXI group and toward the segment pins, and its paths already span tens of microns, so it uses 30 um. The top's rows are the strip alone, 360.72 x 52.11 um, which the grid cuts into 12 x 2 tiles. Rows cover every tile, so the strip holds 24 groups in two lines along its length, one at y = 14 um and one at y = 40 um, and the groups at its west end stand 16 um from the west edge, beside the west inputs' port buffers. Release 1.1's column of rows along the west edge, which got no group, is gone in 2.0.
 
-.. list-table:: Spare cells of each level, on the routed layouts
+.. list-table:: Spare cells of each level, on the routed 2.0 layouts
    :header-rows: 1
 
    * - level
@@ -430,37 +430,37 @@ An ECO that puts a spare into a path adds the route from the path to the spare a
      - farthest register from a spare of each kind
    * - ``tsf_slice``
      - 20 um
-     - 5 x 5 of 19.68 x 18.14 um
+     - 4 x 6 of 18.09 x 20.48 um
      - 20, none over the memory
      - 240
      - 31.49 um2
-     - 0.71%
-     - 20.4 um
+     - 0.70%
+     - 20.2 um
    * - ``tsf_aligner``
      - 20 um
-     - 4 x 4 of 18.27 x 19.24 um
-     - 16
-     - 192
-     - 25.19 um2
-     - 0.87%
-     - 19.8 um
+     - 2 x 6 of 21.84 x 20.48 um
+     - 12
+     - 144
+     - 18.90 um2
+     - 0.66%
+     - 21.6 um
    * - ``parula_tsf``
      - 30 um
-     - 10 x 7 of 28.54 x 28.27 um over the west strip and the spine
-     - 36, all in the spine
-     - 432
-     - 56.69 um2
-     - 2.18%
-     - 29.2 um
+     - 12 x 2 of 30.06 x 26.05 um over the strip
+     - 24, all in the strip
+     - 288
+     - 37.79 um2
+     - 1.56%
+     - 28.5 um
 
-Every register must lie within 30 um of a spare of each kind in a partition and within 45 um at the top, measured between cell centres along x and y. The starting utilization of section Sizes counts the logic alone, 48.0% in the slice and 54.0% in the aligner. On the same area left for cells the spares would add 0.43 and 0.62 points. The mask write ECO of release 1.2 took the inverter ``inv_a`` and the AO21 of the top's group x7_y1. Spares that an ECO wired in are counted apart by the target check: each must drive a net, and the reach is measured to the free spares alone, which puts the top's farthest register 39.3 um from a free AO21. The spare cells count toward each level's SLVT share. In a partition the spare clock gates are SLVT and the other spares RVT, so together they change the share by less than 0.1 point (the aligner's 16 SLVT gates among its 192 spares move its share by a few hundredths of a point, because the RVT spares dilute them).
+Every register must lie within 30 um of a spare of each kind in a partition and within 45 um at the top, measured between cell centres along x and y. The starting utilization of section Sizes counts the logic alone, 48.0% in the slice and 54.0% in the aligner. On the same area left for cells the spares would add 0.43 and 0.47 points. Spares that an ECO wired in are counted apart by the target check: each must drive a net, and the reach is measured to the free spares alone. In 2.0 every spare is free, since the mask write change is in the RTL: on the routed layouts every spare input is on its group's tie and no spare output drives a net. The mask write ECO of release 1.2 had taken the inverter ``inv_a`` and the AO21 of the 1.1 top's group x7_y1, which put the top's farthest register 39.3 um from a free AO21. The spare cells count toward each level's SLVT share. In a partition the spare clock gates are SLVT and the other spares RVT, so together they change the share by less than 0.1 point (on the routed 2.0 layouts they raise the slice's by 0.05 point, and the aligner's 12 SLVT gates among its 144 spares lower its share by 0.02 point, because the RVT spares dilute them).
 
 Clocks
 ------
 
-``clk`` enters at the north end of the spine and ``axi_clk`` at the south end. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints declare it on its own port as ``clk`` divided by two, rising with every other rising edge of ``clk``, and put the two clocks in no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
+Both clocks enter on the south edge, in the group of pins centred under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1. Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on the partition's south edge. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints declare it on its own port as ``clk`` divided by two, rising with every other rising edge of ``clk``, and put the two clocks in no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
 
-Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east side of the spine instead. With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route of about 130 um to the east pins.
+Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east end of the strip (x = 329.6 to 360.6 um on the routed 2.0 layout). With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route to the east pins, 2 to 40 um along their buffers.
 
 Every level builds its own tree. Each partition builds its tree from its clock pin, and the four slices, which share one layout, have one insertion delay between them. The top builds the ``clk`` tree to reach each partition's clock pin earlier than the top's registers by that partition's insertion delay, taken from its timing view. The mean arrival at the registers is then the same at both levels. For example, if the top's registers see a mean arrival of 300 ps and the slice's timing view gives 220 ps from its clock pin to its registers, the top drives each slice's clock pin at 80 ps. Each memory is clocked from the register tree of its partition, balanced with the registers beside it.
 
@@ -478,7 +478,7 @@ Each domain can be reset alone. A core reset leaves the AXI domain running, and 
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's pins through the top as plain wires.
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip: on the routed 2.0 layout each of its nine chains takes its own stretch of the strip, in order from west to east, chain 0 from x = 17 to 114 um and chain 8 from x = 331 to 361 um.
 
 .. list-table:: Chains, set in ``tsf_pkg`` from the synthesized flops
    :header-rows: 1
@@ -504,16 +504,16 @@ Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan
      - 381
      - ``scan_in[37:21]`` for slice 0, then 17 more for each slice in order
 
-``scan_out`` follows the same order, and the 89 chains make ``CHAINS``. The ECO of release 1.2 uses a spare inverter and a spare AO21 and no spare flop, so no register of the released block is off the chains. The plan's first estimate of 6,200 flops a slice gave 16 chains, and the synthesized 6,474 need 17. ``scan_en`` comes from the north edge and gets a buffer tree at each level. In ``func`` it is held low.
+``scan_out`` follows the same order, and the 89 chains make ``CHAINS``. Release 2.0 carries the mask write change in its RTL and uses no spare cell, and release 1.2's ECO had used a spare inverter and a spare AO21 and no spare flop, so no register of either release is off the chains. The plan's first estimate of 6,200 flops a slice gave 16 chains, and the synthesized 6,474 need 17. ``scan_en`` comes from the south edge, with the scan pins in the group under the channel between slices 0 and 1, and gets a buffer tree at each level. In ``func`` it is held low.
 
 Clock gates are instances of ``tsf_clock_gate``, a wrapper around ICGx1 whose test enable is ``scan_en``, so every gated register shifts. Gates cover the slice's history and staging registers, which load once a pass and once a crossing, its best and result registers, the aligner's calibration table, which changes only on a write, and the top's configuration registers.
 
 Power grid and IR drop
 ----------------------
 
-The supplies are VDD and VSS. Each partition has rails on M1 and M2, straps on M5 and M6, and its supply pins on the M6 straps. The top has its own rails and straps under M7 in its rows, in the spine and in the west strip alike, and a mesh on M8 and M9 over the whole outline, with via stacks through M7 down to the partitions' M6 pins and to its own straps. The via stacks use only the M7 tracks that are not reserved.
+The supplies are VDD and VSS. Each partition has rails on M1 and M2, straps on M5 and M6, and its supply pins on the M6 straps. The top has its own rails and straps under M7 in its rows, which form the strip, and a mesh on M8 and M9 over the whole outline, with via stacks through M7 down to the partitions' M6 pins and to its own straps. The via stacks use only the M7 tracks that are not reserved.
 
-Static IR drop is at most 2% for each rail. The drops of the two levels add, so the limit is shared as 1.4% for the top and 0.6% for each partition. Each partition is analysed alone with its supply at its M6 pins, and the top with the partitions as loads. The analysis assumes 4 mW for each 256x128 macro and 1.5 mW for each 64x64 macro, and takes the logic's activity from the sustained workload of the testbench. The top is fed from bumps at a pitch of 50 um for each rail, as the integration notes give in full (section Power feed).
+Static IR drop is at most 2% for each rail. The drops of the two levels add, so the limit is shared as 1.4% for the top and 0.6% for each partition. Each partition is analysed alone with its supply at its M6 pins, and the top with the partitions as loads. The analysis assumes 4 mW for each 256x128 macro and 1.5 mW for each 64x64 macro, and takes the logic's activity from the sustained workload of the testbench. The top is fed from bumps at a pitch of 50 um for each rail, as many as the die holds: 28 VDD and 21 VSS bumps on the 2.0 outline (32 of each in release 1.x), as the integration notes give in full (section Power feed).
 
 Threshold voltages
 ------------------
@@ -525,7 +525,7 @@ RTL freeze
 
 The RTL is frozen at commit ``24d1cdf``. From there on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. The three changes just before the freeze had such reasons, all from the testbench. Hits presented in the first cycle after a core reset were lost uncounted (run ``test=core_reset``), a calibration write answered OKAY could be lost when a core reset began beside it (same run), and the pass after a realignment reported a base crossing that its history did not hold (run ``test=strobes`` from a random start).
 
-One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine. Each slice now sends a register copy, ``res_shift``, for the spine, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
+One change followed the freeze, in commit ``a68bd5c``. The partition budget check of the routed top found the top's part of ``res_valid`` at 587 ps against its 500 ps budget, because the pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan. Each slice now sends a register copy, ``res_shift``, for the top's pass logic, and ``res_valid`` loads only its own capture gate (design review, section Closure). Behaviour is unchanged, and every testbench run passes.
 
 Release 1.2 made one more change, as an ECO of the routed top. The mask write unit kept its held write only until a core reset, so a MASK_WRITE answered OKAY could be lost (testbench run ``test=mask_reset``, run mask-reset-1, which fails with 8 misses on the RTL before the fix). The unit now clears only when both reset registers show reset. Release 1.2 carried the change as a patch applied to a copy of the sources and as two spare cells wired in by metal alone. Release 2.0 is a full-layer revision, so the same change now stands in the RTL itself (``tsf_top_mask_writer`` and its ``bus_rst_n`` port), for the reason that run mask-reset-1 gives, and the testbench's ``mask_reset`` run is one of its ten runs.
 
