@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 
 # Map from the top's repeater registers across the channel
 set map_inputs [get_ports {map_valid map_last map_bits[*]}]
-set_input_delay {*}$outside -max 510 $map_inputs
+set_input_delay {*}$outside -max 630 $map_inputs
 set_input_delay {*}$outside -min 0 $map_inputs
 
 # Reset, configuration and mask writes from the strip

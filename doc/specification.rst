@@ -265,7 +265,7 @@ Floorplan
 
 The block is a 2:1 rectangle, long side east-west. The five partitions stand side by side in one row along the north edge, each with its port edge to the south, and under them runs a strip of top-level rows the whole width of the block. From west to east the row holds the aligner and slices 0 to 3, all in orientation R0, with a plain channel of about 4 um between neighbours. Every signal between the partitions and the top, and every east-west route of the top, runs in the strip.
 
-The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports form one group on the south edge, centred under the channel between slices 0 and 1, so that the configuration registers behind the AXI port lie about 100 um from the aligner's calibration read select, whose budget is the tightest of any partition input, and about 200 um from slice 3. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
+The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports form one group on the south edge, centred under the channel between slices 0 and 1, so that the configuration registers behind the AXI port lie 123 to 133 um from the aligner's calibration read select, whose budget is the tightest of any partition input, and about 200 um from slice 3. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
 
 Partitions block the top on M1 to M6, and M7 runs north-south, so no east-west route can pass over a partition. That rules out a second row of partitions or a partition inside the strip, because the partitions above it would then reach the strip only through the channels. It also sets the height of the row. The slice's memory is 16.72 x 84 um with its pins in M4 along a long edge, and turning it would put those pins across M4's direction, so a slice stays taller than about 89 um. Five partitions whose areas sum to about 43,000 um2 fit under the 2:1 outline's width only if they are at least about 125 um tall, and the strip gets the rest of the height.
 
@@ -348,7 +348,7 @@ The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seve
      - 287.280 um
      - R0
 
-For example, a hit of stream 2 enters at the west edge near y = 30 um, meets its port buffer beside the pin, and runs east through the strip to its pin on the aligner's south edge, about 20 um east of the aligner's west edge. A map bit for slice 3 leaves the aligner's south edge near its east end, reaches its repeater register in the strip and then the slice's south edge, about 300 um east, in two steps of one cycle each.
+For example, a hit of stream 2 enters at the west edge near y = 30 um, meets its port buffer beside the pin, and runs east through the strip to its pin on the aligner's south edge, 6 to 9 um east of the aligner's west edge. A map bit for slice 3 leaves the aligner's south edge near its east end, reaches its repeater register in the strip and then the slice's south edge, 250 to 270 um east, in two steps of one cycle each.
 
 Macros and pins
 ~~~~~~~~~~~~~~~

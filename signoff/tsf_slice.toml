@@ -23,17 +23,17 @@ load_ff = 10
 [[timing.port]]
 name = "map_valid"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "map_last"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "map_bits"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "rst_n"

@@ -92,14 +92,12 @@ for side, expected in (("west", west), ("east", east)):
     layers = [layer for along, name, layer in sorted(edges[side])]
     if layers != [("M4", "M6")[index % 2] for index in range(len(layers))]:
         faults.append(f"{side} pins do not alternate M4 and M6 from the south")
-groups = {
-    "north": lambda name: name in ("clk", "rst_n", "scan_en") or name.startswith(("scan_in", "scan_out")),
-    "south": lambda name: name in ("axi_clk", "axi_rst_n") or name.startswith("s_axi_"),
-}
-for side, member in groups.items():
-    for along, name, layer in edges[side]:
-        if not member(name) or layer != "M5":
-            faults.append(f"{name} on the {side} edge in {layer}")
+south_group = ("clk", "rst_n", "scan_en", "axi_clk", "axi_rst_n")
+for along, name, layer in edges["south"]:
+    if not (name in south_group or name.startswith(("scan_in", "scan_out", "s_axi_"))) or layer != "M5":
+        faults.append(f"{name} on the south edge in {layer}")
+for along, name, layer in edges["north"]:
+    faults.append(f"{name} on the north edge")
 placed = sum(len(entries) for entries in edges.values())
 if placed != len(pins) - 2:
     faults.append(f"{len(pins) - 2 - placed} signal pins on no edge")
