@@ -49,7 +49,7 @@ set_output_delay {*}$outside -min 0 $status_outputs
 
 # Map control to the repeaters of all four slices and the top's pass logic
 set map_control [get_ports {map_valid map_last map_xing[*]}]
-set_output_delay {*}$outside -max 530 $map_control
+set_output_delay {*}$outside -max 610 $map_control
 set_output_delay {*}$outside -min 0 $map_control
 
 # Map bits to each slice's repeater registers

@@ -550,7 +550,7 @@ The budgets were derived on the distances of the 1.x floorplan. The table gives 
      - 1.2 x 276 + 45 = 376
      - 190
      - 363
-     - output 530 (the rule gives 560)
+     - output 610, re-split from 530 (below); the rule gives 560 on these distances, and the measured top's part was 506 ps
 
 Where each repeater register stands is left to placement; nothing holds it at its slice's port edge. On the routed 2.0 layout slice 0's map bit repeaters stand at x = 28 to 65 um, slice 1's at 79 to 140 um and those of slices 2 and 3 both at 122 to 181 um, so each map bit's two legs are 12 to 150 um from the aligner's pin to the repeater and 5 to 185 um from there to the slice's pin. The route through the top from the aligner's pin to slice 3's is 261 to 280 um. The map control's repeaters stand within 26 um of their slices' pins.
 
@@ -610,7 +610,7 @@ The project's budget check measured the top's part of every partition pin on the
      - 49 / 24
      - 159
    * - map control
-     - output 530 / 0
+     - output 530 / 0 (since then 610 / 0)
      - 505 / 506 (``u_aligner/map_last``)
      - 100 / 43
      - 24
@@ -637,6 +637,7 @@ Budgets are moved once both levels' figures show the slack. The first three move
 - Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans). The budget stays.
 - Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to 0 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 15 to 56 um along the buffers from the block's west pins. On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). At 660 / 0 ps the top keeps 44 ps over its routed figure, and the aligner closes hold on its hit inputs from the mean arrival, which leaves it 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget.
 - Release 2.0, map inputs of the slice, from 510 to 630 ps. The placer puts each slice's repeater registers where the map path's two legs meet, and on the 2.0 layouts it drew those of slices 2 and 3 toward the aligner. On the first routed top of the chosen floorplan slice 3's map inputs came to 483 ps routed against 510 (run top-floorplans), and on a later build of the same floorplan to 503 to 524 ps before the top's ECO stage, which sized them down to 486 to 505 ps. The aligner's leg kept at least 159 ps of its 470 ps budget. Holding the repeaters in placement regions moved the miss to slice 1, whose repeater then drove its route through a weak scan flop output. The slice meets its map inputs with 235 ps to spare at 510 ps (its part is 184 ps at SS), so the budget is the worst top's part, 525 ps, plus half the spare of 220 ps, rounded to 630 ps. The slice keeps 115 ps and the top 105 ps. The slice's constraints carry the new budget.
+- Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 276 um along the strip, and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget.
 - Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the routed 2.0 layout the CAL_INDEX register then stands 123 to 133 um from those pins, 300 ps by the rule. The budget stays at 320 / 0, and the release run's budget check gives the top's part with the group in its new place.
 
 Scan ports
@@ -700,7 +701,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
    * - ``map_valid``, ``map_last``, ``map_xing``
      - out
      - ``clk``
-     - output 530 / 0
+     - output 610 / 0
      - from the aligner's south edge to the repeaters of all four slices (up to 276 um) and to the top's pass logic
    * - ``map_bits``
      - out

@@ -88,17 +88,17 @@ output_ns = [0.0, 0.630]
 [[timing.port]]
 name = "map_valid"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "map_last"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "map_xing"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "map_bits"
