@@ -219,3 +219,74 @@ The mask write ECO of release 1.2 (the RTL patch and the way the routed top take
      - low
      - The interface defines it as the first cycle in which the core's reset register shows reset.
      - Run ``core_reset`` (a write open at each cycle of the reset's start) and run ``mask_reset``.
+
+Release 2.0
+-----------
+
+The floorplan of release 2.0 (five partitions in one row over a strip of top rows, under a die of 66,000 um2) was reviewed in the same way, from the requirements and the new floorplan alone: the specification's sections on the partition ports, the pipeline, the floorplan, spare cells, clocks and the power grid, the integration notes' partition budgets, and a picture of the placed top. The review recomputed the outline, the partition areas at their starting utilization, the channel widths, the budget derivation and the latencies and found them right. The cases below are what it found. Each budget figure in the "test or run" column is the top's part measured by the project's budget check, which runs in every placed context on every sign-off.
+
+.. list-table:: Findings on the release 2.0 floorplan
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The strip's routability was not shown. Every east-west route of the top runs in 52 um of strip, the first global route of the chosen floorplan had 72 tracks of overflow, and the outline cannot grow (665 rows give 66,037 um2, over the goal).
+     - moderate
+     - None to the floorplan. The overflow is against the capacity after the 30% adjustment, and the router reported free tracks on every such edge. The worst upright cut of the strip carries 854 nets on 1,976 M4 and M6 tracks (43%).
+     - Run top-floorplans (worst cut, congestion map); the detailed route of every top since, with no router violation; the sign-off command's routing and DRC checks in the release run.
+   * - F2
+     - The map path's legs are about twice the derivation's distance: slice 3's map bits travel at least 242 um from the aligner's pins, so the plan's claimed margins on the map bits (470 ps) and the map control (530 ps) no longer held.
+     - moderate
+     - The derivation is redone on the 2.0 distances (integration notes, section Partition budgets). Measured on the 2.0 layouts, slice 3's map inputs reached 524 ps before the top's ECO stage against 510, and the map control 506 ps against 530, so the slice's map inputs are re-split to 630 ps and the aligner's map control to 610 ps, where both partitions had over 180 ps to spare.
+     - Budget check in the release run (``make check-targets``).
+   * - F3
+     - The calibration read select (320 ps) holds only if the top's CAL_INDEX register is placed near the aligner, and nothing holds it there. Placed beside the AXI pins it would miss by about 12 ps.
+     - moderate
+     - The AXI group moved from the middle of the south edge to the channel between slices 0 and 1, after the first routed top gave 354 ps placed against 320. The budget check fails any placement that misses, and the top's ECO stage sizes cells on pins within 10 ps. The top's own constraints still do not carry the budgets, so the placer does not see them. That stays a listed weakness.
+     - Budget check, placed and routed, in CI and in the release run.
+   * - F4
+     - The scan ports' functional budgets (input 660, output 630) kept little room on the 2.0 distances, by the plan's estimate 22 ps on slice 3's ``scan_out``.
+     - moderate
+     - None. Measured, slice 3's ``scan_out`` takes 523 ps of 630 and its ``scan_in`` 548 ps of 660 on the routed 2.0 top, and the pins stand on the south edge, as the tables now say.
+     - Budget check in ``func`` and ``shift`` in the release run.
+   * - F5
+     - The hit budget was stated as 660 / 0 ps in the table and 720 / 15 ps in the re-splits, and its minimum of 15 ps rested on a channel route that 2.0 removes.
+     - moderate
+     - The re-splits now give 660 / 0 ps with its cause: the top's part came as short as 7 ps at FF. The aligner closes hold on its hit inputs from the mean arrival.
+     - Run top-floorplans (budget check), the aligner's sign-off slack check in the release run.
+   * - F6
+     - The aligner's south edge carries 565 pins on 45.85 um, nearly nine in ten of the places on M3 and M5, with no pin-access check.
+     - low
+     - None. The aligner's own router and the top's router reach every pin.
+     - Detailed route of the aligner and the top, with no violation; the sign-off command's routing and DRC checks at both levels.
+   * - F7
+     - The spare cell table still gave the grids and reaches of release 1.x.
+     - low
+     - The table gives the 2.0 grids: 12 x 2 groups at the top, 4 x 6 in a slice, 2 x 6 in the aligner.
+     - Spare reach in the target check of the release run.
+   * - F8
+     - Passages carried over from 1.x contradicted the floorplan: the clock at the north end of the spine, the segment registers at the spine, the maps in the aligner's quadrants, and the phase rows running toward the port edge.
+     - low
+     - The specification and the integration notes describe the strip.
+     - None beyond the documents.
+   * - F9
+     - The strip was given as 52.22 um of rows, which is not a whole number of rows.
+     - low
+     - It is 193 rows, 52.11 um.
+     - None beyond the documents.
+   * - F10
+     - The floorplan claimed that neighbouring slices gain for the ghost test by standing side by side, but slices have no pins on their west and east edges and meet only through the strip.
+     - low
+     - The claim is dropped.
+     - None beyond the documents.
+   * - F11
+     - The derivation takes 120 ps for select logic of two or three gates, where three gates can take 157 ps.
+     - low
+     - None to the budgets, which rest on the measured top's parts where the estimate and the measure differ.
+     - Budget check in the release run.
+
+The review could not check the strip's track capacity (the documents gave no layer pitches), the IR drop on the new bump plan, the clock insertion and the slice's internal paths on its new shape. These rest on the sign-off runs of the release.
