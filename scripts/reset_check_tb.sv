@@ -252,12 +252,19 @@ module reset_check_tb;
     axi_rst_n = 1'b1;
     step("both resets", $sformatf("held %0d clk cycles, outputs checked from cycle %0d", RESET_CYCLES, FIRST_CHECK));
 
-    // Settings: calibration of every wire that the hits use, one mask in every slice
-    for (int k = 0; k < SLICES; k++) begin
-      axi_write(12'h030, 32'(8'({2'(k), 6'(16 * k + 5 + k)})), outcome);
-      axi_write(12'h034, 32'(7 + k), outcome);
+    // Settings: calibration of every wire, one mask in every slice
+    // The calibration table has no reset, and the scan chains of the stitched netlist can end on
+    // any of its entries, so every entry is written. The wires that the hits use get offsets of
+    // their own.
+    for (int entry = 0; entry < 256; entry++) begin
+      int offset;
+      offset = 0;
+      for (int k = 0; k < SLICES; k++)
+        if (entry == int'({2'(k), 6'(16 * k + 5 + k)})) offset = 7 + k;
+      axi_write(12'h030, 32'(entry), outcome);
+      axi_write(12'h034, 32'(offset), outcome);
     end
-    step("calibration of the four hit wires", outcome);
+    step("calibration of all 256 wires, the four hit wires at offsets 7 to 10", outcome);
     for (int i = 0; i < 4; i++) axi_write(12'h010 + 12'(4 * i), 32'hffff_ffff, outcome);
     axi_write(12'h020, 32'h000f_0000, outcome);
     step("mask row 0 in every slice", outcome);
@@ -317,15 +324,18 @@ module reset_check_tb;
     end
     if (|scan_unknown_bits) begin
       string bits;
+      string end_bits;
       int at_end;
       bits = "";
+      end_bits = "";
       at_end = 0;
       for (int b = 0; b < CHAINS; b++) begin
         if (scan_unknown_bits[b]) bits = {bits, $sformatf(" %0d", b)};
+        if ($isunknown(scan_out[b])) end_bits = {end_bits, $sformatf(" %0d", b)};
         at_end += $isunknown(scan_out[b]);
       end
       $display("RESET scan_out bits unknown in some checked cycle:%s", bits);
-      $display("RESET scan_out bits unknown at the end: %0d of %0d", at_end, CHAINS);
+      $display("RESET scan_out bits unknown at the end: %0d of %0d:%s", at_end, CHAINS, end_bits);
       scan_end_unknown = at_end;
     end
     if (scan_end_unknown != 0)
