@@ -27,9 +27,10 @@ set outside [at_mean_arrival clk]
 # Hits and strobe from the block's west pins, unregistered in the top
 set hit_inputs [get_ports {hit_valid[*] hit_data[*] xing_strobe xing_number[*]}]
 set_input_delay {*}$outside -max 660 $hit_inputs
-# The hit pins lie a few microns from the block's west pins, so the top's part can be as short as
-# 7 ps at FF, and the aligner closes hold on its hit inputs from the mean arrival itself.
-set_input_delay {*}$outside -min 0 $hit_inputs
+# The hit pins lie a few microns from the block's west pins, and the top's part of a hit path
+# came to 8 ps before the mean arrival at SS, so the aligner closes hold on its hit inputs from
+# 20 ps before it.
+set_input_delay {*}$outside -min -20 $hit_inputs
 
 # Reset, calibration and counter selects from the strip
 set strip_inputs [get_ports {rst_n cal_wr_valid cal_wr_index[*] cal_wr_data[*]}]

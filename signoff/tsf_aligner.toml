@@ -23,22 +23,22 @@ load_ff = 10
 [[timing.port]]
 name = "hit_valid"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [-0.020, 0.660]
 
 [[timing.port]]
 name = "hit_data"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [-0.020, 0.660]
 
 [[timing.port]]
 name = "xing_strobe"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [-0.020, 0.660]
 
 [[timing.port]]
 name = "xing_number"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.660]
+input_ns = [-0.020, 0.660]
 
 [[timing.port]]
 name = "rst_n"
