@@ -52,15 +52,16 @@ proc instance_masters {} {
 }
 
 # Slew repair with the scan enable's case lifted, and the case set back
-# Extraction read up to 324 ps on these nets where the estimates had met 320, so the repair aims
-# 30% inside the limit. The parasitics are estimated first: run spares-1's repair right after
+# Sign-off's extraction read 366 ps on a scan enable net of 30 pins across 57 um of the strip
+# whose estimate here had been 211 ps (run signoff-clean-7), so the repair aims 50% inside the
+# limit. The parasitics are estimated first: run spares-1's repair right after
 # the timing repair saw none of its nets over the limit until they were. Cells that it adds or
 # resizes are legalized. Returns 1 when it changed any.
 proc repair_scan_enable_slew {} {
   set before [instance_masters]
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 30
+  repair_design -slew_margin 50
   set_case_analysis 0 [get_ports scan_en]
   if {[instance_masters] eq $before} { return 0 }
   detailed_placement
