@@ -9,7 +9,7 @@ drives = ("cell", "ideal")
 limit = {"unsafe": 5.0, "safe": 10.0}
 # A Liberty figure above flat timing is on the safe side for these, below it for the others.
 safe_above = {"setup", "hold", "late"}
-edges = (("west", ("hit_", "xing_")), ("east", ("seg_",)), ("south", ("s_axi_", "axi_rst_n")), ("north", ("rst_n",)))
+edges = (("west", ("hit_", "xing_")), ("east", ("seg_",)), ("south", ("s_axi_", "axi_rst_n", "rst_n")))
 
 
 def edge_of(port):

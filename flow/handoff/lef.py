@@ -27,7 +27,7 @@ for node in ast.parse(open(bump_script).read()).body:
                 continue
             values = [values] if len(names) == 1 else list(values)
             plan.update(zip(names, values))
-for name in ("pitch", "pad", "columns", "rows", "first"):
+for name in ("pitch", "pad", "first"):
     if name not in plan:
         sys.exit(f"{bump_script} no longer sets {name}")
 
@@ -133,9 +133,12 @@ if not intruding.is_empty():
 # bump pads and the M9 straps under them
 pads = {}
 pad_half = int(plan["pad"] * units / 2)
+# As many bumps a rail as the die holds with the whole pad on it, as flow/top/bumps.py places them
 for net, origin in plan["first"].items():
-    for column in range(plan["columns"]):
-        for row in range(plan["rows"]):
+    columns = int((width / units - plan["pad"] / 2 - origin) // plan["pitch"]) + 1
+    rows = int((height / units - plan["pad"] / 2 - origin) // plan["pitch"]) + 1
+    for column in range(columns):
+        for row in range(rows):
             x = int((origin + plan["pitch"] * column) * units)
             y = int((origin + plan["pitch"] * row) * units)
             pads.setdefault(net, []).append(db.Box(x - pad_half, y - pad_half, x + pad_half, y + pad_half))
