@@ -43,3 +43,4 @@ ci-parallel-1,all levels,CI from a fresh clone of e5fff7d with an empty home fol
 top-floorplans-middle,parula_tsf,global route and final by stage scripts,0.0159,0.000,-0.0004,115 then 709 tracks on the adjusted capacity,0,2500,die 362.88 x 181.44 um; aligner between slices 1 and 2; global route setup +22.4 ps; IR VDD 1.25% VSS 0.68%
 top-floorplans-west,parula_tsf,global route and final,0.0833,0.000,0.0081,72 then 55 tracks on the adjusted capacity,0,2505,die 362.88 x 181.44 um; aligner at the west end; global route setup +94.9 ps; IR VDD 0.79% VSS 0.86%; chosen
 scan-enable-slew-1,parula_tsf,clock tree stage to GDS with the second scan enable slew repair,0.0743,0.000,0.0119,n/a,not run,2519,scan enable worst slew at SS with the case lifted 153.9 ps before and after the second repair on placement estimates; sign-off electrical 13 of 13 and slack 36 of 36; the bad input scan_enable_weak_tree went from 513.0 to 213.6 ps
+signoff-clean-7,all levels,make signoff --record from a clean checkout of ffab684 next to the locked limits,0.0319,0.000,0.0056,0,0,n/a,first whole run of 2.0: both partitions SIGNOFF PASS; top failed electrical only (31 scan enable pins at 366 ps against 320); project checks failed the netlist reset check (6 scan outputs unknown at the end) the hit budget minimum (8 ps early) and the IR load; make handoff stopped on the bump plan; 65 minutes
