@@ -136,24 +136,16 @@ missing = set(partitions) - set(outlines)
 if missing:
     sys.exit(f"layout_picture: {', '.join(sorted(missing))} not found in {gds_path}")
 
-# Spine: the rows between the west and east partitions. Rows west of the west partitions form
-# the west strip. The DEF gives no row height, so each top margin is taken equal to the bottom one.
-west_side = max((o.right for o in outlines.values() if o.right < die.center().x), default=die.left)
-east_side = min((o.left for o in outlines.values() if o.left > die.center().x), default=die.right)
-west_left = min((o.left for o in outlines.values() if o.right < die.center().x), default=die.left)
-
-
-def row_span(boxes):
-    span = db.DBox()
-    for box in boxes:
-        span += box
-    return db.DBox(span.left, span.bottom, span.right, die.top - span.bottom) if boxes else None
-
-
-spine = row_span([r for r in rows if r.left >= west_side and r.right <= east_side])
-strip = row_span([r for r in rows if r.right <= west_left])
-if spine is None:
-    sys.exit(f"layout_picture: no rows between the partitions in {args.def_path}")
+# Strip: the top's rows under the partitions. The DEF gives each row's origin only, so the row
+# height is the step between neighbouring rows.
+if len(rows) < 2:
+    sys.exit(f"layout_picture: fewer than two rows of the top in {args.def_path}")
+strip = db.DBox()
+for row in rows:
+    strip += row
+row_bottoms = sorted({row.bottom for row in rows})
+row_height = min(upper - lower for lower, upper in zip(row_bottoms, row_bottoms[1:]))
+strip = db.DBox(strip.left, strip.bottom, strip.right, row_bottoms[-1] + row_height)
 
 # Picture layout in microns, one layer for each colour
 picture = db.Layout()
@@ -179,7 +171,7 @@ def text(shapes, string, x, y, size, font=2, halign=db.HAlign.HAlignCenter, rota
 
 # Layers are drawn in order, so the later ones lie on top
 die_shapes = layer(0xffffff, 0x202020, width=2)
-spine_shapes = layer(0xf0f0f0, 0x909090)
+strip_shapes = layer(0xf0f0f0, 0x909090)
 top_cells = layer(0xcfcfcf, 0xcfcfcf)
 channel_shapes = layer(0xfff0a0, 0xc9a800)
 
@@ -198,9 +190,7 @@ labels = layer(0x000000, 0x101010)
 strong_labels = layer(0x000000, 0x000000, width=2)
 
 die_shapes.insert(die)
-spine_shapes.insert(spine)
-if strip is not None:
-    spine_shapes.insert(strip)
+strip_shapes.insert(strip)
 for box in cells["top"]:
     top_cells.insert(box)
 for name, outline in outlines.items():
@@ -211,48 +201,26 @@ for name, outline in outlines.items():
 for name, box in macros:
     kind_layers[partitions[name]["master"]][2].insert(box)
 
-# Partition names, kind and orientation, below a partition that stands in the spine to keep its macros clear
+# Partition names, kind and orientation
 for name, outline in outlines.items():
     partition = partitions[name]
     x, y = outline.center().x, outline.center().y
-    if spine.contains(outline.center()):
-        y = outline.bottom - 17
-    text(strong_labels, name, x, y + 6, 10)
-    text(labels, f"{partition['master']}, {partition['orientation']}", x, y - 6, 6)
-    text(small_labels, f"{outline.width():.2f} x {outline.height():.2f} um", x, y - 15, 4.5)
+    text(strong_labels, name, x, y + 6, 6.5)
+    text(labels, f"{partition['master']}, {partition['orientation']}", x, y - 4, 4.2)
+    text(small_labels, f"{outline.width():.2f} x {outline.height():.2f} um", x, y - 11, 3.4)
 
-# Channels: the gap between the partitions of a column, and between each column and the spine
-west = sorted((o for o in outlines.values() if o.right < spine.left), key=lambda o: o.bottom)
-east = sorted((o for o in outlines.values() if o.left > spine.right), key=lambda o: o.bottom)
-for side, route in ((west, "hit channel"), (east, "segment channel")):
-    if not side:
-        continue
-    for lower, upper in zip(side, side[1:]):
-        box = db.DBox(lower.left, lower.top, lower.right, upper.bottom)
-        channel_shapes.insert(box)
-        text(labels, f"{route}, {box.height():.2f} um", box.center().x, box.center().y, 4.6)
-    column = db.DBox()
-    for outline in side:
-        column += outline
-    if column.right < spine.left:
-        box = db.DBox(column.right, column.bottom, spine.left, column.top)
-    else:
-        box = db.DBox(spine.right, column.bottom, column.left, column.top)
+# Channels between neighbouring partitions
+row_order = sorted(outlines.values(), key=lambda o: o.left)
+for west_outline, east_outline in zip(row_order, row_order[1:]):
+    box = db.DBox(west_outline.right, max(west_outline.bottom, east_outline.bottom),
+                  east_outline.left, min(west_outline.top, east_outline.top))
     channel_shapes.insert(box)
-    for y in (box.bottom + box.height() / 4, box.top - box.height() / 4):
-        text(labels, f"channel, {box.width():.2f} um", box.center().x, y, 4.6, rotate=True)
+    text(small_labels, f"channel, {box.width():.2f} um", box.center().x, box.center().y, 3.2, rotate=True)
 
-# Spine label above the aligner
-middle = [o for o in outlines.values() if spine.contains(o.center())]
-spine_label_y = (max((o.top for o in middle), default=spine.center().y) + spine.top) / 2
-text(strong_labels, "spine", spine.center().x, spine_label_y + 12, 9)
-text(labels, "top-level logic, repeaters and capture", spine.center().x, spine_label_y, 5.5)
-text(small_labels, f"{spine.width():.2f} um wide", spine.center().x, spine_label_y - 9, 4.5)
-
-# West strip label, beside the north-west partition
-if strip is not None:
-    text(small_labels, f"west strip, {strip.width():.2f} um", strip.center().x,
-         (spine_label_y + spine.top) / 2 - 30, 3.2, rotate=True)
+# Strip label
+text(strong_labels, "strip", strip.center().x, strip.center().y + 8, 9)
+text(labels, "top-level logic and every east-west route", strip.center().x, strip.center().y - 3, 5.5)
+text(small_labels, f"{strip.height():.2f} um of rows", strip.center().x, strip.center().y - 12, 4.5)
 
 # Block pins as ticks on the die edge, named by group outside it
 edges = {"west": [], "east": [], "south": [], "north": []}
@@ -311,7 +279,7 @@ legend_y = die.bottom - 16
 swatch = 5.0
 entries = [(kind_layers[kind][0], f"{kind} partition") for kind in kinds]
 entries += [(kind_layers[kinds[0]][2], "SRAM or register file"), (channel_shapes, "channel"),
-            (spine_shapes, "spine"), (top_cells, "top-level cells"), (pin_shapes, "pins")]
+            (strip_shapes, "strip"), (top_cells, "top-level cells"), (pin_shapes, "pins")]
 x = die.left
 for shapes, description in entries:
     shapes.insert(db.DBox(x, legend_y - swatch / 2, x + swatch, legend_y + swatch / 2))
