@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# The budget table reader must stop on a budget row that it cannot read, here one whose budget
-# cell says "input about 500".
+# The budget table reader must stop on a budget row that it cannot read, here the first row of the
+# aligner's table whose budget cell says "input about 500".
 set -euo pipefail
 
 work=build/checks/cases/budget_table_unread
 mkdir -p $work
-sed '0,/     - input 660 \/ 0/s//     - input about 500/' doc/integration.rst > $work/integration.rst
+awk '
+  /^\.\. list-table:: ``tsf_aligner``/ { aligner = 1 }
+  aligner && /^     - input 660 \/ 0$/ { sub(/input 660 \/ 0/, "input about 500"); aligner = 0 }
+  { print }' doc/integration.rst > $work/integration.rst
 if cmp -s doc/integration.rst $work/integration.rst; then echo "budget_table_unread: the notes were not changed"; exit 1; fi
 
 status=0

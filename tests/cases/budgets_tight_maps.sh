@@ -25,7 +25,7 @@ done
 awk '
   /^\.\. list-table:: ``tsf_slice``/ { slice = 1 }
   slice && /``map_valid``, ``map_last``, ``map_bits``/ { row = 1 }
-  row && /input 510 \/ 0/ { sub(/input 510 \/ 0/, "input 100 / 0"); row = 0 }
+  row && /input 630 \/ 0/ { sub(/input 630 \/ 0/, "input 100 / 0"); row = 0 }
   { print }' doc/integration.rst > $work/integration.rst
 if cmp -s doc/integration.rst $work/integration.rst; then echo "budgets_tight_maps: the notes were not changed"; exit 1; fi
 python3 scripts/budget_table.py $work/integration.rst > $work/budgets.txt
