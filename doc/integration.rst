@@ -131,24 +131,24 @@ Clocks
 
 Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reached those registers 17.2 ps before ``clk`` at SS and 15.2 ps at FF in the final extraction of the 1.1 layout (run signoff-clean-4), whose clock trees the ECO of release 1.2 left as they were. The 2.0 layout has new trees from the new pin places, and these figures and the window below are those of the 1.x layouts until the release run of 2.0 measures them again. The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 5.3 ps before ``clk`` at SS and 3.5 ps at FF in the final extraction of the 2.0 layout (run signoff-clean-9; 1.1 and 1.2: 17.2 and 15.2 ps). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table:: Run signoff-clean-6, release 1.2 layout
+.. list-table:: Run signoff-clean-9, release 2.0 layout
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
      - slack
-   * - at most 13 ps later
-     - hold from a ``clk`` register into the scan input of ``u_axi.read_data[5]``, timed in both modes
-     - 13.4 ps at SS, 18.1 ps at FF (``u_axi.request_data[6]``)
-   * - at most 61 ps earlier
-     - hold from the AXI reset register into ``u_mask_writer.waiting[2]``, the path that the mask write change of release 1.2 added, which 2.0 keeps in its RTL (in 1.1 the limit was 63 ps, at the scan input of ``u_registers.answer_data[1]``)
-     - 61.9 ps at FF, 158.9 ps at SS (``u_registers.cal_wr_data[8]``)
+   * - at most 9 ps later
+     - hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, timed in both modes
+     - 9.0 ps at FF, 37.4 ps at SS (``u_axi.read_data[16]``)
+   * - at most 60 ps earlier
+     - hold from an ``axi_clk`` register into ``u_registers.g_mask_word[2].word[10]``
+     - 60.4 ps at FF, 136.8 ps at SS (``u_registers.g_mask_word[2].word[15]``)
 
-Setup leaves more room on both sides. At SS the crossings from ``clk`` into ``axi_clk`` keep 407.0 ps and those from ``axi_clk`` into ``clk`` 59.1 ps, so a late ``axi_clk`` within the window still leaves them 46 ps (a flat timing probe of the 1.1 layout, ``func`` at SS and FF). The ECO of release 1.2 loaded the AXI reset's inverter, and the sign-off command timed the ECO'd top's worst path, from the AXI reset register into ``u_registers.answer_data``, at +58.1 ps, which leaves 45 ps for a late ``axi_clk``. The flat probe was not repeated on the 1.2 layout.
+The later side is narrower than in 1.2 (13 ps), so the chip's divider must not delay ``axi_clk`` by more than 9 ps against ``clk`` at the pins. Setup was not probed across the crossings on the 2.0 layout. The sign-off command times every crossing path in one ``clk`` period with the clocks at the pins as declared, and the top met setup by 61.2 ps in run signoff-clean-9.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (15.5 ps and 158.9 ps at SS, 18.1 ps and 61.9 ps at FF in ``shift``).
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (36.9 ps and 136.8 ps at SS, 9.0 ps and 60.4 ps at FF in ``shift``).
 
 Resets
 ------
