@@ -44,3 +44,4 @@ top-floorplans-middle,parula_tsf,global route and final by stage scripts,0.0159,
 top-floorplans-west,parula_tsf,global route and final,0.0833,0.000,0.0081,72 then 55 tracks on the adjusted capacity,0,2505,die 362.88 x 181.44 um; aligner at the west end; global route setup +94.9 ps; IR VDD 0.79% VSS 0.86%; chosen
 scan-enable-slew-1,parula_tsf,clock tree stage to GDS with the second scan enable slew repair,0.0743,0.000,0.0119,n/a,not run,2519,scan enable worst slew at SS with the case lifted 153.9 ps before and after the second repair on placement estimates; sign-off electrical 13 of 13 and slack 36 of 36; the bad input scan_enable_weak_tree went from 513.0 to 213.6 ps
 signoff-clean-7,all levels,make signoff --record from a clean checkout of ffab684 next to the locked limits,0.0319,0.000,0.0056,0,0,n/a,first whole run of 2.0: both partitions SIGNOFF PASS; top failed electrical only (31 scan enable pins at 366 ps against 320); project checks failed the netlist reset check (6 scan outputs unknown at the end) the hit budget minimum (8 ps early) and the IR load; make handoff stopped on the bump plan; 65 minutes
+signoff-clean-8,all levels,make signoff --record from a clean checkout of 5bc6a5b next to the locked limits,0.0236,0.000,0.0050,0,0,n/a,release 2.0 record run: SIGNOFF PASS at all three levels; project checks failed only the IR load (aligner 11.64 against 11.72 mW) and two bad-input cases of the budget table; make handoff exit 0 (2.7 ps); 58 minutes
