@@ -124,6 +124,8 @@ Each west input has its port buffer in the strip's own rows beside its pin, and 
      - scan inputs' first cells at x = 42.5 to 230.4 um, scan outputs' drivers at x = 81.5 to 168.2 um
      - ``scan_in`` 31 to 117 um, ``scan_out`` 1.2 to 73 um, ``rst_n`` 6.1 um, ``scan_en`` 22 um, ``clk`` 48 um to the root buffer of its tree
 
+These distances were not measured again on the release layout of run signoff-clean-9, and several of them differ there. On its final DEF, for example, ``clk`` is 45 um from its root buffer, ``axi_clk`` 1.6 um from its match buffer, ``rst_n`` 8.6 um from its port buffer and the ``seg_xing`` outputs 20 to 47 um from their buffers.
+
 Clocks
 ------
 
@@ -181,7 +183,7 @@ The block's supply mesh is on M8 and M9 over the whole outline, and it is fed fr
 
 In the top's analysis each partition is a single load on its M6 supply pins. Its power is the logic power of the partition's own sign-off run (every instance of the run's instance power report except the memories) plus the specification's memory power, 1.5 mW for each 64x64 register file and 4 mW for each 256x128 SRAM. ``scripts/partition_power.py`` derives these figures and writes them into the top's configuration. It has to be run again whenever a partition's run changes, and ``scripts/ir_split.py`` fails while the two disagree. The run's own total is not taken, because it also holds the memories' abstract Liberty power, which is typical-only and far above the specification's figure for the register files (5.7 mW each).
 
-.. list-table:: Partition power in the top's IR analysis of release 1.x (the partitions' sign-off runs of the rebuilt layouts)
+.. list-table:: Partition power in the top's IR analysis of release 2.0 (the partitions' sign-off runs of run signoff-clean-9)
    :header-rows: 1
 
    * - partition
@@ -191,19 +193,19 @@ In the top's analysis each partition is a single load on its M6 supply pins. Its
      - memories, Liberty
      - counted at
    * - ``tsf_slice``
-     - 12.28 mW
-     - 5.35 mW
+     - 12.02 mW
+     - 5.09 mW
      - 4.00 mW
      - 2.93 mW
-     - 9.35 mW
+     - 9.09 mW
    * - ``tsf_aligner``
-     - 34.53 mW
-     - 5.59 mW
+     - 34.66 mW
+     - 5.72 mW
      - 6.00 mW
      - 22.94 mW
-     - 11.59 mW
+     - 11.72 mW
 
-The run's total of the aligner is its logic, the register files' Liberty power and a further 1.5 mW for each register file, which the aligner's own limits add. The top's configuration carries 9.38 mW for the slice and 11.62 mW for the aligner, from the partitions' runs of release 1.1. Release 2.0's partitions have new layouts (specification, section Sizes), so their loads have to come from their 2.0 sign-off runs, through ``scripts/partition_power.py``, before the top's release run.
+The run's total of each partition is its logic, its memories' Liberty power and a further specified power for each memory (4 mW for the slice's SRAM, 1.5 mW for each of the aligner's register files), which the partition's own limits add. The top's configuration counts the slice at 9.09 mW and the aligner at 11.72 mW, as ``scripts/partition_power.py`` generates them from these runs.
 
 .. list-table:: Static drop of the top
    :header-rows: 1
@@ -212,28 +214,36 @@ The run's total of the aligner is its logic, the register files' Liberty power a
      - VDD
      - VSS
      - run
-   * - logic and the specification's memory power (sign-off setting)
-     - 0.72%
-     - 0.93%
-     - top-ir-load-3 (0.72% and 0.93% with the slices at 8.94 mW, top-ir-load-1)
-   * - logic and the memories' Liberty power (estimate)
-     - 1.76%
-     - 2.28%
-     - top-ir-load-4 (the same on the layout before, top-ir-load-2)
-   * - each partition's run total (before the setting)
-     - 2.12%
-     - 2.75%
-     - top-signoff-1, on the layout before its last pin changes
-   * - logic and the specification's memory power, with the partitions' loads of release 1.2, on the 2.0 outline with 28 VDD and 21 VSS bumps (the sign-off command's IR check alone)
+   * - logic and the specification's memory power (sign-off setting), slices at 9.09 mW and the aligner at 11.64 mW
+     - 0.79%
+     - 0.86%
+     - signoff-clean-8, the release layout, before the aligner's load was generated again from its run (11.72 mW in run signoff-clean-9)
+   * - logic and the specification's memory power, with the partitions' loads of release 1.2 (the sign-off command's IR check alone)
      - 0.79%
      - 0.86%
      - top-floorplans, the first routed top of the chosen floorplan
+   * - logic and the specification's memory power (sign-off setting)
+     - 0.72%
+     - 0.93%
+     - top-ir-load-3, 1.x layout (0.72% and 0.93% with the slices at 8.94 mW, top-ir-load-1)
+   * - logic and the memories' Liberty power (estimate)
+     - 1.76%
+     - 2.28%
+     - top-ir-load-4, 1.x layout (the same on the layout before, top-ir-load-2)
+   * - each partition's run total (before the setting)
+     - 2.12%
+     - 2.75%
+     - top-signoff-1, 1.x layout before its last pin changes
 
-The first three rows are those of the 1.x layout, and the last one is that of the first routed 2.0 top, whose partitions' loads were still those of release 1.2. The release run of 2.0 gives the figures with the 2.0 partitions' loads. Both rails are within the top's 1.4% with the sign-off setting in both. On the 1.x layout the worst node of either rail was the aligner's supply pin, because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner was the largest load. With the memories at their Liberty power the aligner's current more than doubles and the top misses its share. That figure rests on the register files' typical-only abstract view and is an estimate. The worst partition of 1.x, the aligner at 0.50% of its own (its sign-off run on the rebuilt layout), brought the two levels to 1.43% against the limit of 2%; the 2.0 partitions' own figures come from their 2.0 sign-off runs.
+The first two rows are those of the 2.0 outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The top's drop with the aligner at 11.72 mW comes from the top's IR check of run signoff-clean-9 and is not given here. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.52 mV at y = 118.023 um, VSS 6.01 mV at y = 117.639 um, run signoff-clean-8), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
 
-On the 1.x layout the drop at the worst node split as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). The bumps and the M8 and M9 mesh took about a fifth of it. The largest part was the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part is mostly an artefact of the single-load model. It was larger on VSS, whose nearest M9 straps lay 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, and they took under a fifth.
+With the memories at their Liberty power the aligner's current more than doubles. On the 1.x layout the top then missed its share (run top-ir-load-4). That figure rests on the register files' typical-only abstract view and is an estimate, and neither it nor the run-total row was measured on the 2.0 layout.
 
-.. list-table:: Where the worst drop sits (the layout and loads of top-ir-load-1, from ``scripts/ir_breakdown``)
+Each partition's own drop on the 2.0 layout is within its 0.6%: 0.17% for the slice (VSS, 1.17 mV at ``clkbuf_memory_u_masks_u_ram``) and 0.49% for the aligner (VSS, 3.41 mV at ``u_map1.u_regfile``), both from run signoff-clean-9. With the top's 0.86% of run signoff-clean-8 the two levels add to 1.345% against the limit of 2%. On the 1.x layout the worst partition, the aligner at 0.50% of its own, brought them to 1.43%.
+
+On the 1.x layout the drop at the worst node split as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). This rests on the probe run top-ir-load-1, which was not repeated on the 2.0 layout, so no part of the table holds for 2.0. There the bumps and the M8 and M9 mesh took about a fifth of the drop. The largest part was the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part was mostly an artefact of the single-load model. It was larger on VSS, whose nearest M9 straps lay 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, in 2.0 as in 1.x, and on the 1.x layout they took under a fifth.
+
+.. list-table:: Where the worst drop sat on the 1.x layout (the layout and loads of top-ir-load-1, from ``scripts/ir_breakdown``)
    :header-rows: 1
 
    * - part of the grid
@@ -258,14 +268,14 @@ On the 1.x layout the drop at the worst node split as below, from a solution of 
      - 5.01 mV (0.72%)
      - 6.49 mV (0.93%)
 
-On that layout the aligner's pins were crossed by 406 via stacks of each rail, and the drop to the slices' pins was 3.3 to 4.6 mV on VDD and 4.3 to 5.4 mV on VSS. The grid was not changed, since both rails met the top's share. The breakdown has not been repeated on the 2.0 layout.
+On that layout the aligner's pins were crossed by 406 via stacks of each rail, and the drop to the slices' pins was 3.3 to 4.6 mV on VDD and 4.3 to 5.4 mV on VSS. The grid was not changed, since both rails met the top's share. How the 2.0 drop splits between the bumps, the mesh, the via stacks and the aligner's pins was not measured.
 
 Scan test
 ---------
 
 The block is fully scanned with SDFHx1 flops. Each level has chains of its own, and the partitions' chains reach the block's south pins through the top as plain wires, so the tester sees 89 separate chains from ``scan_in[88:0]`` to ``scan_out[88:0]``. ``scan_out[i]`` ends the chain that starts at ``scan_in[i]``. The flop order of each chain, from ``scan_in`` to ``scan_out``, is written by each level's stitching step (``scan_chains.txt`` in the level's build folder).
 
-.. list-table:: Chains of runs closure-2, signoff-clean-3 and signoff-clean-4 and of the routed 2.0 layouts, which are the same (scan flops counted in the hand-off netlist, for 2.0 in the stitching report, lengths from each level's stitching report, spare flops left out)
+.. list-table:: Chains of the 2.0 layout in run signoff-clean-9 (scan flops counted in each level's final netlist by the scan shift check, lengths from each level's stitching report, spare flops left out)
    :header-rows: 1
 
    * - level
@@ -293,11 +303,11 @@ Each level stitches its chains by location. On the routed 2.0 layout the top's n
 
 The 2.0 block holds 116 spare SDFHx1 flops and 116 spare ICGx1 clock gates, one of each in every spare cell group (24 groups in the top, 12 in the aligner and 20 in each slice, specification, section Spare cells); release 1.2 held 132. Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
 
-SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity (at closure-2, 69 of the 89 chains were odd, and the same 69 are odd on the 2.0 layouts).
+SDFHx1 has only an inverting output, and each chain runs from a flop's QN to the next flop's scan input. Every flop on a chain therefore inverts. The flop at position k, counted from 1 at ``scan_in``, holds the shifted-in bit inverted k - 1 times, and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The tester's chain map must carry this parity. On the 2.0 layout 69 of the 89 chains are odd (the stitching reports of run signoff-clean-9): 15 of each slice's 17, 4 of the aligner's 12 and 5 of the top's 9.
 
 ``scan_en`` is high in shift. Every scan flop then takes its scan input, and every clock gate passes its clock, because the gates' test enable is ``scan_en``, so the gated registers shift too. In ``func`` it must be held low, and the functional constraints hold it low by case analysis. Both clocks run at 10 ns in shift, as the section Clocks describes, and the scan ports are timed at 2,000 ps in and out against them. The timing model gives ``scan_en``, ``scan_in`` and ``scan_out`` their arcs of the shift mode (section Timing model).
 
-``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-3, on the 1.1 layout, every level's run passed, and the whole block's passed all 89 chains in 974 shifts, the longest 391 flops, with the spare flops counted apart and off the chains. The release run of 2.0 repeats it on the 2.0 netlists. No test patterns are part of the hand-off. After scan test both resets must be asserted together (section Resets).
+``make check-scan`` flushes every chain in simulation, level by level and for the whole block, on the final netlists with the kit's cell models. It shifts with ``scan_en`` high and both clocks at 10 ns and checks that a 128-bit pattern leaves each ``scan_out`` after exactly the chain's length, with the chain's polarity. In run signoff-clean-9 every level's run passed on the 2.0 netlists: the slice's 17 chains in 954 shifts, the aligner's 12 in 974, and the whole block's 89 chains in 974 shifts, the longest 391 flops. The spare flops were counted apart and found off the chains (20 in the slice, 12 in the aligner and 24 in the top). No test patterns are part of the hand-off. After scan test both resets must be asserted together (section Resets).
 
 Releases 1.2 and 2.0
 --------------------
@@ -336,7 +346,7 @@ The block is handed over as the views below. ``make handoff`` writes them into `
      - constraints
      - The block's own constraints of each mode, for timing the block as a whole from the netlist and parasitics above. The sign-off helper that places the port budgets at the mean clock arrival is replaced by a reference register for each clock (see below), the clocks are propagated, and the memories take 10% each way. Nothing else changes.
 
-The figures of this paragraph are those of the 1.x hand-off; the release run of 2.0 makes and checks the views of the 2.0 layout. In run signoff-clean-4, ``make handoff`` made every view of the 1.1 layout in the clean checkout, and each view's own check passed; in run signoff-clean-6 it made them from the ECO'd top of release 1.2, and every check passed again. The GDS places four ``tsf_slice`` and one ``tsf_aligner``, each with its own GDS's shape count on every layer. The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 108 south, 181 north), and keeps 2,084 of the 6,252 M7 tracks free, clear of all 28,311 drawn M7 shapes, with 96 M9 pin shapes of each rail under the 32 bump pads. The netlist links 140,286 cells and the 8 memories from Liberty alone. Those cells include the 1,584 spare cells of 132 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0. The 2.0 layout has the same 607 signal pins, 145 west, 173 east and 289 south, and 1,392 spare cells in 116 groups.
+In run signoff-clean-9, ``make handoff`` made every view of the 2.0 layout in the clean checkout, and each view's own check passed. The GDS places four ``tsf_slice`` and one ``tsf_aligner`` on the 362.88 x 181.44 um outline, each with its own GDS's shape count on every layer (7,932,057 shapes on 36 layers in the slice, 4,462,632 in the aligner). The LEF has 607 signal pins on their edges and layers (145 west, 173 east, 289 south and none north), and keeps 1,890 of the 5,670 M7 tracks free, clear of all 23,628 drawn M7 shapes, with 84 M9 pin shapes of VDD under the 28 VDD pads and 63 of VSS under the 21 VSS pads. The netlist links 138,724 cells and the 8 memories from Liberty alone. Those cells include the 1,392 spare cells of 116 groups, ties included (section Scan test). Each Liberty has 607 pins, 179 of them scan ports from the shift model, and the six ports without arcs that are named below. The comparison with flat timing passed as well (section Block timing views against flat timing), so ``make handoff`` exits 0.
 
 Timing model
 ~~~~~~~~~~~~
@@ -350,16 +360,16 @@ The model's setup and hold checks contain the block's own 5% on-chip variation, 
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the hand-off of run signoff-clean-3, on the 1.1 layout, the ``clk`` reference was ``u_slice2/g_phase[6].u_row.g_anchor[6].u_unit.candidate[1]``, at most 1.7 ps from the mean at every corner (372.8 ps at SS, 280.7 ps at TT and 229.2 ps at FF), and the ``axi_clk`` reference was ``u_axi.request_data[18]``, within 0.1 ps (377.8, 268.9 and 205.6 ps). The 2.0 layout has new clock trees, so its hand-off chooses its references again. These arrivals leave out the clock port's driving cell, which shifts every register alike.
+Port budgets count from the mean clock arrival at the block's registers (section Edges). Sign-off takes that mean from the layout at each corner, which a chip's timer cannot do, so the hand-off SDC names for each clock the register whose clock arrival lies nearest the mean at SS, TT and FF. It is chosen from the arrivals that the timing model runs record, with clock gates and memories left out. For ``shift`` they are taken with the scan enable held high, so that the register chosen is clocked in that state. The same two registers came out in both modes. In the hand-off of run signoff-clean-9, on the 2.0 layout, the ``clk`` reference is ``u_slice3/g_phase[7].u_row.g_anchor[13].u_unit.candidate[0]``, at most 0.3 ps from the mean at every corner (325.4 ps at SS, 244.0 ps at TT and 199.0 ps at FF), and the ``axi_clk`` reference is ``u_axi.error``, at 0.0 ps from the mean to one decimal (353.4, 250.8 and 191.4 ps). Both are named in the hand-off SDC of each mode. These arrivals leave out the clock port's driving cell, which shifts every register alike.
 
 Block timing views against flat timing
 --------------------------------------
 
 The Liberty is checked against flat timing at every port but the clocks and the scan ports, at SS and FF (``flow/handoff/compare.tcl``). Both sides take the same plain constraints: each port at zero external delay from the ideal edge of its clock, 10 fF at every output, and the 5% derate on cell and net delays. The flat side reads the hand-off netlist and parasitics, and the model side places the Liberty cell alone in a wrapper. An input's figures are then the setup and hold that it needs at the pin, the 30 ps setup and 8 ps hold uncertainty included, and an output's are its latest and earliest clock-to-output. All are counted from the edge at the clock pin. Every port is timed twice, once with a BUFx4 at every input, clocks included, as the section Edges assumes, and once with an ideal 20 ps transition there instead. The check passes when, with either drive, no figure of the Liberty is more than 5 ps optimistic or more than 10 ps pessimistic against flat timing, and when both sides find no path at the same figures (the six ports without arcs).
 
-The figures of this section are those of the 1.x layouts, whose ``rst_n`` was on the north edge; the release run of 2.0 repeats the comparison on the 2.0 layout. The table gives the largest difference, Liberty less flat, over the ports of each edge. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
+The table gives the largest difference, Liberty less flat, over the ports of each edge on the 2.0 layout, where ``rst_n`` is one of the south inputs. A positive difference is on the safe side for setup, hold and the latest clock-to-output, and on the unsafe side for the earliest.
 
-.. list-table:: Run signoff-clean-4, the 1.1 release layout, Liberty less flat timing (ps)
+.. list-table:: Run signoff-clean-9, the 2.0 release layout, Liberty less flat timing (ps)
    :header-rows: 1
 
    * - edge
@@ -372,89 +382,75 @@ The figures of this section are those of the 1.x layouts, whose ``rst_n`` was on
    * - west
      - setup
      - 145
-     - -0.2 (``xing_strobe``)
-     - -0.1
-     - -0.2 (``hit_data[45]``)
-     - -0.1
+     - -1.4 (``hit_data[107]``)
+     - -0.1 (``hit_data[125]``)
+     - -1.2 (``xing_strobe``)
+     - -0.1 (``hit_data[120]``)
    * - west
      - hold
      - 145
-     - +0.3 (``xing_strobe``)
-     - +0.1
-     - +0.2 (``hit_data[119]``)
-     - -0.1
+     - +1.8 (``xing_strobe``)
+     - +0.1 (``hit_data[111]``)
+     - +1.6 (``hit_data[98]``)
+     - -0.1 (``hit_data[57]``)
    * - east
      - late
      - 173
-     - +1.0 (``seg_data[9]``)
-     - +0.6
-     - +0.3 (``seg_data[155]``)
-     - +0.2
+     - +2.7 (``seg_xing[8]``)
+     - +0.6 (``seg_xing[11]``)
+     - +1.8 (``seg_data[158]``)
+     - +0.2 (``seg_data[154]``)
    * - east
      - early
      - 173
-     - -0.7 (``seg_data[159]``)
-     - -1.0
-     - -0.3 (``seg_data[158]``)
-     - -0.4
+     - +1.3 (``seg_data[154]``)
+     - -0.8 (``seg_xing[9]``)
+     - +1.2 (``seg_data[120]``)
+     - -0.3 (``seg_xing[9]``)
    * - south
      - setup
-     - 62
-     - +1.2 (``s_axi_wdata[17]``)
-     - -1.4 (``s_axi_awvalid``)
-     - -1.4 (``s_axi_wvalid``)
-     - -2.8 (``s_axi_awvalid``)
+     - 63
+     - -1.2 (``rst_n``)
+     - -0.8 (``s_axi_wdata[6]``)
+     - -1.1 (``rst_n``)
+     - -0.8 (``s_axi_wdata[4]``)
    * - south
      - hold
-     - 62
-     - -1.1 (``s_axi_wdata[5]``)
-     - -0.3
-     - -0.9 (``s_axi_wdata[5]``)
-     - -0.2
+     - 63
+     - +1.6 (``rst_n``)
+     - -0.4 (``s_axi_rready``)
+     - +1.4 (``rst_n``)
+     - -0.2 (``s_axi_rready``)
    * - south
      - late
      - 39
-     - +0.6
-     - +0.4
-     - +0.4
-     - +0.4
+     - +0.8 (``s_axi_rvalid``)
+     - +0.6 (``s_axi_rvalid``)
+     - +0.3 (``s_axi_awready``)
+     - +0.3 (``s_axi_arready``)
    * - south
      - early
      - 39
-     - -0.5
-     - -0.7
-     - -0.3
-     - -0.2
-   * - north (``rst_n``)
-     - setup
-     - 1
-     - +1.3
-     - -1.2
-     - +1.1
-     - -1.2
-   * - north (``rst_n``)
-     - hold
-     - 1
-     - -1.2
-     - +0.0
-     - -1.1
-     - +0.1
+     - -0.4 (``s_axi_rdata[28]``)
+     - -0.6 (``s_axi_rdata[29]``)
+     - -0.3 (``s_axi_bresp[1]``)
+     - -0.2 (``s_axi_rresp[1]``)
 
-The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passed on the 1.1 release layout (run signoff-clean-4). The largest optimistic difference is 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). Earlier layouts showed larger differences, which had two causes, and neither lies in how the model is compared.
+The check allows the Liberty to be optimistic by 5 ps at most and pessimistic by 10 ps, since pessimism costs the chip margin but hides no miss. It passed on the 2.0 release layout (run signoff-clean-9). With a BUFx4 the largest difference is 2.7 ps, on the pessimistic side (the latest clock-to-output at ``seg_xing[8]``, SS), and the largest optimistic one is 1.4 ps (setup at the west inputs at SS, ``hit_data[107]`` among them). At a 20 ps transition the largest is 0.8 ps, optimistic for setup at ``s_axi_wdata[6]`` (SS) and ``s_axi_wdata[4]`` (FF), and pessimistic for the earliest clock-to-output at ``seg_xing[9]`` (SS). On the 1.1 release layout (run signoff-clean-4) the largest optimistic difference was 2.8 ps (setup at ``s_axi_awvalid``, FF at a 20 ps transition), and the largest pessimistic one 1.3 ps (setup at ``rst_n``, SS with a BUFx4). The layouts before the 1.1 release showed larger differences, which had two causes, and neither lies in how the model is compared.
 
 The first is the port nets. The Liberty holds each port's net inside the block as a lumped pin capacitance, where flat timing drives the net's resistance and capacitance, so a BUFx4 is slower into the model's pin than into the real net. On the layout of run signoff-clean-1 the port buffers of the west inputs stood in the spine, the north-south column of top rows in the middle of the 1.x floorplan, and each west input carried 11 to 22 fF of channel wire to its buffer (``hit_valid[0]``: 14.0 fF, and a BUFx4 6.0 ps slower into the lumped load at SS). The Liberty then asked up to 7.4 ps less hold than flat timing (``hit_data[37]`` at SS, 48 of the 145 west inputs over the limit) and failed the check. From run west-strip-1 on, the west inputs' buffers stood beside their pins in the west strip, a column of top rows along the west edge, and in 2.0 they stand beside their pins in the strip's own rows (section Pin order), so a west port net is a few microns long, about a micron in 2.0. What the west inputs still show with a BUFx4 is the share of ``clk`` below, which every port timed on ``clk`` shows alike, and with the root of ``clk`` at its pin (run west-strip-root) they came within 0.2 ps.
 
-On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. It was kept, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. Where that layout's root of ``clk`` stood was not recorded. Its root of ``axi_clk`` stood 1.6 um from its pin, and its east outputs kept their buffers at the east side of the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agreed within 0.6 ps. On the routed 2.0 layout the root buffer of ``clk`` stands at (124.3, 46.3) um, at the top of the strip 46 um north of its pin, so the ``clk`` port net again holds the trunk of the tree as on the layout of run west-strip-1, while the first buffer of ``axi_clk`` stands 2.6 um from its pin and the east outputs' drivers 1.1 to 36 um from their pins (section Pin order). The release run's comparison shows what the ``clk`` port net costs there.
+On the layout of run west-strip-1 what remained of this cause was ``clk``. The clock tree builder had put the root buffer of ``clk`` at the aligner's north edge (x = 194.7, y = 141.8 um), 58 um south of the pin, so the ``clk`` port net held the trunk of the tree. With a BUFx4 at ``clk`` the model's clock arrived about 3 ps late, which showed at every port timed on ``clk``. It made the Liberty ask up to 2.7 ps less setup at the west inputs and give up to 2.7 ps more earliest clock-to-output at the east outputs, both optimistic, and 3.3 ps more hold and 3.7 ps more latest clock-to-output, both pessimistic. It was kept, because it lies well inside the 5 ps limit. Holding the root beside its pin removed it (run west-strip-root, in which every west and east figure came within 0.7 ps). On the layout of run axi-valid-model-1 every west and east figure is within 1.0 ps. Where that layout's root of ``clk`` stood was not recorded. Its root of ``axi_clk`` stood 1.6 um from its pin, and its east outputs kept their buffers at the east side of the spine, since an output's net lies inside its clock-to-output arcs on both sides. At a 20 ps transition they agreed within 0.6 ps. On the 2.0 release layout the root buffer of ``clk`` (``clkbuf_0_clk``) stands in the strip at (132.0, 35.2) um, 35 um north of its pin, so the ``clk`` port net again holds the trunk of the tree as on the layout of run west-strip-1, while the first buffer of ``axi_clk`` stands 1.6 um from its pin. In run signoff-clean-9 the comparison shows the same pattern, smaller. The share that the report puts on the port nets (the difference with a BUFx4 less the one at a 20 ps transition) is 1.0 to 2.2 ps at every port timed on ``clk`` and at most 0.3 ps at the AXI outputs. The Liberty asks up to 1.4 ps less setup at the west inputs and gives up to 1.3 ps more earliest clock-to-output at the east outputs, both optimistic, and up to 1.8 ps more hold and 2.7 ps more latest clock-to-output, both pessimistic. At a 20 ps transition every west and east figure is within 0.8 ps.
 
-On the 1.1 layout a chip timer that read the Liberty with a BUFx4 at the inputs and at ``clk`` could therefore take the block's figures at every edge with the optimism of the table at most, which was 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF), 1.2 ps of hold at ``rst_n`` and 1.1 ps of hold at the AXI data inputs. It needed no hold margin of its own at the west inputs, where the Liberty was within 0.3 ps. The same holds for 2.0 only once its release run has compared the 2.0 Liberty.
+On the 2.0 layout a chip timer that reads the Liberty with a BUFx4 at the inputs and at ``clk`` can therefore take the block's figures at every edge with little optimism, which the report of run signoff-clean-9 gives port by port. With a BUFx4 it is at most 1.4 ps of setup at the west inputs, 1.2 ps of setup at ``rst_n``, 0.7 ps of setup at the AXI inputs (``s_axi_wvalid``, SS), 1.3 ps of earliest clock-to-output at the east outputs and 1.0 ps of hold at the AXI data inputs (``s_axi_wdata[18]``, SS), and at a 20 ps transition at most 0.8 ps, the setup at the AXI data inputs. The hold figures at the west inputs and at ``rst_n`` are on the safe side with a BUFx4 and at most 0.1 ps optimistic at a 20 ps transition, so the chip needs no hold margin of its own there. On the 1.1 layout the optimism was at most 1.4 ps with a BUFx4 (setup at ``s_axi_wvalid`` at FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid`` at FF).
 
 The second was in the model writer, and it showed at the AXI valid inputs. The timer delays a gate whose inputs on one net switch together (the router's joint inputs, on by default), and synthesis had left gates that take one net on two inputs of the same product, 37 of them on the paths from the AXI inputs to their registers. Behind ``s_axi_arvalid`` the AO332 ``_11774_`` took the inverted valid on A2 and A3, and at SS the timer added 9.3 ps when that net rose and 0.5 ps when it fell. Flat timing adds each to the port edge that makes it, but the writer put 12 to 13 ps on both edges. On the layout of the integrated release 1.1 the Liberty therefore asked 14.6 ps of setup at ``s_axi_arvalid`` where flat timing needed 3.7 ps, and the check failed at +10.9 ps. With joint inputs off on both sides the two agreed within 0.7 ps at all three valid inputs (setup at SS with a BUFx4), so the whole difference came from that delay. Earlier layouts showed 6.7, 6.8 and 11.4 ps, because how much of it shows depends on which edge's path is the slower without it.
 
 It was removed in two steps. First, the top's global placement replaces every AO32 and AO332 between a port and its registers whose A2 and A3 share a net by the gate with that product's input taken once (AO32 by AO22, AO332 by AO322), which has the same function and no inputs on one net. Gates that take one net on two inputs in another way are left as they are. Flat timing then put under 1 ps of the delay on the paths of ``s_axi_arvalid``, but the writer still put 11.7 ps on a rising ``s_axi_arvalid``, and the check failed at +12.1 ps (``s_axi_awvalid``). So the writer adds the delay where no input of a gate on those paths shares a net, which was not traced further. Second, the models are written with the inputs of a gate timed one by one (``flow/handoff/liberty.tcl``). On the layout of run axi-valid-model-1 the valid inputs then agree within 1.4 ps with a BUFx4 and 2.8 ps at a 20 ps transition. Two gates that take one net twice across products remain on the valid inputs' paths (the AO32 ``_17057_`` and ``_17080_``), and with no cell to replace them by, the model leaves out the delay that flat timing puts on them. That is the likely source of the remaining optimism at ``s_axi_awvalid`` and ``s_axi_wvalid`` at FF, which lies well inside the 5 ps limit.
 
-The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.7 ps at the 20 ps transition, which confirms the derate rule of the section Timing model.
+The clock-to-output arcs, with the chip's 5% on them, agree with flat timing within 0.8 ps at the 20 ps transition on the 2.0 layout (0.7 ps on 1.1), which confirms the derate rule of the section Timing model.
 
-The table and the figures above are from the hand-off report of run signoff-clean-4 (build/handoff/reports/compare.rpt), the 1.1 layout. The hand-off of release 1.2 (run signoff-clean-6), whose top differs only in the nets of the ECO, passed the same check with its largest optimistic difference 1.3 ps with a BUFx4 (setup at ``s_axi_awvalid`` and ``s_axi_wvalid``, FF) and 2.8 ps at a 20 ps transition (setup at ``s_axi_awvalid``, FF), and its largest pessimistic one 1.3 ps (setup at ``rst_n``, SS); its table by edge was not written out here. Runs axi-valid-model-1 and signoff-clean-3, whose layout differs from it only by the one buffer of the top's ECO stage, gave the same largest differences, with figures of single ports up to 0.2 ps apart. The TT model is written the same way but is not compared with flat timing.
+The table and the 2.0 figures above are from the hand-off report of run signoff-clean-9 (build/handoff/reports/compare.rpt), and the 1.1 figures from that of run signoff-clean-4. The TT model is written the same way but is not compared with flat timing.
 
 Partition budgets
 -----------------
@@ -556,12 +552,12 @@ Where each repeater register stands is left to placement; nothing holds it at it
 
 The minimum delay is 0 ps for every input and output but the outputs to the top's capture and repeater registers, re-split below. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
 
-Check on the 2.0 floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Check on the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's budget check measured the top's part of every partition pin on the first routed top of the chosen floorplan, placed and routed, at SS and at FF, with the budgets of 1.x (run top-floorplans, which records that top; the check ran before the two re-splits below). Every figure of the table below is from that check. Each kind is given by its worst pin over all the partition instances: the largest top's part at SS, placed and routed, and the least at SS and FF, routed. That top still had the AXI group at the middle of the south edge.
+The project's budget check measures the top's part of every partition pin on the placed and on the routed top, at SS and at FF. The table gives its figures on the 2.0 release layout (run signoff-clean-9), with the budgets in force, the AXI group in its place and, for the routed figures, after the top's ECO stage. Each kind is given by its worst pin over all the partition instances: the largest top's part at SS, placed and routed, and the least at SS and FF, routed. The first routed top of the chosen floorplan (run top-floorplans), which still had the budgets of 1.x and the AXI group at the middle of the south edge, gave the figures behind the re-splits below.
 
-.. list-table:: Top's part of each kind of port on the first routed top of the chosen floorplan (run top-floorplans), ps
+.. list-table:: Top's part of each kind of port on the 2.0 release layout (run signoff-clean-9), ps
    :header-rows: 1
 
    * - kind of port
@@ -570,80 +566,80 @@ The project's budget check measured the top's part of every partition pin on the
      - least at SS / FF, routed
      - room left
    * - map into the slices
-     - input 510 / 0 (since then 630 / 0)
-     - 383 / 483 (``u_slice3/map_bits[28]``)
-     - 83 / 32
-     - 27
+     - input 630 / 0
+     - 418 / 528 (``u_slice3/map_bits[75]``)
+     - 80 / 37 (``u_slice1/map_last``)
+     - 102
    * - inputs from top registers elsewhere (reset, configuration, mask write, calibration write)
      - input 660 / 0
-     - 443 / 482 (``u_slice3/mask_wr_index[3]``)
-     - 89 / 43
-     - 178
+     - 534 / 577 (``u_slice3/mask_wr_data[97]``; placed ``u_slice3/rst_n``)
+     - 95 / 42 (``u_slice0/mask_wr_data``)
+     - 83
    * - calibration read select
      - input 320 / 0
-     - 354 / 310 (``u_aligner/cal_rd_index[6]`` and ``[7]``)
-     - 128 / 72
-     - 34 over placed, 10 routed; the AXI group was moved (below)
+     - 265 / 310 (``u_aligner/cal_rd_index[6]``)
+     - 137 / 72
+     - 10, after the top's ECO stage (below)
    * - counter read select
      - input 470 / 0
-     - 349 / 324
-     - 208 / 102
-     - 121
+     - 265 / 297 (``u_aligner/count_select[1]``)
+     - 162 / 82
+     - 173
    * - hits and strobe
-     - input 720 / 15 then
-     - 563 / 616 (``u_aligner/hit_data[0]``)
-     - 31 / 7 (``u_aligner/hit_data[13]``)
-     - 8 under the minimum at FF; re-split to 660 / 0 (below)
+     - input 660 / -20
+     - 589 / 584 (``u_aligner/hit_data[26]``)
+     - 0 / 4 (``u_aligner/hit_data``)
+     - 71, and 20 over the minimum at SS
    * - outputs to the capture registers
      - output 500 / -40
-     - 254 / 280 (``u_slice3/res_data[230]``)
-     - -30 / -19 (``u_slice1/res_data``)
-     - 220, and 10 over the minimum at SS
+     - 226 / 268 (``u_slice3/res_data[226]``)
+     - -35 / -18 (``u_slice1/res_data``)
+     - 232, and 5 over the minimum at SS
    * - outputs to top logic elsewhere
      - output 630 / 0
-     - 558 / 570 (``u_slice3/res_shift``)
-     - 51 / 20
-     - 60
+     - 477 / 579 (``u_slice0/res_shift``)
+     - 125 / 59 (``u_aligner/count_value``)
+     - 51
    * - map bits to the repeaters
      - output 470 / -25
-     - 231 / 311
-     - 49 / 24
-     - 159
+     - 225 / 281 (``u_aligner/map_bits[228]``)
+     - 49 / 16
+     - 189
    * - map control
-     - output 530 / 0 (since then 610 / 0)
-     - 505 / 506 (``u_aligner/map_last``)
-     - 100 / 43
-     - 24
+     - output 610 / 0
+     - 536 / 520 (``u_aligner/map_valid`` placed, ``u_aligner/map_last`` routed)
+     - 96 / 44 (``u_aligner/map_last``)
+     - 74
    * - scan inputs in ``func``
      - input 660 / 0
-     - 550 / 536
-     - 42 / 13
-     - 110
+     - 604 / 592 (``u_slice3/scan_in[15]`` and ``[14]``)
+     - 27 / 16 (``u_slice1/scan_in``)
+     - 56
    * - scan outputs in ``func``
      - output 630 / 0
-     - 560 / 499
-     - 35 / 26
-     - 70
+     - 591 / 514 (``u_slice3/scan_out[15]`` and ``[13]``)
+     - 47 / 22 (``u_slice1/scan_out``)
+     - 39
 
-All budgets but the two re-split below held on that top. Three kinds hold with little room: the map into the slices (27 ps, at slice 3, whose repeaters stand about halfway between the aligner and the slice), the map control (24 ps) and the minimum of the outputs to the capture registers (10 ps at SS). The first two are the longest routes of the top, and their routed parts exceed the rule's E by about 120 ps. On the 2.0 distances the rule would give them 20 and 30 ps more than their budgets, out of partition spares of 344 and 363 ps. The release run's budget check gives the figures of the 2.0 layout with the AXI group in its place.
+Every budget holds on the release layout. The least room is at the calibration read select, 10 ps routed after the top's ECO stage (below), and at the minimum of the outputs to the capture registers, 5 ps at SS (slice 1's ``res_data``). The scan outputs keep 39 ps over their placed figure. The map into the slices and the map control, the longest routes of the top, keep 102 and 74 ps after their re-splits, where the first routed top had left them 27 and 24 ps under the budgets of 1.x.
 
 Re-splits
 ~~~~~~~~~
 
-Budgets are moved once both levels' figures show the slack. The first three moves below were made in release 1.x and the last two in 2.0.
+Budgets are moved once both levels' figures show the slack. The first three moves below were made in release 1.x and the next three in 2.0. The last item is the AXI group's move in 2.0, which left its budget as it was.
 
 - Release 1.x, hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the 1.1 release layout, where each hit input had its port buffer in the west strip and crossed the channel between slices 0 and 2 from there, the top's part was at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4). Release 2.0 moved this budget again (below).
-- Release 1.x, minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which left the top 13 ps over its worst figure of 1.x. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly. On the first routed 2.0 top the top's hold requirement reached 30 ps after the mean arrival on ``res_data`` at SS (the least top's part, -30 ps), and on ``map_bits`` none past the mean arrival (run top-floorplans). Both minimums stay.
-- Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans). The budget stays.
-- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 15 to 56 um along the buffers from the block's west pins. On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget.
-- Release 2.0, map inputs of the slice, from 510 to 630 ps. The placer puts each slice's repeater registers where the map path's two legs meet, and on the 2.0 layouts it drew those of slices 2 and 3 toward the aligner. On the first routed top of the chosen floorplan slice 3's map inputs came to 483 ps routed against 510 (run top-floorplans), and on a later build of the same floorplan to 503 to 524 ps before the top's ECO stage, which sized them down to 486 to 505 ps. The aligner's leg kept at least 159 ps of its 470 ps budget. Holding the repeaters in placement regions moved the miss to slice 1, whose repeater then drove its route through a weak scan flop output. The slice meets its map inputs with 235 ps to spare at 510 ps (its part is 184 ps at SS), so the budget is the worst top's part, 525 ps, plus half the spare of 220 ps, rounded to 630 ps. The slice keeps 115 ps and the top 105 ps. The slice's constraints carry the new budget.
-- Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 276 um along the strip, and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget.
-- Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the routed 2.0 layout the CAL_INDEX register then stands 123 to 133 um from those pins, 300 ps by the rule. The budget stays at 320 / 0, and the release run's budget check gives the top's part with the group in its new place.
+- Release 1.x, minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which left the top 13 ps over its worst figure of 1.x. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly. On the first routed 2.0 top the top's hold requirement reached 30 ps after the mean arrival on ``res_data`` at SS (the least top's part, -30 ps), and on ``map_bits`` none past the mean arrival (run top-floorplans). On the release layout the least top's part is -35 ps on ``res_data`` at SS (slice 1), and that of ``map_bits`` 16 ps at FF (run signoff-clean-9). Both minimums stay.
+- Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans), and on the release layout it is slice 0's, 579 ps routed (run signoff-clean-9). The budget stays.
+- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 15 to 56 um along the buffers from the block's west pins. On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget. On the release layout the top's part of the hit paths is at most 589 ps placed and 584 ps routed at SS, and at least 0 ps at SS and 4 ps at FF (run signoff-clean-9).
+- Release 2.0, map inputs of the slice, from 510 to 630 ps. The placer puts each slice's repeater registers where the map path's two legs meet, and on the 2.0 layouts it drew those of slices 2 and 3 toward the aligner. On the first routed top of the chosen floorplan slice 3's map inputs came to 483 ps routed against 510 (run top-floorplans), and on a later build of the same floorplan to 503 to 524 ps before the top's ECO stage, which sized them down to 486 to 505 ps. The aligner's leg kept at least 159 ps of its 470 ps budget. Holding the repeaters in placement regions moved the miss to slice 1, whose repeater then drove its route through a weak scan flop output. The slice meets its map inputs with 235 ps to spare at 510 ps (its part is 184 ps at SS), so the budget is the worst top's part, 525 ps, plus half the spare of 220 ps, rounded to 630 ps. The slice keeps 115 ps and the top 105 ps. The slice's constraints carry the new budget. On the release layout slice 3's map inputs reach 528 ps routed (run signoff-clean-9).
+- Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 276 um along the strip, and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget. On the release layout the top's part is 536 ps placed and 520 ps routed (run signoff-clean-9).
+- Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the routed 2.0 layout the CAL_INDEX register then stands 123 to 133 um from those pins, 300 ps by the rule. The budget stays at 320 / 0. On the release layout the top's part of ``u_aligner/cal_rd_index[6]`` came to 330.6 ps after detailed route, and the top's ECO stage sized one inverter on its path (``_11096_``, INVx1 to INVx2), which took it to 307.3 ps. The budget check then gives 310 ps routed at SS and 265 ps placed (run signoff-clean-9).
 
 Scan ports
 ~~~~~~~~~~
 
-Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, the budgets of top logic elsewhere in the strip, which keep the name of the 1.x floorplan's spine because ``scripts/budget_table.py`` reads them by it. The block times its own south scan pins there with 300 ps in and out. The top's part in ``func`` is then that and the port buffers and wire along the strip, at most 236 ps beyond the block's pin for the scan inputs and 199 ps for the scan outputs on the first routed 2.0 top (run top-floorplans; 297 ps on the routed top of closure-2), which leaves the partitions' budgets 124 and 131 ps routed, and 70 ps placed for the scan outputs.
+Scan data moves only in ``shift``, so that mode governs the scan ports, at half the 10 ns period (5,000 ps) at the partitions' pins. In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected, but every flop's scan input stays a timing endpoint. To keep those constrained, ``scan_in`` and ``scan_out`` take the spine budgets (input 660, output 630) in ``func``, the budgets of top logic elsewhere in the strip, which keep the name of the 1.x floorplan's spine because ``scripts/budget_table.py`` reads them by it. The block times its own south scan pins there with 300 ps in and out. The top's part in ``func`` is then that and the port buffers and wire along the strip, at most 292 ps beyond the block's pin for the scan inputs and 214 ps for the scan outputs on the routed release layout (run signoff-clean-9; 236 and 199 ps on the first routed 2.0 top, run top-floorplans, and 297 ps on the routed 1.x top of run closure-2). That leaves the partitions' budgets 68 and 116 ps routed, and 56 and 39 ps placed.
 
 .. list-table:: ``tsf_aligner``
    :header-rows: 1
@@ -778,4 +774,4 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - output 5,000 / 0
      - to the block's south pins through the top
 
-The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. In runs top-budget-eco-1 and signoff-clean-4 it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
+The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. On the 2.0 release layout (run signoff-clean-9) it found one such pin, ``u_aligner/cal_rd_index[6]`` at 330.6 ps against 320, sized the inverter ``_11096_`` from INVx1 to INVx2 and took the pin to 307.3 ps. On the 1.1 layout (runs top-budget-eco-1 and signoff-clean-4) it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
