@@ -37,7 +37,7 @@ The north edge has no pin. The west and east pins are on M4 and M6 and the south
 Pin order
 ---------
 
-The west pins are spread evenly over the height of the strip of top rows under the partitions, about 0.36 um apart (y = 1.356 to 53.004 um), and the east pins over the same height on the east edge, about 0.30 um apart (y = 1.308 to 53.052 um). Both groups alternate between M4 and M6, starting with M4 at the south end. The south pins stand in one group on M5, 0.096 or 0.144 um apart (two or three M5 tracks), from x = 112.956 to 142.572 um. The west and east pins below are listed from south to north, the south pins from west to east, and a bus runs from its lowest bit to its highest. The exact coordinates are those of the block's LEF; the figures here are measured on the final DEF of the routed 2.0 layout. Releases 1.0 to 1.2 spread the west and east pins over the mouths of the channels between the slices (y = 94 to 106 um) and had 181 pins on the north edge.
+The west pins are spread evenly over the height of the strip of top rows under the partitions, about 0.36 um apart (y = 1.356 to 53.004 um), and the east pins over the same height on the east edge, about 0.30 um apart (y = 1.308 to 53.052 um). Both groups alternate between M4 and M6, starting with M4 at the south end. The south pins stand in one group on M5, 0.096 or 0.144 um apart (two or three M5 tracks), from x = 112.956 to 142.572 um. The west and east pins below are listed from south to north, the south pins from west to east, and a bus runs from its lowest bit to its highest. The exact coordinates are those of the block's LEF, and the figures here are measured on the final DEF of the release layout (run signoff-clean-9). Releases 1.0 to 1.2 spread the west and east pins over the mouths of the channels between the slices (y = 94 to 106 um) and had 181 pins on the north edge.
 
 .. list-table:: West edge, 145 pins
    :header-rows: 1
@@ -55,7 +55,7 @@ The west pins are spread evenly over the height of the strip of top rows under t
    * - 113 to 145
      - ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
 
-The west order is that of the aligner's hit pins, which stand in the same order from west to east at the west end of its south edge (x = 2.268 to 13.452 um). Each hit route runs from its west pin east along the strip and turns north to its aligner pin, 15 to 56 um from pin to pin along its buffers.
+The west order is that of the aligner's hit pins, which stand in the same order from west to east at the west end of its south edge (x = 2.268 to 13.452 um). Each hit route runs from its west pin east along the strip and turns north to its aligner pin, 16 to 56 um from pin to pin along its buffers.
 
 .. list-table:: East edge, 173 pins
    :header-rows: 1
@@ -93,7 +93,7 @@ The west order is that of the aligner's hit pins, which stand in the same order 
    * - 254 to 289
      - ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, ``s_axi_rready``, ``s_axi_rresp[0]``, ``s_axi_rresp[1]``, ``s_axi_rvalid``
 
-Each west input has its port buffer in the strip's own rows beside its pin, and that buffer drives the route to the aligner's hit pin. A west port net is therefore about a micron long and holds little more than the buffer's input. Each east output is driven from the strip's east end, most of them by a port buffer beside the pin. The south inputs of the AXI port have their buffers at the group, most within a few microns of the pin, while the scan inputs' first cells stand toward the chains that they start, so a scan input's port net runs tens of microns into the strip. The figures below are measured on the final DEF of the routed 2.0 layout, as the distance along x and y from the pin's centre to the centre of the cell on its net. Release 1.1 needed a separate column of rows 3 um wide along the west edge for the west inputs' buffers (the west strip of run west-strip-1); in 2.0 the strip's own rows reach the west edge.
+Each west input has its port buffer in the strip's own rows beside its pin, and that buffer drives the route to the aligner's hit pin. A west port net is therefore about a micron long and holds little more than the buffer's input. Each east output is driven from the strip's east end, most of them by a port buffer beside the pin. The south inputs of the AXI port have their buffers at the group, most within a few microns of the pin, while the scan inputs' first cells stand toward the chains that they start, so a scan input's port net runs tens of microns into the strip. The figures below are measured on the final DEF of the release layout (run signoff-clean-9), as the distance along x and y from the pin's centre to the centre of the cell on its net. Release 1.1 needed a separate column of rows 3 um wide along the west edge for the west inputs' buffers (the west strip of run west-strip-1); in 2.0 the strip's own rows reach the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -106,25 +106,23 @@ Each west input has its port buffer in the strip's own rows beside its pin, and 
    * - west
      - 145
      - y = 1.356 to 53.004 um
-     - in the strip's rows at the west edge, x = 1.32 to 1.40 um
+     - in the strip's rows at the west edge, x = 1.32 to 1.35 um
      - 1.1 to 1.2 um
    * - east
      - 173
      - y = 1.308 to 53.052 um
-     - ``seg_data`` and ``seg_valid``: port buffers at x = 356.2 to 361.6 um; ``seg_xing``: buffers of the top's repair at x = 331.1 to 354.3 um
-     - 1.1 to 15.6 um (``seg_data``, ``seg_valid``), 8.4 to 36.2 um (``seg_xing``)
+     - ``seg_data`` and ``seg_valid``: port buffers at x = 357.7 to 361.6 um; ``seg_xing``: buffers of the top's repair at x = 320.9 to 344.5 um
+     - 1.1 to 10.3 um (``seg_data``, ``seg_valid``), 20.4 to 46.6 um (``seg_xing``)
    * - south, AXI port
      - 108 (``s_axi_*``, ``axi_clk``, ``axi_rst_n``)
      - x = 131.580 to 142.572 um
-     - inputs at x = 125.0 to 137.8 um, outputs at x = 133.4 to 142.2 um; ``axi_clk``'s match buffer, the first cell of its tree, 2.6 um from its pin
-     - 1.0 to 7.3 um, but 12 to 38 um for 27 of the 32 ``s_axi_wdata`` inputs, 21 um for ``s_axi_bready``, 23 um for ``axi_rst_n`` and 26 um for ``s_axi_bvalid``; ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not connected
+     - inputs at x = 126.9 to 138.3 um, outputs at x = 134.5 to 142.2 um; ``axi_clk``'s match buffer, the first cell of its tree, 1.6 um from its pin
+     - 1.0 to 8.6 um, but 9.3 to 36 um for 20 of the 32 ``s_axi_wdata`` inputs (bits 0 to 19), 23 um for ``s_axi_bready`` and ``axi_rst_n`` and 26 um for ``s_axi_bvalid``; ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not connected
    * - south, scan, clock and reset
      - 181 (``scan_in``, ``clk``, ``rst_n``, ``scan_en``, ``scan_out``)
      - x = 112.956 to 131.484 um
-     - scan inputs' first cells at x = 42.5 to 230.4 um, scan outputs' drivers at x = 81.5 to 168.2 um
-     - ``scan_in`` 31 to 117 um, ``scan_out`` 1.2 to 73 um, ``rst_n`` 6.1 um, ``scan_en`` 22 um, ``clk`` 48 um to the root buffer of its tree
-
-These distances were not measured again on the release layout of run signoff-clean-9, and several of them differ there. On its final DEF, for example, ``clk`` is 45 um from its root buffer, ``axi_clk`` 1.6 um from its match buffer, ``rst_n`` 8.6 um from its port buffer and the ``seg_xing`` outputs 20 to 47 um from their buffers.
+     - scan inputs' first cells at x = 53.4 to 211.5 um, scan outputs' drivers at x = 97.7 to 176.6 um
+     - ``scan_in`` 37 to 113 um, ``scan_out`` 1.2 to 65 um, ``rst_n`` 8.6 um, ``scan_en`` 38 to 80 um (no port buffer, three loads), ``clk`` 45 um to the root buffer of its tree
 
 Clocks
 ------
@@ -299,7 +297,7 @@ The block is fully scanned with SDFHx1 flops. Each level has chains of its own, 
      - 380 to 381
      - ``scan_in[37:21]``, ``[54:38]``, ``[71:55]`` and ``[88:72]``
 
-Each level stitches its chains by location. On the routed 2.0 layout the top's nine chains each take a stretch of the strip, in order from west to east: chain 0 runs from x = 17 to 114 um and chain 8 from x = 331 to 361 um, and the seven between them take 15 to 79 um each.
+Each level stitches its chains by location. On the release layout (run signoff-clean-9) the top's nine chains each take a stretch of the strip, in order from west to east. Chain 0 runs from x = 17 to 106 um and chain 8 from x = 334 to 361 um, and the seven between them take 17 to 81 um each.
 
 The 2.0 block holds 116 spare SDFHx1 flops and 116 spare ICGx1 clock gates, one of each in every spare cell group (24 groups in the top, 12 in the aligner and 20 in each slice, specification, section Spare cells); release 1.2 held 132. Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
 
@@ -492,7 +490,7 @@ The figures come from the kit's SS Liberty (0.63 V, 100 C) for RVT cells, the sl
 
 For each kind of port the top's part E and the partition's part P of the path are estimated. The spare, 929 - E - P, is split evenly, so the budget is E plus half the spare, rounded to 10 ps. The spare on each side covers what neither estimate sees, such as detours around the M7 reservation and the difference between the mean arrivals of the two levels in flat timing. An input's P is a port buffer, a short wire and the setup of the port register (100 ps), and an output's P the port register and its buffer (190 ps). Where the port register stands deeper in the partition, P takes the route to it at 1.2 ps/um instead of the short wire.
 
-The budgets were derived on the distances of the 1.x floorplan. The table gives E and P on the distances of the routed 2.0 layout, measured on the final DEFs of the top and of both partitions along x and y from pin to register, through the buffers, and beside the budget in force the figure that the rule now gives. Where the two differ the budget was kept, since the top's measured part still holds it (below), except for the hits, which were re-split.
+The budgets were derived on the distances of the 1.x floorplan. The table gives E and P on the distances of the 2.0 release layout (run signoff-clean-9), measured on the final DEFs of the top and of both partitions along x and y from pin to register, or to the first gate where logic comes before the register, through the buffers, and beside the budget in force the figure that the rule now gives. Where the two differ the budget was kept, since the top's measured part still holds it (below), except for the hits, which were re-split.
 
 .. list-table::
    :header-rows: 1
@@ -502,53 +500,53 @@ The budgets were derived on the distances of the 1.x floorplan. The table gives 
      - P (ps)
      - spare (ps)
      - budget (ps)
-   * - map bits and control into a slice, from its repeater registers in the strip, up to 185 um from the slice's pins (slice 3; 34, 66 and 111 um for slices 0 to 2), into staging registers up to 107 um inside the slice
-     - 140 + 1.2 x 185 = 362
-     - 50 + 1.2 x 107 + 45 = 223
-     - 344
-     - input 630, re-split from 510 (below); the rule gives 530 on these distances, and the measured top's part was up to 525 ps
-   * - input from a top register elsewhere in the strip, up to 270 um away (the mask write unit to slice 3; the configuration and core reset registers up to 196 um, the calibration write registers up to 131 um)
-     - 140 + 1.2 x 270 = 464
+   * - map bits and control into a slice, from its repeater registers in the strip, up to 183 um from the slice's pins (slice 3; 30, 70 and 105 um for slices 0 to 2), into staging registers up to 102 um inside the slice
+     - 140 + 1.2 x 183 = 360
+     - 50 + 1.2 x 102 + 45 = 217
+     - 352
+     - input 630, re-split from 510 (below); the rule gives 540 on these distances, and the measured top's part was up to 525 ps
+   * - input from a top register elsewhere in the strip, up to 250 um away (the mask write unit to slice 3; the configuration and core reset registers up to 193 um, the calibration write registers up to 129 um)
+     - 140 + 1.2 x 250 = 440
      - 100
-     - 365
-     - input 660 (the rule gives 650)
-   * - calibration read select, straight from the top's CAL_INDEX register 123 to 133 um away, into the aligner's 256-entry read-back select
-     - 140 + 1.2 x 133 = 300
+     - 389
+     - input 660 (the rule gives 630)
+   * - calibration read select, straight from the top's CAL_INDEX register 119 to 129 um away, into the aligner's 256-entry read-back select
+     - 140 + 1.2 x 129 = 295
      - 100 + 450 = 550
-     - 79
+     - 84
      - input 320 (the rule gives 340)
-   * - counter read select, straight from a top register up to 142 um away, into the aligner's eight-way counter select
-     - 140 + 1.2 x 142 = 310
+   * - counter read select, straight from a top register up to 136 um away, into the aligner's eight-way counter select
+     - 140 + 1.2 x 136 = 303
      - 100 + 150 = 250
-     - 369
+     - 376
      - input 470 (the rule gives 490)
-   * - input from the block's west pins, unregistered in the top, up to 75 um to the aligner's south edge (56 um on the routed layout), into hit registers up to 83 um inside the aligner
+   * - input from the block's west pins, unregistered in the top, up to 75 um to the aligner's south edge (56 um on the release layout), into hit registers up to 119 um inside the aligner
      - 432 + 50 + 1.2 x 75 = 572
-     - 50 + 1.2 x 83 + 45 = 195
-     - 162
-     - input 660 (the rule gives 650), re-split from 720 (below)
-   * - output to the top's capture registers, up to 171 um away (slice 3; 125, 50 and 73 um for slices 0 to 2), with ``res_valid`` as their load enable
-     - 1.2 x 171 + 160 + 45 = 410
+     - 50 + 1.2 x 119 + 45 = 238
+     - 119
+     - input 660 (the rule gives 630), re-split from 720 (below)
+   * - output to the top's capture registers, up to 162 um away (slice 3; 113, 36 and 62 um for slices 0 to 2), with ``res_valid`` as their load enable
+     - 1.2 x 162 + 160 + 45 = 399
      - 190
-     - 329
+     - 340
      - output 500 (the rule gives 570)
-   * - output to top logic elsewhere in the strip, up to 230 um away (slice 3's mask write answer to the mask write unit; ``res_shift`` to the ghost and pass logic up to 186 um, the aligner's read-back outputs up to 138 um)
-     - 1.2 x 230 + 120 + 45 = 441
+   * - output to top logic elsewhere in the strip, up to 232 um away (slice 3's mask write answer to the mask write unit; ``res_shift`` to the ghost and pass logic up to 132 um, the aligner's read-back outputs up to 134 um)
+     - 1.2 x 232 + 120 + 45 = 443
      - 190
-     - 298
+     - 296
      - output 630 (the rule gives 590)
-   * - map bits to the repeater registers, up to 150 um away
-     - 1.2 x 150 + 45 = 225
+   * - map bits to the repeater registers, up to 157 um away
+     - 1.2 x 157 + 45 = 233
      - 190
-     - 514
-     - output 470 (the rule gives 480)
-   * - map control to the repeaters of all four slices (up to 276 um) and to the top's pass logic (up to 163 um and the select logic)
-     - 1.2 x 276 + 45 = 376
+     - 506
+     - output 470 (the rule gives 490)
+   * - map control to the repeaters of all four slices, through their reset gate (up to 282 um), and to the top's pass logic (up to 145 um and the select logic)
+     - 1.2 x 282 + 45 = 383
      - 190
-     - 363
+     - 356
      - output 610, re-split from 530 (below); the rule gives 560 on these distances, and the measured top's part was 506 ps
 
-Where each repeater register stands is left to placement; nothing holds it at its slice's port edge. On the routed 2.0 layout slice 0's map bit repeaters stand at x = 28 to 65 um, slice 1's at 79 to 140 um and those of slices 2 and 3 both at 122 to 181 um, so each map bit's two legs are 12 to 150 um from the aligner's pin to the repeater and 5 to 185 um from there to the slice's pin. The route through the top from the aligner's pin to slice 3's is 261 to 280 um. The map control's repeaters stand within 26 um of their slices' pins.
+Where each repeater register stands is left to placement; nothing holds it at its slice's port edge. On the release layout (run signoff-clean-9) slice 0's map bit repeaters stand at x = 33 to 58 um, slice 1's at 81 to 145 um and those of slices 2 and 3 both at 128 to 189 um, so each map bit's two legs are 16 to 157 um from the aligner's pin to the repeater and 6 to 183 um from there to the slice's pin. The route through the top from the aligner's pin to slice 3's is 261 to 278 um. The map control's repeaters stand within 28 um of their slices' pins.
 
 The minimum delay is 0 ps for every input and output but the outputs to the top's capture and repeater registers, re-split below. The earliest launch from a top register is 30 ps before the mean arrival (the port register window) plus the FF clock-to-output of SDFHx1, about 34 ps with the early derate, so no input changes before the mean arrival. Hold on the top's side of an output is closed in the top, which sees the partition's timing view, and flat timing at FF checks both sides.
 
@@ -631,10 +629,10 @@ Budgets are moved once both levels' figures show the slack. The first three move
 - Release 1.x, hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the 1.1 release layout, where each hit input had its port buffer in the west strip and crossed the channel between slices 0 and 2 from there, the top's part was at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4). Release 2.0 moved this budget again (below).
 - Release 1.x, minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which left the top 13 ps over its worst figure of 1.x. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly. On the first routed 2.0 top the top's hold requirement reached 30 ps after the mean arrival on ``res_data`` at SS (the least top's part, -30 ps), and on ``map_bits`` none past the mean arrival (run top-floorplans). On the release layout the least top's part is -35 ps on ``res_data`` at SS (slice 1), and that of ``map_bits`` 16 ps at FF (run signoff-clean-9). Both minimums stay.
 - Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans), and on the release layout it is slice 0's, 579 ps routed (run signoff-clean-9). The budget stays.
-- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 15 to 56 um along the buffers from the block's west pins. On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget. On the release layout the top's part of the hit paths is at most 589 ps placed and 584 ps routed at SS, and at least 0 ps at SS and 4 ps at FF (run signoff-clean-9).
+- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 16 to 56 um along the buffers from the block's west pins (run signoff-clean-9). On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget. On the release layout the top's part of the hit paths is at most 589 ps placed and 584 ps routed at SS, and at least 0 ps at SS and 4 ps at FF (run signoff-clean-9).
 - Release 2.0, map inputs of the slice, from 510 to 630 ps. The placer puts each slice's repeater registers where the map path's two legs meet, and on the 2.0 layouts it drew those of slices 2 and 3 toward the aligner. On the first routed top of the chosen floorplan slice 3's map inputs came to 483 ps routed against 510 (run top-floorplans), and on a later build of the same floorplan to 503 to 524 ps before the top's ECO stage, which sized them down to 486 to 505 ps. The aligner's leg kept at least 159 ps of its 470 ps budget. Holding the repeaters in placement regions moved the miss to slice 1, whose repeater then drove its route through a weak scan flop output. The slice meets its map inputs with 235 ps to spare at 510 ps (its part is 184 ps at SS), so the budget is the worst top's part, 525 ps, plus half the spare of 220 ps, rounded to 630 ps. The slice keeps 115 ps and the top 105 ps. The slice's constraints carry the new budget. On the release layout slice 3's map inputs reach 528 ps routed (run signoff-clean-9).
-- Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 276 um along the strip, and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget. On the release layout the top's part is 536 ps placed and 520 ps routed (run signoff-clean-9).
-- Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the routed 2.0 layout the CAL_INDEX register then stands 123 to 133 um from those pins, 300 ps by the rule. The budget stays at 320 / 0. On the release layout the top's part of ``u_aligner/cal_rd_index[6]`` came to 330.6 ps after detailed route, and the top's ECO stage sized one inverter on its path (``_11096_``, INVx1 to INVx2), which took it to 307.3 ps. The budget check then gives 310 ps routed at SS and 265 ps placed (run signoff-clean-9).
+- Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 282 um along the strip on the release layout (run signoff-clean-9), and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget. On the release layout the top's part is 536 ps placed and 520 ps routed (run signoff-clean-9).
+- Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the release layout (run signoff-clean-9) the CAL_INDEX register stands 119 to 129 um from those pins, 295 ps by the rule. The budget stays at 320 / 0. On the release layout the top's part of ``u_aligner/cal_rd_index[6]`` came to 330.6 ps after detailed route, and the top's ECO stage sized one inverter on its path (``_11096_``, INVx1 to INVx2), which took it to 307.3 ps. The budget check then gives 310 ps routed at SS and 265 ps placed (run signoff-clean-9).
 
 Scan ports
 ~~~~~~~~~~

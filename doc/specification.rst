@@ -222,9 +222,9 @@ Two paths have fixed latencies, and neither can take a stage beyond them. Each s
    * - 4
      - staging register
      - slice
-     - up to 107 um from the slice's map pins
+     - up to 102 um from the slice's map pins
 
-The neighbour cells are gathered between edges 1 and 2, where each map register reads the output registers of up to three memories. Two paths cross a boundary, each in one cycle: the aligner's map register to the repeater, up to 160 um (up to 11 um inside the aligner and up to 150 um in the strip), and the repeater to the staging register, up to 282 um (up to 185 um in the strip and up to 107 um inside the slice). Nothing holds a repeater at its slice's port edge. On the routed 2.0 layout slice 0's stand at x = 28 to 65 um, slice 1's at 79 to 140 um and those of slices 2 and 3 both at 122 to 181 um, so for slice 3 the second leg is the longer. From the aligner's map register to the staging register the map runs up to 166, 243, 313 and 388 um for slices 0 to 3. The distances are measured on the routed 2.0 layouts along x and y, through the buffers, from register to register. All four slices have the same stages, which makes their latencies equal by construction rather than by balanced wires. The staging register is the first register of the history, and the history takes a whole group from it at the pass boundary.
+The neighbour cells are gathered between edges 1 and 2, where each map register reads the output registers of up to three memories. Two paths cross a boundary, each in one cycle: the aligner's map register to the repeater, up to 164 um (up to 11 um inside the aligner and up to 157 um in the strip), and the repeater to the staging register, up to 277 um (up to 183 um in the strip and up to 102 um inside the slice). Nothing holds a repeater at its slice's port edge. On the release layout slice 0's stand at x = 33 to 58 um, slice 1's at 81 to 145 um and those of slices 2 and 3 both at 128 to 189 um, so for slice 3 the second leg is the longer. From the aligner's map register to the staging register the map runs up to 167, 237, 309 and 380 um for slices 0 to 3. The distances are measured on the final DEFs of the release run signoff-clean-9 along x and y, through the buffers, from register to register. All four slices have the same stages, which makes their latencies equal by construction rather than by balanced wires. The staging register is the first register of the history, and the history takes a whole group from it at the pass boundary.
 
 .. list-table:: Mask path, 5 cycles
    :header-rows: 1
@@ -251,7 +251,7 @@ The neighbour cells are gathered between edges 1 and 2, where each map register 
      - best register
      - in the unit
 
-The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies, and each copy drives the 16 units of its phase. Placement spreads the copies and the units over the compare array, west of the memory and south of it, rather than in rows: on the routed 2.0 layout a copy stands up to 97 um from the bit that drives it (35 um at the median), and it reaches the farthest of its 16 units up to 111 um away (45 um at the median). The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
+The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies, and each copy drives the 16 units of its phase. Placement spreads the copies and the units over the compare array, west of the memory and south of it, rather than in rows. On the release layout (run signoff-clean-9) a copy stands up to 97 um from the bit that drives it (35 um at the median), and it reaches the first gate of the farthest of its 16 units up to 113 um away (34 um at the median), both measured along x and y through the buffers. The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
 
 The results leave the slice with ``res_valid`` and pass through the top's capture, ghost test, selection and output registers. That path has no fixed latency, and each step may take several cycles, since a pass allows 208.
 
@@ -265,7 +265,7 @@ Floorplan
 
 The block is a 2:1 rectangle, long side east-west. The five partitions stand side by side in one row along the north edge, each with its port edge to the south, and under them runs a strip of top-level rows the whole width of the block. From west to east the row holds the aligner and slices 0 to 3, all in orientation R0, with a plain channel of about 4 um between neighbours. Every signal between the partitions and the top, and every east-west route of the top, runs in the strip.
 
-The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports form one group on the south edge, centred under the channel between slices 0 and 1, so that the configuration registers behind the AXI port lie 123 to 133 um from the aligner's calibration read select, whose budget is the tightest of any partition input, and about 200 um from slice 3. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
+The strip holds all of the top's logic. The hit inputs enter at the west end of the strip, under the aligner, whose hit pins are at the west end of its south edge. The AXI port, the clock, the resets and the scan ports form one group on the south edge, centred under the channel between slices 0 and 1, so that the configuration registers behind the AXI port lie 119 to 129 um from the aligner's calibration read select, whose budget is the tightest of any partition input, and about 200 um from slice 3. The segment output leaves at the east end of the strip. The map routes run east from the aligner to each slice through a repeater register in the strip, the results come down from each slice's south edge, and the mask write bus runs east from the top's mask write unit to all four slices.
 
 Partitions block the top on M1 to M6, and M7 runs north-south, so no east-west route can pass over a partition. That rules out a second row of partitions or a partition inside the strip, because the partitions above it would then reach the strip only through the channels. It also sets the height of the row. The slice's memory is 16.72 x 84 um with its pins in M4 along a long edge, and turning it would put those pins across M4's direction, so a slice stays taller than about 89 um. Five partitions whose areas sum to about 43,000 um2 fit under the 2:1 outline's width only if they are at least about 125 um tall, and the strip gets the rest of the height.
 
@@ -348,7 +348,7 @@ The top's own 9,731 synthesized cells (about 2,500 um2 placed) fill about a seve
      - 287.280 um
      - R0
 
-For example, a hit of stream 2 enters at the west edge near y = 30 um, meets its port buffer beside the pin, and runs east through the strip to its pin on the aligner's south edge, 6 to 9 um east of the aligner's west edge. A map bit for slice 3 leaves the aligner's south edge near its east end, reaches its repeater register in the strip and then the slice's south edge, 250 to 270 um east, in two steps of one cycle each.
+For example, a hit of stream 2 enters at the west edge near y = 30 um, meets its port buffer beside the pin, and runs east through the strip to its pin on the aligner's south edge, 7 to 10 um east of the aligner's west edge. A map bit for slice 3 leaves the aligner's south edge near its east end, reaches its repeater register in the strip and then the slice's south edge, 256 to 261 um east, in two steps of one cycle each. Along its buffers that route is 261 to 278 um long on the release layout (run signoff-clean-9).
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -460,7 +460,7 @@ Clocks
 
 Both clocks enter on the south edge, in the group of pins centred under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1. Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on the partition's south edge. ``axi_clk`` is divided from ``clk`` outside the block and is synchronous to it. The constraints declare it on its own port as ``clk`` divided by two, rising with every other rising edge of ``clk``, and put the two clocks in no clock groups. Every path between the domains is then timed in one ``clk`` period, as the section Top states. The AXI ports are timed on ``axi_clk`` at the south edge, and no partition port is on ``axi_clk``. In ``shift`` both clocks run at 10 ns.
 
-Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand at the east end of the strip (x = 329.6 to 360.6 um on the routed 2.0 layout). With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route to the east pins, 2 to 40 um along their buffers.
+Port budgets count from the mean clock arrival at the registers of the level, so insertion delay cancels out of them, and sign-off holds the port registers within 30 ps of that mean. No port register can therefore sit on an early clock tap. The segment output registers stand toward the east end of the strip (x = 288.2 to 360.7 um on the release layout of run signoff-clean-9, the ``seg_xing`` registers the farthest west). With an output delay of 480 ps they have 959 - 30 - 480 = 449 ps for their clock-to-output and the route to the east pins, 2 to 82 um along their buffers.
 
 Every level builds its own tree. Each partition builds its tree from its clock pin, and the four slices, which share one layout, have one insertion delay between them. The top builds the ``clk`` tree to reach each partition's clock pin earlier than the top's registers by that partition's insertion delay, taken from its timing view. The mean arrival at the registers is then the same at both levels. For example, if the top's registers see a mean arrival of 300 ps and the slice's timing view gives 220 ps from its clock pin to its registers, the top drives each slice's clock pin at 80 ps. Each memory is clocked from the register tree of its partition, balanced with the registers beside it.
 
@@ -478,7 +478,7 @@ Each domain can be reset alone. A core reset leaves the AXI domain running, and 
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip: on the routed 2.0 layout each of its nine chains takes its own stretch of the strip, in order from west to east, chain 0 from x = 17 to 114 um and chain 8 from x = 331 to 361 um.
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip. On the release layout (run signoff-clean-9) each of its nine chains takes its own stretch of the strip, in order from west to east, chain 0 from x = 17 to 106 um and chain 8 from x = 334 to 361 um.
 
 .. list-table:: Chains, set in ``tsf_pkg`` from the synthesized flops
    :header-rows: 1
