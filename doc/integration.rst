@@ -629,7 +629,7 @@ Budgets are moved once both levels' figures show the slack. The first three move
 - Release 1.x, hits and strobe into the aligner, from 780 to 720 ps, and their minimum from 0 to 15 ps. The aligner met its hit input registers by 0.5 ps at sign-off (run tsf_aligner-signoff-2), while the top's part of the same paths was at most 611 ps routed and 665 ps placed (run top-final). At 720 ps the top keeps 55 ps over its placed figure, but the aligner's routed slack rose only to 12.1 ps (run closure-1). Its worst hit path then held four hold buffers, 157 ps at SS, because with a minimum of 0 the aligner's flow pads every hit input for hold at FF against a launch right at the mean arrival. The top's port buffers and the channel wire take at least 26 ps at FF on every hit input (run closure-2), so the minimum is 15 ps. The aligner's hit inputs then met setup by 53.3 ps at SS and hold by 15.0 ps at FF (run closure-2). On the 1.1 release layout, where each hit input had its port buffer in the west strip and crossed the channel between slices 0 and 2 from there, the top's part was at most 643 ps routed and 687 ps placed at SS, and at least 37 ps at FF (runs signoff-clean-3 and signoff-clean-4). Release 2.0 moved this budget again (below).
 - Release 1.x, minimum of the outputs to the top's capture and repeater registers (``res_valid``, ``res_data``, ``map_bits``), from 0 to -40 and -25 ps. The capture registers are clocked behind their gates, and the repeaters late in the top's tree, so the top's hold requirement at the pin reached 15 ps after the mean arrival on ``res_data`` and 6 ps on ``map_bits`` (run closure-1, routed), and 27 ps on ``res_data`` once the top's tree took a match buffer on ``clk`` (run closure-2). With a minimum of 0 the partitions kept 38.7 ps (``res_data``) and 42.8 ps (``map_bits``) of output hold slack at FF. The slice now holds its results 40 ps past the mean arrival, repaired by its own flow where it falls short, which left the top 13 ps over its worst figure of 1.x. The aligner holds the map bits 25 ps past it, which splits their spare of 37 ps about evenly. On the first routed 2.0 top the top's hold requirement reached 30 ps after the mean arrival on ``res_data`` at SS (the least top's part, -30 ps), and on ``map_bits`` none past the mean arrival (run top-floorplans). On the release layout the least top's part is -35 ps on ``res_data`` at SS (slice 1), and that of ``map_bits`` 16 ps at FF (run signoff-clean-9). Both minimums stay.
 - Release 1.x, ``res_valid`` now loads only its own slice's capture gate. The top's part reached 587 ps against 500 (run top-final) because the same pin also fed the held-pass gate in the spine, the central column of top rows of the 1.x floorplan, through a four-input OR. A register copy, ``res_shift``, takes that load with the output budget of top logic elsewhere, 630 ps. Before the top's ECO stage the top's part of ``res_shift`` was 596, 532, 631 and 509 ps for slices 0 to 3 (run signoff-clean-3), so slice 2's missed its budget by 1 ps. The ECO stage now mends such a miss (section Partition budgets), and on the 1.1 release layout slice 2's was 621 ps (run signoff-clean-4). On the first routed 2.0 top the largest was slice 3's, 570 ps (run top-floorplans), and on the release layout it is slice 0's, 579 ps routed (run signoff-clean-9). The budget stays.
-- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 16 to 56 um along the buffers from the block's west pins (run signoff-clean-9). On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 650 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget. On the release layout the top's part of the hit paths is at most 589 ps placed and 584 ps routed at SS, and at least 0 ps at SS and 4 ps at FF (run signoff-clean-9).
+- Release 2.0, hits and strobe into the aligner, from 720 to 660 ps, and their minimum from 15 to -20 ps. The aligner now stands at the west end, and its hit pins at the west end of its south edge, 16 to 56 um along the buffers from the block's west pins (run signoff-clean-9). On the first routed top of the chosen floorplan the top's part of a hit path came as short as 7 ps at FF routed (``hit_data[13]``; at least 17 ps placed), under the 15 ps minimum that the aligner counted on, while the longest was 616 ps routed and 563 ps placed at SS (``hit_data[0]``, run top-floorplans). With a minimum of 0 the release rehearsal's routed top then gave 8 ps before the mean arrival at SS and 1 ps before it at FF on 33 hit pins (run signoff-clean-7), so the minimum is -20 ps and the aligner closes hold on its hit inputs from 20 ps before the mean arrival. At 660 ps the top keeps 44 ps over its longest routed figure, which leaves the aligner 269 ps for its part. The rule gives 630 ps on the 2.0 distances (table above). The aligner's constraints carry the new budget. On the release layout the top's part of the hit paths is at most 589 ps placed and 584 ps routed at SS, and at least 0 ps at SS and 4 ps at FF (run signoff-clean-9).
 - Release 2.0, map inputs of the slice, from 510 to 630 ps. The placer puts each slice's repeater registers where the map path's two legs meet, and on the 2.0 layouts it drew those of slices 2 and 3 toward the aligner. On the first routed top of the chosen floorplan slice 3's map inputs came to 483 ps routed against 510 (run top-floorplans), and on a later build of the same floorplan to 503 to 524 ps before the top's ECO stage, which sized them down to 486 to 505 ps. The aligner's leg kept at least 159 ps of its 470 ps budget. Holding the repeaters in placement regions moved the miss to slice 1, whose repeater then drove its route through a weak scan flop output. The slice meets its map inputs with 235 ps to spare at 510 ps (its part is 184 ps at SS), so the budget is the worst top's part, 525 ps, plus half the spare of 220 ps, rounded to 630 ps. The slice keeps 115 ps and the top 105 ps. The slice's constraints carry the new budget. On the release layout slice 3's map inputs reach 528 ps routed (run signoff-clean-9).
 - Release 2.0, map control out of the aligner, from 530 to 610 ps. These outputs reach the repeaters of all four slices, up to 282 um along the strip on the release layout (run signoff-clean-9), and the top's part came to 506 ps routed against 530 on a build of the chosen floorplan, 24 ps from its budget. The aligner met them with 187 ps to spare (its part is 212 ps at SS), so the budget is the top's part plus half the spare of 211 ps, rounded to 610 ps. The aligner keeps 107 ps and the top 104 ps. The aligner's constraints carry the new budget. On the release layout the top's part is 536 ps placed and 520 ps routed (run signoff-clean-9).
 - Release 2.0, the AXI group's place. The calibration read select, input 320 / 0, came 354 ps placed, 34 ps over its budget, and 310 ps routed on the first routed top of the chosen floorplan (run top-floorplans). There the AXI group stood at the middle of the south edge, whose middle is 164 um east of the aligner's calibration read pins, with the configuration registers behind it. The aligner's read-back select takes 450 ps of its part, so the budget was left as it was and the group was moved instead, to stand centred under the channel between slices 0 and 1 (section Edges). On the release layout (run signoff-clean-9) the CAL_INDEX register stands 119 to 129 um from those pins, 295 ps by the rule. The budget stays at 320 / 0. On the release layout the top's part of ``u_aligner/cal_rd_index[6]`` came to 330.6 ps after detailed route, and the top's ECO stage sized one inverter on its path (``_11096_``, INVx1 to INVx2), which took it to 307.3 ps. The budget check then gives 310 ps routed at SS and 265 ps placed (run signoff-clean-9).
@@ -656,7 +656,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core reset register in the strip near the south group, 160 um from the aligner's pin, which also feeds the slices
+     - from the top's core reset register in the strip near the south group, 148 um from the aligner's pin, which also feeds the slices
    * - ``hit_valid``, ``hit_data``, ``xing_strobe``, ``xing_number``
      - in
      - ``clk``
@@ -666,12 +666,12 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core-side configuration registers, up to 131 um from the aligner's pins
+     - from the top's core-side configuration registers, up to 129 um from the aligner's pins
    * - ``cal_rd_index``
      - in
      - ``clk``
      - input 320 / 0
-     - straight from the top's CAL_INDEX register, 123 to 133 um away, with no logic between, because the aligner's read-back select takes most of the cycle
+     - straight from the top's CAL_INDEX register, 119 to 129 um away, with no logic between, because the aligner's read-back select takes most of the cycle
    * - ``cal_rd_data``
      - out
      - ``clk``
@@ -681,7 +681,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 470 / 0
-     - straight from the top's counter select register, up to 142 um away, ahead of the aligner's eight-way counter select
+     - straight from the top's counter select register, up to 136 um away, ahead of the aligner's eight-way counter select
    * - ``count_value``
      - out
      - ``clk``
@@ -696,12 +696,12 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - out
      - ``clk``
      - output 610 / 0
-     - from the aligner's south edge to the repeaters of all four slices (up to 276 um) and to the top's pass logic
+     - from the aligner's south edge to the repeaters of all four slices (up to 282 um) and to the top's pass logic
    * - ``map_bits``
      - out
      - ``clk``
      - output 470 / -25
-     - from the east part of the aligner's south edge to each slice's repeater registers in the strip, up to 150 um away
+     - from the east part of the aligner's south edge to each slice's repeater registers in the strip, up to 157 um away
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk`` in ``shift``
@@ -730,22 +730,22 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core reset register, up to 196 um from the slice's pin (slice 3)
+     - from the top's core reset register, up to 189 um from the slice's pin (slice 3)
    * - ``map_valid``, ``map_last``, ``map_bits``
      - in
      - ``clk``
      - input 630 / 0
-     - from the top's repeater registers in the strip, one clock away and up to 185 um from the slice's pins (slice 3)
+     - from the top's repeater registers in the strip, one clock away and up to 183 um from the slice's pins (slice 3)
    * - ``cfg_threshold4``, ``cfg_mask_count``
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's core-side configuration registers, up to 196 um from the slice's pins (slice 3)
+     - from the top's core-side configuration registers, up to 193 um from the slice's pins (slice 3)
    * - ``mask_wr_valid``, ``mask_wr_index``, ``mask_wr_data``
      - in
      - ``clk``
      - input 660 / 0
-     - from the top's mask write unit, one register set for all four slices, up to 270 um from the slice's pins (slice 3)
+     - from the top's mask write unit, one register set for all four slices, up to 250 um from the slice's pins (slice 3)
    * - ``mask_wr_done``
      - out
      - ``clk``
@@ -755,7 +755,7 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - out
      - ``clk``
      - output 500 / -40
-     - to the top's capture registers in the strip, up to 171 um away (slice 3), with ``res_valid`` as their load enable
+     - to the top's capture registers in the strip, up to 162 um away (slice 3), with ``res_valid`` as their load enable
    * - ``res_shift``
      - out
      - ``clk``
