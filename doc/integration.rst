@@ -212,10 +212,10 @@ The run's total of each partition is its logic, its memories' Liberty power and 
      - VDD
      - VSS
      - run
-   * - logic and the specification's memory power (sign-off setting), slices at 9.09 mW and the aligner at 11.64 mW
+   * - logic and the specification's memory power (sign-off setting), slices at 9.09 mW and the aligner at 11.72 mW
      - 0.79%
      - 0.86%
-     - signoff-clean-8, the release layout, before the aligner's load was generated again from its run (11.72 mW in run signoff-clean-9)
+     - signoff-clean-9, the release layout
    * - logic and the specification's memory power, with the partitions' loads of release 1.2 (the sign-off command's IR check alone)
      - 0.79%
      - 0.86%
@@ -233,11 +233,11 @@ The run's total of each partition is its logic, its memories' Liberty power and 
      - 2.75%
      - top-signoff-1, 1.x layout before its last pin changes
 
-The first two rows are those of the 2.0 outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The top's drop with the aligner at 11.72 mW comes from the top's IR check of run signoff-clean-9 and is not given here. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.52 mV at y = 118.023 um, VSS 6.01 mV at y = 117.639 um, run signoff-clean-8), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
+The first two rows are those of the 2.0 outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.55 mV at y = 118.023 um, VSS 6.05 mV at y = 117.639 um, run signoff-clean-9), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
 
 With the memories at their Liberty power the aligner's current more than doubles. On the 1.x layout the top then missed its share (run top-ir-load-4). That figure rests on the register files' typical-only abstract view and is an estimate, and neither it nor the run-total row was measured on the 2.0 layout.
 
-Each partition's own drop on the 2.0 layout is within its 0.6%: 0.17% for the slice (VSS, 1.17 mV at ``clkbuf_memory_u_masks_u_ram``) and 0.49% for the aligner (VSS, 3.41 mV at ``u_map1.u_regfile``), both from run signoff-clean-9. With the top's 0.86% of run signoff-clean-8 the two levels add to 1.345% against the limit of 2%. On the 1.x layout the worst partition, the aligner at 0.50% of its own, brought them to 1.43%.
+Each partition's own drop on the 2.0 layout is within its 0.6%: 0.17% for the slice (VSS, 1.17 mV at ``clkbuf_memory_u_masks_u_ram``) and 0.49% for the aligner (VSS, 3.41 mV at ``u_map1.u_regfile``), both from run signoff-clean-9. With the top's 0.864% the two levels add to 1.351% against the limit of 2% (run signoff-clean-9). On the 1.x layout the worst partition, the aligner at 0.50% of its own, brought them to 1.43%.
 
 On the 1.x layout the drop at the worst node split as below, from a solution of the same grid and loads (1 A injected at the worst node gives each resistor's exact share). This rests on the probe run top-ir-load-1, which was not repeated on the 2.0 layout, so no part of the table holds for 2.0. There the bumps and the M8 and M9 mesh took about a fifth of the drop. The largest part was the current that runs along the aligner's M6 pins from the top's via stacks to the middle column where the analysis draws it. The partition's own grid spreads that current in the real block, so this part was mostly an artefact of the single-load model. It was larger on VSS, whose nearest M9 straps lay 2.3 and 3.1 um to either side of the middle column, where a VDD strap crosses it. The via stacks from M9 to the pins are single columns of cuts to keep clear of the reserved M7 tracks, in 2.0 as in 1.x, and on the 1.x layout they took under a fifth.
 
