@@ -46,3 +46,4 @@ scan-enable-slew-1,parula_tsf,clock tree stage to GDS with the second scan enabl
 signoff-clean-7,all levels,make signoff --record from a clean checkout of ffab684 next to the locked limits,0.0319,0.000,0.0056,0,0,n/a,first whole run of 2.0: both partitions SIGNOFF PASS; top failed electrical only (31 scan enable pins at 366 ps against 320); project checks failed the netlist reset check (6 scan outputs unknown at the end) the hit budget minimum (8 ps early) and the IR load; make handoff stopped on the bump plan; 65 minutes
 signoff-clean-8,all levels,make signoff --record from a clean checkout of 5bc6a5b next to the locked limits,0.0236,0.000,0.0050,0,0,n/a,release 2.0 record run: SIGNOFF PASS at all three levels; project checks failed only the IR load (aligner 11.64 against 11.72 mW) and two bad-input cases of the budget table; make handoff exit 0 (2.7 ps); 58 minutes
 signoff-clean-9,all levels,make signoff --release from a clean checkout of 0732c59 next to the locked limits testbench and model,0.0236,0.000,0.0050,0,0,n/a,release 2.0: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the 66000 um2 die goal passing; die 65841 um2; top setup +61.2 ps hold +8.7 ps; flat +29.8 / +6.8 ps; every project check passed (530 of 530); make signoff and make handoff exit 0 in 63.4 and 4.8 minutes
+ci-parallel-2,all levels,CI from a fresh clone of d48c903 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,22 of 22 steps passed in 895 s in five lanes on 15 threads; the run at 06a1e64 failed check_cases on two bad-input cases of the budget table
