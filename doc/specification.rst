@@ -74,7 +74,7 @@ Mask writes
     Pass cycles 192 to 207 are the write window. A pending write (``mask_wr_valid`` high, with ``mask_wr_index`` and ``mask_wr_data`` held) is written in the first window that begins while it is pending, and the slice answers with a one-cycle ``mask_wr_done``. The mask memory's contents are not reset, so rows that were never written take part only once MASK_COUNT reaches them.
 
 Throughput
-    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below removes the double report.
+    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below reports such a track once, in whichever of the two passes has a slot for it.
 
 Top
 ---
@@ -89,7 +89,28 @@ Configuration
     CONTROL, MASK_COUNT, the mask staging registers and the mask write unit are core registers. The calibration table is in the aligner and is written and read through the top. The mask write unit drives the same row and word to every enabled slice and holds them until each has answered. It keeps a held write through a core reset alone, since the write was already answered OKAY, and the slices write it in their first window after the reset. Only a cycle in which both reset registers show reset, as at power-on, empties the unit. Its state can't simply move onto the AXI reset, because an AXI reset alone keeps the core's state, and a reset of both must still leave the unit empty and known.
 
 Capture and ghosts
-    The top captures each pass's 64 anchor results with the crossing B of the pass. A candidate's time zero is B + phase. A candidate is better than another when it has more layers, or as many and an earlier time zero, or both of those equal and an earlier pass, or all three equal and a lower anchor. A candidate is a ghost when another candidate lies on the same or an adjacent anchor (across slice edges too), has a time zero at most one crossing away, and is better. The test runs over the pass's own candidates and those of the passes before and after it. A pass is therefore reported only once the next pass's results have arrived, and the candidates of the pass before it are kept for the test.
+    The top captures each pass's 64 anchor results with the crossing B of the pass. A candidate's time zero is B + phase. A candidate is better than another when it has more layers, or as many and an earlier time zero, or both of those equal and an earlier pass, or all three equal and a lower anchor. Two candidates are near when they lie on the same or adjacent anchors (across slice edges too) and their time zeros are at most one crossing apart. A candidate is a ghost when a better candidate near it counts against it. Which candidates count depends on their pass.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - pass of the better candidate
+         - counts against the candidate
+       * - the candidate's own pass
+         - always
+       * - the pass before
+         - only if that pass put it in a segment slot
+       * - the pass after
+         - only if it is among the best eight of all that pass's candidates, ghosts included
+
+    A pass is therefore reported only once the next pass's results have arrived, and the segments sent for the pass before it are kept for the test.
+
+    The rule loses no track to the ghost test, only to the eight slots. A better candidate of the candidate's own pass that gets no slot is either a ghost itself or has eight better segments in the slots, and the worse candidate would then get no slot either. A candidate of the pass before counts only once it has been sent. A candidate of the pass after that is among that pass's best eight is sent unless it is a ghost itself, and the better candidates that remove it lead, in the same way, to one that is sent. Each of these steps is to a strictly better candidate, so the chain is short and ends.
+
+    Two cases show the difference from the rule of release 2.0, which counted every candidate of the passes before and after.
+
+    - Nine phases. The last phase of a pass and phase 0 of the next test the same crossing against the same masks, so a track there gives the same candidate in both passes, and the copy of the earlier pass is better. If the earlier pass sends its copy, the later copy is a ghost and the track is reported once. If the earlier pass fills its eight slots with better segments, its copy does not count, and the later pass reports the track if it has a slot. Release 2.0 removed the later copy in both cases, so in the second one the track was never reported.
+    - Eight phases. A candidate at phase 7 of one pass and one at phase 0 of the next on the same or an adjacent anchor are one crossing apart. If the better one is left out by its pass's slots, it no longer removes the other, which is then reported if its own pass has a slot. A better candidate of the pass after that is outside that pass's best eight likewise leaves a candidate of the pass before in place. The track is then reported with the time zero and layers of the worse candidate rather than not at all. In the second case the pass after may also send its better candidate, if enough of the eight that outrank it are ghosts, and the track is then reported by both passes.
 
 Selection and output
     Of the candidates that are not ghosts, the best eight by the order above are put into the segment slots, best first. ``seg_valid`` rises for one cycle for every pass, with ``seg_xing`` = B and the eight slots, whether or not any slot holds a segment. Passes are reported in order, one for each pass, about one pass after their results.
