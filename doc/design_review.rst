@@ -256,8 +256,8 @@ The floorplan of release 2.0 (five partitions in one row over a strip of top row
    * - F5
      - The hit budget was stated as 660 / 0 ps in the table and 720 / 15 ps in the re-splits, and its minimum of 15 ps rested on a channel route that 2.0 removes.
      - moderate
-     - The re-splits now give 660 / 0 ps with its cause: the top's part came as short as 7 ps at FF. The aligner closes hold on its hit inputs from the mean arrival.
-     - Run top-floorplans (budget check), the aligner's sign-off slack check in the release run.
+     - The re-splits now give 660 / -20 ps with their cause. The top's part came as short as 7 ps at FF on the first routed top (run top-floorplans), and the release rehearsal's routed top gave 1 ps before the mean arrival at FF on 33 hit pins (run signoff-clean-7), so the aligner closes hold on its hit inputs from 20 ps before the mean arrival. The constraints, the budget table and the integration notes give the same figures.
+     - Run top-floorplans and run signoff-clean-7 (budget check), the aligner's sign-off hold check in the release run.
    * - F6
      - The aligner's south edge carries 565 pins on 45.85 um, nearly nine in ten of the places on M3 and M5, with no pin-access check.
      - low
