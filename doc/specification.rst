@@ -74,7 +74,7 @@ Mask writes
     Pass cycles 192 to 207 are the write window. A pending write (``mask_wr_valid`` high, with ``mask_wr_index`` and ``mask_wr_data`` held) is written in the first window that begins while it is pending, and the slice answers with a one-cycle ``mask_wr_done``. The mask memory's contents are not reset, so rows that were never written take part only once MASK_COUNT reaches them.
 
 Throughput
-    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below reports such a track once, in whichever of the two passes has a slot for it.
+    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below reports a track there once, in the first of the two passes that has a slot for it.
 
 Top
 ---
@@ -89,31 +89,20 @@ Configuration
     CONTROL, MASK_COUNT, the mask staging registers and the mask write unit are core registers. The calibration table is in the aligner and is written and read through the top. The mask write unit drives the same row and word to every enabled slice and holds them until each has answered. It keeps a held write through a core reset alone, since the write was already answered OKAY, and the slices write it in their first window after the reset. Only a cycle in which both reset registers show reset, as at power-on, empties the unit. Its state can't simply move onto the AXI reset, because an AXI reset alone keeps the core's state, and a reset of both must still leave the unit empty and known.
 
 Capture and ghosts
-    The top captures each pass's 64 anchor results with the crossing B of the pass. A candidate's time zero is B + phase. A candidate is better than another when it has more layers, or as many and an earlier time zero, or both of those equal and an earlier pass, or all three equal and a lower anchor. Two candidates are near when they lie on the same or adjacent anchors (across slice edges too) and their time zeros are at most one crossing apart. A candidate is a ghost when a better candidate near it counts against it. Which candidates count depends on their pass.
+    The top captures each pass's 64 anchor results with the crossing B of the pass. A candidate's time zero is B + phase, and two time zeros are compared the short way round the orbit. A candidate is better than another when it has more layers, or as many and an earlier time zero, or both of those equal and an earlier pass, or all three equal and a lower anchor. Two candidates are near when they lie on the same or adjacent anchors and their time zeros are at most one crossing apart. Anchors are numbered 0 to 63 across the four slices, so anchors 15 and 16 are adjacent across a slice edge, and 0 and 63 are not.
 
-    .. list-table::
-       :header-rows: 1
+    The candidates are taken best first. Each one is sent, that is put into a segment slot of its own pass, unless a candidate near it has already been sent or its pass's eight slots are full. A candidate that is not sent because a near candidate was sent is a ghost. A candidate is therefore removed only by a better one near it that is itself reported, and a track is lost only to the eight slots, never to the ghost test.
 
-       * - pass of the better candidate
-         - counts against the candidate
-       * - the candidate's own pass
-         - always
-       * - the pass before
-         - only if that pass put it in a segment slot
-       * - the pass after
-         - only if it is among the best eight of all that pass's candidates, ghosts included
+    The order runs across passes, but the top must report a pass about one pass after its results. It decides pass P once the results of pass P+1 have arrived, by taking the candidates of P and P+1 best first, with the segments sent for P-1 counting as sent. The first pass reported after a core reset has no pass before it. Only P+1 can matter, because a candidate of P+2 can be better than one of P+1 only with more layers, so it can remove only a three-layer candidate at one of the last phases of P+1. Such a candidate comes after every candidate of P+1 that can be near a candidate of P (phases 0 and 1), so it changes neither which of those are sent nor how many slots of P+1 are taken before them. The decisions for P+1 are made again when P+1 is decided, and they come out the same for every candidate of P+1 that reached the decision for P. With six or seven phases no candidate of one pass is near one of another, and with eight only phase 7 of one pass and phase 0 of the next are near.
 
-    A pass is therefore reported only once the next pass's results have arrived, and the segments sent for the pass before it are kept for the test.
+    The rule of release 2.0 removed a candidate when any better candidate near it existed, sent or not, in the pass before, the pass itself or the pass after. Three cases change.
 
-    The rule loses no track to the ghost test, only to the eight slots. A better candidate of the candidate's own pass that gets no slot is either a ghost itself or has eight better segments in the slots, and the worse candidate would then get no slot either. A candidate of the pass before counts only once it has been sent. A candidate of the pass after that is among that pass's best eight is sent unless it is a ghost itself, and the better candidates that remove it lead, in the same way, to one that is sent. Each of these steps is to a strictly better candidate, so the chain is short and ends.
-
-    Two cases show the difference from the rule of release 2.0, which counted every candidate of the passes before and after.
-
-    - Nine phases. The last phase of a pass and phase 0 of the next test the same crossing against the same masks, so a track there gives the same candidate in both passes, and the copy of the earlier pass is better. If the earlier pass sends its copy, the later copy is a ghost and the track is reported once. If the earlier pass fills its eight slots with better segments, its copy does not count, and the later pass reports the track if it has a slot. Release 2.0 removed the later copy in both cases, so in the second one the track was never reported.
-    - Eight phases. A candidate at phase 7 of one pass and one at phase 0 of the next on the same or an adjacent anchor are one crossing apart. If the better one is left out by its pass's slots, it no longer removes the other, which is then reported if its own pass has a slot. A better candidate of the pass after that is outside that pass's best eight likewise leaves a candidate of the pass before in place. The track is then reported with the time zero and layers of the worse candidate rather than not at all. In the second case the pass after may also send its better candidate, if enough of the eight that outrank it are ghosts, and the track is then reported by both passes.
+    - Nine phases. The last phase of a pass and phase 0 of the next test the same crossing against the same masks, so a track there gives the same candidate in both passes, and the copy of the earlier pass is better. If the earlier pass sends its copy, the later copy is a ghost and the track is reported once. If the earlier pass has filled its eight slots with better segments, the later pass sends its copy if it has a slot. Release 2.0 removed the later copy in both cases, so in the second the track was never reported.
+    - Eight phases. A better candidate at phase 7 of a pass that gets no slot there no longer removes a candidate at phase 0 of the next pass on the same or an adjacent anchor, which is then reported if its own pass has a slot. In the same way a better candidate of the pass after that gets no slot there leaves a candidate of the pass before in place.
+    - Any number of phases. When a candidate is removed as a ghost, it no longer removes a worse candidate near it. For example, take two tracks two anchors apart at the same time zero and a false match on the anchor between them that is worse than the first track and better than the second. Release 2.0 removed the false match and the second track, and now only the false match is removed.
 
 Selection and output
-    Of the candidates that are not ghosts, the best eight by the order above are put into the segment slots, best first. ``seg_valid`` rises for one cycle for every pass, with ``seg_xing`` = B and the eight slots, whether or not any slot holds a segment. Passes are reported in order, one for each pass, about one pass after their results.
+    A pass's sent candidates fill its segment slots, best first, as they are taken in the order above. ``seg_valid`` rises for one cycle for every pass, with ``seg_xing`` = B and the eight slots, whether or not any slot holds a segment. Passes are reported in order, one for each pass, about one pass after their results.
 
 Partition ports
 ---------------
