@@ -344,15 +344,21 @@ class tsf_runs;
     return mask;
   endfunction
 
-  // The end of the run tracks eight rows in one pass and up to seven in the next. Tracks four or more
-  // cells apart share no window, so the second pass's tracks sit between the first pass's.
-  function int check_anchor(int index);
-    return 3 + 8 * (index % GROUP) + 4 * (index / GROUP);
+  // The end of the run tracks every row in all four slices. A pass takes two rows, each with one track
+  // in every slice, so that its eight tracks fill the eight segment slots. Tracks four or more cells
+  // apart share no window, so the tracks of neighbouring passes sit between each other. Anchor 63 is
+  // avoided, because a track there loses a layer beyond the superlayer's edge.
+  function int check_anchor(int index, int slice);
+    return SLICE_CELLS * slice + 2 + 8 * (index % 2) + 4 * (index / 2 % 2);
   endfunction
 
-  // a track for the end of the run: mask, the row that must report it (-1 for none) and what it shows
+  function int check_phase(int index, int slice);
+    return (2 * slice + index % 2) % PHASES;
+  endfunction
+
+  // a row for the end of the run: mask, the row that must report it (-1 for none) and what it shows
   function void add_check(bit [MASK_BITS-1:0] mask, int row, string what);
-    write_offsets('{check_anchor(check_masks.size())}, '{mask});
+    for (int k = 0; k < SLICES; k++) write_offsets('{check_anchor(check_masks.size(), k)}, '{mask});
     check_masks.push_back(mask);
     check_rows.push_back(row);
     check_names.push_back(what);
@@ -441,6 +447,11 @@ class tsf_runs;
       tsf_bench_log::error($sformatf("MASK_WRITE of row %0d answered in cycle %0d, not %0d", row, answered, target));
   endtask
 
+  // calibration offsets of the tracks, written while the port would wait for the mask write unit
+  task automatic offsets_while_busy();
+    while (model.top.mask_held && offset_queue.size() != 0) flush_offsets(1);
+  endtask
+
   // the core reset's last cycles, with hits, up to the first cycle after it
   task automatic end_core_reset(bit at_axi_edge);
     repeat (4) begin
@@ -500,7 +511,7 @@ class tsf_runs;
     int first_free;
     int held_cases;
     int busy_reads;
-    int bases[2];
+    int bases[$];
     int reported;
 
     power_up(1200);
@@ -597,7 +608,6 @@ class tsf_runs;
           case_masks.push_back(distinct_mask(taken));
           add_check(case_masks[o], 3 + o, $sformatf("core reset %0d cycles after the response", o));
         end
-        if (check_masks.size() > 2 * GROUP - 1) tsf_bench_log::error("more rows to track than two passes take");
 
         // Core reset in each cycle of the held window. The MASK_WRITE after the reset writes zeros
         // into the next case's row, or in the last case into row 0, where the power-on reset drops it.
@@ -608,6 +618,7 @@ class tsf_runs;
           longint window;
           bit busy;
           stage_mask(case_masks[o]);
+          offsets_while_busy();
           written = 0;
           fork
             begin
@@ -649,10 +660,7 @@ class tsf_runs;
                                            o));
           if (reset_start >= pass_start + free_delay && waited)
             tsf_bench_log::error($sformatf("a core reset %0d cycles after the response, once the unit was free, left it busy", o));
-          if (o < span) begin
-            traffic_settings();
-            flush_offsets(8);
-          end
+          if (o < span) traffic_settings();
 
           // the counters once, after a reset that left the row held, where the wait is long
           if (o == 1 && waited) axi.read_all();
@@ -675,49 +683,53 @@ class tsf_runs;
         axi.read_check(12'h008, data, 1);
         if (data[1]) tsf_bench_log::error("MASK_BUSY read 1 after a power-on reset");
 
-        // every row below MASK_COUNT is written; the rows are tracked in two passes
+        // every row below MASK_COUNT is written; the rows are tracked two a pass
         axi.write_check(12'h004, 4 + span);
         wait_aligned();
-        bases[0] = next_base(0);
-        bases[1] = (bases[0] + GROUP) % ORBIT;
+        bases.push_back(next_base(0));
+        while (bases.size() < (check_masks.size() + 1) / 2) bases.push_back((bases[$] + GROUP) % ORBIT);
         foreach (check_masks[i])
-          source.add_track(check_masks[i], check_anchor(i), (bases[i / GROUP] + i % PHASES) % ORBIT);
+          for (int k = 0; k < SLICES; k++)
+            source.add_track(check_masks[i], check_anchor(i, k), (bases[i / 2] + check_phase(i, k)) % ORBIT);
         seen_reports.delete();
-        for (int i = 0; i < 12 * PASS_CYCLES && !seen_reports.exists(bases[1]); i++) @(vif.driven);
+        for (int i = 0; i < (bases.size() + 12) * PASS_CYCLES && !seen_reports.exists(bases[$]); i++) @(vif.driven);
         cycles(2);
         background_on = 0;
       end
     join
 
-    // the model must report each row as intended, and the block must agree
+    // the model must report each slice's copy of each row as intended, and the block must agree
     reported = 0;
-    foreach (check_masks[i]) begin
-      int anchor;
-      int phase;
-      int base;
-      int found;
-      anchor = check_anchor(i);
-      phase = i % PHASES;
-      base = bases[i / GROUP];
-      model_holds(base, anchor, phase, 1, check_rows[i] >= 0, check_names[i], check_rows[i]);
-      found = -1;
-      if (seen_reports.exists(base))
-        for (int s = 0; s < SEGMENTS; s++) begin
-          bit [SEGMENT_BITS-1:0] slot;
-          slot = seen_reports[base][SEGMENT_BITS * s +: SEGMENT_BITS];
-          if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase) found = int'(slot[7:0]);
-        end
-      if (!seen_reports.exists(base))
-        tsf_bench_log::error($sformatf("mask_reset: %s: the block did not report pass %0d", check_names[i], base));
-      else if (found != check_rows[i])
-        tsf_bench_log::error($sformatf("mask_reset: %s: the block's pass %0d reports %s at anchor %0d phase %0d, expected %s",
-                                       check_names[i], base, found >= 0 ? $sformatf("row %0d", found) : "nothing", anchor,
-                                       phase, check_rows[i] >= 0 ? $sformatf("row %0d", check_rows[i]) : "nothing"));
-      else
-        reported++;
-    end
-    $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d rows as intended",
-             span + 4, span + 2, held_cases, reported, check_masks.size());
+    foreach (check_masks[i])
+      for (int k = 0; k < SLICES; k++) begin
+        int anchor;
+        int phase;
+        int base;
+        int found;
+        string what;
+        anchor = check_anchor(i, k);
+        phase = check_phase(i, k);
+        base = bases[i / 2];
+        what = $sformatf("%s, slice %0d", check_names[i], k);
+        model_holds(base, anchor, phase, 1, check_rows[i] >= 0, what, check_rows[i]);
+        found = -1;
+        if (seen_reports.exists(base))
+          for (int s = 0; s < SEGMENTS; s++) begin
+            bit [SEGMENT_BITS-1:0] slot;
+            slot = seen_reports[base][SEGMENT_BITS * s +: SEGMENT_BITS];
+            if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase) found = int'(slot[7:0]);
+          end
+        if (!seen_reports.exists(base))
+          tsf_bench_log::error($sformatf("mask_reset: %s: the block did not report pass %0d", what, base));
+        else if (found != check_rows[i])
+          tsf_bench_log::error($sformatf("mask_reset: %s: the block's pass %0d reports %s at anchor %0d phase %0d, expected %s",
+                                         what, base, found >= 0 ? $sformatf("row %0d", found) : "nothing", anchor,
+                                         phase, check_rows[i] >= 0 ? $sformatf("row %0d", check_rows[i]) : "nothing"));
+        else
+          reported++;
+      end
+    $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d slice copies of %0d rows as intended, in %0d passes",
+             span + 4, span + 2, held_cases, reported, SLICES * check_masks.size(), check_masks.size(), bases.size());
   endtask
 
   // sustained random tracks and noise over many passes
