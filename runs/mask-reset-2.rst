@@ -64,13 +64,25 @@ at a load average of about 30 on the machine:
    BENCH PASS
 
 ``signoff run signoff/parula_tsf.toml --only coverage --out build/signoff-coverage -j 4`` gave the
-same lines as the release run (signoff-clean-9). The partitions' coverage was not rerun here:
+same lines as the release run (signoff-clean-9):
 
 .. code-block:: text
 
    PASS  coverage     3 of 3 items passed, 186 s
    lines | 99.736 % (at least 90), 757 of 759 covered; not rtl/tsf_top_ghost.sv:90, rtl/tsf_top_ghost.sv:91
    branches | 99.627 % (at least 90), 267 of 268 covered; not rtl/tsf_top_ghost.sv:90 (elsif)
+
+The same check on the partitions (``signoff/tsf_slice.toml`` and ``signoff/tsf_aligner.toml``, one
+after the other) kept them at 100%:
+
+.. code-block:: text
+
+   tsf_slice    PASS  coverage     3 of 3 items passed
+                lines | 100 % (at least 90), 106 of 106 covered
+                branches | 100 % (at least 90), 34 of 34 covered
+   tsf_aligner  PASS  coverage     3 of 3 items passed
+                lines | 100 % (at least 90), 290 of 290 covered
+                branches | 100 % (at least 90), 96 of 96 covered
 
 .. list-table::
    :header-rows: 1
@@ -124,5 +136,14 @@ What was not done
   the run checks only that MASK_BUSY and the next MASK_WRITE agree and that a later reset does not
   find the row held where an earlier one did not.
 - The two uncovered lines of the top are one branch of the ghost unit (Testbench, section
-  Coverage). Reading the RTL, a realignment onto an earlier crossing number across the orbit's end
-  reaches it. No run drives that, and it has not been simulated.
+  Coverage), taken when a realignment puts the next pass one to eight crossings before the held
+  one across the orbit's end. The last case of the ``orbit`` run is meant for it. A ``$display`` of
+  the ghost unit's bases, added to a copy of the RTL and run with ``+test=orbit`` and
+  ``+test=strobes``, showed that it steps back only from base 16 to base 12, because the alignment
+  is lost after the passes at crossings 8 and 16 have started:
+
+  .. code-block:: text
+
+     held_base 16 next_base 12 base_step -4
+
+  No run reaches the branch, and it was left as it is here.
