@@ -146,4 +146,18 @@ What was not done
 
      held_base 16 next_base 12 base_step -4
 
-  No run reaches the branch, and it was left as it is here.
+  In the same copy, with the bench's ``orbit`` run changed to wait 2 to 9 crossings after
+  ``realign(16)`` and then call ``realign(12)``, every wait from 3 crossings on gave the branch,
+  and the run passed with 0 misses. With 2 the alignment is lost before the pass at crossing 0
+  starts:
+
+  .. code-block:: text
+
+     PROBEWAIT 2 at crossing 16
+     GHOSTPROBE held_base 107 next_base 3560 base_step 3453
+     PROBEWAIT 3 at crossing 16
+     GHOSTPROBE held_base 0 next_base 3560 base_step 3560
+     orbit: 17087 cycles, 32 passes compared, 30 stale passes, 318 hits, 197 AXI transfers, 0 misses
+     BENCH PASS
+
+  The ``orbit`` run was not changed here, and no committed run reaches the branch.
