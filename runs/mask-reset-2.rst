@@ -110,12 +110,16 @@ after the other) kept them at 100%:
      - 134,610
    * - ``mask_reset`` wall time in the sign-off bench
      - 1.68 s
-     - 3.94 s, at about three times the load
+     - 3.94 s, at a load average of about 30
+   * - user time of ``mask_reset`` alone, five runs of each bench taken in turn at a load average
+       of about 26
+     - 2.39 to 2.77 s
+     - 2.49 to 3.15 s
    * - ``rtl_simulation_s`` of the sign-off bench
      - 25.48 s
-     - 33.81 s, at about three times the load
+     - 33.81 s, at a load average of about 30
 
-The wall times of this run were taken on a loaded machine and are not comparable with the release
+The times of this run were taken on a loaded machine and are not comparable with the release
 run. By cycles, the whole bench grows by 1.3%, which at the release run's rate is 25.8 s for the
 top's ten runs.
 
