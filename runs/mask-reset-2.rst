@@ -128,14 +128,15 @@ What was not done
 
 - The held window still opens four cycles before the slices take the row, so three sweep cases
   and the refused-write case carry a row through a core reset. A write answered early in a pass is
-  held for up to 204 cycles. A reset in every cycle of such a hold needs about 209 cases, and each
-  reset costs about 505 cycles before the slices write the row (the aligner's map clear of 72
-  cycles, a strobe, a group of eight maps and 192 cycles of the first pass). The sweep would then
-  take at least 127,000 cycles, or about 186,000 in the run's present order, where one case costs
-  883 cycles (a trial run with the window opened 24 cycles before the take took 27,919 cycles for
-  30 sweep cases). At the release run's rate that is 21 to 31 s, against 24 s for all ten runs,
+  held for up to 204 cycles. A reset in every cycle of such a hold, and a few past it, needs about
+  210 cases, and each reset costs about 505 cycles before the slices write the row (the aligner's
+  map clear of 72 cycles, a strobe, a group of eight maps and 192 cycles of the first pass), on top
+  of the cycles from the response to the reset. The sweep would then take at least 130,000 cycles,
+  or about 188,000 in the run's present order, where a case costs 883 cycles on average (a trial
+  run with the window opened 24 cycles before the take took 27,919 cycles for 29 sweep cases,
+  against 10,250 for 9). At the release run's rate that is 21 to 31 s, against 24 s for all ten runs,
   so it was not done.
-- The six sweep cases from the slices' write to the answer of a waiting MASK_WRITE accept either
+- The five sweep cases from the slices' write to the answer of a waiting MASK_WRITE accept either
   outcome, because the specification does not give the cycle of a pass's start at the ports. There
   the run checks only that MASK_BUSY and the next MASK_WRITE agree and that a later reset does not
   find the row held where an earlier one did not.
