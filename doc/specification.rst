@@ -74,7 +74,7 @@ Mask writes
     Pass cycles 192 to 207 are the write window. A pending write (``mask_wr_valid`` high, with ``mask_wr_index`` and ``mask_wr_data`` held) is written in the first window that begins while it is pending, and the slice answers with a one-cycle ``mask_wr_done``. The mask memory's contents are not reset, so rows that were never written take part only once MASK_COUNT reaches them.
 
 Throughput
-    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below reports a track there once, in the first of the two passes that has a slot for it.
+    A pass is 208 cycles, and a slice starts one for every group of eight crossings. Eight phases test each of the group's crossings once as a time zero. With six or seven phases the last one or two crossings of each group are never tested. With nine phases the last phase tests the first crossing of the next group, which that group's phase 0 tests again, and the ghost rule below reports a track there once, in the pass of its better copy, or in the other pass if that one has no slot for it.
 
 Top
 ---
@@ -93,7 +93,7 @@ Capture and ghosts
 
     The candidates are taken best first. Each one is sent, that is put into a segment slot of its own pass, unless a candidate near it has already been sent or its pass's eight slots are full. A candidate that is not sent because a near candidate was sent is a ghost. A candidate is therefore removed only by a better one near it that is itself reported, and a track is lost only to the eight slots, never to the ghost test.
 
-    The order runs across passes, but the top must report a pass about one pass after its results. It decides pass P once the results of pass P+1 have arrived, by taking the candidates of P and P+1 best first, with the segments sent for P-1 counting as sent. The first pass reported after a core reset has no pass before it. Only P+1 can matter, because a candidate of P+2 can be better than one of P+1 only with more layers, so it can remove only a three-layer candidate at one of the last phases of P+1. Such a candidate comes after every candidate of P+1 that can be near a candidate of P (phases 0 and 1), so it changes neither which of those are sent nor how many slots of P+1 are taken before them. The decisions for P+1 are made again when P+1 is decided, and they come out the same for every candidate of P+1 that reached the decision for P. With six or seven phases no candidate of one pass is near one of another, and with eight only phase 7 of one pass and phase 0 of the next are near.
+    The order runs across passes, but the top must report a pass about one pass after its results. It decides pass P once the results of pass P+1 have arrived, by taking the candidates of P and P+1 best first, with the segments sent for P-1 counting as sent. The first pass reported after a core reset has no pass before it. Only P+1 can matter, because a candidate of P+2 can be better than one of P+1 only with more layers, so it can remove only a three-layer candidate at one of the last phases of P+1. Such a candidate comes after every candidate of P+1 that can be near a candidate of P (phases 0 and 1), so it changes neither which of those are sent nor how many slots of P+1 are taken before them. The decisions for P+1 are made again when P+1 is decided, and they come out the same for every candidate of P+1 that can be near one of P, together with those ahead of them in the order. With six or seven phases no candidate of one pass is near one of another, and with eight only phase 7 of one pass and phase 0 of the next are near. The argument holds for passes eight crossings apart. Around a realignment (section Aligner, Strobe checks) the passes in flight hold crossings from before it and may lie at other distances, and the rule gives them no such guarantee.
 
     The rule of release 2.0 removed a candidate when any better candidate near it existed, sent or not, in the pass before, the pass itself or the pass after. Three cases change.
 
