@@ -37,33 +37,93 @@ if {$chains == 0 || $chains != [llength $chain_outputs]} {
   error "top scan ports: $chains unread inputs and [llength $chain_outputs] outputs tied low"
 }
 
-# Flops of the top
+# Clock port of a flop, traced back from its clock pin through clock gates and buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "the clock of [$inst getName] passes through $master [$driver getName]"
+    }
+  }
+  error "the clock of [$inst getName] reaches no port"
+}
+
+# Flops of the top, with their clock domains
 set flops {}
+set domain_size {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set domain [clock_port $inst]
+    lappend flops [list $inst $x $y $domain]
+    dict incr domain_size $domain
   }
 }
 set flop_count [llength $flops]
 set longest [expr {($flop_count + $chains - 1) / $chains}]
 puts "scan stitch: $flop_count flops in $chains chains ([lindex $chain_inputs 0] to [lindex $chain_inputs end]), longest $longest"
+puts "scan stitch: flops by clock, $domain_size"
 if {$longest > $max_chain_length} {
   error "$flop_count flops need [expr {($flop_count + $max_chain_length - 1) / $max_chain_length}] chains, the top has $chains"
 }
 
-# Vertical bands of equal count along the spine, each walked north along its west half and
-# back south along its east half, so that a chain begins and ends at the south end
+# Chains of equal count along the spine, filled from west to east with the flops of the largest
+# domain. Each smaller domain goes whole to the end of the chain whose stretch holds its middle
+# flop, so that chain crosses once, from clk into axi_clk. That way round the lock-up latch opens
+# on a clk falling edge in both modes, where a latch on axi_clk would open on its falling edge,
+# which in func comes with a clk rising edge.
 set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
-set orders {}
+set main_domain [lindex [lsort -integer -decreasing -stride 2 -index 1 $domain_size] 0]
+set chain_size {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $chains}]
-  set last [expr {($chain + 1) * $flop_count / $chains - 1}]
-  set band [lrange $flops $first $last]
-  set half [expr {[llength $band] / 2}]
-  set outward [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
-  set back [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-  lappend orders [lmap entry [concat $outward $back] { lindex $entry 0 }]
+  lappend chain_size [expr {($chain + 1) * $flop_count / $chains - $chain * $flop_count / $chains}]
+}
+set tails [lrepeat $chains {}]
+set main_size $chain_size
+dict for {domain size} $domain_size {
+  if {$domain eq $main_domain} continue
+  set positions [lsearch -all -exact -index 3 $flops $domain]
+  set middle [lindex $positions [expr {[llength $positions] / 2}]]
+  set chain [expr {$middle * $chains / $flop_count}]
+  lset tails $chain [concat [lindex $tails $chain] [lmap position $positions { lindex $flops $position }]]
+  lset main_size $chain [expr {[lindex $main_size $chain] - $size}]
+  if {[lindex $main_size $chain] < 0} {
+    error "the $size flops of $domain do not fit into chain $chain of [lindex $chain_size $chain]"
+  }
+}
+set main_flops [lsearch -all -inline -exact -index 3 $flops $main_domain]
+
+# A stretch walked north along its west half and back south along its east half, so that a
+# chain begins and ends at the south end
+proc walk {stretch} {
+  set half [expr {[llength $stretch] / 2}]
+  set outward [lsort -integer -index 2 [lrange $stretch 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 2 [lrange $stretch $half end]]
+  return [concat $outward $back]
+}
+
+set orders {}
+set first 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set last [expr {$first + [lindex $main_size $chain] - 1}]
+  set order [walk [lrange $main_flops $first $last]]
+  set first [expr {$last + 1}]
+  foreach domain [lsort -unique [lmap entry [lindex $tails $chain] { lindex $entry 3 }]] {
+    set order [concat $order [walk [lsearch -all -inline -exact -index 3 [lindex $tails $chain] $domain]]]
+  }
+  lappend orders $order
 }
 
 # Output net of a flop, made where the flop had none
@@ -75,6 +135,28 @@ proc output_net {flop} {
     $iterm connect $net
   }
   return $net
+}
+
+# Lock-up latch between two domains of a chain
+# The latch is open while the launching flop's clock is low, so the capturing flop sees the data
+# change only at that clock's falling edge, half a period away from either clock's rising edge.
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if {$latch_master eq "NULL"} { error "no lock-up latch cell DLLx1_ASAP7_75t_R" }
+set latches {}
+proc lockup_latch {launch data} {
+  global latch_master latches
+  set block [ord::get_db_block]
+  set name scan_lockup_[llength $latches]
+  set latch [odb::dbInst_create $block $latch_master $name]
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  lappend latches $latch
+  return $output
 }
 
 # Stitching
@@ -89,11 +171,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block [$input_port getName]]
     $input_port connect $previous
   }
-  foreach flop $order {
+  set previous_entry {}
+  foreach entry $order {
+    set flop [lindex $entry 0]
+    if {[llength $previous_entry] && [lindex $previous_entry 3] ne [lindex $entry 3]} {
+      set previous [lockup_latch [lindex $previous_entry 0] $previous]
+      puts $report [format "%-12s lock-up latch %s on %s between %s and %s" [lindex $chain_inputs $chain] \
+        [[lindex $latches end] getName] [lindex $previous_entry 3] [[lindex $previous_entry 0] getName] [$flop getName]]
+    }
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [output_net $flop]
+    set previous_entry $entry
     puts $listing "[lindex $chain_inputs $chain] [$flop getName]"
   }
   set port [$block findBTerm [lindex $chain_outputs $chain]]
@@ -103,11 +193,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $port disconnect
   }
   $port connect $previous
-  puts $report [format "%-12s %4d flops  %s .. %s" [lindex $chain_inputs $chain] [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  set domains [lsort -unique [lmap entry $order { lindex $entry 3 }]]
+  puts $report [format "%-12s %4d flops  %s .. %s  (%s)" [lindex $chain_inputs $chain] [llength $order] \
+    [[lindex $order 0 0] getName] [[lindex $order end 0] getName] [join $domains ", "]]
 }
 close $report
 close $listing
+global_connect
+puts "scan stitch: [llength $latches] lock-up latches"
 
 # The RTL tied the scan outputs low; those ties now drive nothing
 set removed 0
