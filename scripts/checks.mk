@@ -129,7 +129,7 @@ check-targets-placed:
 	  bash scripts/target_checks.sh 7_detail_place
 
 # Bad inputs that each check must catch; a case passes when its check fails as it must
-CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
+CHECK_CASES := scan_joined_chains scan_missing_lockup reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
   slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers scan_enable_weak_tree
 
 check-cases:

@@ -46,9 +46,9 @@ def scan_flops(netlist, module):
     return len(names) - spares, spares
 
 
-def read_chains(path):
-    """Chain lengths of a chain list, keyed by scan_in bit, in the order of the list."""
-    lengths = {}
+def read_chain_flops(path):
+    """Flops of a chain list in shift order, keyed by scan_in bit, in the order of the list."""
+    chains = {}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
         if not fields:
@@ -56,11 +56,146 @@ def read_chains(path):
         match = re.fullmatch(r"(?:scan_in\[)?(\d+)\]?", fields[0]) if len(fields) == 2 else None
         if not match:
             raise ValueError(f"{path} line {number} is not 'CHAIN FLOP': {line.strip()}")
-        chain = int(match.group(1))
-        lengths[chain] = lengths.get(chain, 0) + 1
-    if not lengths:
+        chains.setdefault(int(match.group(1)), []).append(fields[1].replace("\\", ""))
+    if not chains:
         raise ValueError(f"{path} lists no chain")
-    return lengths
+    return chains
+
+
+def read_chains(path):
+    """Chain lengths of a chain list, keyed by scan_in bit, in the order of the list."""
+    return {chain: len(flops) for chain, flops in read_chain_flops(path).items()}
+
+
+def cell_outputs(cells):
+    """Output pins of each kit cell, by its name without the Vt suffix, from the RVT models of cells.f."""
+    outputs = {}
+    for path in open(os.path.join(cells, "cells.f")).read().split():
+        if "_RVT_" not in os.path.basename(path):
+            continue
+        text = open(path).read()
+        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b(.*?)^endmodule", text, re.MULTILINE | re.DOTALL):
+            names = set()
+            for declared in re.findall(r"^\s*output\s+([^;]+);", match.group(2), re.MULTILINE):
+                names.update(name.strip() for name in declared.split(","))
+            outputs[match.group(1)] = names
+    if not outputs:
+        raise ValueError(f"no cell models with outputs in {cells}/cells.f")
+    return outputs
+
+
+instance_statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
+pin_connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
+assign_statement = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.MULTILINE)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Netlist:
+    """Cells and nets of one module of a netlist, enough to follow clocks and scan links."""
+
+    def __init__(self, path, module, outputs):
+        text = open(path).read()
+        start = re.search(rf"^module\s+{module}\s*\(", text, re.MULTILINE)
+        if not start:
+            raise ValueError(f"{path} has no module {module}")
+        body_start = text.find(";", start.end()) + 1
+        body = text[body_start:text.find("endmodule", body_start)]
+        self.inputs = {name for name, (kind, width) in module_ports(path, module).items() if kind == "input"}
+        self.cells = {}
+        self.drivers = {}
+        for cell, name, connections in instance_statement.findall(body):
+            if cell in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = plain(name)
+            pins = {pin: plain(net) for pin, net in pin_connection.findall(connections)}
+            base = re.sub(r"_ASAP7_75t_\w+$", "", cell)
+            self.cells[name] = (base, pins)
+            for pin in outputs.get(base, ()):
+                if pin in pins:
+                    self.drivers[pins[pin]] = (name, pin)
+        for target, source in assign_statement.findall(body):
+            self.drivers[plain(target)] = (None, plain(source))
+
+    def source(self, net, through):
+        """Driver of a net behind any buffers whose cell names start with one of through, and
+        behind assignments: (instance, pin), or (None, port) for an input port."""
+        for _ in range(1000):
+            if net in self.inputs:
+                return None, net
+            if net not in self.drivers:
+                return None, None
+            name, pin = self.drivers[net]
+            if name is None:
+                net = pin
+                continue
+            base, pins = self.cells[name]
+            follow = next((entry for entry in through if base.startswith(entry[0])), None)
+            if follow is None or follow[1] not in pins:
+                return name, pin
+            net = pins[follow[1]]
+        return None, None
+
+    def clock_port(self, flop):
+        """Clock port of a flop, traced from its clock pin through buffers and clock gates."""
+        pins = self.cells[flop][1]
+        if "CLK" not in pins:
+            return None
+        name, port = self.source(pins["CLK"], CLOCK_PATH)
+        return port if name is None else None
+
+
+CLOCK_PATH = (("BUF", "A"), ("HB", "A"), ("INV", "A"), ("ICG", "CLK"))
+DATA_PATH = (("BUF", "A"), ("HB", "A"), ("INV", "A"))
+LOCKUP_CELLS = ("DLL",)
+
+
+def chain_clocks(netlist, chains, owner):
+    """Clock of every listed flop and the scan link into each: a crossing between clocks must
+    pass a lock-up latch on the launching flop's clock."""
+    domains = {}
+    unresolved = []
+    crossings = []
+    broken = []
+    for chain, flops in sorted(chains.items()):
+        previous = None
+        for flop in flops:
+            if flop not in netlist.cells:
+                unresolved.append(f"{flop} is not in the netlist")
+                previous = None
+                continue
+            domain = netlist.clock_port(flop)
+            if domain is None:
+                unresolved.append(f"the clock of {flop} reaches no port through buffers and clock gates")
+            domains[domain] = domains.get(domain, 0) + 1
+            if previous is not None:
+                crossing = {"owner": owner, "chain": chain, "from": previous[0], "to": flop,
+                            "from_clock": previous[1], "to_clock": domain, "latch": None, "problem": None}
+                driver, _ = netlist.source(netlist.cells[flop][1].get("SI", ""), DATA_PATH)
+                base = netlist.cells[driver][0] if driver else None
+                if base and base.startswith(LOCKUP_CELLS):
+                    latch_pins = netlist.cells[driver][1]
+                    data, _ = netlist.source(latch_pins.get("D", ""), DATA_PATH)
+                    latch_name, latch_clock = netlist.source(latch_pins.get("CLK", ""), CLOCK_PATH)
+                    crossing["latch"] = f"{driver} ({base}) on {latch_clock}"
+                    if data != previous[0]:
+                        crossing["problem"] = f"lock-up latch {driver} takes no data from {previous[0]}"
+                    elif latch_name is not None or latch_clock != previous[1]:
+                        crossing["problem"] = (f"lock-up latch {driver} is clocked by {latch_clock or latch_name}, "
+                                               f"not by the launching clock {previous[1]}")
+                elif driver != previous[0]:
+                    broken.append(f"chain {chain}: the scan input of {flop} comes from {driver or 'no cell'}, "
+                                  f"not from {previous[0]}")
+                    crossing = None
+                elif previous[1] != domain:
+                    crossing["problem"] = "no lock-up latch"
+                if crossing and (previous[1] != domain or crossing["latch"]):
+                    crossings.append(crossing)
+            previous = (flop, domain)
+    return {"domains": {str(key): value for key, value in domains.items()}, "unresolved": unresolved,
+            "crossings": crossings, "broken": broken}
 
 
 def prepare(args):
@@ -93,6 +228,10 @@ def prepare(args):
     # Every scan flop of this level is on its list
     flops, spare_flops = scan_flops(args.netlist, args.level)
     listed = sum(own.values())
+
+    # Clocks along this level's chains
+    clocks = chain_clocks(Netlist(args.netlist, args.level, cell_outputs(args.cells)),
+                          read_chain_flops(args.chains), args.level)
 
     # Testbench
     cycles = 2 * max(chain["length"] for chain in chains) + PATTERN_BITS + MARGIN_SHIFTS
@@ -191,7 +330,7 @@ def prepare(args):
 
     plan = {"level": args.level, "netlist": args.netlist, "chains": chains, "notes": notes,
             "scan_flops": flops, "spare_flops": spare_flops, "listed_flops": listed, "width": width,
-            "cycles": cycles}
+            "cycles": cycles, "clocks": clocks}
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
     print(f"scan shift {args.level}: testbench for {len(chains)} chains of {args.netlist}, "
@@ -214,6 +353,26 @@ def judge(args):
     verdict("flops", plan["scan_flops"] == plan["listed_flops"],
             f"{plan['listed_flops']} flops on the chain list, {plan['scan_flops']} scan flops of {level} in the netlist"
             f" and {plan.get('spare_flops', 0)} spare flops off the chains")
+
+    # Clocks and lock-up latches
+    clocks = plan["clocks"]
+    counts = ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks["domains"].items()))
+    verdict("clocks", not clocks["unresolved"],
+            f"{plan['listed_flops']} listed flops of {level}: {counts}"
+            + (f"; {len(clocks['unresolved'])} unresolved, first: {clocks['unresolved'][0]}" if clocks["unresolved"] else ""))
+    verdict("links", not clocks["broken"],
+            "every listed flop takes its scan input from the flop before it, through buffers, inverters or a lock-up latch"
+            if not clocks["broken"] else f"{len(clocks['broken'])} links broken, first: {clocks['broken'][0]}")
+    for crossing in clocks["crossings"]:
+        where = (f"{crossing['from']} ({crossing['from_clock']}) to {crossing['to']} ({crossing['to_clock']})")
+        if crossing["problem"]:
+            verdict(f"lockup/{crossing['owner']}/{crossing['chain']}", False, f"{where}: {crossing['problem']}")
+        else:
+            verdict(f"lockup/{crossing['owner']}/{crossing['chain']}", True, f"{where}: through {crossing['latch']}")
+    between = [crossing for crossing in clocks["crossings"] if crossing["from_clock"] != crossing["to_clock"]]
+    latched = [crossing for crossing in between if not crossing["problem"]]
+    verdict("crossings", len(latched) == len(between),
+            f"chain links of {level} between clocks: {len(between)}, through a lock-up latch: {len(latched)}")
 
     results = {}
     done = False
