@@ -84,8 +84,8 @@ proc wire_boxes {net} {
   return $boxes
 }
 
-# Scan elements that a net reaches through buffers and inverters alone: flops by their scan
-# input, partitions by a scan_in pin, and scan_out ports
+# Scan elements that a net reaches through buffers, inverters and lock-up latches alone: flops
+# by their scan input, partitions by a scan_in pin, and scan_out ports
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -104,7 +104,7 @@ proc scan_successors {net} {
         lappend found [list flop $inst]
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend found [list block $inst $bit]
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] || ([string match DLL* [$master getName]] && $pin eq "D")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
