@@ -131,24 +131,24 @@ Clocks
 
 Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 5.3 ps before ``clk`` at SS and 3.5 ps at FF in the final extraction of the 2.0 layout (run signoff-clean-9; 1.1 and 1.2: 17.2 and 15.2 ps). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 15.7 ps before ``clk`` at SS and 6.5 ps at FF in the final extraction of the layout of run scan-lockup-1 (2.0, run signoff-clean-9: 5.3 and 3.5 ps; 1.1 and 1.2: 17.2 and 15.2 ps). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table:: Run signoff-clean-9, release 2.0 layout
+.. list-table:: Run scan-lockup-1, the 2.0 layout with the top's chains stitched again and one lock-up latch
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
      - slack
-   * - at most 9 ps later
-     - hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, timed in both modes
-     - 9.0 ps at FF, 37.4 ps at SS (``u_axi.read_data[16]``)
-   * - at most 60 ps earlier
-     - hold from an ``axi_clk`` register into ``u_registers.g_mask_word[2].word[10]``
-     - 60.4 ps at FF, 136.8 ps at SS (``u_registers.g_mask_word[2].word[15]``)
+   * - at most 36 ps later
+     - hold from ``u_registers.answer_data[29]`` into ``u_axi.read_data[29]``, a functional path
+     - 36.9 ps at FF, 88.0 ps at SS (``u_axi.read_data[0]``)
+   * - at most 56 ps earlier
+     - hold from ``u_axi.request_word[1]`` into ``u_registers.answer_data[15]``
+     - 56.0 ps at FF, 123.9 ps at SS
 
-The later side is narrower than in 1.2 (13 ps), so the chip's divider must not delay ``axi_clk`` by more than 9 ps against ``clk`` at the pins. Setup was not probed across the crossings on the 2.0 layout. The sign-off command times every crossing path in one ``clk`` period with the clocks at the pins as declared, and the top met setup by 61.2 ps in run signoff-clean-9.
+On the 2.0 layout (run signoff-clean-9) the window was at most 9 ps later and 60 ps earlier. Its later side was set by hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, because two of the top's chains passed between the clocks dozens of times without a latch, and a scan input is timed in ``func`` too (specification, section Scan and clock gating). Now one chain passes from ``clk`` into ``axi_clk``, once and through a lock-up latch. The latch's path into the scan input of ``u_axi.write_ready`` keeps 487.1 ps of hold at FF and 510.1 ps at SS in ``func``, and 5,007.6 ps at FF in ``shift`` (timed on the top's final database and parasitics, since flat timing reports only the worst path each way), so no scan input sets the window. Its later side is now the read data that the AXI unit takes from the register answer, and the earlier side, 4 ps narrower than in 2.0, the answer register's capture of the request word. The chip's divider must therefore not delay ``axi_clk`` by more than 36 ps against ``clk`` at the pins, nor bring it more than 56 ps ahead. Setup was not probed across the crossings. The sign-off command times every crossing path in one ``clk`` period with the clocks at the pins as declared, and its slack check passed in both modes at SS and FF on the layout of run scan-lockup-1.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (36.9 ps and 136.8 ps at SS, 9.0 ps and 60.4 ps at FF in ``shift``).
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies, with the same paths and slacks as in ``func`` (36.9 ps and 56.0 ps at FF, 88.0 ps and 123.9 ps at SS).
 
 Resets
 ------
@@ -298,6 +298,8 @@ The block is fully scanned with SDFHx1 flops. Each level has chains of its own, 
      - ``scan_in[37:21]``, ``[54:38]``, ``[71:55]`` and ``[88:72]``
 
 Each level stitches its chains by location. On the release layout (run signoff-clean-9) the top's nine chains each take a stretch of the strip, in order from west to east. Chain 0 runs from x = 17 to 106 um and chain 8 from x = 334 to 361 um, and the seven between them take 17 to 81 um each.
+
+The top keeps the flops of each clock together. In run scan-lockup-1 chain 1 (``scan_in[1]``) ends with all 84 ``axi_clk`` flops and passes from ``clk`` into ``axi_clk`` once, through the lock-up latch ``scan_lockup_0``, and every other chain of the block holds ``clk`` flops alone. The latch is open while ``clk`` is low, so it adds no shift cycle and does not invert, and the chain map is the same as without it.
 
 The 2.0 block holds 116 spare SDFHx1 flops and 116 spare ICGx1 clock gates, one of each in every spare cell group (24 groups in the top, 12 in the aligner and 20 in each slice, specification, section Spare cells); release 1.2 held 132. Their instances are named ``spare_xC_yR_flop`` and ``spare_xC_yR_icg``. They are on no chain, their clock, data, scan and enable pins are tied low through the group's TIELOx1, and their outputs are open, so a chip's test and timing tools will report them as unclocked flops and gates with constant clocks. Their stuck-at faults, and those of the other spare cells, cannot be observed and should be counted as untestable by design. An ECO that uses a spare flop connects its clock to a leaf of the tree and, if it must shift, threads it into a chain.
 

@@ -499,7 +499,11 @@ Each domain can be reset alone. A core reset leaves the AXI domain running, and 
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip. On the release layout (run signoff-clean-9) each of its nine chains takes its own stretch of the strip, in order from west to east, chain 0 from x = 17 to 106 um and chain 8 from x = 334 to 361 um.
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the layout of run scan-lockup-1 chain 0 runs from x = 17 to 105 um and chain 8 from x = 333 to 360 um. Chain 1 takes 299 ``clk`` flops from x = 105 to 136 um and then all 84 ``axi_clk`` flops (the AXI unit and the AXI reset register, x = 122 to 140 um), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
+
+Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_registers.answer_data[0]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk``. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
+
+In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected. The timer still checks setup and hold at every flop's scan input, because the cell's scan arcs do not depend on the enable. We keep those checks instead of cutting them with a false path over every scan input, which would be a blanket exception, and the scan ports keep input and output delays in ``func`` for the same reason. A scan input's hold between the two clocks therefore counts in the clock window of the integration notes (section Clocks) in both modes, as any functional crossing does.
 
 .. list-table:: Chains, set in ``tsf_pkg`` from the synthesized flops
    :header-rows: 1
