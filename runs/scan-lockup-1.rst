@@ -196,8 +196,12 @@ In 2.0 the same figure was -26.0 ps. The clock tree stage balances the aligner's
 view's maximum insertion, and by the check's measure its registers already sat 29.4 ps early at
 that stage here and 28.5 ps in 2.0, so the routed tree decides on which side of 30 ps they end.
 The restitched chains changed the placement enough that the builder made 296 ``clk`` buffers
-instead of 252, and the ``clk`` mean at the top's registers came 23.5 ps later at SS. The miss is
-on the pending list with its figure. The flat timing of the same layout gives the aligner's
+instead of 252, and the ``clk`` mean at the top's registers came 23.5 ps later at SS. A trial
+build of the same chain order without the latch, taken through the clock tree stage alone, made
+282 buffers with the ``clk`` mean at 372.3 ps and the aligner's middle 13.9 ps early by the
+stage's own report, against 20.5 ps with the latch and 19.6 ps in 2.0. The one latch sink is
+enough to move the builder's clustering, so the margin of a few ps that 2.0 had is not held by
+the flow. The miss is on the pending list with its figure. The flat timing of the same layout gives the aligner's
 registers 41.5 ps before the top's at SS and 1.7 ps after them at FF (2.0: 38.2 ps before at SS).
 
 Not run
