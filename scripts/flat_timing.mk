@@ -17,6 +17,8 @@ STA ?= sta -no_init -no_splash -threads 1
 
 # Each corner and mode runs in a session of its own, all four side by side on one thread each.
 # A run that fails still writes its summary, and the target fails once all four have ended.
+# The func runs wait for the hold figures of all four, which set the clock window for their
+# crossing setup.
 flat-timing: | libs
 	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
 	  $(FLAT_ALIGNER_NETLIST) $(FLAT_ALIGNER_SPEF); do \
@@ -25,6 +27,7 @@ flat-timing: | libs
 	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.window.rpt
 	@for run in $(FLAT_RUNS); do \
 	  MODE=$${run%_*} CORNER=$${run#*_} OUT_DIR=$(FLAT_DIR) LIB_DIR=$(LIB_DIR) \
+	  WINDOW_RUNS="$(FLAT_RUNS)" \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  NETLIST_tsf_slice=$(FLAT_SLICE_NETLIST) SPEF_tsf_slice=$(FLAT_SLICE_SPEF) \
 	  NETLIST_tsf_aligner=$(FLAT_ALIGNER_NETLIST) SPEF_tsf_aligner=$(FLAT_ALIGNER_SPEF) \

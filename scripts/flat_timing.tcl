@@ -146,6 +146,80 @@ foreach {from to} {clk axi_clk axi_clk clk} {
 }
 close $channel
 
+# Setup between the two clocks, with the pins as declared and at either edge of the clock window.
+# The window is the least hold slack each way over every run of the target (WINDOW_RUNS), so each
+# run first writes its own hold figures, and a func run then waits for the others' before it
+# moves the edge of axi_clk at its pin and times the crossings again. The figures are reported,
+# and the verdict below stays that of the clocks as declared.
+proc write_lines {path lines} {
+  set channel [open $path.part w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  file rename -force $path.part $path
+}
+set crossings $stem.crossings.summary
+set crossing_lines {}
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} { error "flat timing: no hold path from $from to $to" }
+  lappend crossing_lines [format "flat_crossing mode=%s corner=%s check=hold from=%s to=%s skew_ps=0.0 slack_ps=%.1f endpoint=%s" \
+    $mode $corner $from $to [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+write_lines $crossings $crossing_lines
+
+if {$mode eq "func"} {
+  set runs [expr {[info exists ::env(WINDOW_RUNS)] ? $::env(WINDOW_RUNS) : "${mode}_$corner"}]
+  set later 1e30
+  set earlier 1e30
+  set waited 0
+  foreach run $runs {
+    while {![file exists $out_dir/$run.crossings.summary]} {
+      if {$waited >= 1800} { error "flat timing: no hold figures of $run after $waited s, so the clock window is unknown" }
+      after 10000
+      incr waited 10
+    }
+    set channel [open $out_dir/$run.crossings.summary]
+    set text [read $channel]
+    close $channel
+    foreach {from to} {clk axi_clk axi_clk clk} {
+      if {![regexp "check=hold from=$from to=$to skew_ps=\\S+ slack_ps=(\\S+)" $text -> slack]} {
+        error "flat timing: $out_dir/$run.crossings.summary gives no hold from $from to $to"
+      }
+      if {$from eq "clk"} { set later [expr {min($later, $slack)}] } else { set earlier [expr {min($earlier, $slack)}] }
+    }
+  }
+  lappend crossing_lines [format "flat_crossing mode=%s corner=%s check=window later_ps=%.1f earlier_ps=%.1f runs=%s" \
+    $mode $corner $later $earlier [join $runs ,]]
+
+  # The skew is the axi_clk edge at its pin less the clk edge. It moves every crossing path alike,
+  # so a worst slack that does not move by exactly the skew means the latency was not applied.
+  file delete $stem.crossings.rpt
+  set declared {}
+  foreach skew [list 0.0 $later [expr {-$earlier}]] {
+    set_clock_latency -source $skew [get_clocks axi_clk]
+    foreach {from to} {clk axi_clk axi_clk clk} {
+      set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1] 0]
+      if {$path eq ""} { error "flat timing: no setup path from $from to $to" }
+      set slack [get_property $path slack]
+      if {$skew == 0.0} {
+        dict set declared $from $slack
+      } else {
+        set expected [expr {[dict get $declared $from] + ($from eq "clk" ? $skew : -$skew)}]
+        if {abs($slack - $expected) > 0.05} {
+          error "flat timing: with axi_clk moved by $skew ps the setup from $from to $to is $slack ps, not $expected ps"
+        }
+      }
+      lappend crossing_lines [format "flat_crossing mode=%s corner=%s check=setup from=%s to=%s skew_ps=%.1f slack_ps=%.1f startpoint=%s endpoint=%s" \
+        $mode $corner $from $to $skew $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -format full_clock_expanded \
+        -fields {fanout capacitance slew} >> $stem.crossings.rpt
+    }
+  }
+  unset_clock_latency -source [get_clocks axi_clk]
+  write_lines $crossings $crossing_lines
+}
+puts [join $crossing_lines "\n"]
+
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
