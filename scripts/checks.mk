@@ -132,6 +132,9 @@ check-targets-placed:
 CHECK_CASES := scan_joined_chains reset_lost_response targets_top_faults targets_spare_faults latency_extra_stage budgets_tight_maps \
   slvt_swapped clock_late_partition ir_over_share gate_unfinished_log budget_table_unread eco_base_layers scan_enable_weak_tree
 
+# a budget miss that the top's ECO stage cannot size away, on the routed top
+CHECK_CASES += budgets_eco_unmendable
+
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status
 
