@@ -170,6 +170,25 @@ signoff-top: $(TOP_DIR)/9_final.gds signoff/$(TOP).power.toml
 signoff-early-top: $(TOP_DIR)/7_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/7_detail_place.def --out build/signoff-early-top
 
+# The top's static drop with every memory at its Liberty power, an estimate beside the sign-off
+# figure, which counts the specification's memory power. The sign-off's ir check runs alone on
+# the final layout, with a copy of the top's configuration whose IR load is rewritten from the
+# partitions' own runs. A drop over the share is reported, not failed.
+IR_LIBERTY_DIR ?= build/ir-liberty
+ir-liberty:
+	@for file in $(TOP_DIR)/9_final.def signoff/$(TOP).power.toml \
+	  $(foreach level,$(TOP_PARTITIONS),build/signoff-$(level)/report.json build/signoff-$(level)/power/instances.tsv); do \
+	  [ -f $$file ] || { echo "FAIL ir-liberty: missing $$file"; exit 1; }; done
+	@mkdir -p $(IR_LIBERTY_DIR) $(dir $(SIGNOFF_LOCK))
+	@cp signoff/$(TOP).toml $(IR_LIBERTY_DIR)/$(TOP).toml
+	@python3 scripts/partition_power.py --memory liberty --config $(IR_LIBERTY_DIR)/$(TOP).toml
+	@echo "ir check of $(TOP) with the memories' Liberty power, log $(IR_LIBERTY_DIR)/run.log"
+	@flock -s $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(THREADS) $(IR_LIBERTY_DIR)/$(TOP).toml --only ir \
+	  --out $(IR_LIBERTY_DIR)/run > $(IR_LIBERTY_DIR)/run.log 2>&1 || true
+	@grep -E '^ *(PASS|FAIL|ERROR|SIGNOFF)' $(IR_LIBERTY_DIR)/run.log || tail -5 $(IR_LIBERTY_DIR)/run.log
+	@python3 scripts/ir_rails.py $(IR_LIBERTY_DIR)/run/report.json --label ir-liberty
+.PHONY: ir-liberty
+
 # Metal-only ECO on a copy of the routed top: one spare buffer wired in as a repeater, the
 # incremental route, the GDS from the same partitions' GDS, and the comparison of instances and
 # base layers with the routed top. The routed top must hold spares (SPARE_PATTERN, buffers).
