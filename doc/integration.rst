@@ -150,6 +150,8 @@ The later side is narrower than in 1.2 (13 ps), so the chip's divider must not d
 
 In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies (36.9 ps and 136.8 ps at SS, 9.0 ps and 60.4 ps at FF in ``shift``).
 
+The worst setup between the two clocks each way, in ``func`` at SS and FF with the pins as declared and with ``axi_clk`` at either edge of the window, is reported by ``make flat-timing`` too, in its ``flat_crossing`` lines.
+
 Resets
 ------
 
@@ -236,6 +238,8 @@ The run's total of each partition is its logic, its memories' Liberty power and 
 The first two rows are those of the 2.0 outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.55 mV at y = 118.023 um, VSS 6.05 mV at y = 117.639 um, run signoff-clean-9), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
 
 With the memories at their Liberty power the aligner's current more than doubles. On the 1.x layout the top then missed its share (run top-ir-load-4). That figure rests on the register files' typical-only abstract view and is an estimate, and neither it nor the run-total row was measured on the 2.0 layout.
+
+``make ir-liberty`` runs the sign-off's IR check on the final layout with every memory at its Liberty power, which gives the estimate row of the table above.
 
 Each partition's own drop on the 2.0 layout is within its 0.6%: 0.17% for the slice (VSS, 1.17 mV at ``clkbuf_memory_u_masks_u_ram``) and 0.49% for the aligner (VSS, 3.41 mV at ``u_map1.u_regfile``), both from run signoff-clean-9. With the top's 0.864% the two levels add to 1.351% against the limit of 2% (run signoff-clean-9). On the 1.x layout the worst partition, the aligner at 0.50% of its own, brought them to 1.43%.
 
@@ -773,3 +777,5 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - to the block's south pins through the top
 
 The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. On the 2.0 release layout (run signoff-clean-9) it found one such pin, ``u_aligner/cal_rd_index[6]`` at 330.6 ps against 320, sized the inverter ``_11096_`` from INVx1 to INVx2 and took the pin to 307.3 ps. On the 1.1 layout (runs top-budget-eco-1 and signoff-clean-4) it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
+
+A pin that sizing cannot bring within its budget is left as it is, and the budget check then fails ``make signoff``. The bad input ``budgets_eco_unmendable`` of ``make check-cases`` shows this on the routed top.
