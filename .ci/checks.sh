@@ -12,7 +12,7 @@ mkdir -p $log_dir $verdict_dir
 # Steps in the order of their verdicts, which is not the order in which they end
 order=(libraries top_lock_design_bench top_mutants slice_mutants aligner_mutants mutant_proof
   slice_global_place slice_stitch slice_equivalence gate_faults slice_detail_place aligner_detail_place
-  slice_early aligner_early top_early targets targets_moved_pin top_detail_place top_cts project_targets
+  slice_early aligner_early top_early targets targets_moved_pin top_detail_place top_cts top_route project_targets
   reset_simulation check_cases)
 
 # step NAME THREADS COMMAND..
@@ -75,8 +75,9 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
 # The main partition through global placement behind the gate on constraints, macros and supplies,
 # its scan chains and placement, the floorplan and scan targets of both placed partitions, the top
 # placed on the partitions' views and its clock tree stage, whose database the scan enable case
-# of the bad inputs reads, its early sign-off, and the proof that the top's one surviving mutant
-# changes no output of its slice with scan_en at 0
+# of the bad inputs reads, its routes, which the budget ECO stage's case reads, its early
+# sign-off, and the proof that the top's one surviving mutant changes no output of its slice with
+# scan_en at 0
 {
   step slice_global_place 2 make -s tsf_slice-global-place
   step slice_stitch 2 make -s tsf_slice-stitch
@@ -85,6 +86,7 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
   step targets 2 make -s checks
   step top_detail_place 2 make -s parula_tsf-detail-place
   step top_cts 2 make -s parula_tsf-cts
+  step top_route 2 make -s parula_tsf-detail-route
   step top_early 2 top_early
   step mutant_proof 2 make -s mutant-proof
 } &
@@ -102,7 +104,7 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
   step slice_early 2 early signoff/tsf_slice.toml build/tsf_slice/7_detail_place.def build/signoff-early-slice
   after top_detail_place
   step project_targets 2 make -s check-targets-placed
-  after top_cts
+  after top_route
   step check_cases 2 make -s check-cases
 } &
 
