@@ -71,7 +71,10 @@ is that of the clocks as declared, and its run gave every figure and verdict aga
 two runs took 13.5 and 15.8 minutes with the machine's load average near 30 on 15 cores, against
 7.5 minutes in run signoff-clean-9. The crossing setup adds about 1.5 minutes to each ``func``
 run. The ``shift`` runs had written their hold figures before the ``func`` runs needed them, so
-no run waited, and FF is timed as well at that cost.
+no run waited, and FF is timed as well at that cost. The flat timing check's own bad inputs
+(``make flat-timing-case``) still gave their two verdicts with the committed script. Its run with
+the clock cut to 700 ps went through the crossing setup on its own window, 37.4 ps later and
+136.8 ps earlier, and the slack moved by the skew there too.
 
 IR drop with the memories' Liberty power
 ----------------------------------------
@@ -185,6 +188,7 @@ Commands
 .. code-block:: text
 
    make flat-timing THREADS=4                 (twice, the draft and the committed script)
+   make flat-timing-case
    make ir-liberty THREADS=2
    make check-case-budgets_eco_unmendable
 
