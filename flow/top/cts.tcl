@@ -136,6 +136,46 @@ for {set step 0} {$step < 6 && abs($gap) > 6.0} {incr step} {
 puts [format "clock match: axi_clk %+.1f ps from its aim at the crossing registers" [expr {-$gap}]]
 if {abs($gap) > 6.0} { error [format "axi_clk stays %.1f ps from its aim at the crossing registers" $gap] }
 
+# Partition clock pins against the top's mean
+# The builder balances each pin on its view's longest insertion, so a partition whose register
+# latencies spread widely (the aligner's view: 165 to 228 ps at SS) has its middle well before the
+# top's mean, and the check of the levels read the aligner's mean 31 ps early on the layout of run
+# scan-lockup-1 against its 30 ps window. A pin whose middle lies more than 15 ps early at SS gets
+# a buffer on its own net, the fastest that keeps it within that, which moves it about 20 ps later
+# at SS and 11 ps at FF. The hold repair below then sees the later capture through the views.
+set partition_aim -15.0
+proc partition_offset {inst} {
+  estimate_parasitics -placement
+  set top_pins [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set pin
+  }]
+  set top_mean [mean [lmap pin $top_pins { clock_latency $pin SS }]]
+  lassign [view_insertion [get_property [get_cells $inst] ref_name] SS] earliest latest
+  expr {[clock_latency [get_pins $inst/clk] SS] + ($earliest + $latest) / 2.0 - $top_mean}
+}
+foreach inst [lsort [lmap inst [get_cells *] { if {![get_property $inst is_macro]} continue; get_full_name $inst }]] {
+  if {[get_property [get_cells $inst] ref_name] ni {tsf_slice tsf_aligner}} continue
+  set offset [partition_offset $inst]
+  if {$offset >= $partition_aim} continue
+  # just south of the pin, in the strip; the repair's detailed placement legalizes it
+  set pin_box [[[ord::get_db_block] findITerm $inst/clk] getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] [expr {[$pin_box yMin] / 1000.0 - 3.0}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $inst/clk] \
+    -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay -location $location]
+  set best {}
+  foreach cell $match_cells {
+    replace_cell $buffer $cell
+    set trial [partition_offset $inst]
+    if {$trial >= $partition_aim && (![llength $best] || $trial < [lindex $best 1])} { set best [list $cell $trial] }
+  }
+  if {![llength $best]} { set best [list BUFx2_ASAP7_75t_R [partition_offset $inst]] }
+  replace_cell $buffer [lindex $best 0]
+  puts [format "partition clock %s: middle %+.1f ps from the top's mean at SS, %+.1f ps with %s on its pin" \
+    $inst $offset [lindex $best 1] [lindex $best 0]]
+}
+
 report_checks -path_delay max -corner SS -group_path_count 5 -format end > $reports/8_setup_before_repair.rpt
 report_checks -path_delay min -corner $fast_corner -group_path_count 5 -format end > $reports/8_hold_before_repair.rpt
 
