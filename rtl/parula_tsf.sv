@@ -102,8 +102,13 @@ module parula_tsf
   logic [SLICES*ANCHORS-1:0][PHASE_BITS-1:0] held_phase;
   logic [SLICES*ANCHORS-1:0][MASK_INDEX_BITS-1:0] held_mask;
   logic [XING_BITS-1:0] held_base;
-  logic [SLICES*ANCHORS-1:0] eligible;
-  logic ghost_done;
+  logic [SLICES*ANCHORS-1:0] held_blocked;
+  logic [SLICES*ANCHORS-1:0] next_blocked;
+  logic send;
+  logic send_next;
+  logic [SLICES*ANCHORS-1:0] send_anchor;
+  logic [PHASES-1:0] held_window;
+  logic [PHASES-1:0] next_window;
   logic [SEGMENTS-1:0][SEGMENT_BITS-1:0] slots;
   logic select_done;
 
@@ -394,24 +399,36 @@ module parula_tsf
     .rst_n        (core_rst_n),
     .shift        (shift),
     .start        (pass_start),
-    .held_valid   (held_valid),
-    .held_quality (held_quality),
     .held_phase   (held_phase),
-    .held_base    (held_base),
     .next_fields  (next_fields),
-    .next_base    (next_base),
-    .eligible     (eligible),
-    .done         (ghost_done)
+    .send         (send),
+    .send_next    (send_next),
+    .send_anchor  (send_anchor),
+    .held_window  (held_window),
+    .next_window  (next_window),
+    .walk_done    (select_done),
+    .held_blocked (held_blocked),
+    .next_blocked (next_blocked)
   );
 
   tsf_top_select u_select (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .start        (ghost_done),
-    .eligible     (eligible),
+    .start        (pass_start),
+    .held_base    (held_base),
+    .next_base    (next_base),
+    .held_valid   (held_valid),
     .held_quality (held_quality),
     .held_phase   (held_phase),
     .held_mask    (held_mask),
+    .next_fields  (next_fields),
+    .held_blocked (held_blocked),
+    .next_blocked (next_blocked),
+    .send         (send),
+    .send_next    (send_next),
+    .send_anchor  (send_anchor),
+    .held_window  (held_window),
+    .next_window  (next_window),
     .slots        (slots),
     .done         (select_done)
   );
