@@ -19,10 +19,11 @@ class tsf_top_model;
   bit [MASK_BITS-1:0] held_mask;
   bit [SLICES-1:0] held_enables;
 
-  // candidates of the last two passes, the later one not yet reported
+  // segments sent for the last reported pass, and the candidates of the pass not yet reported
   tsf_candidate_t older[$];
   tsf_candidate_t pending[$];
   bit pending_valid;
+  int pending_pass;
   bit pending_uncertain;
   int pending_base;
   int uncertain_passes;
@@ -131,32 +132,51 @@ class tsf_top_model;
     return (x.anchor - y.anchor <= 1) && (y.anchor - x.anchor <= 1) && (apart <= 1 || apart == ORBIT - 1);
   endfunction
 
-  // report the pending pass against its neighbours
-  function bit [SEG_OUT_BITS-1:0] report(const ref tsf_candidate_t after[$]);
-    tsf_candidate_t others[$];
-    tsf_candidate_t kept[$];
-    bit [SEG_OUT_BITS-1:0] slots;
-    others = {older, pending, after};
-    foreach (pending[i]) begin
-      bit ghost;
-      ghost = 0;
-      foreach (others[j])
-        if (!(others[j].pass == pending[i].pass && others[j].anchor == pending[i].anchor) &&
-            near(others[j], pending[i]) && better(others[j], pending[i])) ghost = 1;
-      if (!ghost) kept.push_back(pending[i]);
-    end
-
-    // best eight, best first
-    for (int i = 1; i < kept.size(); i++)
-      for (int j = i; j > 0 && better(kept[j], kept[j-1]); j--) begin
+  // Report the pending pass. Its candidates and the next pass's are taken best first, and each one
+  // is sent unless a sent candidate lies near it or its pass has filled its slots. The segments
+  // sent for the pass before count as sent. Returns the pending pass's segments in send order.
+  function void report(const ref tsf_candidate_t after[$], output tsf_candidate_t sent_pending[$]);
+    tsf_candidate_t order[$];
+    tsf_candidate_t sent[$];
+    int pending_sends;
+    int after_sends;
+    order = {pending, after};
+    for (int i = 1; i < order.size(); i++)
+      for (int j = i; j > 0 && better(order[j], order[j-1]); j--) begin
         tsf_candidate_t swap;
-        swap = kept[j];
-        kept[j] = kept[j-1];
-        kept[j-1] = swap;
+        swap = order[j];
+        order[j] = order[j-1];
+        order[j-1] = swap;
       end
+
+    sent = older;
+    sent_pending.delete();
+    pending_sends = 0;
+    after_sends = 0;
+    foreach (order[i]) begin
+      bit ghost;
+      bit is_pending;
+      ghost = 0;
+      foreach (sent[j])
+        if (near(sent[j], order[i])) ghost = 1;
+      if (ghost) continue;
+      is_pending = order[i].pass == pending_pass;
+      if (is_pending && pending_sends < SEGMENTS) begin
+        sent.push_back(order[i]);
+        sent_pending.push_back(order[i]);
+        pending_sends++;
+      end else if (!is_pending && after_sends < SEGMENTS) begin
+        sent.push_back(order[i]);
+        after_sends++;
+      end
+    end
+  endfunction
+
+  static function bit [SEG_OUT_BITS-1:0] slot_words(const ref tsf_candidate_t segments[$]);
+    bit [SEG_OUT_BITS-1:0] slots;
     slots = '0;
-    for (int i = 0; i < SEGMENTS && i < kept.size(); i++)
-      slots[SEGMENT_BITS * i +: SEGMENT_BITS] = {1'b1, kept[i].layers == 4, 6'(kept[i].anchor), 4'(kept[i].phase), 8'(kept[i].row)};
+    foreach (segments[i])
+      slots[SEGMENT_BITS * i +: SEGMENT_BITS] = {1'b1, segments[i].layers == 4, 6'(segments[i].anchor), 4'(segments[i].phase), 8'(segments[i].row)};
     return slots;
   endfunction
 
@@ -164,6 +184,7 @@ class tsf_top_model;
   function bit capture(int base, int pass, const ref tsf_result_t results[SLICES*ANCHORS],
                        output int report_base, output bit [SEG_OUT_BITS-1:0] report_slots, output bit uncertain);
     tsf_candidate_t arrived[$];
+    tsf_candidate_t sent_pending[$];
     bit ready;
     for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) begin
       tsf_candidate_t candidate;
@@ -178,14 +199,17 @@ class tsf_top_model;
     end
 
     ready = pending_valid;
+    sent_pending.delete();
     if (ready) begin
+      report(arrived, sent_pending);
       report_base = pending_base;
-      report_slots = report(arrived);
+      report_slots = slot_words(sent_pending);
       uncertain = pending_uncertain;
     end
-    older = pending;
+    older = sent_pending;
     pending = arrived;
     pending_valid = 1;
+    pending_pass = pass;
     pending_base = base;
     pending_uncertain = uncertain_passes > 0;
     if (uncertain_passes > 0) uncertain_passes--;
