@@ -22,6 +22,8 @@ class tsf_top_model;
   // segments sent for the last reported pass, and the candidates of the pass not yet reported
   tsf_candidate_t older[$];
   tsf_candidate_t pending[$];
+  // candidates of reported passes that a sent neighbour removed
+  tsf_candidate_t ghosts[$];
   bit pending_valid;
   int pending_pass;
   bit pending_uncertain;
@@ -159,6 +161,7 @@ class tsf_top_model;
       ghost = 0;
       foreach (sent[j])
         if (near(sent[j], order[i])) ghost = 1;
+      if (ghost && order[i].pass == pending_pass) ghosts.push_back(order[i]);
       if (ghost) continue;
       is_pending = order[i].pass == pending_pass;
       if (is_pending && pending_sends < SEGMENTS) begin

@@ -207,11 +207,13 @@ class tsf_runs;
   // the model's reports hold this segment at time zero base + phase, on the anchor or a neighbour, or lack it on
   // the anchor; row is the mask row, or -1 for any
   //
-  // With more phases than a group, one time zero is tested by two passes. The earlier one reports it and the
-  // ghost rule removes the later one's copy, so we look for it in the earliest pass that tests it and check
-  // that the later ones do not hold it on the anchor.
+  // With more phases than a group, one time zero is tested by two passes. The first of them that has a slot
+  // for it reports it and the ghost rule removes the other copy, so one of the passes must hold it and no
+  // other may hold it on the anchor.
   function void model_holds(int base, int anchor, int phase, bit quality, bit present, string what, int row = -1);
     int covering[$];
+    int holding;
+    int copies;
     for (int j = -(PHASES / GROUP) - 1; j <= phase / GROUP + 1; j++)
       if (phase - j * GROUP >= 0 && phase - j * GROUP < PHASES) covering.push_back(j);
 
@@ -221,6 +223,8 @@ class tsf_runs;
       return;
     end
     holds_checked++;
+    holding = 0;
+    copies = 0;
 
     foreach (covering[c]) begin
       int pass_base;
@@ -253,13 +257,19 @@ class tsf_runs;
 
       if (!seen)
         tsf_bench_log::error($sformatf("%s: the model made no report of pass %0d", what, pass_base));
-      else if (present && c == 0 && !(on_anchor || beside))
-        tsf_bench_log::error($sformatf("%s: the model's pass %0d lacks anchor %0d phase %0d quality %0d%s", what,
-                                       pass_base, anchor, offset, quality, row >= 0 ? $sformatf(" row %0d", row) : ""));
-      else if ((!present || c > 0) && copy)
+      if (on_anchor || beside) holding++;
+      if (copy) copies++;
+      if (!present && copy)
         tsf_bench_log::error($sformatf("%s: the model's pass %0d holds anchor %0d phase %0d quality %0d", what,
                                        pass_base, anchor, offset, quality));
     end
+
+    if (present && holding == 0)
+      tsf_bench_log::error($sformatf("%s: no pass of the model holds anchor %0d at crossing %0d quality %0d%s", what,
+                                     anchor, (base + phase) % ORBIT, quality, row >= 0 ? $sformatf(" row %0d", row) : ""));
+    else if (present && copies > 1)
+      tsf_bench_log::error($sformatf("%s: %0d passes of the model hold anchor %0d at crossing %0d", what, copies,
+                                     anchor, (base + phase) % ORBIT));
   endfunction
 
   // the aligner's crossing in a coming cycle
@@ -1297,10 +1307,104 @@ class tsf_runs;
     model_holds(base, 60, GROUP, 1, 1, "track at the next pass's first crossing");
     model_holds(base, 60, GROUP + 3, 1, 0, "equal track behind it on the same anchor");
     model_holds(full_base, 22, GROUP, 0, 1, "three-layer track behind a full pass");
+    ghosts_sent_only();
     $display("ghosts: %0d cases checked at %0d phases, %0d on crossings that no pass tests", holds_checked, PHASES,
              holds_untested);
     if (holds_untested != 0) tsf_bench_log::error("a pass-edge case lies on a crossing that no pass tests");
   endtask
+
+  // Cases where only a sent candidate removes its neighbours, which release 2.0's rule decided otherwise
+  task automatic ghosts_sent_only();
+    bit [MASK_BITS-1:0] mask;
+    int fillers[GROUP] = '{1, 10, 18, 26, 35, 46, 54, 63};
+    int blockers[GROUP] = '{2, 4, 6, 8, 10, 12, 14, 16};
+    int senders[3][$];
+    int base;
+    int edge_base;
+    int every_anchor[$];
+    bit cross_edge;
+    // One row alone takes part. Layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0 keep all four layers
+    // at the superlayer's edges, and a window then sees the hits of its own anchor's track only.
+    mask = edge_mask(DRIFT_BINS / 2, 4'b0101);
+    for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) every_anchor.push_back(anchor);
+    write_offsets(every_anchor, '{mask});
+    load_masks(0, '{mask});
+    set_config(1, 0);
+    cross_edge = PHASES >= GROUP;
+    base = next_base(3);
+
+    // a chain in one pass: the middle candidate is a ghost of the first and no longer removes the third
+    source.add_track(mask, 40, (base + GROUP + 2) % ORBIT);
+    source.add_track(mask, 41, (base + GROUP + 3) % ORBIT);
+    source.add_track(mask, 42, (base + GROUP + 2) % ORBIT, 1);
+
+    // a full pass leaves out better candidates at its last phase, beside worse ones at the next first phase
+    if (cross_edge) begin
+      for (int i = 0; i < GROUP; i++) source.add_track(mask, fillers[i], (base + 1 + i % (GROUP - 2)) % ORBIT);
+      source.add_track(mask, 22, (base + GROUP - 1) % ORBIT);
+      source.add_track(mask, 30, (base + GROUP - 1) % ORBIT);
+      source.add_track(mask, 22, (base + GROUP) % ORBIT, 3);
+      source.add_track(mask, 31, (base + GROUP) % ORBIT, 0);
+    end
+
+    // the pass after leaves out a better candidate at its first phase, beside a worse one at the last phase before
+    if (PHASES == GROUP) begin
+      for (int i = 0; i < GROUP; i++) source.add_track(mask, blockers[i], (base + 2 * GROUP) % ORBIT);
+      source.add_track(mask, 20, (base + 2 * GROUP) % ORBIT);
+      source.add_track(mask, 21, (base + 2 * GROUP - 1) % ORBIT, 2);
+    end
+
+    // a sent candidate at the last phase removes the next pass's candidates on its own and both
+    // neighbouring anchors, so that together the three pairs of passes remove one on every anchor
+    senders[0] = '{1, 4, 7, 10, 13, 16, 19, 22};
+    senders[1] = '{25, 28, 31, 34, 37, 40, 43, 46};
+    senders[2] = '{49, 52, 55, 58, 61, 63};
+    edge_base = (base + 3 * GROUP) % ORBIT;
+    if (cross_edge) begin
+      for (int k = 0; k < 3; k++)
+        foreach (senders[k][i]) begin
+          source.add_track(mask, senders[k][i], (edge_base + k * GROUP + GROUP - 1) % ORBIT);
+          for (int victim = senders[k][i] - 1; victim <= senders[k][i] + 1; victim++)
+            if (victim >= 0 && victim < SLICES * ANCHORS && !(k == 2 && victim == 62 && senders[k][i] == 63))
+              source.add_track(mask, victim, (edge_base + (k + 1) * GROUP) % ORBIT);
+        end
+    end
+    passes(7);
+    drain();
+
+    model_holds(base, 40, GROUP + 2, 1, 1, "first of a chain in one pass");
+    model_holds(base, 41, GROUP + 3, 1, 0, "ghost in the middle of the chain");
+    model_holds(base, 42, GROUP + 2, 0, 1, "third of the chain, beside the ghost only");
+    if (cross_edge) begin
+      model_holds(base, 22, GROUP - 1, 1, 0, "better candidate left out by a full pass");
+      model_holds(base, 30, GROUP - 1, 1, 0, "better candidate left out by a full pass, beside");
+      model_holds(base, 22, GROUP, 0, 1, "worse candidate after the full pass, same anchor");
+      model_holds(base, 31, GROUP, 0, 1, "worse candidate after the full pass, adjacent anchor");
+    end
+    if (PHASES == GROUP) begin
+      model_holds(base, 20, 2 * GROUP, 1, 0, "better candidate left out by the full pass after");
+      model_holds(base, 21, 2 * GROUP - 1, 0, 1, "worse candidate before that full pass");
+    end
+    if (cross_edge) begin
+      for (int k = 0; k < 3; k++)
+        foreach (senders[k][i]) begin
+          model_holds(edge_base, senders[k][i], k * GROUP + GROUP - 1, 1, 1, "sent candidate at the last phase");
+          for (int victim = senders[k][i] - 1; victim <= senders[k][i] + 1; victim++)
+            if (victim >= 0 && victim < SLICES * ANCHORS && !(k == 2 && victim == 62 && senders[k][i] == 63))
+              model_removes((edge_base + (k + 1) * GROUP) % ORBIT, victim, "next pass's candidate beside a sent one");
+        end
+    end
+  endtask
+
+  // the model decided a candidate at this time zero and anchor to be a ghost
+  function void model_removes(int time_zero, int anchor, string what);
+    bit found;
+    found = 0;
+    foreach (model.top.ghosts[i])
+      if (model.top.ghosts[i].xing == time_zero && model.top.ghosts[i].anchor == anchor) found = 1;
+    holds_checked++;
+    if (!found) tsf_bench_log::error($sformatf("%s: the model did not remove anchor %0d at crossing %0d", what, anchor, time_zero));
+  endfunction
 
   // register map, responses, byte strobes and ordering
   task automatic registers();
