@@ -290,3 +290,62 @@ The floorplan of release 2.0 (five partitions in one row over a strip of top row
      - Budget check in the release run.
 
 The review could not check the strip's track capacity (the documents gave no layer pitches), the IR drop on the new bump plan, the clock insertion and the slice's internal paths on its new shape. These rest on the sign-off runs of the release.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the top's ghost rule (specification, section Top, Capture and ghosts), so that no track is lost to the ghost test at any accepted number of phases. The amended rule was reviewed twice from the requirements and the rule's text alone, with the passages of the slice that it depends on. The first review read an earlier wording, under which a better candidate of the pass before counted only if sent and one of the pass after only if among that pass's best eight. Its first two findings led to the rule that was built, in which a candidate is removed only by a sent candidate near it, taken best first over a pass and the next. The second review read that rule.
+
+.. list-table:: Findings on the amended ghost rule
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - First wording. A ghost stood beside its better copy: a four-layer candidate at phase 0 of pass P+1 ranked ninth among that pass's candidates, so it did not count against its three-layer neighbour at phase 7 of P, yet P+1 sent it because four of the eight ahead of it were ghosts. At nine phases a mask row rewritten between two passes gave the same crossing two copies of different layers, both sent.
+     - moderate
+     - The rule that was built. Only a sent candidate removes its neighbours, and the passes are taken together best first, so the better copy is decided first and, if sent, removes the worse.
+     - Run ``test=ghosts``, the better candidate that the full pass after leaves out (run ghost-rule-1).
+   * - G2
+     - First wording, and release 2.0. A chain of ghosts lost a track with free slots: a sent four-layer candidate on anchor 10, a better-than-three-layer candidate on anchor 11 near both, and a three-layer track on anchor 12 that is not near the first. Anchor 11 is a ghost of 10 and still removed 12.
+     - moderate
+     - The rule that was built. A ghost removes nothing, so anchor 12 is sent.
+     - Run ``test=ghosts``, the chain of three in one pass; run ``test=workload``, whose random tracks met this case in three passes on the RTL of 2.0 (run ghost-rule-1).
+   * - G3
+     - Time zeros and passes around the orbit's end: read as plain numbers, crossing 0 comes before 3,563, and the order gives the wrong candidate.
+     - moderate
+     - The specification now compares time zeros the short way round the orbit. The model already did, and the RTL compares time zeros as offsets from the held pass's base, taken the short way.
+     - Run ``test=orbit`` (tracks and pass edges across the orbit's end).
+   * - G4
+     - Neighbouring passes around a reset or a realignment were not defined, so the sent segments of a pass from before it could remove a candidate after it.
+     - low
+     - After a core reset the first pass reported has no pass before it (specification), as in 2.0. Across a realignment the RTL counts a neighbouring pass only when its time zeros lie within the reach of the phases, so a pass far away in crossings is never near. The passes whose history holds crossings from before a realignment are stale, and the bench does not compare their segments, so this case is not checked.
+     - Run ``test=resets_units`` (first passes after each core reset); run ``test=strobes`` for the realignments, with the stale passes not compared.
+   * - G5
+     - Second review. A track whose masks match at three time zeros in a row gives candidates two crossings apart, because each anchor keeps its lowest phase, so they are not near and both are sent. Inside one pass, a track on anchor 20 matching at B+2 to B+4 and its neighbour on anchor 21 matching only at B+4 are both reported.
+     - moderate
+     - None. The ghost window of one crossing is the plan's (R6 above), and the release 2.0 rule had the same reach. Two crossings would also remove genuine tracks two crossings apart on one anchor, which the testbench expects to stand.
+     - Run ``test=ghosts``, two tracks two crossings apart on one anchor.
+   * - G6
+     - Second review. At six or seven phases a track whose time zero is one of the group's untested crossings is never reported, with every slot free.
+     - high against the goal as the review read it
+     - None to the rule. The ghost test loses no track at any number of phases, and the crossings that six or seven phases never test are stated in the specification (sections Slice, Throughput, and Number of phases). The released build has eight phases.
+     - ``make phases`` at six phases.
+   * - G7
+     - Second review. Around a realignment passes may lie other than eight crossings apart. At nine phases a pass two after a sent candidate can then hold its copy one crossing away, which only the pass between would have removed, so the track is reported twice.
+     - moderate
+     - The specification states that the rule's argument holds for passes eight crossings apart and gives no guarantee for the passes in flight around a realignment. The testbench does not compare those passes (they are stale), so the case stays open.
+     - None. Listed in the README's open items.
+   * - G8
+     - Second review. The text claimed that every decision for pass P+1 made with P comes out the same later, but a three-layer candidate at the last phase of P+1 can be removed by P+2.
+     - low
+     - The sentence now names the candidates of P+1 that can be near one of P and those ahead of them in the order, for which it holds.
+     - None needed, a wording fault.
+   * - G9
+     - Second review. At nine phases, with a mask rewritten between two passes, the later copy of a track can be the better one, so it is not reported "in the first of the two passes that has a slot".
+     - low
+     - The sentence in section Slice, Throughput now says that the track is reported in the pass of its better copy, or in the other pass if that one has no slot.
+     - None of its own. Mask rewrites between the two passes at nine phases are not driven.

@@ -543,4 +543,6 @@ One change followed the freeze, in commit ``a68bd5c``. The partition budget chec
 
 Release 1.2 made one more change, as an ECO of the routed top. The mask write unit kept its held write only until a core reset, so a MASK_WRITE answered OKAY could be lost (testbench run ``test=mask_reset``, run mask-reset-1, which fails with 8 misses on the RTL before the fix). The unit now clears only when both reset registers show reset. Release 1.2 carried the change as a patch applied to a copy of the sources and as two spare cells wired in by metal alone. Release 2.0 is a full-layer revision, so the same change now stands in the RTL itself (``tsf_top_mask_writer`` and its ``bus_rst_n`` port), for the reason that run mask-reset-1 gives, and the testbench's ``mask_reset`` run is one of its ten runs.
 
+Release 2.1 changes the top's ghost rule (section Top, Capture and ghosts) and with it the ghost and selection units (``tsf_top_ghost``, ``tsf_top_select``), for the reason that the testbench gives. At nine phases the ``ghosts`` run never saw a three-layer track behind a full pass reported, a listed miss of ``make phases`` since release 1.0. With the amended rule in the model, the RTL of release 2.0 misses one pass of ``ghosts`` at eight phases (four segments of the cases that the old rule removed) and three passes of the ``workload`` run, whose random tracks meet the chain of ghosts (run ghost-rule-1). The partitions are unchanged, and the top is laid out and signed off again.
+
 The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.
