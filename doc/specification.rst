@@ -93,7 +93,7 @@ Capture and ghosts
 
     The candidates are taken best first. Each one is sent, that is put into a segment slot of its own pass, unless a candidate near it has already been sent or its pass's eight slots are full. A candidate that is not sent because a near candidate was sent is a ghost. A candidate is therefore removed only by a better one near it that is itself reported, and a track is lost only to the eight slots, never to the ghost test.
 
-    The order runs across passes, but the top must report a pass about one pass after its results. It decides pass P once the results of pass P+1 have arrived, by taking the candidates of P and P+1 best first, with the segments sent for P-1 counting as sent. The first pass reported after a core reset has no pass before it. Only P+1 can matter, because a candidate of P+2 can be better than one of P+1 only with more layers, so it can remove only a three-layer candidate at one of the last phases of P+1. Such a candidate comes after every candidate of P+1 that can be near a candidate of P (phases 0 and 1), so it changes neither which of those are sent nor how many slots of P+1 are taken before them. The decisions for P+1 are made again when P+1 is decided, and they come out the same for every candidate of P+1 that can be near one of P, together with those ahead of them in the order. With six or seven phases no candidate of one pass is near one of another, and with eight only phase 7 of one pass and phase 0 of the next are near. The argument holds for passes eight crossings apart. Around a realignment (section Aligner, Strobe checks) the passes in flight hold crossings from before it and may lie at other distances, and the rule gives them no such guarantee.
+    The order runs across passes, but the top must report a pass about one pass after its results. It decides pass P once the results of pass P+1 have arrived, by taking the candidates of P and P+1 best first, with the segments sent for P-1 counting as sent. The first pass reported after a core reset has no pass before it. Only P+1 can matter, because a candidate of P+2 can be better than one of P+1 only with more layers, so it can remove only a three-layer candidate at one of the last phases of P+1. Such a candidate comes after every candidate of P+1 that can be near a candidate of P (phases 0 and 1), so it changes neither which of those are sent nor how many slots of P+1 are taken before them. The decisions for P+1 are made again when P+1 is decided, and they come out the same for every candidate of P+1 that can be near one of P, together with those ahead of them in the order. With six or seven phases no candidate of one pass is near one of another, and with eight only phase 7 of one pass and phase 0 of the next are near. The argument holds for passes eight crossings apart. Around a realignment (section Aligner, Strobe checks) the passes in flight hold crossings from before it and may lie at other distances, and the rule gives them no such guarantee. The top then counts the segments sent for P-1 against the candidates of P alone.
 
     The rule of release 2.0 removed a candidate when any better candidate near it existed, sent or not, in the pass before, the pass itself or the pass after. Three cases change.
 
@@ -263,7 +263,7 @@ The neighbour cells are gathered between edges 1 and 2, where each map register 
 
 The fan-out of one word to 16 x PHASES units is split over edges 1 and 2. Each bit beside the memory drives PHASES copies, and each copy drives the 16 units of its phase. Placement spreads the copies and the units over the compare array, west of the memory and south of it, rather than in rows. On the release layout (run signoff-clean-9) a copy stands up to 97 um from the bit that drives it (35 um at the median), and it reaches the first gate of the farthest of its 16 units up to 113 um away (34 um at the median), both measured along x and y through the buffers. The layer-match stage holds the AND of mask and window and the OR of each layer's 32 bits. The count and compare register holds the layer count with its tests against the threshold and the current best, and the best register takes the winner.
 
-The results leave the slice with ``res_valid`` and pass through the top's capture, ghost test, selection and output registers. That path has no fixed latency, and each step may take several cycles, since a pass allows 208.
+The results leave the slice with ``res_valid`` and pass through the top's capture, ghost and selection walk and output registers. The walk's length depends on the candidates, but ``seg_valid`` always comes 8 x PHASES + 22 cycles after ``res_valid`` (86 at eight phases), the end of the longest walk, so that the reports stay exactly one pass apart.
 
 Number of phases
 ----------------
