@@ -49,3 +49,4 @@ signoff-clean-9,all levels,make signoff --release from a clean checkout of 0732c
 ci-parallel-2,all levels,CI from a fresh clone of d48c903 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,22 of 22 steps passed in 895 s in five lanes on 15 threads; the run at 06a1e64 failed check_cases on two bad-input cases of the budget table
 scan-lockup-1,parula_tsf,stitch stage to GDS and flat timing on the 2.0 partitions,0.0757,0.000,0.0138,113 tracks global route,0,2433.8,one chain crosses from clk into axi_clk once through lock-up latch scan_lockup_0 (46 crossings without a latch in 2.0); clock window at FF from 9 to 36 ps later and from 60 to 56 ps earlier set by functional paths; sign-off groups placement structure equiv crossings gatesim grid electrical slack clocks constrained parasitics routing exceptions sdc passed (setup +87.8 ps hold +14.9 ps); project targets missed the aligner's mean clock arrival by 1.4 ps (-31.4 against 30 ps); whole sign-off not run
 top-probes-1,parula_tsf,flat timing and the ir check alone on the 2.0 release layout of signoff-clean-9 with the budget ECO stage's bad input,0.0298,0.000,0.0068,n/a,n/a,n/a,2.0 layout: crossing setup in func at SS axi_clk into clk 52.8 ps as declared and 43.8 ps with axi_clk 9.0 ps late; clk into axi_clk 439.9 ps and 379.5 ps with axi_clk 60.4 ps early; IR with every memory at its Liberty power VDD 1.94% VSS 2.11% (estimate; sign-off setting 0.79% 0.86%); cal_rd_index budgeted at 150 ps left at 196 to 237 ps by the ECO stage and the budget check failed as it must
+ghost-rule-1,parula_tsf,testbench at six eight and nine phases and the top's layout in the integration build,0.0870,0.000,0.0134,n/a,0,2321.1,the sent-only ghost rule: on the 2.0 RTL ghosts misses one pass at eight phases and two at nine and workload three; on the new RTL the sign-off bench passes 14 of 14 with pass_cycles 208 and make phases passes at six and nine with no listed miss; top 9440 cells 3329 flops (2.0: 9730 and 3451)
