@@ -72,7 +72,7 @@ tb/phases_misses empty (105 ghost cases checked at nine phases, 16 at six).
      - 3,451 (697)
      - 3,329 (575)
    * - longest walk, cycles from the pass start (eight phases)
-     - 2 x 12 for the two sequences
+     - not measured
      - 83
    * - ``seg_valid`` after ``res_valid``
      - varied with the candidates
