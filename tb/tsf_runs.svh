@@ -880,6 +880,7 @@ class tsf_runs;
     bit [MASK_BITS-1:0] mask;
     int anchors[$];
     int bases[4];
+    int clear_base;
     int critical_bin;
     power_up(1500);
     mask = single_mask();
@@ -920,7 +921,24 @@ class tsf_runs;
           if (!taken) stimulus.schedule(round, c, filler(round, int'(c)));
         end
     end
-    passes(7);
+
+    // Hit in the clear cycle (Parula-TSF specification, Aligner, Queue and read order). The last hit
+    // comes at phase 1 of the crossing before its row's read and waits one cycle alone in its queue.
+    // No crossing begins in that wait, so it is still written.
+    clear_base = (bases[SLICES - 1] + GROUP) % ORBIT;
+    for (int k = 0; k < SLICES; k++) begin
+      int time_zero;
+      int read_xing;
+      int anchor;
+      anchor = SLICE_CELLS * k + 8;
+      time_zero = (clear_base + k) % ORBIT;
+      source.add_track(mask, anchor, time_zero, 3, -40, -38);
+      read_xing = (time_zero + critical_bin % 16 + MAP_LATENCY) % ORBIT;
+      stimulus.schedule(k, source.cycle_of((read_xing - 1 + ORBIT) % ORBIT, 1),
+                        source.hit_word(3, anchor + layer_offset(3) - OVERLAP + critical_bin / 16,
+                                        (time_zero + critical_bin % 16) % ORBIT));
+    end
+    passes(8);
 
     // the ends of each distance range on every stream, at four crossings
     for (int j = 0; j < 4; j++) begin
@@ -993,6 +1011,8 @@ class tsf_runs;
       for (int i = 0; i < 6; i++)
         model_holds(bases[round], SLICE_CELLS * round + 2 + 2 * i, i, i + round < 2, 1,
                     $sformatf("hit at phase %0d of its row's read behind %0d queued", (24 + i) % 26, round), 0);
+    for (int k = 0; k < SLICES; k++)
+      model_holds(clear_base, SLICE_CELLS * k + 8, k, 1, 1, "hit queued alone in the clear cycle before its row's read", 0);
   endtask
 
   // R3 and the mask write unit
@@ -1391,13 +1411,39 @@ class tsf_runs;
     drain();
   endtask
 
+  // New offset in the first cycle (Parula-TSF interface, AXI4-Lite behaviour, Requests that meet),
+  // for count wires from first. The hit's corrected time is placed exactly at the start of a crossing
+  // 64 past the row being read, so it is dropped as DROP_BEYOND, and any larger old offset moves it
+  // into the write range. Where the old offset is known and smaller, the hit is placed at the end of
+  // a crossing 63 past the row instead, so it is written and the old offset moves it beyond. An
+  // unknown old offset is taken as the larger, as it is from the all-ones start of the sign-off runs.
+  int beyond_expected;
+
+  task automatic first_cycle_offsets(int first, int count);
+    for (int wire_number = first; wire_number < first + count; wire_number++) begin
+      int value;
+      bit below;
+      int cell_number;
+      int stamp;
+      value = $urandom % 1023;
+      if (model.aligner.offset_known[wire_number] && model.aligner.offsets[wire_number] == value)
+        value = (value + 512) % 1023;
+      below = !model.aligner.offset_known[wire_number] || model.aligner.offsets[wire_number] > value;
+      cell_number = wire_number % 64;
+      axi.write_wire_offset(wire_number, value);
+      stamp = (model.aligner.xing - MAP_LATENCY + (below ? 64 : 63) + ORBIT) % ORBIT;
+      stimulus.present_now(cell_number / SLICE_CELLS,
+                           {2'(wire_number / 64), 6'(cell_number), 12'(stamp), 12'(below ? value : value + 31)});
+      beyond_expected += below ? 1 : 0;
+    end
+  endtask
+
   // R1: core reset alone in mid-traffic, after an odd and an even number of transfers
   task automatic core_reset();
     bit [31:0] data;
     bit [1:0] response;
     bit finished;
     power_up(700);
-    all_offsets();
     unit_masks();
     set_config(9, 0);
 
@@ -1653,9 +1699,9 @@ class tsf_runs;
   // window and meets no row, so tracks on neighbouring anchors never add up. The patterns are drawn
   // until settles holds for them.
   task automatic unit_masks();
+    bit [31:0] data;
     bit [MASK_BITS-1:0] two;
     bit [MASK_BITS-1:0] rows[$];
-    int anchors[$];
     do begin
       family[0] = unit_pattern();
       family[1] = unit_pattern();
@@ -1664,9 +1710,22 @@ class tsf_runs;
       rows = '{two, family[0] & {32'b0, {3{32'hffff_ffff}}}, family[0], family[0],
                family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other};
     end while (!settles(rows));
-    for (int a = 0; a < LAYER_CELLS; a++) anchors.push_back(a);
-    write_offsets(anchors);
-    load_masks(0, rows);
+
+    // the whole calibration table, each offset checked from its first cycle, while the masks wait
+    // for their passes
+    beyond_expected = model.aligner.counters[tsf_aligner_model::DROP_BEYOND];
+    foreach (rows[i]) begin
+      axi.write_mask(i, rows[i]);
+      source.masks[i] = rows[i];
+      first_cycle_offsets(14 * i, 14);
+    end
+    first_cycle_offsets(14 * rows.size(), 256 - 14 * rows.size());
+    cycles(4);
+    axi.read_check(12'h044, data);
+    if (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != beyond_expected)
+      tsf_bench_log::error($sformatf("first-cycle offsets: the model's DROP_BEYOND is %0d, not %0d",
+                                     model.aligner.counters[tsf_aligner_model::DROP_BEYOND], beyond_expected));
+    axi.wait_mask_idle();
   endtask
 
   // cases of the units run by number, from the first pending to those whose pass the model has reported
