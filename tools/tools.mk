@@ -31,6 +31,10 @@ EQUIV ?= THREADS=$(THREADS) LIB_DIR=build/lib tools/equiv.sh
 # $(MUTANT_PROOF) VALUE WORK_DIR [STEPS]
 MUTANT_PROOF ?= THREADS=2 LIB_DIR=build/lib tools/mutant_proof.sh
 
+# equivalence of a slice's map repeater with one map input bit inverted, for survivor 13 of the
+# aligner's mutant check: $(MAP_BIT_PROOF) BIT WORK_DIR [SLICE]
+MAP_BIT_PROOF ?= THREADS=2 LIB_DIR=build/lib tools/map_bit_proof.sh
+
 # the router's settings for the block's timing models, sourced by flow/handoff/liberty.tcl
 MODEL_HOOK := tools/model_hook.tcl
 
