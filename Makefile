@@ -290,9 +290,11 @@ signoff: | libs
 ci:
 	@bash .ci/checks.sh
 
-# Proof that survivor 92 of the top's mutant check changes no output of the slice
+# Proofs that survivors change no output: 92 of the top's mutant check at the slice's outputs,
+# and 13 of the aligner's at the outputs of slice 2's map repeater, the only reader of its bit
 mutant-proof: libs
 	@$(MUTANT_PROOF) 1 $(BUILD)/mutant-proof
+	@$(MAP_BIT_PROOF) 18 $(BUILD)/map-bit-proof 2
 
 # tool commands for the test scripts, as shell assignments
 print-tools:
@@ -303,6 +305,7 @@ print-tools:
 	@echo "VIEW_BATCH='$(VIEW_BATCH)'"
 	@echo "SIGNOFF='$(SIGNOFF)'"
 	@echo "MUTANT_PROOF='$(MUTANT_PROOF)'"
+	@echo "MAP_BIT_PROOF='$(MAP_BIT_PROOF)'"
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
