@@ -135,6 +135,9 @@ CHECK_CASES := scan_joined_chains scan_missing_lockup reset_lost_response target
 # a budget miss that the top's ECO stage cannot size away, on the routed top
 CHECK_CASES += budgets_eco_unmendable
 
+# the map bit proof of the aligner's survivor 13 on a bit that a window reads
+CHECK_CASES += map_bit_proof_read_bit
+
 check-cases:
 	@status=0; for name in $(CHECK_CASES); do bash tests/cases/$$name.sh || status=1; done; exit $$status
 
