@@ -181,9 +181,24 @@ class tsf_runs;
   endtask
 
   // wait until the model's reports are seen and check the counters
-  task automatic drain();
+  //
+  // Once the model is quiet, the last pass that it ran is the last one that can hold a hit, and its
+  // report is made when the model runs the next pass. We wait for that report to be compared. The
+  // model always holds a report in flight, so waiting for none ran into the limit of six passes. The
+  // workload keeps those six idle passes, since its activity gives the power figure.
+  task automatic drain(int idle_passes = 0);
+    longint quiet_pass;
+    longint made;
     wait_quiet();
-    for (int i = 0; i < 6 * PASS_CYCLES && model.expected.size() != 0; i++) @(vif.driven);
+    quiet_pass = model.pass_cycle;
+    made = -1;
+    if (idle_passes > 0) passes(idle_passes);
+    else
+      for (int i = 0; i < 6 * PASS_CYCLES; i++) begin
+        if (made < 0 && model.pass_cycle != quiet_pass) made = model.pass_cycle;
+        if (made >= 0 && (model.expected.size() == 0 || model.expected[0].created > made)) break;
+        @(vif.driven);
+      end
     axi.read_all();
   endtask
 
@@ -740,7 +755,7 @@ class tsf_runs;
     first = scoreboard.matched;
     passes(workload_passes);
     $display("FIGURE pass_cycles %0d", scoreboard.pass_cycles(first + 1));
-    drain();
+    drain(6);
     $display("workload: %0d tracks, %0d noise hits, %0d passes compared, %0d segments", source.tracks,
              source.noise_hits, scoreboard.matched - first, scoreboard.segments_seen);
   endtask
