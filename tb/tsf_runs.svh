@@ -851,9 +851,11 @@ class tsf_runs;
     source.add_track(main_mask, 6, (bases[4] + 7) % ORBIT);
     source.add_track(main_mask, 33, (bases[4] + 0) % ORBIT, 1);
     passes(2);
-    drain();
 
     // drift bins 0 and 15 of every layer and wire, in slice 0 and in another slice
+    //
+    // Rows 5 to 8 are loaded while the four-of-four tracks drain. MASK_COUNT keeps them out of those
+    // passes, and their new offsets are on wires that no track in flight uses.
     begin
       bit [MASK_BITS-1:0] edges[$];
       int edge_anchors[$];
@@ -862,6 +864,7 @@ class tsf_runs;
       edge_anchors = '{5, 13, 9, 2, 36, 52, 24, 59};
       write_offsets(edge_anchors, edges);
       load_masks(5, edges);
+      drain();
       set_config(9, 1);
       edge_base = next_base(3);
       for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (edge_base + i) % ORBIT);
