@@ -130,16 +130,13 @@ class tsf_runs;
   function void write_offsets(int anchors[$], bit [MASK_BITS-1:0] masks[$] = '{});
     foreach (anchors[i])
       for (int layer = 0; layer < LAYERS; layer++)
-        for (int w = -1; w <= 1; w++) begin
+        for (int mask_wire = 0; mask_wire < 2; mask_wire++) begin
           int cell_number;
-          int mask_wire;
           bit used;
-          cell_number = anchors[i] + w;
-          mask_wire = w + OVERLAP - layer_offset(layer);
+          cell_number = anchors[i] + layer_offset(layer) - OVERLAP + mask_wire;
           used = masks.size() == 0;
-          if (mask_wire >= 0 && mask_wire <= 1)
-            foreach (masks[m])
-              if (|masks[m][32 * layer + 16 * mask_wire +: 16]) used = 1;
+          foreach (masks[m])
+            if (|masks[m][32 * layer + 16 * mask_wire +: 16]) used = 1;
           if (used && cell_number >= 0 && cell_number < LAYER_CELLS) add_offset(64 * layer + cell_number);
         end
   endfunction
@@ -893,6 +890,11 @@ class tsf_runs;
                            (model.aligner.xing + ORBIT + ahead[index % 3]) % ORBIT);
   endfunction
 
+  // the eight wires that filler takes on a stream, cell 4 + i in layer i % 4
+  function void filler_offsets(int stream);
+    for (int i = 0; i < 8; i++) add_offset(64 * (i % LAYERS) + SLICE_CELLS * stream + 4 + i);
+  endfunction
+
   // R2: hits around the read of their row, with the queue empty and full, on every stream
   task automatic queue();
     bit [MASK_BITS-1:0] mask;
@@ -904,9 +906,12 @@ class tsf_runs;
     for (int k = 0; k < SLICES; k++)
       for (int i = 0; i < 6; i++) anchors.push_back(SLICE_CELLS * k + 2 + 2 * i);
     write_offsets(anchors, '{mask});
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int k = 0; k < SLICES; k++)
-        for (int cell_number = 4; cell_number < 16; cell_number++) add_offset(64 * layer + SLICE_CELLS * k + cell_number);
+    for (int k = 0; k < SLICES; k++) begin
+      filler_offsets(k);
+      for (int layer = 0; layer < LAYERS; layer++) add_offset(64 * layer + SLICE_CELLS * k + 14);
+      add_offset(64 * 1 + SLICE_CELLS * k + 15);
+      add_offset(64 * 3 + SLICE_CELLS * k + 15);
+    end
     load_masks(0, '{mask, tsf_track_source::earlier_mask(mask)});
     set_config(2, 0);
     critical_bin = 0;
@@ -1107,9 +1112,14 @@ class tsf_runs;
 
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{10, 25, 41, 57};
-    write_offsets(anchors);
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int cell_number = 52; cell_number < 60; cell_number++) add_offset(64 * layer + cell_number);
+    write_offsets(anchors, set);
+    filler_offsets(3);
+
+    // cells of the hits around the loss of alignment and the realignment
+    for (int k = 0; k < SLICES; k++) add_offset(64 * k + SLICE_CELLS * k + 10);
+    for (int k = 0; k < 3; k++) add_offset(64 * k + SLICE_CELLS * k + 9);
+    add_offset(64 * 1 + 40);
+    add_offset(64 * 3 + 11);
     load_masks(0, set);
     set_config(3, 0);
 
