@@ -1185,7 +1185,8 @@ class tsf_runs;
     bit [MASK_BITS-1:0] set[$];
     int anchors[$];
     int base;
-    power_up(3460);
+    // the load below ends a few crossings before the map's read comes within 40 of the orbit's end
+    power_up(3480);
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{3, 19, 35, 51, 62};
     write_offsets(anchors);
@@ -1429,9 +1430,11 @@ class tsf_runs;
     unit_masks();
     set_config(9, 0);
 
+    // The second round starts with the traffic of the first round's last passes in flight, so one
+    // pass brings it as deep into the traffic as four do for the first.
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
-      passes(4);
+      passes(round == 0 ? 4 : 1);
       // every counter above zero before the reset, so that its clear is seen
       begin
         longint strobe_cycle;
