@@ -906,12 +906,7 @@ class tsf_runs;
     for (int k = 0; k < SLICES; k++)
       for (int i = 0; i < 6; i++) anchors.push_back(SLICE_CELLS * k + 2 + 2 * i);
     write_offsets(anchors, '{mask});
-    for (int k = 0; k < SLICES; k++) begin
-      filler_offsets(k);
-      for (int layer = 0; layer < LAYERS; layer++) add_offset(64 * layer + SLICE_CELLS * k + 14);
-      add_offset(64 * 1 + SLICE_CELLS * k + 15);
-      add_offset(64 * 3 + SLICE_CELLS * k + 15);
-    end
+    for (int k = 0; k < SLICES; k++) filler_offsets(k);
     load_masks(0, '{mask, tsf_track_source::earlier_mask(mask)});
     set_config(2, 0);
     critical_bin = 0;
@@ -943,7 +938,17 @@ class tsf_runs;
           if (!taken) stimulus.schedule(round, c, filler(round, int'(c)));
         end
     end
-    passes(7);
+
+    // No hit of the rounds lies on cells 14 and 15, so their offsets are written while the rounds run.
+    for (int k = 0; k < SLICES; k++) begin
+      for (int layer = 0; layer < LAYERS; layer++) add_offset(64 * layer + SLICE_CELLS * k + 14);
+      add_offset(64 * 1 + SLICE_CELLS * k + 15);
+      add_offset(64 * 3 + SLICE_CELLS * k + 15);
+    end
+    fork
+      passes(7);
+      flush_offsets();
+    join
 
     // the ends of each distance range on every stream, at four crossings
     for (int j = 0; j < 4; j++) begin
