@@ -769,21 +769,28 @@ class tsf_runs;
     main_mask = single_mask();
     set = '{main_mask, main_mask, tsf_track_source::earlier_mask(main_mask),
             tsf_track_source::random_mask(), tsf_track_source::random_mask()};
-    anchors = '{0, 2, 5, 6, 7, 8, 10, 12, 15, 17, 22, 25, 27, 30, 32, 33, 37, 40, 42, 43, 47, 48, 52, 53, 57, 58, 60, 63};
+    anchors = '{0, 5, 7, 8, 10, 15, 25, 30, 40, 43, 48, 52, 53, 58, 63};
+    write_offsets(anchors, '{main_mask});
+    load_masks(0, set);
+    set_config(5, 0);
+
+    // the wires of the later cases, written beside the passes of the first three
+    anchors = '{2, 6, 12, 17, 22, 27, 32, 33, 37, 42, 47, 57, 60};
     write_offsets(anchors, '{main_mask});
     for (int layer = 0; layer < LAYERS; layer++) begin
       add_offset(64 * layer + 16);
       add_offset(64 * layer + 33);
       add_offset(64 * layer + 47);
     end
-    load_masks(0, set);
-    set_config(5, 0);
 
     // one track found, the duplicate row loses the tie
     bases[0] = next_base(3);
     source.add_track(main_mask, 5, (bases[0] + 3) % ORBIT);
     source.add_track(main_mask, 40, (bases[0] + 6) % ORBIT, 2);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(24);
+    join
 
     // edges of the superlayer and of a slice
     bases[1] = next_base(3);
@@ -791,7 +798,10 @@ class tsf_runs;
     source.add_track(main_mask, 63, (bases[1] + 2) % ORBIT);
     source.add_track(main_mask, 15, (bases[1] + 4) % ORBIT);
     source.add_track(main_mask, 48, (bases[1] + 4) % ORBIT, 0);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(24);
+    join
 
     // neighbours: better quality wins, then the lower anchor
     bases[2] = next_base(3);
@@ -800,7 +810,10 @@ class tsf_runs;
     source.add_track(main_mask, 7, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 52, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets();
+    join
 
     // a hit tested after the clear of its row's read is dropped as late; written there, it would come
     // back 64 crossings later as the missing fourth layer of these tracks, one on each stream; the
