@@ -180,9 +180,9 @@ class tsf_runs;
   // wait until the model's reports are seen and check the counters
   //
   // Once the model is quiet, the last pass that it ran is the last one that can hold a hit, and its
-  // report is made when the model runs the next pass. We wait for that report to be compared. The
-  // model always holds a report in flight, so waiting for none ran into the limit of six passes. The
-  // workload keeps those six idle passes, since its activity gives the power figure.
+  // report is made when the model runs the next pass. We wait for that report to be compared, since
+  // the model always holds a report in flight. The workload waits six idle passes instead, since its
+  // activity gives the power figure.
   task automatic drain(int idle_passes = 0);
     longint quiet_pass;
     longint made;
@@ -774,7 +774,8 @@ class tsf_runs;
     load_masks(0, set);
     set_config(5, 0);
 
-    // the wires of the later cases, written beside the passes of the first three
+    // the wires of the later cases, written beside the passes of the first three; 24 offsets take
+    // about two passes
     anchors = '{2, 6, 12, 17, 22, 27, 32, 33, 37, 42, 47, 57, 60};
     write_offsets(anchors, '{main_mask});
     for (int layer = 0; layer < LAYERS; layer++) begin
@@ -1203,7 +1204,8 @@ class tsf_runs;
     bit [MASK_BITS-1:0] set[$];
     int anchors[$];
     int base;
-    // the load below ends a few crossings before the map's read comes within 40 of the orbit's end
+    // The load below ends where the aligner's crossing comes within 40 of the orbit's end, 16 crossings
+    // before the check below would fail.
     power_up(3480);
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{3, 19, 35, 51, 62};
