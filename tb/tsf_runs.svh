@@ -130,16 +130,13 @@ class tsf_runs;
   function void write_offsets(int anchors[$], bit [MASK_BITS-1:0] masks[$] = '{});
     foreach (anchors[i])
       for (int layer = 0; layer < LAYERS; layer++)
-        for (int w = -1; w <= 1; w++) begin
+        for (int mask_wire = 0; mask_wire < 2; mask_wire++) begin
           int cell_number;
-          int mask_wire;
           bit used;
-          cell_number = anchors[i] + w;
-          mask_wire = w + OVERLAP - layer_offset(layer);
+          cell_number = anchors[i] + layer_offset(layer) - OVERLAP + mask_wire;
           used = masks.size() == 0;
-          if (mask_wire >= 0 && mask_wire <= 1)
-            foreach (masks[m])
-              if (|masks[m][32 * layer + 16 * mask_wire +: 16]) used = 1;
+          foreach (masks[m])
+            if (|masks[m][32 * layer + 16 * mask_wire +: 16]) used = 1;
           if (used && cell_number >= 0 && cell_number < LAYER_CELLS) add_offset(64 * layer + cell_number);
         end
   endfunction
@@ -181,9 +178,24 @@ class tsf_runs;
   endtask
 
   // wait until the model's reports are seen and check the counters
-  task automatic drain();
+  //
+  // Once the model is quiet, the last pass that it ran is the last one that can hold a hit, and its
+  // report is made when the model runs the next pass. We wait for that report to be compared, since
+  // the model always holds a report in flight. The workload waits six idle passes instead, since its
+  // activity gives the power figure.
+  task automatic drain(int idle_passes = 0);
+    longint quiet_pass;
+    longint made;
     wait_quiet();
-    for (int i = 0; i < 6 * PASS_CYCLES && model.expected.size() != 0; i++) @(vif.driven);
+    quiet_pass = model.pass_cycle;
+    made = -1;
+    if (idle_passes > 0) passes(idle_passes);
+    else
+      for (int i = 0; i < 6 * PASS_CYCLES; i++) begin
+        if (made < 0 && model.pass_cycle != quiet_pass) made = model.pass_cycle;
+        if (made >= 0 && (model.expected.size() == 0 || model.expected[0].created > made)) break;
+        @(vif.driven);
+      end
     axi.read_all();
   endtask
 
@@ -762,7 +774,7 @@ class tsf_runs;
     first = scoreboard.matched;
     passes(workload_passes);
     $display("FIGURE pass_cycles %0d", scoreboard.pass_cycles(first + 1));
-    drain();
+    drain(6);
     $display("workload: %0d tracks, %0d noise hits, %0d passes compared, %0d segments", source.tracks,
              source.noise_hits, scoreboard.matched - first, scoreboard.segments_seen);
   endtask
@@ -779,21 +791,29 @@ class tsf_runs;
     main_mask = single_mask();
     set = '{main_mask, main_mask, tsf_track_source::earlier_mask(main_mask),
             tsf_track_source::random_mask(), tsf_track_source::random_mask()};
-    anchors = '{0, 2, 5, 6, 7, 8, 10, 12, 15, 17, 22, 25, 27, 30, 32, 33, 37, 40, 42, 43, 47, 48, 52, 53, 57, 58, 60, 63};
+    anchors = '{0, 5, 7, 8, 10, 15, 25, 30, 40, 43, 48, 52, 53, 58, 63};
+    write_offsets(anchors, '{main_mask});
+    load_masks(0, set);
+    set_config(5, 0);
+
+    // the wires of the later cases, written beside the passes of the first three; 24 offsets take
+    // about two passes
+    anchors = '{2, 6, 12, 17, 22, 27, 32, 33, 37, 42, 47, 57, 60};
     write_offsets(anchors, '{main_mask});
     for (int layer = 0; layer < LAYERS; layer++) begin
       add_offset(64 * layer + 16);
       add_offset(64 * layer + 33);
       add_offset(64 * layer + 47);
     end
-    load_masks(0, set);
-    set_config(5, 0);
 
     // one track found, the duplicate row loses the tie
     bases[0] = next_base(3);
     source.add_track(main_mask, 5, (bases[0] + 3) % ORBIT);
     source.add_track(main_mask, 40, (bases[0] + 6) % ORBIT, 2);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(24);
+    join
 
     // edges of the superlayer and of a slice
     bases[1] = next_base(3);
@@ -801,7 +821,10 @@ class tsf_runs;
     source.add_track(main_mask, 63, (bases[1] + 2) % ORBIT);
     source.add_track(main_mask, 15, (bases[1] + 4) % ORBIT);
     source.add_track(main_mask, 48, (bases[1] + 4) % ORBIT, 0);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(24);
+    join
 
     // neighbours: better quality wins, then the lower anchor
     bases[2] = next_base(3);
@@ -810,7 +833,10 @@ class tsf_runs;
     source.add_track(main_mask, 7, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 52, (bases[2] + 5) % ORBIT);
     source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets();
+    join
 
     // a hit tested after the clear of its row's read is dropped as late; written there, it would come
     // back 64 crossings later as the missing fourth layer of these tracks, one on each stream; the
@@ -858,9 +884,11 @@ class tsf_runs;
     source.add_track(main_mask, 6, (bases[4] + 7) % ORBIT);
     source.add_track(main_mask, 33, (bases[4] + 0) % ORBIT, 1);
     passes(2);
-    drain();
 
     // drift bins 0 and 15 of every layer and wire, in slice 0 and in another slice
+    //
+    // Rows 5 to 8 are loaded while the four-of-four tracks drain. MASK_COUNT keeps them out of those
+    // passes, and their new offsets are on wires that no track in flight uses.
     begin
       bit [MASK_BITS-1:0] edges[$];
       int edge_anchors[$];
@@ -869,6 +897,7 @@ class tsf_runs;
       edge_anchors = '{5, 13, 9, 2, 36, 52, 24, 59};
       write_offsets(edge_anchors, edges);
       load_masks(5, edges);
+      drain();
       set_config(9, 1);
       edge_base = next_base(3);
       for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (edge_base + i) % ORBIT);
@@ -897,6 +926,11 @@ class tsf_runs;
                            (model.aligner.xing + ORBIT + ahead[index % 3]) % ORBIT);
   endfunction
 
+  // the eight wires that filler takes on a stream, cell 4 + i in layer i % 4
+  function void filler_offsets(int stream);
+    for (int i = 0; i < 8; i++) add_offset(64 * (i % LAYERS) + SLICE_CELLS * stream + 4 + i);
+  endfunction
+
   // R2: hits around the read of their row, with the queue empty and full, on every stream
   task automatic queue();
     bit [MASK_BITS-1:0] mask;
@@ -909,9 +943,7 @@ class tsf_runs;
     for (int k = 0; k < SLICES; k++)
       for (int i = 0; i < 6; i++) anchors.push_back(SLICE_CELLS * k + 2 + 2 * i);
     write_offsets(anchors, '{mask});
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int k = 0; k < SLICES; k++)
-        for (int cell_number = 4; cell_number < 16; cell_number++) add_offset(64 * layer + SLICE_CELLS * k + cell_number);
+    for (int k = 0; k < SLICES; k++) filler_offsets(k);
     load_masks(0, '{mask, tsf_track_source::earlier_mask(mask)});
     set_config(2, 0);
     critical_bin = 0;
@@ -960,7 +992,17 @@ class tsf_runs;
                         source.hit_word(3, anchor + layer_offset(3) - OVERLAP + critical_bin / 16,
                                         (time_zero + critical_bin % 16) % ORBIT));
     end
-    passes(8);
+
+    // No hit of the rounds lies on cells 14 and 15, so their offsets are written while the rounds run.
+    for (int k = 0; k < SLICES; k++) begin
+      for (int layer = 0; layer < LAYERS; layer++) add_offset(64 * layer + SLICE_CELLS * k + 14);
+      add_offset(64 * 1 + SLICE_CELLS * k + 15);
+      add_offset(64 * 3 + SLICE_CELLS * k + 15);
+    end
+    fork
+      passes(8);
+      flush_offsets();
+    join
 
     // the ends of each distance range on every stream, at four crossings
     for (int j = 0; j < 4; j++) begin
@@ -1131,9 +1173,14 @@ class tsf_runs;
 
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{10, 25, 41, 57};
-    write_offsets(anchors);
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int cell_number = 52; cell_number < 60; cell_number++) add_offset(64 * layer + cell_number);
+    write_offsets(anchors, set);
+    filler_offsets(3);
+
+    // cells of the hits around the loss of alignment and the realignment
+    for (int k = 0; k < SLICES; k++) add_offset(64 * k + SLICE_CELLS * k + 10);
+    for (int k = 0; k < 3; k++) add_offset(64 * k + SLICE_CELLS * k + 9);
+    add_offset(64 * 1 + 40);
+    add_offset(64 * 3 + 11);
     load_masks(0, set);
     set_config(3, 0);
 
@@ -1199,7 +1246,9 @@ class tsf_runs;
     bit [MASK_BITS-1:0] set[$];
     int anchors[$];
     int base;
-    power_up(3460);
+    // The load below ends where the aligner's crossing comes within 40 of the orbit's end, 16 crossings
+    // before the check below would fail.
+    power_up(3480);
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{3, 19, 35, 51, 62};
     write_offsets(anchors);
@@ -1275,6 +1324,8 @@ class tsf_runs;
     int full_base;
     int base;
     bit edge_near;
+    bit [MASK_BITS-1:0] sent_only_mask;
+    int every_anchor[$];
     power_up(600);
     mask = single_mask();
     earlier = tsf_track_source::earlier_mask(mask);
@@ -1288,14 +1339,24 @@ class tsf_runs;
     set_config(3, 0);
     edge_near = PHASES >= GROUP;
 
+    // Offsets of the sent-only cases at the end, on every anchor, written while the cases before
+    // them run. Their mask keeps layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0, so that all
+    // four layers stay at the superlayer's edges and a window sees its own anchor's track only.
+    sent_only_mask = edge_mask(DRIFT_BINS / 2, 4'b0101);
+    for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) every_anchor.push_back(anchor);
+    write_offsets(every_anchor, '{sent_only_mask});
+
     // A three-layer track at the next pass's first crossing, behind four-layer tracks at the pass's
     // other crossings. It must be reported once. At nine phases the pass before tests it too, at its
-    // last phase, where eight four-layer candidates fill the slots, and its copy in the next pass is
-    // then a ghost of a candidate that was never sent. The cases below start two passes later.
+    // last phase, where eight four-layer candidates fill the slots, so the next pass reports it. The
+    // cases below start two passes later.
     full_base = next_base(3);
     for (int i = 0; i < GROUP; i++) source.add_track(other, full_anchors[i], (full_base + 1 + i) % ORBIT);
     source.add_track(other, 22, (full_base + GROUP) % ORBIT, 1);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(48);
+    join
     base = next_base(3);
 
     // the same hits at the last phase and, one bin earlier, at the next pass's first
@@ -1323,7 +1384,10 @@ class tsf_runs;
     // which the ghost rule removes, and the anchor then reports nothing in that pass.
     source.add_track(other, 60, (base + GROUP) % ORBIT);
     source.add_track(other, 60, (base + GROUP + 3) % ORBIT);
-    passes(2);
+    fork
+      passes(2);
+      flush_offsets(48);
+    join
     drain();
 
     model_holds(base, 7, PHASES - 1, 1, 1, "track at the last phase");
@@ -1339,27 +1403,22 @@ class tsf_runs;
     model_holds(base, 60, GROUP, 1, 1, "track at the next pass's first crossing");
     model_holds(base, 60, GROUP + 3, 1, 0, "equal track behind it on the same anchor");
     model_holds(full_base, 22, GROUP, 0, 1, "three-layer track behind a full pass");
-    ghosts_sent_only();
+    ghosts_sent_only(sent_only_mask);
     $display("ghosts: %0d cases checked at %0d phases, %0d on crossings that no pass tests", holds_checked, PHASES,
              holds_untested);
     if (holds_untested != 0) tsf_bench_log::error("a pass-edge case lies on a crossing that no pass tests");
   endtask
 
   // Cases where only a sent candidate removes its neighbours, which release 2.0's rule decided otherwise
-  task automatic ghosts_sent_only();
-    bit [MASK_BITS-1:0] mask;
+  task automatic ghosts_sent_only(bit [MASK_BITS-1:0] mask);
     int fillers[GROUP] = '{1, 10, 18, 26, 35, 46, 54, 63};
     int blockers[GROUP] = '{2, 4, 6, 8, 10, 12, 14, 16};
     int senders[3][$];
     int base;
     int edge_base;
-    int every_anchor[$];
     bit cross_edge;
-    // One row alone takes part. Layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0 keep all four layers
-    // at the superlayer's edges, and a window then sees the hits of its own anchor's track only.
-    mask = edge_mask(DRIFT_BINS / 2, 4'b0101);
-    for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) every_anchor.push_back(anchor);
-    write_offsets(every_anchor, '{mask});
+
+    // their mask alone takes part
     load_masks(0, '{mask});
     set_config(1, 0);
     cross_edge = PHASES >= GROUP;
@@ -1563,9 +1622,11 @@ class tsf_runs;
     unit_masks();
     set_config(9, 0);
 
+    // The second round starts with the traffic of the first round's last passes in flight, so one
+    // pass brings it as deep into the traffic as four do for the first.
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
-      passes(4);
+      passes(round == 0 ? 4 : 1);
       // every counter above zero before the reset, so that its clear is seen
       begin
         longint strobe_cycle;
