@@ -161,6 +161,7 @@ module parula_tsf_tb;
       "registers": runs.registers();
       "resets_units": runs.resets_units();
       "mask_reset": runs.mask_reset();
+      "mask_reset_sweep": runs.mask_reset_sweep();
       default: tsf_bench_log::error($sformatf("no run named %s", test));
     endcase
     finish();

@@ -732,6 +732,259 @@ class tsf_runs;
              span + 4, span + 2, held_cases, reported, SLICES * check_masks.size(), check_masks.size(), bases.size());
   endtask
 
+  // ---------------------------------------------------------------- mask_reset_sweep
+
+  // state of the sweep
+  int sweep_hold;
+  int sweep_first_free;
+  int sweep_held;
+  bit sweep_good[$];
+
+  // A MASK_WRITE of the staged mask presented now, and a core reset that begins offset cycles after
+  // its response. The model takes the row when bvalid rises, as in held_write, and its last window
+  // and pass count are those at the response.
+  task automatic write_then_reset(int row, int offset, output longint presented, output longint answered,
+                                  output longint reset_start, output longint freed, output int pass_after);
+    bit [1:0] response;
+    bit finished;
+    bit done;
+    bit [MASK_BITS-1:0] staged;
+    staged = {model.top.mask_data[3], model.top.mask_data[2], model.top.mask_data[1], model.top.mask_data[0]};
+    done = 0;
+    answered = -1;
+    reset_start = -1;
+    freed = -1;
+    pass_after = -1;
+    axi.to_start();
+    presented = vif.cycle + 1;
+    fork
+      begin
+        axi.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, 4'hf, response, finished, 1);
+        done = 1;
+      end
+      begin
+        do @(vif.driven); while (!done && vif.s_axi_bvalid !== 1'b1);
+        if (vif.s_axi_bvalid === 1'b1 && vif.s_axi_bresp === 2'b00) begin
+          answered = vif.cycle + 1;
+          freed = model.last_window;
+          pass_after = window_pass();
+          model.top.load_mask_unit(row, staged, 4'b1111);
+          repeat (offset) @(vif.driven);
+          vif.rst_n = 0;
+          reset_start = vif.cycle + 1;
+          stimulus.flush();
+        end
+      end
+    join
+    if (answered < 0 || !finished || response != 2'b00)
+      tsf_bench_log::error($sformatf("mask_reset_sweep: MASK_WRITE of row %0d ended with %b", row, response));
+  endtask
+
+  // Tracks every row of check_masks in all four slices, two rows a pass from the first pass that
+  // starts ahead, and checks the model's and the block's reports. first_case numbers the sweep case
+  // of the round's first row.
+  task automatic track_sweep_rows(int first_case, output int reported, output int pass_count);
+    int bases[$];
+    bases.push_back(next_base(0));
+    while (bases.size() < (check_masks.size() + 1) / 2) bases.push_back((bases[$] + GROUP) % ORBIT);
+    foreach (check_masks[i])
+      for (int k = 0; k < SLICES; k++)
+        source.add_track(check_masks[i], check_anchor(i, k), (bases[i / 2] + check_phase(i, k)) % ORBIT);
+    seen_reports.delete();
+    for (int i = 0; i < (bases.size() + 12) * PASS_CYCLES && !seen_reports.exists(bases[$]); i++) @(vif.driven);
+    cycles(2);
+
+    reported = 0;
+    pass_count = bases.size();
+    foreach (check_masks[i])
+      for (int k = 0; k < SLICES; k++) begin
+        int anchor;
+        int phase;
+        int base;
+        int found;
+        int errors_before;
+        string what;
+        anchor = check_anchor(i, k);
+        phase = check_phase(i, k);
+        base = bases[i / 2];
+        what = $sformatf("mask_reset_sweep: %s, slice %0d", check_names[i], k);
+        errors_before = tsf_bench_log::errors;
+        model_holds(base, anchor, phase, 1, 1, what, check_rows[i]);
+        found = -1;
+        if (seen_reports.exists(base))
+          for (int s = 0; s < SEGMENTS; s++) begin
+            bit [SEGMENT_BITS-1:0] slot;
+            slot = seen_reports[base][SEGMENT_BITS * s +: SEGMENT_BITS];
+            if (slot[19] && int'(slot[17:12]) == anchor && int'(slot[11:8]) == phase) found = int'(slot[7:0]);
+          end
+        if (!seen_reports.exists(base))
+          tsf_bench_log::error($sformatf("%s: the block did not report pass %0d", what, base));
+        else if (found != check_rows[i])
+          tsf_bench_log::error($sformatf("%s: the block's pass %0d reports %s at anchor %0d phase %0d, expected row %0d",
+                                         what, base, found >= 0 ? $sformatf("row %0d", found) : "nothing", anchor,
+                                         phase, check_rows[i]));
+        if (tsf_bench_log::errors == errors_before) reported++;
+        else sweep_good[first_case + i] = 0;
+      end
+  endtask
+
+  // One case of the sweep: the staged mask's MASK_WRITE, which must wait behind a held row and be
+  // answered as the unit frees, and a core reset offset cycles after that response. Returns whether
+  // MASK_BUSY read 1 after the reset.
+  task automatic sweep_case(int offset, int row, bit after_reset, output bit busy);
+    bit [31:0] data;
+    longint presented;
+    longint answered;
+    longint reset_start;
+    longint window;
+    longint freed;
+    int pass_after;
+    int errors_before;
+    errors_before = tsf_bench_log::errors;
+    write_then_reset(row, offset, presented, answered, reset_start, freed, pass_after);
+
+    // the response as the unit frees, one pass before the slices' window that takes the row
+    if (answered - presented <= response_latency + 2)
+      tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the MASK_WRITE was answered at once, in cycle %0d, while a row was held",
+                                     offset, answered));
+    if (answered <= freed || answered > freed + 8 || (after_reset && pass_after != 1))
+      tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the MASK_WRITE was answered in cycle %0d, not as the unit freed after the window in cycle %0d of pass %0d after the reset",
+                                     offset, answered, freed, pass_after));
+    window = freed + PASS_CYCLES;
+    if (sweep_hold < 0) sweep_hold = int'(window - answered);
+    else if (window - answered != sweep_hold)
+      tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the row is held %0d cycles, not %0d", offset,
+                                     window - answered, sweep_hold));
+
+    // the outcome after the reset
+    release_core(offset % 2);
+    axi.read_check(12'h008, data, offset % 2);
+    busy = data[1];
+    tsf_bench_log::info($sformatf("sweep offset %0d: core reset from cycle %0d, slices' window in cycle %0d, MASK_BUSY %b",
+                                  offset, reset_start, window, busy));
+    if (busy) begin
+      sweep_held++;
+      if (sweep_first_free >= 0)
+        tsf_bench_log::error($sformatf("mask_reset_sweep: a core reset %0d cycles after the response left the row held, one %0d cycles after did not",
+                                       offset, sweep_first_free));
+    end else if (sweep_first_free < 0) begin
+      sweep_first_free = offset;
+    end
+    if (reset_start <= window - 2 && !busy)
+      tsf_bench_log::error($sformatf("mask_reset_sweep: a core reset %0d cycles after the response, before the slices took the row, left the unit empty",
+                                     offset));
+    if (reset_start >= answered + PASS_CYCLES && busy)
+      tsf_bench_log::error($sformatf("mask_reset_sweep: a core reset %0d cycles after the response, once the unit was free, left it busy",
+                                     offset));
+    if (tsf_bench_log::errors != errors_before) sweep_good[offset] = 0;
+  endtask
+
+  // A MASK_WRITE of the staged mask that the unit must take at once, so that the next one waits
+  // behind it. MASK_BUSY read 0 just before, so a wait here means the two disagree.
+  task automatic sweep_filler(int row, int offset);
+    bit [1:0] response;
+    bit finished;
+    longint answered;
+    longint presented;
+    axi.to_start();
+    presented = vif.cycle + 1;
+    timed_write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, response, finished, answered);
+    if (!finished || response != model.top.write(12'h020, {12'b0, 4'b1111, 8'b0, 8'(row)}, 4'hf))
+      tsf_bench_log::error($sformatf("mask_reset_sweep: MASK_WRITE of row %0d ended with %b", row, response));
+    if (answered - presented > response_latency + 2) begin
+      tsf_bench_log::error($sformatf("mask_reset_sweep: MASK_BUSY read 0 after the core reset %0d cycles after the response, but the next MASK_WRITE waited until cycle %0d",
+                                     offset, answered));
+      if (offset >= 0) sweep_good[offset] = 0;
+    end
+  endtask
+
+  // The held window of mask_reset over a whole hold, outside the sign-off bench
+  //
+  // Every case's MASK_WRITE waits behind a held row and is answered as the unit frees, just after
+  // the slices' window, which is as early in a pass as a response can come. The row is then held
+  // until the next pass's window, and a core reset begins offset cycles after the response, for
+  // every offset up to three cycles past a pass, where the unit must be found free. The 192 rows
+  // are written in rounds, and each round's rows are tracked in all four slices before the next.
+  task automatic mask_reset_sweep();
+    bit [MASK_BITS-1:0] taken[$];
+    bit [MASK_BITS-1:0] case_masks[$];
+    int last;
+    int offset;
+    int reported;
+    int passes_tracked;
+    int good;
+
+    power_up(1200);
+    response_latency = 6;
+    sweep_hold = -1;
+    sweep_first_free = -1;
+    sweep_held = 0;
+    last = PASS_CYCLES + 3;
+    for (int o = 0; o <= last; o++) begin
+      case_masks.push_back(distinct_mask(taken));
+      sweep_good.push_back(1);
+    end
+    traffic_on = 0;
+    background_on = 1;
+    reported = 0;
+    passes_tracked = 0;
+
+    fork
+      mask_background();
+      begin
+        offset = 0;
+        while (offset <= last) begin
+          int first;
+          int rows;
+          int round_reported;
+          int round_passes;
+          bit busy;
+          first = offset;
+          rows = last + 1 - first < MASK_READS ? last + 1 - first : MASK_READS;
+          check_masks.delete();
+          check_rows.delete();
+          check_names.delete();
+          for (int i = 0; i < rows; i++)
+            add_check(case_masks[first + i], i, $sformatf("core reset %0d cycles after the response", first + i));
+
+          // a row taken at once, so that the first case's MASK_WRITE waits
+          stage_mask(case_masks[first]);
+          sweep_filler(0, -1);
+
+          for (int i = 0; i < rows; i++) begin
+            sweep_case(offset, i, i > 0, busy);
+            offset++;
+            if (i + 1 == rows) break;
+
+            // the next case staged, with a row taken at once where the unit is free, and offsets
+            // written while the aligner is still out of step
+            stage_mask(case_masks[offset]);
+            if (!busy) sweep_filler(i + 1, offset - 1);
+            while (offset_queue.size() != 0 && model.passes_since_reset == 0 && model.top.mask_held) flush_offsets(1);
+          end
+
+          // the round's rows tracked from the first pass after the realignment that compares
+          flush_offsets();
+          axi.write_check(12'h004, rows);
+          wait_aligned();
+          track_sweep_rows(first, round_reported, round_passes);
+          reported += round_reported;
+          passes_tracked += round_passes;
+        end
+        background_on = 0;
+      end
+    join
+
+    good = 0;
+    foreach (sweep_good[o]) good += sweep_good[o];
+    $display("mask_reset_sweep: held %0d cycles from the response at the unit's release to the slices' window, first found free at offset %0d",
+             sweep_hold, sweep_first_free);
+    $display("mask_reset_sweep: %0d of %0d slice copies of %0d rows as intended, in %0d passes, %0d resets found the row held",
+             reported, SLICES * (last + 1), last + 1, passes_tracked, sweep_held);
+    $display("mask_reset_sweep: %0d of %0d reset offsets carried and checked", good, last + 1);
+    if (good != last + 1) tsf_bench_log::error($sformatf("mask_reset_sweep: %0d reset offsets failed", last + 1 - good));
+  endtask
+
   // sustained random tracks and noise over many passes
   task automatic workload();
     bit [MASK_BITS-1:0] masks[$];
