@@ -741,10 +741,11 @@ class tsf_runs;
   bit sweep_good[$];
 
   // A MASK_WRITE of the staged mask presented now, and a core reset that begins offset cycles after
-  // its response. The model takes the row when bvalid rises, as in held_write, and its last window
-  // and pass count are those at the response.
+  // its response. The model takes the row when bvalid rises, as in held_write. Its last window and
+  // pass count are taken at the response, and whether it holds the row as the reset begins.
   task automatic write_then_reset(int row, int offset, output longint presented, output longint answered,
-                                  output longint reset_start, output longint freed, output int pass_after);
+                                  output longint reset_start, output longint freed, output int pass_after,
+                                  output bit model_held);
     bit [1:0] response;
     bit finished;
     bit done;
@@ -755,6 +756,7 @@ class tsf_runs;
     reset_start = -1;
     freed = -1;
     pass_after = -1;
+    model_held = 0;
     axi.to_start();
     presented = vif.cycle + 1;
     fork
@@ -772,6 +774,7 @@ class tsf_runs;
           repeat (offset) @(vif.driven);
           vif.rst_n = 0;
           reset_start = vif.cycle + 1;
+          model_held = model.top.mask_held;
           stimulus.flush();
         end
       end
@@ -839,9 +842,10 @@ class tsf_runs;
     longint window;
     longint freed;
     int pass_after;
+    bit model_held;
     int errors_before;
     errors_before = tsf_bench_log::errors;
-    write_then_reset(row, offset, presented, answered, reset_start, freed, pass_after);
+    write_then_reset(row, offset, presented, answered, reset_start, freed, pass_after, model_held);
 
     // the response as the unit frees, one pass before the slices' window that takes the row
     if (answered - presented <= response_latency + 2)
@@ -851,6 +855,9 @@ class tsf_runs;
       tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the MASK_WRITE was answered in cycle %0d, not as the unit freed after the window in cycle %0d of pass %0d after the reset",
                                      offset, answered, freed, pass_after));
     window = freed + PASS_CYCLES;
+    if (model_held != (reset_start <= window))
+      tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the model %s row %0d as the core reset begins in cycle %0d, with the window in cycle %0d",
+                                     offset, model_held ? "still holds" : "no longer holds", row, reset_start, window));
     if (sweep_hold < 0) sweep_hold = int'(window - answered);
     else if (window - answered != sweep_hold)
       tsf_bench_log::error($sformatf("mask_reset_sweep: offset %0d: the row is held %0d cycles, not %0d", offset,
@@ -867,7 +874,7 @@ class tsf_runs;
       if (sweep_first_free >= 0)
         tsf_bench_log::error($sformatf("mask_reset_sweep: a core reset %0d cycles after the response left the row held, one %0d cycles after did not",
                                        offset, sweep_first_free));
-    end else if (sweep_first_free < 0) begin
+    end else if (sweep_first_free < 0 && reset_start > window - 2) begin
       sweep_first_free = offset;
     end
     if (reset_start <= window - 2 && !busy)
@@ -982,7 +989,7 @@ class tsf_runs;
     $display("mask_reset_sweep: %0d of %0d slice copies of %0d rows as intended, in %0d passes, %0d resets found the row held",
              reported, SLICES * (last + 1), last + 1, passes_tracked, sweep_held);
     $display("mask_reset_sweep: %0d of %0d reset offsets carried and checked", good, last + 1);
-    if (good != last + 1) tsf_bench_log::error($sformatf("mask_reset_sweep: %0d reset offsets failed", last + 1 - good));
+    if (good != last + 1) tsf_bench_log::error($sformatf("mask_reset_sweep: %0d of %0d reset offsets failed", last + 1 - good, last + 1));
   endtask
 
   // sustained random tracks and noise over many passes
