@@ -13,7 +13,7 @@ mkdir -p $log_dir $verdict_dir
 order=(libraries top_lock_design_bench top_mutants slice_mutants aligner_mutants mutant_proof
   slice_global_place slice_stitch slice_equivalence gate_faults slice_detail_place aligner_detail_place
   slice_early aligner_early top_early targets targets_moved_pin top_detail_place top_cts project_targets
-  reset_simulation check_cases)
+  reset_simulation check_cases mask_sweep)
 
 # step NAME THREADS COMMAND..
 step() {
@@ -107,7 +107,7 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
 } &
 
 # Specification lock, design description and testbench of the top, the aligner's early sign-off,
-# and the four-state reset simulation of the RTL
+# the four-state reset simulation of the RTL and the mask_reset_sweep run of the testbench
 {
   step top_lock_design_bench 2 signoff_run signoff/parula_tsf.toml --only lock,design,bench,coverage --out build/ci/signoff-top
   after aligner_detail_place
@@ -115,6 +115,7 @@ step libraries 1 make -s libs build/scan-sim/cells/cells.f
   after slice_detail_place
   step targets_moved_pin 2 bash tests/cases/targets_moved_pin.sh
   step reset_simulation 2 make -s check-reset-rtl
+  step mask_sweep 2 make -s mask-sweep
 } &
 
 # Verdicts in order, each as soon as it and all before it are in

@@ -38,7 +38,7 @@ MACRO_MODELS := macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 # Every check, going on past a failure; the CI's part works on the placed databases
 CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 checks-all:
-	@status=0; for target in check-scan check-reset check-targets check-cases; do \
+	@status=0; for target in check-scan check-reset check-targets check-cases mask-sweep; do \
 	  echo "== $$target"; $(CHECK_MAKE) $$target || status=1; done; exit $$status
 checks-ci:
 	@status=0; for target in check-targets-placed check-reset-rtl; do \
@@ -147,3 +147,8 @@ print-release:
 # The testbench at six and at nine phases, outside sign-off; tb/phases_misses lists the known misses
 phases:
 	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count ghosts directed queue resets_units || status=1; done; exit $$status
+
+# The mask_reset run's held window over a whole hold, at the released eight phases, outside sign-off
+mask-sweep:
+	@bash tb/run_phases.sh 8 mask_reset_sweep
+.PHONY: mask-sweep
