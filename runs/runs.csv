@@ -47,3 +47,4 @@ signoff-clean-7,all levels,make signoff --record from a clean checkout of ffab68
 signoff-clean-8,all levels,make signoff --record from a clean checkout of 5bc6a5b next to the locked limits,0.0236,0.000,0.0050,0,0,n/a,release 2.0 record run: SIGNOFF PASS at all three levels; project checks failed only the IR load (aligner 11.64 against 11.72 mW) and two bad-input cases of the budget table; make handoff exit 0 (2.7 ps); 58 minutes
 signoff-clean-9,all levels,make signoff --release from a clean checkout of 0732c59 next to the locked limits testbench and model,0.0236,0.000,0.0050,0,0,n/a,release 2.0: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the 66000 um2 die goal passing; die 65841 um2; top setup +61.2 ps hold +8.7 ps; flat +29.8 / +6.8 ps; every project check passed (530 of 530); make signoff and make handoff exit 0 in 63.4 and 4.8 minutes
 ci-parallel-2,all levels,CI from a fresh clone of d48c903 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,22 of 22 steps passed in 895 s in five lanes on 15 threads; the run at 06a1e64 failed check_cases on two bad-input cases of the budget table
+mask-reset-3,parula_tsf,testbench: make mask-sweep at eight phases on RTL of release 2.0,n/a,n/a,n/a,n/a,n/a,n/a,mask_reset_sweep: 212 of 212 core reset offsets over a 204-cycle hold checked with 848 of 848 slice copies; 149779 cycles in 20.7 s; bad input dropping the row at offset 100 fails only that offset
