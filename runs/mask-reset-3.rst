@@ -126,9 +126,10 @@ What was not done
 -----------------
 
 - CI was not run with the new step. ``mask_sweep`` stands in the lane of the top's bench, which
-  ended at about 540 s in run ci-parallel-1 against 895 s for the whole run in ci-parallel-2. The
-  step's time on 2 threads under CI's load was not measured, so the claim that CI stays under its
-  20 minutes rests on the 4-thread figure above.
+  ended at about 540 s in run ci-parallel-1 against 895 s for the whole run in ci-parallel-2.
+  ``THREADS=2 make mask-sweep``, as CI calls it, took 4 min 5 s outside CI at a load average of
+  about 19 (the build 210 s), which would end that lane near 785 s, still ahead of the slowest
+  one. That estimate was not confirmed by a CI run.
 - The bad input runs outside CI and ``make signoff``, as said above.
 - The sweep keeps the release's checks of the cases between the window and the free point. The
   interface does not give the cycle of a pass's start at the ports, so a reset that begins from one
