@@ -52,3 +52,4 @@ top-probes-1,parula_tsf,flat timing and the ir check alone on the 2.0 release la
 ghost-rule-1,parula_tsf,testbench at six eight and nine phases and the top's layout in the integration build,0.0870,0.000,0.0134,n/a,0,2321.1,the sent-only ghost rule: on the 2.0 RTL ghosts misses one pass at eight phases and two at nine and workload three; on the new RTL the sign-off bench passes 14 of 14 with pass_cycles 208 and make phases passes at six and nine with no listed miss; top 9440 cells 3329 flops (2.0: 9730 and 3451)
 partition-mutants-1,tsf_slice and tsf_aligner,sign-off bench and mutants on the RTL of 0732c59 with the testbench of ac18b26,n/a,n/a,n/a,n/a,n/a,n/a,same draws as release 2.0; slice 30 of 30 and 18 of 20 before and after (survivors 107 109 not proved); aligner 28 of 30 and 18 of 20 before and 29 of 30 and 19 of 20 after (0 and 100 caught; 13 proved outside the command; 97 open); ten runs 234 cycles longer
 bench-time-1,all levels,sign-off bench check (RTL) of the trimmed testbench,n/a,n/a,n/a,n/a,n/a,n/a,ten runs 132947 to 116183 cycles (-12.6%) with every case and check kept and the workload unchanged; CPU s slice 31.8 to 30.6 aligner 35.2 to 28.8 top 32.0 to 25.9 at load averages 10 to 28; mutants at all three levels as in 2.0
+mask-reset-3,parula_tsf,testbench: make mask-sweep at eight phases on RTL of release 2.0,n/a,n/a,n/a,n/a,n/a,n/a,mask_reset_sweep: 212 of 212 core reset offsets over a 204-cycle hold checked with 848 of 848 slice copies; 149779 cycles in 20.7 s; bad input dropping the row at offset 100 fails only that offset
