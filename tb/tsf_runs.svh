@@ -1545,11 +1545,12 @@ class tsf_runs;
     end
     drain();
 
-    // realign so that a pass begins at crossing 0, lose the alignment before the next one, and realign
-    // so that the next pass begins four crossings before it, across the orbit's end
+    // Realign so that a pass begins at crossing 0, lose the alignment before the pass after it has
+    // started, and realign so that the next pass begins four crossings before crossing 0, across the
+    // orbit's end. The top then pairs a held pass at base 0 with a next pass at base 3,560.
     realign(16);
-    cycles((41 - model.aligner.xing) * XING_CYCLES);
-    realign(28);
+    cycles(6 * XING_CYCLES);
+    realign(12);
     passes(5);
     drain();
   endtask
