@@ -14,9 +14,25 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Partition budgets at placement
+# The placer and the repair see only the top's own constraints, so a partition pin can leave its
+# budget here while its path meets the clock. Slice 3's res_shift read 646 ps against 630 in the
+# first 2.1 build (run signoff-clean-10), behind a chain of three BUFx3 to the ghost unit's 64
+# marks. The routed ECO stage's sizing runs here too, and the resized cells are legalized.
+set block [ord::get_db_block]
+set reports $build_dir/reports
+estimate_parasitics -placement
+set margin 10.0
+set budget_report $reports/7_budget_sizing.rpt
+source flow/top/budget_sizing.tcl
+close $log
+if {[llength $resized]} {
+  detailed_placement
+  check_placement -verbose
+}
+
 # Timing with ideal clocks, with the partitions by their slow views
 estimate_parasitics -placement
-set reports $build_dir/reports
 report_checks -path_delay max -group_path_count 20 -format full_clock -fields {fanout capacitance slew} > $reports/7_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock > $reports/7_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt

@@ -85,10 +85,15 @@ $(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/stitch.sig $(TOP_DIR)/5_global_place.odb
 	@cat $(TOP_DIR)/reports/scan_chains.rpt
 
 # detailed placement, placed timing at SS and the picture
+# The budget table is made here from the integration notes, as for the ECO stage below, since
+# the stage sizes cells for the partition budgets too.
 $(TOP_DIR)/detail_place.sig: $(TOP_DIR)/stitch.sig FORCE
-	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_place.tcl flow/spares.tcl flow/top/image.tcl,)
+	@mkdir -p $(TOP_DIR)
+	@python3 scripts/budget_table.py doc/integration.rst > $(TOP_DIR)/budgets.txt
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/detail_place.tcl flow/top/budget_sizing.tcl flow/spares.tcl flow/top/image.tcl $(TOP_DIR)/budgets.txt,)
 $(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/detail_place.sig $(TOP_DIR)/6_stitch.odb
-	$(call top_stage,flow/top/detail_place.tcl,7_detail_place)
+	$(call top_stage,flow/top/detail_place.tcl,7_detail_place,BUDGETS=$(TOP_DIR)/budgets.txt)
+	@cat $(TOP_DIR)/reports/7_budget_sizing.rpt
 	@python3 scripts/vt_share.py $(TOP_DIR)/7_detail_place.v > $(TOP_DIR)/reports/7_vt_share.rpt
 	@cat $(TOP_DIR)/reports/7_summary.rpt $(TOP_DIR)/reports/7_vt_share.rpt
 	@PARTITION_LEFS="$(TOP_VIEWS)" IMAGE_DEF=$(TOP_DIR)/7_detail_place.def IMAGE=$(TOP_DIR)/7_detail_place.png \
@@ -130,7 +135,7 @@ $(TOP_DIR)/9_2_detail_route.odb: $(TOP_DIR)/detail_route.sig $(TOP_DIR)/9_1_glob
 $(TOP_DIR)/eco.sig: $(TOP_DIR)/detail_route.sig FORCE
 	@mkdir -p $(TOP_DIR)
 	@python3 scripts/budget_table.py doc/integration.rst > $(TOP_DIR)/budgets.txt
-	$(call signature,$@,$< $(TOP_COMMON) flow/top/eco.tcl $(TOP_DIR)/budgets.txt,)
+	$(call signature,$@,$< $(TOP_COMMON) flow/top/eco.tcl flow/top/budget_sizing.tcl $(TOP_DIR)/budgets.txt,)
 $(TOP_DIR)/9_3_eco.odb: $(TOP_DIR)/eco.sig $(TOP_DIR)/9_2_detail_route.odb
 	$(call top_stage,flow/top/eco.tcl,9_3_eco,BUDGETS=$(TOP_DIR)/budgets.txt)
 	@cat $(TOP_DIR)/reports/9_3_budget_eco.rpt
