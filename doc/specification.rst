@@ -488,9 +488,9 @@ Each domain can be reset alone. A core reset leaves the AXI domain running, and 
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the layout of run scan-lockup-1 chain 0 runs from x = 17 to 105 um and chain 8 from x = 333 to 360 um. Chain 1 takes 299 ``clk`` flops from x = 105 to 136 um and then all 84 ``axi_clk`` flops (the AXI unit and the AXI reset register, x = 122 to 140 um), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the release layout (run signoff-clean-11) chain 2 takes 286 ``clk`` flops and then all 84 ``axi_clk`` flops (the AXI unit and the AXI reset register), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
 
-Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_registers.answer_data[0]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk``. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
+Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_registers.answer_data[21]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk`` on the release layout. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
 
 In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected. The timer still checks setup and hold at every flop's scan input, because the cell's scan arcs do not depend on the enable. We keep those checks instead of cutting them with a false path over every scan input, which would be a blanket exception, and the scan ports keep input and output delays in ``func`` for the same reason. A scan input's hold between the two clocks therefore counts in the clock window of the integration notes (section Clocks) in both modes, as any functional crossing does.
 
@@ -503,9 +503,9 @@ In ``func`` ``scan_en`` is held low by case analysis and no scan input is select
      - longest chain
      - block pins
    * - top
-     - 3,419
+     - 3,329
      - ``TOP_CHAINS`` = 9
-     - 380
+     - 370
      - ``scan_in[8:0]``
    * - aligner
      - 4,684
