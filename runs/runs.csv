@@ -53,3 +53,4 @@ ghost-rule-1,parula_tsf,testbench at six eight and nine phases and the top's lay
 partition-mutants-1,tsf_slice and tsf_aligner,sign-off bench and mutants on the RTL of 0732c59 with the testbench of ac18b26,n/a,n/a,n/a,n/a,n/a,n/a,same draws as release 2.0; slice 30 of 30 and 18 of 20 before and after (survivors 107 109 not proved); aligner 28 of 30 and 18 of 20 before and 29 of 30 and 19 of 20 after (0 and 100 caught; 13 proved outside the command; 97 open); ten runs 234 cycles longer
 bench-time-1,all levels,sign-off bench check (RTL) of the trimmed testbench,n/a,n/a,n/a,n/a,n/a,n/a,ten runs 132947 to 116183 cycles (-12.6%) with every case and check kept and the workload unchanged; CPU s slice 31.8 to 30.6 aligner 35.2 to 28.8 top 32.0 to 25.9 at load averages 10 to 28; mutants at all three levels as in 2.0
 mask-reset-3,parula_tsf,testbench: make mask-sweep at eight phases on RTL of release 2.0,n/a,n/a,n/a,n/a,n/a,n/a,mask_reset_sweep: 212 of 212 core reset offsets over a 204-cycle hold checked with 848 of 848 slice copies; 149779 cycles in 20.7 s; bad input dropping the row at offset 100 fails only that offset
+signoff-clean-10,all levels,make signoff --record from a clean checkout of 92a1e34,0.0932,0.000,0.0131,0,0,2321.1,first whole 2.1 run: SIGNOFF PASS at all three levels; make signoff exit 2 on the placed budget of u_slice3/res_shift (646 against 630 ps); the budget sizing then moved to detailed placement as well and the top was recorded again in the integration build (setup +74.0 ps hold +15.0 ps 2502.0 um2)
