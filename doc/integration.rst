@@ -131,26 +131,44 @@ Clocks
 
 Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 15.7 ps before ``clk`` at SS and 6.5 ps at FF in the final extraction of the layout of run scan-lockup-1 (2.0, run signoff-clean-9: 5.3 and 3.5 ps; 1.1 and 1.2: 17.2 and 15.2 ps). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 9.8 ps before ``clk`` at SS and 7.9 ps after it at FF in the final extraction of the release layout (run signoff-clean-11; 2.0: 5.3 and 3.5 ps before). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
 
-.. list-table:: Run scan-lockup-1, the 2.0 layout with the top's chains stitched again and one lock-up latch
+.. list-table:: Release layout, run signoff-clean-11
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
      - slack
-   * - at most 36 ps later
-     - hold from ``u_registers.answer_data[29]`` into ``u_axi.read_data[29]``, a functional path
-     - 36.9 ps at FF, 88.0 ps at SS (``u_axi.read_data[0]``)
-   * - at most 56 ps earlier
-     - hold from ``u_axi.request_word[1]`` into ``u_registers.answer_data[15]``
-     - 56.0 ps at FF, 123.9 ps at SS
+   * - at most 18.9 ps later
+     - hold from ``u_registers.answer_data[21]`` into ``u_axi.read_data[21]``, the read data that the AXI unit takes from the register answer
+     - 18.9 ps at FF, 76.1 ps at SS
+   * - at most 60.4 ps earlier
+     - hold into ``u_registers.g_mask_word[3].word[26]``, a mask staging register that takes the AXI unit's request data
+     - 60.4 ps at FF, 113.9 ps at SS
 
-On the 2.0 layout (run signoff-clean-9) the window was at most 9 ps later and 60 ps earlier. Its later side was set by hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, because two of the top's chains passed between the clocks dozens of times without a latch, and a scan input is timed in ``func`` too (specification, section Scan and clock gating). Now one chain passes from ``clk`` into ``axi_clk``, once and through a lock-up latch. The latch's path into the scan input of ``u_axi.write_ready`` keeps 487.1 ps of hold at FF and 510.1 ps at SS in ``func``, and 5,007.6 ps at FF in ``shift`` (timed on the top's final database and parasitics, since flat timing reports only the worst path each way), so no scan input sets the window. Its later side is now the read data that the AXI unit takes from the register answer, and the earlier side, 4 ps narrower than in 2.0, the answer register's capture of the request word. The chip's divider must therefore not delay ``axi_clk`` by more than 36 ps against ``clk`` at the pins, nor bring it more than 56 ps ahead. Setup was not probed across the crossings. The sign-off command times every crossing path in one ``clk`` period with the clocks at the pins as declared, and its slack check passed in both modes at SS and FF on the layout of run scan-lockup-1.
+On the 2.0 layout (run signoff-clean-9) the window was at most 9 ps later and 60 ps earlier, and its later side was set by hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, because two of the top's chains passed between the clocks dozens of times without a latch, and a scan input is timed in ``func`` too (specification, section Scan and clock gating). Now one chain passes from ``clk`` into ``axi_clk``, once and through a lock-up latch, and no scan input sets the window: the latch's path into the scan input of ``u_axi.write_ready`` keeps 273.8 ps of setup at SS in ``func`` and far more hold than any functional path. Both sides are now functional paths. The later side is narrower than the 25 ps that the chip's divider should be allowed, and than the 36.9 ps of the layout of run scan-lockup-1, which had the latch on the 2.0 top. The path is two gates from the answer register to the read data register, and the top's hold repair gives crossings no margin of their own beyond the 8 ps uncertainty, so the repair stopped there. An inter-clock hold margin in the top's constraints would widen it and was not made in release 2.1. Until then the chip's divider must not delay ``axi_clk`` by more than 18.9 ps against ``clk`` at the pins, nor bring it more than 60.4 ps ahead.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies, with the same paths and slacks as in ``func`` (36.9 ps and 56.0 ps at FF, 88.0 ps and 123.9 ps at SS).
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies, with the same paths and slacks as in ``func``.
 
-The worst setup between the two clocks each way, in ``func`` at SS and FF with the pins as declared and with ``axi_clk`` at either edge of the window, is reported by ``make flat-timing`` too, in its ``flat_crossing`` lines.
+Setup across the crossings is probed by ``make flat-timing`` too, with ``axi_clk`` at its pin as declared and at either edge of the window, in ``func`` at SS and FF. On the release layout the worst is the path from ``u_axi.request_word[2]`` into ``u_registers.answer_data[2]`` at SS.
+
+.. list-table:: Worst setup slack between the clocks in ``func`` at SS, run signoff-clean-11
+   :header-rows: 1
+
+   * - ``axi_clk`` at its pin
+     - ``axi_clk`` into ``clk``
+     - ``clk`` into ``axi_clk``
+   * - together with ``clk``, as declared
+     - 67.2 ps
+     - 273.8 ps (the lock-up latch into a scan input)
+   * - 18.9 ps later
+     - 48.3 ps
+     - 292.7 ps
+   * - 60.4 ps earlier
+     - 127.6 ps
+     - 213.4 ps
+
+At FF the least of these is 312.2 ps. On the 2.0 layout, measured in run top-probes-1 with its own window, the ``axi_clk`` into ``clk`` side kept 52.8 ps as declared and 43.8 ps at the later edge.
 
 Resets
 ------
@@ -778,6 +796,6 @@ Scan data moves only in ``shift``, so that mode governs the scan ports, at half 
      - output 5,000 / 0
      - to the block's south pins through the top
 
-The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. On the 2.0 release layout (run signoff-clean-9) it found one such pin, ``u_aligner/cal_rd_index[6]`` at 330.6 ps against 320, sized the inverter ``_11096_`` from INVx1 to INVx2 and took the pin to 307.3 ps. On the 1.1 layout (runs top-budget-eco-1 and signoff-clean-4) it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps.
+The budgets are checked at every partition pin in every placed context, the four slices included, against the top's placed and routed timing, and flat timing at SS and FF checks the whole path. A budget changes only together with the constraints of both levels, and the run that made the change is recorded in runs/. The top's constraints do not carry the budgets, so its repair does not see them. After detailed route, an ECO stage of the top reads this table, times the routed top, and sizes the top's cells on the worst path of every pin that comes within 10 ps of its budget. On the 2.0 release layout (run signoff-clean-9) it found one such pin, ``u_aligner/cal_rd_index[6]`` at 330.6 ps against 320, sized the inverter ``_11096_`` from INVx1 to INVx2 and took the pin to 307.3 ps. On the 1.1 layout (runs top-budget-eco-1 and signoff-clean-4) it swapped one buffer for its LVT twin and took slice 2's ``res_shift`` from 631 to 621 ps. Since release 2.1 the same sizing (flow/top/budget_sizing.tcl) also runs at the end of the top's detailed placement, because the placer sees none of the budgets either. On the first whole run of 2.1 slice 3's ``res_shift`` came to 646 ps at placement against 630, behind a chain of buffers to the ghost unit's 64 marks, and passed only once routed (run signoff-clean-10). On the 2.1 release layout (run signoff-clean-11) the placed sizing took it to 618.4 ps and ``u_aligner/cal_rd_index[6]`` from 316.4 to 296.3 ps, and the routed ECO stage sized 13 cells for six pins, among them the aligner's ``map_last``, from 685.9 to 588.7 ps against 610. Every budget then holds, the closest being the calibration read select (315 ps of 320) and ``map_valid`` (605 of 610), routed at SS. A miss that sizing cannot mend still fails the budget check, as the bad input ``budgets_eco_unmendable`` shows on a budget of 150 ps for the calibration read select (run top-probes-1).
 
 A pin that sizing cannot bring within its budget is left as it is, and the budget check then fails ``make signoff``. The bad input ``budgets_eco_unmendable`` of ``make check-cases`` shows this on the routed top.
