@@ -236,6 +236,14 @@ The run's total of each partition is its logic, its memories' Liberty power and 
      - 0.79%
      - 0.86%
      - signoff-clean-9, the release layout
+   * - logic and the specification's memory power (sign-off setting)
+     - 0.79%
+     - 0.86%
+     - signoff-clean-11, the 2.1 release layout
+   * - logic and the memories' Liberty power (estimate, ``make ir-liberty``), slices at 8.02 mW and the aligner at 28.66 mW
+     - 1.94%
+     - 2.11%
+     - signoff-clean-11, the 2.1 release layout (1.94% and 2.11% on the 2.0 layout too, run top-probes-1)
    * - logic and the specification's memory power, with the partitions' loads of release 1.2 (the sign-off command's IR check alone)
      - 0.79%
      - 0.86%
@@ -253,9 +261,9 @@ The run's total of each partition is its logic, its memories' Liberty power and 
      - 2.75%
      - top-signoff-1, 1.x layout before its last pin changes
 
-The first two rows are those of the 2.0 outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.55 mV at y = 118.023 um, VSS 6.05 mV at y = 117.639 um, run signoff-clean-9), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
+The first four rows are those of the 2.x outline with 28 VDD and 21 VSS bumps, and the last three those of the 1.x layout. Both rails are within the top's 1.4% with the sign-off setting on both layouts. The worst node of either rail is the aligner's supply pin at x = 24.075 um, the middle of the aligner (VDD 5.55 mV at y = 118.023 um, VSS 6.05 mV at y = 117.639 um, run signoff-clean-9), because the analysis draws a partition's whole current at one column of its pins in the middle of the block and the aligner is the largest load. It was the same on the 1.x layout.
 
-With the memories at their Liberty power the aligner's current more than doubles. On the 1.x layout the top then missed its share (run top-ir-load-4). That figure rests on the register files' typical-only abstract view and is an estimate, and neither it nor the run-total row was measured on the 2.0 layout.
+With the memories at their Liberty power the aligner's current more than doubles, and the top misses its 1.4% share on both rails, by itself 2.11% of VSS, over the whole 2% (run signoff-clean-11 with ``make ir-liberty``; 1.76% and 2.28% on the 1.x layout, run top-ir-load-4). That figure rests on the register files' typical-only abstract view and is an estimate, and the figure that counts is the one with the specification's memory power. The run-total row was not measured on the 2.x layouts.
 
 ``make ir-liberty`` runs the sign-off's IR check on the final layout with every memory at its Liberty power, which gives the estimate row of the table above.
 

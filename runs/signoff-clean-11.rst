@@ -93,5 +93,14 @@ partitions, whose sign-offs ran side by side, and at 24.7 s at the top. The one 
 aligner and 6.5 s at the top in this run, so the figure follows the load as much as the bench. The
 README lists the miss.
 
+After the hand-off, ``make ir-liberty`` in the same clone gave the top's drop with every memory at
+its Liberty power, an estimate beside the figure that counts: 1.94% of VDD and 2.11% of VSS, both at
+the aligner's supply pins, over the top's 1.4% share, as on the 2.0 layout (run top-probes-1).
+
+.. code-block:: text
+
+   ir-liberty rail=VDD drop_pct=1.939 drop_mv=13.6 share_pct=1.4 node=u_aligner x_um=24.075 y_um=118.023 status=fail
+   ir-liberty rail=VSS drop_pct=2.110 drop_mv=14.8 share_pct=1.4 node=u_aligner x_um=24.075 y_um=117.639 status=fail
+
 Not checked here: the top's DRC ran on 141 of its 703 windows, as the sign-off command does on a
 large die, and CI is recorded apart.
