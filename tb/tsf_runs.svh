@@ -1410,7 +1410,12 @@ class tsf_runs;
     model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed");
   endtask
 
-  // R4: a late start in the orbit, missing, early and wrong strobes, and a realignment
+  // R4: a late start in the orbit, a loss of alignment and a realignment, then missing, early and
+  // wrong strobes
+  //
+  // The loss and the realignment carry no tracks, so they come before the strobe kinds and one drain at
+  // the end covers every track. The history and the queues are as empty at the loss as they were when
+  // the kinds ran first and were drained.
   task automatic strobes();
     bit [MASK_BITS-1:0] set[$];
     int anchors[$];
@@ -1444,24 +1449,6 @@ class tsf_runs;
     load_masks(0, set);
     set_config(3, 0);
 
-    // missing, early and out-of-sequence strobes keep the alignment
-    for (int kind = 0; kind < 3; kind++) begin
-      base = next_base(3);
-      for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 2 * i + kind % 2) % ORBIT);
-      cycles(2 * XING_CYCLES + 5);
-      stimulus.next_strobe(strobe_cycle, number);
-      case (kind)
-        0: stimulus.force_strobe(strobe_cycle, -1);
-        1: begin
-          stimulus.force_strobe(strobe_cycle - 1, number);
-          stimulus.force_strobe(strobe_cycle, -1);
-        end
-        default: stimulus.force_strobe(strobe_cycle, (number + 7) % ORBIT);
-      endcase
-      passes(1);
-    end
-    drain();
-
     // three wrong strobes then a right one, then four wrong ones lose the alignment from the cycle
     // after the fourth; hits in its cycle are still aligned, and hits left in a queue go uncounted
     stimulus.next_strobe(strobe_cycle, number);
@@ -1479,12 +1466,14 @@ class tsf_runs;
     stimulus.strobes_on = 0;
     if (model.aligner.aligned) tsf_bench_log::error("the model kept its alignment after four wrong strobes");
 
-    // hits while not aligned, then a new numbering from 90 cycles on, its first strobe carrying
-    // 3,564 more, and hits in the aligning strobe's cycle and the one before
+    // hits while not aligned and the registers read back, then a new numbering from 90 cycles on, its
+    // first strobe carrying 3,564 more, and hits in the aligning strobe's cycle and the one before
     stimulus.schedule(2, vif.cycle + 10, source.hit_word(1, 40, 7));
     stimulus.schedule(0, vif.cycle + 30, source.hit_word(3, 11, 20));
-    cycles(90);
-    axi.read_all();
+    fork
+      cycles(90);
+      axi.read_all();
+    join
     stimulus.set_orbit(10);
     stimulus.strobes_on = 1;
     stimulus.next_strobe(strobe_cycle, number);
@@ -1494,10 +1483,32 @@ class tsf_runs;
         stimulus.schedule(k, strobe_cycle + delta, source.hit_word(k, SLICE_CELLS * k + 10, (number + 2) % ORBIT));
     wait_aligned();
     if (model.aligner.xing != number) tsf_bench_log::error("the model did not align to a number given 3,564 more");
-    passes(4);
+
+    // tracks right after the realignment, in passes that hold no map from before the loss
     base = next_base(3);
     for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 3 + i) % ORBIT);
-    passes(1);
+    cycles(PASS_CYCLES);
+
+    // Missing, early and out-of-sequence strobes keep the alignment. Each kind takes exactly one pass,
+    // so that the next kind's tracks go into the pass after.
+    for (int kind = 0; kind < 3; kind++) begin
+      base = next_base(3);
+      for (int i = 0; i < 4; i++) source.add_track(set[i % 3], anchors[i], (base + 2 * i + kind % 2) % ORBIT);
+      cycles(2 * XING_CYCLES + 5);
+      stimulus.next_strobe(strobe_cycle, number);
+      case (kind)
+        0: stimulus.force_strobe(strobe_cycle, -1);
+        1: begin
+          stimulus.force_strobe(strobe_cycle - 1, number);
+          stimulus.force_strobe(strobe_cycle, -1);
+        end
+        default: stimulus.force_strobe(strobe_cycle, (number + 7) % ORBIT);
+      endcase
+      if (kind < 2) cycles(PASS_CYCLES - 2 * XING_CYCLES - 5);
+    end
+
+    // the counters after the three kinds, while their tracks are still in flight
+    axi.read_all();
     drain();
   endtask
 
@@ -1506,17 +1517,22 @@ class tsf_runs;
     bit [MASK_BITS-1:0] set[$];
     int anchors[$];
     int base;
+    longint quiet_pass;
     // The load below ends where the aligner's crossing comes within 40 of the orbit's end, 16 crossings
     // before the check below would fail.
-    power_up(3480);
+    power_up(3488);
     for (int i = 0; i < 3; i++) set.push_back(single_mask());
     anchors = '{3, 19, 35, 51, 62};
-    write_offsets(anchors);
+
+    // the range hits' wires and three anchors' wires go out with the masks, the last two anchors' wires
+    // beside the range hits
     for (int layer = 0; layer < LAYERS; layer++)
       for (int k = 0; k < SLICES; k++) add_offset(64 * layer + SLICE_CELLS * k + 14);
+    write_offsets(anchors[0:2]);
     load_masks(0, set);
     set_config(3, 0);
     while ((ORBIT - model.aligner.xing) % ORBIT > 40) cycles(XING_CYCLES);
+    write_offsets(anchors);
 
     // the ends of the write and beyond ranges while the read crossing is behind the hit's by the
     // orbit's end, on every stream over eight crossings
@@ -1532,7 +1548,10 @@ class tsf_runs;
                             source.hit_word(i % 4, SLICE_CELLS * k + 14, (now_xing - MAP_LATENCY + distance[i] + ORBIT) % ORBIT));
         end
     end
-    cycles(9 * XING_CYCLES);
+    fork
+      cycles(9 * XING_CYCLES);
+      flush_offsets();
+    join
     for (int step = 0; step < 6; step++) begin
       longint strobe_cycle;
       int number;
@@ -1543,15 +1562,26 @@ class tsf_runs;
       source.add_hit(step % 4, 62, ORBIT - 1, 1);
       passes(1);
     end
-    drain();
+
+    // counters after the range hits
+    axi.read_all();
+
+    // Once the model has stayed quiet, every pass that can hold a hit has run, and the next pass to run
+    // makes the report of the last of them. The loss below then leaves only empty passes stale, and the
+    // block still sends the reports that the model made before it.
+    wait_quiet();
+    quiet_pass = model.pass_cycle;
+    while (model.pass_cycle == quiet_pass) @(vif.driven);
 
     // Realign so that a pass begins at crossing 0, lose the alignment before the pass after it has
     // started, and realign so that the next pass begins four crossings before crossing 0, across the
-    // orbit's end. The top then pairs a held pass at base 0 with a next pass at base 3,560.
+    // orbit's end. The top then pairs a held pass at base 0 with a next pass at base 3,560. Three passes
+    // take the block to the report of the pass at base 3,560, the first that is not stale, and the drain
+    // waits for it.
     realign(16);
     cycles(6 * XING_CYCLES);
     realign(12);
-    passes(5);
+    passes(3);
     drain();
   endtask
 
