@@ -1039,12 +1039,25 @@ class tsf_runs;
              source.noise_hits, scoreboard.matched - first, scoreboard.segments_seen);
   endtask
 
+  // Settings for the passes after the one at pass_base, with the tracks of both in flight. The model has
+  // run that pass once its history starts at pass_base. set_config then writes early in the block's
+  // run of that pass, so the block and the model both take the new values from the next pass on.
+  task automatic directed_config(int pass_base, int mask_count, bit threshold4);
+    while ((model.history_xing[0] - pass_base + ORBIT) % ORBIT > ORBIT / 2) @(vif.driven);
+    set_config(mask_count, threshold4);
+    if ((model.history_xing[0] - pass_base + ORBIT) % ORBIT >= GROUP)
+      tsf_bench_log::error($sformatf("MASK_COUNT %0d and THRESHOLD4 %0d written after the pass that follows %0d",
+                                     mask_count, threshold4, pass_base));
+  endtask
+
   // single tracks, ties, quality, threshold and the drop causes
   task automatic directed();
     bit [MASK_BITS-1:0] set[$];
     bit [MASK_BITS-1:0] main_mask;
+    bit [MASK_BITS-1:0] edges[$];
     int anchors[$];
-    int bases[6];
+    int edge_anchors[$];
+    int bases[7];
     int late_anchors[4] = '{10, 25, 43, 58};
     int now_xing;
     power_up(200);
@@ -1070,6 +1083,28 @@ class tsf_runs;
     bases[0] = next_base(3);
     source.add_track(main_mask, 5, (bases[0] + 3) % ORBIT);
     source.add_track(main_mask, 40, (bases[0] + 6) % ORBIT, 2);
+
+    // A hit tested after the clear of its row's read is dropped as late. Written there, it would come
+    // back 64 crossings later as the missing fourth layer of these tracks, one on each stream. The late
+    // hits come about 50 crossings ahead of the tracks, so the tracks are placed now, in the pass after
+    // the gap that follows the fourth case, and the other cases run in the meantime. At nine phases the
+    // last hits of the fourth case still reach that pass, and a random row that matched three of them
+    // could put a candidate beside anchor 43.
+    begin
+      int bin;
+      bin = 0;
+      for (int b = 0; b < 32; b++) if (main_mask[32 * 3 + b]) bin = b;
+      bases[5] = (bases[0] + 8 * GROUP) % ORBIT;
+      for (int k = 0; k < SLICES; k++) begin
+        int time_zero;
+        int late_xing;
+        time_zero = (bases[5] + 2 * k) % ORBIT;
+        late_xing = (time_zero + bin % 16 - MAP_DEPTH + ORBIT) % ORBIT;
+        source.add_track(main_mask, late_anchors[k], time_zero, 3);
+        stimulus.schedule(k, source.cycle_of((late_xing + MAP_LATENCY) % ORBIT, 5 + 5 * k),
+                          source.hit_word(3, late_anchors[k] + layer_offset(3) - OVERLAP + bin / 16, late_xing));
+      end
+    end
     fork
       passes(2);
       flush_offsets(24);
@@ -1086,6 +1121,12 @@ class tsf_runs;
       flush_offsets(24);
     join
 
+    // Wires of the edge bin rows, written after the second batch. No track in flight uses them, so their
+    // new offsets move no hit.
+    edges = '{edge_mask(15, 4'b1100), edge_mask(0, 4'b0011), edge_mask(15, 4'b0011), edge_mask(0, 4'b1100)};
+    edge_anchors = '{5, 13, 9, 2, 36, 52, 24, 59};
+    write_offsets(edge_anchors, edges);
+
     // neighbours: better quality wins, then the lower anchor
     bases[2] = next_base(3);
     source.add_track(main_mask, 30, (bases[2] + 2) % ORBIT);
@@ -1095,33 +1136,23 @@ class tsf_runs;
     source.add_track(main_mask, 53, (bases[2] + 5) % ORBIT);
     fork
       passes(2);
-      flush_offsets();
+      flush_offsets(24);
     join
-
-    // a hit tested after the clear of its row's read is dropped as late; written there, it would come
-    // back 64 crossings later as the missing fourth layer of these tracks, one on each stream; the
-    // next two cases run in the meantime
-    begin
-      int bin;
-      bin = 0;
-      for (int b = 0; b < 32; b++) if (main_mask[32 * 3 + b]) bin = b;
-      bases[5] = next_base(52);
-      for (int k = 0; k < SLICES; k++) begin
-        int time_zero;
-        int late_xing;
-        time_zero = (bases[5] + 2 * k) % ORBIT;
-        late_xing = (time_zero + bin % 16 - MAP_DEPTH + ORBIT) % ORBIT;
-        source.add_track(main_mask, late_anchors[k], time_zero, 3);
-        stimulus.schedule(k, source.cycle_of((late_xing + MAP_LATENCY) % ORBIT, 5 + 5 * k),
-                          source.hit_word(3, late_anchors[k] + layer_offset(3) - OVERLAP + bin / 16, late_xing));
-      end
-    end
 
     // more candidates than slots
     bases[3] = next_base(3);
+    if (bases[3] != (bases[0] + 6 * GROUP) % ORBIT)
+      tsf_bench_log::error($sformatf("more candidates than slots at base %0d, not two passes before the late hit's tracks",
+                                     bases[3]));
     for (int i = 0; i < 12; i++)
       source.add_track(main_mask, 2 + 5 * i, (bases[3] + i % PHASES) % ORBIT, (i % 3 == 0) ? i % 4 : -1);
-    passes(2);
+    fork
+      passes(2);
+      begin
+        axi.write_mask(5, edges[0]);
+        flush_offsets(24);
+      end
+    join
 
     // drop causes at both ends of each range, all tested in the cycle they are presented
     now_xing = (model.aligner.xing + 1) % ORBIT;
@@ -1135,37 +1166,34 @@ class tsf_runs;
       stimulus.schedule(1, source.cycle_of(now_xing, 3 + 3 * i),
                         source.hit_word(i % 4, 16, (now_xing - behind[i] + ORBIT) % ORBIT));
     end
-    passes(1);
-    drain();
 
-    // four of four
-    set_config(5, 1);
-    bases[4] = next_base(3);
+    // Four of four, two passes after the late hit's tracks. THRESHOLD4 is set as soon as the model has
+    // run their pass, because at nine phases the pass between also tests the three-layer track.
+    bases[4] = (bases[5] + 2 * GROUP) % ORBIT;
     source.add_track(main_mask, 6, (bases[4] + 7) % ORBIT);
     source.add_track(main_mask, 33, (bases[4] + 0) % ORBIT, 1);
-    passes(2);
 
     // drift bins 0 and 15 of every layer and wire, in slice 0 and in another slice
     //
-    // Rows 5 to 8 are loaded while the four-of-four tracks drain. MASK_COUNT keeps them out of those
-    // passes, and their new offsets are on wires that no track in flight uses.
-    begin
-      bit [MASK_BITS-1:0] edges[$];
-      int edge_anchors[$];
-      int edge_base;
-      edges = '{edge_mask(15, 4'b1100), edge_mask(0, 4'b0011), edge_mask(15, 4'b0011), edge_mask(0, 4'b1100)};
-      edge_anchors = '{5, 13, 9, 2, 36, 52, 24, 59};
-      write_offsets(edge_anchors, edges);
-      load_masks(5, edges);
-      drain();
-      set_config(9, 1);
-      edge_base = next_base(3);
-      for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (edge_base + i) % ORBIT);
-      passes(2);
-      drain();
-      for (int i = 0; i < 8; i++) model_holds(edge_base, edge_anchors[i], i, 1, 1, "track on the edge bins", 5 + i % 4);
-    end
+    // The tracks go two passes after the four-of-four pass, so that no candidate of theirs can lie near
+    // one of it. Rows 5 to 8 are written beside the passes before, which MASK_COUNT keeps them out of,
+    // and MASK_COUNT 9 is set once the model has run the four-of-four pass.
+    flush_offsets();
+    bases[6] = (bases[4] + 2 * GROUP) % ORBIT;
+    if ((bases[6] - model.aligner.xing + ORBIT) % ORBIT < 3)
+      tsf_bench_log::error($sformatf("edge bin tracks added too late for base %0d", bases[6]));
+    for (int i = 0; i < 8; i++) source.add_track(edges[i % 4], edge_anchors[i], (bases[6] + i) % ORBIT);
+    load_masks(6, edges[1:$]);
 
+    // No hit after the drop causes is dropped, so the registers and counters are read beside the
+    // passes, once for each setting.
+    axi.read_all();
+    directed_config(bases[5], 5, 1);
+    axi.read_all();
+    directed_config(bases[4], 9, 1);
+    drain();
+
+    for (int i = 0; i < 8; i++) model_holds(bases[6], edge_anchors[i], i, 1, 1, "track on the edge bins", 5 + i % 4);
     model_holds(bases[0], 5, 3, 1, 1, "single track", 0);
     model_holds(bases[0], 40, 6, 0, 1, "three-layer track", 0);
     model_holds(bases[2], 8, 5, 0, 0, "worse neighbour");
