@@ -1848,29 +1848,68 @@ class tsf_runs;
   endtask
 
   // New offset in the first cycle (Parula-TSF interface, AXI4-Lite behaviour, Requests that meet),
-  // for count wires from first. The hit's corrected time is placed exactly at the start of a crossing
-  // 64 past the row being read, so it is dropped as DROP_BEYOND, and any larger old offset moves it
-  // into the write range. Where the old offset is known and smaller, the hit is placed at the end of
-  // a crossing 63 past the row instead, so it is written and the old offset moves it beyond. An
-  // unknown old offset is taken as the larger, as it is from the all-ones start of the sign-off runs.
+  // for each of the wires. The hit's corrected time is placed exactly at the start of a crossing
+  // 64 past the row being read when the hit leaves its queue, so it is dropped as DROP_BEYOND, and any
+  // larger old offset moves it into the write range. Where the old offset is known and smaller, the hit
+  // is placed at the end of a crossing 63 past the row instead, so it is written and the old offset
+  // moves it beyond. An unknown old offset is taken as the larger, as it is from the all-ones start of
+  // the sign-off runs.
   int beyond_expected;
 
-  task automatic first_cycle_offsets(int first, int count);
-    for (int wire_number = first; wire_number < first + count; wire_number++) begin
+  // the cycle in which a hit presented in the coming cycle leaves the stream's queue
+  function longint first_cycle_test(int stream);
+    longint at;
+    int ahead;
+    ahead = model.aligner.queues[stream].size();
+    at = vif.cycle + 1;
+    while (ahead > 0 || (model.aligner.phase + at - vif.cycle) % XING_CYCLES == 1) begin
+      if ((model.aligner.phase + at - vif.cycle) % XING_CYCLES != 1) ahead--;
+      at++;
+    end
+    return at;
+  endfunction
+
+  task automatic first_cycle_offsets(int wires[$]);
+    foreach (wires[i]) begin
+      int wire_number;
       int value;
       bit below;
       int cell_number;
+      int stream;
       int stamp;
+      wire_number = wires[i];
       value = $urandom % 1023;
       if (model.aligner.offset_known[wire_number] && model.aligner.offsets[wire_number] == value)
         value = (value + 512) % 1023;
       below = !model.aligner.offset_known[wire_number] || model.aligner.offsets[wire_number] > value;
       cell_number = wire_number % 64;
+      stream = cell_number / SLICE_CELLS;
       axi.write_wire_offset(wire_number, value);
-      stamp = (model.aligner.xing - MAP_LATENCY + (below ? 64 : 63) + ORBIT) % ORBIT;
-      stimulus.present_now(cell_number / SLICE_CELLS,
-                           {2'(wire_number / 64), 6'(cell_number), 12'(stamp), 12'(below ? value : value + 31)});
+
+      // A hit that the stimulus drives on the stream in this cycle goes one cycle later, behind this
+      // one, so that none is lost, and it is counted once.
+      if (vif.hit_valid[stream]) begin
+        stimulus.schedule(stream, vif.cycle + 2, vif.hit_data[32 * stream +: 32]);
+        stimulus.presented--;
+      end
+      stamp = (xing_at(first_cycle_test(stream)) - MAP_LATENCY + (below ? 64 : 63) + ORBIT) % ORBIT;
+      stimulus.present_now(stream, {2'(wire_number / 64), 6'(cell_number), 12'(stamp), 12'(below ? value : value + 31)});
       beyond_expected += below ? 1 : 0;
+    end
+  endtask
+
+  // the wires of one cell parity, in order
+  function void cell_parity_wires(int parity, output int wires[$]);
+    wires.delete();
+    for (int w = parity; w < 256; w += 2) wires.push_back(w);
+  endfunction
+
+  // every fourth wire from first up to last, as read_offsets reads them
+  task automatic core_reset_readback(int first, int last);
+    bit [31:0] data;
+    for (int w = first; w < last; w += 4) begin
+      axi.write_check(12'h030, w);
+      axi.read_check(12'h034, data);
     end
   endtask
 
@@ -1879,15 +1918,20 @@ class tsf_runs;
     bit [31:0] data;
     bit [1:0] response;
     bit finished;
-    power_up(700);
-    unit_masks();
     set_config(9, 0);
 
     // The second round starts with the traffic of the first round's last passes in flight, so one
-    // pass brings it as deep into the traffic as four do for the first.
+    // pass brings it as deep into the traffic as four do for the first. The units part's closing
+    // reads and count run beside the first four.
     for (int round = 0; round < 2; round++) begin
       source.traffic = 1;
-      passes(round == 0 ? 4 : 1);
+      if (round == 0)
+        fork
+          passes(4);
+          units_close();
+        join
+      else
+        passes(1);
       // every counter above zero before the reset, so that its clear is seen
       begin
         longint strobe_cycle;
@@ -1924,7 +1968,12 @@ class tsf_runs;
       // hits before the alignment count as DROP_UNALIGNED
       for (int c = 0; c < 6; c++) stimulus.schedule(c % SLICES, vif.cycle + 5 + 7 * c, source.hit_word(c % 4, 16 * (c % 4) + 7, 100));
       wait_aligned();
-      passes(3);
+
+      // half of the table's last quarter read back after each reset, which must leave it as it was
+      fork
+        passes(3);
+        core_reset_readback(3 + 128 * round, 128 * (round + 1));
+      join
       axi.read_all();
       set_config(9, 0);
     end
@@ -1970,12 +2019,16 @@ class tsf_runs;
     axi.read_all();
   endtask
 
-  // R1: each reset alone in mid-traffic, then the compare units. The core reset's part loads the units'
-  // rows and the whole calibration table, which a core reset leaves as they are. The units part runs the
-  // AXI reset's part and the readback of the table beside its passes, since neither touches the core.
+  // R1: the compare units, then each reset alone in mid-traffic. The units part writes the rows and the
+  // calibration table that the core reset's traffic uses, and runs the AXI reset's part and most of the
+  // table's readback beside its passes, since neither touches the core. The core resets come last, once
+  // DROP_BEYOND has been read. A core reset leaves the rows and the table as they are, which the traffic
+  // after each one and the readback of the table's last quarter show.
   task automatic resets_units();
-    core_reset();
+    power_up(700);
+    unit_masks();
     units();
+    core_reset();
   endtask
 
   // R1: AXI reset alone in mid-traffic, and at each cycle of an open write
@@ -2137,7 +2190,7 @@ class tsf_runs;
   // window and meets no row, so tracks on neighbouring anchors never add up. The patterns are drawn
   // until settles holds for them.
   task automatic unit_masks();
-    bit [31:0] data;
+    int wires[$];
     bit [MASK_BITS-1:0] two;
     bit [MASK_BITS-1:0] rows[$];
     do begin
@@ -2149,21 +2202,48 @@ class tsf_runs;
                family[1] & {{3{32'hffff_ffff}}, 32'b0}, family[1], family[1], two, other};
     end while (!settles(rows));
 
-    // the whole calibration table, each offset checked from its first cycle, while the masks wait
-    // for their passes
+    // The even cells' wires go first, while the masks wait for their passes, since every track of the
+    // first stretch of passes lies on an even cell. Each offset is checked from its first cycle, and the
+    // odd cells follow beside those passes.
+    cell_parity_wires(0, wires);
     beyond_expected = model.aligner.counters[tsf_aligner_model::DROP_BEYOND];
     foreach (rows[i]) begin
       axi.write_mask(i, rows[i]);
       source.masks[i] = rows[i];
-      first_cycle_offsets(14 * i, 14);
+      first_cycle_offsets(wires[14 * i : 14 * i + 13]);
     end
-    first_cycle_offsets(14 * rows.size(), 256 - 14 * rows.size());
-    cycles(4);
-    axi.read_check(12'h044, data);
-    if (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != beyond_expected)
-      tsf_bench_log::error($sformatf("first-cycle offsets: the model's DROP_BEYOND is %0d, not %0d",
-                                     model.aligner.counters[tsf_aligner_model::DROP_BEYOND], beyond_expected));
+    first_cycle_offsets(wires[14 * rows.size():$]);
     axi.wait_mask_idle();
+  endtask
+
+  // The odd cells' wires, which no track of the first stretch uses, are written while its passes run.
+  // The beyond hits of stream k use cell 16k + j of layer j mod 4, so they start once those wires are
+  // written, and every one of them counts as DROP_BEYOND beside the first-cycle hits.
+  task automatic unit_offsets();
+    bit [31:0] data;
+    int wires[$];
+    int beyond_wires[$];
+    int other_wires[$];
+    int beyond_start;
+    int expected;
+    cell_parity_wires(1, wires);
+    foreach (wires[i])
+      if (wires[i] / 64 == wires[i] % 4) beyond_wires.push_back(wires[i]);
+      else other_wires.push_back(wires[i]);
+    first_cycle_offsets(beyond_wires);
+    beyond_start = source.beyond_hits;
+    source.beyond_fill = 1;
+    first_cycle_offsets(other_wires);
+
+    // DROP_BEYOND read while the beyond hits pause
+    source.beyond_fill = 0;
+    cycles(10);
+    axi.read_check(12'h044, data);
+    expected = beyond_expected + source.beyond_hits - beyond_start;
+    if (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != expected)
+      tsf_bench_log::error($sformatf("first-cycle offsets: the model's DROP_BEYOND is %0d, not %0d",
+                                     model.aligner.counters[tsf_aligner_model::DROP_BEYOND], expected));
+    source.beyond_fill = 1;
   endtask
 
   // cases of the units run by number, from the first pending to those whose pass the model has reported
@@ -2171,6 +2251,8 @@ class tsf_runs;
   int driven_cases[$][6];
   int reported_cases[$][2];
   int cases_again;
+  int units_total;
+  int units_driven;
 
   // case tracks of the last pass driven: anchor, time zero and layers
   int placed_tracks[$][3];
@@ -2390,17 +2472,15 @@ class tsf_runs;
   // slice a pass. The run goes on until the model has reported every case as intended, and fails unless
   // every case of every unit is counted with the block's report of its pass matching the model's.
   //
-  // Meanwhile every stream carries a hit beyond the map in each cycle that no track hit takes and whose
-  // queue holds at most one hit, so that DROP_BEYOND saturates while DROP_LATE and DROP_FULL stay at
-  // zero, and some hits wait in the queue across a crossing's start.
+  // Meanwhile, from the first passes on, every stream carries a hit beyond the map in each cycle that no
+  // track hit takes and whose queue holds at most one hit, so that DROP_BEYOND saturates while DROP_LATE
+  // and DROP_FULL stay at zero, and some hits wait in the queue across a crossing's start.
   task automatic units();
     int total;
     int turns;
     int first;
     int passes_driven;
-    bit checked[int];
     bit passes_done;
-    source.beyond_fill = 1;
     set_config(UNIT_ROWS, 0);
     order_cases();
     total = SLICES * PHASES * ANCHORS * 2;
@@ -2453,10 +2533,12 @@ class tsf_runs;
       end
 
       // DROP_BEYOND is read while the beyond hits pause, every 2,000 cycles until it saturates. The
-      // AXI reset's part reads every counter after each reset, so it waits for the saturation.
+      // AXI reset's part reads every counter after each reset, so it waits for the saturation. The
+      // table's last quarter is read back after the core resets.
       begin
         bit [31:0] data;
-        for (int quarter = 1; quarter < 4; quarter++) read_offsets(quarter);
+        unit_offsets();
+        for (int quarter = 1; quarter < 3; quarter++) read_offsets(quarter);
         while (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != 65535 && !passes_done) begin
           cycles(2000);
           source.beyond_fill = 0;
@@ -2468,19 +2550,40 @@ class tsf_runs;
       end
     join
 
+    // The model has reported every case's pass, so the core reset's traffic that follows can change
+    // none of them. The beyond hits still queued are tested within a few cycles.
     source.beyond_fill = 0;
-    drain();
+    cycles(10);
     if (model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != 65535)
       tsf_bench_log::error("the model's DROP_BEYOND did not saturate");
     if (model.aligner.counters[tsf_aligner_model::DROP_LATE] != 0 || model.aligner.counters[tsf_aligner_model::DROP_FULL] != 0)
       tsf_bench_log::error("the model counted late hits or a full queue");
+    units_total = total;
+    units_driven = passes_driven;
+  endtask
+
+  // The counters against the model, and the case count once the block has reported the cases' passes,
+  // which it must within three passes of the model's reports.
+  task automatic units_close();
+    bit checked[int];
+    longint last_created;
+    axi.read_all();
+
+    // the block's reports of the cases' passes
+    last_created = -1;
+    foreach (reported_cases[i]) begin
+      longint created;
+      created = model.reports[reported_cases[i][1]].created;
+      if (created > last_created) last_created = created;
+    end
+    while (model.expected.size() != 0 && model.expected[0].created <= last_created) @(vif.driven);
 
     // a case counts once the model's report of its pass holds it and the block's report agreed
     foreach (reported_cases[i])
       if (scoreboard.agreed.exists(model.reports[reported_cases[i][1]].created)) checked[reported_cases[i][0]] = 1;
     $display("units: %0d of %0d unit cases (slice, phase, anchor, kind) driven and checked, in %0d passes, %0d driven again",
-             checked.num(), total, passes_driven, cases_again);
-    for (int number = 0; number < total; number++)
+             checked.num(), units_total, units_driven, cases_again);
+    for (int number = 0; number < units_total; number++)
       if (!checked.exists(number)) begin
         int slice;
         int phase;
@@ -2488,7 +2591,7 @@ class tsf_runs;
         bit four;
         case_fields(number, slice, phase, anchor, four);
         tsf_bench_log::error($sformatf("units: %0d unit cases not checked, the first slice %0d phase %0d anchor %0d with %0d layers",
-                                       total - checked.num(), slice, phase, anchor, 3 + four));
+                                       units_total - checked.num(), slice, phase, anchor, 3 + four));
         break;
       end
   endtask
