@@ -1913,6 +1913,55 @@ class tsf_runs;
     end
   endtask
 
+  // Two hits on every wire after the last core reset, each placed by the offset that the model holds.
+  // The first ends in the row being read, so it is late unless the block's offset has fallen. The
+  // second starts the crossing 64 past that row, so it is beyond unless the offset has risen. A changed
+  // offset thus lowers DROP_LATE or DROP_BEYOND below the model's count, and never raises either, so
+  // two changed wires cannot cancel.
+  task automatic offset_survival();
+    int sent[SLICES];
+    int late_before;
+    int beyond_before;
+    bit [31:0] late;
+    bit [31:0] beyond;
+    late_before = model.aligner.counters[tsf_aligner_model::DROP_LATE];
+    beyond_before = model.aligner.counters[tsf_aligner_model::DROP_BEYOND];
+    foreach (sent[k]) sent[k] = 0;
+
+    // one hit a cycle on each stream, only where it leaves the queue in the cycle that it arrives
+    while (sent.sum() < 2 * 256) begin
+      @(vif.driven);
+      for (int k = 0; k < SLICES; k++) begin
+        int wire_number;
+        int value;
+        bit rising;
+        int stamp;
+        if (sent[k] == 2 * 256 / SLICES || vif.hit_valid[k] || first_cycle_test(k) != vif.cycle + 1) continue;
+        wire_number = 64 * (sent[k] / 2 % LAYERS) + SLICE_CELLS * k + sent[k] / 8;
+        value = model.aligner.offsets[wire_number];
+        rising = sent[k] % 2;
+        stamp = (xing_at(vif.cycle + 1) - MAP_LATENCY + (rising ? 64 : 0) + ORBIT) % ORBIT;
+        stimulus.present_now(k, {8'(wire_number), 12'(stamp), 12'(rising ? value : value + 31)});
+        sent[k]++;
+      end
+    end
+
+    // the model must count every hit as placed before the block's counters are compared with it
+    cycles(10);
+    if (model.aligner.counters[tsf_aligner_model::DROP_LATE] != late_before + 256 ||
+        model.aligner.counters[tsf_aligner_model::DROP_BEYOND] != beyond_before + 256)
+      tsf_bench_log::error($sformatf("offset survival: the model counts %0d late and %0d beyond of 256 each",
+                                     model.aligner.counters[tsf_aligner_model::DROP_LATE] - late_before,
+                                     model.aligner.counters[tsf_aligner_model::DROP_BEYOND] - beyond_before));
+    axi.read_check(12'h040, late);
+    axi.read_check(12'h044, beyond);
+    if (late[15:0] != model.aligner.counters[tsf_aligner_model::DROP_LATE] ||
+        beyond[15:0] != model.aligner.counters[tsf_aligner_model::DROP_BEYOND])
+      tsf_bench_log::error($sformatf("offset survival: DROP_LATE %0d and DROP_BEYOND %0d, the model %0d and %0d, so a core reset changed a calibration offset",
+                                     late[15:0], beyond[15:0], model.aligner.counters[tsf_aligner_model::DROP_LATE],
+                                     model.aligner.counters[tsf_aligner_model::DROP_BEYOND]));
+  endtask
+
   // R1: core reset alone in mid-traffic, after an odd and an even number of transfers
   task automatic core_reset();
     bit [31:0] data;
@@ -2016,6 +2065,7 @@ class tsf_runs;
       axi.read_check(12'h034, data);
     end
     wait_aligned();
+    offset_survival();
     axi.read_all();
   endtask
 
@@ -2023,7 +2073,8 @@ class tsf_runs;
   // calibration table that the core reset's traffic uses, and runs the AXI reset's part and most of the
   // table's readback beside its passes, since neither touches the core. The core resets come last, once
   // DROP_BEYOND has been read. A core reset leaves the rows and the table as they are, which the traffic
-  // after each one and the readback of the table's last quarter show.
+  // after each one, the readback of the table's last quarter and the hits on every wire after the last
+  // one show.
   task automatic resets_units();
     power_up(700);
     unit_masks();
