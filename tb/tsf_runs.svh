@@ -1585,14 +1585,14 @@ class tsf_runs;
     int full_base;
     int base;
     bit edge_near;
-    bit [MASK_BITS-1:0] sent_only_mask;
-    int every_anchor[$];
     power_up(600);
     mask = single_mask();
     earlier = tsf_track_source::earlier_mask(mask);
     other = single_mask();
-    anchors = '{7, 15, 16, 31, 32, 45, 50, 60};
-    write_offsets(anchors);
+
+    // Each case gets the offsets of its own tracks' wires before it starts, the full pass's with the
+    // masks and the pass-edge cases' beside the full pass. The rest of the table follows with the
+    // sent-only cases.
     anchors = '{22};
     foreach (full_anchors[i]) anchors.push_back(full_anchors[i]);
     write_offsets(anchors, '{other});
@@ -1600,23 +1600,18 @@ class tsf_runs;
     set_config(3, 0);
     edge_near = PHASES >= GROUP;
 
-    // Offsets of the sent-only cases at the end, on every anchor, written while the cases before
-    // them run. Their mask keeps layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0, so that all
-    // four layers stay at the superlayer's edges and a window sees its own anchor's track only.
-    sent_only_mask = edge_mask(DRIFT_BINS / 2, 4'b0101);
-    for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) every_anchor.push_back(anchor);
-    write_offsets(every_anchor, '{sent_only_mask});
-
     // A three-layer track at the next pass's first crossing, behind four-layer tracks at the pass's
     // other crossings. It must be reported once. At nine phases the pass before tests it too, at its
     // last phase, where eight four-layer candidates fill the slots, so the next pass reports it. The
-    // cases below start two passes later.
+    // cases below start two or more passes later.
     full_base = next_base(3);
     for (int i = 0; i < GROUP; i++) source.add_track(other, full_anchors[i], (full_base + 1 + i) % ORBIT);
     source.add_track(other, 22, (full_base + GROUP) % ORBIT, 1);
+    write_offsets('{7}, '{mask});
+    write_offsets('{15, 16, 31, 32, 45, 50, 60}, '{other});
     fork
       passes(2);
-      flush_offsets(48);
+      flush_offsets();
     join
     base = next_base(3);
 
@@ -1645,11 +1640,10 @@ class tsf_runs;
     // which the ghost rule removes, and the anchor then reports nothing in that pass.
     source.add_track(other, 60, (base + GROUP) % ORBIT);
     source.add_track(other, 60, (base + GROUP + 3) % ORBIT);
-    fork
-      passes(2);
-      flush_offsets(48);
-    join
-    drain();
+
+    // The sent-only cases need a quiet block for their mask count. The model keeps its reports, so
+    // the cases above are checked once those cases have drained too.
+    ghosts_sent_only(edge_mask(DRIFT_BINS / 2, 4'b0101));
 
     model_holds(base, 7, PHASES - 1, 1, 1, "track at the last phase");
     if (PHASES <= GROUP) model_holds((base + GROUP) % ORBIT, 7, 0, 1, 0, "its copy at the next first phase");
@@ -1664,25 +1658,71 @@ class tsf_runs;
     model_holds(base, 60, GROUP, 1, 1, "track at the next pass's first crossing");
     model_holds(base, 60, GROUP + 3, 1, 0, "equal track behind it on the same anchor");
     model_holds(full_base, 22, GROUP, 0, 1, "three-layer track behind a full pass");
-    ghosts_sent_only(sent_only_mask);
     $display("ghosts: %0d cases checked at %0d phases, %0d on crossings that no pass tests", holds_checked, PHASES,
              holds_untested);
     if (holds_untested != 0) tsf_bench_log::error("a pass-edge case lies on a crossing that no pass tests");
   endtask
 
+  // offsets one at a time until the block is quiet
+  task automatic ghosts_quiet_offsets();
+    bit quiet;
+    quiet = 0;
+    fork
+      begin
+        wait_quiet();
+        quiet = 1;
+      end
+      while (!quiet && offset_queue.size() != 0) flush_offsets(1);
+    join
+  endtask
+
   // Cases where only a sent candidate removes its neighbours, which release 2.0's rule decided otherwise
+  //
+  // Their mask keeps layers 0 and 2 on wire 1 and layers 1 and 3 on wire 0, so that all four layers
+  // stay at the superlayer's edges and a window sees its own anchor's track only. Their wires cover
+  // the whole calibration table, which is written while the cases before drain and beside these.
   task automatic ghosts_sent_only(bit [MASK_BITS-1:0] mask);
     int fillers[GROUP] = '{1, 10, 18, 26, 35, 46, 54, 63};
     int blockers[GROUP] = '{2, 4, 6, 8, 10, 12, 14, 16};
     int senders[3][$];
+    int first_anchors[$];
+    int every_anchor[$];
+    int needed[4];
+    int queued;
+    int first_bin;
     int base;
     int edge_base;
     bit cross_edge;
-
-    // their mask alone takes part
-    load_masks(0, '{mask});
-    set_config(1, 0);
+    senders[0] = '{1, 4, 7, 10, 13, 16, 19, 22};
+    senders[1] = '{25, 28, 31, 34, 37, 40, 43, 46};
+    senders[2] = '{49, 52, 55, 58, 61, 63};
     cross_edge = PHASES >= GROUP;
+
+    // offsets in the order that the tracks need them: the first passes', then each senders' pair
+    first_anchors = '{20, 21, 22, 30, 31, 40, 41, 42};
+    foreach (fillers[i]) first_anchors.push_back(fillers[i]);
+    foreach (blockers[i]) first_anchors.push_back(blockers[i]);
+    write_offsets(first_anchors, '{mask});
+    needed[0] = offset_queue.size();
+    for (int k = 0; k < 3; k++) begin
+      int group[$];
+      foreach (senders[k][i])
+        for (int victim = senders[k][i] - 1; victim <= senders[k][i] + 1; victim++) group.push_back(victim);
+      write_offsets(group, '{mask});
+      needed[k + 1] = offset_queue.size();
+    end
+    for (int anchor = 0; anchor < SLICES * ANCHORS; anchor++) every_anchor.push_back(anchor);
+    write_offsets(every_anchor, '{mask});
+    queued = offset_queue.size();
+    ghosts_quiet_offsets();
+    axi.read_all();
+
+    // Their mask alone takes part. Offsets go on while the mask write unit holds the row.
+    axi.write_mask(0, mask);
+    source.masks[0] = mask;
+    flush_offsets(needed[0] - (queued - offset_queue.size()));
+    while (model.top.mask_held && offset_queue.size() != 0) flush_offsets(1);
+    set_config(1, 0);
     base = next_base(3);
 
     // a chain in one pass: the middle candidate is a ghost of the first and no longer removes the third
@@ -1706,22 +1746,27 @@ class tsf_runs;
       source.add_track(mask, 21, (base + 2 * GROUP - 1) % ORBIT, 2);
     end
 
-    // a sent candidate at the last phase removes the next pass's candidates on its own and both
-    // neighbouring anchors, so that together the three pairs of passes remove one on every anchor
-    senders[0] = '{1, 4, 7, 10, 13, 16, 19, 22};
-    senders[1] = '{25, 28, 31, 34, 37, 40, 43, 46};
-    senders[2] = '{49, 52, 55, 58, 61, 63};
+    // A sent candidate at the last phase removes the next pass's candidates on its own and both
+    // neighbouring anchors, so that together the three pairs of passes remove one on every anchor.
+    // Each pair's tracks are placed once their offsets are written, before their first hit is due.
+    first_bin = DRIFT_BINS;
+    for (int b = 0; b < MASK_BITS; b++) if (mask[b] && b % DRIFT_BINS < first_bin) first_bin = b % DRIFT_BINS;
     edge_base = (base + 3 * GROUP) % ORBIT;
-    if (cross_edge) begin
-      for (int k = 0; k < 3; k++)
-        foreach (senders[k][i]) begin
-          source.add_track(mask, senders[k][i], (edge_base + k * GROUP + GROUP - 1) % ORBIT);
-          for (int victim = senders[k][i] - 1; victim <= senders[k][i] + 1; victim++)
-            if (victim >= 0 && victim < SLICES * ANCHORS && !(k == 2 && victim == 62 && senders[k][i] == 63))
-              source.add_track(mask, victim, (edge_base + (k + 1) * GROUP) % ORBIT);
-        end
+    for (int k = 0; k < 3; k++) begin
+      int time_zero;
+      flush_offsets(needed[k + 1] - (queued - offset_queue.size()));
+      time_zero = (edge_base + k * GROUP + GROUP - 1) % ORBIT;
+      if (!cross_edge) continue;
+      if (source.cycle_of((time_zero + first_bin) % ORBIT, 0) <= vif.cycle)
+        tsf_bench_log::error($sformatf("senders at crossing %0d placed after their first hit was due", time_zero));
+      foreach (senders[k][i]) begin
+        source.add_track(mask, senders[k][i], time_zero);
+        for (int victim = senders[k][i] - 1; victim <= senders[k][i] + 1; victim++)
+          if (victim >= 0 && victim < SLICES * ANCHORS && !(k == 2 && victim == 62 && senders[k][i] == 63))
+            source.add_track(mask, victim, (edge_base + (k + 1) * GROUP) % ORBIT);
+      end
     end
-    passes(7);
+    flush_offsets();
     drain();
 
     model_holds(base, 40, GROUP + 2, 1, 1, "first of a chain in one pass");
