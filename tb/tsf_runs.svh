@@ -1191,6 +1191,17 @@ class tsf_runs;
     for (int i = 0; i < 8; i++) add_offset(64 * (i % LAYERS) + SLICE_CELLS * stream + 4 + i);
   endfunction
 
+  // Waits until no queue of the model holds a hit and, with presented set, every scheduled hit has
+  // been presented.
+  task automatic queue_settle(bit presented);
+    bit busy;
+    do begin
+      busy = presented && stimulus.queued() != 0;
+      for (int k = 0; k < SLICES; k++) if (model.aligner.queues[k].size() != 0) busy = 1;
+      if (busy) @(vif.driven);
+    end while (busy);
+  endtask
+
   // R2: hits around the read of their row, with the queue empty and full, on every stream
   task automatic queue();
     bit [MASK_BITS-1:0] mask;
@@ -1198,6 +1209,8 @@ class tsf_runs;
     int bases[4];
     int clear_base;
     int critical_bin;
+    longint rounds_end;
+    longint clear_end;
     power_up(1500);
     mask = single_mask();
     for (int k = 0; k < SLICES; k++)
@@ -1211,6 +1224,7 @@ class tsf_runs;
 
     // six tracks a round on stream round; the last layer's hit comes at phases 24, 25, 0, 1, 2 and 3
     // of its row's read, and from the second round on the stream is busy in every cycle before it
+    rounds_end = 0;
     for (int round = 0; round < SLICES; round++) begin
       longint critical[6];
       bases[round] = (next_base(6) + GROUP * round) % ORBIT;
@@ -1227,6 +1241,7 @@ class tsf_runs;
                           source.hit_word(3, anchor + layer_offset(3) - OVERLAP + critical_bin / 16,
                                           (time_zero + critical_bin % 16) % ORBIT));
       end
+      if (critical[5] > rounds_end) rounds_end = critical[5];
       if (round > 0)
         for (longint c = critical[0] - longint'(round) * XING_CYCLES; c <= critical[5]; c++) begin
           bit taken;
@@ -1240,29 +1255,33 @@ class tsf_runs;
     // comes at phase 1 of the crossing before its row's read and waits one cycle alone in its queue.
     // No crossing begins in that wait, so it is still written.
     clear_base = (bases[SLICES - 1] + GROUP) % ORBIT;
+    clear_end = 0;
     for (int k = 0; k < SLICES; k++) begin
       int time_zero;
       int read_xing;
       int anchor;
+      longint clear_cycle;
       anchor = SLICE_CELLS * k + 8;
       time_zero = (clear_base + k) % ORBIT;
       source.add_track(mask, anchor, time_zero, 3, -40, -38);
       read_xing = (time_zero + critical_bin % 16 + MAP_LATENCY) % ORBIT;
-      stimulus.schedule(k, source.cycle_of((read_xing - 1 + ORBIT) % ORBIT, 1),
+      clear_cycle = source.cycle_of((read_xing - 1 + ORBIT) % ORBIT, 1);
+      if (clear_cycle > clear_end) clear_end = clear_cycle;
+      stimulus.schedule(k, clear_cycle,
                         source.hit_word(3, anchor + layer_offset(3) - OVERLAP + critical_bin / 16,
                                         (time_zero + critical_bin % 16) % ORBIT));
     end
 
     // No hit of the rounds lies on cells 14 and 15, so their offsets are written while the rounds run.
+    // The parts below use every stream, so they start once the last round's stream is free.
     for (int k = 0; k < SLICES; k++) begin
       for (int layer = 0; layer < LAYERS; layer++) add_offset(64 * layer + SLICE_CELLS * k + 14);
       add_offset(64 * 1 + SLICE_CELLS * k + 15);
       add_offset(64 * 3 + SLICE_CELLS * k + 15);
     end
-    fork
-      passes(8);
-      flush_offsets();
-    join
+    flush_offsets();
+    cycles(int'(rounds_end - vif.cycle) + 1);
+    queue_settle(0);
 
     // the ends of each distance range on every stream, at four crossings
     for (int j = 0; j < 4; j++) begin
@@ -1275,20 +1294,13 @@ class tsf_runs;
                             source.hit_word(i % 4, SLICE_CELLS * k + 14, (now_xing - MAP_LATENCY + distance[i] + ORBIT) % ORBIT));
         end
     end
-    passes(1);
 
-    // the ends of each distance range at every phase, one hit every third cycle on every stream; a
-    // crossing's 26 cycles are even, so a step of two would leave out every phase 1 and its queued hit
-    begin
-      int ends[10] = '{-1, 0, 1, 2, 62, 63, 64, 65, 1781, 1782};
-      longint start;
-      start = vif.cycle + 5;
-      for (int c = 0; c < 10 * XING_CYCLES; c++)
-        for (int k = 0; k < SLICES; k++)
-          stimulus.schedule(k, start + 3 * c, source.hit_word(c % 4, SLICE_CELLS * k + 14 + c % 2,
-                                                              (xing_at(start + 3 * c) - MAP_LATENCY + ends[c / XING_CYCLES] + ORBIT) % ORBIT));
-      passes(4);
-    end
+    // These hits may fall in the crossings of the clear-cycle hits, but at phases 3 to 18, after those
+    // have left their queues at phase 2. The hits below come at every phase, so they wait for the last
+    // clear-cycle hit. The parts whose written hits lie furthest ahead come first, which shortens the
+    // drain at the end.
+    cycles(int'(clear_end - vif.cycle) + 1);
+    queue_settle(1);
 
     // a hit in every cycle of a crossing on every stream, so that from phase 2 on each one waits a cycle
     // in a queue that it alone holds, at the ends of the write and late ranges
@@ -1302,6 +1314,19 @@ class tsf_runs;
                             source.hit_word(phase % 4, SLICE_CELLS * k + 14 + phase % 2,
                                             (now_xing - MAP_LATENCY + ends[(phase + j + k) % 3] + ORBIT) % ORBIT));
       cycles(3 * XING_CYCLES);
+    end
+
+    // the ends of each distance range at every phase, one hit every third cycle on every stream; a
+    // crossing's 26 cycles are even, so a step of two would leave out every phase 1 and its queued hit
+    begin
+      int ends[10] = '{-1, 0, 1, 2, 62, 63, 64, 65, 1781, 1782};
+      longint start;
+      start = vif.cycle + 5;
+      for (int c = 0; c < 10 * XING_CYCLES; c++)
+        for (int k = 0; k < SLICES; k++)
+          stimulus.schedule(k, start + 3 * c, source.hit_word(c % 4, SLICE_CELLS * k + 14 + c % 2,
+                                                              (xing_at(start + 3 * c) - MAP_LATENCY + ends[c / XING_CYCLES] + ORBIT) % ORBIT));
+      queue_settle(1);
     end
 
     // late hits in every cycle from phase 2 until a queue holds three, and again until it holds two in
