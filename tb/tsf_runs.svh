@@ -1773,6 +1773,35 @@ class tsf_runs;
     axi.read_all();
     foreach (axi.register_addresses[i]) axi.write_check(axi.register_addresses[i] | 12'h003, $urandom);
     foreach (axi.register_addresses[i]) axi.read_quiet(axi.register_addresses[i] | 12'h002);
+    axi.write_check(12'h000, 0);
+    axi.write_check(12'h004, 0);
+
+    // tracks, and an offset used from the cycle after its response
+    anchors = '{9, 24, 38, 55};
+    mask = single_mask();
+    write_offsets(anchors, '{mask});
+    load_masks(0, '{mask});
+    set_config(1, 0);
+    base = next_base(6);
+    for (int i = 0; i < 4; i++) begin
+      int layer;
+      int bin;
+      int cell_number;
+      source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
+      layer = 1;
+      bin = 0;
+      for (int b = 0; b < 32; b++) if (mask[32 * layer + b]) bin = b;
+      cell_number = anchors[i] + layer_offset(layer) - OVERLAP + bin / 16;
+      axi.write_check(12'h030, 64 * layer + cell_number);
+      axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
+      stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
+    end
+
+    // The checks below run while the tracks' hits age out, because none of them changes a setting that
+    // a pass reads. The byte strobe writes must have no effect, and the offsets still to be written are
+    // of window wires that no hit uses.
+
+    // unlisted addresses
     foreach (unlisted[i]) begin
       axi.write_check(unlisted[i], $urandom);
       axi.read_check(unlisted[i], data);
@@ -1785,8 +1814,6 @@ class tsf_runs;
       axi.write_check(12'h030, $urandom, 4'(s));
       axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd3}, 4'(s));
     end
-    axi.write_check(12'h000, 0);
-    axi.write_check(12'h004, 0);
     axi.read_all();
 
     // write first when both arrive together
@@ -1818,33 +1845,16 @@ class tsf_runs;
     axi.read_check(12'h041, data);
     axi.response_lag = 0;
 
-    // calibration readback, and an offset used from the cycle after its response
-    anchors = '{9, 24, 38, 55};
+    // calibration readback
     write_offsets(anchors);
     flush_offsets();
     for (int w = 0; w < 256; w += 17) begin
       axi.write_check(12'h030, w);
       axi.read_check(12'h034, data);
     end
-    mask = single_mask();
-    load_masks(0, '{mask});
-    set_config(1, 0);
-    base = next_base(6);
-    for (int i = 0; i < 4; i++) begin
-      int layer;
-      int bin;
-      int cell_number;
-      source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
-      layer = 1;
-      bin = 0;
-      for (int b = 0; b < 32; b++) if (mask[32 * layer + b]) bin = b;
-      cell_number = anchors[i] + layer_offset(layer) - OVERLAP + bin / 16;
-      axi.write_check(12'h030, 64 * layer + cell_number);
-      axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
-      stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
-    end
-    passes(2);
     drain();
+
+    for (int i = 0; i < 4; i++) model_holds(base, anchors[i], 2 * i, 1, 1, "track whose offset was written just before its hit", 0);
   endtask
 
   // New offset in the first cycle (Parula-TSF interface, AXI4-Lite behaviour, Requests that meet),
