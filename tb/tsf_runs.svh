@@ -1339,6 +1339,20 @@ class tsf_runs;
       model_holds(clear_base, SLICE_CELLS * k + 8, k, 1, 1, "hit queued alone in the clear cycle before its row's read", 0);
   endtask
 
+  // the cycle in which the model runs the pass at base, which it does when the pass's last map is read
+  function longint masks_pass_run(int base);
+    return source.cycle_of((base + HISTORY + MAP_LATENCY - 1) % ORBIT, 0);
+  endfunction
+
+  // The first pass at least three crossings ahead whose hits reach no pass that the model runs before
+  // at_cycle. A hit lies at least a crossing after its time zero, so the two passes before can see it.
+  function int masks_base(longint at_cycle);
+    int base;
+    base = next_base(3);
+    while (masks_pass_run((base - 2 * GROUP + ORBIT) % ORBIT) < at_cycle) base = (base + GROUP) % ORBIT;
+    return base;
+  endfunction
+
   // R3 and the mask write unit
   task automatic masks();
     bit [MASK_BITS-1:0] set[$];
@@ -1348,6 +1362,7 @@ class tsf_runs;
     int anchors[$];
     int bases[4];
     bit [31:0] status;
+    longint next_window;
     power_up(2400);
     for (int i = 0; i < 9; i++) set.push_back(single_mask());
     first_mask = single_mask();
@@ -1377,6 +1392,25 @@ class tsf_runs;
     // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits, and
     // MASK_DATA may change as soon as its response has arrived
     axi.write_mask(12, extra_mask);
+
+    // The tracks of four passes in a row are added here, while the unit holds row 12 and rows 10 and 11
+    // follow one a window, because hits reach a pass about 40 crossings after they are added. They are
+    // placed so that the first pass that can see one starts a whole pass after the last of these
+    // windows, and so takes the MASK_COUNT change made just after it.
+    next_window = model.window_cycle > vif.cycle ? model.window_cycle : model.window_cycle + PASS_CYCLES;
+    bases[0] = masks_base(next_window + 3 * PASS_CYCLES);
+    for (int step = 0; step < 2; step++) begin
+      bases[2 * step] = (bases[0] + 2 * step * GROUP) % ORBIT;
+      bases[2 * step + 1] = (bases[2 * step] + GROUP) % ORBIT;
+      for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[2 * step] + (i + step) % PHASES) % ORBIT);
+      source.add_track(second_mask, 36, (bases[2 * step + 1] + 1) % ORBIT);
+      source.add_track(second_mask, 12, (bases[2 * step + 1] + 3) % ORBIT);
+      source.add_track(first_mask, 20, (bases[2 * step + 1] + 5) % ORBIT);
+      source.add_track(first_mask, 44, (bases[2 * step + 1] + 7) % ORBIT);
+      source.add_track(second_mask, 52, (bases[2 * step + 1] + 6) % ORBIT);
+      source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
+    end
+
     axi.write_mask(10, first_mask);
     axi.read_check(12'h008, status);
     if (!status[1]) tsf_bench_log::error("MASK_BUSY clear while the unit holds a write");
@@ -1387,23 +1421,13 @@ class tsf_runs;
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd192});
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd255});
     axi.wait_mask_idle();
-    set_config(4, 0);
 
-    // rows 4 to 15 hold masks but take no part until MASK_COUNT reaches them
-    for (int step = 0; step < 2; step++) begin
-      bases[2 * step] = next_base(3);
-      for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[2 * step] + (i + step) % PHASES) % ORBIT);
-      passes(1);
-      bases[2 * step + 1] = next_base(3);
-      source.add_track(second_mask, 36, (bases[2 * step + 1] + 1) % ORBIT);
-      source.add_track(second_mask, 12, (bases[2 * step + 1] + 3) % ORBIT);
-      source.add_track(first_mask, 20, (bases[2 * step + 1] + 5) % ORBIT);
-      source.add_track(first_mask, 44, (bases[2 * step + 1] + 7) % ORBIT);
-      source.add_track(second_mask, 52, (bases[2 * step + 1] + 6) % ORBIT);
-      source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
-      passes(1);
-      if (step == 0) set_config(16, 0);
-    end
+    // As in release 2.1, MASK_COUNT goes to 4 and then to 16 before any pass can see a hit, so every
+    // pass with hits runs at 16, and rows 16 and above are the ones seen to take no part.
+    set_config(4, 0);
+    set_config(16, 0);
+    if (masks_pass_run((bases[0] - 2 * GROUP + ORBIT) % ORBIT) <= vif.cycle)
+      tsf_bench_log::error("a pass that can hold a hit started before MASK_COUNT was 16");
     drain();
 
     model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row");
