@@ -1430,8 +1430,8 @@ class tsf_runs;
       tsf_bench_log::error("a pass that can hold a hit started before MASK_COUNT was 16");
     drain();
 
-    model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row");
-    model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed");
+    model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row", 9);
+    model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed", 11);
   endtask
 
   // R4: a late start in the orbit, missing, early and wrong strobes, and a realignment
