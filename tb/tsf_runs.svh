@@ -1353,6 +1353,28 @@ class tsf_runs;
     return base;
   endfunction
 
+  // At MASK_COUNT first_row, no report of the pass at base may hold a segment from row first_row or
+  // above on the anchor or beside it.
+  function void masks_rows_idle(int base, int anchor, int first_row);
+    bit seen;
+    seen = 0;
+    foreach (model.reports[i]) begin
+      if (model.reports[i].xing != base) continue;
+      seen = 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        bit [SEGMENT_BITS-1:0] slot;
+        int distance;
+        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+        distance = int'(slot[17:12]) - anchor;
+        if (slot[19] && distance >= -1 && distance <= 1 && int'(slot[7:0]) >= first_row)
+          tsf_bench_log::error($sformatf("row at or above MASK_COUNT %0d: the model's pass %0d holds anchor %0d from row %0d",
+                                         first_row, base, int'(slot[17:12]), int'(slot[7:0])));
+      end
+    end
+    if (!seen)
+      tsf_bench_log::error($sformatf("row at or above MASK_COUNT %0d: the model made no report of pass %0d", first_row, base));
+  endfunction
+
   // R3 and the mask write unit
   task automatic masks();
     bit [MASK_BITS-1:0] set[$];
@@ -1361,6 +1383,7 @@ class tsf_runs;
     bit [MASK_BITS-1:0] extra_mask;
     int anchors[$];
     int bases[4];
+    int written_anchors[$];
     bit [31:0] status;
     longint next_window;
     power_up(2400);
@@ -1369,6 +1392,7 @@ class tsf_runs;
     second_mask = single_mask();
     extra_mask = single_mask();
     anchors = '{4, 12, 20, 28, 36, 44, 52, 60};
+    written_anchors = '{36, 12, 20, 44, 52, 28};
     write_offsets(anchors);
     load_masks(0, set);
 
@@ -1389,16 +1413,13 @@ class tsf_runs;
                                        answers[0], answers[1], answers[2]));
     end
 
-    // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits, and
-    // MASK_DATA may change as soon as its response has arrived
-    axi.write_mask(12, extra_mask);
-
-    // The tracks of four passes in a row are added here, while the unit holds row 12 and rows 10 and 11
-    // follow one a window, because hits reach a pass about 40 crossings after they are added. They are
-    // placed so that the first pass that can see one starts a whole pass after the last of these
-    // windows, and so takes the MASK_COUNT change made just after it.
+    // The tracks of four passes in a row are added here, while the unit holds row 15 and rows 12, 10
+    // and 11 follow one a window, because hits reach a pass about 40 crossings after they are added.
+    // The first pass that can see one is the pass that writes row 11 or a later one. The passes before
+    // the first pass of tracks see only early hits and may run at MASK_COUNT 0, and the change to 4 made
+    // early in the pass after the last window holds from the first pass of tracks on.
     next_window = model.window_cycle > vif.cycle ? model.window_cycle : model.window_cycle + PASS_CYCLES;
-    bases[0] = masks_base(next_window + 3 * PASS_CYCLES);
+    bases[0] = masks_base(next_window + 2 * PASS_CYCLES);
     for (int step = 0; step < 2; step++) begin
       bases[2 * step] = (bases[0] + 2 * step * GROUP) % ORBIT;
       bases[2 * step + 1] = (bases[2 * step] + GROUP) % ORBIT;
@@ -1411,6 +1432,10 @@ class tsf_runs;
       source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
     end
 
+    // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits, and
+    // MASK_DATA may change as soon as its response has arrived
+    axi.write_mask(12, extra_mask);
+
     axi.write_mask(10, first_mask);
     axi.read_check(12'h008, status);
     if (!status[1]) tsf_bench_log::error("MASK_BUSY clear while the unit holds a write");
@@ -1422,16 +1447,32 @@ class tsf_runs;
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd255});
     axi.wait_mask_idle();
 
-    // As in release 2.1, MASK_COUNT goes to 4 and then to 16 before any pass can see a hit, so every
-    // pass with hits runs at 16, and rows 16 and above are the ones seen to take no part.
+    // rows 4 to 15 hold masks but take no part until MASK_COUNT reaches them
     set_config(4, 0);
+    if (masks_pass_run(bases[0]) <= vif.cycle)
+      tsf_bench_log::error("MASK_COUNT went to 4 after the model ran the first pass of tracks");
+
+    // The change to 16 waits until the model has run the second pass of tracks. set_config then makes
+    // it early in that pass, which the slices have started at 4, and well before the third.
+    cycles(int'(masks_pass_run(bases[1]) - vif.cycle) + 1);
     set_config(16, 0);
-    if (masks_pass_run((bases[0] - 2 * GROUP + ORBIT) % ORBIT) <= vif.cycle)
-      tsf_bench_log::error("a pass that can hold a hit started before MASK_COUNT was 16");
+    if (vif.cycle >= masks_pass_run(bases[2]))
+      tsf_bench_log::error("MASK_COUNT went to 16 after the model ran the third pass of tracks");
     drain();
 
+    // passes at 4
+    for (int i = 0; i < 4; i++) model_holds(bases[0], anchors[i], i, 1, 1, "row below MASK_COUNT 4", i);
+    for (int i = 4; i < 8; i++) masks_rows_idle(bases[0], anchors[i], 4);
+    foreach (written_anchors[i]) masks_rows_idle(bases[1], written_anchors[i], 4);
+
+    // passes at 16
+    for (int i = 0; i < 8; i++) model_holds(bases[2], anchors[i], (i + 1) % PHASES, 1, 1, "row below MASK_COUNT 16", i);
     model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row", 9);
+    model_holds(bases[3], 12, 3, 1, 1, "row written after MASK_DATA changed", 11);
+    model_holds(bases[3], 20, 5, 1, 1, "slice-enabled row", 9);
+    model_holds(bases[3], 44, 7, 1, 1, "row written while another waited", 10);
     model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed", 11);
+    model_holds(bases[3], 28, 2, 1, 1, "row written just after a window", 12);
   endtask
 
   // R4: a late start in the orbit, missing, early and wrong strobes, and a realignment
