@@ -1392,6 +1392,42 @@ class tsf_runs;
       model_holds(clear_base, SLICE_CELLS * k + 8, k, 1, 1, "hit queued alone in the clear cycle before its row's read", 0);
   endtask
 
+  // the cycle in which the model runs the pass at base, which it does when the pass's last map is read
+  function longint masks_pass_run(int base);
+    return source.cycle_of((base + HISTORY + MAP_LATENCY - 1) % ORBIT, 0);
+  endfunction
+
+  // The first pass at least three crossings ahead whose hits reach no pass that the model runs before
+  // at_cycle. A hit lies at least a crossing after its time zero, so the two passes before can see it.
+  function int masks_base(longint at_cycle);
+    int base;
+    base = next_base(3);
+    while (masks_pass_run((base - 2 * GROUP + ORBIT) % ORBIT) < at_cycle) base = (base + GROUP) % ORBIT;
+    return base;
+  endfunction
+
+  // At MASK_COUNT first_row, no report of the pass at base may hold a segment from row first_row or
+  // above on the anchor or beside it.
+  function void masks_rows_idle(int base, int anchor, int first_row);
+    bit seen;
+    seen = 0;
+    foreach (model.reports[i]) begin
+      if (model.reports[i].xing != base) continue;
+      seen = 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        bit [SEGMENT_BITS-1:0] slot;
+        int distance;
+        slot = model.reports[i].slots[SEGMENT_BITS * s +: SEGMENT_BITS];
+        distance = int'(slot[17:12]) - anchor;
+        if (slot[19] && distance >= -1 && distance <= 1 && int'(slot[7:0]) >= first_row)
+          tsf_bench_log::error($sformatf("row at or above MASK_COUNT %0d: the model's pass %0d holds anchor %0d from row %0d",
+                                         first_row, base, int'(slot[17:12]), int'(slot[7:0])));
+      end
+    end
+    if (!seen)
+      tsf_bench_log::error($sformatf("row at or above MASK_COUNT %0d: the model made no report of pass %0d", first_row, base));
+  endfunction
+
   // R3 and the mask write unit
   task automatic masks();
     bit [MASK_BITS-1:0] set[$];
@@ -1400,13 +1436,16 @@ class tsf_runs;
     bit [MASK_BITS-1:0] extra_mask;
     int anchors[$];
     int bases[4];
+    int written_anchors[$];
     bit [31:0] status;
+    longint next_window;
     power_up(2400);
     for (int i = 0; i < 9; i++) set.push_back(single_mask());
     first_mask = single_mask();
     second_mask = single_mask();
     extra_mask = single_mask();
     anchors = '{4, 12, 20, 28, 36, 44, 52, 60};
+    written_anchors = '{36, 12, 20, 44, 52, 28};
     write_offsets(anchors);
     load_masks(0, set);
 
@@ -1427,9 +1466,29 @@ class tsf_runs;
                                        answers[0], answers[1], answers[2]));
     end
 
+    // The tracks of four passes in a row are added here, while the unit holds row 15 and rows 12, 10
+    // and 11 follow one a window, because hits reach a pass about 40 crossings after they are added.
+    // The first pass that can see one is the pass that writes row 11 or a later one. The passes before
+    // the first pass of tracks see only early hits and may run at MASK_COUNT 0, and the change to 4 made
+    // early in the pass after the last window holds from the first pass of tracks on.
+    next_window = model.window_cycle > vif.cycle ? model.window_cycle : model.window_cycle + PASS_CYCLES;
+    bases[0] = masks_base(next_window + 2 * PASS_CYCLES);
+    for (int step = 0; step < 2; step++) begin
+      bases[2 * step] = (bases[0] + 2 * step * GROUP) % ORBIT;
+      bases[2 * step + 1] = (bases[2 * step] + GROUP) % ORBIT;
+      for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[2 * step] + (i + step) % PHASES) % ORBIT);
+      source.add_track(second_mask, 36, (bases[2 * step + 1] + 1) % ORBIT);
+      source.add_track(second_mask, 12, (bases[2 * step + 1] + 3) % ORBIT);
+      source.add_track(first_mask, 20, (bases[2 * step + 1] + 5) % ORBIT);
+      source.add_track(first_mask, 44, (bases[2 * step + 1] + 7) % ORBIT);
+      source.add_track(second_mask, 52, (bases[2 * step + 1] + 6) % ORBIT);
+      source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
+    end
+
     // a MASK_WRITE taken just after a window: busy until the next, the one behind it waits, and
     // MASK_DATA may change as soon as its response has arrived
     axi.write_mask(12, extra_mask);
+
     axi.write_mask(10, first_mask);
     axi.read_check(12'h008, status);
     if (!status[1]) tsf_bench_log::error("MASK_BUSY clear while the unit holds a write");
@@ -1440,27 +1499,33 @@ class tsf_runs;
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd192});
     axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd255});
     axi.wait_mask_idle();
-    set_config(4, 0);
 
     // rows 4 to 15 hold masks but take no part until MASK_COUNT reaches them
-    for (int step = 0; step < 2; step++) begin
-      bases[2 * step] = next_base(3);
-      for (int i = 0; i < 8; i++) source.add_track(set[i], anchors[i], (bases[2 * step] + (i + step) % PHASES) % ORBIT);
-      passes(1);
-      bases[2 * step + 1] = next_base(3);
-      source.add_track(second_mask, 36, (bases[2 * step + 1] + 1) % ORBIT);
-      source.add_track(second_mask, 12, (bases[2 * step + 1] + 3) % ORBIT);
-      source.add_track(first_mask, 20, (bases[2 * step + 1] + 5) % ORBIT);
-      source.add_track(first_mask, 44, (bases[2 * step + 1] + 7) % ORBIT);
-      source.add_track(second_mask, 52, (bases[2 * step + 1] + 6) % ORBIT);
-      source.add_track(extra_mask, 28, (bases[2 * step + 1] + 2) % ORBIT);
-      passes(1);
-      if (step == 0) set_config(16, 0);
-    end
+    set_config(4, 0);
+    if (masks_pass_run(bases[0]) <= vif.cycle)
+      tsf_bench_log::error("MASK_COUNT went to 4 after the model ran the first pass of tracks");
+
+    // The change to 16 waits until the model has run the second pass of tracks. set_config then makes
+    // it early in that pass, which the slices have started at 4, and well before the third.
+    cycles(int'(masks_pass_run(bases[1]) - vif.cycle) + 1);
+    set_config(16, 0);
+    if (vif.cycle >= masks_pass_run(bases[2]))
+      tsf_bench_log::error("MASK_COUNT went to 16 after the model ran the third pass of tracks");
     drain();
 
-    model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row");
-    model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed");
+    // passes at 4
+    for (int i = 0; i < 4; i++) model_holds(bases[0], anchors[i], i, 1, 1, "row below MASK_COUNT 4", i);
+    for (int i = 4; i < 8; i++) masks_rows_idle(bases[0], anchors[i], 4);
+    foreach (written_anchors[i]) masks_rows_idle(bases[1], written_anchors[i], 4);
+
+    // passes at 16
+    for (int i = 0; i < 8; i++) model_holds(bases[2], anchors[i], (i + 1) % PHASES, 1, 1, "row below MASK_COUNT 16", i);
+    model_holds(bases[3], 36, 1, 1, 1, "slice-enabled row", 9);
+    model_holds(bases[3], 12, 3, 1, 1, "row written after MASK_DATA changed", 11);
+    model_holds(bases[3], 20, 5, 1, 1, "slice-enabled row", 9);
+    model_holds(bases[3], 44, 7, 1, 1, "row written while another waited", 10);
+    model_holds(bases[3], 52, 6, 1, 1, "row written after MASK_DATA changed", 11);
+    model_holds(bases[3], 28, 2, 1, 1, "row written just after a window", 12);
   endtask
 
   // R4: a late start in the orbit, a loss of alignment and a realignment, then missing, early and
@@ -1901,6 +1966,35 @@ class tsf_runs;
     axi.read_all();
     foreach (axi.register_addresses[i]) axi.write_check(axi.register_addresses[i] | 12'h003, $urandom);
     foreach (axi.register_addresses[i]) axi.read_quiet(axi.register_addresses[i] | 12'h002);
+    axi.write_check(12'h000, 0);
+    axi.write_check(12'h004, 0);
+
+    // tracks, and an offset used from the cycle after its response
+    anchors = '{9, 24, 38, 55};
+    mask = single_mask();
+    write_offsets(anchors, '{mask});
+    load_masks(0, '{mask});
+    set_config(1, 0);
+    base = next_base(6);
+    for (int i = 0; i < 4; i++) begin
+      int layer;
+      int bin;
+      int cell_number;
+      source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
+      layer = 1;
+      bin = 0;
+      for (int b = 0; b < 32; b++) if (mask[32 * layer + b]) bin = b;
+      cell_number = anchors[i] + layer_offset(layer) - OVERLAP + bin / 16;
+      axi.write_check(12'h030, 64 * layer + cell_number);
+      axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
+      stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
+    end
+
+    // The checks below run while the tracks' hits age out, because none of them changes a setting that
+    // a pass reads. The byte strobe writes must have no effect, and the offsets still to be written are
+    // of window wires that no hit uses.
+
+    // unlisted addresses
     foreach (unlisted[i]) begin
       axi.write_check(unlisted[i], $urandom);
       axi.read_check(unlisted[i], data);
@@ -1913,8 +2007,6 @@ class tsf_runs;
       axi.write_check(12'h030, $urandom, 4'(s));
       axi.write_check(12'h020, {12'b0, 4'b1111, 8'b0, 8'd3}, 4'(s));
     end
-    axi.write_check(12'h000, 0);
-    axi.write_check(12'h004, 0);
     axi.read_all();
 
     // write first when both arrive together
@@ -1946,33 +2038,16 @@ class tsf_runs;
     axi.read_check(12'h041, data);
     axi.response_lag = 0;
 
-    // calibration readback, and an offset used from the cycle after its response
-    anchors = '{9, 24, 38, 55};
+    // calibration readback
     write_offsets(anchors);
     flush_offsets();
     for (int w = 0; w < 256; w += 17) begin
       axi.write_check(12'h030, w);
       axi.read_check(12'h034, data);
     end
-    mask = single_mask();
-    load_masks(0, '{mask});
-    set_config(1, 0);
-    base = next_base(6);
-    for (int i = 0; i < 4; i++) begin
-      int layer;
-      int bin;
-      int cell_number;
-      source.add_track(mask, anchors[i], (base + 2 * i) % ORBIT, 1);
-      layer = 1;
-      bin = 0;
-      for (int b = 0; b < 32; b++) if (mask[32 * layer + b]) bin = b;
-      cell_number = anchors[i] + layer_offset(layer) - OVERLAP + bin / 16;
-      axi.write_check(12'h030, 64 * layer + cell_number);
-      axi.write_check(12'h034, 32 * (i + 1) + $urandom % 32);
-      stimulus.present_now(cell_number / SLICE_CELLS, source.hit_word(layer, cell_number, (base + 2 * i + bin % 16) % ORBIT));
-    end
-    passes(2);
     drain();
+
+    for (int i = 0; i < 4; i++) model_holds(base, anchors[i], 2 * i, 1, 1, "track whose offset was written just before its hit", 0);
   endtask
 
   // New offset in the first cycle (Parula-TSF interface, AXI4-Lite behaviour, Requests that meet),
