@@ -56,3 +56,6 @@ mask-reset-3,parula_tsf,testbench: make mask-sweep at eight phases on RTL of rel
 signoff-clean-10,all levels,make signoff --record from a clean checkout of 92a1e34,0.0932,0.000,0.0131,0,0,2321.1,first whole 2.1 run: SIGNOFF PASS at all three levels; make signoff exit 2 on the placed budget of u_slice3/res_shift (646 against 630 ps); the budget sizing then moved to detailed placement as well and the top was recorded again in the integration build (setup +74.0 ps hold +15.0 ps 2502.0 um2)
 signoff-clean-11,all levels,make signoff --release from a clean checkout of 4a27d59 next to the locked limits,0.0740,0.000,0.0150,0,0,2502.0,release 2.1: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; flat +29.8 / +6.8 ps; window 18.9 ps later and 60.4 ps earlier at FF; every project check passed (530 of 530) with the mask write sweep (212 of 212); make signoff and make handoff exit 0 in 74.7 and 4.5 minutes; bench 30.1 32.4 24.7 s
 ci-parallel-3,all levels,CI from a fresh clone of 4a27d59 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 818 s in five lanes on 15 threads; new steps top_route and mask_sweep
+bench-time-2,all levels,sign-off bench check (RTL) of the testbench's second cut,n/a,n/a,n/a,n/a,n/a,n/a,ten runs 122825 to 106571 cycles (-13.2%) at the sign-off seed with every case and check kept and two checks added; same machine before/after CPU s slice 16.7 to 9.9 aligner 14.3 to 13.8 top 14.8 to 11.0; mutants as in 2.1 with the top's 93 set aside; make phases passed at 6 and 9
+signoff-clean-12,all levels,make signoff --release from a clean checkout of ca50fcd next to the locked limits,0.0740,0.000,0.0150,0,0,2502.0,release 2.1 design with the testbench of bench-time-2: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; layout figures as signoff-clean-11; every project check passed; make signoff and make handoff exit 0 in 37.1 and 2.2 minutes; bench 13.2 13.5 13.3 s on a faster machine
+ci-parallel-4,all levels,CI from a fresh clone of ca50fcd with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 442 s in five lanes on 15 threads
