@@ -46,6 +46,7 @@ module parula_tsf
   localparam int SLICE_SCAN = TOP_CHAINS + ALIGNER_CHAINS;
 
   logic core_rst_n;
+  logic partition_rst_n;
   logic bus_rst_n;
 
   logic request_toggle;
@@ -116,12 +117,13 @@ module parula_tsf
 
   // Resets
   tsf_top_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .axi_clk    (axi_clk),
-    .axi_rst_n  (axi_rst_n),
-    .core_rst_n (core_rst_n),
-    .bus_rst_n  (bus_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_clk         (axi_clk),
+    .axi_rst_n       (axi_rst_n),
+    .core_rst_n      (core_rst_n),
+    .partition_rst_n (partition_rst_n),
+    .bus_rst_n       (bus_rst_n)
   );
 
   // Register access
@@ -160,6 +162,7 @@ module parula_tsf
   tsf_top_registers u_registers (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .partition_rst_n  (partition_rst_n),
     .bus_rst_n        (bus_rst_n),
     .scan_en          (scan_en),
     .request_toggle   (request_toggle),
@@ -232,11 +235,13 @@ module parula_tsf
   );
 
   // Map repeaters
+  // These, the base, the capture and the ghost marks take partition outputs, so they are reset
+  // by partition_rst_n.
   tsf_top_repeater #(
     .SLICE (0)
   ) u_repeater0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n),
     .map_valid       (map_valid),
     .map_last        (map_last),
     .map_bits        (map_bits[0*MAP_BITS +: MAP_BITS]),
@@ -249,7 +254,7 @@ module parula_tsf
     .SLICE (1)
   ) u_repeater1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n),
     .map_valid       (map_valid),
     .map_last        (map_last),
     .map_bits        (map_bits[1*MAP_BITS +: MAP_BITS]),
@@ -262,7 +267,7 @@ module parula_tsf
     .SLICE (2)
   ) u_repeater2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n),
     .map_valid       (map_valid),
     .map_last        (map_last),
     .map_bits        (map_bits[2*MAP_BITS +: MAP_BITS]),
@@ -275,7 +280,7 @@ module parula_tsf
     .SLICE (3)
   ) u_repeater3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n),
     .map_valid       (map_valid),
     .map_last        (map_last),
     .map_bits        (map_bits[3*MAP_BITS +: MAP_BITS]),
@@ -286,7 +291,7 @@ module parula_tsf
 
   tsf_top_base u_base (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (partition_rst_n),
     .map_valid (map_valid),
     .map_last  (map_last),
     .map_xing  (map_xing),
@@ -377,7 +382,7 @@ module parula_tsf
   // Results, ghosts and selection
   tsf_top_capture u_capture (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n),
     .scan_en      (scan_en),
     .res_valid    (res_valid),
     .res_shift    (res_shift),
@@ -396,7 +401,7 @@ module parula_tsf
 
   tsf_top_ghost u_ghost (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n),
     .shift        (shift),
     .start        (pass_start),
     .held_phase   (held_phase),

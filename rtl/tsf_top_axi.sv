@@ -2,7 +2,9 @@
 // An accepted transfer is held here and passed to the core by flipping request_toggle. The
 // core flips answer_toggle with the response beside it, and the bridge then raises bvalid or
 // rvalid. While the AXI reset register shows reset the request toggle follows the answer
-// toggle, so both sides are equal when the reset ends.
+// toggle, and is cleared where the core's reset register shows reset too, as the core clears
+// its answer toggle then, so both toggles are equal once both resets have ended, whichever
+// edge each reset register leaves reset on.
 module tsf_top_axi (
   input  logic axi_clk,
   input  logic bus_rst_n,
@@ -68,7 +70,7 @@ module tsf_top_axi (
       write_response <= 1'b0;
       read_response <= 1'b0;
       error <= 1'b0;
-      request_toggle <= answer_toggle;
+      request_toggle <= answer_toggle & core_rst_n;
     end else begin
       write_ready <= idle & core_rst_n & s_axi_awvalid & s_axi_wvalid;
       read_ready <= idle & core_rst_n & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;

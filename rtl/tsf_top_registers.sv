@@ -9,6 +9,7 @@ module tsf_top_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic partition_rst_n,
   input  logic bus_rst_n,
   input  logic scan_en,
 
@@ -182,7 +183,7 @@ module tsf_top_registers
       read_now[MASK_INDEX_BITS-1:0] = mask_count;
     end
     if (is_status) begin
-      read_now[1:0] = {mask_busy, aligned};
+      read_now[1:0] = {mask_busy, aligned & partition_rst_n};
     end
     if (is_mask_data) begin
       read_now = mask_words[request_word[1:0]];
@@ -192,10 +193,14 @@ module tsf_top_registers
     end
   end
 
+  // In the first cycle after a one-cycle core reset the aligner's ALIGNED output still holds its
+  // value from before the aligner's own reset, so STATUS reads it as 0 while partition_rst_n is
+  // low. The counters and the calibration table are read at least two cycles after a request is
+  // started, by when the aligner's reset has reached them.
   assign read_slow = slow_count ? 32'(count_value) : 32'(cal_rd_data);
 
   // During a core reset the toggle follows the request, and an open request is answered
-  // with SLVERR. During both resets it is cleared, and the AXI side follows it.
+  // with SLVERR. During both resets it is cleared, as is the AXI side's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_toggle <= request_toggle & bus_rst_n;
