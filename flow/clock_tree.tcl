@@ -69,9 +69,9 @@ foreach inst [port_capture_registers] {
 puts "port registers in SLVT: $swapped"
 
 # Clock gates in the tree's Vt
-# The hit inputs' 780 ps budget leaves their registers a window of a few tens of ps
-# between setup at SS and hold at FF, and the 5% derates on a long tree take most of it.
-# An SLVT tree (175 ps at SS against 255 for RVT) kept 30 ps of that window. Buffers and
+# The hit inputs' 660 ps budget leaves their registers a narrow window between setup
+# at SS and hold at FF, and the 5% derates on a long tree take much of it. An SLVT tree
+# is 175 ps at SS against 255 for RVT, so the derates take less. Buffers and
 # gates of one Vt scale alike between corners: with LVT buffers and RVT gates a gated
 # branch was 17 ps late at SS and 11 ps early at FF against a plain one.
 set clock_vt SL
