@@ -71,9 +71,12 @@ estimate_parasitics -placement
 
 # axi_clk against clk
 # The two trees are built apart, and the timer can see them tens of ps apart at the registers
-# that exchange data. The earlier one gets a buffer at its root, right after its port, sized
-# to bring both closest at SS, until they meet within 6 ps. This moves the whole domain, so
-# its port budgets follow it.
+# that exchange data. The builder lets the axi_clk tree wait for the clk tree only where it
+# can check hold on every way into it from outside. On the release layout it can't at
+# u_axi.write_ready, and the gap is then about 300 ps. The earlier one gets a buffer at its root,
+# right after its port, sized to bring both closest at SS, one at a time until they meet within
+# 6 ps, so up to 14 of about 31 ps each. This moves the whole domain, so its port budgets
+# follow it.
 # The aim is axi_clk 18 ps ahead of clk by these estimates, because they put the long clk tree
 # 11 to 25 ps further behind its extraction than the compact axi_clk tree on the routed tops so
 # far (runs/top-signoff-1.rst). The final stage reports the extracted gap.
@@ -88,7 +91,7 @@ set crossing_pins [lsort -unique [concat [crossing_clock_pins clk axi_clk] [cros
 set match_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set match_buffers {}
 set gap [crossing_gap $crossing_pins]
-for {set step 0} {$step < 6 && abs($gap) > 6.0} {incr step} {
+for {set step 0} {$step < 14 && abs($gap) > 6.0} {incr step} {
   puts [format "clock match %d: axi_clk %+.1f ps from its aim at the crossing registers" $step [expr {-$gap}]]
   set early [expr {$gap > 0 ? "axi_clk" : "clk"}]
 
