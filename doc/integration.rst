@@ -173,7 +173,7 @@ At FF the least of these is 312.2 ps. On the 2.0 layout, measured in run top-pro
 Resets
 ------
 
-Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` within the budgets of the section Edges. Each reset is registered once in the top, and the core reset is registered again at each partition's port edge. Each domain can be reset alone, with the outcome below (interface, sections Register map and Requests that meet).
+Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` within the budgets of the section Edges. Each reset is registered once in the top, and the core reset is registered again at each partition's port edge. A second register of the core reset in the top holds back the top's registers that take partition outputs until the partitions have left reset too (specification, section Top, Resets), so a reset of one cycle has the outcome of a longer one. Each domain can be reset alone, with the outcome below (interface, sections Register map and Requests that meet).
 
 .. list-table::
    :header-rows: 1
