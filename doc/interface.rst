@@ -241,9 +241,9 @@ Unlisted addresses, a write to a read-only register and a MASK_WRITE row of 192 
 AXI4-Lite behaviour
 -------------------
 
-The port serves one transfer at a time. It raises ``awready`` and ``wready`` together, in a cycle in which both ``awvalid`` and ``wvalid`` are high, and ``arready`` only when no write is waiting, so a write and a read that are presented in the same cycle are served write first. Responses are OKAY (2'b00) or SLVERR (2'b10).
+The port serves one transfer at a time, and a transfer ends with its response handshake. The port raises ``awready`` and ``wready`` together in the ``axi_clk`` cycle after one in which both ``awvalid`` and ``wvalid`` are high, and ``arready`` in the ``axi_clk`` cycle after one in which ``arvalid`` is high and no write is waiting. A write is waiting while ``awvalid`` or ``wvalid`` is high. A write and a read that are first presented in the same cycle are therefore served write first, but a write presented while ``arready`` is already high waits for the read. Responses are OKAY (2'b00) or SLVERR (2'b10).
 
-A register access is carried out in the core domain. A write's response is given after the write has taken effect there, and a read returns the core's value at the time of the read.
+A register access is carried out in the core domain. A transfer is answered, and its response given, in the ``axi_clk`` cycle in which ``bvalid`` or ``rvalid`` is first high. A write answered OKAY is committed in the core in the first ``clk`` cycle of its response, and a read returns the core's value at the time of the read, in the cycle that the section Register map gives.
 
 A MASK_WRITE copies MASK_DATA0 to MASK_DATA3, the row and the slice enable into the mask write unit. If that unit still holds an earlier write, the new one waits, and its response is delayed until the unit takes it. MASK_DATA can be written again as soon as the MASK_WRITE response has arrived. MASK_BUSY is set while the unit holds a write. A MASK_WRITE answered OKAY takes effect in every slice that it enables, whatever core reset alone follows the answer. Only a cycle in which both reset registers show reset drops it, as the row for both resets below gives.
 
@@ -261,7 +261,7 @@ Requests that meet
      - A hit presented in the cycle after the write response or later uses the new offset. A hit presented earlier, after the write's last data beat, may use either offset; the order is free there.
    * - threshold or mask count against a running pass
      - Each slice takes CONTROL and MASK_COUNT at the start of a pass. A pass that started before the write's response uses the old values; a pass that starts 4 or more cycles after the response uses the new ones.
-   * - write and read presented together
+   * - write and read first presented in the same cycle
      - The write is served first.
    * - core reset alone
      - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. The first transfer presented in the cycle after the core reset ends is served normally. Here the core reset begins in the first cycle in which the core's reset register shows reset, the cycle after the first rising edge of ``clk`` at which ``rst_n`` is low. A mask write that the mask write unit holds when the core reset begins, including one whose response is given in the cycle that the reset begins, is kept through the reset. Each slice that it enables writes the row in its first write window after the reset, which is in the first pass once the aligner has aligned again, and the row takes part from the pass after that. Until then MASK_BUSY reads 1, and a MASK_WRITE presented after the reset, even in its first cycle, waits for the unit and is answered once every enabled slice has written the held row. A core reset that begins in the cycle in which the slices write the row, or in the cycle after, may find the unit already empty, and MASK_BUSY then reads 0 after the reset. Either way the row is written. Release 1.1 lost such a write although its MASK_WRITE had been answered OKAY.
