@@ -188,7 +188,7 @@ Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 
      - MASK_WRITE
      - WO
      -
-     - bits 7:0 row (0 to 191), bits 19:16 slice enable, bit 16+k for slice k
+     - bits 7:0 row (0 to 191), bits 19:16 slice enable, bit 16+k for slice k. A slice enable of 0 writes no slice and leaves the unit free.
    * - 0x030
      - CAL_INDEX
      - RW
@@ -245,7 +245,7 @@ The port serves one transfer at a time, and a transfer ends with its response ha
 
 A register access is carried out in the core domain. A transfer is answered, and its response given, in the ``axi_clk`` cycle in which ``bvalid`` or ``rvalid`` is first high. A write answered OKAY is committed in the core in the first ``clk`` cycle of its response, and a read returns the core's value at the time of the read, in the cycle that the section Register map gives.
 
-A MASK_WRITE copies MASK_DATA0 to MASK_DATA3, the row and the slice enable into the mask write unit. If that unit still holds an earlier write, the new one waits, and its response is delayed until the unit takes it. MASK_DATA can be written again as soon as the MASK_WRITE response has arrived. MASK_BUSY is set while the unit holds a write. A MASK_WRITE answered OKAY takes effect in every slice that it enables, whatever core reset alone follows the answer. Only a cycle in which both reset registers show reset drops it, as the row for both resets below gives.
+A MASK_WRITE copies MASK_DATA0 to MASK_DATA3, the row and the slice enable into the mask write unit. If that unit still holds an earlier write, the new one waits, and its response is delayed until the unit takes it. MASK_DATA can be written again as soon as the MASK_WRITE response has arrived. MASK_BUSY is set while the unit holds a write. Write windows run only in passes, and a pass starts only for a group of eight crossings that ends while the aligner is aligned (section Requests that meet). Before the first alignment, after a core reset, and after a loss of alignment once the pass whose group had ended has run its window, a held write therefore stays held until the aligner has aligned again, and a further MASK_WRITE stalls the port, STATUS reads included. Poll MASK_BUSY before a MASK_WRITE where the port must not stall. A MASK_WRITE answered OKAY takes effect in every slice that it enables, whatever core reset alone follows the answer. Only a cycle in which both reset registers show reset drops it, as the row for both resets below gives.
 
 Requests that meet
 ------------------
