@@ -181,7 +181,7 @@ Both resets are active low and synchronous to their own clock. The block has no 
    * - reset
      - asserted alone
    * - ``rst_n``, core
-     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented during the reset are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. A mask write that was answered OKAY and is still held by the mask write unit is kept, and the slices write it in their first write window after the reset. MASK_BUSY reads 1 until they have. The AXI domain keeps running.
+     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented in a cycle in which ``rst_n`` is low are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. A mask write that was answered OKAY and is still held by the mask write unit is kept, and the slices write it in their first write window after the reset. MASK_BUSY reads 1 until they have. The AXI domain keeps running.
    * - ``axi_rst_n``, bus
      - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core and all its registers keep their state and go on, a held mask write included. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended.
 
