@@ -256,11 +256,11 @@ Requests that meet
    * - case
      - outcome
    * - mask write against a running pass
-     - A slice writes the row in the write window (cycles 192 to 207) of the pass that is running when the row reaches it, or of the next pass if that window has begun. A pass never reads a row that changes during it. The new mask takes part from the pass after the write.
+     - A slice writes the row in the write window (cycles 192 to 207) of the pass that is running when the row reaches it, or of the next pass if that window has begun. Pass cycle 0 comes 12 cycles after the cycle in which the strobe of crossing N + 8m + 7 is due, for m = 0, 1, 2 and so on, where N is the crossing of the last alignment. A row reaches the slices in the cycle after ``bvalid`` rises, so a MASK_WRITE whose ``bvalid`` rises by pass cycle 191 is written in that pass's window and a later one in the next pass's. A pass never reads a row that changes during it. The new mask takes part from the pass after the write.
    * - calibration write against hits in flight
      - A hit presented in the cycle after the write response or later uses the new offset. A hit presented earlier, after the write's last data beat, may use either offset; the order is free there.
    * - threshold or mask count against a running pass
-     - Each slice takes CONTROL and MASK_COUNT at the start of a pass. A pass that started before the write's response uses the old values; a pass that starts 4 or more cycles after the response uses the new ones.
+     - Each slice takes CONTROL and MASK_COUNT at the start of a pass, its pass cycle 0 (row above). A pass that started before the write's response uses the old values; a pass that starts 4 or more cycles after the response uses the new ones.
    * - write and read first presented in the same cycle
      - The write is served first.
    * - core reset alone
