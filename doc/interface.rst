@@ -213,30 +213,43 @@ Unlisted addresses, a write to a read-only register and a MASK_WRITE row of 192 
    * - i
      - counter
      - counts
+     - delay
    * - 0
      - DROP_LATE
      - hits whose row was already read
+     - 7 to 11
    * - 1
      - DROP_BEYOND
      - hits that lie beyond the 64-row map
+     - 7 to 11
    * - 2
      - DROP_SLICE
      - hits whose cell is not on their stream's slice
+     - 7
    * - 3
      - DROP_FULL
      - hits that found their write queue full
+     - 7
    * - 4
      - DROP_UNALIGNED
      - hits presented while the aligner is not aligned
+     - 7
    * - 5
      - STROBE_MISSING
      - crossings whose first cycle had no strobe
+     - 4
    * - 6
      - STROBE_MISMATCH
      - strobes in another cycle than a crossing's first, or with another number
+     - 4
    * - 7
      - REALIGN
      - alignments, the first after reset included
+     - 4
+
+The delay is the number of cycles from the cycle in which an event is presented, or in which a missing strobe was due, to the first cycle in which the counter includes it. A hit is counted 7 cycles after its presentation when it is dropped as it enters its write queue, and a hit that waits in its queue (at most 4 cycles, three hits ahead of it and the cycle of a row clear) is counted up to 11 cycles after. ALIGNED reads 1 from the third cycle after the aligning strobe, and 0 from the fourth cycle after the fourth mismatched strobe and from the first cycle of a core reset.
+
+A read is accepted in the cycle at whose closing edge ``arvalid`` and ``arready`` are both high. A STATUS read accepted in cycle A returns ALIGNED and MASK_BUSY as they are in cycle A + 1, and a counter read accepted in cycle A returns the count of cycle A + 2. For example, such a counter read includes a hit dropped as it enters its queue when the hit was presented in cycle A - 5 or earlier.
 
 AXI4-Lite behaviour
 -------------------
