@@ -38,10 +38,10 @@ Aligner
 -------
 
 Crossing counter and alignment
-    The aligner keeps its own crossing counter K and a cycle count within the crossing, phase 0 to 25. After the core reset the aligner clears all 64 rows of its four map memories. It drops every hit, counted as DROP_UNALIGNED whatever its slice bits, until it is aligned. A hit presented in the cycle of the aligning strobe is taken as aligned. A strobe presented in the first 64 cycles after the reset ends is ignored and not counted, and the first strobe presented from cycle 80 on aligns the counter (a strobe in cycles 64 to 79 may or may not align it). On alignment the cycle of that strobe becomes phase 0 of crossing N, where N is its ``xing_number``, and REALIGN counts one. From then on the counter advances every 26 cycles, so rows are read and cleared in strict order whatever the strobe does.
+    The aligner keeps its own crossing counter K and a cycle count within the crossing, phase 0 to 25. After the core reset the aligner clears all 64 rows of its four map memories. It drops every hit, counted as DROP_UNALIGNED whatever its slice bits, until it is aligned. A hit presented in the cycle of the aligning strobe is taken as aligned. A strobe presented in the first 64 cycles after the reset ends is ignored and not counted, and the first strobe presented from cycle 80 on aligns the counter (a strobe in cycles 64 to 79 may or may not align it). On alignment the cycle of that strobe becomes phase 0 of crossing N, where N is its ``xing_number``, and REALIGN counts one. From then on the counter advances every 26 cycles, so rows are read and cleared in strict order whatever the strobe does. While it is not aligned the aligner sends no map.
 
 Strobe checks
-    Once aligned, a strobe is expected in phase 0 of each crossing and must carry K (a ``xing_number`` of 3,564 or more is taken modulo 3,564, for alignment too). A phase 0 with no strobe counts STROBE_MISSING. A strobe in any other phase, or in phase 0 with another number, counts STROBE_MISMATCH and changes nothing. After four mismatched strobes with no matching one between them, the aligner is no longer aligned from the cycle after the fourth: hits still waiting in the queues are discarded without being counted, and it clears the map again and aligns on the first strobe presented 80 or more cycles after the fourth mismatch, as after a reset. The pass sequence restarts with that alignment.
+    Once aligned, a strobe is expected in phase 0 of each crossing and must carry K (a ``xing_number`` of 3,564 or more is taken modulo 3,564, for alignment too). A phase 0 with no strobe counts STROBE_MISSING. A strobe in any other phase, or in phase 0 with another number, counts STROBE_MISMATCH and changes nothing. After four mismatched strobes with no matching one between them, the aligner is no longer aligned from the cycle after the fourth: hits still waiting in the queues are discarded without being counted, and it clears the map again. After the fourth mismatch the windows of a reset apply, counted from the cycle after it. The pass sequence restarts with the next alignment.
 
 Hit path
     A hit on stream k is dropped as DROP_SLICE when bits 29:28 of its word differ from k. Otherwise its offset is read from the calibration table (256 wires of 10 bits, indexed by layer and cell) and its crossing X is computed as the interface gives it (section Hit word). Each stream has a four-entry queue into the masked write port of its slice's map memory, which sets one bit (row of X, bit 16 x layer + cell modulo 16).
@@ -62,7 +62,7 @@ History
     The slice keeps 24 crossings of every map wire that a window reads. Incoming maps enter an eight-crossing staging register, and when the map with ``map_last`` has entered it, the history drops its oldest eight crossings and takes the staged eight. After group m has entered, the history holds groups m-2, m-1 and m, and its oldest crossing is the base crossing B of the pass that follows.
 
 Windows
-    The compare unit of local anchor a (0 to 15) and phase p (0 to PHASES-1) reads, in layer l, map wires a + o(l) and a + o(l) + 1, with o(l) = 1 for layers 0 and 2 and 2 for layers 1 and 3, at crossings B + p + d for d = 0 to 15. Mask bit 32l + 16w + d pairs with wire a + o(l) + w at crossing B + p + d. The map wires 0, 18 and 19 of layers 0 and 2, and 0, 1 and 19 of layers 1 and 3, are read by no window, so the slice does not register them.
+    The compare unit of local anchor a (0 to 15) and phase p (0 to PHASES-1) reads, in layer l, map wires a + o(l) and a + o(l) + 1, with o(l) = 1 for layers 0 and 2 and 2 for layers 1 and 3, at crossings B + p + d for d = 0 to 15. Mask bit 32l + 16w + d pairs with wire a + o(l) + w at crossing B + p + d. A window reads the history by position, so B + p + d is the crossing held p + d places after the oldest one, B, and after a realignment these need not be consecutive. The map wires 0, 18 and 19 of layers 0 and 2, and 0, 1 and 19 of layers 1 and 3, are read by no window, so the slice does not register them.
 
 Compare and best
     A pass reads mask rows 0 to 191, one per cycle, in pass cycles 0 to 191. Each of the 16 x PHASES units ANDs the mask with its window, ORs each layer's 32 bits into a layer pattern, and counts the layers. A row at or above the mask count matches nothing. A unit keeps the best mask: the most layers, at least the threshold (3, or 4 with THRESHOLD4), with ties to the lower row. After the last row, the best phase of each anchor is chosen by the same rule, with ties to the lower phase, and the result is registered with ``res_valid``. The threshold and mask count are taken at the start of each pass. From a mask row's read to every unit's best register is 5 cycles: the memory read, the register beside the memory, one copy of the word for each phase row, the layer-match register, the count and compare register, and the best register.
