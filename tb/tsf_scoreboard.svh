@@ -11,6 +11,7 @@ class tsf_scoreboard;
   longint last_unalign;
   bit open_window;
   int reset_cycles;
+  longint reset_began;
   int axi_reset_cycles;
   int reports_seen;
 
@@ -21,6 +22,7 @@ class tsf_scoreboard;
     vif = bench_if;
     model = block_model;
     last_unalign = -1000;
+    reset_began = -1000;
   endfunction
 
   static function string describe(bit [SEG_OUT_BITS-1:0] slots);
@@ -107,10 +109,12 @@ class tsf_scoreboard;
       void'(model.expected.pop_front());
     end
 
-    // core reset: reports in flight are lost
+    // Core reset: reports in flight are lost, however short the reset. One can still leave just after
+    // the first edge at which rst_n is low, and the check above has compared it.
+    if (vif.cycle == reset_began + 2) model.expected.delete();
     if (vif.rst_n === 1'b0) begin
       reset_cycles++;
-      if (reset_cycles == 3) model.expected.delete();
+      if (reset_cycles == 1) reset_began = vif.cycle;
       if (reset_cycles > 3 && vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid during the core reset");
       if (reset_cycles > 3 && vif.axi_rise_next &&
           (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0))
