@@ -58,6 +58,19 @@ class tsf_runs;
     vif.rst_n = 1;
   endtask
 
+  // Strobes start again with the first regular one presented 81 or more cycles after the cycle in
+  // which rst_n was last low, so that the aligner must align on it.
+  task automatic restart_strobes(longint reset_cycle);
+    forever begin
+      int ahead;
+      ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES;
+      if (ahead == 0) ahead = XING_CYCLES;
+      if (vif.cycle + 1 + ahead >= reset_cycle + 81) break;
+      @(vif.driven);
+    end
+    stimulus.strobes_on = 1;
+  endtask
+
   // hits on every stream in the cycle being driven
   function void reset_hits();
     for (int k = 0; k < SLICES; k++)
@@ -2267,9 +2280,118 @@ class tsf_runs;
       axi.write_check(12'h030, wire_number);
       axi.read_check(12'h034, data);
     end
+    reset_pairs();
     wait_aligned();
     offset_survival();
     axi.read_all();
+  endtask
+
+  // axi_rst_n low at an axi_clk edge E, and at E-2 too for two edges, and rst_n low at length edges
+  // from E+start. Returns after the later of E+2 and the last of them, with both high.
+  task automatic reset_pair(int start, int length, int axi_edges, output longint last_low);
+    int last;
+    last = (start + length - 1 > 2) ? start + length - 1 : 2;
+    axi.to_early();
+    for (int edge_index = -3; edge_index <= last; edge_index++) begin
+      vif.rst_n = !(edge_index >= start && edge_index < start + length);
+      vif.axi_rst_n = !(edge_index <= 0 && edge_index > -2 * axi_edges);
+      if (!vif.rst_n) last_low = vif.cycle + 1;
+      @(vif.driven);
+    end
+    vif.rst_n = 1;
+    vif.axi_rst_n = 1;
+  endtask
+
+  function string edge_name(int offset);
+    if (offset < 0) return $sformatf("E-%0d", -offset);
+    if (offset > 0) return $sformatf("E+%0d", offset);
+    return "E";
+  endfunction
+
+  // Both resets with rst_n low up to two clk edges after axi_rst_n
+  //
+  // Each case sets the handshake toggles by an odd or an even number of transfers since both resets
+  // last met, the last one a write of THRESHOLD4. It then holds axi_rst_n low at an axi_clk edge E, or
+  // at E-2 and E, and rst_n low for one or two edges from E-1, E, E+1 or E+2, so that the two resets
+  // meet or follow one another. The first transfer after them, a read of CONTROL or a write followed
+  // by that read, must be answered within the shortened time-out, and CONTROL must read 0, so no write
+  // was repeated. Strobes stay off until the aligner may take one after the last reset, since the
+  // resets come closer together than its wait.
+  task automatic reset_pairs();
+    bit [31:0] data;
+    longint last_low;
+    int carried;
+    int cases;
+    int together_cases;
+    int odd_cases;
+    int served;
+    int timeout;
+    timeout = axi.timeout;
+    axi.timeout = 40;
+    stimulus.strobes_on = 0;
+
+    // both resets over one axi_clk period, from which the toggles count
+    reset_pair(0, 2, 1, last_low);
+    carried = 0;
+    cases = 0;
+    together_cases = 0;
+    odd_cases = 0;
+    served = 0;
+    for (int odd = 1; odd >= 0; odd--)
+      for (int start = -1; start <= 2; start++)
+        for (int length = 1; length <= 2; length++)
+          for (int write_after = 0; write_after < 2; write_after++) begin
+            bit together;
+            int axi_edges;
+            int errors_before;
+            string what;
+            if (write_after && (start < 0 || start > 1)) continue;
+            axi_edges = 1 + write_after;
+            errors_before = tsf_bench_log::errors;
+
+            // transfers since both resets last met
+            if ((carried + 1) % 2 != odd) begin
+              axi.read_quiet(12'h004);
+              carried++;
+            end
+            axi.write_check(12'h000, 1);
+            carried++;
+
+            together = 0;
+            for (int a = 0; a < axi_edges; a++)
+              for (int e = start; e < start + length; e++)
+                if (e == -2 * a || e == -2 * a + 1) together = 1;
+            what = $sformatf("transfer count %0d, rst_n low at %s", carried, edge_name(start));
+            if (length > 1) what = {what, " and ", edge_name(start + 1)};
+            what = {what, ", axi_rst_n low at ", edge_name(0)};
+            if (axi_edges > 1) what = {what, " and ", edge_name(-2)};
+            reset_pair(start, length, axi_edges, last_low);
+            tsf_bench_log::info($sformatf("reset pair: %s, together %0d", what, together));
+            cases++;
+            together_cases += together;
+            odd_cases += together && odd;
+
+            // the first transfer after both resets
+            if (write_after) begin
+              axi.write_check(12'h030, 32'(cases), 4'hf, 1);
+              axi.read_check(12'h000, data);
+            end else begin
+              axi.read_check(12'h000, data, 1);
+            end
+            carried = (together ? 0 : carried) + 1 + write_after;
+            if (tsf_bench_log::errors == errors_before) begin
+              served++;
+            end else begin
+              // both resets over a whole period again, so that the next case counts from equal toggles
+              tsf_bench_log::error($sformatf("reset pair: %s: the first transfer after it failed", what));
+              reset_pair(0, 2, 1, last_low);
+              carried = 0;
+            end
+          end
+    $display("reset pairs: %0d cases (%0d with both resets meeting, %0d of them after an odd number of transfers), %0d served after the resets",
+             cases, together_cases, odd_cases, served);
+    axi.timeout = timeout;
+    restart_strobes(last_low);
   endtask
 
   // R1: the compare units, then each reset alone in mid-traffic. The units part writes the rows and the
