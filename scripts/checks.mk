@@ -152,7 +152,7 @@ print-release:
 
 # The testbench at six and at nine phases, outside sign-off; tb/phases_misses lists the known misses
 phases:
-	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count ghosts directed queue resets_units || status=1; done; exit $$status
+	@status=0; for count in 6 9; do bash tb/run_phases.sh $$count ghosts directed queue resets_units mask_reset || status=1; done; exit $$status
 
 # The mask_reset run's held window over a whole hold, at the released eight phases, outside sign-off
 mask-sweep:

@@ -387,8 +387,10 @@ class tsf_runs;
     return SLICE_CELLS * slice + 2 + 8 * (index % 2) + 4 * (index / 2 % 2);
   endfunction
 
+  // With nine phases a pass's phase 0 is also the last phase of the pass before, which reports the
+  // track there, so the phases start at 1.
   function int check_phase(int index, int slice);
-    return (2 * slice + index % 2) % PHASES;
+    return (2 * slice + index % 2) % PHASES + (PHASES > GROUP);
   endfunction
 
   // a row for the end of the run: mask, the row that must report it (-1 for none) and what it shows
