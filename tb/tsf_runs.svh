@@ -767,6 +767,100 @@ class tsf_runs;
       end
     $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d slice copies of %0d rows as intended, in %0d passes",
              span + 4, span + 2, held_cases, reported, SLICES * check_masks.size(), check_masks.size(), bases.size());
+
+    // one-cycle core resets with the traffic of row 0
+    traffic_on = 1;
+    background_on = 1;
+    fork
+      mask_background();
+      begin
+        foreach (one_cycle_offsets[i]) one_cycle_reset(one_cycle_offsets[i], i, free_delay);
+        background_on = 0;
+      end
+    join
+    begin
+      string listed;
+      listed = "";
+      foreach (one_cycle_offsets[i]) begin
+        if (i > 0) listed = {listed, ", "};
+        listed = {listed, $sformatf("%0d", one_cycle_offsets[i])};
+      end
+      $display("mask_reset: %0d one-cycle core resets over a held row, at %s cycles after a pass's last map", one_cycle_offsets.size(), listed);
+    end
+  endtask
+
+  // One-cycle core resets, in cycles after the model's pass, where the aligner reads a group's last
+  // map. A slice's result of that pass leaves about 209 cycles later, and the aligner's last map of
+  // the next group about 215, so each is met by a reset there and in the cycle after.
+  int one_cycle_offsets[$] = '{209, 210, 215, 216};
+
+  // the first report after a core reset, that of the third pass after the realignment, compared
+  task automatic wait_first_report(int compared);
+    for (int i = 0; i < 8 * PASS_CYCLES && scoreboard.matched == compared; i++) @(vif.driven);
+    if (scoreboard.matched == compared) tsf_bench_log::error("mask_reset: no report compared after the realignment");
+  endtask
+
+  // A core reset of one cycle, offset cycles after the model's pass, over a row answered just after
+  // that pass's window
+  //
+  // No document sets a minimum length for rst_n. The pass is the fifth after the last realignment or
+  // later, so that it sends results and the first report after that realignment has been seen. Strobes
+  // stop with the reset and start again about 100 cycles later. The first transfer after the reset, a
+  // STATUS read in odd cases and else the MASK_WRITE, must find the row held, and the MASK_WRITE must
+  // wait for the first window after the aligner has aligned again. The scoreboard meanwhile checks
+  // that no report comes before that of the third pass after the realignment, and that every report
+  // is the model's.
+  task automatic one_cycle_reset(int offset, int index, longint free_delay);
+    bit [31:0] data;
+    longint pass_start;
+    longint answered;
+    longint reset_cycle;
+    bit waited;
+    longint held_start;
+    int compared;
+    while (model.passes_since_reset < 5 || model.top.mask_held) @(vif.driven);
+
+    // held_write picks the same pass in this cycle
+    pass_start = pass_from(model.WINDOW_DELAY + 3 - int'(response_latency) - 4);
+    fork
+      held_write(190, model.WINDOW_DELAY + 3, held_start, answered);
+      begin
+        while (vif.cycle < pass_start + offset - 1) @(vif.driven);
+        vif.rst_n = 0;
+        reset_cycle = vif.cycle + 1;
+        stimulus.strobes_on = 0;
+        stimulus.flush();
+        reset_hits();
+        @(vif.driven);
+        vif.rst_n = 1;
+        reset_hits();
+      end
+    join
+    tsf_bench_log::info($sformatf("one-cycle core reset in cycle %0d, %0d cycles after the pass, row answered in cycle %0d",
+                                  reset_cycle, offset, answered));
+    if (held_start != pass_start || answered < 0 || answered >= reset_cycle)
+      tsf_bench_log::error($sformatf("mask_reset: the row held over the one-cycle core reset in cycle %0d was answered in cycle %0d",
+                                     reset_cycle, answered));
+
+    fork
+      restart_strobes(reset_cycle);
+      begin
+        if (index % 2) begin
+          axi.read_check(12'h008, data, 1);
+          if (!data[1])
+            tsf_bench_log::error($sformatf("mask_reset: MASK_BUSY read 0 after a one-cycle core reset %0d cycles after the pass, with a row held",
+                                           offset));
+        end
+        write_after_reset(191, free_delay, waited);
+        if (!waited)
+          tsf_bench_log::error($sformatf("mask_reset: the MASK_WRITE after a one-cycle core reset %0d cycles after the pass did not wait for the held row",
+                                         offset));
+        axi.write_check(12'h004, 2);
+      end
+    join
+    compared = scoreboard.matched;
+    wait_aligned();
+    wait_first_report(compared);
   endtask
 
   // ---------------------------------------------------------------- mask_reset_sweep
