@@ -58,6 +58,19 @@ class tsf_runs;
     vif.rst_n = 1;
   endtask
 
+  // Strobes start again with the first regular one presented 81 or more cycles after the cycle in
+  // which rst_n was last low, so that the aligner must align on it.
+  task automatic restart_strobes(longint reset_cycle);
+    forever begin
+      int ahead;
+      ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES;
+      if (ahead == 0) ahead = XING_CYCLES;
+      if (vif.cycle + 1 + ahead >= reset_cycle + 81) break;
+      @(vif.driven);
+    end
+    stimulus.strobes_on = 1;
+  endtask
+
   // hits on every stream in the cycle being driven
   function void reset_hits();
     for (int k = 0; k < SLICES; k++)
@@ -374,8 +387,10 @@ class tsf_runs;
     return SLICE_CELLS * slice + 2 + 8 * (index % 2) + 4 * (index / 2 % 2);
   endfunction
 
+  // With nine phases a pass's phase 0 is also the last phase of the pass before, which reports the
+  // track there, so the phases start at 1.
   function int check_phase(int index, int slice);
-    return (2 * slice + index % 2) % PHASES;
+    return (2 * slice + index % 2) % PHASES + (PHASES > GROUP);
   endfunction
 
   // a row for the end of the run: mask, the row that must report it (-1 for none) and what it shows
@@ -752,6 +767,100 @@ class tsf_runs;
       end
     $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d slice copies of %0d rows as intended, in %0d passes",
              span + 4, span + 2, held_cases, reported, SLICES * check_masks.size(), check_masks.size(), bases.size());
+
+    // one-cycle core resets with the traffic of row 0
+    traffic_on = 1;
+    background_on = 1;
+    fork
+      mask_background();
+      begin
+        foreach (one_cycle_offsets[i]) one_cycle_reset(one_cycle_offsets[i], i, free_delay);
+        background_on = 0;
+      end
+    join
+    begin
+      string listed;
+      listed = "";
+      foreach (one_cycle_offsets[i]) begin
+        if (i > 0) listed = {listed, ", "};
+        listed = {listed, $sformatf("%0d", one_cycle_offsets[i])};
+      end
+      $display("mask_reset: %0d one-cycle core resets over a held row, at %s cycles after a pass's last map", one_cycle_offsets.size(), listed);
+    end
+  endtask
+
+  // One-cycle core resets, in cycles after the model's pass, where the aligner reads a group's last
+  // map. A slice's result of that pass leaves about 209 cycles later, and the aligner's last map of
+  // the next group about 215, so each is met by a reset there and in the cycle after.
+  int one_cycle_offsets[$] = '{209, 210, 215, 216};
+
+  // the first report after a core reset, that of the third pass after the realignment, compared
+  task automatic wait_first_report(int compared);
+    for (int i = 0; i < 8 * PASS_CYCLES && scoreboard.matched == compared; i++) @(vif.driven);
+    if (scoreboard.matched == compared) tsf_bench_log::error("mask_reset: no report compared after the realignment");
+  endtask
+
+  // A core reset of one cycle, offset cycles after the model's pass, over a row answered just after
+  // that pass's window
+  //
+  // No document sets a minimum length for rst_n. The pass is the fifth after the last realignment or
+  // later, so that it sends results and the first report after that realignment has been seen. Strobes
+  // stop with the reset and start again about 100 cycles later. The first transfer after the reset, a
+  // STATUS read in odd cases and else the MASK_WRITE, must find the row held, and the MASK_WRITE must
+  // wait for the first window after the aligner has aligned again. The scoreboard meanwhile checks
+  // that no report comes before that of the third pass after the realignment, and that every report
+  // is the model's.
+  task automatic one_cycle_reset(int offset, int index, longint free_delay);
+    bit [31:0] data;
+    longint pass_start;
+    longint answered;
+    longint reset_cycle;
+    bit waited;
+    longint held_start;
+    int compared;
+    while (model.passes_since_reset < 5 || model.top.mask_held) @(vif.driven);
+
+    // held_write picks the same pass in this cycle
+    pass_start = pass_from(model.WINDOW_DELAY + 3 - int'(response_latency) - 4);
+    fork
+      held_write(190, model.WINDOW_DELAY + 3, held_start, answered);
+      begin
+        while (vif.cycle < pass_start + offset - 1) @(vif.driven);
+        vif.rst_n = 0;
+        reset_cycle = vif.cycle + 1;
+        stimulus.strobes_on = 0;
+        stimulus.flush();
+        reset_hits();
+        @(vif.driven);
+        vif.rst_n = 1;
+        reset_hits();
+      end
+    join
+    tsf_bench_log::info($sformatf("one-cycle core reset in cycle %0d, %0d cycles after the pass, row answered in cycle %0d",
+                                  reset_cycle, offset, answered));
+    if (held_start != pass_start || answered < 0 || answered >= reset_cycle)
+      tsf_bench_log::error($sformatf("mask_reset: the row held over the one-cycle core reset in cycle %0d was answered in cycle %0d",
+                                     reset_cycle, answered));
+
+    fork
+      restart_strobes(reset_cycle);
+      begin
+        if (index % 2) begin
+          axi.read_check(12'h008, data, 1);
+          if (!data[1])
+            tsf_bench_log::error($sformatf("mask_reset: MASK_BUSY read 0 after a one-cycle core reset %0d cycles after the pass, with a row held",
+                                           offset));
+        end
+        write_after_reset(191, free_delay, waited);
+        if (!waited)
+          tsf_bench_log::error($sformatf("mask_reset: the MASK_WRITE after a one-cycle core reset %0d cycles after the pass did not wait for the held row",
+                                         offset));
+        axi.write_check(12'h004, 2);
+      end
+    join
+    compared = scoreboard.matched;
+    wait_aligned();
+    wait_first_report(compared);
   endtask
 
   // ---------------------------------------------------------------- mask_reset_sweep
@@ -2267,9 +2376,118 @@ class tsf_runs;
       axi.write_check(12'h030, wire_number);
       axi.read_check(12'h034, data);
     end
+    reset_pairs();
     wait_aligned();
     offset_survival();
     axi.read_all();
+  endtask
+
+  // axi_rst_n low at an axi_clk edge E, and at E-2 too for two edges, and rst_n low at length edges
+  // from E+start. Returns after the later of E+2 and the last of them, with both high.
+  task automatic reset_pair(int start, int length, int axi_edges, output longint last_low);
+    int last;
+    last = (start + length - 1 > 2) ? start + length - 1 : 2;
+    axi.to_early();
+    for (int edge_index = -3; edge_index <= last; edge_index++) begin
+      vif.rst_n = !(edge_index >= start && edge_index < start + length);
+      vif.axi_rst_n = !(edge_index <= 0 && edge_index > -2 * axi_edges);
+      if (!vif.rst_n) last_low = vif.cycle + 1;
+      @(vif.driven);
+    end
+    vif.rst_n = 1;
+    vif.axi_rst_n = 1;
+  endtask
+
+  function string edge_name(int offset);
+    if (offset < 0) return $sformatf("E-%0d", -offset);
+    if (offset > 0) return $sformatf("E+%0d", offset);
+    return "E";
+  endfunction
+
+  // Both resets with rst_n low up to two clk edges after axi_rst_n
+  //
+  // Each case sets the handshake toggles by an odd or an even number of transfers since both resets
+  // last met, the last one a write of THRESHOLD4. It then holds axi_rst_n low at an axi_clk edge E, or
+  // at E-2 and E, and rst_n low for one or two edges from E-1, E, E+1 or E+2, so that the two resets
+  // meet or follow one another. The first transfer after them, a read of CONTROL or a write followed
+  // by that read, must be answered within the shortened time-out, and CONTROL must read 0, so no write
+  // was repeated. Strobes stay off until the aligner may take one after the last reset, since the
+  // resets come closer together than its wait.
+  task automatic reset_pairs();
+    bit [31:0] data;
+    longint last_low;
+    int carried;
+    int cases;
+    int together_cases;
+    int odd_cases;
+    int served;
+    int timeout;
+    timeout = axi.timeout;
+    axi.timeout = 40;
+    stimulus.strobes_on = 0;
+
+    // both resets over one axi_clk period, from which the toggles count
+    reset_pair(0, 2, 1, last_low);
+    carried = 0;
+    cases = 0;
+    together_cases = 0;
+    odd_cases = 0;
+    served = 0;
+    for (int odd = 1; odd >= 0; odd--)
+      for (int start = -1; start <= 2; start++)
+        for (int length = 1; length <= 2; length++)
+          for (int write_after = 0; write_after < 2; write_after++) begin
+            bit together;
+            int axi_edges;
+            int errors_before;
+            string what;
+            if (write_after && (start < 0 || start > 1)) continue;
+            axi_edges = 1 + write_after;
+            errors_before = tsf_bench_log::errors;
+
+            // transfers since both resets last met
+            if ((carried + 1) % 2 != odd) begin
+              axi.read_quiet(12'h004);
+              carried++;
+            end
+            axi.write_check(12'h000, 1);
+            carried++;
+
+            together = 0;
+            for (int a = 0; a < axi_edges; a++)
+              for (int e = start; e < start + length; e++)
+                if (e == -2 * a || e == -2 * a + 1) together = 1;
+            what = $sformatf("transfer count %0d, rst_n low at %s", carried, edge_name(start));
+            if (length > 1) what = {what, " and ", edge_name(start + 1)};
+            what = {what, ", axi_rst_n low at ", edge_name(0)};
+            if (axi_edges > 1) what = {what, " and ", edge_name(-2)};
+            reset_pair(start, length, axi_edges, last_low);
+            tsf_bench_log::info($sformatf("reset pair: %s, together %0d", what, together));
+            cases++;
+            together_cases += together;
+            odd_cases += together && odd;
+
+            // the first transfer after both resets
+            if (write_after) begin
+              axi.write_check(12'h030, 32'(cases), 4'hf, 1);
+              axi.read_check(12'h000, data);
+            end else begin
+              axi.read_check(12'h000, data, 1);
+            end
+            carried = (together ? 0 : carried) + 1 + write_after;
+            if (tsf_bench_log::errors == errors_before) begin
+              served++;
+            end else begin
+              // both resets over a whole period again, so that the next case counts from equal toggles
+              tsf_bench_log::error($sformatf("reset pair: %s: the first transfer after it failed", what));
+              reset_pair(0, 2, 1, last_low);
+              carried = 0;
+            end
+          end
+    $display("reset pairs: %0d cases (%0d with both resets meeting, %0d of them after an odd number of transfers), %0d served after the resets",
+             cases, together_cases, odd_cases, served);
+    axi.timeout = timeout;
+    restart_strobes(last_low);
   endtask
 
   // R1: the compare units, then each reset alone in mid-traffic. The units part writes the rows and the
