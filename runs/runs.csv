@@ -59,3 +59,6 @@ ci-parallel-3,all levels,CI from a fresh clone of 4a27d59 with an empty home fol
 bench-time-2,all levels,sign-off bench check (RTL) of the testbench's second cut,n/a,n/a,n/a,n/a,n/a,n/a,ten runs 122825 to 106571 cycles (-13.2%) at the sign-off seed with every case and check kept and two checks added; same machine before/after CPU s slice 16.7 to 9.9 aligner 14.3 to 13.8 top 14.8 to 11.0; mutants as in 2.1 with the top's 93 set aside; make phases passed at 6 and 9
 signoff-clean-12,all levels,make signoff --release from a clean checkout of ca50fcd next to the locked limits,0.0740,0.000,0.0150,0,0,2502.0,release 2.1 design with the testbench of bench-time-2: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; layout figures as signoff-clean-11; every project check passed; make signoff and make handoff exit 0 in 37.1 and 2.2 minutes; bench 13.2 13.5 13.3 s on a faster machine
 ci-parallel-4,all levels,CI from a fresh clone of ca50fcd with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 442 s in five lanes on 15 threads
+reset-faults-1,parula_tsf,RTL mend of two reset faults and the top laid out again (record run of c7eb79c),0.0493,0.000,0.0077,0,0,2407.3,AXI toggle cleared under both resets and partition_rst_n for the top's consumers of partition outputs; new cases fail on ca50fcd and pass at 6 8 9 phases; clock match up to 14 root buffers (9 used); SIGNOFF PASS at all levels with the top recorded; window by hold 48.5 later 68.1 earlier and by setup at SS 37.9 later
+signoff-clean-13,all levels,make signoff --release from a clean checkout of ed6c542 next to the locked limits,0.0493,0.000,0.0077,0,0,2407.3,release 2.2: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; every project check passed; make signoff and make handoff exit 0 in 72.2 and 5.7 minutes; bench 35.2 35.0 43.7 s for 112627 cycles on a slower machine; make phases passed at 6 and 9
+ci-parallel-5,all levels,CI from a fresh clone of ed6c542 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 677 s in five lanes on 15 threads
