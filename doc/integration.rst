@@ -131,44 +131,44 @@ Clocks
 
 Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 9.8 ps before ``clk`` at SS and 7.9 ps after it at FF in the final extraction of the release layout (run signoff-clean-11; 2.0: 5.3 and 3.5 ps before). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty is already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 13.9 ps before ``clk`` at SS and 20.1 ps before it at FF in the final extraction of the release layout (run signoff-clean-13). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) and probes setup across the crossings at the window's edges, sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty and 30 ps setup uncertainty are already counted.
 
-.. list-table:: Release layout, run signoff-clean-11
+.. list-table:: Release layout, run signoff-clean-13
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
      - slack
-   * - at most 18.9 ps later
-     - hold from ``u_registers.answer_data[21]`` into ``u_axi.read_data[21]``, the read data that the AXI unit takes from the register answer
-     - 18.9 ps at FF, 76.1 ps at SS
-   * - at most 60.4 ps earlier
-     - hold into ``u_registers.g_mask_word[3].word[26]``, a mask staging register that takes the AXI unit's request data
-     - 60.4 ps at FF, 113.9 ps at SS
+   * - at most 37.9 ps later
+     - setup from ``u_axi.request_data[7]`` into ``u_registers.answer_data[13]``, the register answer that takes the AXI unit's request data
+     - 37.9 ps at SS with the edges together; hold into ``u_axi.read_data[29]`` alone would allow 48.5 ps at FF
+   * - at most 68.1 ps earlier
+     - hold into ``u_registers.answer_data[26]``, the register answer that takes the AXI unit's request
+     - 68.1 ps at FF; the least at SS is 177.2 ps
 
-On the 2.0 layout (run signoff-clean-9) the window was at most 9 ps later and 60 ps earlier, and its later side was set by hold from a ``clk`` register into the scan input of ``u_axi.request_data[20]``, because two of the top's chains passed between the clocks dozens of times without a latch, and a scan input is timed in ``func`` too (specification, section Scan and clock gating). Now one chain passes from ``clk`` into ``axi_clk``, once and through a lock-up latch, and no scan input sets the window: the latch's path into the scan input of ``u_axi.write_ready`` keeps 273.8 ps of setup at SS in ``func`` and far more hold than any functional path. Both sides are now functional paths. The later side is narrower than the 25 ps that the chip's divider should be allowed, and than the 36.9 ps of the layout of run scan-lockup-1, which had the latch on the 2.0 top. The path is two gates from the answer register to the read data register, and the top's hold repair gives crossings no margin of their own beyond the 8 ps uncertainty, so the repair stopped there. An inter-clock hold margin in the top's constraints would widen it and was not made in release 2.1. Until then the chip's divider must not delay ``axi_clk`` by more than 18.9 ps against ``clk`` at the pins, nor bring it more than 60.4 ps ahead.
+Both sides are set by functional paths. The later side is set by setup, because ``axi_clk`` reaches the crossing registers 13.9 ps ahead of ``clk`` at SS, which takes setup from the ``axi_clk`` registers into ``clk`` down to 37.9 ps. ``make flat-timing`` reports the window from hold alone (``later_ps=48.5``), and its setup probe at that edge reads -10.6 ps, so the figure that counts for the chip is the smaller one above. No scan input sets the window: the one chain that passes from ``clk`` into ``axi_clk`` does so through a lock-up latch, whose path into the scan input of ``u_axi.write_ready`` keeps 268.8 ps of setup at SS in ``func`` and far more hold than any functional path. The chip's divider must not delay ``axi_clk`` by more than 37.9 ps against ``clk`` at the pins, nor bring it more than 68.1 ps ahead, and both sides leave the 25 ps that the divider should be allowed.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies, with the same paths and slacks as in ``func``.
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies. Its hold paths and slacks are those of ``func``, and at 10 ns setup does not bind.
 
-Setup across the crossings is probed by ``make flat-timing`` too, with ``axi_clk`` at its pin as declared and at either edge of the window, in ``func`` at SS and FF. On the release layout the worst is the path from ``u_axi.request_word[2]`` into ``u_registers.answer_data[2]`` at SS.
+Setup across the crossings is probed by ``make flat-timing`` with ``axi_clk`` at its pin as declared and at either edge of the hold window, in ``func`` at SS and FF. On the release layout the worst is the path from ``u_axi.request_data[7]`` into ``u_registers.answer_data[13]`` at SS.
 
-.. list-table:: Worst setup slack between the clocks in ``func`` at SS, run signoff-clean-11
+.. list-table:: Worst setup slack between the clocks in ``func`` at SS, run signoff-clean-13
    :header-rows: 1
 
    * - ``axi_clk`` at its pin
      - ``axi_clk`` into ``clk``
      - ``clk`` into ``axi_clk``
    * - together with ``clk``, as declared
-     - 67.2 ps
-     - 273.8 ps (the lock-up latch into a scan input)
-   * - 18.9 ps later
-     - 48.3 ps
-     - 292.7 ps
-   * - 60.4 ps earlier
-     - 127.6 ps
-     - 213.4 ps
+     - 37.9 ps
+     - 268.8 ps (the lock-up latch into a scan input)
+   * - 48.5 ps later, the hold window's edge
+     - -10.6 ps
+     - 317.3 ps
+   * - 68.1 ps earlier
+     - 106.0 ps
+     - 200.7 ps
 
-At FF the least of these is 312.2 ps. On the 2.0 layout, measured in run top-probes-1 with its own window, the ``axi_clk`` into ``clk`` side kept 52.8 ps as declared and 43.8 ps at the later edge.
+At FF the least of these is 276.6 ps.
 
 Resets
 ------

@@ -547,4 +547,6 @@ Release 1.2 made one more change, as an ECO of the routed top. The mask write un
 
 Release 2.1 changes the top's ghost rule (section Top, Capture and ghosts) and with it the ghost and selection units (``tsf_top_ghost``, ``tsf_top_select``), for the reason that the testbench gives. At nine phases the ``ghosts`` run never saw a three-layer track behind a full pass reported, a listed miss of ``make phases`` since release 1.0. With the amended rule in the model, the RTL of release 2.0 misses one pass of ``ghosts`` at eight phases (four segments of the cases that the old rule removed) and three passes of the ``workload`` run, whose random tracks meet the chain of ghosts (run ghost-rule-1). The partitions are unchanged, and the top is laid out and signed off again.
 
+Release 2.2 mends two reset faults in the top (section Top, Resets), for the reason that the testbench gives. After an odd number of transfers, ``axi_rst_n`` low at an ``axi_clk`` edge and ``rst_n`` low at the next ``clk`` edge alone left the handshake's toggles unequal, and the port hung on the next transfer. After a one-cycle core reset the top took the partitions' outputs from before their own reset as new. The ``resets_units`` and ``mask_reset`` runs fail on the RTL of release 2.1 and pass on the mended RTL at six, eight and nine phases (run reset-faults-1). The changes are in ``tsf_top_axi``, ``tsf_top_reset``, ``tsf_top_registers`` and the top's reset wiring. The partitions are unchanged, and the top is laid out and signed off again.
+
 The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.
