@@ -46,6 +46,7 @@ module parula_tsf
   localparam int SLICE_SCAN = TOP_CHAINS + ALIGNER_CHAINS;
 
   logic core_rst_n;
+  logic core_rst_n_next;
   logic partition_rst_n;
   logic bus_rst_n;
 
@@ -122,6 +123,7 @@ module parula_tsf
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
     .core_rst_n      (core_rst_n),
+    .core_rst_n_next (core_rst_n_next),
     .partition_rst_n (partition_rst_n),
     .bus_rst_n       (bus_rst_n)
   );
@@ -131,6 +133,7 @@ module parula_tsf
     .axi_clk        (axi_clk),
     .bus_rst_n      (bus_rst_n),
     .core_rst_n     (core_rst_n),
+    .core_rst_n_next(core_rst_n_next),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
