@@ -55,6 +55,9 @@ proc crossing_clock_pins {from to} {
     if {[string first / $start] < 0 || [string first / $end] < 0 || [string match */SI $end]} continue
     foreach pin [list $start $end] {
       set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      # a partition's input pin ends a crossing too (the core reset goes from axi_clk to the
+      # partitions' clk), but the partition has no CLK pin and its latency is its own
+      if {[llength [get_pins -quiet $inst/CLK]] == 0} continue
       dict set pins $inst/CLK 1
     }
   }
