@@ -173,7 +173,7 @@ At FF the least of these is 276.6 ps.
 Resets
 ------
 
-Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` within the budgets of the section Edges. Each reset is registered once in the top, and the core reset is registered again at each partition's port edge. A second register of the core reset in the top holds back the top's registers that take partition outputs until the partitions have left reset too (specification, section Top, Resets), so a reset of one cycle has the outcome of a longer one. Each domain can be reset alone, with the outcome below (interface, sections Register map and Requests that meet).
+Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` within the budgets of the section Edges. Both reset registers of the top are clocked by ``axi_clk``. The core's takes ``rst_n`` at each ``axi_clk`` edge and at the ``clk`` edge before it, so a core reset begins and ends at an ``axi_clk`` edge and lasts two ``clk`` cycles at least. ``rst_n`` low at a ``clk`` edge between two ``axi_clk`` edges begins the reset one cycle later, and ``rst_n`` low for a single cycle still resets the core (interface, section Requests that meet, core reset alone). The core reset is registered again at each partition's port edge, and a ``clk`` copy of the top's register holds back the top's registers that take partition outputs until the partitions have left reset too (specification, section Top, Resets). Each domain can be reset alone, with the outcome below (interface, sections Register map and Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Both resets are active low and synchronous to their own clock. The block has no 
    * - reset
      - asserted alone
    * - ``rst_n``, core
-     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented in a cycle in which ``rst_n`` is low are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began ends with SLVERR and has no effect. A mask write that was answered OKAY and is still held by the mask write unit is kept, and the slices write it in their first write window after the reset. MASK_BUSY reads 1 until they have. The AXI domain keeps running.
+     - The registers of the register map return to their reset values, so MASK_COUNT is 0 and no mask takes part. The aligner clears its crossing map and then waits for a strobe. The calibration table and the mask memory keep their contents. Hits presented in the cycle before each cycle of the core reset are ignored and not counted. The AXI port raises no ready signal while the core is in reset, and a transfer that was accepted but not answered when the reset began, one accepted at the edge after which it began included, ends with SLVERR and has no effect. A mask write that was answered OKAY and is still held by the mask write unit is kept, and the slices write it in their first write window after the reset. MASK_BUSY reads 1 until they have. The AXI domain keeps running.
    * - ``axi_rst_n``, bus
      - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core and all its registers keep their state and go on, a held mask write included. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended.
 

@@ -80,7 +80,9 @@ Top
 ---
 
 Resets
-    The top holds the reset register of each domain and sends the registered core reset to the partitions. The partitions register it again, so they enter and leave reset one cycle after the top's logic, and after a one-cycle reset their outputs still show what they sent before it in the top's first cycle out of reset. A second register of the core reset is therefore low while the top's or the partitions' reset register shows reset. It resets the top's registers that take partition outputs (the map repeaters, the base crossing, the capture and the ghost marks), and STATUS reads ALIGNED as 0 while it is low, so the top takes nothing from a partition that the partition sent before its own reset.
+    The top holds the reset register of each domain, and both are clocked by ``axi_clk``. The core's register takes ``rst_n`` at each ``axi_clk`` edge and, through a ``clk`` register, at the ``clk`` edge before it, so a core reset begins and ends only at an ``axi_clk`` edge, lasts two cycles at least, and is not lost when ``rst_n`` is low for one cycle between two ``axi_clk`` edges. The AXI port's ready registers change only at ``axi_clk`` edges as well, since the port's outputs belong to ``axi_clk``. They raise a ready only where the core's register shows no reset and its input shows none for the coming ``axi_clk`` cycle, so no ready is high in a cycle of a core reset. A transfer accepted at the edge after which a core reset begins is still answered by the core's reset branch, with SLVERR.
+
+    The top sends the registered core reset to the partitions, which register it again, so they enter and leave reset one cycle after the top's logic. A ``clk`` copy of the top's register, taken as the partitions take it, gives a second core reset that is low while the top's or the partitions' reset register shows reset. It resets the top's registers that take partition outputs (the map repeaters, the base crossing, the capture and the ghost marks), and STATUS reads ALIGNED as 0 while it is low, so the top takes nothing from a partition that the partition sent before its own reset. Since a core reset lasts two cycles at least, the partitions' output registers already hold their reset values in the top's first cycle out of reset, and the second reset holds the top's registers through a cycle in which the partitions send nothing.
 
     While one domain alone is in reset, its toggle of the cross-domain handshake follows the other side's. While both reset registers show reset, each side clears its own toggle. Both toggles are therefore equal once the resets have ended, whichever edge each reset register leaves reset on. The core starts no transfer while the AXI domain's reset register shows reset, so a request toggle that the AXI reset changes is never taken as a new request.
 
@@ -481,7 +483,7 @@ The ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass d
 Resets
 ------
 
-Every reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top holds one reset register for each domain, and a second one for the core that covers the partitions' reset cycle as well (section Top, Resets). ``rst_n`` is registered on ``clk`` and ``axi_rst_n`` on ``axi_clk``, and only the registered core reset goes on to the partitions, where it is registered again at the port edge like every other port. Each partition's reset then reaches its flops through a buffer tree that is timed as an ordinary one-cycle path.
+Every reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top holds one reset register for each domain, both on ``axi_clk``, and a ``clk`` copy of the core's that covers the partitions' reset cycle as well (section Top, Resets). The core's register takes ``rst_n`` at each ``axi_clk`` edge and at the ``clk`` edge before it, and only the registered core reset goes on to the partitions, where it is registered again at the port edge like every other port. Each partition's reset then reaches its flops through a buffer tree that is timed as an ordinary one-cycle path.
 
 Control state is reset (counters, pointers, valid bits, toggles and the configuration registers). Data registers whose contents are not used before they are written need no reset, such as the history, the mask copies and the calibration table, and the sections above say which outputs are held back after a reset. The four-state reset simulation checks that no control output is unknown after either reset.
 
