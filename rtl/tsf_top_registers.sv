@@ -193,10 +193,10 @@ module tsf_top_registers
     end
   end
 
-  // In the first cycle after a one-cycle core reset the aligner's ALIGNED output still holds its
-  // value from before the aligner's own reset, so STATUS reads it as 0 while partition_rst_n is
-  // low. The counters and the calibration table are read at least two cycles after a request is
-  // started, by when the aligner's reset has reached them.
+  // The aligner leaves reset a cycle after the top, so STATUS reads ALIGNED as 0 while
+  // partition_rst_n is low and takes nothing that the aligner sent before its own reset. The
+  // counters and the calibration table are read at least two cycles after a request is started,
+  // by when the aligner's reset has reached them.
   assign read_slow = slow_count ? 32'(count_value) : 32'(cal_rd_data);
 
   // During a core reset the toggle follows the request, and an open request is answered
