@@ -24,12 +24,22 @@ class tsf_model;
   int report_delay;
   longint cycle;
 
+  // core reset register, clocked by axi_clk
+  bit rst_n_last;
+  bit core_in_reset;
+  longint axi_edge_cycle;
+  longint reset_starts[$];
+  longint reset_last;
+
   function new();
     aligner = new();
     top = new(aligner);
     report_delay = 3 * PASS_CYCLES;
     pass_number = 0;
     bus_in_reset = 1;
+    core_in_reset = 1;
+    rst_n_last = 1;
+    reset_last = -1;
     last_window = -1;
     core_reset();
   endfunction
@@ -83,23 +93,73 @@ class tsf_model;
     end
   endfunction
 
+  // the first axi_clk edge at or after a clk edge
+  function longint axi_edge_from(longint clk_edge);
+    return ((clk_edge - axi_edge_cycle) % 2 == 0) ? clk_edge : clk_edge + 1;
+  endfunction
+
+  // The edge after which the core's reset register first shows reset, for rst_n low at a clk edge
+  // where it was high at the edge before. The register shows reset in the two cycles after that edge.
+  function longint reset_edge(longint low_edge);
+    return axi_edge_from(low_edge);
+  endfunction
+
+  // The last cycle that the core reset shows, for rst_n last low at a clk edge
+  function longint reset_end(longint last_low_edge);
+    return axi_edge_from(last_low_edge) + 2;
+  endfunction
+
+  // A transfer accepted at one axi_clk edge and answered in the axi_clk cycle from another cycle on
+  // ends with SLVERR when a core reset began between the two (1), and is served when none did (0). A
+  // reset that began in the first cycle of the answer leaves it open (2).
+  function int reset_outcome(longint accepted, longint answer_first);
+    int outcome;
+    outcome = 0;
+    foreach (reset_starts[i]) begin
+      if (reset_starts[i] > accepted && reset_starts[i] < answer_first) outcome = 1;
+      if (reset_starts[i] == answer_first && outcome == 0) outcome = 2;
+    end
+    return outcome;
+  endfunction
+
   // one presented cycle of the block's inputs; axi_edge marks a cycle that ends on an axi_clk edge
+  //
+  // The core's reset register takes rst_n at an axi_clk edge and at the clk edge before it, and
+  // shows reset in the two cycles after the axi_clk edge if either was low. The model's core reset
+  // acts in each cycle before one in which the register shows reset, as it did for rst_n itself.
   function void step(bit rst_n, bit axi_rst_n, bit axi_edge, bit [SLICES-1:0] hit_valid,
                      bit [SLICES*HIT_BITS-1:0] hit_data, bit strobe, bit [XING_BITS-1:0] number);
     tsf_map_event_t map_event;
+    bit core_run;
     cycle++;
-    if (axi_edge) bus_in_reset = !axi_rst_n;
-    if (!rst_n && bus_in_reset) top.power_on();
-    if (!rst_n) begin
+    if (axi_edge) begin
+      axi_edge_cycle = cycle;
+      bus_in_reset = !axi_rst_n;
+      core_in_reset = !rst_n || !rst_n_last;
+    end
+    rst_n_last = rst_n;
+    core_run = !core_in_reset;
+
+    // first cycle of each core reset, the last few kept
+    if (core_in_reset) begin
+      if (reset_last != cycle) begin
+        reset_starts.push_back(cycle + 1);
+        if (reset_starts.size() > 8) void'(reset_starts.pop_front());
+      end
+      reset_last = cycle + 1;
+    end
+
+    if (!core_run && bus_in_reset) top.power_on();
+    if (!core_run) begin
       core_reset();
     end
     if (cycle == window_cycle) begin
       last_window = cycle;
       top.write_window();
     end
-    aligner.step(rst_n, hit_valid, hit_data, strobe, number, map_event);
+    aligner.step(core_run, hit_valid, hit_data, strobe, number, map_event);
 
-    if (was_aligned && !aligner.aligned && rst_n) top.alignment_lost();
+    if (was_aligned && !aligner.aligned && core_run) top.alignment_lost();
     was_aligned = aligner.aligned;
 
     if (map_event.valid) begin

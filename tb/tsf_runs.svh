@@ -40,27 +40,39 @@ class tsf_runs;
     cycles(count * PASS_CYCLES);
   endtask
 
-  // no strobe may fall in cycles 64 to 79 after the reset ends
+  // No strobe may fall in cycles 64 to 79 after the core reset ends. With rst_n high from the coming
+  // edge, the core's reset register still shows reset for one or two cycles.
   function bit release_safe();
     int ahead;
-    ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES;
+    ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES - int'(model.reset_end(vif.cycle) - vif.cycle - 1);
     while (ahead < 64) ahead += XING_CYCLES;
     return ahead >= 80;
   endfunction
 
-  // ends the core reset; at_axi_edge picks whether that edge is also an axi_clk edge
+  // Ends the core reset: rst_n rises at an edge that at_axi_edge picks, and the task returns where the
+  // coming cycle is the last that the reset register shows, whose hits the aligner takes. The
+  // register leaves reset only at axi_clk edges, so at_axi_edge changes only how long rst_n is low.
   task automatic release_core(bit at_axi_edge, bit with_hits = 0);
+    longint last_shown;
     forever begin
       @(vif.driven);
       if (with_hits) reset_hits();
       if (release_safe() && vif.axi_rise_next == at_axi_edge) break;
     end
     vif.rst_n = 1;
+    last_shown = model.reset_end(vif.cycle);
+    while (vif.cycle + 1 < last_shown) begin
+      @(vif.driven);
+      if (with_hits) reset_hits();
+    end
   endtask
 
-  // Strobes start again with the first regular one presented 81 or more cycles after the cycle in
-  // which rst_n was last low, so that the aligner must align on it.
-  task automatic restart_strobes(longint reset_cycle);
+  // Strobes start again with the first regular one presented 81 or more cycles after the last cycle
+  // before the end of the core reset that rst_n gives when last low at last_low, so that the aligner
+  // must align on it.
+  task automatic restart_strobes(longint last_low);
+    longint reset_cycle;
+    reset_cycle = model.reset_end(last_low) - 1;
     forever begin
       int ahead;
       ahead = (XING_CYCLES - stimulus.outside_phase) % XING_CYCLES;
@@ -635,8 +647,9 @@ class tsf_runs;
         traffic_settings();
 
         // The held window: the response comes target_lead cycles before the slices take the row in
-        // pass cycle 192, and the unit is free once a MASK_WRITE waiting behind it is answered. A core
-        // reset begins in each cycle from the response to that one.
+        // pass cycle 192, and the unit is free once a MASK_WRITE waiting behind it is answered. rst_n
+        // falls in each cycle from the response to that one, and the core reset begins at the axi_clk
+        // edge at or after the fall.
         target_lead = 4;
         span = int'(free_delay) - (model.WINDOW_DELAY - target_lead);
         $display("mask_reset: held window %0d to %0d cycles after the model's pass, from the response at pass cycle %0d past the slices' write at 192 to a waiting MASK_WRITE's response at %0d",
@@ -646,7 +659,7 @@ class tsf_runs;
           add_check(case_masks[o], 3 + o, $sformatf("core reset %0d cycles after the response", o));
         end
 
-        // Core reset in each cycle of the held window. The MASK_WRITE after the reset writes zeros
+        // rst_n falling in each cycle of the held window. The MASK_WRITE after the reset writes zeros
         // into the next case's row, or in the last case into row 0, where the power-on reset drops it.
         first_free = -1;
         held_cases = busy_reads > 0;
@@ -666,7 +679,7 @@ class tsf_runs;
               do @(vif.driven); while (vif.s_axi_bvalid !== 1'b1 && !written);
               repeat (o) @(vif.driven);
               vif.rst_n = 0;
-              reset_start = vif.cycle + 1;
+              reset_start = model.reset_edge(vif.cycle + 1);
               stimulus.flush();
             end
           join
@@ -768,7 +781,7 @@ class tsf_runs;
     $display("mask_reset: %0d cases (%0d core resets over a held row, %0d of them still held, an AXI reset, a power-on reset), %0d of %0d slice copies of %0d rows as intended, in %0d passes",
              span + 4, span + 2, held_cases, reported, SLICES * check_masks.size(), check_masks.size(), bases.size());
 
-    // one-cycle core resets with the traffic of row 0
+    // one-cycle rst_n pulses with the traffic of row 0
     traffic_on = 1;
     background_on = 1;
     fork
@@ -780,19 +793,26 @@ class tsf_runs;
     join
     begin
       string listed;
+      string begun;
       listed = "";
+      begun = "";
       foreach (one_cycle_offsets[i]) begin
         if (i > 0) listed = {listed, ", "};
+        if (i > 0) begun = {begun, ", "};
         listed = {listed, $sformatf("%0d", one_cycle_offsets[i])};
+        begun = {begun, $sformatf("%0d", one_cycle_begun[i])};
       end
-      $display("mask_reset: %0d one-cycle core resets over a held row, at %s cycles after a pass's last map", one_cycle_offsets.size(), listed);
+      $display("mask_reset: %0d one-cycle rst_n pulses over a held row, at %s cycles after a pass's last map, core resets from %s",
+               one_cycle_offsets.size(), listed, begun);
     end
   endtask
 
-  // One-cycle core resets, in cycles after the model's pass, where the aligner reads a group's last
+  // One-cycle rst_n pulses, in cycles after the model's pass, where the aligner reads a group's last
   // map. A slice's result of that pass leaves about 209 cycles later, and the aligner's last map of
-  // the next group about 215, so each is met by a reset there and in the cycle after.
+  // the next group about 215, so each is met by a pulse there and in the cycle after. Each core reset's
+  // first cycle after the pass is kept.
   int one_cycle_offsets[$] = '{209, 210, 215, 216};
+  longint one_cycle_begun[$];
 
   // the first report after a core reset, that of the third pass after the realignment, compared
   task automatic wait_first_report(int compared);
@@ -800,8 +820,8 @@ class tsf_runs;
     if (scoreboard.matched == compared) tsf_bench_log::error("mask_reset: no report compared after the realignment");
   endtask
 
-  // A core reset of one cycle, offset cycles after the model's pass, over a row answered just after
-  // that pass's window
+  // rst_n low for one cycle, offset cycles after the model's pass, over a row answered just after that
+  // pass's window
   //
   // No document sets a minimum length for rst_n. The pass is the fifth after the last realignment or
   // later, so that it sends results and the first report after that realignment has been seen. Strobes
@@ -830,17 +850,22 @@ class tsf_runs;
         reset_cycle = vif.cycle + 1;
         stimulus.strobes_on = 0;
         stimulus.flush();
-        reset_hits();
-        @(vif.driven);
-        vif.rst_n = 1;
-        reset_hits();
+
+        // hits in each cycle whose hits the core reset ignores, and in the first cycle after
+        forever begin
+          if (vif.cycle + 1 >= model.reset_edge(reset_cycle)) reset_hits();
+          if (vif.cycle + 1 == model.reset_end(reset_cycle)) break;
+          @(vif.driven);
+          vif.rst_n = 1;
+        end
       end
     join
-    tsf_bench_log::info($sformatf("one-cycle core reset in cycle %0d, %0d cycles after the pass, row answered in cycle %0d",
+    one_cycle_begun.push_back(model.reset_edge(reset_cycle) + 1 - pass_start);
+    tsf_bench_log::info($sformatf("rst_n low in cycle %0d, %0d cycles after the pass, row answered in cycle %0d",
                                   reset_cycle, offset, answered));
-    if (held_start != pass_start || answered < 0 || answered >= reset_cycle)
-      tsf_bench_log::error($sformatf("mask_reset: the row held over the one-cycle core reset in cycle %0d was answered in cycle %0d",
-                                     reset_cycle, answered));
+    if (held_start != pass_start || answered < 0 || answered >= model.reset_edge(reset_cycle))
+      tsf_bench_log::error($sformatf("mask_reset: the row held over the core reset from cycle %0d was answered in cycle %0d",
+                                     model.reset_edge(reset_cycle) + 1, answered));
 
     fork
       restart_strobes(reset_cycle);
@@ -848,12 +873,12 @@ class tsf_runs;
         if (index % 2) begin
           axi.read_check(12'h008, data, 1);
           if (!data[1])
-            tsf_bench_log::error($sformatf("mask_reset: MASK_BUSY read 0 after a one-cycle core reset %0d cycles after the pass, with a row held",
+            tsf_bench_log::error($sformatf("mask_reset: MASK_BUSY read 0 after a one-cycle rst_n pulse %0d cycles after the pass, with a row held",
                                            offset));
         end
         write_after_reset(191, free_delay, waited);
         if (!waited)
-          tsf_bench_log::error($sformatf("mask_reset: the MASK_WRITE after a one-cycle core reset %0d cycles after the pass did not wait for the held row",
+          tsf_bench_log::error($sformatf("mask_reset: the MASK_WRITE after a one-cycle rst_n pulse %0d cycles after the pass did not wait for the held row",
                                          offset));
         axi.write_check(12'h004, 2);
       end
@@ -871,9 +896,10 @@ class tsf_runs;
   int sweep_held;
   bit sweep_good[$];
 
-  // A MASK_WRITE of the staged mask presented now, and a core reset that begins offset cycles after
-  // its response. The model takes the row when bvalid rises, as in held_write. Its last window and
-  // pass count are taken at the response, and whether it holds the row as the reset begins.
+  // A MASK_WRITE of the staged mask presented now, and rst_n falling offset cycles after its
+  // response, which begins a core reset at the axi_clk edge at or after the fall. The model takes the
+  // row when bvalid rises, as in held_write. Its last window and pass count are taken at the response,
+  // and whether it holds the row as the reset begins.
   task automatic write_then_reset(int row, int offset, output longint presented, output longint answered,
                                   output longint reset_start, output longint freed, output int pass_after,
                                   output bit model_held);
@@ -904,9 +930,10 @@ class tsf_runs;
           model.top.load_mask_unit(row, staged, 4'b1111);
           repeat (offset) @(vif.driven);
           vif.rst_n = 0;
-          reset_start = vif.cycle + 1;
-          model_held = model.top.mask_held;
+          reset_start = model.reset_edge(vif.cycle + 1);
           stimulus.flush();
+          while (vif.cycle + 1 < reset_start) @(vif.driven);
+          model_held = model.top.mask_held;
         end
       end
     join
@@ -1040,7 +1067,7 @@ class tsf_runs;
   //
   // Every case's MASK_WRITE waits behind a held row and is answered as the unit frees, just after
   // the slices' window, which is as early in a pass as a response can come. The row is then held
-  // until the next pass's window, and a core reset begins offset cycles after the response, for
+  // until the next pass's window, and rst_n falls offset cycles after the response, for
   // every offset up to three cycles past a pass, where the unit must be found free. The 192 rows
   // are written in rounds, and each round's rows are tracked in all four slices before the next.
   task automatic mask_reset_sweep();
@@ -2279,6 +2306,7 @@ class tsf_runs;
     bit [31:0] data;
     bit [1:0] response;
     bit finished;
+    longint last_low;
     set_config(9, 0);
 
     // The second round starts with the traffic of the first round's last passes in flight, so one
@@ -2339,10 +2367,13 @@ class tsf_runs;
       set_config(9, 0);
     end
 
-    // a write open when the core reset begins ends with SLVERR and no effect, unless answered before
+    // A write open when the core reset begins ends with SLVERR and no effect, unless answered before.
+    // One answered in the reset's first cycle may go either way, and writes wire_number if OKAY. One
+    // accepted after the reset writes wire 0, since the reset cleared CAL_INDEX.
     source.traffic = 0;
     for (int delay = 0; delay < 12; delay++) begin
       int wire_number;
+      int outcome;
       longint reset_start;
       wire_number = 200 + delay;
       axi.write_check(12'h030, wire_number);
@@ -2351,32 +2382,35 @@ class tsf_runs;
         begin
           cycles(delay);
           vif.rst_n = 0;
-          reset_start = vif.cycle + 1;
           cycles(6);
           release_core(delay % 2);
         end
       join
-      // bvalid rose two cycles before it was first sampled; one that rose with the reset may go either way
-      tsf_bench_log::info($sformatf("reset at %0d: write accepted %0d answered %0d response %b", reset_start,
-                                    axi.accept_cycle, axi.answer_cycle, response));
+      reset_start = model.reset_starts[$];
+      outcome = model.reset_outcome(axi.accept_cycle, axi.answer_cycle - 1);
+      tsf_bench_log::info($sformatf("core reset from cycle %0d: write accepted %0d answered from %0d response %b",
+                                    reset_start, axi.accept_cycle, axi.answer_cycle - 1, response));
       if (!finished) begin
         tsf_bench_log::error("a write open at a core reset got no response");
       end else if (response == 2'b00) begin
-        if (axi.accept_cycle > reset_start + 2) void'(model.top.write(12'h034, 32'(100 + delay), 4'hf));
+        if (axi.accept_cycle >= reset_start) void'(model.top.write(12'h034, 32'(100 + delay), 4'hf));
         else model.aligner.write_offset(wire_number, 100 + delay);
-        if (axi.accept_cycle <= reset_start + 2 && axi.answer_cycle - 2 > reset_start)
-          tsf_bench_log::error($sformatf("a write open when the core reset began at cycle %0d was answered OKAY at %0d",
-                                         reset_start, axi.answer_cycle));
+        if (outcome == 1)
+          tsf_bench_log::error($sformatf("a write open when the core reset began in cycle %0d was answered OKAY from %0d",
+                                         reset_start, axi.answer_cycle - 1));
       end else if (response == 2'b10) begin
-        if (axi.accept_cycle > reset_start + 2) tsf_bench_log::error("a write accepted after a core reset was refused");
-        if (axi.answer_cycle - 2 < reset_start) tsf_bench_log::error("a write answered before a core reset was refused");
+        if (outcome == 0 && axi.accept_cycle >= reset_start)
+          tsf_bench_log::error("a write accepted after a core reset was refused");
+        if (outcome == 0 && axi.accept_cycle < reset_start)
+          tsf_bench_log::error("a write answered before a core reset was refused");
       end else begin
         tsf_bench_log::error($sformatf("a write open at a core reset ended with %b", response));
       end
       axi.write_check(12'h030, wire_number);
       axi.read_check(12'h034, data);
     end
-    reset_pairs();
+    reset_pairs(last_low);
+    restart_strobes(last_low);
     wait_aligned();
     offset_survival();
     axi.read_all();
@@ -2409,13 +2443,13 @@ class tsf_runs;
   // Each case sets the handshake toggles by an odd or an even number of transfers since both resets
   // last met, the last one a write of THRESHOLD4. It then holds axi_rst_n low at an axi_clk edge E, or
   // at E-2 and E, and rst_n low for one or two edges from E-1, E, E+1 or E+2, so that the two resets
-  // meet or follow one another. The first transfer after them, a read of CONTROL or a write followed
-  // by that read, must be answered within the shortened time-out, and CONTROL must read 0, so no write
-  // was repeated. Strobes stay off until the aligner may take one after the last reset, since the
-  // resets come closer together than its wait.
-  task automatic reset_pairs();
+  // meet or follow one another. Both reset registers show reset in one cycle where rst_n is low at an
+  // edge where axi_rst_n is low or at the edge before. The first transfer after them, a read of
+  // CONTROL or a write followed by that read, must be answered within the shortened time-out, and
+  // CONTROL must read 0, so no write was repeated. Strobes stay off, since the resets come closer
+  // together than the aligner's wait, and last_low gives the last edge at which rst_n was low.
+  task automatic reset_pairs(output longint last_low);
     bit [31:0] data;
-    longint last_low;
     int carried;
     int cases;
     int together_cases;
@@ -2456,7 +2490,7 @@ class tsf_runs;
             together = 0;
             for (int a = 0; a < axi_edges; a++)
               for (int e = start; e < start + length; e++)
-                if (e == -2 * a || e == -2 * a + 1) together = 1;
+                if (e == -2 * a || e == -2 * a - 1) together = 1;
             what = $sformatf("transfer count %0d, rst_n low at %s", carried, edge_name(start));
             if (length > 1) what = {what, " and ", edge_name(start + 1)};
             what = {what, ", axi_rst_n low at ", edge_name(0)};
@@ -2487,7 +2521,6 @@ class tsf_runs;
     $display("reset pairs: %0d cases (%0d with both resets meeting, %0d of them after an odd number of transfers), %0d served after the resets",
              cases, together_cases, odd_cases, served);
     axi.timeout = timeout;
-    restart_strobes(last_low);
   endtask
 
   // R1: the compare units, then each reset alone in mid-traffic. The units part writes the rows and the

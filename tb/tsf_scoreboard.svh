@@ -109,10 +109,11 @@ class tsf_scoreboard;
       void'(model.expected.pop_front());
     end
 
-    // Core reset: reports in flight are lost, however short the reset. One can still leave just after
-    // the first edge at which rst_n is low, and the check above has compared it.
+    // Core reset, as the model's copy of the core's reset register shows it in this cycle: reports in
+    // flight are lost, however short the reset. One can still leave in the reset's first cycle, and
+    // the check above has compared it.
     if (vif.cycle == reset_began + 2) model.expected.delete();
-    if (vif.rst_n === 1'b0) begin
+    if (model.core_in_reset) begin
       reset_cycles++;
       if (reset_cycles == 1) reset_began = vif.cycle;
       if (reset_cycles > 3 && vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid during the core reset");
