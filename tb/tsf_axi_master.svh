@@ -205,17 +205,36 @@ class tsf_axi_master;
     vif.s_axi_rready = 1;
   endtask
 
+  // Whether a core reset began between the last transfer's acceptance and its answer, which then
+  // ends it with SLVERR and no effect. The answer's axi_clk cycle begins the cycle before answer_cycle.
+  function bit refused_by_reset(bit [11:0] address);
+    int outcome;
+    outcome = model.reset_outcome(accept_cycle, answer_cycle - 1);
+    if (outcome == 2)
+      model.aligner.note_undecided($sformatf("the transfer to 0x%03x accepted at %0d was answered in the first cycle of a core reset",
+                                             address, accept_cycle));
+    return outcome == 1;
+  endfunction
+
+  function string refusal(bit refused);
+    return refused ? $sformatf(", since a core reset began between its acceptance at %0d and its answer at %0d",
+                               accept_cycle, answer_cycle - 1) : "";
+  endfunction
+
   // transfers checked against the model when their response arrives
   task automatic write_check(bit [11:0] address, bit [31:0] data, bit [3:0] strobes = 4'hf, bit now = 0);
     bit [1:0] response;
     bit [1:0] expected;
     bit finished;
+    bit refused;
     write(address, data, strobes, response, finished, now);
     if (!finished) return;
-    expected = model.top.write(address, data, strobes);
+    refused = refused_by_reset(address);
+    if (refused) expected = tsf_top_model::SLVERR;
+    else expected = model.top.write(address, data, strobes);
     if (response !== expected)
-      tsf_bench_log::error($sformatf("write 0x%03x = 0x%08x strobes %b: response %b, expected %b",
-                                     address, data, strobes, response, expected));
+      tsf_bench_log::error($sformatf("write 0x%03x = 0x%08x strobes %b: response %b, expected %b%s",
+                                     address, data, strobes, response, expected, refusal(refused)));
   endtask
 
   task automatic read_check(bit [11:0] address, output bit [31:0] data, input bit now = 0);
@@ -224,12 +243,18 @@ class tsf_axi_master;
     bit [31:0] expected;
     bit [31:0] care;
     bit finished;
+    bit refused;
     read(address, response, data, finished, now);
     if (!finished) return;
     model.top.read(address, expected_response, expected, care);
+    refused = refused_by_reset(address);
+    if (refused) begin
+      expected_response = tsf_top_model::SLVERR;
+      care = 0;
+    end
     if (response !== expected_response || ((data ^ expected) & care) != 0)
-      tsf_bench_log::error($sformatf("read 0x%03x: 0x%08x response %b, expected 0x%08x (bits 0x%08x) response %b",
-                                     address, data, response, expected, care, expected_response));
+      tsf_bench_log::error($sformatf("read 0x%03x: 0x%08x response %b, expected 0x%08x (bits 0x%08x) response %b%s",
+                                     address, data, response, expected, care, expected_response, refusal(refused)));
   endtask
 
   task automatic read_quiet(bit [11:0] address);

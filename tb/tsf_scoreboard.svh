@@ -14,6 +14,8 @@ class tsf_scoreboard;
   longint reset_began;
   int axi_reset_cycles;
   int reports_seen;
+  bit ready_check_on;
+  int reset_cycles_checked;
 
   // creation cycles of the model's reports that the block's report matched
   bit agreed[longint];
@@ -117,17 +119,23 @@ class tsf_scoreboard;
       reset_cycles++;
       if (reset_cycles == 1) reset_began = vif.cycle;
       if (reset_cycles > 3 && vif.seg_valid !== 1'b0) tsf_bench_log::error("seg_valid during the core reset");
-      if (reset_cycles > 3 && vif.axi_rise_next &&
-          (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0))
-        tsf_bench_log::error("AXI ready raised while the core is in reset");
     end else begin
       reset_cycles = 0;
+    end
+
+    // no ready in any cycle of a core reset, from the first AXI reset on
+    if (ready_check_on && model.core_in_reset) begin
+      reset_cycles_checked++;
+      if (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0)
+        tsf_bench_log::error($sformatf("AXI ready raised in cycle %0d of a core reset (awready %b wready %b arready %b)",
+                                       reset_cycles, vif.s_axi_awready, vif.s_axi_wready, vif.s_axi_arready));
     end
 
     // AXI reset: no valid or ready once it has acted
     if (vif.axi_rise_next) begin
       if (vif.axi_rst_n === 1'b0) axi_reset_cycles++;
       else axi_reset_cycles = 0;
+      if (axi_reset_cycles > 1) ready_check_on = 1;
       if (axi_reset_cycles > 1 &&
           (vif.s_axi_awready !== 1'b0 || vif.s_axi_wready !== 1'b0 || vif.s_axi_arready !== 1'b0 ||
            vif.s_axi_bvalid !== 1'b0 || vif.s_axi_rvalid !== 1'b0))
