@@ -2410,6 +2410,7 @@ class tsf_runs;
       axi.read_check(12'h034, data);
     end
     reset_pairs(last_low);
+    reset_start_transfers(last_low);
     restart_strobes(last_low);
     wait_aligned();
     offset_survival();
@@ -2521,6 +2522,84 @@ class tsf_runs;
     $display("reset pairs: %0d cases (%0d with both resets meeting, %0d of them after an odd number of transfers), %0d served after the resets",
              cases, together_cases, odd_cases, served);
     axi.timeout = timeout;
+  endtask
+
+  // Transfers at the start of a core reset
+  //
+  // With the port free, a read of CAL_OFFSET or a write to it is first presented in the axi_clk cycle
+  // that ends at an axi_clk edge E, with rst_n low from E or from E+1 for one to five edges. CAL_INDEX
+  // points at a wire other than wire 0, which the core reset selects. The master's checks derive
+  // each transfer's outcome from the cycles of its acceptance and answer and the core resets that the
+  // model's reset register shows, and the scoreboard checks that no ready is high in any of their
+  // cycles. After a write, both wires are read back. Strobes stay off, as for the reset pairs.
+  task automatic reset_start_transfers(output longint last_low);
+    int cases;
+    int served;
+    int refused;
+    int checked;
+    checked = scoreboard.reset_cycles_checked;
+    cases = 0;
+    served = 0;
+    refused = 0;
+
+    // One loop over the cases, because the simulator lost the counts that nested loops with waits made.
+    for (int i = 0; i < 20; i++) begin
+      int outcome;
+      reset_start_case(232 + i, i / 10, 1 + i / 2 % 5, i % 2, outcome, last_low);
+      cases++;
+      if (outcome == 0) served++;
+      if (outcome == 1) refused++;
+    end
+    $display("reset starts: %0d transfers presented in the axi_clk cycle before a core reset, with rst_n low from E or E+1 for 1 to 5 edges, %0d due to be served after the reset and %0d refused, ready checked in %0d cycles of core reset",
+             cases, served, refused, scoreboard.reset_cycles_checked - checked);
+  endtask
+
+  // One transfer of reset_start_transfers, with its outcome as the interface gives it, or -1 where it
+  // did not end
+  task automatic reset_start_case(int wire_number, int start, int length, bit write_case, output int outcome,
+                                  output longint last_low);
+    bit [31:0] data;
+    int value;
+    int completed;
+    longint edge_e;
+    bit met;
+    outcome = -1;
+    value = (300 + 29 * wire_number) % 1000;
+    while (value == model.aligner.offsets[0] || value == model.aligner.offsets[wire_number]) value++;
+    axi.write_check(12'h030, wire_number);
+    completed = axi.completed;
+
+    // presented from the clk cycle after the axi_clk edge E-2
+    axi.to_early();
+    edge_e = vif.cycle + 2;
+    fork
+      if (write_case) axi.write_check(12'h034, value, 4'hf, 1);
+      else axi.read_check(12'h034, data, 1);
+      begin
+        while (vif.cycle + 1 < edge_e + start) @(vif.driven);
+        vif.rst_n = 0;
+        repeat (length) @(vif.driven);
+        vif.rst_n = 1;
+      end
+    join
+    last_low = edge_e + start + length - 1;
+
+    met = 0;
+    foreach (model.reset_starts[i])
+      if (model.reset_starts[i] > edge_e && model.reset_starts[i] <= edge_e + 3) met = 1;
+    if (!met)
+      tsf_bench_log::error($sformatf("reset starts: the model shows no core reset from cycle %0d to %0d", edge_e + 1, edge_e + 3));
+    if (axi.completed != completed + 1) return;
+    outcome = model.reset_outcome(axi.accept_cycle, axi.answer_cycle - 1);
+    tsf_bench_log::info($sformatf("reset starts: %s, E %0d, rst_n low at %0d edges from E+%0d, accepted %0d, answered from %0d",
+                                  write_case ? "write" : "read", edge_e, length, start, axi.accept_cycle, axi.answer_cycle - 1));
+
+    // the write's effect, or none, on both wires
+    if (write_case) begin
+      axi.read_check(12'h034, data);
+      axi.write_check(12'h030, wire_number);
+      axi.read_check(12'h034, data);
+    end
   endtask
 
   // R1: the compare units, then each reset alone in mid-traffic. The units part writes the rows and the
