@@ -80,7 +80,7 @@ Top
 ---
 
 Resets
-    The top holds the reset register of each domain, and both are clocked by ``axi_clk``. The core's register takes ``rst_n`` at each ``axi_clk`` edge and, through a ``clk`` register, at the ``clk`` edge before it, so a core reset begins and ends only at an ``axi_clk`` edge, lasts two cycles at least, and is not lost when ``rst_n`` is low for one cycle between two ``axi_clk`` edges. The AXI port's ready registers change only at ``axi_clk`` edges as well, since the port's outputs belong to ``axi_clk``. They raise a ready only where the core's register shows no reset and its input shows none for the coming ``axi_clk`` cycle, so no ready is high in a cycle of a core reset. A transfer accepted at the edge after which a core reset begins is still answered by the core's reset branch, with SLVERR.
+    The top holds the reset register of each domain, and both are clocked by ``axi_clk``. The core's register takes ``rst_n`` at each ``axi_clk`` edge and, through a ``clk`` register, at the ``clk`` edge before it, so a core reset begins and ends only at an ``axi_clk`` edge, lasts two cycles at least, and is not lost when ``rst_n`` is low for one cycle between two ``axi_clk`` edges. The AXI port's ready registers change only at ``axi_clk`` edges as well, since the port's outputs belong to ``axi_clk``. They raise a ready only where the core's register shows no reset in the coming ``axi_clk`` cycle, which its input gives at the edge, so no ready is high in a cycle of a core reset, and a transfer presented in the reset's last ``axi_clk`` cycle is taken in the first one after it, as the port's usual timing gives. A transfer accepted at the edge after which a core reset begins is still answered by the core's reset branch, with SLVERR.
 
     The top sends the registered core reset to the partitions, which register it again, so they enter and leave reset one cycle after the top's logic. A ``clk`` copy of the top's register, taken as the partitions take it, gives a second core reset that is low while the top's or the partitions' reset register shows reset. It resets the top's registers that take partition outputs (the map repeaters, the base crossing, the capture and the ghost marks), and STATUS reads ALIGNED as 0 while it is low, so the top takes nothing from a partition that the partition sent before its own reset. Since a core reset lasts two cycles at least, the partitions' output registers already hold their reset values in the top's first cycle out of reset, and the second reset holds the top's registers through a cycle in which the partitions send nothing.
 
@@ -492,9 +492,9 @@ Each domain can be reset alone. A core reset leaves the AXI domain running, and 
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the release layout (run signoff-clean-11) chain 2 takes 286 ``clk`` flops and then all 84 ``axi_clk`` flops (the AXI unit and the AXI reset register), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
+Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the release layout (run signoff-clean-14) chain 2 takes 285 ``clk`` flops and then all 85 ``axi_clk`` flops (the AXI unit and both reset registers), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
 
-Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_registers.answer_data[21]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk`` on the release layout. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
+Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_mask_writer.mask_wr_data[21]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk`` on the release layout. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
 
 In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected. The timer still checks setup and hold at every flop's scan input, because the cell's scan arcs do not depend on the enable. We keep those checks instead of cutting them with a false path over every scan input, which would be a blanket exception, and the scan ports keep input and output delays in ``func`` for the same reason. A scan input's hold between the two clocks therefore counts in the clock window of the integration notes (section Clocks) in both modes, as any functional crossing does.
 

@@ -5,9 +5,9 @@
 // toggle, and is cleared where the core's reset register shows reset too, as the core clears
 // its answer toggle then, so both toggles are equal once both resets have ended, whichever
 // edge each reset register leaves reset on.
-// The core's reset register changes only at axi_clk edges, and a ready is raised only where that
-// register shows no reset now and core_rst_n_next, its value for the next axi_clk cycle, shows
-// none either, so no ready is high in a cycle in which the core is in reset.
+// The core's reset register changes only at axi_clk edges, and a ready is raised only where
+// core_rst_n_next, its value for the next axi_clk cycle, shows no reset, so no ready is high in a
+// cycle in which the core is in reset, and one can rise in the first axi_clk cycle after it.
 module tsf_top_axi (
   input  logic axi_clk,
   input  logic bus_rst_n,
@@ -76,8 +76,8 @@ module tsf_top_axi (
       error <= 1'b0;
       request_toggle <= answer_toggle & core_rst_n;
     end else begin
-      write_ready <= idle & core_rst_n & core_rst_n_next & s_axi_awvalid & s_axi_wvalid;
-      read_ready <= idle & core_rst_n & core_rst_n_next & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
+      write_ready <= idle & core_rst_n_next & s_axi_awvalid & s_axi_wvalid;
+      read_ready <= idle & core_rst_n_next & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
 
       if (write_accept | read_accept) begin
         busy <= 1'b1;
