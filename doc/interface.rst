@@ -277,7 +277,7 @@ Requests that meet
    * - write and read first presented in the same cycle
      - The write is served first.
    * - core reset alone
-     - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. A transfer accepted at the rising edge after which the core reset begins was accepted before it, so it ends with SLVERR and has no effect. The first transfer presented in the cycle after the core reset ends is served normally. The core's reset register is clocked by ``axi_clk``. At each rising edge of ``axi_clk`` it takes ``rst_n`` as presented at that edge and at the rising edge of ``clk`` before it, and shows reset in the two cycles after the edge if either was low. The core reset begins in the first cycle in which the reset register shows reset: the cycle after the first rising edge of ``clk`` at which ``rst_n`` is low where that edge is also one of ``axi_clk``, and the cycle after the next edge where it is not, so ``rst_n`` low for one cycle between two ``axi_clk`` edges still resets the core. The core reset ends with the last cycle in which the reset register shows reset, and lasts an even number of cycles, two at least. A report due in the first cycle of the reset is still sent, and none follows until the first report of a pass that starts after the reset. A mask write that the mask write unit holds when the core reset begins, including one whose response is given in the cycle that the reset begins, is kept through the reset. Each slice that it enables writes the row in its first write window after the reset, which is in the first pass once the aligner has aligned again, and the row takes part from the pass after that. Until then MASK_BUSY reads 1, and a MASK_WRITE presented after the reset, even in its first cycle, waits for the unit and is answered once every enabled slice has written the held row. A core reset that begins in the cycle in which the slices write the row, or in the cycle after, may find the unit already empty, and MASK_BUSY then reads 0 after the reset. Either way the row is written. Release 1.1 lost such a write although its MASK_WRITE had been answered OKAY.
+     - The registers above return to their reset values and the aligner clears its map and waits for a strobe. The calibration table and the mask memory keep their contents, but with MASK_COUNT at 0 no mask takes part. While the core is in reset the AXI port raises no ready signal, and a transfer that was accepted but not answered when the core reset began ends with SLVERR and has no effect. A transfer accepted at the rising edge after which the core reset begins was accepted before it, so it ends with SLVERR and has no effect. A transfer whose response is first shown in the first cycle of the core reset was answered before it, with the core's normal response. Such a write takes effect and the reset then sets the register that it wrote to its reset value, unless that is CAL_OFFSET, whose table entry keeps the new offset, or MASK_WRITE (below). The first transfer presented in the cycle after the core reset ends is served normally. The core's reset register is clocked by ``axi_clk``. At each rising edge of ``axi_clk`` it takes ``rst_n`` as presented at that edge and at the rising edge of ``clk`` before it, and shows reset in the two cycles after the edge if either was low. The core reset begins in the first cycle in which the reset register shows reset: the cycle after the first rising edge of ``clk`` at which ``rst_n`` is low where that edge is also one of ``axi_clk``, and the cycle after the next edge where it is not, so ``rst_n`` low for one cycle between two ``axi_clk`` edges still resets the core. The core reset ends with the last cycle in which the reset register shows reset, and lasts an even number of cycles, two at least. A report due in the first cycle of the reset is still sent, and none follows until the first report of a pass that starts after the reset. A mask write that the mask write unit holds when the core reset begins, including one whose response is given in the cycle that the reset begins, is kept through the reset. Each slice that it enables writes the row in its first write window after the reset, which is in the first pass once the aligner has aligned again, and the row takes part from the pass after that. Until then MASK_BUSY reads 1, and a MASK_WRITE presented after the reset, even in its first cycle, waits for the unit and is answered once every enabled slice has written the held row. A core reset that begins in the cycle in which the slices write the row, or in the cycle after, may find the unit already empty, and MASK_BUSY then reads 0 after the reset. Either way the row is written. Release 1.1 lost such a write although its MASK_WRITE had been answered OKAY.
    * - AXI reset alone
      - The AXI port drops every valid and ready signal and forgets an unanswered transfer, which then has no effect. The core keeps all registers and goes on, and a mask write that the mask write unit holds is written as usual. No transfer is made or repeated by the reset, whatever the state of the handshake when it began or ended. The first transfer presented in the cycle after the AXI reset ends is served normally.
    * - both resets together (power-on)
