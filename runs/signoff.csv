@@ -1,17 +1,17 @@
 name,figure,value
 parula_tsf,bench_pass_cycles,208
-parula_tsf,cell_area_um2,2407.33
+parula_tsf,cell_area_um2,2383.07
 parula_tsf,core_area_um2,18797.1
 parula_tsf,die_area_um2,65840.9
 parula_tsf,excepted_endpoints,0
 parula_tsf,exceptions,4
-parula_tsf,hold_slack_ns,0.007703
+parula_tsf,hold_slack_ns,0.015448
 parula_tsf,period_ns,0.959
-parula_tsf,power_mw,50.9039
-parula_tsf,setup_slack_ns,0.049292
-parula_tsf,synth_cells,9431
-parula_tsf,timed_endpoints,16188
-parula_tsf,wire_length_um,234197
+parula_tsf,power_mw,50.9021
+parula_tsf,setup_slack_ns,0.132627
+parula_tsf,synth_cells,9463
+parula_tsf,timed_endpoints,16192
+parula_tsf,wire_length_um,233508
 tsf_aligner,bench_pass_cycles,208
 tsf_aligner,cell_area_um2,2909.19
 tsf_aligner,core_area_um2,5366.83
