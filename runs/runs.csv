@@ -62,3 +62,6 @@ ci-parallel-4,all levels,CI from a fresh clone of ca50fcd with an empty home fol
 reset-faults-1,parula_tsf,RTL mend of two reset faults and the top laid out again (record run of c7eb79c),0.0493,0.000,0.0077,0,0,2407.3,AXI toggle cleared under both resets and partition_rst_n for the top's consumers of partition outputs; new cases fail on ca50fcd and pass at 6 8 9 phases; clock match up to 14 root buffers (9 used); SIGNOFF PASS at all levels with the top recorded; window by hold 48.5 later 68.1 earlier and by setup at SS 37.9 later
 signoff-clean-13,all levels,make signoff --release from a clean checkout of ed6c542 next to the locked limits,0.0493,0.000,0.0077,0,0,2407.3,release 2.2: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; every project check passed; make signoff and make handoff exit 0 in 72.2 and 5.7 minutes; bench 35.2 35.0 43.7 s for 112627 cycles on a slower machine; make phases passed at 6 and 9
 ci-parallel-5,all levels,CI from a fresh clone of ed6c542 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 677 s in five lanes on 15 threads
+reset-ready-1,parula_tsf,core reset register on axi_clk and the AXI ready on its next value; the top laid out again (record run of b836bb2),0.1326,0.000,0.0154,0,0,2383.1,no ready in a core reset; new case and per-cycle check fail on ed6c542 and pass at 6 8 9 phases; clock match leaves partition pins out; all top checks passed but levels (stale partition runs); window 30.6 later 50.6 earlier by hold at FF
+signoff-clean-14,all levels,make signoff --release from a clean checkout of bff23c6 next to the locked limits,0.1326,0.000,0.0154,0,0,2383.1,release 2.3: SIGNOFF PASS at all three levels under the release bars (29 29 30 passed) with lock record and the die goal; every project check passed; make signoff and make handoff exit 0 in 51.3 and 3.5 minutes; bench 18.4 18.5 18.0 s for 113121 cycles; make phases passed at 6 and 9
+ci-parallel-6,all levels,CI from a fresh clone of bff23c6 with an empty home folder,n/a,n/a,n/a,n/a,n/a,n/a,24 of 24 steps passed in 744 s in five lanes on 15 threads
