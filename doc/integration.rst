@@ -131,44 +131,44 @@ Clocks
 
 Both clocks enter on the south edge, 15.2 um apart in the group under the channel between slices 0 and 1: ``clk`` at x = 122.124 um, under the east end of slice 0, and ``axi_clk`` at x = 137.340 um, under the west end of slice 1 (section Pin order). Each tree is built from its pin through the strip, and the ``clk`` tree reaches each partition's clock pin on its south edge. Releases 1.0 to 1.2 had ``clk`` at the middle of the north edge and ``axi_clk`` at the middle of the south edge.
 
-Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 13.9 ps before ``clk`` at SS and 20.1 ps before it at FF in the final extraction of the release layout (run signoff-clean-13). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF) and probes setup across the crossings at the window's edges, sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty and 30 ps setup uncertainty are already counted.
+Inside the block the ``axi_clk`` tree is matched to the ``clk`` tree at the registers that pass data between the domains. With both pins switching together, ``axi_clk`` reaches those registers 7.1 ps before ``clk`` at SS and 8.2 ps before it at FF in the final extraction of the release layout (run signoff-clean-14). The chip must deliver the paired edges to the two pins close enough that the crossing paths keep their slack. Flat timing of the final netlists and parasitics with the block's own constraints (``make flat-timing``, which reports the worst hold between the two clocks each way, in ``func`` and ``shift`` at SS and FF, and probes setup across the crossings at the window's edges) sets the window below, in which the chip's own skew between the pins must stay. The block's 8 ps hold uncertainty and 30 ps setup uncertainty are already counted.
 
-.. list-table:: Release layout, run signoff-clean-13
+.. list-table:: Release layout, run signoff-clean-14
    :header-rows: 1
 
    * - ``axi_clk`` edge at its pin against the ``clk`` edge
      - limited by
      - slack
-   * - at most 37.9 ps later
-     - setup from ``u_axi.request_data[7]`` into ``u_registers.answer_data[13]``, the register answer that takes the AXI unit's request data
-     - 37.9 ps at SS with the edges together; hold into ``u_axi.read_data[29]`` alone would allow 48.5 ps at FF
-   * - at most 68.1 ps earlier
-     - hold into ``u_registers.answer_data[26]``, the register answer that takes the AXI unit's request
-     - 68.1 ps at FF; the least at SS is 177.2 ps
+   * - at most 30.6 ps later
+     - hold into ``u_axi.read_data[31]``, the AXI unit's read data register that takes the core's answer
+     - 30.6 ps at FF; the least at SS is 34.1 ps, into the core reset register
+   * - at most 50.6 ps earlier
+     - hold into ``u_registers.g_mask_word[0].word[29]``, a mask staging word that takes the AXI unit's request data
+     - 50.6 ps at FF; the least at SS is 116.1 ps
 
-Both sides are set by functional paths. The later side is set by setup, because ``axi_clk`` reaches the crossing registers 13.9 ps ahead of ``clk`` at SS, which takes setup from the ``axi_clk`` registers into ``clk`` down to 37.9 ps. ``make flat-timing`` reports the window from hold alone (``later_ps=48.5``), and its setup probe at that edge reads -10.6 ps, so the figure that counts for the chip is the smaller one above. No scan input sets the window: the one chain that passes from ``clk`` into ``axi_clk`` does so through a lock-up latch, whose path into the scan input of ``u_axi.write_ready`` keeps 268.8 ps of setup at SS in ``func`` and far more hold than any functional path. The chip's divider must not delay ``axi_clk`` by more than 37.9 ps against ``clk`` at the pins, nor bring it more than 68.1 ps ahead, and both sides leave the 25 ps that the divider should be allowed.
+Both sides are set by hold on functional paths, and setup across the crossings keeps at least 132.2 ps at either edge of the window (table below), so the window that ``make flat-timing`` reports is the one that counts. No scan input sets it: the one chain that passes from ``clk`` into ``axi_clk`` does so through a lock-up latch. The chip's divider must not delay ``axi_clk`` by more than 30.6 ps against ``clk`` at the pins, nor bring it more than 50.6 ps ahead, and both sides leave the 25 ps that the divider should be allowed.
 
-In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies. Its hold paths and slacks are those of ``func``, and at 10 ns setup does not bind.
+In ``shift`` both clocks run at 10 ns with their edges together, so there ``axi_clk`` is a copy of ``clk`` and the chip's divider must be bypassed. The same window applies. Its hold paths and slacks at FF are those of ``func``, and at 10 ns setup does not bind.
 
-Setup across the crossings is probed by ``make flat-timing`` with ``axi_clk`` at its pin as declared and at either edge of the hold window, in ``func`` at SS and FF. On the release layout the worst is the path from ``u_axi.request_data[7]`` into ``u_registers.answer_data[13]`` at SS.
+Setup across the crossings is probed by ``make flat-timing`` with ``axi_clk`` at its pin as declared and at either edge of the hold window, in ``func`` at SS and FF. On the release layout the worst from ``axi_clk`` into ``clk`` is the core reset register into slice 3's own reset register (``u_slice3/reset_n``), and the worst the other way is ``rst_n`` into the AXI unit's ``write_ready``, both at SS.
 
-.. list-table:: Worst setup slack between the clocks in ``func`` at SS, run signoff-clean-13
+.. list-table:: Worst setup slack between the clocks in ``func`` at SS, run signoff-clean-14
    :header-rows: 1
 
    * - ``axi_clk`` at its pin
      - ``axi_clk`` into ``clk``
      - ``clk`` into ``axi_clk``
    * - together with ``clk``, as declared
-     - 37.9 ps
-     - 268.8 ps (the lock-up latch into a scan input)
-   * - 48.5 ps later, the hold window's edge
-     - -10.6 ps
-     - 317.3 ps
-   * - 68.1 ps earlier
-     - 106.0 ps
-     - 200.7 ps
+     - 162.8 ps
+     - 211.2 ps
+   * - 30.6 ps later, the hold window's edge
+     - 132.2 ps
+     - 241.8 ps
+   * - 50.6 ps earlier
+     - 213.4 ps
+     - 160.6 ps
 
-At FF the least of these is 276.6 ps.
+At FF the least of these is 281.2 ps.
 
 Resets
 ------

@@ -494,7 +494,7 @@ Scan and clock gating
 
 Full scan uses SDFHx1. Synthesis maps the flops to DFFHQN cells, which have scan twins, and they are swapped for SDFHx1 after the floorplan and stitched by location after global placement, at each level. No chain is longer than 400 flops. The RTL of every level declares its scan ports, with the outputs tied low until the chains are inserted. Chains stay within one level, and a partition's chains reach the block's south pins through the top as plain wires. The top's chains walk the strip, each over its own stretch in order from west to east, and the flops of each clock stay together. On the release layout (run signoff-clean-14) chain 2 takes 285 ``clk`` flops and then all 85 ``axi_clk`` flops (the AXI unit and both reset registers), so it passes between the clocks once, and the other eight chains hold ``clk`` flops alone. A partition has ``clk`` alone, so its chains never pass between clocks.
 
-Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_mask_writer.mask_wr_data[21]`` on ``clk`` and ``u_axi.write_ready`` on ``axi_clk`` on the release layout. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
+Where a chain passes from one clock's flops to the other's, a lock-up latch stands between them. It is a DLLx1, open while its clock is low, clocked by the launching flop's clock net and placed beside that flop. The data then moves on at the launching clock's falling edge, half a period away from every rising edge of either clock, so the capturing flop's hold no longer depends on the skew between the two trees. The top has one, ``scan_lockup_0``, between ``u_mask_writer.mask_wr_data[26]`` on ``clk`` and ``u_axi.read_ready`` on ``axi_clk`` on the release layout. The chain crosses from ``clk`` into ``axi_clk`` and not the other way round. In ``func`` every ``axi_clk`` edge comes with a rising edge of ``clk``, so a latch on ``axi_clk`` would open just as ``clk`` rises and would gain nothing there. The scan check traces each flop's clock pin back to its port and fails on a crossing without its latch.
 
 In ``func`` ``scan_en`` is held low by case analysis and no scan input is selected. The timer still checks setup and hold at every flop's scan input, because the cell's scan arcs do not depend on the enable. We keep those checks instead of cutting them with a false path over every scan input, which would be a blanket exception, and the scan ports keep input and output delays in ``func`` for the same reason. A scan input's hold between the two clocks therefore counts in the clock window of the integration notes (section Clocks) in both modes, as any functional crossing does.
 
@@ -550,5 +550,7 @@ Release 1.2 made one more change, as an ECO of the routed top. The mask write un
 Release 2.1 changes the top's ghost rule (section Top, Capture and ghosts) and with it the ghost and selection units (``tsf_top_ghost``, ``tsf_top_select``), for the reason that the testbench gives. At nine phases the ``ghosts`` run never saw a three-layer track behind a full pass reported, a listed miss of ``make phases`` since release 1.0. With the amended rule in the model, the RTL of release 2.0 misses one pass of ``ghosts`` at eight phases (four segments of the cases that the old rule removed) and three passes of the ``workload`` run, whose random tracks meet the chain of ghosts (run ghost-rule-1). The partitions are unchanged, and the top is laid out and signed off again.
 
 Release 2.2 mends two reset faults in the top (section Top, Resets), for the reason that the testbench gives. After an odd number of transfers, ``axi_rst_n`` low at an ``axi_clk`` edge and ``rst_n`` low at the next ``clk`` edge alone left the handshake's toggles unequal, and the port hung on the next transfer. After a one-cycle core reset the top took the partitions' outputs from before their own reset as new. The ``resets_units`` and ``mask_reset`` runs fail on the RTL of release 2.1 and pass on the mended RTL at six, eight and nine phases (run reset-faults-1). The changes are in ``tsf_top_axi``, ``tsf_top_reset``, ``tsf_top_registers`` and the top's reset wiring. The partitions are unchanged, and the top is laid out and signed off again.
+
+Release 2.3 moves the core's reset register to ``axi_clk`` and lets the AXI port's ready registers rise on its next value (section Top, Resets), for the reason that the testbench gives. A ready raised at an ``axi_clk`` edge stayed high in the first one or two cycles of a core reset that began after it, so a transfer could be accepted while the core was in reset. The ``resets_units`` run fails on the RTL of release 2.2 and passes on the mended RTL at six, eight and nine phases (run reset-ready-1). The changes are in ``tsf_top_reset``, ``tsf_top_axi`` and the top's reset wiring. The partitions are unchanged, and the top is laid out and signed off again.
 
 The routed layouts of the first full pass did not all carry the changes before the freeze, since the top's layout was synthesized before the base-crossing change. From run closure-1 on, every level is built from the frozen RTL with the ``res_shift`` change.
