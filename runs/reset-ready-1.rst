@@ -65,7 +65,7 @@ calibration entries read back. On the RTL of release 2.2 at eight phases ``reset
    ERROR at cycle 39967: read 0x034: 0x0000015b response 00, expected 0x00000121 (bits 0xffffffff) response 00
 
 On the mended RTL (611ba65) all ten runs pass at eight phases, and ``ghosts``, ``directed``,
-``queue``, ``resets_units`` and ``mask_reset`` pass at six and nine. ``resets_units`` prints::
+``queue``, ``resets_units`` and ``mask_reset`` pass at six and nine. After the release run the other five runs (``workload``, ``masks``, ``strobes``, ``orbit`` and ``registers``) passed at six and nine phases as well, on commit 20f7f94. ``resets_units`` prints::
 
    reset starts: 20 transfers presented in the axi_clk cycle before a core reset, with rst_n low from E or E+1 for 1 to 5 edges, 10 due to be served after the reset and 10 refused, ready checked in 80 cycles of core reset
 
